@@ -1,0 +1,478 @@
+Haderslev-RCU specification
+===========================
+
+Haderslev-RCU is the reconvergence and thread-compaction unit of one streaming multiprocessor. It takes resolved
+control-flow results from the two warp schedulers and returns issue groups, each a PC and a 32-lane map of the threads
+that run from it. It keeps each warp's split stack and reconvergence stack, eight barrier masks per warp, and the wait
+and exit masks, following the two-stack scheme of "Control Flow Management in Modern GPUs" (sections V to VII). The
+block is built in ASAP7 for 937.5 MHz at the SS corner (0.63 V, 100 C) and is implemented flat as the single level
+``rcu``.
+
+The ports, registers and every ordering rule at the ports are given in the interface specification
+(``doc/interface.rst``). This document gives the function, the memories, the pipeline, the floorplan and the clocking.
+
+Warps and halves
+----------------
+
+The unit holds ``NUM_WARPS`` warps (even, 24 to 32, built at the value in ``design.json``). They are split into two
+halves. Half h owns the local warps 0 to NUM_WARPS/2-1, whose global number is {h, local}. Half h receives control
+results on port ``crh_`` and issues groups on port ``igh_``. The halves share only the register ring and the barrier
+spill port, and each half has its own eight macros, so the halves never contend.
+
+Each warp has at most one running path. A path is issued as a group, the streaming multiprocessor executes it, and it
+reports the control operation that ends it as a control result. Operations that leave the path running (BSSY, BREAK
+and BMOV_OUT) are also reported, and the path goes on without a new group. A uniform jump, call or return is followed
+by the front end and is not reported.
+
+PCs are instruction addresses in units of 16 bytes (byte address bits 31 to 4), 28 bits wide.
+
+Warp state
+----------
+
+The state of a warp is split between its head (flip-flops) and the memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - meaning
+   * - split stack
+     - Paths waiting to run, each a PC and a 32-bit thread mask. The top entry is the running path. The top and second
+       entries are in the head, the deeper entries (up to 32) in memory.
+   * - reconvergence stack
+     - Reconvergence points, each a PC, a barrier index and a kind (BSYNC or WARPSYNC). The top entry is in the head,
+       up to 32 deeper entries in memory.
+   * - barrier masks B0 to B7
+     - The threads that must meet at a reconvergence point. The masks are in memory, their valid bits in the head.
+   * - wait mask W
+     - Threads that have arrived at a BSYNC or WARPSYNC and wait there. In memory.
+   * - exit mask X
+     - Threads that have exited, and threads that were never launched. In memory.
+   * - reconvergence mask
+     - In the head. The top reconvergence entry's barrier mask less X.
+   * - pending mask
+     - In the head. The reconvergence mask less W, the threads that the top point still waits for.
+
+The two head masks make the common path independent of the memories. Exited threads are removed from a barrier mask
+whenever the mask is used, so the stored barrier words may still hold them.
+
+The head of each warp contains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - split top: valid, PC, mask
+     - 1 + 28 + 32
+   * - split second: valid, PC, mask, arriving from memory
+     - 1 + 28 + 32 + 1
+   * - split entries in memory
+     - 6
+   * - reconvergence top: valid, PC, barrier, kind
+     - 1 + 28 + 3 + 1
+   * - reconvergence entries in memory
+     - 6
+   * - barrier valid bits
+     - 8
+   * - reconvergence mask, pending mask
+     - 32 + 32
+   * - wait row clean
+     - 1
+   * - state (idle, active, retiring), refill busy
+     - 2 + 1
+
+That is 255 flip-flops a warp. Every head sits behind one clock gate per warp. The synchronized core reset is ORed
+into every gate's enable, so a reset reaches warps that see no traffic.
+
+Operations
+----------
+
+A control result names a warp, an operation (``crh_op``), a barrier index, a thread mask and two PCs. Its fields are
+used as follows. T is the mask of the split top (the running path) when the result is applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - code
+     - fields used
+     - path
+   * - LAUNCH
+     - 0
+     - mask (threads), next_pc (start PC)
+     - starts
+   * - BRA
+     - 1
+     - mask (threads that take the branch), target_pc, next_pc (fall-through)
+     - ends
+   * - BSSY
+     - 2
+     - barrier, target_pc (PC at which the reconverged path resumes)
+     - runs on
+   * - BSYNC
+     - 3
+     - barrier, next_pc
+     - ends
+   * - WARPSYNC
+     - 4
+     - mask (threads to synchronize), barrier (assigned by the compiler), next_pc (resume PC)
+     - ends
+   * - BREAK
+     - 5
+     - barrier, mask (threads that break)
+     - runs on
+   * - YIELD
+     - 6
+     - next_pc
+     - ends
+   * - EXIT
+     - 7
+     - mask (threads that exit), next_pc (for the others)
+     - ends
+   * - BMOV_OUT
+     - 8
+     - barrier
+     - runs on
+
+BMOV into a barrier arrives on ``spill_in_`` and is applied like an operation of the owning half.
+
+LAUNCH
+  Allowed for a warp that is idle, or retiring with its retire group sent. The split top becomes (next_pc, mask), and
+  every other entry is cleared: no second entry, no entries in memory, no reconvergence entry, all barriers invalid,
+  both head masks zero. The exit row is written with the inverse of the mask, so threads that were not launched count
+  as exited. The wait row is marked clean, and reads as zero until its first write. The warp becomes active.
+
+BRA
+  Let M = mask AND T. If M equals T the path continues at target_pc, and if M is zero at next_pc. Otherwise the warp
+  diverges into the taken path (target_pc, M) and the other path (next_pc, T AND NOT M). The path with more threads
+  becomes the top and the other the second entry, and the taken path goes on top when the counts are equal. The old
+  second entry, if any, is pushed to memory.
+
+BSSY b
+  Barrier b is written with T and marked valid. A reconvergence entry (target_pc, b, BSYNC) is pushed, and the old
+  reconvergence top goes to memory. Both head masks become T, since active threads neither wait nor have exited.
+
+BSYNC
+  With no reconvergence entry the BSYNC passes and the path continues at next_pc. Otherwise the path's threads arrive:
+  T is added to W, removed from the pending mask, and the top is popped. The barrier operand is not compared with the
+  reconvergence top, because threads that broke out of an inner region arrive at an outer point while the inner one is
+  still on top, and W keeps them until their point is reached.
+
+WARPSYNC m, b
+  Let L = m AND NOT X, the live threads to synchronize. T must lie within m. If L
+  lies within T the WARPSYNC passes and the path continues at next_pc. Otherwise, if the reconvergence top is
+  (WARPSYNC, b) this is a later subset and it arrives as at BSYNC. Otherwise it is the first subset: barrier b is written
+  with m and marked valid, a reconvergence entry (next_pc, b, WARPSYNC) is pushed, the reconvergence mask becomes L and
+  the pending mask L AND NOT T, T is added to W and the top is popped. Threads of m that already wait at an outer
+  point are a fault of the program, since they can never arrive here.
+
+BREAK b
+  Let M = mask AND T. M is cleared in barrier b. If b is the reconvergence top's barrier, M is also cleared in both head
+  masks, and the reconvergence test runs. The path runs on.
+
+YIELD
+  The path continues at next_pc. If a second entry exists, a reconvergence entry exists and the union of the top and
+  second masks lies within the pending mask, the top and second entries are swapped, so the sibling path runs next.
+
+EXIT
+  Let M = mask AND T. M is added to X and removed from both head masks and from the top. If the top keeps threads it
+  continues at next_pc, otherwise it is popped.
+
+BMOV_OUT b
+  The stored word of barrier b is sent on ``spill_out_`` and barrier b becomes invalid. The word may still hold exited
+  threads. The path runs on.
+
+BMOV in (``spill_in_``)
+  Applied only to an active warp whose refill is not busy, and held until then. Barrier b is written with the
+  transferred mask and marked valid. If b is the reconvergence top's barrier, both head
+  masks are reloaded (reconvergence mask = mask AND NOT X, pending = that AND NOT W) by the refill sequencer, and the
+  reconvergence test runs when they are loaded.
+
+Popping the top
+  The second entry becomes the top. When entries remain in memory the deepest one in the head is refilled from memory
+  (the arriving flag is set until it is written), otherwise the second entry becomes empty.
+
+Reconvergence test
+  The test runs after every operation that ends a path, after BREAK, and after a refill of the head masks. It succeeds
+  when a reconvergence entry exists, its barrier is valid and the pending mask is zero. Then:
+
+  1. the reconverged path R = (reconvergence PC, reconvergence mask) is formed from the head,
+  2. R's threads are cleared in W, and the barrier becomes invalid,
+  3. the reconvergence top is popped. When entries remain in memory the next one is loaded with its two masks by the
+     refill sequencer, otherwise the reconvergence stack becomes empty and both masks zero,
+  4. if R has no threads (all of them exited) nothing is pushed, and the test runs again once the next level is
+     loaded,
+  5. otherwise R is pushed. After an operation that ended the path, R becomes the top. After BREAK or a refill, R goes
+     below the current top when there is one, because that path is running, and becomes the top otherwise.
+
+  Every operation therefore pushes or pops at most one split entry in memory and at most one reconvergence entry.
+
+Retirement
+  When an operation leaves the warp active with no split entry and no reconvergence entry, the warp becomes retiring
+  and sends exactly one group with ``igh_retire`` set. A new LAUNCH is accepted once that group has been sent.
+
+Errors and malformed input
+--------------------------
+
+An error never stops the unit. Each is recorded in the ring's status register (sticky bits, and the number of the
+first warp that erred) and the result is handled as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - handling
+   * - split or reconvergence push beyond 32 entries in memory (stack overflow)
+     - the entry that would go to memory is dropped, overflow bit
+   * - reserved operation code (9 to 15)
+     - result dropped, malformed bit
+   * - warp number at or beyond NUM_WARPS/2
+     - result dropped, malformed bit
+   * - operation for a warp that is not active, other than LAUNCH
+     - result dropped, malformed bit
+   * - LAUNCH of an active warp, of a retiring warp whose retire group is not sent, or with an empty mask
+     - result dropped, malformed bit
+   * - mask bits outside T (BRA, BREAK, EXIT), or T outside m (WARPSYNC)
+     - the bits outside T are ignored (for WARPSYNC, T is added to m), malformed bit
+   * - BSSY or WARPSYNC first subset on a barrier that is valid
+     - the barrier is overwritten, barrier bit
+   * - reconvergence top with an invalid (spilled) barrier
+     - no error; the point waits until BMOV restores the barrier
+   * - ``spill_in_`` warp at or beyond NUM_WARPS, or for a warp that is not active (idle or retiring)
+     - transfer dropped, malformed bit
+
+Memories
+--------
+
+Each half has eight macros. Every macro input is driven from a flip-flop placed beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro
+     - count per half
+     - bank and address
+     - word
+   * - split stack below the top two
+     - fakeram7_128x64
+     - 4
+     - bank v[1:0], address {v[3:2], depth[4:0]}
+     - {4'b0, pc[27:0], mask[31:0]}
+   * - reconvergence stack below the top
+     - fakeram7_256x34
+     - 2
+     - bank v[0], address {v[3:1], depth[4:0]}
+     - {2'b0, kind, barrier[2:0], pc[27:0]}
+   * - barrier masks
+     - fakeregfile_64x64
+     - 1
+     - address {v[3:0], b[2:1]}, half word by b[0] (b[0] = 1 in bits 63 to 32)
+     - two masks
+   * - wait and exit masks
+     - fakeregfile_32x46
+     - 1
+     - address {v[3:0], select} (select 0 wait, 1 exit)
+     - {14'b0, mask[31:0]}
+
+v is the local warp number and depth the entry's position in memory (0 is the oldest). Kind is 0 for BSYNC and 1 for
+WARPSYNC.
+
+Each warp has 34 split entries (two in the head) and 33 reconvergence entries. At most 32 disjoint paths exist, so the
+split stack cannot overflow without a fault of the program. A control result makes at most one access to each
+single-port macro.
+
+A barrier word that has not been written since the warp's LAUNCH is undefined, and a BREAK or BMOV_OUT on it leaves or
+sends an undefined word. The two-port files are written with their bit mask, so no write needs a read: set bits on BSYNC, WARPSYNC and EXIT,
+cleared bits on BREAK and reconvergence, full words on BSSY, WARPSYNC's first subset, BMOV in and LAUNCH. The first
+write to a clean wait row writes all 32 bits. The wait and exit file takes up to two writes from one result (an EXIT
+that reconverges), so its writes pass through a four-entry write queue, and ``crh_ready`` is low while the queue cannot
+take two more.
+
+Reads of the two-port files come from C2 commands (BMOV_OUT and the exit row for WARPSYNC) and from the half's refill
+sequencer. C2 commands come first. A read of a wait or exit row is issued only when no queued write targets that row,
+so every read sees every earlier write.
+
+Refill sequencer
+~~~~~~~~~~~~~~~~
+
+Loading a new reconvergence top reads the reconvergence stack, then the barrier word and the exit row, then the wait
+row (skipped when the row is clean). The sequencer then writes the top and both masks into the head through a write
+port of its own, next to C1's, and clears refill busy. When the loaded pending mask is zero and the barrier valid it
+asks C1 for an internal reconvergence test, which takes C1's next cycle ahead of ``crh_``. BMOV in onto the top's
+barrier uses the same sequence without the stack read. Refilling the split second entry is a single read of the split
+stack, written through the same port two cycles after C1.
+
+Without contention a reconvergence refill ends five cycles after C1 (stack read, barrier and exit reads, wait read,
+write). A result for a warp whose refill is busy waits in C0. That cannot happen when the front end takes at least four
+cycles from issue to result, since the reconverged path itself leaves six cycles after its result.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - work
+   * - C0
+     - t (accepted)
+     - input register at the north edge, skid buffer, predecode, interlocks
+   * - C1
+     - t+2
+     - reads and rewrites the warp's head in one cycle: divergence, pops, yield and reconvergence tests
+   * - C2
+     - t+2
+     - registered macro commands beside the macros, write queue, refill sequencer
+   * - I0
+     - t+3
+     - pick: oldest eligible warp, and a partner of equal PC whose thread count fits
+   * - I1, I2
+     - t+4, t+5
+     - compaction of the two warps' threads into lanes
+   * - I3
+     - t+6
+     - output register at the south edge
+
+A result accepted at edge t rewrites the head at edge t+2, and the warp's next group is on ``igh_`` from edge t+6
+when the warp is the oldest eligible one. A WARPSYNC stays two cycles in C1, because it needs the exit row, which is
+read by a registered command at its first C1 edge and used at its second. Its group leaves from edge t+7, and the port
+loses one cycle. A reconverged path is formed in C1 from flip-flops, so it meets the same six
+cycles. Back-to-back results for one warp see each other's head update, because C1 reads and writes the head in the
+same cycle.
+
+A reconvergence whose path has no threads (every thread exited) needs the next level's masks from memory before that
+level can be tested. The next path then leaves about eleven cycles after the result, and each further emptied level adds
+a refill. This case does not meet the required eight cycles and is listed as open.
+
+Throughput
+~~~~~~~~~~
+
+Each port can carry one transfer every cycle, sustained, for any NUM_WARPS from 24 to 32. ``crh_ready`` is low only in
+reset, while C1 holds a result for a warp whose refill is busy, while an internal reconvergence test or a BMOV in takes
+C1, for the second C1 cycle of a WARPSYNC, and while the spill-out credits or the wait and exit write queue run short. Each half issues a group in every cycle
+in which it has an eligible warp and ``igh_ready`` is high.
+
+A paired group returns two results, one for each member, on its half's port. In a closed loop where a fraction p of the
+groups are pairs, the group rate is therefore 2/(1+p) per cycle while the thread rate rises. The testbench measures both
+rates as capacities. ``results_per_cycle`` is the results accepted per cycle while each port is offered a result every
+cycle, and ``groups_per_cycle`` is the groups issued per cycle while each half has an eligible warp and ``igh_ready`` is
+high, both summed over the two ports with pairing on. The goal for each is 2.0.
+
+Pick and compaction
+-------------------
+
+A warp is eligible when it is active with a valid top that has not been issued since it last changed, or retiring with
+its retire group not yet sent. The pick takes the eligible warp that became eligible first (ties to the lower number).
+When pairing is enabled (ring register CONTROL), it adds as partner the eligible warp of the same half with the same top
+PC whose thread count fits (the two counts add up to 32 or less), again the one that became eligible first. Retiring
+warps are never paired.
+
+The group's lanes are mapped as follows. Warp a's threads keep their own lanes (lane i carries thread i of warp a). In a
+pair, warp b's threads fill the lanes that warp a leaves free, in ascending order of thread and of lane. Each lane's
+source is {warp select, thread[4:0]}, where warp select is 0 for warp a and 1 for warp b. A retire group has no valid
+lanes.
+
+Shared units
+------------
+
+The barrier spill unit holds the four-entry spill-out queue shared by the halves. A BMOV_OUT takes a credit when its
+port accepts it, and both ``crh_`` ports drop ``crh_ready`` in a cycle that starts with fewer than two free credits,
+since each port can accept one BMOV_OUT a cycle. The barrier word is read in C2 and enters the queue two cycles after
+C1. Within a half the spill order is kept, and half 0 goes first when both enter in one cycle.
+
+The ring node sits in the ``ring_clk`` domain at the west edge. Its registers and protocol are in the interface
+specification.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (1.06666 ns) enters at the middle of the north edge and clocks everything except the ring node. ``ring_clk``
+(10 ns, asynchronous to ``clk``) clocks only the ring node. Configuration crosses to the core through two-stage
+synchronizers (``rcu_sync``), and status returns by a four-phase request and acknowledge handshake with held data.
+
+Every flip-flop uses a synchronous reset behind ``rcu_reset_sync``, because no ASAP7 scan flip-flop has an asynchronous
+reset. Each reset must be held for at least two cycles of its own clock.
+
+A reset of one domain is also carried into the other. The domain in reset raises a reset request, which is held until
+the other domain has acknowledged it through a synchronizer and the domain has left reset, so a reset pulse shorter
+than the other clock's period is never missed. While the request or its acknowledge is up, both sides of every
+handshake between the domains are held idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` (core)
+     - All core state is cleared: every warp idle, queues and sequencers empty, status errors clear. ``crh_ready``,
+       ``spill_in_ready``, ``igh_valid`` and ``spill_out_valid`` are low until three ``clk`` edges after ``rst_n``
+       rises. The ring registers keep their values, and the status handshake restarts once the request is
+       acknowledged. Memory contents are not cleared; LAUNCH writes what a warp needs.
+   * - ``ring_rst_n`` (ring)
+     - The ring registers return to their reset values (pairing enabled) and ``ring_out_valid`` is low. The core keeps
+       running, and the synchronized configuration follows the reset values.
+
+No port accepts a transfer, and no port drives valid, while the logic behind it is in reset.
+
+Scan is full: every flip-flop is on a chain. Eight balanced core chains run on ``clk`` and one chain in the ``ring_clk``
+domain, with ports ``scan_in[8:0]`` and ``scan_out[8:0]`` (chain 8 is the ring chain). No chain ends on a
+synchronizer's first stage. The head clock gates are integrated clock gates whose test enable is ``scan_en``. Mode
+``shift`` runs both clocks at 10 ns with ``scan_en`` high.
+
+Floorplan
+---------
+
+The outline is 1.5:1, long east-west. The halves are mirror images about the vertical centre line. The macros form a
+spine down the middle: per half, an outer column of the four split-stack macros and the wait and exit file, with pins
+facing that half's logic, and an inner column of the two reconvergence macros and the barrier file, with pins facing a
+centre channel that holds their command flip-flops. Each half's logic runs from its ``cr`` pins on the north edge
+through the head file beside the spine to pick, compaction and the ``ig`` output flip-flops on the south edge, so the
+compaction outputs cross no macro.
+
+The keep-out is 12 x 12 um, centred 40 um from the west die edge on the horizontal midline, in half 0's logic. It has a
+hard placement blockage and routing blockages on M1 to M4, power rails included. The spill and ring logic sits at the
+west edge. The east edge carries no macro and no pin, and a 10 um strip along it is held at low placement density.
+
+Signal routing uses M1 to M7. The power grid has M1 and M2 rails, straps on M5, M6 and M7 and an M8/M9 mesh, with the
+block's supply pins on M9. Static drop is judged with sources at points on the M9 straps at the grid pitch of the
+streaming multiprocessor.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - period
+     - 1066.66 ps
+     - 937.5 MHz
+   * - input delay on ``cr*``
+     - 480 ps
+     - 45%
+   * - output delay on ``ig*``
+     - 427 ps
+     - 40%
+   * - spill ports
+     - 480 ps in, 480 ps out
+     - 45% of ``clk``
+   * - ring ports
+     - 4000 ps
+     - 40% of ``ring_clk``
+   * - head flip-flops
+     - 255 per warp, 8,160 at 32 warps
+     - field table above
+   * - macro area
+     - 5,061 um2
+     - 8 x 361 + 4 x 375 + 2 x 234 + 2 x 102
+   * - hold buffers at macro inputs
+     - 2,300 to 5,800 cells
+     - 1,156 inputs, two to five buffers each (about 58 ps of hold at FF)
+   * - core at 50% utilization
+     - from the frozen netlist
+     - standard-cell area plus macro area, divided by 0.5, at 1.5:1

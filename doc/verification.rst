@@ -1,0 +1,463 @@
+Haderslev-RCU verification
+==========================
+
+The unit is verified at its ports by a self-checking testbench that runs small test programs. A program is executed
+by a front end in the testbench, which stands for the streaming multiprocessor: it takes each issued group, runs the
+group's path instruction by instruction from the group's PC and returns the control results that the path produces.
+The Python reference model (``model/``) runs the same programs against the specification's semantics and writes, for
+every launched warp, the exact sequence of groups and spilled barrier words that the unit must produce. The
+generator turns each program and the model's results into one image (``tb/vectors/NAME.hex``) that the testbench
+loads with ``$readmemh``.
+
+Each warp has at most one running path, and its sequence of paths depends only on its own results, so the model runs
+every warp on its own. The order of groups within a warp is checked exactly. The order between warps, and between
+halves, is free.
+
+Test programs
+-------------
+
+Each bench run has one program, ``tests/cases/NAME.prog``, written by hand. It holds the instructions, the predicate
+tables, the launches and the run's options. A ``#`` starts a comment, and a line that ends with a backslash continues on
+the next. Numbers are decimal or ``0x`` hexadecimal, and an underscore inside a number is ignored.
+
+Instructions
+~~~~~~~~~~~~
+
+Instructions are placed from the address of the last ``org`` directive, one PC per instruction. A label
+(``name:``) may precede an instruction on its line. PCs are in units of 16 bytes, as on the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - front-end action
+   * - ``nop``
+     - continue at pc+1
+   * - ``jmp L``
+     - continue at L, not reported
+   * - ``bra P L``
+     - report BRA (mask T AND P, target L, next pc+1), the path ends
+   * - ``bssy bN L``
+     - report BSSY (barrier N, target L), continue at pc+1
+   * - ``bsync bN``
+     - report BSYNC (barrier N, next pc+1), the path ends
+   * - ``warpsync bN M``
+     - report WARPSYNC (barrier N, mask M, next pc+1), the path ends
+   * - ``break bN P``
+     - report BREAK (barrier N, mask T AND P), continue at pc+1
+   * - ``yield``
+     - report YIELD (next pc+1), the path ends
+   * - ``exit P``
+     - report EXIT (mask T AND P, next pc+1), the path ends
+   * - ``bmov_out bN``
+     - report BMOV_OUT (barrier N), continue at pc+1
+   * - ``bmov_in bN [mask=M] [late]``
+     - transfer a word on ``spill_in_``, continue at pc+1
+
+T is the thread mask of the running path. P names a predicate table, or is ``all`` (every thread).
+
+``bra``, ``break`` and ``exit`` take an optional ``junk=P``. The mask that table P selects, less T, is ORed into the
+reported mask. The unit must ignore these bits and record a malformed result.
+
+``bmov_in bN`` waits until every word that the warp's earlier ``bmov_out bN`` instructions sent has left on
+``spill_out_``, and transfers the latest of them (warp, barrier N, word). With ``mask=M`` it transfers M instead and
+does not wait. The warp's next control result is offered only after the transfer. With ``late``, the path continues
+at once, and the transfer is offered only after the warp's next control result has been accepted; the warp's results
+after that one wait for the transfer. This gives the second arrival order of ``spill_in_`` against ``crh_``.
+
+Predicate tables
+~~~~~~~~~~~~~~~~
+
+``pred NAME = M0 M1 M2 ... [rot] [repeat]`` defines a table of thread masks. An instruction that uses the table takes
+entry k, where k is the number of earlier executions of that instruction by the same warp since its launch, clamped to
+the last entry, or taken modulo the number of entries with ``repeat``. With ``rot`` the entry is rotated left by the
+global warp number, so warps that share a program diverge differently. ``M*N`` stands for N copies of M.
+
+Launches and options
+~~~~~~~~~~~~~~~~~~~~
+
+``launch warp=W mask=M pc=L at=C [cascade]`` launches global warp W (or a range ``W0-W1``) with thread mask M at the
+PC of label or number L. The LAUNCH result is offered on the warp's half's port from cycle C on, and not before the
+warp's previous launch has retired or was cut by a core reset. A launch whose cycle falls inside a core reset is
+offered during the reset, so it must be accepted at the first edge at which the port may accept. ``cascade`` marks the
+warp whose result-to-group latency the testbench reports as the exit cascade figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``option pairing on|off``
+     - pairing at the start (CONTROL bit 0), written through the ring before the first launch
+   * - ``option latency MIN MAX``
+     - front-end latency in ``clk`` cycles from a group's transfer to its first result, drawn uniformly
+   * - ``option ready PORT PERMILLE``
+     - chance per cycle that the ready of ``ig0``, ``ig1`` or ``spill_out`` is high (default 1000)
+   * - ``option seed N``
+     - seed of the testbench's random draws
+   * - ``option watchdog CYCLES``
+     - ``clk`` cycles after which the run fails
+   * - ``option workload``
+     - the run measures and prints the throughput figures
+   * - ``at C ready PORT PERMILLE``
+     - from ``clk`` cycle C on, the duty of that ready changes
+   * - ``reset core|ring at=C length=N phase=PS``
+     - the domain's reset is asserted PS picoseconds after rising edge C of its own clock, for N of its cycles
+   * - ``inject PORT at=C [active] warp=W op=O barrier=B mask=M next=P target=P status=S``
+     - a raw result on ``cr0``, ``cr1`` or ``spill_in`` (which uses warp, barrier and mask), offered from cycle C, and
+       with ``active`` only once warp W of that port has been launched and not retired. S is the STATUS error bits
+       that it sets, which is always 2 (malformed)
+   * - ``ring read|write addr=A [data=D] [node=N] at=C [end] [expect=V] [compare=K]``
+     - a ring frame sent at ``ring_clk`` cycle C, or with ``end`` C cycles after the last launch has retired or was
+       cut, and the returned data word must equal V in the bits of K
+
+With ``expect=status`` the generator fills in the expected STATUS: bit 15, the error bits of every launch and
+injection of the run, and the warp number when exactly one warp erred (otherwise bits 8 to 4 are not compared). A
+read of CONTROL with no ``expect`` compares bits 1 and 0 with the last value written, and a read of ID compares the
+constant.
+
+Cycles are counted in rising edges of the named clock, from 0 at the first edge after that domain's power-up reset
+is released. Anything offered or sent at cycle C is driven after edge C, so edge C+1 is the first that can take it.
+A reset phase lies strictly inside the clock period, and the reset is released PS picoseconds after edge C+N.
+Unless ``node`` is given, a frame is addressed to the unit (node 1), and A is a number or one of ``control``,
+``status`` and ``id``. Warp numbers in a program are global
+({half, local}) and assume the ``NUM_WARPS`` that the image records.
+
+Vector images
+-------------
+
+An image is a flat array of 64-bit words, one per line in hexadecimal, read with ``$readmemh`` into
+``logic [63:0] mem[]``. Offsets are word indices from the start of the image. Unused bits are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - contents
+   * - 0
+     - 64'h5243_5556_4543_0001 (format 1)
+   * - 1
+     - number of words in the image
+   * - 2
+     - options: {offset, 8}
+   * - 3
+     - launches: {offset, number of records}, four words each
+   * - 4
+     - program: {offset, number of instruction words}
+   * - 5
+     - predicate tables: {offset, number of tables}
+   * - 6
+     - expected groups: {offset, number of words}
+   * - 7
+     - expected spill words: {offset, number of words}
+   * - 8
+     - events: {offset, number of records}, two words each
+   * - 9
+     - injections: {offset, number of records}, three words each
+   * - 10
+     - ring frames: {offset, number of records}, two words each
+   * - 11 to 15
+     - zero
+
+Each directory word is {offset[63:32], count[31:0]}.
+
+Options
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - meaning
+   * - 0
+     - [0], [1]
+     - pairing at the start, workload run
+   * - 1
+     - [63:0]
+     - seed
+   * - 2
+     - [63:32] maximum, [31:0] minimum
+     - front-end latency in cycles
+   * - 3
+     - [15:0] ``ig0_ready``, [31:16] ``ig1_ready``, [47:32] ``spill_out_ready``
+     - duty at the start, per mille
+   * - 4
+     - [31:0]
+     - watchdog in ``clk`` cycles
+   * - 5
+     - [31:0]
+     - ``NUM_WARPS`` assumed by the model
+   * - 6
+     - [27:0]
+     - PC of the first program word
+   * - 7
+     - [63:0]
+     - zero
+
+Launches
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+   * - 0
+     - [63:32] cycle, [8] cascade, [4:0] global warp
+   * - 1
+     - [59:32] start PC, [31:0] mask
+   * - 2
+     - {offset, count} of the launch's expected groups
+   * - 3
+     - {offset, count} of the launch's expected spill words
+
+Records of one warp are in launch order. An expected group word is [63] retire, [59:32] PC, [31:0] thread mask of
+the warp, and a retire group is 64'h8000_0000_0000_0000. The last group of a launch that retires is its retire group.
+An expected spill word is [44:40] global warp, [34:32] barrier, [31:0] mask, in the order in which the warp's words
+must leave on ``spill_out_``.
+
+When a core reset starts, every launch that has been accepted and has not retired is cut. The groups and spill words
+seen for it so far must be a prefix of its lists, the front end drops its results and barrier words, and later
+launches proceed as listed. A ring reset changes no list.
+
+Program
+~~~~~~~
+
+Word i holds the instruction at PC (options word 6) + i. A PC with no instruction holds op 15, and a path that reaches
+it fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:60]
+     - op: 0 nop, 1 jmp, 2 bra, 3 bssy, 4 bsync, 5 warpsync, 6 break, 7 yield, 8 exit, 9 bmov_out, 10 bmov_in
+   * - [58:56]
+     - barrier
+   * - [55:48]
+     - predicate table, 255 for all threads
+   * - [47:40]
+     - junk table, 255 for none
+   * - [33]
+     - ``bmov_in`` transfers the mask in [31:0]
+   * - [32]
+     - ``bmov_in`` is late
+   * - [31:0]
+     - target PC in [27:0] (jmp, bra, bssy), or mask (warpsync, ``bmov_in`` with a mask)
+
+Predicate tables
+~~~~~~~~~~~~~~~~
+
+The section starts with one directory word per table, [63] rotate, [62] repeat, [55:32] number of entries, [31:0]
+offset of the first entry. Each entry word holds a mask in [31:0]. Junk tables are predicate tables.
+
+Events
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+   * - 0
+     - [63:32] cycle of the event's clock, [1:0] kind (0 ready duty, 1 core reset, 2 ring reset)
+   * - 1
+     - duty: [33:32] port (0 ``ig0``, 1 ``ig1``, 2 ``spill_out``), [15:0] per mille; reset: [63:32] phase in ps,
+       [31:0] length in cycles
+
+Events are sorted by kind and then by cycle.
+
+Injections
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+   * - 0
+     - [63:32] cycle, [24] only while the warp is active, [18:16] STATUS bits set, [1:0] port (0 ``cr0``, 1 ``cr1``,
+       2 ``spill_in``)
+   * - 1
+     - [63:60] op, [58:56] barrier, [52:48] warp (local on ``crh_``, global on ``spill_in_``), [31:0] mask
+   * - 2
+     - [59:32] target PC, [27:0] next PC
+
+Every injection is dropped by the unit and changes no warp.
+
+Ring frames
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+   * - 0
+     - [63:32] ``ring_clk`` cycle, [31:16] header word, [15:0] data word
+   * - 1
+     - [32] sent after every launch has retired, [31:16] expected data word on ``ring_out_``, [15:0] bits compared
+
+The header leaves ``ring_out_`` unchanged. For a frame to another node, or a write, the expected data word is the data
+word itself.
+
+Reference model
+---------------
+
+The model (``model/rcu_model.py``) holds one warp's head, stacks, barrier words, wait and exit masks, and applies
+results exactly as the specification states them. That covers the majority path (the taken path on a tie), pops with
+refills of the second split entry, the reconvergence test with R on top after a path-ending operation and below the
+running top after BREAK or a refill, an empty R popped without a push and retested once the next level is loaded,
+WARPSYNC (pass, later subset, first subset with L = m AND NOT X), BREAK, the YIELD swap test, EXIT, BMOV out and in
+with the masks reloaded, retirement with one retire group, LAUNCH with the exit row written as the inverse of the
+mask, and overflow with the dropped entry. ``model/frontend.py`` runs each launch with the front-end rules above.
+
+``python3 model/generate.py`` writes every image. With ``--check`` it writes nothing and fails when a committed image
+differs from a fresh generation, or when an image has no program. The generator also fails when a warp hangs (no path
+to run while not retiring), when a path runs into a PC with no instruction, when an injection would be applied
+instead of dropped, or when one operation would make more than one access to a single-port store.
+``python3 -m unittest discover -s model`` runs the model's own tests, which include the three cases of "Control Flow
+Management in Modern GPUs" (section VI) worked by hand and the review cases.
+
+Memory accesses are counted per operation, where an operation is an accepted result, a ``spill_in_`` transfer or an
+internal reconvergence test. The split stack counts the net change of the entries in memory, so a pop followed by a
+push in one operation costs nothing. A refill's reads (reconvergence stack, barrier word, exit row and wait row
+unless clean) count against the operation that started it. A set and a clear of one wait or exit row in one
+operation count as one bit-masked write.
+
+Runs
+----
+
+Each run is one image, selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - All 32 warps in a loop of if/else, inner regions without divergence inside an outer region, a second
+       divergence inside a nested region, a spilled outer barrier around an inner region that reuses it, and EXITs.
+       Warps of 8 to 16 threads share PCs so that pairs form. Pairing is on, and it gives the throughput figures and
+       the activity for power.
+   * - ``branches``
+     - An if/else burst of twelve warps in half 0 inside an outer region, so that every reconvergence refills from
+       memory. Also early reconvergence with BREAK, a spin lock with YIELD, a BREAK that empties the pending mask
+       followed by a divergent BRA of the running path, YIELD with a second path that is no sibling and with none,
+       three nested levels with EXIT, uniform branches and a BSYNC with no point.
+   * - ``spill``
+     - The nested case with B0 spilled, with ``spill_in_`` before the BSYNC and after it. Also BMOV_OUT followed at
+       once by BSSY on the same barrier, all eight barriers spilled and restored after some threads exited, a restore
+       below the top and a restore with a mask from the program.
+   * - ``warpsync``
+     - WARPSYNC of the full mask on a converged warp, after an early EXIT and after a LAUNCH of threads 0 to 15.
+       A first subset on b5 while the other path runs a region on b1 before its own WARPSYNC. Three subsets, a
+       subset whose partner exits, a mask of part of the warp, and WARPSYNC inside a BSSY region.
+   * - ``exits``
+     - Every thread exits inside two nested regions and the warp is launched again. Threads wait at an outer BSYNC
+       while the rest exit inside two nested regions (the exit cascade). An EXIT that reconverges while part of its
+       path lives on, EXIT of part of a path and of no thread, and repeated launches of one warp.
+   * - ``pairs``
+     - Every warp of half 0 has at most 16 threads and all run one uniform program, so every group can be a pair.
+       In half 1, 17-thread and 15-thread warps leave only some pairs fitting. Each pass runs two inner regions
+       without divergence inside an outer region.
+   * - ``overflow``
+     - 40 nested BSSY with the barrier spilled at each level, so seven levels are dropped with the overflow bit, and
+       32 one-thread paths (30 split entries in memory). STATUS is read at the end.
+   * - ``malformed``
+     - Mask bits outside the path on BRA, BREAK and EXIT, a WARPSYNC whose path lies outside its mask, and dropped
+       results: reserved codes, operations for idle warps, LAUNCH of an active warp, LAUNCH with no thread and
+       ``spill_in_`` for an idle warp. STATUS is read, cleared through CONTROL and read again, and ID, CONTROL, an
+       unused address and a frame for another node are checked.
+   * - ``backpressure``
+     - ``ig0_ready`` and ``ig1_ready`` at partial duty with windows held low, and ``spill_out_ready`` held low for
+       400 cycles while every warp sends a stream of BMOV_OUT. Pairing is off.
+   * - ``core_reset``
+     - A core reset of 20 cycles while every warp runs. Launches and a ``spill_in_`` transfer are offered during the
+       reset and must be taken in the first cycle that the ports allow. STATUS shows only that transfer.
+   * - ``ring_reset``
+     - A ring reset while every warp runs, with pairing written off before it. CONTROL is read in the first ring
+       cycle after the reset and must show pairing on again.
+   * - ``short_resets``
+     - Core and ring resets of two cycles of their own clock, four of each at different phases. A core reset this
+       short ends within one ``ring_clk`` period while the status handshake runs.
+
+The findings of the design review are covered as follows: DR1 by the reconverged masks of every run and by
+``result_to_issue_max``, DR2 by the burst in ``branches``, DR3 by ``warpsync``, DR4 by ``spill``, DR5 by every if/else
+and by ``results_per_cycle``, DR6 by ``core_reset`` and ``short_resets``, DR7 by ``backpressure``, DR8 by ``exits``
+and DR9 by ``pairs`` and the workload's two capacity figures. DR10 concerns hold timing and has no run.
+
+The split stack cannot overflow. Each split entry holds its own threads, which are neither waiting nor exited, and a
+reconverged path holds only waiting threads, so at most 32 entries exist and the split stack's overflow handling is
+not reached by any run.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - goal
+   * - ``results_per_cycle``
+     - ``workload``
+     - at least 2.0
+   * - ``groups_per_cycle``
+     - ``workload``
+     - at least 2.0
+   * - ``result_to_issue_max``
+     - ``workload``
+     - at most 8 cycles
+   * - ``closed_results_per_cycle``, ``closed_groups_per_cycle``
+     - ``workload``
+     - printed only
+   * - ``exit_cascade_latency``
+     - ``exits``
+     - known miss (each emptied level adds a refill)
+
+The two capacity figures are defined in the specification (Throughput). ``result_to_issue_max`` is the largest number
+of cycles from the acceptance of a path-ending result to that warp's next group. ``exit_cascade_latency`` is the same
+measure for the launch marked ``cascade``.
+
+Memory accesses
+---------------
+
+The model gives these counts for the workload run (9,429 groups, 13,011 results and 256 ``spill_in_`` transfers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - reads
+     - writes
+     - reads per input
+     - writes per input
+   * - split stack
+     - 426
+     - 426
+     - 0.032
+     - 0.032
+   * - reconvergence stack
+     - 3,294
+     - 3,294
+     - 0.248
+     - 0.248
+   * - barrier file
+     - 3,806
+     - 3,582
+     - 0.287
+     - 0.270
+   * - wait and exit file
+     - 7,100
+     - 5,599
+     - 0.535
+     - 0.422
+
+No operation in any run makes more than one access to the split stack or to the reconvergence stack. The wait and
+exit file takes at most two writes from one input (an EXIT that reconverges, in ``exits`` and ``warpsync``), which the
+four-entry write queue covers. It takes at most three reads (a WARPSYNC's exit row and then a refill's exit and wait
+rows), issued in different cycles. The highest rates on the two-port files are in ``pairs``, 0.77 reads and 0.41
+writes of the wait and exit file per input, below one access per port per cycle.

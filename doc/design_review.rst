@@ -57,8 +57,9 @@ First review
    * - DR7
      - Under ``spill_out_`` backpressure, BMOV_OUT results already past C0 overflow the spill-out queue.
      - serious
-     - A credit is taken when the port accepts a BMOV_OUT, and both ports drop ``crh_ready`` while fewer than two
-       credits are free.
+     - A credit is taken when C1 applies a BMOV_OUT, C1 holds a BMOV_OUT while fewer than two credits are free, and
+       the port's ``crh_ready`` falls behind it. Taking the credit at the port lost words, because the registered ready
+       let up to eight BMOV_OUT in against four credits.
      - directed run with ``spill_out_ready`` held low under a stream of BMOV_OUT
    * - DR8
      - When every thread of a barrier region exits, the last EXIT pushes a path with no threads.

@@ -228,7 +228,8 @@ Register ring
 -------------
 
 The ring carries frames of two valid words, a header and then a data word, possibly with idle cycles between them and
-between frames. Every word leaves the node one ``ring_clk`` cycle after it arrives. The header holds the direction
+between frames. A word on ``ring_in_`` at one ``ring_clk`` edge is on
+``ring_out_`` from the next edge. The header holds the direction
 (bit 15, 1 for a write), the node number (bits 14 to 8) and the register address (bits 7 to 0). The unit's node number
 is 7'h01. A frame for another node passes unchanged. In a write frame to this node, the data word is written into the
 register and passed on unchanged. In a read frame, the data word is replaced by the register's value. After
@@ -298,7 +299,8 @@ Reads and writes of one barrier word
 
 Spill-out queue
   The queue holds four entries and keeps the order of BMOV_OUT within a half. Entries of both halves made in the same
-  cycle enter half 0 first. ``crh_ready`` of both ports is low in a cycle that starts with fewer than two free credits.
+  cycle enter half 0 first. C1 holds a BMOV_OUT in a cycle that starts with fewer than two free credits, and the port
+  then fills its skid buffer and drops ``crh_ready``.
 
 Wait and exit write queue
   Writes to the wait and exit file leave the queue in order, one a cycle. Every read of a row waits until no queued
@@ -308,6 +310,11 @@ Groups of one warp
   The groups of a warp leave in the order of its paths. The order between warps, and between halves, is free.
 
 Reset
-  While a domain is in reset, its ports accept nothing and drive no valid. ``crh_ready`` and ``spill_in_ready`` rise
-  no earlier than the third ``clk`` edge after ``rst_n`` rises, and a result or transfer offered in that first cycle is
-  accepted.
+  While a domain is in reset, its ports accept nothing and drive no valid. The reset synchronizers have two stages.
+  ``crh_ready``, ``spill_in_ready``, ``igh_valid`` and ``spill_out_valid`` are low from the third ``clk`` edge after
+  ``rst_n`` falls. ``crh_ready`` and ``spill_in_ready`` rise at the third ``clk`` edge after ``rst_n`` rises, and a
+  result or transfer offered in that first cycle is accepted. The ring node takes its first word at the third
+  ``ring_clk`` edge after ``ring_rst_n`` rises.
+
+First erring warp
+  When several errors arrive in one cycle, STATUS records the warp of half 0, then of half 1, then of the spill port.

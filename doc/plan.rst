@@ -352,7 +352,8 @@ Throughput
 
 Each port can carry one transfer every cycle, sustained, for any NUM_WARPS from 24 to 32. ``crh_ready`` is low only in
 reset, while C1 holds a result for a warp whose refill is busy, while an internal reconvergence test or a BMOV in takes
-C1, for the second C1 cycle of a WARPSYNC, and while the spill-out credits or the wait and exit write queue run short. Each half issues a group in every cycle
+C1, for the second C1 cycle of a WARPSYNC, and while the spill-out credits or the wait and exit write queue run short.
+Note that a stream of BMOV_OUT is bounded by the spill-out credits, not by the port. Each half issues a group in every cycle
 in which it has an eligible warp and ``igh_ready`` is high.
 
 A paired group returns two results, one for each member, on its half's port. In a closed loop where a fraction p of the
@@ -378,10 +379,13 @@ lanes.
 Shared units
 ------------
 
-The barrier spill unit holds the four-entry spill-out queue shared by the halves. A BMOV_OUT takes a credit when its
-port accepts it, and both ``crh_`` ports drop ``crh_ready`` in a cycle that starts with fewer than two free credits,
-since each port can accept one BMOV_OUT a cycle. The barrier word is read in C2 and enters the queue two cycles after
-C1. Within a half the spill order is kept, and half 0 goes first when both enter in one cycle.
+The barrier spill unit holds the four-entry spill-out queue shared by the halves. A BMOV_OUT takes a credit when C1
+applies it, and C1 holds a BMOV_OUT in a cycle that starts with fewer than two free credits, since the two halves can
+each apply one in the same cycle. A held BMOV_OUT stops its half's C1, and ``crh_ready`` falls once the skid buffer is
+full. A BMOV_OUT that is dropped as malformed takes no credit. The barrier word is read in C2 and enters the queue two
+cycles after C1, and its credit returns one cycle after the word leaves on ``spill_out_``. Within a half the spill order
+is kept, and half 0 goes first when both enter in one cycle. A stream of BMOV_OUT is therefore limited by the credit
+loop to about half a transfer a cycle.
 
 The ring node sits in the ``ring_clk`` domain at the west edge. Its registers and protocol are in the interface
 specification.

@@ -1,0 +1,108 @@
+module rcu_issue_stage #(
+  parameter int HALF = 0
+) (
+  input  logic          clk,
+  input  logic          reset,
+
+  input  logic          compact_valid,
+  input  logic [3:0]    compact_warp_a,
+  input  logic [3:0]    compact_warp_b,
+  input  logic          compact_pair,
+  input  logic          compact_retire,
+  input  logic [27:0]   compact_pc,
+  input  logic [31:0]   compact_lane_valid,
+  input  logic [191:0]  compact_lane_src,
+
+  output logic          ig_valid,
+  input  logic          ig_ready,
+  output logic [27:0]   ig_pc,
+  output logic [4:0]    ig_warp_a,
+  output logic [4:0]    ig_warp_b,
+  output logic          ig_pair,
+  output logic          ig_retire,
+  output logic [31:0]   ig_lane_valid,
+  output logic [191:0]  ig_lane_src,
+
+  output logic          credit_return
+);
+
+  // the pick holds five credits, one for the output register and one for each queue entry
+  localparam int DEPTH = 4;
+  localparam int BITS = 264;
+
+  // group as it leaves, with global warp numbers
+  logic [BITS-1:0] incoming;
+  logic [4:0] warp_a;
+  logic [4:0] warp_b;
+
+  assign warp_a = {1'(HALF), compact_warp_a};
+  assign warp_b = {1'(HALF) & compact_pair, compact_warp_b};
+  assign incoming = {compact_pair, compact_retire, warp_a, warp_b, compact_pc, compact_lane_valid, compact_lane_src};
+
+  // queue behind the output register
+  logic [DEPTH-1:0][BITS-1:0] queue;
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  logic [2:0] queue_count;
+  logic queue_empty;
+
+  assign queue_empty = queue_count == 3'd0;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (compact_valid && write_pointer == 2'(entry)) begin
+        queue[entry] <= incoming;
+      end
+    end
+  end
+
+  // ig_ready only steers the register enables below
+  logic output_free;
+  logic push;
+  logic pop;
+
+  assign output_free = ~ig_valid | ig_ready;
+  assign pop = output_free & ~queue_empty;
+  assign push = compact_valid & ~(output_free & queue_empty);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      queue_count <= '0;
+    end else begin
+      write_pointer <= write_pointer + 2'(push);
+      read_pointer <= read_pointer + 2'(pop);
+      queue_count <= queue_count + 3'(push) - 3'(pop);
+    end
+  end
+
+  // output register
+  logic [BITS-1:0] outgoing;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ig_valid <= 1'b0;
+    end else if (output_free) begin
+      ig_valid <= compact_valid | ~queue_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      outgoing <= queue_empty ? incoming : queue[read_pointer];
+    end
+  end
+
+  assign {ig_pair, ig_retire, ig_warp_a, ig_warp_b, ig_pc, ig_lane_valid, ig_lane_src} = outgoing;
+
+  // credit back to the pick one cycle after each transfer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= ig_valid & ig_ready;
+    end
+  end
+
+endmodule

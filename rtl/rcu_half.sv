@@ -1,0 +1,575 @@
+module rcu_half #(
+  parameter int HALF = 0,
+  parameter int LOCAL_WARPS = 16
+) (
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          scan_en,
+
+  // control result port
+  input  logic          cr_valid,
+  output logic          cr_ready,
+  input  logic [3:0]    cr_warp,
+  input  logic [3:0]    cr_op,
+  input  logic [2:0]    cr_barrier,
+  input  logic [31:0]   cr_mask,
+  input  logic [27:0]   cr_next_pc,
+  input  logic [27:0]   cr_target_pc,
+
+  // issue group port
+  output logic          ig_valid,
+  input  logic          ig_ready,
+  output logic [27:0]   ig_pc,
+  output logic [4:0]    ig_warp_a,
+  output logic [4:0]    ig_warp_b,
+  output logic          ig_pair,
+  output logic          ig_retire,
+  output logic [31:0]   ig_lane_valid,
+  output logic [191:0]  ig_lane_src,
+
+  input  logic          pair_enable,
+
+  // barrier spill unit
+  input  logic          spill_credits_ok,
+  output logic          spill_take,
+  output logic          spill_push_valid,
+  output logic [4:0]    spill_push_warp,
+  output logic [2:0]    spill_push_barrier,
+  output logic [31:0]   spill_push_mask,
+  input  logic          spill_in_valid,
+  input  logic [3:0]    spill_in_warp_local,
+  input  logic [2:0]    spill_in_barrier,
+  input  logic [31:0]   spill_in_mask,
+  output logic          spill_in_take,
+
+  // errors
+  output logic          error_overflow,
+  output logic          error_malformed,
+  output logic          error_barrier,
+  output logic [4:0]    error_warp
+);
+
+  // head flops
+  logic [LOCAL_WARPS-1:0]       head_top_valid;
+  logic [LOCAL_WARPS-1:0][27:0] head_top_pc;
+  logic [LOCAL_WARPS-1:0][31:0] head_top_mask;
+  logic [LOCAL_WARPS-1:0]       head_second_valid;
+  logic [LOCAL_WARPS-1:0][27:0] head_second_pc;
+  logic [LOCAL_WARPS-1:0][31:0] head_second_mask;
+  logic [LOCAL_WARPS-1:0]       head_second_arriving;
+  logic [LOCAL_WARPS-1:0][5:0]  head_split_depth;
+  logic [LOCAL_WARPS-1:0]       head_recon_valid;
+  logic [LOCAL_WARPS-1:0][27:0] head_recon_pc;
+  logic [LOCAL_WARPS-1:0][2:0]  head_recon_barrier;
+  logic [LOCAL_WARPS-1:0]       head_recon_kind;
+  logic [LOCAL_WARPS-1:0][5:0]  head_recon_depth;
+  logic [LOCAL_WARPS-1:0][7:0]  head_barrier_valid;
+  logic [LOCAL_WARPS-1:0][31:0] head_recon_mask;
+  logic [LOCAL_WARPS-1:0][31:0] head_pending_mask;
+  logic [LOCAL_WARPS-1:0]       head_wait_clean;
+  logic [LOCAL_WARPS-1:0]       head_active;
+  logic [LOCAL_WARPS-1:0]       head_retiring;
+  logic [LOCAL_WARPS-1:0]       head_refill_busy;
+
+  // operation in C1
+  logic                   c1_valid;
+  logic                   c1_result;
+  logic                   c1_spill;
+  logic                   c1_internal;
+  logic                   c1_drop;
+  logic                   c1_launch;
+  logic                   c1_bra;
+  logic                   c1_bssy;
+  logic                   c1_bsync;
+  logic                   c1_warpsync;
+  logic                   c1_break;
+  logic                   c1_yield;
+  logic                   c1_exit;
+  logic                   c1_bmov_out;
+  logic [3:0]             c1_warp;
+  logic [LOCAL_WARPS-1:0] c1_warp_select;
+  logic [LOCAL_WARPS-1:0] c1_stall_select;
+  logic [2:0]             c1_barrier;
+  logic [7:0]             c1_barrier_select;
+  logic [31:0]            c1_mask;
+  logic [27:0]            c1_next_pc;
+  logic [27:0]            c1_target_pc;
+  logic                   c1_mask_nonzero;
+  logic                   c1_covers_top;
+  logic                   c1_misses_top;
+  logic [4:0]             c1_taken_low;
+  logic [4:0]             c1_taken_high;
+  logic [4:0]             c1_kept_low;
+  logic [4:0]             c1_kept_high;
+  logic                   c1_stale;
+  logic                   c1_exit_ready;
+  logic                   c1_applied;
+  logic                   internal_done;
+
+  // head write port
+  logic [LOCAL_WARPS-1:0] write_select;
+  logic                   write_top_valid;
+  logic [27:0]            write_top_pc;
+  logic [31:0]            write_top_mask;
+  logic                   write_second_valid;
+  logic [27:0]            write_second_pc;
+  logic [31:0]            write_second_mask;
+  logic                   write_second_arriving;
+  logic [5:0]             write_split_depth;
+  logic                   write_recon_valid;
+  logic [27:0]            write_recon_pc;
+  logic [2:0]             write_recon_barrier;
+  logic                   write_recon_kind;
+  logic [5:0]             write_recon_depth;
+  logic [7:0]             write_barrier_valid;
+  logic [31:0]            write_recon_mask;
+  logic [31:0]            write_pending_mask;
+  logic                   write_wait_clean;
+  logic                   write_active;
+  logic                   write_retiring;
+  logic                   write_refill_busy;
+
+  // refill ports
+  logic [LOCAL_WARPS-1:0] second_fill_select;
+  logic [27:0]            second_fill_pc;
+  logic [31:0]            second_fill_mask;
+  logic [LOCAL_WARPS-1:0] recon_fill_select;
+  logic [27:0]            recon_fill_pc;
+  logic [2:0]             recon_fill_barrier;
+  logic                   recon_fill_kind;
+  logic [LOCAL_WARPS-1:0] mask_fill_select;
+  logic [31:0]            mask_fill_recon;
+  logic [31:0]            mask_fill_pending;
+  logic                   mask_fill_busy;
+
+  // C2 commands
+  logic        split_enable;
+  logic        split_write;
+  logic [4:0]  split_depth;
+  logic [27:0] split_pc;
+  logic [31:0] split_mask;
+  logic        recon_enable;
+  logic        recon_write;
+  logic [4:0]  recon_depth;
+  logic [27:0] recon_pc;
+  logic [2:0]  recon_barrier;
+  logic        recon_kind;
+  logic        barrier_write;
+  logic        barrier_read;
+  logic        barrier_read_claim;
+  logic [31:0] barrier_data;
+  logic [31:0] barrier_mask;
+  logic        exit_write;
+  logic [31:0] exit_data;
+  logic [31:0] exit_mask;
+  logic        wait_write;
+  logic [31:0] wait_data;
+  logic [31:0] wait_mask;
+  logic        job_enable;
+  logic        job_masks_only;
+
+  // stack memory state
+  logic                   internal_valid;
+  logic [3:0]             internal_warp;
+  logic                   queue_room;
+  logic                   queue_free_two;
+  logic [LOCAL_WARPS-1:0] exit_write_pending;
+  logic                   sequencer_port_reserved;
+  logic                   exit_read_valid;
+  logic [3:0]             exit_read_warp;
+  logic [31:0]            exit_read_data;
+
+  // issue side
+  logic [LOCAL_WARPS-1:0] reissue;
+  logic [LOCAL_WARPS-1:0] issued;
+  logic                   credit_return;
+  logic                   pick_valid;
+  logic [3:0]             pick_warp_a;
+  logic [3:0]             pick_warp_b;
+  logic                   pick_pair;
+  logic                   pick_retire;
+  logic [27:0]            pick_pc;
+  logic [31:0]            pick_mask_a;
+  logic [31:0]            pick_mask_b;
+  logic                   compact_valid;
+  logic [3:0]             compact_warp_a;
+  logic [3:0]             compact_warp_b;
+  logic                   compact_pair;
+  logic                   compact_retire;
+  logic [27:0]            compact_pc;
+  logic [31:0]            compact_lane_valid;
+  logic [191:0]           compact_lane_src;
+
+  rcu_result_stage #(
+    .LOCAL_WARPS(LOCAL_WARPS)
+  ) u_result (
+    .clk(clk),
+    .reset(reset),
+    .cr_valid(cr_valid),
+    .cr_ready(cr_ready),
+    .cr_warp(cr_warp),
+    .cr_op(cr_op),
+    .cr_barrier(cr_barrier),
+    .cr_mask(cr_mask),
+    .cr_next_pc(cr_next_pc),
+    .cr_target_pc(cr_target_pc),
+    .spill_credits_ok(spill_credits_ok),
+    .spill_take(spill_take),
+    .spill_in_valid(spill_in_valid),
+    .spill_in_warp(spill_in_warp_local),
+    .spill_in_barrier(spill_in_barrier),
+    .spill_in_mask(spill_in_mask),
+    .internal_valid(internal_valid),
+    .internal_warp(internal_warp),
+    .head_top_mask(head_top_mask),
+    .head_active(head_active),
+    .head_refill_busy(head_refill_busy),
+    .head_second_arriving(head_second_arriving),
+    .queue_room(queue_room),
+    .exit_write_pending(exit_write_pending),
+    .sequencer_port_reserved(sequencer_port_reserved),
+    .exit_read_valid(exit_read_valid),
+    .exit_read_warp(exit_read_warp),
+    .c1_applied(c1_applied),
+    .c1_valid(c1_valid),
+    .c1_result(c1_result),
+    .c1_spill(c1_spill),
+    .c1_internal(c1_internal),
+    .c1_drop(c1_drop),
+    .c1_launch(c1_launch),
+    .c1_bra(c1_bra),
+    .c1_bssy(c1_bssy),
+    .c1_bsync(c1_bsync),
+    .c1_warpsync(c1_warpsync),
+    .c1_break(c1_break),
+    .c1_yield(c1_yield),
+    .c1_exit(c1_exit),
+    .c1_bmov_out(c1_bmov_out),
+    .c1_warp(c1_warp),
+    .c1_warp_select(c1_warp_select),
+    .c1_stall_select(c1_stall_select),
+    .c1_barrier(c1_barrier),
+    .c1_barrier_select(c1_barrier_select),
+    .c1_mask(c1_mask),
+    .c1_next_pc(c1_next_pc),
+    .c1_target_pc(c1_target_pc),
+    .c1_mask_nonzero(c1_mask_nonzero),
+    .c1_covers_top(c1_covers_top),
+    .c1_misses_top(c1_misses_top),
+    .c1_taken_low(c1_taken_low),
+    .c1_taken_high(c1_taken_high),
+    .c1_kept_low(c1_kept_low),
+    .c1_kept_high(c1_kept_high),
+    .c1_stale(c1_stale),
+    .c1_exit_ready(c1_exit_ready)
+  );
+
+  rcu_head_file #(
+    .LOCAL_WARPS(LOCAL_WARPS)
+  ) u_heads (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .write_select(write_select),
+    .write_top_valid(write_top_valid),
+    .write_top_pc(write_top_pc),
+    .write_top_mask(write_top_mask),
+    .write_second_valid(write_second_valid),
+    .write_second_pc(write_second_pc),
+    .write_second_mask(write_second_mask),
+    .write_second_arriving(write_second_arriving),
+    .write_split_depth(write_split_depth),
+    .write_recon_valid(write_recon_valid),
+    .write_recon_pc(write_recon_pc),
+    .write_recon_barrier(write_recon_barrier),
+    .write_recon_kind(write_recon_kind),
+    .write_recon_depth(write_recon_depth),
+    .write_barrier_valid(write_barrier_valid),
+    .write_recon_mask(write_recon_mask),
+    .write_pending_mask(write_pending_mask),
+    .write_wait_clean(write_wait_clean),
+    .write_active(write_active),
+    .write_retiring(write_retiring),
+    .write_refill_busy(write_refill_busy),
+    .second_fill_select(second_fill_select),
+    .second_fill_pc(second_fill_pc),
+    .second_fill_mask(second_fill_mask),
+    .recon_fill_select(recon_fill_select),
+    .recon_fill_pc(recon_fill_pc),
+    .recon_fill_barrier(recon_fill_barrier),
+    .recon_fill_kind(recon_fill_kind),
+    .mask_fill_select(mask_fill_select),
+    .mask_fill_recon(mask_fill_recon),
+    .mask_fill_pending(mask_fill_pending),
+    .mask_fill_busy(mask_fill_busy),
+    .head_top_valid(head_top_valid),
+    .head_top_pc(head_top_pc),
+    .head_top_mask(head_top_mask),
+    .head_second_valid(head_second_valid),
+    .head_second_pc(head_second_pc),
+    .head_second_mask(head_second_mask),
+    .head_second_arriving(head_second_arriving),
+    .head_split_depth(head_split_depth),
+    .head_recon_valid(head_recon_valid),
+    .head_recon_pc(head_recon_pc),
+    .head_recon_barrier(head_recon_barrier),
+    .head_recon_kind(head_recon_kind),
+    .head_recon_depth(head_recon_depth),
+    .head_barrier_valid(head_barrier_valid),
+    .head_recon_mask(head_recon_mask),
+    .head_pending_mask(head_pending_mask),
+    .head_wait_clean(head_wait_clean),
+    .head_active(head_active),
+    .head_retiring(head_retiring),
+    .head_refill_busy(head_refill_busy)
+  );
+
+  rcu_head_update #(
+    .HALF(HALF),
+    .LOCAL_WARPS(LOCAL_WARPS)
+  ) u_update (
+    .clk(clk),
+    .reset(reset),
+    .c1_valid(c1_valid),
+    .c1_result(c1_result),
+    .c1_spill(c1_spill),
+    .c1_internal(c1_internal),
+    .c1_drop(c1_drop),
+    .c1_launch(c1_launch),
+    .c1_bra(c1_bra),
+    .c1_bssy(c1_bssy),
+    .c1_bsync(c1_bsync),
+    .c1_warpsync(c1_warpsync),
+    .c1_break(c1_break),
+    .c1_yield(c1_yield),
+    .c1_exit(c1_exit),
+    .c1_bmov_out(c1_bmov_out),
+    .c1_warp(c1_warp),
+    .c1_warp_select(c1_warp_select),
+    .c1_stall_select(c1_stall_select),
+    .c1_barrier(c1_barrier),
+    .c1_barrier_select(c1_barrier_select),
+    .c1_mask(c1_mask),
+    .c1_next_pc(c1_next_pc),
+    .c1_target_pc(c1_target_pc),
+    .c1_mask_nonzero(c1_mask_nonzero),
+    .c1_covers_top(c1_covers_top),
+    .c1_misses_top(c1_misses_top),
+    .c1_taken_low(c1_taken_low),
+    .c1_taken_high(c1_taken_high),
+    .c1_kept_low(c1_kept_low),
+    .c1_kept_high(c1_kept_high),
+    .c1_stale(c1_stale),
+    .c1_exit_ready(c1_exit_ready),
+    .c1_applied(c1_applied),
+    .spill_in_take(spill_in_take),
+    .internal_done(internal_done),
+    .head_top_valid(head_top_valid),
+    .head_top_pc(head_top_pc),
+    .head_top_mask(head_top_mask),
+    .head_second_valid(head_second_valid),
+    .head_second_pc(head_second_pc),
+    .head_second_mask(head_second_mask),
+    .head_second_arriving(head_second_arriving),
+    .head_split_depth(head_split_depth),
+    .head_recon_valid(head_recon_valid),
+    .head_recon_pc(head_recon_pc),
+    .head_recon_barrier(head_recon_barrier),
+    .head_recon_kind(head_recon_kind),
+    .head_recon_depth(head_recon_depth),
+    .head_barrier_valid(head_barrier_valid),
+    .head_recon_mask(head_recon_mask),
+    .head_pending_mask(head_pending_mask),
+    .head_wait_clean(head_wait_clean),
+    .head_active(head_active),
+    .head_retiring(head_retiring),
+    .head_refill_busy(head_refill_busy),
+    .issued(issued),
+    .exit_read_data(exit_read_data),
+    .queue_free_two(queue_free_two),
+    .write_select(write_select),
+    .write_top_valid(write_top_valid),
+    .write_top_pc(write_top_pc),
+    .write_top_mask(write_top_mask),
+    .write_second_valid(write_second_valid),
+    .write_second_pc(write_second_pc),
+    .write_second_mask(write_second_mask),
+    .write_second_arriving(write_second_arriving),
+    .write_split_depth(write_split_depth),
+    .write_recon_valid(write_recon_valid),
+    .write_recon_pc(write_recon_pc),
+    .write_recon_barrier(write_recon_barrier),
+    .write_recon_kind(write_recon_kind),
+    .write_recon_depth(write_recon_depth),
+    .write_barrier_valid(write_barrier_valid),
+    .write_recon_mask(write_recon_mask),
+    .write_pending_mask(write_pending_mask),
+    .write_wait_clean(write_wait_clean),
+    .write_active(write_active),
+    .write_retiring(write_retiring),
+    .write_refill_busy(write_refill_busy),
+    .reissue(reissue),
+    .split_enable(split_enable),
+    .split_write(split_write),
+    .split_depth(split_depth),
+    .split_pc(split_pc),
+    .split_mask(split_mask),
+    .recon_enable(recon_enable),
+    .recon_write(recon_write),
+    .recon_depth(recon_depth),
+    .recon_pc(recon_pc),
+    .recon_barrier(recon_barrier),
+    .recon_kind(recon_kind),
+    .barrier_write(barrier_write),
+    .barrier_read(barrier_read),
+    .barrier_read_claim(barrier_read_claim),
+    .barrier_data(barrier_data),
+    .barrier_mask(barrier_mask),
+    .exit_write(exit_write),
+    .exit_data(exit_data),
+    .exit_mask(exit_mask),
+    .wait_write(wait_write),
+    .wait_data(wait_data),
+    .wait_mask(wait_mask),
+    .job_enable(job_enable),
+    .job_masks_only(job_masks_only),
+    .error_overflow(error_overflow),
+    .error_malformed(error_malformed),
+    .error_barrier(error_barrier),
+    .error_warp(error_warp)
+  );
+
+  rcu_stack_memory #(
+    .HALF(HALF),
+    .LOCAL_WARPS(LOCAL_WARPS)
+  ) u_stack (
+    .clk(clk),
+    .reset(reset),
+    .command_warp(c1_warp),
+    .split_enable(split_enable),
+    .split_write(split_write),
+    .split_depth(split_depth),
+    .split_pc(split_pc),
+    .split_mask(split_mask),
+    .recon_enable(recon_enable),
+    .recon_write(recon_write),
+    .recon_depth(recon_depth),
+    .recon_pc(recon_pc),
+    .recon_barrier(recon_barrier),
+    .recon_kind(recon_kind),
+    .barrier_write(barrier_write),
+    .barrier_read(barrier_read),
+    .barrier_read_claim(barrier_read_claim),
+    .barrier_index(c1_barrier),
+    .barrier_data(barrier_data),
+    .barrier_mask(barrier_mask),
+    .exit_write(exit_write),
+    .exit_data(exit_data),
+    .exit_mask(exit_mask),
+    .wait_write(wait_write),
+    .wait_data(wait_data),
+    .wait_mask(wait_mask),
+    .job_enable(job_enable),
+    .job_masks_only(job_masks_only),
+    .internal_done(internal_done),
+    .exit_read_valid(exit_read_valid),
+    .exit_read_warp(exit_read_warp),
+    .exit_read_data(exit_read_data),
+    .head_recon_valid(head_recon_valid),
+    .head_recon_barrier(head_recon_barrier),
+    .head_wait_clean(head_wait_clean),
+    .head_barrier_valid(head_barrier_valid),
+    .second_fill_select(second_fill_select),
+    .second_fill_pc(second_fill_pc),
+    .second_fill_mask(second_fill_mask),
+    .recon_fill_select(recon_fill_select),
+    .recon_fill_pc(recon_fill_pc),
+    .recon_fill_barrier(recon_fill_barrier),
+    .recon_fill_kind(recon_fill_kind),
+    .mask_fill_select(mask_fill_select),
+    .mask_fill_recon(mask_fill_recon),
+    .mask_fill_pending(mask_fill_pending),
+    .mask_fill_busy(mask_fill_busy),
+    .internal_valid(internal_valid),
+    .internal_warp(internal_warp),
+    .queue_room(queue_room),
+    .queue_free_two(queue_free_two),
+    .exit_write_pending(exit_write_pending),
+    .sequencer_port_reserved(sequencer_port_reserved),
+    .spill_push_valid(spill_push_valid),
+    .spill_push_warp(spill_push_warp),
+    .spill_push_barrier(spill_push_barrier),
+    .spill_push_mask(spill_push_mask)
+  );
+
+  rcu_pick #(
+    .LOCAL_WARPS(LOCAL_WARPS)
+  ) u_pick (
+    .clk(clk),
+    .reset(reset),
+    .pair_enable(pair_enable),
+    .head_active(head_active),
+    .head_retiring(head_retiring),
+    .head_top_valid(head_top_valid),
+    .head_top_pc(head_top_pc),
+    .head_top_mask(head_top_mask),
+    .reissue(reissue),
+    .issued(issued),
+    .credit_return(credit_return),
+    .pick_valid(pick_valid),
+    .pick_warp_a(pick_warp_a),
+    .pick_warp_b(pick_warp_b),
+    .pick_pair(pick_pair),
+    .pick_retire(pick_retire),
+    .pick_pc(pick_pc),
+    .pick_mask_a(pick_mask_a),
+    .pick_mask_b(pick_mask_b)
+  );
+
+  rcu_compact u_compact (
+    .clk(clk),
+    .reset(reset),
+    .pick_valid(pick_valid),
+    .pick_warp_a(pick_warp_a),
+    .pick_warp_b(pick_warp_b),
+    .pick_pair(pick_pair),
+    .pick_retire(pick_retire),
+    .pick_pc(pick_pc),
+    .pick_mask_a(pick_mask_a),
+    .pick_mask_b(pick_mask_b),
+    .compact_valid(compact_valid),
+    .compact_warp_a(compact_warp_a),
+    .compact_warp_b(compact_warp_b),
+    .compact_pair(compact_pair),
+    .compact_retire(compact_retire),
+    .compact_pc(compact_pc),
+    .compact_lane_valid(compact_lane_valid),
+    .compact_lane_src(compact_lane_src)
+  );
+
+  rcu_issue_stage #(
+    .HALF(HALF)
+  ) u_issue (
+    .clk(clk),
+    .reset(reset),
+    .compact_valid(compact_valid),
+    .compact_warp_a(compact_warp_a),
+    .compact_warp_b(compact_warp_b),
+    .compact_pair(compact_pair),
+    .compact_retire(compact_retire),
+    .compact_pc(compact_pc),
+    .compact_lane_valid(compact_lane_valid),
+    .compact_lane_src(compact_lane_src),
+    .ig_valid(ig_valid),
+    .ig_ready(ig_ready),
+    .ig_pc(ig_pc),
+    .ig_warp_a(ig_warp_a),
+    .ig_warp_b(ig_warp_b),
+    .ig_pair(ig_pair),
+    .ig_retire(ig_retire),
+    .ig_lane_valid(ig_lane_valid),
+    .ig_lane_src(ig_lane_src),
+    .credit_return(credit_return)
+  );
+
+endmodule

@@ -82,7 +82,7 @@ The head of each warp contains:
    * - state (idle, active, retiring), refill busy
      - 2 + 1
 
-That is 255 flip-flops a warp. Every head sits behind one clock gate per warp. The synchronized core reset is ORed
+That is 244 flip-flops a warp. Every head sits behind one clock gate per warp. The synchronized core reset is ORed
 into every gate's enable, so a reset reaches warps that see no traffic.
 
 Operations
@@ -469,7 +469,7 @@ Sizes and margins
      - 4000 ps
      - 40% of ``ring_clk``
    * - head flip-flops
-     - 255 per warp, 8,160 at 32 warps
+     - 244 per warp, 7,808 at 32 warps
      - field table above
    * - macro area
      - 5,061 um2

@@ -210,7 +210,8 @@ Reconvergence test
 
 Retirement
   When an operation leaves the warp active with no split entry and no reconvergence entry, the warp becomes retiring
-  and sends exactly one group with ``igh_retire`` set. A new LAUNCH is accepted once that group has been sent.
+  and sends exactly one group with ``igh_retire`` set. A new LAUNCH is accepted once that group has been
+  picked for issue. The new groups still leave after the retire group, since the output stage keeps their order.
 
 Errors and malformed input
 --------------------------
@@ -369,7 +370,9 @@ A warp is eligible when it is active with a valid top that has not been issued s
 its retire group not yet sent. The pick takes the eligible warp that became eligible first (ties to the lower number).
 When pairing is enabled (ring register CONTROL), it adds as partner the eligible warp of the same half with the same top
 PC whose thread count fits (the two counts add up to 32 or less), again the one that became eligible first. Retiring
-warps are never paired.
+warps are never paired. The PC compare and the count check for a warp are registered in a match matrix over the two
+cycles after its head changes, so a warp can join a pair only from the second cycle after its top was written. It can
+be picked alone at once, so the six-cycle latency holds.
 
 The group's lanes are mapped as follows. Warp a's threads keep their own lanes (lane i carries thread i of warp a). In a
 pair, warp b's threads fill the lanes that warp a leaves free, in ascending order of thread and of lane. Each lane's

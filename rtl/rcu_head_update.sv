@@ -38,6 +38,8 @@ module rcu_head_update #(
   input  logic                         c1_stale,
   input  logic                         c1_exit_ready,
   output logic                         c1_applied,
+  input  logic                         spill_credits_ok,
+  output logic                         spill_take,
   output logic                         spill_in_take,
   output logic                         internal_done,
 
@@ -206,7 +208,8 @@ module rcu_head_update #(
               || c1_internal && warp_arriving
               || c1_result && c1_stale
               || c1_warpsync && !c1_exit_ready
-              || c1_exit && !queue_free_two;
+              || c1_exit && !queue_free_two
+              || c1_bmov_out && !spill_credits_ok;
   assign c1_applied = c1_valid && !stall;
   assign spill_in_take = c1_applied && c1_spill;
   assign internal_done = c1_applied && c1_internal;
@@ -564,7 +567,10 @@ module rcu_head_update #(
   assign barrier_read = write_enable && c1_bmov_out;
 
   // the sequencer yields the read port on this, which needs no more than the busy flags
-  assign barrier_read_claim = c1_valid && c1_bmov_out && !warp_busy && !warp_arriving;
+  assign barrier_read_claim = c1_valid && c1_bmov_out && spill_credits_ok && !warp_busy && !warp_arriving;
+
+  // a spill-out credit goes with the barrier read, so a BMOV_OUT dropped as malformed takes none
+  assign spill_take = barrier_read;
 
   always_comb begin
     if (c1_bssy) begin

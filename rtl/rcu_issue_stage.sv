@@ -78,23 +78,33 @@ module rcu_issue_stage #(
   end
 
   // output register
-  logic [BITS-1:0] outgoing;
+  // pair and retire are control outputs, so they are reset and stay zero without a group
+  logic [BITS-1:0] selected;
+  logic [BITS-3:0] outgoing;
+  logic            group_next;
+
+  assign selected = queue_empty ? incoming : queue[read_pointer];
+  assign group_next = compact_valid | ~queue_empty;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ig_valid <= 1'b0;
+      ig_pair <= 1'b0;
+      ig_retire <= 1'b0;
     end else if (output_free) begin
-      ig_valid <= compact_valid | ~queue_empty;
+      ig_valid <= group_next;
+      ig_pair <= selected[BITS-1] & group_next;
+      ig_retire <= selected[BITS-2] & group_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_free) begin
-      outgoing <= queue_empty ? incoming : queue[read_pointer];
+      outgoing <= selected[BITS-3:0];
     end
   end
 
-  assign {ig_pair, ig_retire, ig_warp_a, ig_warp_b, ig_pc, ig_lane_valid, ig_lane_src} = outgoing;
+  assign {ig_warp_a, ig_warp_b, ig_pc, ig_lane_valid, ig_lane_src} = outgoing;
 
   // credit back to the pick one cycle after each transfer
   always_ff @(posedge clk) begin

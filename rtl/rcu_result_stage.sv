@@ -14,9 +14,7 @@ module rcu_result_stage #(
   input  logic [27:0]                  cr_next_pc,
   input  logic [27:0]                  cr_target_pc,
 
-  // spill credits and spill-in transfers
-  input  logic                         spill_credits_ok,
-  output logic                         spill_take,
+  // spill-in transfers
   input  logic                         spill_in_valid,
   input  logic [3:0]                   spill_in_warp,
   input  logic [2:0]                   spill_in_barrier,
@@ -28,7 +26,6 @@ module rcu_result_stage #(
 
   // head state
   input  logic [LOCAL_WARPS-1:0][31:0] head_top_mask,
-  input  logic [LOCAL_WARPS-1:0]       head_active,
   input  logic [LOCAL_WARPS-1:0]       head_refill_busy,
   input  logic [LOCAL_WARPS-1:0]       head_second_arriving,
 
@@ -242,7 +239,7 @@ module rcu_result_stage #(
       in_fresh <= 1'b0;
       held_valid <= 1'b0;
     end else begin
-      ready <= !held_valid_next && spill_credits_ok && queue_room;
+      ready <= !held_valid_next && queue_room;
       in_fresh <= ready;
       held_valid <= held_valid_next;
       if (ready) begin
@@ -274,11 +271,6 @@ module rcu_result_stage #(
       held_target_pc <= in_target_pc;
     end
   end
-
-  // the credit is taken one cycle after acceptance, from the input register
-  // a BMOV_OUT for a warp that is not active is dropped in C1 and takes no credit, because
-  // nothing would give it back
-  assign spill_take = in_fresh && in_valid && in_op == OP_BMOV_OUT && |(warp_decode(in_warp) & head_active);
 
   // result slot for the next cycle
   logic        next_valid;

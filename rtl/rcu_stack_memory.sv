@@ -212,7 +212,7 @@ module rcu_stack_memory #(
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
-      queue_room <= 1'b0;
+      queue_room <= 1'b1;
     end else begin
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
         if (exit_write && queue_tail == 2'(entry)) begin

@@ -285,6 +285,8 @@ The two members of a pair
   Each member returns its own result on its half's port. They are different warps, so their order is free.
 
 ``spill_in_`` against ``crh_``
+  ``spill_in_`` has a single-entry buffer, and ``spill_in_ready`` is low while it is full, so the port carries at most
+  one transfer every three cycles.
   The streaming multiprocessor must complete a warp's ``spill_in_`` transfer before it offers that warp's next control
   result. A transfer is applied before any result accepted at the same edge or later. If a result for the warp is
   accepted before the transfer, the result is applied first.

@@ -76,11 +76,14 @@ global warp number, so warps that share a program diverge differently. ``M*N`` s
 Launches and options
 ~~~~~~~~~~~~~~~~~~~~
 
-``launch warp=W mask=M pc=L at=C [cascade]`` launches global warp W (or a range ``W0-W1``) with thread mask M at the
-PC of label or number L. The LAUNCH result is offered on the warp's half's port from cycle C on, and not before the
-warp's previous launch has retired or was cut by a core reset. A launch whose cycle falls inside a core reset is
+``launch warp=W mask=M pc=L at=C [cascade] [early]`` launches global warp W (or a range ``W0-W1``) with thread mask M
+at the PC of label or number L. The LAUNCH result is offered on the warp's half's port from cycle C on, and not before
+the warp's previous launch has retired or was cut by a core reset. A launch whose cycle falls inside a core reset is
 offered during the reset, so it must be accepted at the first edge at which the port may accept. ``cascade`` marks the
-warp whose result-to-group latency the testbench reports as the exit cascade figure.
+warp whose result-to-group latency the testbench reports as the exit cascade figure. With ``early`` the front end runs
+the first path as soon as the LAUNCH is accepted, so the path's first result follows the LAUNCH on the next cycle and
+sees the launched mask. The launch group is still checked, but its path is not run again. It must be issued before
+that result changes the top, so an early launch is placed where no other warp of its half is eligible.
 
 .. list-table::
    :header-rows: 1
@@ -103,10 +106,12 @@ warp whose result-to-group latency the testbench reports as the exit cascade fig
      - from ``clk`` cycle C on, the duty of that ready changes
    * - ``reset core|ring at=C length=N phase=PS``
      - the domain's reset is asserted PS picoseconds after rising edge C of its own clock, for N of its cycles
-   * - ``inject PORT at=C [active] warp=W op=O barrier=B mask=M next=P target=P status=S``
+   * - ``inject PORT at=C [active|retiring] warp=W op=O barrier=B mask=M next=P target=P status=S``
      - a raw result on ``cr0``, ``cr1`` or ``spill_in`` (which uses warp, barrier and mask), offered from cycle C, and
-       with ``active`` only once warp W of that port has been launched and not retired. S is the STATUS error bits
-       that it sets, which is always 2 (malformed)
+       with ``active`` only once warp W of that port has been launched and not retired. With ``retiring`` it is a
+       LAUNCH, offered once the result after which warp W retires has been accepted and before the retire group is
+       taken, so it follows that result on the port. S is the STATUS error bits that it sets, which is always 2
+       (malformed)
    * - ``ring read|write addr=A [data=D] [node=N] at=C [end] [expect=V] [compare=K]``
      - a ring frame sent at ``ring_clk`` cycle C, or with ``end`` C cycles after the last launch has retired or was
        cut, and the returned data word must equal V in the bits of K
@@ -204,7 +209,7 @@ Launches
    * - word
      - bits
    * - 0
-     - [63:32] cycle, [8] cascade, [4:0] global warp
+     - [63:32] cycle, [9] early, [8] cascade, [4:0] global warp
    * - 1
      - [59:32] start PC, [31:0] mask
    * - 2
@@ -278,8 +283,8 @@ Injections
    * - word
      - bits
    * - 0
-     - [63:32] cycle, [24] only while the warp is active, [18:16] STATUS bits set, [1:0] port (0 ``cr0``, 1 ``cr1``,
-       2 ``spill_in``)
+     - [63:32] cycle, [25] behind the retiring result, [24] only while the warp is active, [18:16] STATUS bits set,
+       [1:0] port (0 ``cr0``, 1 ``cr1``, 2 ``spill_in``)
    * - 1
      - [63:60] op, [58:56] barrier, [52:48] warp (local on ``crh_``, global on ``spill_in_``), [31:0] mask
    * - 2
@@ -346,31 +351,44 @@ Each run is one image, selected with ``+test=NAME``.
      - An if/else burst of twelve warps in half 0 inside an outer region, so that every reconvergence refills from
        memory. Also early reconvergence with BREAK, a spin lock with YIELD, a BREAK that empties the pending mask
        followed by a divergent BRA of the running path, YIELD with a second path that is no sibling and with none,
-       three nested levels with EXIT, uniform branches and a BSYNC with no point.
+       three nested levels with EXIT, uniform branches and a BSYNC with no point. Two early launches in an idle
+       half 1 send a BRA of no thread and an EXIT of half the threads right behind their LAUNCH, and each must see
+       the launched mask.
    * - ``spill``
      - The nested case with B0 spilled, with ``spill_in_`` before the BSYNC and after it. Also BMOV_OUT followed at
        once by BSSY on the same barrier, all eight barriers spilled and restored after some threads exited, a restore
-       below the top and a restore with a mask from the program.
+       below the top and a restore with a mask from the program. A word moved in late waits in the ``spill_in_``
+       buffer while the BSYNC ahead of it refills the outer level, and must leave again unchanged on a BMOV_OUT made
+       inside the outer region, whose barrier stays valid.
    * - ``warpsync``
      - WARPSYNC of the full mask on a converged warp, after an early EXIT and after a LAUNCH of threads 0 to 15.
        A first subset on b5 while the other path runs a region on b1 before its own WARPSYNC. Three subsets, a
-       subset whose partner exits, a mask of part of the warp, and WARPSYNC inside a BSSY region.
+       subset whose partner exits, a mask of part of the warp, and WARPSYNC inside a BSSY region. Threads that
+       break out of b0 and still arrive at its BSYNC wait with no point to release them, so a WARPSYNC of the whole
+       warp is a first subset with no other path and no point below it. The warp must stay active until a late BMOV
+       of the running threads into the WARPSYNC's barrier lets it pass.
    * - ``exits``
      - Every thread exits inside two nested regions and the warp is launched again. Threads wait at an outer BSYNC
        while the rest exit inside two nested regions (the exit cascade). An EXIT that reconverges while part of its
-       path lives on, EXIT of part of a path and of no thread, and repeated launches of one warp.
+       path lives on, EXIT of part of a path and of no thread, and repeated launches of warps in both halves.
    * - ``pairs``
      - Every warp of half 0 has at most 16 threads and all run one uniform program, so every group can be a pair.
        In half 1, 17-thread and 15-thread warps leave only some pairs fitting. Each pass runs two inner regions
-       without divergence inside an outer region.
+       without divergence inside an outer region. A second pass has a 32-thread warp in each half among small ones,
+       and in half 1 a single 15-thread warp that is the only partner the 17-thread warps fit. A third pass lets
+       every warp split its own way. Last, both ready inputs are held low until groups of other warps fill each
+       half's output and later tops must wait. Warp 20 waits at the PC from which warp 30 was just issued, and warp
+       30's next top must not join it. Warps 1 and 28 wait at PC 0 beside a 32-thread warp at another PC, which
+       must not join them either.
    * - ``overflow``
      - 40 nested BSSY with the barrier spilled at each level, so seven levels are dropped with the overflow bit, and
        32 one-thread paths (30 split entries in memory). STATUS is read at the end.
    * - ``malformed``
      - Mask bits outside the path on BRA, BREAK and EXIT, a WARPSYNC whose path lies outside its mask, and dropped
-       results: reserved codes, operations for idle warps, LAUNCH of an active warp, LAUNCH with no thread and
-       ``spill_in_`` for an idle warp. STATUS is read, cleared through CONTROL and read again, and ID, CONTROL, an
-       unused address and a frame for another node are checked.
+       results: reserved codes, operations for idle warps, LAUNCH of an active warp, LAUNCH with no thread, LAUNCH
+       right behind the EXIT that retires the warp (before its retire group is picked) and ``spill_in_`` for an idle
+       warp. STATUS is read, cleared through CONTROL and read again, and ID, CONTROL, an unused address and a frame
+       for another node are checked.
    * - ``backpressure``
      - ``ig0_ready`` and ``ig1_ready`` at partial duty with windows held low, and ``spill_out_ready`` held low for
        400 cycles while every warp sends a stream of BMOV_OUT. Pairing is off.
@@ -459,5 +477,6 @@ The model gives these counts for the workload run (9,429 groups, 13,011 results 
 No operation in any run makes more than one access to the split stack or to the reconvergence stack. The wait and
 exit file takes at most two writes from one input (an EXIT that reconverges, in ``exits`` and ``warpsync``), which the
 four-entry write queue covers. It takes at most three reads (a WARPSYNC's exit row and then a refill's exit and wait
-rows), issued in different cycles. The highest rates on the two-port files are in ``pairs``, 0.77 reads and 0.41
-writes of the wait and exit file per input, below one access per port per cycle.
+rows), issued in different cycles. The highest rates on the two-port files are 0.65 reads of the barrier file and
+0.64 reads of the wait and exit file per input in ``backpressure``, and 0.77 writes of the wait and exit file per input
+in ``exits``, all below one access per port per cycle.

@@ -62,8 +62,10 @@ def check_injections(program):
         op = injection["op"]
         if op >= 9 or injection["warp"] >= NUM_WARPS // 2:
             continue
-        if op == 0 and (injection["active"] or not injection["mask"]):
-            if injection["active"] and warp not in launched:
+        if injection["retiring"] and (op != 0 or injection["active"] or injection["port"] == 2):
+            raise ModelError(f"line {line}: only a LAUNCH on cr0 or cr1 can wait for a retirement")
+        if op == 0 and (injection["active"] or injection["retiring"] or not injection["mask"]):
+            if (injection["active"] or injection["retiring"]) and warp not in launched:
                 raise ModelError(f"line {line}: injection waits for warp {warp}, which is never launched")
             continue
         if op != 0 and warp not in launched and not injection["active"]:
@@ -129,7 +131,7 @@ def build_image(program, runs):
     spill_offset = group_offset + sum(map(len, group_lists))
     words = []
     for launch, group_list, spill_list in zip(program.launches, group_lists, spill_lists):
-        words += [launch.at << 32 | int(launch.cascade) << 8 | launch.warp,
+        words += [launch.at << 32 | int(launch.early) << 9 | int(launch.cascade) << 8 | launch.warp,
                   launch.pc << 32 | launch.mask,
                   group_offset << 32 | len(group_list),
                   spill_offset << 32 | len(spill_list)]
@@ -178,7 +180,8 @@ def build_image(program, runs):
 
     words = []
     for injection in program.injections:
-        words += [injection["at"] << 32 | int(injection["active"]) << 24 | 2 << 16 | injection["port"],
+        words += [injection["at"] << 32 | int(injection["retiring"]) << 25 | int(injection["active"]) << 24
+                  | 2 << 16 | injection["port"],
                   injection["op"] << 60 | injection["barrier"] << 56 | injection["warp"] << 48 | injection["mask"],
                   (injection["target"] & 0xFFF_FFFF) << 32 | (injection["next"] & 0xFFF_FFFF)]
     image.section(9, words, len(program.injections))

@@ -57,6 +57,7 @@ class Launch:
     pc: int
     at: int
     cascade: bool
+    early: bool = False
 
 
 @dataclass
@@ -289,7 +290,7 @@ def parse_launch(program, arguments, line):
     pc = resolve(program, fields["pc"], line)
     for warp in warps:
         program.launches.append(Launch(warp, number(fields["mask"]) & 0xFFFF_FFFF, pc,
-                                       number(fields.get("at", "0")), "cascade" in flags))
+                                       number(fields.get("at", "0")), "cascade" in flags, "early" in flags))
 
 
 def parse_injection(program, arguments, line):
@@ -301,6 +302,7 @@ def parse_injection(program, arguments, line):
         "port": INJECT_PORTS[port],
         "at": number(fields.get("at", "0")),
         "active": "active" in flags,
+        "retiring": "retiring" in flags,
         "warp": number(fields.get("warp", "0")),
         "op": number(fields.get("op", "0")),
         "barrier": number(fields.get("barrier", "0")),

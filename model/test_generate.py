@@ -22,7 +22,9 @@ PROGRAM = """
             bsync b6
     join:   exit all
     launch warp=17 mask=0x00ffff00 pc=start at=3 cascade
+    launch warp=17 mask=0x0000000f pc=join at=4 early
     inject cr1 at=9 warp=2 op=11 barrier=1 mask=0x5 next=0x7 target=0x9 status=2
+    inject cr1 at=12 retiring warp=1 op=0 mask=0x3 next=0x126 status=2
     ring read addr=status at=20 end expect=status
 """
 
@@ -53,9 +55,10 @@ class ImageLayout(unittest.TestCase):
 
     def test_launch_and_groups(self):
         offset, count = section(self.words, 3)
-        self.assertEqual(count, 1)
+        self.assertEqual(count, 2)
         record = self.words[offset:offset + 4]
         self.assertEqual(record[0], 3 << 32 | 1 << 8 | 17)
+        self.assertEqual(self.words[offset + 4], 4 << 32 | 1 << 9 | 17)
         self.assertEqual(record[1], 0x120 << 32 | 0x00FF_FF00)
         groups = self.words[record[2] >> 32:(record[2] >> 32) + (record[2] & 0xFFFF_FFFF)]
         # half rotated by 17 is 0xfffe0001: 7 threads take the branch, 9 fall through and run first, and the late
@@ -88,6 +91,7 @@ class ImageLayout(unittest.TestCase):
         offset, count = section(self.words, 9)
         self.assertEqual(self.words[offset:offset + 3], [9 << 32 | 2 << 16 | 1, 11 << 60 | 1 << 56 | 2 << 48 | 5,
                                                          9 << 32 | 7])
+        self.assertEqual(self.words[offset + 3:offset + 6], [12 << 32 | 1 << 25 | 2 << 16 | 1, 1 << 48 | 3, 0x126])
         offset, count = section(self.words, 10)
         # junk on a partial path and the injection both set malformed, from two warps
         self.assertEqual(self.words[offset:offset + 2], [20 << 32 | 0x0101 << 16, 1 << 32 | 0x8002 << 16 | 0x8007])
@@ -105,6 +109,16 @@ class Refusals(unittest.TestCase):
             launch warp=0 mask=0xffffffff pc=start
         """)
         with self.assertRaisesRegex(ModelError, "hang"):
+            run_program(program)
+
+    def test_only_a_launch_waits_for_a_retirement(self):
+        program = parse("""
+            org 0x10
+            start: exit all
+            launch warp=3 mask=0x1 pc=start
+            inject cr0 at=5 retiring warp=3 op=1 mask=0x1 status=2
+        """)
+        with self.assertRaisesRegex(ModelError, "retirement"):
             run_program(program)
 
     def test_injection_that_would_apply_is_refused(self):

@@ -286,6 +286,22 @@ class ReviewCases(unittest.TestCase):
         self.assertEqual(len(steps), 2)
         self.assertEqual(head(warp), [(0x40, 0xFFFF_0000)])
 
+    def test_first_subset_with_no_other_path(self):
+        # threads 0 to 15 break out of b0 and arrive at it anyway, so they wait with no point to release them
+        warp = launched(FULL)
+        warp.apply(Result(BSSY, barrier=0, target_pc=0x40))
+        warp.apply(Result(BRA, mask=0x0000_FFFF, target_pc=0x20, next_pc=0x11))
+        warp.apply(Result(BREAK, barrier=0, mask=0x0000_FFFF))
+        warp.apply(Result(BSYNC, barrier=0, next_pc=0x21))
+        warp.apply(Result(BSYNC, barrier=0, next_pc=0x12))
+        self.assertEqual(head(warp), [(0x40, 0xFFFF_0000)])
+        self.assertEqual((warp.recon, warp.wait), ([], 0x0000_FFFF))
+        warp.apply(Result(WARPSYNC, barrier=1, mask=FULL, next_pc=0x41))
+        self.assertEqual((head(warp), warp.state, warp.pending), ([], "active", 0x0000_FFFF))
+        steps = warp.apply(Result(BMOV_IN, barrier=1, mask=0xFFFF_0000))
+        self.assertEqual(len(steps), 2)
+        self.assertEqual(head(warp), [(0x41, 0xFFFF_0000)])
+
 
 class Errors(unittest.TestCase):
     def test_reconvergence_overflow_drops_the_old_top(self):

@@ -189,6 +189,7 @@ module rcu_tb;
   int launch_warp [];
   longint launch_cycle [];
   bit launch_cascade [];
+  bit launch_early [];
   logic [27:0] launch_pc [];
   logic [31:0] launch_mask [];
   int launch_group_next [];
@@ -206,6 +207,8 @@ module rcu_tb;
   int warp_launch [WARPS];
   bit warp_offered [WARPS];
   bit path_open [WARPS];
+  bit early_group [WARPS];
+  bit retire_next [WARPS];
   bit group_due [WARPS];
   longint due_edge [WARPS];
   bit due_held [WARPS];
@@ -390,6 +393,7 @@ module rcu_tb;
     launch_warp = new[launch_count];
     launch_cycle = new[launch_count];
     launch_cascade = new[launch_count];
+    launch_early = new[launch_count];
     launch_pc = new[launch_count];
     launch_mask = new[launch_count];
     launch_group_next = new[launch_count];
@@ -405,6 +409,7 @@ module rcu_tb;
       record = launch_at + 4 * i;
       launch_warp[i] = int'(image[record][4:0]);
       launch_cascade[i] = image[record][8];
+      launch_early[i] = image[record][9];
       launch_cycle[i] = longint'(image[record][63:32]);
       launch_pc[i] = image[record + 1][59:32];
       launch_mask[i] = image[record + 1][31:0];
@@ -654,8 +659,9 @@ module rcu_tb;
     int warp;
     record = injection_at + 3 * index;
     if (injection_done[index] || int'(image[record][1:0]) != port || longint'(image[record][63:32]) > cycle) return 1'b0;
-    if (!image[record][24]) return 1'b1;
+    if (!image[record][24] && !image[record][25]) return 1'b1;
     warp = port == 2 ? int'(image[record + 1][52:48]) : port * 16 + int'(image[record + 1][51:48]);
+    if (image[record][25]) return warp_launch[warp] >= 0 && retire_next[warp];
     return warp_launch[warp] >= 0 && path_open[warp];
   endfunction
 
@@ -671,8 +677,18 @@ module rcu_tb;
     due_held[warp] = 1'b1;
     timing[warp] = 1'b0;
     late_pending[warp] = 1'b0;
+    retire_next[warp] = 1'b0;
+    early_group[warp] = 1'b0;
     actions[warp].delete();
     for (int i = 0; i < program_count; i++) visits[warp * program_count + i] = 0;
+
+    // an early launch runs its first path now, so that the path's results follow the LAUNCH at once
+    if (launch_early[record]) begin
+      early_group[warp] = 1'b1;
+      path_open[warp] = 1'b1;
+      group_due[warp] = 1'b0;
+      execute_path(warp, launch_pc[record], launch_mask[record], cycle);
+    end
   endtask
 
   task automatic end_warp(int warp, int state);
@@ -685,12 +701,15 @@ module rcu_tb;
     group_due[warp] = 1'b0;
     timing[warp] = 1'b0;
     late_pending[warp] = 1'b0;
+    retire_next[warp] = 1'b0;
+    early_group[warp] = 1'b0;
     actions[warp].delete();
   endtask
 
   task automatic take_result(int port);
     int warp;
     int slot;
+    int record;
     action_t action;
     case (cr_offer_kind[port])
       OFFER_LAUNCH: start_warp(cr_offer_index[port], edge_count);
@@ -704,6 +723,8 @@ module rcu_tb;
           spill_outstanding++;
         end
         if (action.ends_path) begin
+          record = warp_launch[warp];
+          retire_next[warp] = launch_group_next[record] < launch_group_end[record] && image[launch_group_next[record]][63];
           path_open[warp] = 1'b0;
           group_due[warp] = 1'b1;
           due_edge[warp] = edge_count;
@@ -763,7 +784,7 @@ module rcu_tb;
       fail($sformatf("%s: warp is not launched", where));
       return;
     end
-    if (path_open[warp_a]) begin
+    if (path_open[warp_a] && !early_group[warp_a]) begin
       fail($sformatf("%s: the warp's path has not ended", where));
       return;
     end
@@ -817,7 +838,7 @@ module rcu_tb;
         fail($sformatf("%s: partner %0d is not launched", where, warp_b));
         return;
       end
-      if (path_open[warp_b]) begin
+      if (path_open[warp_b] && !early_group[warp_b]) begin
         fail($sformatf("%s: partner %0d's path has not ended", where, warp_b));
         return;
       end
@@ -848,15 +869,24 @@ module rcu_tb;
                      expect_a[31:0], expect_b[31:0], ig_lane_src[port] == lane_src ? "equal" : "differ"));
     end
 
+    // the path of an early launch's first group has already run
     launch_group_next[record_a]++;
-    group_due[warp_a] = 1'b0;
-    path_open[warp_a] = 1'b1;
-    execute_path(warp_a, ig_pc[port], expect_a[31:0], edge_count + longint'(draw(0, latency_min, latency_max)));
+    if (early_group[warp_a]) begin
+      early_group[warp_a] = 1'b0;
+    end else begin
+      group_due[warp_a] = 1'b0;
+      path_open[warp_a] = 1'b1;
+      execute_path(warp_a, ig_pc[port], expect_a[31:0], edge_count + longint'(draw(0, latency_min, latency_max)));
+    end
     if (ig_pair[port]) begin
       launch_group_next[record_b]++;
-      group_due[warp_b] = 1'b0;
-      path_open[warp_b] = 1'b1;
-      execute_path(warp_b, ig_pc[port], expect_b[31:0], edge_count + longint'(draw(0, latency_min, latency_max)));
+      if (early_group[warp_b]) begin
+        early_group[warp_b] = 1'b0;
+      end else begin
+        group_due[warp_b] = 1'b0;
+        path_open[warp_b] = 1'b1;
+        execute_path(warp_b, ig_pc[port], expect_b[31:0], edge_count + longint'(draw(0, latency_min, latency_max)));
+      end
     end
   endtask
 
@@ -1093,7 +1123,7 @@ module rcu_tb;
     members[0] = int'(ig_warp_a[port]);
     members[1] = ig_pair[port] ? int'(ig_warp_b[port]) : -1;
     for (int i = 0; i < 2; i++) begin
-      if (members[i] >= 0 && timing[members[i]] && warp_launch[members[i]] >= 0) begin
+      if (members[i] >= 0 && timing[members[i]] && warp_launch[members[i]] >= 0 && !early_group[members[i]]) begin
         latency = edge_count - 1 - timing_from[members[i]] - timing_blocked[members[i]];
         if (latency > latency_max_seen) latency_max_seen = latency;
         latency_count++;
@@ -1241,6 +1271,8 @@ module rcu_tb;
       warp_launch[warp] = -1;
       warp_offered[warp] = 1'b0;
       path_open[warp] = 1'b0;
+      early_group[warp] = 1'b0;
+      retire_next[warp] = 1'b0;
       group_due[warp] = 1'b0;
       due_edge[warp] = 0;
       due_held[warp] = 1'b0;

@@ -232,7 +232,7 @@ first warp that erred) and the result is handled as below.
      - result dropped, malformed bit
    * - operation for a warp that is not active, other than LAUNCH
      - result dropped, malformed bit
-   * - LAUNCH of an active warp, of a retiring warp whose retire group is not sent, or with an empty mask
+   * - LAUNCH of an active warp, of a retiring warp whose retire group has not been picked, or with an empty mask
      - result dropped, malformed bit
    * - mask bits outside T (BRA, BREAK, EXIT), or T outside m (WARPSYNC)
      - the bits outside T are ignored (for WARPSYNC, T is added to m), malformed bit
@@ -353,9 +353,12 @@ Throughput
 
 Each port can carry one transfer every cycle, sustained, for any NUM_WARPS from 24 to 32. ``crh_ready`` is low only in
 reset, while C1 holds a result for a warp whose refill is busy, while an internal reconvergence test or a BMOV in takes
-C1, for the second C1 cycle of a WARPSYNC, and while the spill-out credits or the wait and exit write queue run short.
+C1, for the second C1 cycle of a WARPSYNC, for one cycle when a BRA or EXIT follows a result that changed the same
+warp's top in the cycle before (its thread counts, taken in C0, are then stale), and while the spill-out credits or
+the wait and exit write queue run short.
 Note that a stream of BMOV_OUT is bounded by the spill-out credits, not by the port. Each half issues a group in every cycle
-in which it has an eligible warp and ``igh_ready`` is high.
+in which it has an eligible warp and ``igh_ready`` is high. Behind a low ``igh_ready`` the output stage holds up to
+five picked groups (the output register and four queue entries), and the pick stops only when all five are taken.
 
 A paired group returns two results, one for each member, on its half's port. In a closed loop where a fraction p of the
 groups are pairs, the group rate is therefore 2/(1+p) per cycle while the thread rate rises. The testbench measures both

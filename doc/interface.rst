@@ -247,7 +247,7 @@ register and passed on unchanged. In a read frame, the data word is replaced by 
      - CONTROL
      - read and write
      - 16'h0001
-     - bit 0 pairing enabled; bit 1 clear errors (while set, the status error bits are held clear); other bits read
+     - bit 0 pairing enabled; bit 1 clear errors (while set, the status error bits and the first erring warp are held clear); other bits read
        as zero
    * - 8'h01
      - STATUS

@@ -14,7 +14,8 @@ The ports, registers and every ordering rule at the ports are given in the inter
 Warps and halves
 ----------------
 
-The unit holds ``NUM_WARPS`` warps (even, 24 to 32, built at the value in ``design.json``). They are split into two
+The unit holds ``NUM_WARPS`` warps (even, 24 to 32). It is built with 24, the value in the range whose synthesized
+cell count lies nearest the planned size. They are split into two
 halves. Half h owns the local warps 0 to NUM_WARPS/2-1, whose global number is {h, local}. Half h receives control
 results on port ``crh_`` and issues groups on port ``igh_``. The halves share only the register ring and the barrier
 spill port, and each half has its own eight macros, so the halves never contend.
@@ -240,7 +241,8 @@ first warp that erred) and the result is handled as below.
      - the barrier is overwritten, barrier bit
    * - reconvergence top with an invalid (spilled) barrier
      - no error; the point waits until BMOV restores the barrier
-   * - ``spill_in_`` warp at or beyond NUM_WARPS, or for a warp that is not active (idle or retiring)
+   * - ``spill_in_`` warp whose local number is at or beyond NUM_WARPS/2, or a warp that is not active (idle or
+       retiring)
      - transfer dropped, malformed bit
 
 Memories
@@ -306,8 +308,12 @@ barrier uses the same sequence without the stack read. Refilling the split secon
 stack, written through the same port two cycles after C1.
 
 Without contention a reconvergence refill ends five cycles after C1 (stack read, barrier and exit reads, wait read,
-write). A result for a warp whose refill is busy waits in C0. That cannot happen when the front end takes at least four
-cycles from issue to result, since the reconverged path itself leaves six cycles after its result.
+write). A result for a warp whose refill is busy waits in C0. After a reconvergence that cannot happen when the front
+end takes at least four cycles from issue to result, since the reconverged path itself leaves six cycles after its
+result. It does happen to a result right behind a BMOV in onto the top's barrier on the same path (typically the BSYNC
+that the BMOV prepares), which waits for the masks to load, and the results behind it in the skid buffer wait too.
+Refills of several warps queue on the half's one sequencer. Both cases take the result-to-group latency beyond eight
+cycles and are listed as open.
 
 Pipeline and latency
 --------------------

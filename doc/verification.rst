@@ -93,11 +93,15 @@ that result changes the top, so an early launch is placed where no other warp of
    * - ``option pairing on|off``
      - pairing at the start (CONTROL bit 0), written through the ring before the first launch
    * - ``option latency MIN MAX``
-     - front-end latency in ``clk`` cycles from a group's transfer to its first result, drawn uniformly
+     - front-end latency L in ``clk`` cycles, drawn uniformly for each path (default 4 to 8). The first result of
+       the path can be taken at the earliest L edges after the edge that took its group
    * - ``option ready PORT PERMILLE``
      - chance per cycle that the ready of ``ig0``, ``ig1`` or ``spill_out`` is high (default 1000)
    * - ``option seed N``
      - seed of the testbench's random draws
+   * - ``option warps N``
+     - the ``NUM_WARPS`` that the unit is built with (even, 24 to 32, default 24). Launches name warps of the unit,
+       and an injection for any other local warp is expected to be dropped
    * - ``option watchdog CYCLES``
      - ``clk`` cycles after which the run fails
    * - ``option workload``
@@ -343,10 +347,11 @@ Each run is one image, selected with ``+test=NAME``.
    * - run
      - what it covers
    * - ``workload``
-     - All 32 warps in a loop of if/else, inner regions without divergence inside an outer region, a second
+     - All 24 warps in a loop of if/else, inner regions without divergence inside an outer region, a second
        divergence inside a nested region, a spilled outer barrier around an inner region that reuses it, and EXITs.
-       Warps of 8 to 16 threads share PCs so that pairs form. Pairing is on, and it gives the throughput figures and
-       the activity for power.
+       Warps of 8 to 16 threads run the same program with pairing on. Each warp diverges its own way and
+       ``igh_ready`` stays high, so pairs seldom form. The run gives the throughput figures and the activity for
+       power.
    * - ``branches``
      - An if/else burst of twelve warps in half 0 inside an outer region, so that every reconvergence refills from
        memory. Also early reconvergence with BREAK, a spin lock with YIELD, a BREAK that empties the pending mask
@@ -377,24 +382,29 @@ Each run is one image, selected with ``+test=NAME``.
        without divergence inside an outer region. A second pass has a 32-thread warp in each half among small ones,
        and in half 1 a single 15-thread warp that is the only partner the 17-thread warps fit. A third pass lets
        every warp split its own way. Last, both ready inputs are held low until groups of other warps fill each
-       half's output and later tops must wait. Warp 20 waits at the PC from which warp 30 was just issued, and warp
-       30's next top must not join it. Warps 1 and 28 wait at PC 0 beside a 32-thread warp at another PC, which
+       half's output and later tops must wait. Warp 20 waits at the PC from which warp 26 was just issued, and warp
+       26's next top must not join it. Launches of three more warps keep warp 26's YIELD off ``cr1_`` until warp 20
+       has waited there for some cycles. Warps 1 and 27 wait at PC 0 beside a 32-thread warp at another PC, which
        must not join them either.
    * - ``overflow``
      - 40 nested BSSY with the barrier spilled at each level, so seven levels are dropped with the overflow bit, and
        32 one-thread paths (30 split entries in memory). STATUS is read at the end.
    * - ``malformed``
-     - Mask bits outside the path on BRA, BREAK and EXIT, a WARPSYNC whose path lies outside its mask, and dropped
-       results: reserved codes, operations for idle warps, LAUNCH of an active warp, LAUNCH with no thread, LAUNCH
-       right behind the EXIT that retires the warp (before its retire group is picked) and ``spill_in_`` for an idle
-       warp. STATUS is read, cleared through CONTROL and read again, and ID, CONTROL, an unused address and a frame
-       for another node are checked.
+     - First, ``spill_in_`` transfers for local warps 12 to 15 of both halves, and then LAUNCH with threads on both
+       ``crh_`` ports for local warps 12 to 15. Each kind is alone between two STATUS reads, and the two reads are
+       separated by a clear through CONTROL. The first read must also name warp 29, the first to err. Then mask bits
+       outside the path on BRA, BREAK and EXIT, a WARPSYNC whose path lies outside its mask, and dropped results:
+       reserved codes, other operations for local warps 12 to 15, operations for idle warps, LAUNCH of an active
+       warp, LAUNCH with no thread, LAUNCH right behind the EXIT that retires the warp (before its retire group is
+       picked) and ``spill_in_`` for an idle warp. STATUS is read, cleared through CONTROL and read again, and ID,
+       CONTROL, an unused address and a frame for another node are checked.
    * - ``backpressure``
      - ``ig0_ready`` and ``ig1_ready`` at partial duty with windows held low, and ``spill_out_ready`` held low for
        400 cycles while every warp sends a stream of BMOV_OUT. Pairing is off.
    * - ``core_reset``
-     - A core reset of 20 cycles while every warp runs. Launches and a ``spill_in_`` transfer are offered during the
-       reset and must be taken in the first cycle that the ports allow. STATUS shows only that transfer.
+     - A core reset of 20 cycles while all warps but warp 27 run. Launches and a ``spill_in_`` transfer for the idle
+       warp 27 are offered during the reset and must be taken in the first cycle that the ports allow. STATUS shows
+       only that transfer.
    * - ``ring_reset``
      - A ring reset while every warp runs, with pairing written off before it. CONTROL is read in the first ring
        cycle after the reset and must show pairing on again.
@@ -443,7 +453,7 @@ measure for the launch marked ``cascade``.
 Memory accesses
 ---------------
 
-The model gives these counts for the workload run (9,429 groups, 13,011 results and 256 ``spill_in_`` transfers).
+The model gives these counts for the workload run (7,038 groups, 9,714 results and 192 ``spill_in_`` transfers).
 
 .. list-table::
    :header-rows: 1
@@ -454,25 +464,25 @@ The model gives these counts for the workload run (9,429 groups, 13,011 results 
      - reads per input
      - writes per input
    * - split stack
-     - 426
-     - 426
-     - 0.032
-     - 0.032
+     - 308
+     - 308
+     - 0.031
+     - 0.031
    * - reconvergence stack
-     - 3,294
-     - 3,294
+     - 2,460
+     - 2,460
      - 0.248
      - 0.248
    * - barrier file
-     - 3,806
-     - 3,582
+     - 2,844
+     - 2,676
      - 0.287
      - 0.270
    * - wait and exit file
-     - 7,100
-     - 5,599
+     - 5,304
+     - 4,170
      - 0.535
-     - 0.422
+     - 0.421
 
 No operation in any run makes more than one access to the split stack or to the reconvergence stack. The wait and
 exit file takes at most two writes from one input (an EXIT that reconverges, in ``exits`` and ``warpsync``), which the

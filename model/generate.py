@@ -10,7 +10,6 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 VECTORS = ROOT / "tb" / "vectors"
 
-NUM_WARPS = 32
 MAGIC = 0x5243_5556_4543_0001
 HEADER_WORDS = 16
 HOLE = 15 << 60
@@ -38,11 +37,15 @@ class Image:
 def run_program(program):
     runs = []
     for launch in program.launches:
-        if launch.warp >= 32 or (launch.warp & 15) >= NUM_WARPS // 2:
-            raise ModelError(f"launch of warp {launch.warp} beyond NUM_WARPS {NUM_WARPS}")
+        if not in_range(program, launch.warp):
+            raise ModelError(f"launch of warp {launch.warp} beyond NUM_WARPS {program.warps}")
         runs.append(run_launch(program, launch))
     check_injections(program)
     return runs
+
+
+def in_range(program, warp):
+    return warp < 32 and warp % 16 < program.warps // 2
 
 
 def check_injections(program):
@@ -53,14 +56,14 @@ def check_injections(program):
             raise ModelError(f"line {line}: every injection sets the malformed bit alone (status=2)")
         if injection["port"] == 2:
             warp = injection["warp"]
-            if warp < NUM_WARPS and warp in launched:
+            if in_range(program, warp) and warp in launched:
                 raise ModelError(f"line {line}: spill_in_ injection for a launched warp would not be dropped")
             injection["erred"] = warp
             continue
         warp = injection["port"] * 16 + injection["warp"]
         injection["erred"] = warp
         op = injection["op"]
-        if op >= 9 or injection["warp"] >= NUM_WARPS // 2:
+        if op >= 9 or injection["warp"] >= program.warps // 2:
             continue
         if injection["retiring"] and (op != 0 or injection["active"] or injection["port"] == 2):
             raise ModelError(f"line {line}: only a LAUNCH on cr0 or cr1 can wait for a retirement")
@@ -119,7 +122,7 @@ def build_image(program, runs):
         (program.latency[1] << 32) | program.latency[0],
         program.ready["ig0"] | program.ready["ig1"] << 16 | program.ready["spill_out"] << 32,
         program.watchdog,
-        NUM_WARPS,
+        program.warps,
         min(program.instructions, default=0),
         0,
     ], 8)

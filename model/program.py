@@ -9,6 +9,7 @@ ALL_THREADS = 255
 NO_JUNK = 255
 READY_PORTS = {"ig0": 0, "ig1": 1, "spill_out": 2}
 INJECT_PORTS = {"cr0": 0, "cr1": 1, "spill_in": 2}
+NUM_WARPS = 24
 RING_REGISTERS = {"control": 0, "status": 1, "id": 2}
 
 
@@ -68,6 +69,7 @@ class Program:
     tables: list = field(default_factory=list)
     table_names: dict = field(default_factory=dict)
     launches: list = field(default_factory=list)
+    warps: int = NUM_WARPS
     pairing: bool = True
     workload: bool = False
     seed: int = 1
@@ -279,6 +281,11 @@ def parse_option(program, arguments, line):
         program.watchdog = number(arguments[1])
     elif key == "workload":
         program.workload = True
+    elif key == "warps":
+        warps = number(arguments[1])
+        if warps % 2 or not 24 <= warps <= 32:
+            raise ProgramError(f"line {line}: NUM_WARPS {warps} is not even and within 24 to 32")
+        program.warps = warps
     else:
         raise ProgramError(f"line {line}: unknown option {key}")
 

@@ -1,7 +1,7 @@
 import unittest
 
 from generate import build_image, run_program
-from program import parse
+from program import ProgramError, parse
 from rcu_model import ModelError
 
 PROGRAM = """
@@ -51,7 +51,7 @@ class ImageLayout(unittest.TestCase):
         self.assertEqual(options[1], 77)
         self.assertEqual(options[2], 9 << 32 | 5)
         self.assertEqual(options[3], 1000 << 32 | 250 << 16 | 1000)
-        self.assertEqual(options[4:7], [5000, 32, 0x120])
+        self.assertEqual(options[4:7], [5000, 24, 0x120])
 
     def test_launch_and_groups(self):
         offset, count = section(self.words, 3)
@@ -119,6 +119,39 @@ class Refusals(unittest.TestCase):
             inject cr0 at=5 retiring warp=3 op=1 mask=0x1 status=2
         """)
         with self.assertRaisesRegex(ModelError, "retirement"):
+            run_program(program)
+
+    def test_warps_beyond_the_unit_are_refused(self):
+        program = parse("""
+            org 0x10
+            start: exit all
+            launch warp=12 mask=0x1 pc=start
+        """)
+        with self.assertRaisesRegex(ModelError, "beyond NUM_WARPS 24"):
+            run_program(program)
+        program = parse("""
+            option warps 26
+            org 0x10
+            start: exit all
+            launch warp=28 mask=0x1 pc=start
+            launch warp=29 mask=0x1 pc=start
+        """)
+        with self.assertRaisesRegex(ModelError, "warp 29 beyond NUM_WARPS 26"):
+            run_program(program)
+        with self.assertRaisesRegex(ProgramError, "even"):
+            parse("option warps 25")
+
+    def test_results_for_warps_beyond_the_unit_are_dropped(self):
+        program = parse("""
+            org 0x10
+            start: exit all
+            launch warp=0 mask=0x1 pc=start
+            inject cr0 at=5 warp=12 op=0 mask=0xffffffff next=0x10 status=2
+            inject spill_in at=5 warp=28 barrier=1 mask=0x1 status=2
+        """)
+        run_program(program)
+        program.warps = 32
+        with self.assertRaisesRegex(ModelError, "applied"):
             run_program(program)
 
     def test_injection_that_would_apply_is_refused(self):

@@ -1,5 +1,5 @@
 module rcu #(
-  parameter int NUM_WARPS = 32
+  parameter int NUM_WARPS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -217,6 +217,8 @@ module rcu_tb;
   longint timing_blocked [WARPS];
   bit late_pending [WARPS];
   action_t late_action [WARPS];
+  bit first_due [WARPS];
+  longint issued_cycle [WARPS];
   action_t actions [WARPS][$];
   int visits [];
 
@@ -279,6 +281,8 @@ module rcu_tb;
   longint results_total = 0;
   longint groups_total = 0;
   longint pairs_total = 0;
+  longint front_end_min = -1;
+  longint front_end_max = -1;
 
   // ring side
   longint ring_edge = 0;
@@ -679,6 +683,7 @@ module rcu_tb;
     late_pending[warp] = 1'b0;
     retire_next[warp] = 1'b0;
     early_group[warp] = 1'b0;
+    first_due[warp] = 1'b0;
     actions[warp].delete();
     for (int i = 0; i < program_count; i++) visits[warp * program_count + i] = 0;
 
@@ -703,7 +708,19 @@ module rcu_tb;
     late_pending[warp] = 1'b0;
     retire_next[warp] = 1'b0;
     early_group[warp] = 1'b0;
+    first_due[warp] = 1'b0;
     actions[warp].delete();
+  endtask
+
+  // the first result or transfer of a path, against the front-end latency drawn for it. A late transfer left over
+  // from the path before is not counted.
+  task automatic note_front_end(int warp);
+    longint latency;
+    if (!first_due[warp] || actions[warp][0].ready <= issued_cycle[warp]) return;
+    first_due[warp] = 1'b0;
+    latency = cycle - issued_cycle[warp];
+    if (front_end_min < 0 || latency < front_end_min) front_end_min = latency;
+    if (latency > front_end_max) front_end_max = latency;
   endtask
 
   task automatic take_result(int port);
@@ -716,6 +733,7 @@ module rcu_tb;
       OFFER_INJECTION: injection_done[cr_offer_index[port]] = 1'b1;
       OFFER_ACTION: begin
         warp = cr_offer_index[port];
+        note_front_end(warp);
         action = actions[warp].pop_front();
         if (action.op == OP_BMOV_OUT) begin
           slot = warp_launch[warp] * 8 + int'(action.barrier);
@@ -746,6 +764,7 @@ module rcu_tb;
       OFFER_INJECTION: injection_done[spill_offer_index] = 1'b1;
       OFFER_ACTION: begin
         warp = spill_offer_index;
+        note_front_end(warp);
         void'(actions[warp].pop_front());
         if (group_due[warp] && due_edge[warp] < edge_count) due_edge[warp] = edge_count;
         if (timing[warp] && timing_from[warp] < edge_count) begin
@@ -876,7 +895,9 @@ module rcu_tb;
     end else begin
       group_due[warp_a] = 1'b0;
       path_open[warp_a] = 1'b1;
-      execute_path(warp_a, ig_pc[port], expect_a[31:0], edge_count + longint'(draw(0, latency_min, latency_max)));
+      first_due[warp_a] = 1'b1;
+      issued_cycle[warp_a] = cycle;
+      execute_path(warp_a, ig_pc[port], expect_a[31:0], cycle + longint'(draw(0, latency_min, latency_max)));
     end
     if (ig_pair[port]) begin
       launch_group_next[record_b]++;
@@ -885,7 +906,9 @@ module rcu_tb;
       end else begin
         group_due[warp_b] = 1'b0;
         path_open[warp_b] = 1'b1;
-        execute_path(warp_b, ig_pc[port], expect_b[31:0], edge_count + longint'(draw(0, latency_min, latency_max)));
+        first_due[warp_b] = 1'b1;
+        issued_cycle[warp_b] = cycle;
+        execute_path(warp_b, ig_pc[port], expect_b[31:0], cycle + longint'(draw(0, latency_min, latency_max)));
       end
     end
   endtask
@@ -1147,6 +1170,8 @@ module rcu_tb;
   task automatic print_figures();
     $display("%0d results, %0d groups of which %0d pairs", results_total, groups_total, pairs_total);
     $display("FIGURE cycles %0d", cycle);
+    $display("front end: first result of a path %0d to %0d cycles after its group, drawn from %0d to %0d", front_end_min,
+             front_end_max, latency_min, latency_max);
     if (workload) begin
       if (offered_cycles == 0 || eligible_cycles == 0 || window_cycles == 0) begin
         fail($sformatf("workload window too short (%0d cycles, %0d offered, %0d eligible)", window_cycles, offered_cycles,
@@ -1281,6 +1306,8 @@ module rcu_tb;
       timing_blocked[warp] = 0;
       late_pending[warp] = 1'b0;
       late_action[warp] = '0;
+      first_due[warp] = 1'b0;
+      issued_cycle[warp] = 0;
     end
     void'($value$plusargs("period_ns=%f", period_ns));
     if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME given");

@@ -1,0 +1,107 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD := $(ROOT)/build/flow
+RUN := cd $(ROOT) &&
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_BUILD := build/flow
+export TMPDIR := /tmp
+PYTHON_EXE ?= python3
+OPENROAD := openroad -no_init -no_splash -threads 8 -exit
+YOSYS := yosys
+
+RTL_FILES := $(shell cd $(ROOT) && $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+export CLOCK_PERIOD := $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\).*/\1/p' $(ROOT)/constraints/clocks_func.sdc)
+export TOP_PARAMS ?=
+
+SDC_FILES := $(wildcard $(ROOT)/constraints/*.sdc) /opt/signoff/sdc.tcl
+SETUP := $(ROOT)/flow/settings/common.tcl $(ROOT)/flow/platform.tcl $(ROOT)/flow/open.tcl
+STAGE_INPUTS := $(SETUP) $(SDC_FILES)
+REPORTED := $(STAGE_INPUTS) $(ROOT)/flow/report.tcl
+
+.PHONY: all synth floorplan grid global_place place cts route check check-fails congestion early image clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+grid: $(BUILD)/grid.odb
+global_place: $(BUILD)/global_place.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+
+# A stage reruns when the content of its inputs changes: each stamp holds their hashes and is rewritten only
+# when they differ, so its date moves only then.
+define stamp
+	@mkdir -p $(BUILD)
+	@{ sha256sum $(1); echo '$(2)'; } | sed 's# $(ROOT)/# #' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define stage
+	@echo "flow: $(1)"
+	@$(RUN) $(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
+endef
+
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(addprefix $(ROOT)/,$(RTL_FILES) design.json flow/synth.tcl flow/settings/common.tcl flow/settings/synth.tcl flow/platform.tcl),$(CLOCK_PERIOD) $(TOP_PARAMS))
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(call stage,synth,$(YOSYS) -c flow/synth.tcl)
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
+	$(call stamp,$< $(ROOT)/flow/floorplan.tcl $(ROOT)/flow/settings/floorplan.tcl $(ROOT)/flow/scan_replace.tcl $(STAGE_INPUTS))
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/grid.stamp: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$< $(ROOT)/flow/grid.tcl $(ROOT)/flow/settings/grid.tcl $(STAGE_INPUTS))
+$(BUILD)/grid.odb: $(BUILD)/grid.stamp
+	$(call stage,grid,$(OPENROAD) flow/grid.tcl)
+
+$(BUILD)/global_place.stamp: $(BUILD)/grid.odb FORCE
+	$(call stamp,$< $(ROOT)/flow/global_place.tcl $(ROOT)/flow/settings/global_place.tcl $(ROOT)/flow/scan_stitch.tcl $(REPORTED))
+$(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
+	$(call stage,global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/place.stamp: $(BUILD)/global_place.odb FORCE
+	$(call stamp,$< $(ROOT)/flow/place.tcl $(ROOT)/flow/settings/place.tcl $(REPORTED))
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(call stage,place,$(OPENROAD) flow/place.tcl)
+
+$(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
+	$(call stamp,$< $(ROOT)/flow/cts.tcl $(ROOT)/flow/settings/cts.tcl $(REPORTED))
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< $(ROOT)/flow/route.tcl $(REPORTED))
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(call stage,route,$(OPENROAD) flow/route.tcl)
+
+# floorplan and scan targets on the placed design (CHECKED=global_place for the globally placed one)
+CHECKED ?= place
+check: $(BUILD)/$(CHECKED).odb
+	$(RUN) openroad -python -no_init -no_splash -exit checks/floorplan_check.py $(FLOW_BUILD)/$(CHECKED).odb
+
+# The same check must fail on a placed design with a floorplan fault planted in it.
+check-fails: $(BUILD)/place.odb
+	$(RUN) $(OPENROAD) tests/cases/floorplan_faults.tcl > $(FLOW_BUILD)/faults.log 2>&1
+	@$(RUN) if openroad -python -no_init -no_splash -exit checks/floorplan_check.py $(FLOW_BUILD)/faults.odb; then \
+		echo "check-fails: the check passed a design with planted faults"; exit 1; \
+	else echo "check-fails: the check failed on the planted faults, as it must"; fi
+
+# global routing of the placed design, for its overflow only
+congestion: $(BUILD)/place.odb
+	$(call stage,congestion,$(OPENROAD) flow/congestion.tcl)
+	@grep -A12 "Final congestion report" $(BUILD)/congestion.log
+
+early: $(BUILD)/place.odb
+	$(RUN) signoff run signoff/rcu.toml --early $(FLOW_BUILD)/place.odb
+
+image: $(BUILD)/place.odb
+	$(RUN) xvfb-run -a openroad -no_init -no_splash -gui flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,118 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set repo_dir [file dirname $flow_dir]
+foreach settings [lsort [glob [file join $flow_dir settings *.tcl]]] {
+    source $settings
+}
+source $flow_dir/platform.tcl
+set out $::env(FLOW_BUILD)
+set_thread_count $threads
+
+proc read_views {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+}
+
+# cell Liberty first, so that the session keeps the kit's ps and fF
+proc read_timing {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set kit_corner [dict get $::corner_names $corner]
+        foreach lib [concat [cell_libs $kit_corner $::cell_vts] $::macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# A constraint that matches nothing stops the flow.
+proc read_constraints {} {
+    set ::scan_en_free 1
+    utl::teeStringBegin
+    read_sdc [file join $::repo_dir constraints rcu_func.sdc]
+    foreach line [split [utl::teeStringEnd] "\n"] {
+        if {[regexp {^\[WARNING STA-[0-9]+\] .* not found} $line]} {
+            error "constraints: $line"
+        }
+    }
+    source $::rc_script
+
+    # scan_en changes only between shift and capture, and sign-off times it at the shift clock, so the flow
+    # leaves it free for hold repair on the shift paths but does not hold its setup to the functional clock.
+    set_false_path -setup -from [get_ports scan_en]
+
+    # M8 and M9 carry only the supply mesh, and the kit gives them no resistance, which the drop analysis needs.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# An unconstrained endpoint stops the flow. check_setup counts the reset synchronisers' first stages as
+# unconstrained, since their only timing is the set_max_delay from the reset pins, so those are let through.
+proc check_constraints {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    set report [utl::teeStringEnd]
+    set problems {}
+    foreach line [split $report "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string match "Warning: There are *" $line] || [reset_pin_load $line]} continue
+        lappend problems $line
+    }
+    if {[llength $problems]} {
+        error "constraints: check_setup reports [join $problems {, }]"
+    }
+}
+
+proc reset_pin_load {pin} {
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [string last / $pin]-1]]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] in {rst_n ring_rst_n}}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc open_stage {name} {
+    read_db [file join $::out $name.odb]
+    read_timing {slow fast}
+    read_constraints
+    set_dont_use $::impl_dont_use
+
+    # A fanout limit for the flow alone makes repair build trees for scan_en, the resets and the selects.
+    set_max_fanout $::max_fanout [current_design]
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Cells added by repair need their supply pins on the grid; once the grid exists, an unconnected supply
+# stops the flow.
+proc save_stage {name} {
+    set block [ord::get_db_block]
+    if {[$block findNet VDD] eq "NULL"} {
+        write_db [file join $::out $name.odb]
+        return
+    }
+    global_connect
+    set insts [llength [$block getInsts]]
+    foreach net {VDD VSS} {
+        set pins [llength [[$block findNet $net] getITerms]]
+        if {$pins < $insts} {
+            error "$name: [expr {$insts - $pins}] instances have no pin on $net"
+        }
+    }
+    write_db [file join $::out $name.odb]
+}

@@ -1,0 +1,4 @@
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 10

@@ -1,0 +1,22 @@
+set utilisation 0.50
+set aspect_ratio 1.5
+set core_margin 1.08
+
+# keep-out for the sensor
+set keepout_size 12.0
+set keepout_from_west 40.0
+
+# macro spine
+set macro_halo 1.0
+set back_gap 1.0
+set centre_channel 14.0
+set pin_side_channel 4.0
+set hold_channel_density 60
+
+# east strip
+set east_strip 10.0
+set east_strip_density 20
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4

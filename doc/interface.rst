@@ -275,7 +275,8 @@ Timing and order
 
 Result to group
   A result accepted at edge t that ends a path is applied at edge t+2. The warp's next group is on ``igh_`` from edge
-  t+6 at the earliest, and later only while older eligible warps of the half are issued first or ``igh_ready`` is low.
+  t+6 at the earliest (t+8 after a WARPSYNC), and later only while older eligible warps of the half are issued first,
+  while the result waits behind an interlock that the specification lists, or while ``igh_ready`` is low.
 
 Back-to-back results of one warp
   Results of one warp are applied in the order of acceptance on their port, and each sees the head that the one before

@@ -303,12 +303,12 @@ Refill sequencer
 Loading a new reconvergence top reads the reconvergence stack, then the barrier word and the exit row, then the wait
 row (skipped when the row is clean). The sequencer then writes the top and both masks into the head through a write
 port of its own, next to C1's, and clears refill busy. When the loaded pending mask is zero and the barrier valid it
-asks C1 for an internal reconvergence test, which takes C1's next cycle ahead of ``crh_``. BMOV in onto the top's
+asks C1 for an internal reconvergence test, which C1 takes from the cycle after that write, ahead of ``crh_``. BMOV in onto the top's
 barrier uses the same sequence without the stack read. Refilling the split second entry is a single read of the split
-stack, written through the same port two cycles after C1.
+stack, written through the same port three cycles after C1.
 
-Without contention a reconvergence refill ends five cycles after C1 (stack read, barrier and exit reads, wait read,
-write). A result for a warp whose refill is busy waits in C0. After a reconvergence that cannot happen when the front
+Without contention a reconvergence refill ends six cycles after C1 (C2 command, stack read, barrier and exit reads,
+wait read, write). A result for a warp whose refill is busy waits in C0. After a reconvergence that cannot happen when the front
 end takes at least four cycles from issue to result, since the reconverged path itself leaves six cycles after its
 result. It does happen to a result right behind a BMOV in onto the top's barrier on the same path (typically the BSYNC
 that the BMOV prepares), which waits for the masks to load, and the results behind it in the skid buffer wait too.
@@ -331,8 +331,9 @@ Pipeline and latency
      - t+2
      - reads and rewrites the warp's head in one cycle: divergence, pops, yield and reconvergence tests
    * - C2
-     - t+2
-     - registered macro commands beside the macros, write queue, refill sequencer
+     - t+3
+     - C1's outcome, registered in compact form at t+2, becomes the macro commands beside the macros, the write queue
+       entries and the refill jobs
    * - I0
      - t+3
      - pick: oldest eligible warp, and a partner of equal PC whose thread count fits
@@ -344,11 +345,16 @@ Pipeline and latency
      - output register at the south edge
 
 A result accepted at edge t rewrites the head at edge t+2, and the warp's next group is on ``igh_`` from edge t+6
-when the warp is the oldest eligible one. A WARPSYNC stays two cycles in C1, because it needs the exit row, which is
-read by a registered command at its first C1 edge and used at its second. Its group leaves from edge t+7, and the port
-loses one cycle. A reconverged path is formed in C1 from flip-flops, so it meets the same six
-cycles. Back-to-back results for one warp see each other's head update, because C1 reads and writes the head in the
-same cycle.
+when the warp is the oldest eligible one. A WARPSYNC stays three cycles in C1, because it needs the exit row, which
+is read by a registered command after its first C1 cycle. Its group leaves from edge t+8, and the port loses two
+cycles. A reconverged path is formed in C1 from flip-flops, so it meets the same six cycles.
+
+C1 reads and rewrites a head in one cycle, so back-to-back results for one warp see each other's update. To keep C1
+short, the predicates that C1 needs (the reconvergence test, empty and covering masks, the yield test, the barrier
+match and a five-bit half thread count for the majority path) are formed in C0 from each warp's own flip-flops. After
+a write or refill of a warp these are one cycle old, so a BSYNC, WARPSYNC, BREAK, YIELD or EXIT waits one cycle after
+any write or refill of its warp, and a BRA waits up to two cycles after its warp's top changed. A BSYNC right behind
+its BSSY and a BRA behind an operation that kept the top are forwarded and do not wait.
 
 A reconvergence whose path has no threads (every thread exited) needs the next level's masks from memory before that
 level can be tested. The next path then leaves about eleven cycles after the result, and each further emptied level adds
@@ -359,9 +365,8 @@ Throughput
 
 Each port can carry one transfer every cycle, sustained, for any NUM_WARPS from 24 to 32. ``crh_ready`` is low only in
 reset, while C1 holds a result for a warp whose refill is busy, while an internal reconvergence test or a BMOV in takes
-C1, for the second C1 cycle of a WARPSYNC, for one cycle when a BRA or EXIT follows a result that changed the same
-warp's top in the cycle before (its thread counts, taken in C0, are then stale), and while the spill-out credits or
-the wait and exit write queue run short.
+C1, for the second and third C1 cycles of a WARPSYNC, for the waits after a write of the same warp given above, and
+while the spill-out credits or the wait and exit write queue run short.
 Note that a stream of BMOV_OUT is bounded by the spill-out credits, not by the port. Each half issues a group in every cycle
 in which it has an eligible warp and ``igh_ready`` is high. Behind a low ``igh_ready`` the output stage holds up to
 five picked groups (the output register and four queue entries), and the pick stops only when all five are taken.
@@ -394,7 +399,7 @@ Shared units
 The barrier spill unit holds the four-entry spill-out queue shared by the halves. A BMOV_OUT takes a credit when C1
 applies it, and C1 holds a BMOV_OUT in a cycle that starts with fewer than two free credits, since the two halves can
 each apply one in the same cycle. A held BMOV_OUT stops its half's C1, and ``crh_ready`` falls once the skid buffer is
-full. A BMOV_OUT that is dropped as malformed takes no credit. The barrier word is read in C2 and enters the queue two
+full. A BMOV_OUT that is dropped as malformed takes no credit. The barrier word is read in C2 and enters the queue three
 cycles after C1, and its credit returns one cycle after the word leaves on ``spill_out_``. Within a half the spill order
 is kept, and half 0 goes first when both enter in one cycle. A stream of BMOV_OUT is therefore limited by the credit
 loop to about half a transfer a cycle.

@@ -72,39 +72,57 @@ module rcu_half #(
   logic [LOCAL_WARPS-1:0]       head_refill_busy;
 
   // operation in C1
-  logic                   c1_valid;
-  logic                   c1_result;
-  logic                   c1_spill;
-  logic                   c1_internal;
-  logic                   c1_drop;
-  logic                   c1_launch;
-  logic                   c1_bra;
-  logic                   c1_bssy;
-  logic                   c1_bsync;
-  logic                   c1_warpsync;
-  logic                   c1_break;
-  logic                   c1_yield;
-  logic                   c1_exit;
-  logic                   c1_bmov_out;
-  logic [3:0]             c1_warp;
-  logic [LOCAL_WARPS-1:0] c1_warp_select;
-  logic [LOCAL_WARPS-1:0] c1_stall_select;
-  logic [2:0]             c1_barrier;
-  logic [7:0]             c1_barrier_select;
-  logic [31:0]            c1_mask;
-  logic [27:0]            c1_next_pc;
-  logic [27:0]            c1_target_pc;
-  logic                   c1_mask_nonzero;
-  logic                   c1_covers_top;
-  logic                   c1_misses_top;
-  logic [4:0]             c1_taken_low;
-  logic [4:0]             c1_taken_high;
-  logic [4:0]             c1_kept_low;
-  logic [4:0]             c1_kept_high;
-  logic                   c1_stale;
-  logic                   c1_exit_ready;
-  logic                   c1_applied;
-  logic                   internal_done;
+  localparam int READ_COPIES = 8;
+
+  logic                                    c1_valid;
+  logic                                    c1_result;
+  logic                                    c1_spill;
+  logic                                    c1_internal;
+  logic                                    c1_drop;
+  logic                                    c1_launch;
+  logic                                    c1_bra;
+  logic                                    c1_bssy;
+  logic                                    c1_bsync;
+  logic                                    c1_warpsync;
+  logic                                    c1_break;
+  logic                                    c1_yield;
+  logic                                    c1_exit;
+  logic                                    c1_bmov_out;
+  logic [3:0]                              c1_warp;
+  logic [READ_COPIES-1:0][LOCAL_WARPS-1:0] c1_read_select;
+  logic [LOCAL_WARPS-1:0]                  c1_stall_select;
+  logic [LOCAL_WARPS-1:0]                  c1_write_select;
+  logic [2:0]                              c1_barrier;
+  logic [7:0]                              c1_barrier_select;
+  logic [31:0]                             c1_mask;
+  logic [27:0]                             c1_next_pc;
+  logic [27:0]                             c1_target_pc;
+  logic                                    c1_mask_nonzero;
+  logic [4:0]                              c1_count_low;
+  logic [4:0]                              c1_count_high;
+  logic [4:0]                              c1_half_count;
+  logic                                    c1_test;
+  logic                                    c1_empty;
+  logic                                    c1_covers;
+  logic                                    c1_clip;
+  logic                                    c1_clipped;
+  logic                                    c1_yield_ready;
+  logic                                    c1_warpsync_match;
+  logic                                    c1_break_hits;
+  logic                                    c1_point_valid;
+  logic                                    c1_top_valid;
+  logic                                    c1_point_deep;
+  logic                                    c1_stale;
+  logic                                    c1_warpsync_data;
+  logic                                    c1_warpsync_apply;
+  logic                                    c1_spill_wait;
+  logic                                    c1_applied;
+  logic [31:0]                             clip_mask;
+  logic                                    forward_empty;
+  logic                                    forward_point_deep;
+  logic                                    internal_done;
+  logic [LOCAL_WARPS-1:0][4:0]             top_half_count;
+  logic [LOCAL_WARPS-1:0]                  top_count_ready;
 
   // head write port
   logic [LOCAL_WARPS-1:0] write_select;
@@ -141,41 +159,52 @@ module rcu_half #(
   logic [31:0]            mask_fill_recon;
   logic [31:0]            mask_fill_pending;
   logic                   mask_fill_busy;
+  logic [LOCAL_WARPS-1:0] second_fill_next;
+  logic [LOCAL_WARPS-1:0] recon_fill_next;
+  logic [LOCAL_WARPS-1:0] mask_fill_next;
 
-  // C2 commands
-  logic        split_enable;
-  logic        split_write;
-  logic [4:0]  split_depth;
-  logic [27:0] split_pc;
-  logic [31:0] split_mask;
-  logic        recon_enable;
-  logic        recon_write;
-  logic [4:0]  recon_depth;
-  logic [27:0] recon_pc;
-  logic [2:0]  recon_barrier;
-  logic        recon_kind;
-  logic        barrier_write;
-  logic        barrier_read;
-  logic        barrier_read_claim;
-  logic [31:0] barrier_data;
-  logic [31:0] barrier_mask;
-  logic        exit_write;
-  logic [31:0] exit_data;
-  logic [31:0] exit_mask;
-  logic        wait_write;
-  logic [31:0] wait_data;
-  logic [31:0] wait_mask;
-  logic        job_enable;
-  logic        job_masks_only;
+  // C1 outcome registered for C2
+  logic [3:0]  c2_warp;
+  logic        c2_split_enable;
+  logic        c2_split_write;
+  logic [4:0]  c2_split_depth;
+  logic [27:0] c2_split_pc;
+  logic [31:0] c2_split_mask;
+  logic        c2_recon_enable;
+  logic        c2_recon_write;
+  logic [4:0]  c2_recon_depth;
+  logic [27:0] c2_recon_pc;
+  logic [2:0]  c2_recon_barrier;
+  logic        c2_recon_kind;
+  logic        c2_barrier_write;
+  logic        c2_barrier_read;
+  logic [2:0]  c2_barrier_index;
+  logic        c2_barrier_bssy;
+  logic        c2_barrier_spill;
+  logic        c2_barrier_break;
+  logic [31:0] c2_top_mask;
+  logic [31:0] c2_mask;
+  logic        c2_exit_write;
+  logic        c2_exit_launch;
+  logic        c2_wait_write;
+  logic        c2_wait_arrive;
+  logic        c2_wait_depart;
+  logic        c2_wait_clean;
+  logic [31:0] c2_recon_mask;
+  logic        c2_job_enable;
+  logic        c2_job_masks_only;
+  logic [1:0]  queue_writes_next;
 
   // stack memory state
   logic                   internal_valid;
   logic [3:0]             internal_warp;
+  logic [LOCAL_WARPS-1:0] internal_select;
   logic                   queue_room;
   logic                   queue_free_two;
   logic [LOCAL_WARPS-1:0] exit_write_pending;
   logic                   sequencer_port_reserved;
   logic                   exit_read_valid;
+  logic                   exit_read_start;
   logic [3:0]             exit_read_warp;
   logic [31:0]            exit_read_data;
 
@@ -201,7 +230,8 @@ module rcu_half #(
   logic [191:0]           compact_lane_src;
 
   rcu_result_stage #(
-    .LOCAL_WARPS(LOCAL_WARPS)
+    .LOCAL_WARPS(LOCAL_WARPS),
+    .READ_COPIES(READ_COPIES)
   ) u_result (
     .clk(clk),
     .reset(reset),
@@ -219,15 +249,37 @@ module rcu_half #(
     .spill_in_mask(spill_in_mask),
     .internal_valid(internal_valid),
     .internal_warp(internal_warp),
+    .internal_select(internal_select),
+    .head_top_valid(head_top_valid),
     .head_top_mask(head_top_mask),
+    .head_second_valid(head_second_valid),
+    .head_second_mask(head_second_mask),
+    .head_recon_valid(head_recon_valid),
+    .head_recon_barrier(head_recon_barrier),
+    .head_recon_kind(head_recon_kind),
+    .head_recon_depth(head_recon_depth),
+    .head_barrier_valid(head_barrier_valid),
+    .head_recon_mask(head_recon_mask),
+    .head_pending_mask(head_pending_mask),
     .head_refill_busy(head_refill_busy),
     .head_second_arriving(head_second_arriving),
+    .top_half_count(top_half_count),
+    .top_count_ready(top_count_ready),
+    .second_fill_select(second_fill_select),
+    .recon_fill_select(recon_fill_select),
+    .mask_fill_select(mask_fill_select),
     .queue_room(queue_room),
+    .queue_free_two(queue_free_two),
+    .spill_credits_ok(spill_credits_ok),
     .exit_write_pending(exit_write_pending),
     .sequencer_port_reserved(sequencer_port_reserved),
     .exit_read_valid(exit_read_valid),
+    .exit_read_start(exit_read_start),
     .exit_read_warp(exit_read_warp),
     .c1_applied(c1_applied),
+    .clip_mask(clip_mask),
+    .forward_empty(forward_empty),
+    .forward_point_deep(forward_point_deep),
     .c1_valid(c1_valid),
     .c1_result(c1_result),
     .c1_spill(c1_spill),
@@ -243,22 +295,33 @@ module rcu_half #(
     .c1_exit(c1_exit),
     .c1_bmov_out(c1_bmov_out),
     .c1_warp(c1_warp),
-    .c1_warp_select(c1_warp_select),
+    .c1_read_select(c1_read_select),
     .c1_stall_select(c1_stall_select),
+    .c1_write_select(c1_write_select),
     .c1_barrier(c1_barrier),
     .c1_barrier_select(c1_barrier_select),
     .c1_mask(c1_mask),
     .c1_next_pc(c1_next_pc),
     .c1_target_pc(c1_target_pc),
     .c1_mask_nonzero(c1_mask_nonzero),
-    .c1_covers_top(c1_covers_top),
-    .c1_misses_top(c1_misses_top),
-    .c1_taken_low(c1_taken_low),
-    .c1_taken_high(c1_taken_high),
-    .c1_kept_low(c1_kept_low),
-    .c1_kept_high(c1_kept_high),
+    .c1_count_low(c1_count_low),
+    .c1_count_high(c1_count_high),
+    .c1_half_count(c1_half_count),
+    .c1_test(c1_test),
+    .c1_empty(c1_empty),
+    .c1_covers(c1_covers),
+    .c1_clip(c1_clip),
+    .c1_clipped(c1_clipped),
+    .c1_yield_ready(c1_yield_ready),
+    .c1_warpsync_match(c1_warpsync_match),
+    .c1_break_hits(c1_break_hits),
+    .c1_point_valid(c1_point_valid),
+    .c1_top_valid(c1_top_valid),
+    .c1_point_deep(c1_point_deep),
     .c1_stale(c1_stale),
-    .c1_exit_ready(c1_exit_ready)
+    .c1_warpsync_data(c1_warpsync_data),
+    .c1_warpsync_apply(c1_warpsync_apply),
+    .c1_spill_wait(c1_spill_wait)
   );
 
   rcu_head_file #(
@@ -288,17 +351,17 @@ module rcu_half #(
     .write_active(write_active),
     .write_retiring(write_retiring),
     .write_refill_busy(write_refill_busy),
-    .second_fill_select(second_fill_select),
     .second_fill_pc(second_fill_pc),
     .second_fill_mask(second_fill_mask),
-    .recon_fill_select(recon_fill_select),
     .recon_fill_pc(recon_fill_pc),
     .recon_fill_barrier(recon_fill_barrier),
     .recon_fill_kind(recon_fill_kind),
-    .mask_fill_select(mask_fill_select),
     .mask_fill_recon(mask_fill_recon),
     .mask_fill_pending(mask_fill_pending),
     .mask_fill_busy(mask_fill_busy),
+    .second_fill_next(second_fill_next),
+    .recon_fill_next(recon_fill_next),
+    .mask_fill_next(mask_fill_next),
     .head_top_valid(head_top_valid),
     .head_top_pc(head_top_pc),
     .head_top_mask(head_top_mask),
@@ -323,7 +386,8 @@ module rcu_half #(
 
   rcu_head_update #(
     .HALF(HALF),
-    .LOCAL_WARPS(LOCAL_WARPS)
+    .LOCAL_WARPS(LOCAL_WARPS),
+    .READ_COPIES(READ_COPIES)
   ) u_update (
     .clk(clk),
     .reset(reset),
@@ -342,23 +406,37 @@ module rcu_half #(
     .c1_exit(c1_exit),
     .c1_bmov_out(c1_bmov_out),
     .c1_warp(c1_warp),
-    .c1_warp_select(c1_warp_select),
+    .c1_read_select(c1_read_select),
     .c1_stall_select(c1_stall_select),
+    .c1_write_select(c1_write_select),
     .c1_barrier(c1_barrier),
     .c1_barrier_select(c1_barrier_select),
     .c1_mask(c1_mask),
     .c1_next_pc(c1_next_pc),
     .c1_target_pc(c1_target_pc),
     .c1_mask_nonzero(c1_mask_nonzero),
-    .c1_covers_top(c1_covers_top),
-    .c1_misses_top(c1_misses_top),
-    .c1_taken_low(c1_taken_low),
-    .c1_taken_high(c1_taken_high),
-    .c1_kept_low(c1_kept_low),
-    .c1_kept_high(c1_kept_high),
+    .c1_count_low(c1_count_low),
+    .c1_count_high(c1_count_high),
+    .c1_half_count(c1_half_count),
+    .c1_test(c1_test),
+    .c1_empty(c1_empty),
+    .c1_covers(c1_covers),
+    .c1_clip(c1_clip),
+    .c1_clipped(c1_clipped),
+    .c1_yield_ready(c1_yield_ready),
+    .c1_warpsync_match(c1_warpsync_match),
+    .c1_break_hits(c1_break_hits),
+    .c1_point_valid(c1_point_valid),
+    .c1_top_valid(c1_top_valid),
+    .c1_point_deep(c1_point_deep),
     .c1_stale(c1_stale),
-    .c1_exit_ready(c1_exit_ready),
+    .c1_warpsync_data(c1_warpsync_data),
+    .c1_warpsync_apply(c1_warpsync_apply),
+    .c1_spill_wait(c1_spill_wait),
     .c1_applied(c1_applied),
+    .clip_mask(clip_mask),
+    .forward_empty(forward_empty),
+    .forward_point_deep(forward_point_deep),
     .spill_credits_ok(spill_credits_ok),
     .spill_take(spill_take),
     .spill_in_take(spill_in_take),
@@ -408,30 +486,38 @@ module rcu_half #(
     .write_retiring(write_retiring),
     .write_refill_busy(write_refill_busy),
     .reissue(reissue),
-    .split_enable(split_enable),
-    .split_write(split_write),
-    .split_depth(split_depth),
-    .split_pc(split_pc),
-    .split_mask(split_mask),
-    .recon_enable(recon_enable),
-    .recon_write(recon_write),
-    .recon_depth(recon_depth),
-    .recon_pc(recon_pc),
-    .recon_barrier(recon_barrier),
-    .recon_kind(recon_kind),
-    .barrier_write(barrier_write),
-    .barrier_read(barrier_read),
-    .barrier_read_claim(barrier_read_claim),
-    .barrier_data(barrier_data),
-    .barrier_mask(barrier_mask),
-    .exit_write(exit_write),
-    .exit_data(exit_data),
-    .exit_mask(exit_mask),
-    .wait_write(wait_write),
-    .wait_data(wait_data),
-    .wait_mask(wait_mask),
-    .job_enable(job_enable),
-    .job_masks_only(job_masks_only),
+    .top_half_count(top_half_count),
+    .top_count_ready(top_count_ready),
+    .c2_warp(c2_warp),
+    .c2_split_enable(c2_split_enable),
+    .c2_split_write(c2_split_write),
+    .c2_split_depth(c2_split_depth),
+    .c2_split_pc(c2_split_pc),
+    .c2_split_mask(c2_split_mask),
+    .c2_recon_enable(c2_recon_enable),
+    .c2_recon_write(c2_recon_write),
+    .c2_recon_depth(c2_recon_depth),
+    .c2_recon_pc(c2_recon_pc),
+    .c2_recon_barrier(c2_recon_barrier),
+    .c2_recon_kind(c2_recon_kind),
+    .c2_barrier_write(c2_barrier_write),
+    .c2_barrier_read(c2_barrier_read),
+    .c2_barrier_index(c2_barrier_index),
+    .c2_barrier_bssy(c2_barrier_bssy),
+    .c2_barrier_spill(c2_barrier_spill),
+    .c2_barrier_break(c2_barrier_break),
+    .c2_top_mask(c2_top_mask),
+    .c2_mask(c2_mask),
+    .c2_exit_write(c2_exit_write),
+    .c2_exit_launch(c2_exit_launch),
+    .c2_wait_write(c2_wait_write),
+    .c2_wait_arrive(c2_wait_arrive),
+    .c2_wait_depart(c2_wait_depart),
+    .c2_wait_clean(c2_wait_clean),
+    .c2_recon_mask(c2_recon_mask),
+    .c2_job_enable(c2_job_enable),
+    .c2_job_masks_only(c2_job_masks_only),
+    .queue_writes_next(queue_writes_next),
     .error_overflow(error_overflow),
     .error_malformed(error_malformed),
     .error_barrier(error_barrier),
@@ -444,34 +530,40 @@ module rcu_half #(
   ) u_stack (
     .clk(clk),
     .reset(reset),
+    .c2_warp(c2_warp),
+    .c2_split_enable(c2_split_enable),
+    .c2_split_write(c2_split_write),
+    .c2_split_depth(c2_split_depth),
+    .c2_split_pc(c2_split_pc),
+    .c2_split_mask(c2_split_mask),
+    .c2_recon_enable(c2_recon_enable),
+    .c2_recon_write(c2_recon_write),
+    .c2_recon_depth(c2_recon_depth),
+    .c2_recon_pc(c2_recon_pc),
+    .c2_recon_barrier(c2_recon_barrier),
+    .c2_recon_kind(c2_recon_kind),
+    .c2_barrier_write(c2_barrier_write),
+    .c2_barrier_read(c2_barrier_read),
+    .c2_barrier_index(c2_barrier_index),
+    .c2_barrier_bssy(c2_barrier_bssy),
+    .c2_barrier_spill(c2_barrier_spill),
+    .c2_barrier_break(c2_barrier_break),
+    .c2_top_mask(c2_top_mask),
+    .c2_mask(c2_mask),
+    .c2_exit_write(c2_exit_write),
+    .c2_exit_launch(c2_exit_launch),
+    .c2_wait_write(c2_wait_write),
+    .c2_wait_arrive(c2_wait_arrive),
+    .c2_wait_depart(c2_wait_depart),
+    .c2_wait_clean(c2_wait_clean),
+    .c2_recon_mask(c2_recon_mask),
+    .c2_job_enable(c2_job_enable),
+    .c2_job_masks_only(c2_job_masks_only),
     .command_warp(c1_warp),
-    .split_enable(split_enable),
-    .split_write(split_write),
-    .split_depth(split_depth),
-    .split_pc(split_pc),
-    .split_mask(split_mask),
-    .recon_enable(recon_enable),
-    .recon_write(recon_write),
-    .recon_depth(recon_depth),
-    .recon_pc(recon_pc),
-    .recon_barrier(recon_barrier),
-    .recon_kind(recon_kind),
-    .barrier_write(barrier_write),
-    .barrier_read(barrier_read),
-    .barrier_read_claim(barrier_read_claim),
-    .barrier_index(c1_barrier),
-    .barrier_data(barrier_data),
-    .barrier_mask(barrier_mask),
-    .exit_write(exit_write),
-    .exit_data(exit_data),
-    .exit_mask(exit_mask),
-    .wait_write(wait_write),
-    .wait_data(wait_data),
-    .wait_mask(wait_mask),
-    .job_enable(job_enable),
-    .job_masks_only(job_masks_only),
     .internal_done(internal_done),
+    .queue_writes_next(queue_writes_next),
     .exit_read_valid(exit_read_valid),
+    .exit_read_start(exit_read_start),
     .exit_read_warp(exit_read_warp),
     .exit_read_data(exit_read_data),
     .head_recon_valid(head_recon_valid),
@@ -489,8 +581,12 @@ module rcu_half #(
     .mask_fill_recon(mask_fill_recon),
     .mask_fill_pending(mask_fill_pending),
     .mask_fill_busy(mask_fill_busy),
+    .second_fill_next(second_fill_next),
+    .recon_fill_next(recon_fill_next),
+    .mask_fill_next(mask_fill_next),
     .internal_valid(internal_valid),
     .internal_warp(internal_warp),
+    .internal_select(internal_select),
     .queue_room(queue_room),
     .queue_free_two(queue_free_two),
     .exit_write_pending(exit_write_pending),

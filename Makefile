@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 JOBS ?= 8
 
-.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early signoff clean
+.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture clean
 
 # everything that runs on each landing
 test: model vectors function xcheck xcheck-fails flow-place floorplan-check early
@@ -15,7 +15,7 @@ vectors:
 	python3 model/generate.py --check --quiet
 
 function:
-	signoff run signoff/rcu.toml --only lock,design,bench -j $(JOBS) --out build/signoff/function
+	signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
 
 xcheck:
 	tb/xcheck/run.sh
@@ -27,13 +27,24 @@ xcheck-fails:
 	else echo "xcheck-fails: the four-state run failed without a reset, as it must"; fi
 
 flow-place:
-	$(MAKE) -f flow/Makefile place
+	$(MAKE) -f flow/Makefile global_place
 
+floorplan-check: export FAULT_BASE = build/flow/global_place.odb
 floorplan-check: flow-place
-	$(MAKE) -f flow/Makefile check check-fails
+	$(MAKE) -f flow/Makefile check CHECKED=global_place
+	openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl > build/flow/faults.log 2>&1 \
+		|| { tail -5 build/flow/faults.log; exit 1; }
+	@if openroad -python -no_init -no_splash -exit checks/floorplan_check.py build/flow/faults.odb > build/flow/faults_check.log 2>&1; then \
+		echo "floorplan-check: the check passed a design with planted faults"; exit 1; \
+	else grep -E "^FAIL|failed" build/flow/faults_check.log; echo "floorplan-check: the check failed on the planted faults, as it must"; fi
 
 early: flow-place
-	signoff run signoff/rcu.toml --early build/flow/place.odb -j $(JOBS) --out build/signoff/early
+	signoff run signoff/rcu.toml --early build/flow/global_place.odb -j $(JOBS) --out build/signoff/early
 
 clean:
 	rm -rf build/*
+
+# the README's picture: the placed design, drawn by the flow and reduced to a small palette image
+picture:
+	$(MAKE) -f flow/Makefile image
+	convert build/flow/place.png -resize 900x -colors 32 PNG8:doc/layout.png

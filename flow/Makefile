@@ -17,7 +17,6 @@ export TOP_PARAMS ?=
 SDC_FILES := $(wildcard $(ROOT)/constraints/*.sdc) /opt/signoff/sdc.tcl
 SETUP := $(ROOT)/flow/settings/common.tcl $(ROOT)/flow/platform.tcl $(ROOT)/flow/open.tcl
 STAGE_INPUTS := $(SETUP) $(SDC_FILES)
-REPORTED := $(STAGE_INPUTS) $(ROOT)/flow/report.tcl
 
 .PHONY: all synth floorplan grid global_place place cts route check check-fails congestion early image clean FORCE
 .DELETE_ON_ERROR:
@@ -27,17 +26,17 @@ all: place
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 grid: $(BUILD)/grid.odb
-global_place: $(BUILD)/global_place.odb
-place: $(BUILD)/place.odb
-cts: $(BUILD)/cts.odb
-route: $(BUILD)/route.odb
+global_place: $(BUILD)/global_place.odb $(BUILD)/global_place.rpt
+place: $(BUILD)/place.odb $(BUILD)/place.rpt
+cts: $(BUILD)/cts.odb $(BUILD)/cts.rpt
+route: $(BUILD)/route.odb $(BUILD)/route.rpt
 
 # A stage reruns when the content of its inputs changes: each stamp holds their hashes and is rewritten only
 # when they differ, so its date moves only then.
 define stamp
 	@mkdir -p $(BUILD)
-	@{ sha256sum $(1); echo '$(2)'; } | sed 's# $(ROOT)/# #' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); { sha256sum $(1); echo '$(2)'; } | sed 's# $(ROOT)/# #' > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 define stage
@@ -61,24 +60,29 @@ $(BUILD)/grid.odb: $(BUILD)/grid.stamp
 	$(call stage,grid,$(OPENROAD) flow/grid.tcl)
 
 $(BUILD)/global_place.stamp: $(BUILD)/grid.odb FORCE
-	$(call stamp,$< $(ROOT)/flow/global_place.tcl $(ROOT)/flow/settings/global_place.tcl $(ROOT)/flow/scan_stitch.tcl $(REPORTED))
+	$(call stamp,$< $(ROOT)/flow/global_place.tcl $(ROOT)/flow/settings/global_place.tcl $(ROOT)/flow/scan_stitch.tcl $(STAGE_INPUTS))
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 	$(call stage,global_place,$(OPENROAD) flow/global_place.tcl)
 
 $(BUILD)/place.stamp: $(BUILD)/global_place.odb FORCE
-	$(call stamp,$< $(ROOT)/flow/place.tcl $(ROOT)/flow/settings/place.tcl $(REPORTED))
+	$(call stamp,$< $(ROOT)/flow/place.tcl $(ROOT)/flow/settings/place.tcl $(STAGE_INPUTS))
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,$< $(ROOT)/flow/cts.tcl $(ROOT)/flow/settings/cts.tcl $(REPORTED))
+	$(call stamp,$< $(ROOT)/flow/cts.tcl $(ROOT)/flow/settings/cts.tcl $(STAGE_INPUTS))
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
 
 $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< $(ROOT)/flow/route.tcl $(REPORTED))
+	$(call stamp,$< $(ROOT)/flow/route.tcl $(STAGE_INPUTS))
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
+
+# timing, cells and area of a stage, from its database in a fresh session
+$(BUILD)/%.rpt: $(BUILD)/%.odb $(ROOT)/flow/report.tcl
+	@echo "flow: report $*"
+	@$(RUN) REPORT_STAGE=$* $(OPENROAD) flow/report.tcl > $(FLOW_BUILD)/$*.report.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*.report.log; exit 1; }
 
 # floorplan and scan targets on the placed design (CHECKED=global_place for the globally placed one)
 CHECKED ?= place

@@ -85,5 +85,3 @@ detailed_placement
 check_placement -verbose
 
 save_stage cts
-source [file join $flow_dir report.tcl]
-report_stage cts

@@ -10,6 +10,3 @@ check_constraints
 detailed_placement
 
 save_stage global_place
-source [file join $flow_dir report.tcl]
-estimate_parasitics -placement
-report_stage global_place

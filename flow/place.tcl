@@ -18,6 +18,3 @@ check_placement -verbose
 check_constraints
 
 save_stage place
-source [file join $flow_dir report.tcl]
-estimate_parasitics -placement
-report_stage place

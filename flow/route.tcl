@@ -15,5 +15,3 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
     -output_drc [file join $out route_drc.rpt] -verbose 1
 
 save_stage route
-source [file join $flow_dir report.tcl]
-report_stage route

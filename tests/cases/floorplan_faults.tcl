@@ -1,4 +1,9 @@
-read_db build/flow/place.odb
+# the placed database to damage, by default the detailed-placed one
+set base build/flow/place.odb
+if {[info exists ::env(FAULT_BASE)]} {
+    set base $::env(FAULT_BASE)
+}
+read_db $base
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -58,3 +58,13 @@ Overflow and DRC need global and detailed routing, which no run has reached yet.
      - not run
      - 15,443
      - :doc:`place-1`
+   * - place-3
+     - 42cf52b, 24 warps
+     - placement with timing repair
+     - -59.8
+     - -39.7
+     - -13.4
+     - not run
+     - not run
+     - 13,130
+     - :doc:`place-3`

@@ -18,7 +18,35 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and ordering rules 
 The block is not signed off. This is the trial netlist: specification, reference model, full-size RTL, testbench,
 constraints and the flow through placement. Routing, GDS and the full sign-off run have not been made yet.
 
-STATUS_TABLE
+The figures below come from commit 6252661, whose RTL is that of 42cf52b: the bench, coverage and mutants from
+`signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage`, and the physical figures from the flow run
+place-3 ([runs/runs.rst](runs/runs.rst)). Timing is at SS with 5% derates and 32 ps uncertainty, scan flip-flops and
+clock gates in, wires estimated from placement and an ideal clock.
+
+| target | limit | measured | state |
+|---|---|---|---|
+| bench, twelve runs on the RTL | all pass | 12 of 12 pass | closed |
+| `results_per_cycle` (workload, pairing on) | at least 2.0 | 1.8855 | open |
+| `groups_per_cycle` | at least 2.0 | 1.9961 | open |
+| `result_to_issue_max` | at most 8 cycles | 19 | open |
+| result to group after every thread of a nested region exits | at most 8 cycles | 15 | open |
+| line and branch coverage | 90% | passes | closed |
+| mutants, all modules | 85% | 80% (24 of 30) | open |
+| mutants, control logic | 70% | 90% (18 of 20) | closed |
+| four-state run, no unknown control output after reset | none | none | closed |
+| cells at first synthesis | about 50,000 | 89,712 at 24 warps (103,204 at 32) | open |
+| placed setup WNS at SS | -53 ps or better | -59.8 ps (TNS -39.7 ns) | open |
+| placed hold WNS at FF | 0 | -13.4 ps, before hold repair | open |
+| starting utilization | 50% | 50.4% at global placement, 52.6% after repair | closed |
+| keep-out, pin sides, macro orientation, routing layers, scan chains | the plan's | 30 of 30 checks pass | closed |
+| `signoff run --early` on the placed database | no failure | lock, placement, sdc, constrained and exceptions pass | closed |
+| clock tree, routing, GDS, static IR drop, SLVT share, whole sign-off | requirements | not run | open |
+
+The open items with their figures are also in `signoff/pending`. The requirement plans about 50,000 cells, while the
+locked limits give 100,000 as the planned size. The unit is built with 24 warps, the value in the architects' range
+that comes nearest the requirement, and the difference is listed as open.
+
+The block is flat, so its flat timing is its own timing.
 
 ## Building and testing
 
@@ -27,9 +55,10 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the reference model's tests, checks that the test images match their programs, runs
-`signoff run signoff/rcu.toml --only lock,design,bench,mutants`, the four-state Icarus run (and shows it failing
-without a reset), the flow through global placement, the floorplan check on the placed database (and shows it failing
-on a database with planted faults), and `signoff run --early` on the placed database.
+`signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage`, the four-state Icarus run (and shows it
+failing without a reset), the flow through global placement, the floorplan check on the placed database (and shows it
+failing on a database with planted faults), and `signoff run --early` on the placed database. It takes about 25
+minutes on 8 threads.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the project's sign-off; only
 `SIGNOFF PASS` is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 and the ASAP7
@@ -42,3 +71,4 @@ not committed.
 | `make -f flow/Makefile synth` / `floorplan` / `grid` / `global_place` / `place` | flow stages, each restarting from the last database whose inputs did not change |
 | `python3 model/generate.py` | regenerates the test images in tb/vectors from tests/cases |
 | `tb/xcheck/run.sh` | the four-state run |
+| `make picture` | redraws doc/layout.png from the placed database |

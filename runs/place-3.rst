@@ -41,10 +41,11 @@ repair, on 8 threads. The flow's report for the stage::
      - 38,978
      - 34,895
 
-An intermediate state of the same rework, placed an hour earlier, gave -43.4 ps, so the last changes to the result
-stage and the head update cost about 16 ps. The target after placement is -53 ps and is not met. The worst paths now
-start at ``reissue`` and run into the pick's twelve-way multiplexer and age logic, and through the compaction network,
-which the rework did not touch. Hold is not repaired before the clock tree, so its figure is only a reading.
+An intermediate state of the same rework, placed half an hour earlier, gave -43.4 ps. The difference lies within the
+spread that ABC's remapping gives between nearly equal netlists (about 80 ps in the rework's own synthesis runs). The target after placement is -53 ps and is not met. The worst paths in the
+report now run from ``reissue`` into the pick's partner mask (``pick_mask_b``) and from ``pick_mask_b`` into the first
+compaction stage, which the rework did not touch. Of the twenty worst paths of the clk group in the report, one ends
+in a head flop (a pending mask). Hold is not repaired before the clock tree, so its figure is only a reading.
 
 The rework cost throughput on the bench: ``results_per_cycle`` fell from 1.8982 to 1.8855 and
 ``result_to_issue_max`` rose from 14 to 19, because a result now waits one cycle after a write of its own warp, and a

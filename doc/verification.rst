@@ -341,6 +341,10 @@ Runs
 
 Each run is one image, selected with ``+test=NAME``.
 
+The workload, branches, pairs, spill, warpsync and exits runs end with a read of STATUS, which must show no error bit,
+since their traffic is legal. A spurious error (for example a barrier-overwrite report caused by another warp's
+barrier state) then fails the run even where the paths stay right.
+
 .. list-table::
    :header-rows: 1
 

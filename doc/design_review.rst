@@ -116,7 +116,7 @@ Second review
        reconverge, so the next group leaves about eleven cycles after the result.
      - serious
      - Not fixed. The specification states the case, and it is listed as open.
-     - run exits, which prints ``exit_cascade_latency`` (15 cycles, open)
+     - run exits, which prints ``exit_cascade_latency`` (14 cycles, open)
    * - R5
      - A core reset shorter than a ``ring_clk`` period is missed by the ring side, which keeps a stale acknowledge.
      - serious

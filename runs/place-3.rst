@@ -50,4 +50,5 @@ in a head flop (a pending mask). Hold is not repaired before the clock tree, so 
 The rework cost throughput on the bench: ``results_per_cycle`` fell from 1.8982 to 1.8855 and
 ``result_to_issue_max`` rose from 14 to 19, because a result now waits one cycle after a write of its own warp, and a
 WARPSYNC stays three cycles in C1. It also left six mutants of the default draw without a killing test (80% against
-85%).
+85%). Two new directed cases (a reconvergence by EXIT with a thread outside the region still missing, and a STATUS read
+at the end of every run of legal traffic) brought the draw back to 26 of 30.

@@ -18,7 +18,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and ordering rules 
 The block is not signed off. This is the trial netlist: specification, reference model, full-size RTL, testbench,
 constraints and the flow through placement. Routing, GDS and the full sign-off run have not been made yet.
 
-The figures below come from commit 6252661, whose RTL is that of 42cf52b: the bench, coverage and mutants from
+The figures below come from commit f69bc75, whose RTL is that of 42cf52b: the bench, coverage and mutants from
 `signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage`, and the physical figures from the flow run
 place-3 ([runs/runs.rst](runs/runs.rst)). Timing is at SS with 5% derates and 32 ps uncertainty, scan flip-flops and
 clock gates in, wires estimated from placement and an ideal clock.
@@ -29,10 +29,10 @@ clock gates in, wires estimated from placement and an ideal clock.
 | `results_per_cycle` (workload, pairing on) | at least 2.0 | 1.8855 | open |
 | `groups_per_cycle` | at least 2.0 | 1.9961 | open |
 | `result_to_issue_max` | at most 8 cycles | 19 | open |
-| result to group after every thread of a nested region exits | at most 8 cycles | 15 | open |
+| result to group after every thread of a nested region exits | at most 8 cycles | 14 | open |
 | line and branch coverage | 90% | passes | closed |
-| mutants, all modules | 85% | 80% (24 of 30) | open |
-| mutants, control logic | 70% | 90% (18 of 20) | closed |
+| mutants, all modules | 85% | 86.7% (26 of 30) | closed |
+| mutants, control logic | 70% | 95% (19 of 20) | closed |
 | four-state run, no unknown control output after reset | none | none | closed |
 | cells at first synthesis | about 50,000 | 89,712 at 24 warps (103,204 at 32) | open |
 | placed setup WNS at SS | -53 ps or better | -59.8 ps (TNS -39.7 ns) | open |

@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 JOBS ?= 8
 
-.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture clean
+.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture clean signoff target-check
 
 # everything that runs on each landing
 test: model vectors function xcheck xcheck-fails flow-place floorplan-check early
@@ -48,3 +48,25 @@ clean:
 picture:
 	$(MAKE) -f flow/Makefile image
 	convert build/flow/place.png -resize 900x -colors 32 PNG8:doc/layout.png
+
+# Every result from the sources to GDS, then the whole sign-off and the project's own checks on the routed design.
+# Each step runs even when an earlier check fails, and the target fails if any did.
+signoff:
+	$(MAKE) -f flow/Makefile gds route
+	@status=0; \
+	$(MAKE) target-check || status=1; \
+	signoff run signoff/rcu.toml -j $(JOBS) --out build/signoff/rcu > build/signoff.log 2>&1 || status=1; \
+	tail -3 build/signoff.log; \
+	exit $$status
+
+# targets that sign-off does not measure, on the routed design; every item must first fail on planted faults
+target-check:
+	$(MAKE) -f flow/Makefile route cts
+	@mkdir -p build/targets
+	FAULT_BASE=build/flow/cts.odb openroad -no_init -no_splash -threads 4 -exit tests/cases/target_faults.tcl > build/targets/faults.log 2>&1 \
+		|| { tail -5 build/targets/faults.log; exit 1; }
+	-openroad -python -no_init -no_splash -exit checks/target_check.py build/targets/faults.odb > build/targets/faults_check.log 2>&1
+	@if [ $$(grep -cE '^FAIL  (utilisation|slvt_share|clock_tree|keepout|pins|cell_count):' build/targets/faults_check.log) -ne 6 ]; then \
+		grep -E '^(PASS|FAIL)' build/targets/faults_check.log; echo "target-check: an item passed with its fault planted"; exit 1; \
+	else echo "target-check: every item failed on the planted faults, as it must"; fi
+	openroad -python -no_init -no_splash -exit checks/target_check.py build/flow/route.odb

@@ -46,14 +46,16 @@ def read_settings_file(path):
 
 
 class Check:
-    def __init__(self, odb_path):
+    def __init__(self, odb_path, db=None):
         self.failures = []
         self.passes = 0
         self.settings = read_settings(SETTINGS)
-        if not Path(odb_path).is_file():
-            raise Unreadable(f"{odb_path} does not exist")
-        self.db = odb.dbDatabase.create()
-        odb.read_db(self.db, str(odb_path))
+        if db is None:
+            if not Path(odb_path).is_file():
+                raise Unreadable(f"{odb_path} does not exist")
+            db = odb.dbDatabase.create()
+            odb.read_db(db, str(odb_path))
+        self.db = db
         chip = self.db.getChip()
         if chip is None or chip.getBlock() is None:
             raise Unreadable(f"{odb_path} holds no block")
@@ -545,4 +547,5 @@ def main():
         return 1
 
 
-sys.exit(main())
+if __name__ == "__main__":
+    sys.exit(main())

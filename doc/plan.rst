@@ -458,8 +458,12 @@ hard placement blockage and routing blockages on M1 to M4, power rails included.
 west edge. The east edge carries no macro and no pin, and a 10 um strip along it is held at low placement density.
 
 Signal routing uses M1 to M7. The power grid has M1 and M2 rails, straps on M5, M6 and M7 and an M8/M9 mesh, with the
-block's supply pins on M9. Static drop is judged with sources at points on the M9 straps at the grid pitch of the
-streaming multiprocessor.
+block's supply pins on M9. The M8/M9 mesh has a pitch of 21.6 um, which is the pitch of the streaming
+multiprocessor's own M9 grid, so the block's straps lie on the multiprocessor's. Static drop is judged with a source
+every 21.6 um along each M9 strap, at the points where the multiprocessor's grid feeds it.
+
+Logic cells are LVT. Synthesis maps no SLVT cell, and timing repair may swap a cell on a failing path to its SLVT
+flavour, within the requirement's 35% of the cells. The clock gates are RVT, the only flavour of the kit's ICG.
 
 Sizes and margins
 -----------------
@@ -497,3 +501,18 @@ Sizes and margins
    * - core at 50% utilization
      - from the frozen netlist
      - standard-cell area plus macro area, divided by 0.5, at 1.5:1
+   * - ``clk`` insertion delay at SS
+     - 450 ps at most
+     - an ``ig*`` output has 640 ps after the edge, less about 190 ps for clock to output and the output buffer
+   * - ``clk`` skew at SS
+     - 100 ps at most
+     - under a tenth of the period, over every flip-flop and macro clock pin
+   * - ``ring_clk`` insertion delay and skew at SS
+     - 1000 ps and 200 ps at most
+     - a tenth and a fiftieth of the ring period
+   * - utilization after routing
+     - 70% at most
+     - cell area over core area less macros, with taps, tree, repair and hold buffers in
+   * - SLVT cells
+     - 35% of the cells at most
+     - requirement

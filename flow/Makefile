@@ -18,7 +18,7 @@ SDC_FILES := $(wildcard $(ROOT)/constraints/*.sdc) /opt/signoff/sdc.tcl
 SETUP := $(ROOT)/flow/settings/common.tcl $(ROOT)/flow/platform.tcl $(ROOT)/flow/open.tcl
 STAGE_INPUTS := $(SETUP) $(SDC_FILES)
 
-.PHONY: all synth floorplan grid global_place place cts route check check-fails congestion early image clean FORCE
+.PHONY: all synth floorplan grid global_place place cts global_route route gds check check-fails congestion early image clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -29,7 +29,9 @@ grid: $(BUILD)/grid.odb
 global_place: $(BUILD)/global_place.odb $(BUILD)/global_place.rpt
 place: $(BUILD)/place.odb $(BUILD)/place.rpt
 cts: $(BUILD)/cts.odb $(BUILD)/cts.rpt
+global_route: $(BUILD)/global_route.odb $(BUILD)/global_route.rpt
 route: $(BUILD)/route.odb $(BUILD)/route.rpt
+gds: $(BUILD)/route.gds
 
 # A stage reruns when the content of its inputs changes: each stamp holds their hashes and is rewritten only
 # when they differ, so its date moves only then.
@@ -74,10 +76,21 @@ $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< $(ROOT)/flow/route.tcl $(STAGE_INPUTS))
+$(BUILD)/global_route.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< $(ROOT)/flow/global_route.tcl $(ROOT)/flow/settings/route.tcl $(STAGE_INPUTS))
+$(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
+	$(call stage,global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD)/route.stamp: $(BUILD)/global_route.odb FORCE
+	$(call stamp,$< $(ROOT)/flow/route.tcl $(ROOT)/flow/settings/route.tcl $(STAGE_INPUTS))
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
+
+# the stream: cell layouts merged under the routed DEF
+$(BUILD)/route.def: $(BUILD)/route.odb $(ROOT)/flow/gds.tcl
+	$(call stage,def,$(OPENROAD) flow/gds.tcl)
+$(BUILD)/route.gds: $(BUILD)/route.def $(ROOT)/flow/gds.py
+	$(call stage,gds,$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD))
 
 # timing, cells and area of a stage, from its database in a fresh session
 $(BUILD)/%.rpt: $(BUILD)/%.odb $(ROOT)/flow/report.tcl

@@ -221,24 +221,35 @@ proc port_names {pattern} {
     }
     return [lsort -dictionary $names]
 }
-proc issue_order {port} {
+# a port's pins in field order, each bus in index order
+proc field_order {port fields} {
     set names {}
-    foreach field {valid ready pc warp_a warp_b pair retire lane_valid lane_src} {
+    foreach field $fields {
         lappend names {*}[port_names ${port}_$field] {*}[port_names "${port}_$field\\\[*"]
     }
     return $names
 }
+set result_fields {valid ready warp op barrier mask next_pc target_pc}
+set issue_fields {valid ready pc warp_a warp_b pair retire lane_valid lane_src}
+set spill_fields {valid ready warp barrier mask}
+set ring_fields {valid data}
 
 set west_end [expr {$middle_x - 2.0}]
 set east_start [expr {$middle_x + 2.0}]
 set edge_start [expr {$core_margin + 2.0}]
 set edge_end [expr {$die_width - $core_margin - $east_strip}]
 set_io_pin_constraint -pin_names clk -region top:[expr {$middle_x - 0.5}]-[expr {$middle_x + 0.5}]
-set_io_pin_constraint -pin_names [port_names cr0_*] -region top:$edge_start-$west_end
-set_io_pin_constraint -pin_names [port_names cr1_*] -region top:$east_start-$edge_end
-set_io_pin_constraint -pin_names [issue_order ig0] -region bottom:$edge_start-$west_end -group -order
-set_io_pin_constraint -pin_names [issue_order ig1] -region bottom:$east_start-$edge_end -group -order
+set_io_pin_constraint -pin_names [field_order cr0 $result_fields] -region top:$edge_start-$west_end -group -order
+set_io_pin_constraint -pin_names [field_order cr1 $result_fields] -region top:$east_start-$edge_end -group -order
+set_io_pin_constraint -pin_names [field_order ig0 $issue_fields] -region bottom:$edge_start-$west_end -group -order
+set_io_pin_constraint -pin_names [field_order ig1 $issue_fields] -region bottom:$east_start-$edge_end -group -order
 set_io_pin_constraint -pin_names [concat [port_names spill_*] [port_names ring_*] [port_names scan_*] rst_n] -region left:*
+foreach port {spill_out spill_in} {
+    set_io_pin_constraint -pin_names [field_order $port $spill_fields] -group -order
+}
+foreach port {ring_in ring_out} {
+    set_io_pin_constraint -pin_names [field_order $port $ring_fields] -group -order
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks \
     -exclude right:*
 

@@ -3,9 +3,10 @@ set lib_dir [file join $platform_dir lib NLDM]
 set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
 set site asap7sc7p5t
 
-# threshold flavours: L for logic, R for the clock gates that the RTL instantiates
-set cell_vts {L R}
-set liberty_kinds {L {AO INVBUF OA SIMPLE SEQ} R {SEQ}}
+# Threshold flavours: L for logic, R for the clock gates that the RTL instantiates, and SL, which synthesis does not
+# map, for repair to swap onto the slowest paths. The specification caps SL at 35% of the cells.
+set cell_vts {L R SL}
+set liberty_kinds {L {AO INVBUF OA SIMPLE SEQ} R {SEQ} SL {AO INVBUF OA SIMPLE}}
 set cell_lefs [lmap vt $cell_vts {file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef}]
 
 set macro_masters {fakeram7_128x64 fakeram7_256x34 fakeregfile_64x64 fakeregfile_32x46}

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 # each stage is reported from its saved database in a session of its own
 set stage $::env(REPORT_STAGE)
-if {$stage in {cts route}} {
+if {$stage in {cts global_route route}} {
     set ::clock_tree_built 1
 }
 open_stage $stage
@@ -21,6 +21,8 @@ set buffers 0
 set ties 0
 set cell_area 0.0
 set tap_area 0.0
+set fill_area 0.0
+set slvt 0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -30,6 +32,8 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {[string match TAPCELL* $master_name]} {
         set tap_area [expr {$tap_area + $area}]
+    } elseif {[regexp {^(FILLER|DECAP)} $master_name]} {
+        set fill_area [expr {$fill_area + $area}]
     } else {
         incr cells
         set cell_area [expr {$cell_area + $area}]
@@ -42,6 +46,9 @@ foreach inst [$block getInsts] {
         }
         if {[string match SDF* $master_name]} {
             incr flops
+        }
+        if {[string match *_SL $master_name]} {
+            incr slvt
         }
     }
 }
@@ -69,6 +76,7 @@ puts $channel "logic_cells $logic"
 puts $channel "buffer_cells $buffers"
 puts $channel "tie_cells $ties"
 puts $channel "flops $flops"
+puts $channel "slvt_cells $slvt"
 puts $channel [format "cell_area_um2 %.1f" $cell_area]
 puts $channel [format "macro_area_um2 %.1f" $macro_area]
 puts $channel [format "core_area_um2 %.1f" $core_area]

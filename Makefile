@@ -3,10 +3,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 JOBS ?= 8
 
-.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture clean signoff target-check
+.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture clean signoff target-check scan-shift scan-shift-fails
 
 # everything that runs on each landing
-test: model vectors function xcheck xcheck-fails flow-place floorplan-check early
+test: model vectors function xcheck xcheck-fails flow-place floorplan-check scan-shift scan-shift-fails early
 
 model:
 	python3 -m unittest discover -s model
@@ -55,6 +55,7 @@ signoff:
 	$(MAKE) -f flow/Makefile gds route
 	@status=0; \
 	$(MAKE) target-check || status=1; \
+	SCAN_SHIFT_DIR=build/scan_shift/route checks/scan_shift/run.sh build/flow/route.odb || status=1; \
 	signoff run signoff/rcu.toml -j $(JOBS) --out build/signoff/rcu > build/signoff.log 2>&1 || status=1; \
 	tail -3 build/signoff.log; \
 	exit $$status
@@ -70,3 +71,18 @@ target-check:
 		grep -E '^(PASS|FAIL)' build/targets/faults_check.log; echo "target-check: an item passed with its fault planted"; exit 1; \
 	else echo "target-check: every item failed on the planted faults, as it must"; fi
 	openroad -python -no_init -no_splash -exit checks/target_check.py build/flow/route.odb
+
+# a pattern through every chain of the stitched netlist
+scan-shift: flow-place
+	checks/scan_shift/run.sh build/flow/global_place.odb
+
+# the shift check must fail on a chain with a flop left out and a flop that does not shift
+scan-shift-fails: export SCAN_FAULT_BASE = build/flow/global_place.odb
+scan-shift-fails: export SCAN_FAULT_DB = build/scan_shift/broken_chain.odb
+scan-shift-fails: flow-place
+	mkdir -p build/scan_shift
+	openroad -no_init -no_splash -threads 4 -exit tests/cases/scan_broken_chain.tcl > build/scan_shift/broken_chain.log 2>&1 \
+		|| { tail -5 build/scan_shift/broken_chain.log; exit 1; }
+	@if SCAN_SHIFT_DIR=build/scan_shift/fault checks/scan_shift/run.sh build/scan_shift/broken_chain.odb > build/scan_shift/fault.log 2>&1; then \
+		echo "scan-shift-fails: the check passed a broken chain"; exit 1; \
+	else grep -E "^trace: error|^chain .* mismatches [1-9]|^SCAN SHIFT" build/scan_shift/fault.log; echo "scan-shift-fails: the check failed on a broken chain, as it must"; fi

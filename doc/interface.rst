@@ -12,7 +12,8 @@ Handshake
 All data ports use valid and ready. A transfer happens at a rising edge of the port's clock at which both are high.
 The sender keeps valid and the data stable until the transfer, and valid never depends on ready. Outputs are driven
 from flip-flops. ``crh_ready`` and ``spill_in_ready`` are driven from flip-flops. ``igh_ready`` and ``spill_out_ready``
-are sampled at the edge and drive the enable of the output register.
+are sampled at the edge. Each drives the enable of its output register, the choice between two precomputed values of
+the read pointer and count of the queue behind that register, and the registered credit return, and nothing else.
 
 Ports
 -----

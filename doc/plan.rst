@@ -337,12 +337,16 @@ Pipeline and latency
    * - I0
      - t+3
      - pick: oldest eligible warp, and a partner of equal PC whose thread count fits
-   * - I1, I2
-     - t+4, t+5
-     - compaction of the two warps' threads into lanes
+   * - I1
+     - t+4
+     - prefix counts of both warps' masks
+   * - I2
+     - t+5
+     - warp b's threads compressed, and the moves into the lanes that warp a leaves free planned
    * - I3
      - t+6
-     - output register at the south edge
+     - warp b's threads spread into the free lanes and the lane map formed, into the output register at the south
+       edge
 
 A result accepted at edge t rewrites the head at edge t+2, and the warp's next group is on ``igh_`` from edge t+6
 when the warp is the oldest eligible one. A WARPSYNC stays three cycles in C1, because it needs the exit row, which
@@ -396,7 +400,8 @@ lanes.
 Shared units
 ------------
 
-The barrier spill unit holds the four-entry spill-out queue shared by the halves. A BMOV_OUT takes a credit when C1
+The barrier spill unit holds the spill-out queue shared by the halves: an output register at the west edge in front
+of a four-slot buffer, which together never hold more than the four words that the credits allow. A BMOV_OUT takes a credit when C1
 applies it, and C1 holds a BMOV_OUT in a cycle that starts with fewer than two free credits, since the two halves can
 each apply one in the same cycle. A held BMOV_OUT stops its half's C1, and ``crh_ready`` falls once the skid buffer is
 full. A BMOV_OUT that is dropped as malformed takes no credit. The barrier word is read in C2 and enters the queue three

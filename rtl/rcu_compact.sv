@@ -51,7 +51,7 @@ module rcu_compact (
   // compress warp b's threads to positions 0 upwards, each position {valid, thread}
   // each thread moves down by the number of clear bits below it, one bit of that distance per
   // stage. the least significant bit goes first, which keeps the moves free of collisions
-  function automatic logic [31:0][5:0] compress(logic [31:0] mask);
+  function automatic logic [31:0][5:0] compress(logic [31:0] mask, logic [31:0][4:0] clear_below);
     logic [31:0][5:0] lanes;
     logic [31:0][4:0] shift;
     logic [31:0][5:0] moved;
@@ -60,7 +60,7 @@ module rcu_compact (
     logic [5:0] upper;
     logic [4:0] own_shift;
     logic [4:0] upper_shift;
-    shift = count_below(~mask);
+    shift = clear_below;
     for (int p = 0; p < 32; p++) begin
       lanes[p] = {mask[p], 5'(p)};
     end
@@ -89,7 +89,7 @@ module rcu_compact (
   endfunction
 
   // moves that compress the free lanes, bit p of stage s set when the lane at p moves down by 2^s
-  function automatic logic [4:0][31:0] free_moves(logic [31:0] mask);
+  function automatic logic [4:0][31:0] free_moves(logic [31:0] mask, logic [31:0][4:0] set_below);
     logic [4:0][31:0] moves;
     logic [31:0] stage_moves;
     logic [31:0] valid;
@@ -98,7 +98,7 @@ module rcu_compact (
     logic [31:0][4:0] moved_shift;
     logic [4:0] own_shift;
     valid = ~mask;
-    shift = count_below(mask);
+    shift = set_below;
     for (int stage = 0; stage < 5; stage++) begin
       for (int p = 0; p < 32; p++) begin
         own_shift = shift[p];
@@ -141,12 +141,12 @@ module rcu_compact (
     return lanes;
   endfunction
 
-  // i1
-  logic [31:0][5:0] packed_b;
-  logic [4:0][31:0] moves;
+  // i1: prefix counts
+  logic [31:0][4:0] clear_below_b;
+  logic [31:0][4:0] set_below_a;
 
-  assign packed_b = compress(pick_mask_b);
-  assign moves = free_moves(pick_mask_a);
+  assign clear_below_b = count_below(~pick_mask_b);
+  assign set_below_a = count_below(pick_mask_a);
 
   // i1 register
   logic stage1_valid;
@@ -156,8 +156,9 @@ module rcu_compact (
   logic stage1_retire;
   logic [27:0] stage1_pc;
   logic [31:0] stage1_mask_a;
-  logic [31:0][5:0] stage1_packed;
-  logic [4:0][31:0] stage1_moves;
+  logic [31:0] stage1_mask_b;
+  logic [31:0][4:0] stage1_clear_below_b;
+  logic [31:0][4:0] stage1_set_below_a;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -174,43 +175,23 @@ module rcu_compact (
     stage1_retire <= pick_retire;
     stage1_pc <= pick_pc;
     stage1_mask_a <= pick_mask_a;
-    stage1_packed <= packed_b;
-    stage1_moves <= moves;
+    stage1_mask_b <= pick_mask_b;
+    stage1_clear_below_b <= clear_below_b;
+    stage1_set_below_a <= set_below_a;
   end
 
-  // i2
-  logic [31:0][5:0] spread;
-  logic [31:0] spread_valid;
-  logic [31:0][4:0] spread_thread;
+  // i2: compress warp b and plan the free lanes
+  logic [31:0][5:0] packed_b;
+  logic [4:0][31:0] moves;
 
-  assign spread = expand(stage1_packed, stage1_moves);
-
-  always_comb begin
-    for (int l = 0; l < 32; l++) begin
-      {spread_valid[l], spread_thread[l]} = spread[l];
-    end
-  end
-
-  // i2: lane map
-  logic [31:0] lane_valid;
-  logic [191:0] lane_src;
-
-  always_comb begin
-    for (int l = 0; l < 32; l++) begin
-      if (stage1_mask_a[l]) begin
-        lane_valid[l] = 1'b1;
-        lane_src[6*l +: 6] = {1'b0, 5'(l)};
-      end else if (spread_valid[l]) begin
-        lane_valid[l] = 1'b1;
-        lane_src[6*l +: 6] = {1'b1, spread_thread[l]};
-      end else begin
-        lane_valid[l] = 1'b0;
-        lane_src[6*l +: 6] = 6'b0;
-      end
-    end
-  end
+  assign packed_b = compress(stage1_mask_b, stage1_clear_below_b);
+  assign moves = free_moves(stage1_mask_a, stage1_set_below_a);
 
   // i2 register
+  logic [31:0] stage2_mask_a;
+  logic [31:0][5:0] stage2_packed;
+  logic [4:0][31:0] stage2_moves;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       compact_valid <= 1'b0;
@@ -225,8 +206,39 @@ module rcu_compact (
     compact_pair <= stage1_pair;
     compact_retire <= stage1_retire;
     compact_pc <= stage1_pc;
-    compact_lane_valid <= lane_valid;
-    compact_lane_src <= lane_src;
+    stage2_mask_a <= stage1_mask_a;
+    stage2_packed <= packed_b;
+    stage2_moves <= moves;
+  end
+
+  // i3: spread warp b into the free lanes
+  // the lane map is left unregistered here and is taken by the output stage's registers
+  logic [31:0][5:0] spread;
+  logic [31:0] spread_valid;
+  logic [31:0][4:0] spread_thread;
+
+  assign spread = expand(stage2_packed, stage2_moves);
+
+  always_comb begin
+    for (int l = 0; l < 32; l++) begin
+      {spread_valid[l], spread_thread[l]} = spread[l];
+    end
+  end
+
+  // i3: lane map
+  always_comb begin
+    for (int l = 0; l < 32; l++) begin
+      if (stage2_mask_a[l]) begin
+        compact_lane_valid[l] = 1'b1;
+        compact_lane_src[6*l +: 6] = {1'b0, 5'(l)};
+      end else if (spread_valid[l]) begin
+        compact_lane_valid[l] = 1'b1;
+        compact_lane_src[6*l +: 6] = {1'b1, spread_thread[l]};
+      end else begin
+        compact_lane_valid[l] = 1'b0;
+        compact_lane_src[6*l +: 6] = 6'b0;
+      end
+    end
   end
 
 endmodule

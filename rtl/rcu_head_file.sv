@@ -68,26 +68,35 @@ module rcu_head_file #(
 
   for (genvar warp = 0; warp < LOCAL_WARPS; warp++) begin : g_warp
     // one-hot choice per field group: the update's bus, the group's refill port, or hold
-    // the gate opens only for the warp that C1 writes, so the bus needs no select of its own,
-    // and the other choices are registered a cycle ahead from the refill flops and reset. C1
-    // and a refill never write one warp in the same cycle. the head clears at the edge after
-    // each reset cycle, so a single-cycle reset still clears it
-    logic clear;
-    logic second_fill;
-    logic recon_fill;
-    logic masks_fill;
+    // the gate opens only for the warp that C1 writes, so the bus needs no select of its own.
+    // C1 and a refill never write one warp in the same cycle. the choices are registered a cycle
+    // ahead from the refill flags and reset, so the head clears at the edge after each reset cycle.
+    // each warp keeps select flops of its own, since a common clear flop is merged across both
+    // halves and then fans out to every head
+    logic take_bus;
+    logic hold_main;
+    logic take_second;
+    logic hold_second;
+    logic take_recon;
+    logic hold_recon;
+    logic take_masks;
+    logic hold_masks;
 
     always_ff @(posedge clk) begin
-      clear <= reset;
-      second_fill <= second_fill_next[warp] && !reset;
-      recon_fill <= recon_fill_next[warp] && !reset;
-      masks_fill <= mask_fill_next[warp] && !reset;
+      take_bus <= !reset && !second_fill_next[warp] && !recon_fill_next[warp] && !mask_fill_next[warp];
+      hold_main <= !reset && (second_fill_next[warp] || recon_fill_next[warp] || mask_fill_next[warp]);
+      take_second <= !reset && second_fill_next[warp];
+      hold_second <= !reset && (recon_fill_next[warp] || mask_fill_next[warp]) && !second_fill_next[warp];
+      take_recon <= !reset && recon_fill_next[warp];
+      hold_recon <= !reset && (second_fill_next[warp] || mask_fill_next[warp]) && !recon_fill_next[warp];
+      take_masks <= !reset && mask_fill_next[warp];
+      hold_masks <= !reset && (second_fill_next[warp] || recon_fill_next[warp]) && !mask_fill_next[warp];
     end
 
     logic gate_enable;
     logic gated_clk;
 
-    assign gate_enable = write_select[warp] || second_fill || recon_fill || masks_fill || clear;
+    assign gate_enable = write_select[warp] || !take_bus;
 
     rcu_clock_gate u_gate (
       .clk(clk),
@@ -116,24 +125,6 @@ module rcu_head_file #(
     logic        active;
     logic        retiring;
     logic        refill_busy;
-
-    logic take_bus;
-    logic hold_main;
-    logic take_second;
-    logic hold_second;
-    logic take_recon;
-    logic hold_recon;
-    logic take_masks;
-    logic hold_masks;
-
-    assign take_bus = !second_fill && !recon_fill && !masks_fill && !clear;
-    assign hold_main = (second_fill || recon_fill || masks_fill) && !clear;
-    assign take_second = second_fill && !clear;
-    assign hold_second = (recon_fill || masks_fill) && !second_fill && !clear;
-    assign take_recon = recon_fill && !clear;
-    assign hold_recon = (second_fill || masks_fill) && !recon_fill && !clear;
-    assign take_masks = masks_fill && !clear;
-    assign hold_masks = (second_fill || recon_fill) && !masks_fill && !clear;
 
     // fields that only the head update writes
     always_ff @(posedge gated_clk) begin

@@ -40,40 +40,59 @@ module rcu_issue_stage #(
   assign incoming = {compact_pair, compact_retire, warp_a, warp_b, compact_pc, compact_lane_valid, compact_lane_src};
 
   // queue behind the output register
+  // every group is written into the queue, and one that goes straight to the output register is
+  // read out at the same edge, so the queue's write side never depends on ig_ready. the slot at the
+  // one-hot write pointer is free unless the queue is full, so it is written in every such cycle
+  // without waiting for compact_valid, which keeps the write enables to registered state alone
   logic [DEPTH-1:0][BITS-1:0] queue;
-  logic [1:0] write_pointer;
+  logic [DEPTH-1:0] write_select;
   logic [1:0] read_pointer;
   logic [2:0] queue_count;
   logic queue_empty;
+  logic queue_full;
+  logic group_next;
 
   assign queue_empty = queue_count == 3'd0;
+  assign group_next = compact_valid | ~queue_empty;
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (compact_valid && write_pointer == 2'(entry)) begin
+      if (write_select[entry] && !queue_full) begin
         queue[entry] <= incoming;
       end
     end
   end
 
-  // ig_ready only steers the register enables below
+  // both outcomes of the handshake are formed from registered state, so that ig_ready only
+  // selects between them and enables the output register
   logic output_free;
-  logic push;
-  logic pop;
+  logic [2:0] count_if_held;
+  logic [2:0] count_if_taken;
+  logic [1:0] read_if_taken;
 
   assign output_free = ~ig_valid | ig_ready;
-  assign pop = output_free & ~queue_empty;
-  assign push = compact_valid & ~(output_free & queue_empty);
+  assign count_if_held = queue_count + 3'(compact_valid);
+  assign count_if_taken = count_if_held - 3'(group_next);
+  assign read_if_taken = read_pointer + 2'(group_next);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= '0;
+      write_select <= DEPTH'(1);
       read_pointer <= '0;
       queue_count <= '0;
+      queue_full <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 2'(push);
-      read_pointer <= read_pointer + 2'(pop);
-      queue_count <= queue_count + 3'(push) - 3'(pop);
+      if (compact_valid) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      if (output_free) begin
+        read_pointer <= read_if_taken;
+        queue_count <= count_if_taken;
+        queue_full <= count_if_taken == 3'(DEPTH);
+      end else begin
+        queue_count <= count_if_held;
+        queue_full <= count_if_held == 3'(DEPTH);
+      end
     end
   end
 
@@ -81,10 +100,8 @@ module rcu_issue_stage #(
   // pair and retire are control outputs, so they are reset and stay zero without a group
   logic [BITS-1:0] selected;
   logic [BITS-3:0] outgoing;
-  logic            group_next;
 
   assign selected = queue_empty ? incoming : queue[read_pointer];
-  assign group_next = compact_valid | ~queue_empty;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -34,6 +34,12 @@ module rcu_pick #(
   endfunction
 
   // eligibility
+  // a warp with reissue high has just got a new top, so it is the youngest of the eligible warps and
+  // is not paired in that cycle. waiting and fresh keep reissue out of the age compare, because reissue
+  // arrives late and drives many loads
+  logic [LOCAL_WARPS-1:0] startable;
+  logic [LOCAL_WARPS-1:0] waiting;
+  logic [LOCAL_WARPS-1:0] fresh;
   logic [LOCAL_WARPS-1:0] eligible;
   logic [LOCAL_WARPS-1:0] pairable;
 
@@ -41,16 +47,19 @@ module rcu_pick #(
   logic [LOCAL_WARPS-1:0] issued_flag;
 
   assign issued = issued_flag & ~reissue;
-  assign eligible = ~issued & ((head_active & head_top_valid) | head_retiring);
+  assign startable = (head_active & head_top_valid) | head_retiring;
+  assign waiting = startable & ~issued_flag & ~reissue;
+  assign fresh = startable & reissue;
+  assign eligible = waiting | fresh;
 
   // a warp can pair once its match row is rewritten, two cycles after its top is written
   logic [LOCAL_WARPS-1:0] row_pending;
 
-  assign pairable = eligible & ~head_retiring & ~reissue & ~row_pending & {LOCAL_WARPS{pair_enable}};
+  assign pairable = waiting & ~head_retiring & ~row_pending & {LOCAL_WARPS{pair_enable}};
 
   // age order
-  // age_order holds, for every pair i < j, whether i became eligible before j. a warp with
-  // reissue high is the youngest, and the lower number wins among warps that arrive together
+  // age_order holds, for every pair i < j, whether i became eligible before j. the lower number wins
+  // among warps that arrive together
   logic [PAIRS-1:0] age_order;
   logic [PAIRS-1:0] age_order_next;
   logic [LOCAL_WARPS-1:0][LOCAL_WARPS-1:0] older;
@@ -60,10 +69,10 @@ module rcu_pick #(
       if (i == j) begin : self
         assign older[i][j] = 1'b1;
       end else if (i < j) begin : upper
-        assign older[i][j] = reissue[j] | (~reissue[i] & age_order[pair_index(i, j)]);
-        assign age_order_next[pair_index(i, j)] = older[i][j];
+        assign older[i][j] = age_order[pair_index(i, j)];
+        assign age_order_next[pair_index(i, j)] = reissue[j] | (~reissue[i] & age_order[pair_index(i, j)]);
       end else begin : lower
-        assign older[i][j] = ~reissue[i] & (reissue[j] | ~age_order[pair_index(j, i)]);
+        assign older[i][j] = ~age_order[pair_index(j, i)];
       end
     end
   end
@@ -74,10 +83,13 @@ module rcu_pick #(
 
   // oldest eligible warp
   logic [LOCAL_WARPS-1:0] select_a;
+  logic                   any_waiting;
+
+  assign any_waiting = |waiting;
 
   always_comb begin
     for (int i = 0; i < LOCAL_WARPS; i++) begin
-      select_a[i] = eligible[i] & (&(~eligible | older[i]));
+      select_a[i] = (waiting[i] & (&(~waiting | older[i]))) | (fresh[i] & ~any_waiting);
     end
   end
 
@@ -165,23 +177,34 @@ module rcu_pick #(
     match <= match_next;
   end
 
-  // partner: oldest pairable warp that matches warp a
-  logic [LOCAL_WARPS-1:0] candidate;
-  logic [LOCAL_WARPS-1:0] select_b;
+  // partner
+  // the oldest matching partner is found for every warp at once, in parallel with warp a, and
+  // warp a then only selects its row
+  logic [LOCAL_WARPS-1:0][LOCAL_WARPS-1:0] candidate;
+  logic [LOCAL_WARPS-1:0][LOCAL_WARPS-1:0] partner;
+  logic [LOCAL_WARPS-1:0] has_partner;
   logic [LOCAL_WARPS-1:0] lead;
+  logic [LOCAL_WARPS-1:0] select_b;
 
-  assign lead = select_a & pairable;
+  for (genvar i = 0; i < LOCAL_WARPS; i++) begin : partner_row
+    assign candidate[i] = pairable & matched[i];
+    assign has_partner[i] = |candidate[i];
 
-  always_comb begin
-    for (int j = 0; j < LOCAL_WARPS; j++) begin
-      candidate[j] = pairable[j] & (|(lead & matched[j]));
+    for (genvar j = 0; j < LOCAL_WARPS; j++) begin : partner_column
+      assign partner[i][j] = candidate[i][j] & (&(~candidate[i] | older[j]));
     end
   end
 
-  always_comb begin
-    for (int j = 0; j < LOCAL_WARPS; j++) begin
-      select_b[j] = candidate[j] & (&(~candidate | older[j]));
+  assign lead = select_a & pairable;
+
+  for (genvar j = 0; j < LOCAL_WARPS; j++) begin : partner_select
+    logic [LOCAL_WARPS-1:0] chosen;
+
+    for (genvar i = 0; i < LOCAL_WARPS; i++) begin : partner_lead
+      assign chosen[i] = lead[i] & partner[i][j];
     end
+
+    assign select_b[j] = |chosen;
   end
 
   // credits
@@ -246,7 +269,7 @@ module rcu_pick #(
   always_ff @(posedge clk) begin
     pick_warp_a <= warp_a;
     pick_warp_b <= warp_b;
-    pick_pair <= |candidate;
+    pick_pair <= |(lead & has_partner);
     pick_retire <= |(select_a & head_retiring);
     pick_pc <= pc;
     pick_mask_a <= mask_a;

@@ -36,89 +36,92 @@ module rcu_spill #(
   localparam int QUEUE_DEPTH = 4;
   localparam int WORD_BITS = 40;
 
-  // one queue entry after the pushes, as {valid, warp, barrier, mask}
-  // a push goes to the first free entry, and with two pushes half 1 takes the next one
-  function automatic logic [WORD_BITS:0] entry_after_push(
-    input logic [WORD_BITS-1:0] kept_word,
-    input logic                 kept_here,
-    input logic                 kept_below,
-    input logic                 kept_two_below,
-    input logic [1:0]           push_valid,
-    input logic [WORD_BITS-1:0] push_first,
-    input logic [WORD_BITS-1:0] push_second
-  );
-    logic first_free;
-    logic second_free;
-    first_free = !kept_here && kept_below;
-    second_free = !kept_here && !kept_below && kept_two_below;
-    if (first_free && push_valid[0]) begin
-      entry_after_push = {1'b1, push_first};
-    end else if (first_free && push_valid[1]) begin
-      entry_after_push = {1'b1, push_second};
-    end else if (second_free && push_valid[0] && push_valid[1]) begin
-      entry_after_push = {1'b1, push_second};
-    end else begin
-      entry_after_push = {kept_here, kept_word};
-    end
-  endfunction
-
-  // spill-out queue, entry 0 drives the port
+  // spill-out queue
+  // a circular buffer behind the output register. every word is written into it, and a word that goes
+  // straight to the output register is read out at the same edge, so the write side never depends on
+  // spill_out_ready. with two pushes half 0 takes the lower slot
   logic [QUEUE_DEPTH-1:0][WORD_BITS-1:0] queue;
-  logic [QUEUE_DEPTH-1:0]                queue_valid;
   logic [WORD_BITS-1:0]                  push_first;
   logic [WORD_BITS-1:0]                  push_second;
-  logic                                  queue_pop;
+  logic [1:0]                            write_pointer;
+  logic [1:0]                            read_pointer;
+  logic [2:0]                            queue_count;
+  logic                                  both_push;
 
   assign push_first = {spill_push_warp[0], spill_push_barrier[0], spill_push_mask[0]};
   assign push_second = {spill_push_warp[1], spill_push_barrier[1], spill_push_mask[1]};
-  assign queue_pop = queue_valid[0] && spill_out_ready;
+  assign both_push = spill_push_valid[0] && spill_push_valid[1];
 
-  // both outcomes of the port's handshake are formed first, so that spill_out_ready only
-  // selects between them
-  logic [QUEUE_DEPTH-1:0][WORD_BITS-1:0] sent_word;
-  logic [QUEUE_DEPTH-1:0]                sent_valid;
-  logic [QUEUE_DEPTH-1:0]                held_below;
-  logic [QUEUE_DEPTH-1:0]                held_two_below;
-  logic [QUEUE_DEPTH-1:0]                sent_below;
-  logic [QUEUE_DEPTH-1:0]                sent_two_below;
-  logic [QUEUE_DEPTH-1:0][WORD_BITS:0]   entry_if_held;
-  logic [QUEUE_DEPTH-1:0][WORD_BITS:0]   entry_if_sent;
-  logic [QUEUE_DEPTH-1:0][WORD_BITS-1:0] queue_next;
-  logic [QUEUE_DEPTH-1:0]                queue_valid_next;
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (spill_push_valid[0] && write_pointer == 2'(entry)) begin
+        queue[entry] <= push_first;
+      end else if (spill_push_valid[1] && !spill_push_valid[0] && write_pointer == 2'(entry)) begin
+        queue[entry] <= push_second;
+      end else if (both_push && write_pointer + 2'd1 == 2'(entry)) begin
+        queue[entry] <= push_second;
+      end
+    end
+  end
 
-  assign sent_word = {{WORD_BITS{1'b0}}, queue[QUEUE_DEPTH-1:1]};
-  assign sent_valid = {1'b0, queue_valid[QUEUE_DEPTH-1:1]};
-  assign held_below = {queue_valid[QUEUE_DEPTH-2:0], 1'b1};
-  assign held_two_below = {queue_valid[QUEUE_DEPTH-3:0], 2'b11};
-  assign sent_below = {sent_valid[QUEUE_DEPTH-2:0], 1'b1};
-  assign sent_two_below = {sent_valid[QUEUE_DEPTH-3:0], 2'b11};
+  // both outcomes of the handshake are formed from registered state, so that spill_out_ready only
+  // selects between them and enables the output register
+  logic       output_free;
+  logic       word_next;
+  logic [2:0] count_if_held;
+  logic [2:0] count_if_taken;
+  logic [1:0] read_if_taken;
+  logic [WORD_BITS-1:0] selected;
 
-  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-    assign entry_if_held[entry] = entry_after_push(queue[entry], queue_valid[entry], held_below[entry], held_two_below[entry],
-                                                   spill_push_valid, push_first, push_second);
-    assign entry_if_sent[entry] = entry_after_push(sent_word[entry], sent_valid[entry], sent_below[entry], sent_two_below[entry],
-                                                   spill_push_valid, push_first, push_second);
-    assign {queue_valid_next[entry], queue_next[entry]} = queue_pop ? entry_if_sent[entry] : entry_if_held[entry];
+  assign output_free = !spill_out_valid || spill_out_ready;
+  assign word_next = queue_count != 3'd0 || spill_push_valid != 2'b00;
+  assign count_if_held = queue_count + 3'(spill_push_valid[0]) + 3'(spill_push_valid[1]);
+  assign count_if_taken = count_if_held - 3'(word_next);
+  assign read_if_taken = read_pointer + 2'(word_next);
+
+  always_comb begin
+    if (queue_count != 3'd0) begin
+      selected = queue[read_pointer];
+    end else if (spill_push_valid[0]) begin
+      selected = push_first;
+    end else begin
+      selected = push_second;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_valid <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      queue_count <= '0;
     end else begin
-      queue_valid <= queue_valid_next;
+      write_pointer <= write_pointer + 2'(spill_push_valid[0]) + 2'(spill_push_valid[1]);
+      if (output_free) begin
+        read_pointer <= read_if_taken;
+        queue_count <= count_if_taken;
+      end else begin
+        queue_count <= count_if_held;
+      end
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spill_out_valid <= 1'b0;
+    end else if (output_free) begin
+      spill_out_valid <= word_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    queue <= queue_next;
+    if (output_free) begin
+      {spill_out_warp, spill_out_barrier, spill_out_mask} <= selected;
+    end
   end
 
-  assign spill_out_valid = queue_valid[0];
-  assign {spill_out_warp, spill_out_barrier, spill_out_mask} = queue[0];
-
   // credits
-  // C1 takes one when it applies a BMOV_OUT, and it comes back one cycle after its word
-  // leaves, so that spill_out_ready only drives the queue's enable
+  // C1 takes one when it applies a BMOV_OUT, and it comes back one cycle after its word leaves
   logic [2:0] credits_free;
   logic [2:0] credits_free_next;
   logic       word_sent;
@@ -133,7 +136,7 @@ module rcu_spill #(
     end else begin
       credits_free <= credits_free_next;
       spill_credits_ok <= credits_free_next >= 3'd2;
-      word_sent <= queue_pop;
+      word_sent <= spill_out_valid && spill_out_ready;
     end
   end
 
@@ -184,9 +187,20 @@ module rcu_spill #(
     end
   end
 
+  // each half gets a warp number of its own, loaded only by its own transfers, because the warp
+  // decode in C0 is on a critical path and one shared register sat far from one of the halves.
+  // the copy of the other half is stale, which is harmless while its valid is low
   for (genvar half = 0; half < 2; half++) begin : g_in_half
+    logic [3:0] half_warp;
+
+    always_ff @(posedge clk) begin
+      if (spill_in_ready && spill_in_warp[4] == 1'(half)) begin
+        half_warp <= spill_in_warp[3:0];
+      end
+    end
+
     assign half_in_valid[half] = buffer_valid && !out_of_range && buffer_warp[4] == 1'(half);
-    assign half_in_warp[half] = buffer_warp[3:0];
+    assign half_in_warp[half] = half_warp;
     assign half_in_barrier[half] = buffer_barrier;
     assign half_in_mask[half] = buffer_mask;
   end

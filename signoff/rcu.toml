@@ -128,3 +128,8 @@ scheme = "qualified"
 from = ["u_ring.status_hold"]
 to = ["u_ring.status_word"]
 reason = "the status word is held in the core until the ring captures it on the synchronised acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["ig0_warp_a[4]", "ig0_warp_b[4]", "ig1_warp_a[4]"]
+reason = "bit 4 of a warp number names its half, so the first member of a group on ig0 always has 0 there and on ig1 always 1, and a second member on ig0 is always of half 0"

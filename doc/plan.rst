@@ -504,14 +504,19 @@ Sizes and margins
      - 2,300 to 5,800 cells
      - 1,156 inputs, two to five buffers each (about 58 ps of hold at FF)
    * - core at 50% utilization
-     - from the frozen netlist
-     - standard-cell area plus macro area, divided by 0.5, at 1.5:1
+     - 229.77 x 153.36 um (35,237 um2)
+     - frozen netlist: 12,531.3 um2 of standard cells with scan plus 5,061.9 um2 of macros, divided by 0.5, at 1.5:1,
+       rounded up to whole sites and rows
+   * - die
+     - 231.93 x 155.52 um (36,070 um2)
+     - the core with a margin of 1.08 um (four rows) on each side
    * - ``clk`` insertion delay at SS
      - 450 ps at most
      - an ``ig*`` output has 640 ps after the edge, less about 190 ps for clock to output and the output buffer
    * - ``clk`` skew at SS
      - 100 ps at most
-     - under a tenth of the period, over every flip-flop and macro clock pin
+     - under a tenth of the period: latest minus earliest arrival over every flip-flop and macro clock pin, without
+       the derate
    * - ``ring_clk`` insertion delay and skew at SS
      - 1000 ps and 200 ps at most
      - a tenth and a fiftieth of the ring period
@@ -521,3 +526,11 @@ Sizes and margins
    * - SLVT cells
      - 35% of the cells at most
      - requirement
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 3b15d10. Its synthesized netlist with scan flip-flops has 12,531.3 um2 of standard
+cells, which with the macros at the starting utilization of 50% gives the core and the die above. The die area of
+36,070 um2 is the outline's goal from here on. A later change to the RTL needs a reason from a report, a review
+finding or a failing test, and is listed here with that reason.

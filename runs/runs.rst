@@ -3,7 +3,8 @@ Runs
 
 One line for each run that decided something. Timing is at the SS corner with 5% derates, 32 ps setup uncertainty,
 scan flip-flops and clock gates in, wires estimated from placement, and an ideal clock. Hold is at the FF corner.
-Overflow and DRC need global and detailed routing, which no run has reached yet.
+From cts-1 on, the clock is propagated through the built tree. Overflow is that of global routing, and DRC is the
+detailed router's count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +69,43 @@ Overflow and DRC need global and detailed routing, which no run has reached yet.
      - not run
      - 13,130
      - :doc:`place-3`
+   * - place-4
+     - 42cf52b, 24 warps
+     - placement with timing repair, SLVT allowed
+     - -34.5
+     - -7.69
+     - -13.4
+     - not run
+     - not run
+     - 13,111
+     - :doc:`place-5`
+   * - cts-1
+     - 42cf52b, 24 warps
+     - clock tree with setup and hold repair
+     - -22.0
+     - -0.12
+     - +5.3
+     - not run
+     - not run
+     - 14,297
+     - :doc:`cts-1`
+   * - route-1
+     - 42cf52b, 24 warps
+     - detailed routing, stopped after its first pass
+     - -5.2 at global routing
+     - -0.01
+     - +10.0
+     - 0
+     - 59,458 after the first pass
+     - 14,297 before routing
+     - :doc:`route-1`
+   * - place-5
+     - 3b15d10, 24 warps (frozen)
+     - placement with timing repair, SLVT allowed
+     - -26.6
+     - -1.90
+     - -14.0
+     - not run
+     - not run
+     - 13,269
+     - :doc:`place-5`

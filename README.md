@@ -15,32 +15,36 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and ordering rules 
 
 ## Status
 
-The block is not signed off. This is the trial netlist: specification, reference model, full-size RTL, testbench,
-constraints and the flow through placement. Routing, GDS and the full sign-off run have not been made yet.
+The block is not signed off. The RTL is frozen as of commit 3b15d10, and the plan states the outline that follows from
+it (core 229.77 x 153.36 um, die 231.93 x 155.52 um, 36,070 um2). A first pass of the older RTL reached global routing
+with no overflow and a first detailed-routing pass. The whole flow to GDS and the full sign-off run, `make signoff`,
+is running on the frozen RTL from a clean checkout and has no result yet.
 
-The figures below come from commit f69bc75, whose RTL is that of 42cf52b: the bench, coverage and mutants from
-`signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage`, and the physical figures from the flow run
-place-3 ([runs/runs.rst](runs/runs.rst)). Timing is at SS with 5% derates and 32 ps uncertainty, scan flip-flops and
-clock gates in, wires estimated from placement and an ideal clock.
+Function figures come from `signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage` on commit 3b15d10.
+Placement figures come from run place-5 of `make signoff` on that commit ([runs/runs.rst](runs/runs.rst)), at SS with
+5% derates and 32 ps uncertainty, scan flip-flops and clock gates in, wires estimated from placement and an ideal
+clock. The clock-tree figures come from run cts-1 on the RTL of 42cf52b.
 
-| target | limit | measured | state |
-|---|---|---|---|
-| bench, twelve runs on the RTL | all pass | 12 of 12 pass | closed |
-| `results_per_cycle` (workload, pairing on) | at least 2.0 | 1.8855 | open |
-| `groups_per_cycle` | at least 2.0 | 1.9961 | open |
-| `result_to_issue_max` | at most 8 cycles | 19 | open |
-| result to group after every thread of a nested region exits | at most 8 cycles | 14 | open |
-| line and branch coverage | 90% | passes | closed |
-| mutants, all modules | 85% | 86.7% (26 of 30) | closed |
-| mutants, control logic | 70% | 95% (19 of 20) | closed |
-| four-state run, no unknown control output after reset | none | none | closed |
-| cells at first synthesis | about 50,000 | 89,712 at 24 warps (103,204 at 32) | open |
-| placed setup WNS at SS | -53 ps or better | -59.8 ps (TNS -39.7 ns) | open |
-| placed hold WNS at FF | 0 | -13.4 ps, before hold repair | open |
-| starting utilization | 50% | 50.4% at global placement, 52.6% after repair | closed |
-| keep-out, pin sides, macro orientation, routing layers, scan chains | the plan's | 30 of 30 checks pass | closed |
-| `signoff run --early` on the placed database | no failure | lock, placement, sdc, constrained and exceptions pass | closed |
-| clock tree, routing, GDS, static IR drop, SLVT share, whole sign-off | requirements | not run | open |
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| bench, twelve runs on the RTL | all pass | 12 of 12 pass | 3b15d10 | closed |
+| `results_per_cycle` (workload, pairing on) | at least 2.0 | 1.8855 | 3b15d10 | open |
+| `groups_per_cycle` | at least 2.0 | 1.9961 | 3b15d10 | open |
+| `result_to_issue_max` | at most 8 cycles | 19 | 3b15d10 | open |
+| result to group after every thread of a nested region exits | at most 8 cycles | 14 | 3b15d10 | open |
+| line and branch coverage | 90% | passes | 3b15d10 | closed |
+| mutants, all modules | 85% | 90% (27 of 30) | 3b15d10 | closed |
+| mutants, control logic | 70% | 90% (18 of 20) | 3b15d10 | closed |
+| four-state run, no unknown control output after reset | none | none | 3b15d10 | closed |
+| scan shift through every chain | every chain | 9 of 9 chains, 14,236 flip-flops | global placement, RTL of 42cf52b | closed |
+| cells at first synthesis | about 50,000 | 88,821 logic cells at 24 warps | place-5 | open |
+| placed setup WNS at SS | -53 ps or better | -26.6 ps (TNS -1.90 ns) | place-5 | closed |
+| SLVT share | 35% at most | 1.1% (1,038 cells) after placement | place-5 | closed at placement |
+| starting utilization | 50% | 52.5% after placement repair | place-5 | closed |
+| keep-out, pin sides and order, macro orientation, routing layers, scan chains | the plan's | pass | floorplan and target checks | closed at placement |
+| `clk` insertion and skew at SS | 450 ps, 100 ps | 397.0 ps, 95.7 ps | cts-1 | closed before routing |
+| hold WNS at FF after the tree | 0 | +5.3 ps | cts-1 | closed before routing |
+| routing, GDS, static IR drop, power, DRC, LVS, whole sign-off | requirements | not yet | `make signoff` running | open |
 
 The open items with their figures are also in `signoff/pending`. The requirement plans about 50,000 cells, while the
 locked limits give 100,000 as the planned size. The unit is built with 24 warps, the value in the architects' range
@@ -57,8 +61,12 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's tests, checks that the test images match their programs, runs
 `signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage`, the four-state Icarus run (and shows it
 failing without a reset), the flow through global placement, the floorplan check on the placed database (and shows it
-failing on a database with planted faults), and `signoff run --early` on the placed database. A run from a clean
-checkout took 16 minutes on 8 threads.
+failing on a database with planted faults), the scan shift simulation through every chain (and shows it failing on a
+broken chain), and `signoff run --early` on the placed database.
+
+`make signoff` rebuilds every result from the sources to GDS, runs the project's own target check and the scan shift
+simulation on the routed database, and then the whole `signoff run signoff/rcu.toml`. It takes hours and runs outside
+CI.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the project's sign-off; only
 `SIGNOFF PASS` is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 and the ASAP7
@@ -68,7 +76,9 @@ not committed.
 | target | what it does |
 |---|---|
 | `make test` | everything above |
-| `make -f flow/Makefile synth` / `floorplan` / `grid` / `global_place` / `place` | flow stages, each restarting from the last database whose inputs did not change |
+| `make signoff` | the flow to GDS, the own checks and the whole sign-off |
+| `make -f flow/Makefile synth` / `floorplan` / `grid` / `global_place` / `place` / `cts` / `global_route` / `route` / `gds` | flow stages, each restarting from the last database whose inputs did not change |
+| `make target-check` | utilization, SLVT share, clock insertion and skew, keep-out, pins and cell count on the routed design, after the same check has failed on planted faults |
 | `python3 model/generate.py` | regenerates the test images in tb/vectors from tests/cases |
 | `tb/xcheck/run.sh` | the four-state run |
 | `make picture` | redraws doc/layout.png from the placed database |

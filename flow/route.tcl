@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 set ::clock_tree_built 1
 open_stage global_route
+set_thread_count $route_threads
 
 detailed_route -output_drc [file join $out route_drc.rpt] -droute_end_iter $route_iterations -verbose 1
 

@@ -76,14 +76,17 @@ global warp number, so warps that share a program diverge differently. ``M*N`` s
 Launches and options
 ~~~~~~~~~~~~~~~~~~~~
 
-``launch warp=W mask=M pc=L at=C [cascade] [early]`` launches global warp W (or a range ``W0-W1``) with thread mask M
-at the PC of label or number L. The LAUNCH result is offered on the warp's half's port from cycle C on, and not before
-the warp's previous launch has retired or was cut by a core reset. A launch whose cycle falls inside a core reset is
-offered during the reset, so it must be accepted at the first edge at which the port may accept. ``cascade`` marks the
-warp whose result-to-group latency the testbench reports as the exit cascade figure. With ``early`` the front end runs
-the first path as soon as the LAUNCH is accepted, so the path's first result follows the LAUNCH on the next cycle and
-sees the launched mask. The launch group is still checked, but its path is not run again. It must be issued before
-that result changes the top, so an early launch is placed where no other warp of its half is eligible.
+``launch warp=W mask=M pc=L at=C [cascade] [early] [timed]`` launches global warp W (or a range ``W0-W1``) with thread
+mask M at the PC of label or number L. The LAUNCH result is offered on the warp's half's port from cycle C on, and not
+before the warp's previous launch has retired or was cut by a core reset. A launch whose cycle falls inside a core reset
+is offered during the reset, so it must be accepted at the first edge at which the port may accept. ``cascade`` marks
+the warp whose result-to-group latency the testbench reports as the exit cascade figure. With ``early`` the front end
+runs the first path as soon as the LAUNCH is accepted, so the path's first result follows the LAUNCH on the next cycle
+and sees the launched mask. The launch group is still checked, but its path is not run again. It must be issued before
+that result changes the top, so an early launch is placed where no other warp of its half is eligible. With ``timed``
+each path-ending result of the launch must be followed by the warp's next group after exactly six cycles, or eight after
+a WARPSYNC, counted as for ``result_to_issue_max``. A timed launch is therefore placed where its results meet no
+interlock that the specification lists, and any other wait fails the run.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +216,7 @@ Launches
    * - word
      - bits
    * - 0
-     - [63:32] cycle, [9] early, [8] cascade, [4:0] global warp
+     - [63:32] cycle, [10] timed, [9] early, [8] cascade, [4:0] global warp
    * - 1
      - [59:32] start PC, [31:0] mask
    * - 2
@@ -362,13 +365,16 @@ barrier state) then fails the run even where the paths stay right.
        followed by a divergent BRA of the running path, YIELD with a second path that is no sibling and with none,
        three nested levels with EXIT, uniform branches and a BSYNC with no point. Two early launches in an idle
        half 1 send a BRA of no thread and an EXIT of half the threads right behind their LAUNCH, and each must see
-       the launched mask.
+       the launched mask. Last, warps 4 to 7 of each half refill an outer level at every reconvergence while timed
+       warps 0 to 3 of the half run paths of a single YIELD or BRA, so a refill of one warp must not delay another
+       warp's result.
    * - ``spill``
      - The nested case with B0 spilled, with ``spill_in_`` before the BSYNC and after it. Also BMOV_OUT followed at
        once by BSSY on the same barrier, all eight barriers spilled and restored after some threads exited, a restore
        below the top and a restore with a mask from the program. A word moved in late waits in the ``spill_in_``
        buffer while the BSYNC ahead of it refills the outer level, and must leave again unchanged on a BMOV_OUT made
-       inside the outer region, whose barrier stays valid.
+       inside the outer region, whose barrier stays valid. A BREAK right behind its BSSY waits a cycle in C1, and
+       a word moved in late behind the BREAK must still be applied after it.
    * - ``warpsync``
      - WARPSYNC of the full mask on a converged warp, after an early EXIT and after a LAUNCH of threads 0 to 15.
        A first subset on b5 while the other path runs a region on b1 before its own WARPSYNC. Three subsets, a
@@ -380,6 +386,9 @@ barrier state) then fails the run even where the paths stay right.
      - Every thread exits inside two nested regions and the warp is launched again. Threads wait at an outer BSYNC
        while the rest exit inside two nested regions (the exit cascade). An EXIT that reconverges while part of its
        path lives on, EXIT of part of a path and of no thread, and repeated launches of warps in both halves.
+       Last, every warp of half 0 sheds one thread at a time. In odd warps the thread exits inside an inner region
+       of its own, so the EXIT writes only the exit row and the outer level is refilled behind it, while the EXITs
+       of even warps write both rows. The refill must wait for the exit row write when that write is still queued.
    * - ``pairs``
      - Every warp of half 0 has at most 16 threads and all run one uniform program, so every group can be a pair.
        In half 1, 17-thread and 15-thread warps leave only some pairs fitting. Each pass runs two inner regions
@@ -424,6 +433,12 @@ and DR9 by ``pairs`` and the workload's two capacity figures. DR10 concerns hold
 The split stack cannot overflow. Each split entry holds its own threads, which are neither waiting nor exited, and a
 reconverged path holds only waiting threads, so at most 32 entries exist and the split stack's overflow handling is
 not reached by any run.
+
+The result stage keeps with each result a copy of its warp's top valid bit (``result_top_valid``). The copy only
+decides whether a BREAK that reconverges puts the reconverged path on top or below the running path. A BREAK is sent
+by the running path, and it is applied only with decisions formed from the current head, so the copy is always set
+when it matters. A mutation that holds it at 1 therefore cannot be seen at the ports, and no run is meant to catch
+it.
 
 Figures
 -------
@@ -492,5 +507,5 @@ No operation in any run makes more than one access to the split stack or to the 
 exit file takes at most two writes from one input (an EXIT that reconverges, in ``exits`` and ``warpsync``), which the
 four-entry write queue covers. It takes at most three reads (a WARPSYNC's exit row and then a refill's exit and wait
 rows), issued in different cycles. The highest rates on the two-port files are 0.65 reads of the barrier file and
-0.64 reads of the wait and exit file per input in ``backpressure``, and 0.77 writes of the wait and exit file per input
-in ``exits``, all below one access per port per cycle.
+0.64 reads of the wait and exit file per input in ``backpressure``, and 0.68 writes of the wait and exit file per input
+in ``warpsync``, all below one access per port per cycle.

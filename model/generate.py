@@ -134,7 +134,8 @@ def build_image(program, runs):
     spill_offset = group_offset + sum(map(len, group_lists))
     words = []
     for launch, group_list, spill_list in zip(program.launches, group_lists, spill_lists):
-        words += [launch.at << 32 | int(launch.early) << 9 | int(launch.cascade) << 8 | launch.warp,
+        words += [launch.at << 32 | int(launch.timed) << 10 | int(launch.early) << 9 | int(launch.cascade) << 8
+                  | launch.warp,
                   launch.pc << 32 | launch.mask,
                   group_offset << 32 | len(group_list),
                   spill_offset << 32 | len(spill_list)]

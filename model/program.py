@@ -59,6 +59,7 @@ class Launch:
     at: int
     cascade: bool
     early: bool = False
+    timed: bool = False
 
 
 @dataclass
@@ -297,7 +298,8 @@ def parse_launch(program, arguments, line):
     pc = resolve(program, fields["pc"], line)
     for warp in warps:
         program.launches.append(Launch(warp, number(fields["mask"]) & 0xFFFF_FFFF, pc,
-                                       number(fields.get("at", "0")), "cascade" in flags, "early" in flags))
+                                       number(fields.get("at", "0")), "cascade" in flags, "early" in flags,
+                                       "timed" in flags))
 
 
 def parse_injection(program, arguments, line):

@@ -22,7 +22,7 @@ PROGRAM = """
             bsync b6
     join:   exit all
     launch warp=17 mask=0x00ffff00 pc=start at=3 cascade
-    launch warp=17 mask=0x0000000f pc=join at=4 early
+    launch warp=17 mask=0x0000000f pc=join at=4 early timed
     inject cr1 at=9 warp=2 op=11 barrier=1 mask=0x5 next=0x7 target=0x9 status=2
     inject cr1 at=12 retiring warp=1 op=0 mask=0x3 next=0x126 status=2
     ring read addr=status at=20 end expect=status
@@ -58,7 +58,7 @@ class ImageLayout(unittest.TestCase):
         self.assertEqual(count, 2)
         record = self.words[offset:offset + 4]
         self.assertEqual(record[0], 3 << 32 | 1 << 8 | 17)
-        self.assertEqual(self.words[offset + 4], 4 << 32 | 1 << 9 | 17)
+        self.assertEqual(self.words[offset + 4], 4 << 32 | 1 << 10 | 1 << 9 | 17)
         self.assertEqual(record[1], 0x120 << 32 | 0x00FF_FF00)
         groups = self.words[record[2] >> 32:(record[2] >> 32) + (record[2] & 0xFFFF_FFFF)]
         # half rotated by 17 is 0xfffe0001: 7 threads take the branch, 9 fall through and run first, and the late

@@ -10,6 +10,8 @@ module rcu_tb;
   localparam int INITIAL_RING_RESET = 3;
   localparam int CONTROL_SETTLE = 12;
   localparam int ISSUE_DELAY = 7;
+  localparam int RESULT_TO_GROUP = 6;
+  localparam int WARPSYNC_TO_GROUP = 8;
   localparam int PAIRING_GRACE = 10;
   localparam int READY_PATIENCE = 100;
 
@@ -190,6 +192,7 @@ module rcu_tb;
   longint launch_cycle [];
   bit launch_cascade [];
   bit launch_early [];
+  bit launch_timed [];
   logic [27:0] launch_pc [];
   logic [31:0] launch_mask [];
   int launch_group_next [];
@@ -215,6 +218,7 @@ module rcu_tb;
   bit timing [WARPS];
   longint timing_from [WARPS];
   longint timing_blocked [WARPS];
+  bit timing_warpsync [WARPS];
   bit late_pending [WARPS];
   action_t late_action [WARPS];
   bit first_due [WARPS];
@@ -398,6 +402,7 @@ module rcu_tb;
     launch_cycle = new[launch_count];
     launch_cascade = new[launch_count];
     launch_early = new[launch_count];
+    launch_timed = new[launch_count];
     launch_pc = new[launch_count];
     launch_mask = new[launch_count];
     launch_group_next = new[launch_count];
@@ -414,6 +419,7 @@ module rcu_tb;
       launch_warp[i] = int'(image[record][4:0]);
       launch_cascade[i] = image[record][8];
       launch_early[i] = image[record][9];
+      launch_timed[i] = image[record][10];
       launch_cycle[i] = longint'(image[record][63:32]);
       launch_pc[i] = image[record + 1][59:32];
       launch_mask[i] = image[record + 1][31:0];
@@ -750,6 +756,7 @@ module rcu_tb;
           timing[warp] = 1'b1;
           timing_from[warp] = edge_count;
           timing_blocked[warp] = 0;
+          timing_warpsync[warp] = action.op == OP_WARPSYNC;
         end
       end
       default: fail($sformatf("cr%0d transfer with nothing offered", port));
@@ -1143,6 +1150,7 @@ module rcu_tb;
   task automatic note_latency(int port);
     int members [2];
     longint latency;
+    longint expected;
     members[0] = int'(ig_warp_a[port]);
     members[1] = ig_pair[port] ? int'(ig_warp_b[port]) : -1;
     for (int i = 0; i < 2; i++) begin
@@ -1151,6 +1159,12 @@ module rcu_tb;
         if (latency > latency_max_seen) latency_max_seen = latency;
         latency_count++;
         if (launch_cascade[warp_launch[members[i]]] && latency > cascade_latency) cascade_latency = latency;
+
+        // a timed launch meets no interlock of its own, so each group leaves at the first edge allowed
+        expected = timing_warpsync[members[i]] ? WARPSYNC_TO_GROUP : RESULT_TO_GROUP;
+        if (launch_timed[warp_launch[members[i]]] && latency != expected) begin
+          fail($sformatf("warp %0d: group %0d cycles after its result, expected %0d", members[i], latency, expected));
+        end
         timing[members[i]] = 1'b0;
       end
     end

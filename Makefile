@@ -44,10 +44,11 @@ early: flow-place
 clean:
 	rm -rf build/*
 
-# the README's picture: the placed design, drawn by the flow and reduced to a small palette image
+# the README's picture: the routed design, drawn by the flow and reduced to a small palette image
+picture: IMAGE_STAGE ?= route
 picture:
-	$(MAKE) -f flow/Makefile image
-	convert build/flow/place.png -resize 900x -colors 32 PNG8:doc/layout.png
+	$(MAKE) -f flow/Makefile image IMAGE_STAGE=$(IMAGE_STAGE)
+	convert build/flow/$(IMAGE_STAGE).png -resize 900x -colors 32 PNG8:doc/layout.png
 
 # Every result from the sources to GDS, then the whole sign-off and the project's own checks on the routed design.
 # Each step runs even when an earlier check fails, and the target fails if any did.

@@ -117,8 +117,9 @@ congestion: $(BUILD)/place.odb
 early: $(BUILD)/place.odb
 	$(RUN) signoff run signoff/rcu.toml --early $(FLOW_BUILD)/place.odb
 
-image: $(BUILD)/place.odb
-	$(RUN) xvfb-run -a openroad -no_init -no_splash -gui flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
+IMAGE_STAGE ?= place
+image: $(BUILD)/$(IMAGE_STAGE).odb
+	$(RUN) IMAGE_STAGE=$(IMAGE_STAGE) xvfb-run -a openroad -no_init -no_splash -gui flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

@@ -509,3 +509,21 @@ four-entry write queue covers. It takes at most three reads (a WARPSYNC's exit r
 rows), issued in different cycles. The highest rates on the two-port files are 0.65 reads of the barrier file and
 0.64 reads of the wait and exit file per input in ``backpressure``, and 0.68 writes of the wait and exit file per input
 in ``warpsync``, all below one access per port per cycle.
+
+Scan and implementation checks
+------------------------------
+
+The scan shift simulation (``checks/scan_shift/run.sh DB.odb``) writes the netlist of a stitched database, traces
+every chain from ``scan_out`` back to ``scan_in`` through the SI pins, and checks that the nine chains hold every
+flip-flop exactly once. It then simulates the netlist in Verilator, with cell models read from the kit's Liberty files
+and a model of the clock gate, holds ``scan_en`` high, runs both clocks at 10 ns and shifts a pseudo-random pattern of
+twice the chain length plus 128 bits into each chain. The pattern must come out after exactly the traced length,
+inverted when the length is odd, since every SDFHx1 drives the chain from QN. CI runs it on the globally placed
+database and ``make signoff`` on the routed one. It must fail on ``tests/cases/scan_broken_chain.tcl``, which leaves
+one flip-flop out of a chain and opens another's scan enable.
+
+The target check (``checks/target_check.py DB.odb``) measures the targets that the sign-off command does not:
+utilization, the SLVT share, the insertion delay and skew of each clock at SS, the keep-out, pin sides and order, and
+the cell count against the planned size. Its limits are those of the plan's sizes and margins. It must fail every item
+on ``tests/cases/target_faults.tcl``, which adds cells, swaps cells to SLVT, draws a cell and a wire into the
+keep-out, swaps two pins of a bus and delays one flip-flop's clock.

@@ -45,3 +45,8 @@ plan's 100 ps. The SRAMs hang on the leaf nearest to them and arrive last. The `
 of insertion and 3.6 ps of skew.
 
 Setup is better than at placement because the propagated tree gives the worst paths useful skew and repair ran again.
+
+Run cts-2 is the same stage in ``make signoff`` on the frozen RTL of 3b15d10, after placement with SLVT repair
+(place-5). Its report, read in a fresh session, gives setup -2.1 ps at SS (TNS -2.7 ps), hold -1.5 ps at FF, 105,172
+cells of which 1,180 SLVT, 14,408 um2 of standard cells and 55.7% utilization. Repair itself ended at +0.6 ps of setup
+and +9.0 ps of hold, so the fresh session's figures differ by a few picoseconds.

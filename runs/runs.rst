@@ -109,3 +109,13 @@ detailed router's count of violations.
      - not run
      - 13,269
      - :doc:`place-5`
+   * - cts-2
+     - 3b15d10, 24 warps (frozen)
+     - clock tree with setup and hold repair
+     - -2.1
+     - -0.003
+     - -1.5
+     - not run
+     - not run
+     - 14,408
+     - :doc:`cts-1`

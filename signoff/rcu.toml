@@ -1,6 +1,8 @@
 include = "signoff/rcu.limits.toml"
 name = "rcu-$variant"
 design = "design.json"
+# about 105,000 cells and 130,000 fill cells, several times the size the tools' time-outs assume
+patience = 4
 
 [vars]
 variant = "base"

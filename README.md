@@ -20,7 +20,8 @@ it (core 229.77 x 153.36 um, die 231.93 x 155.52 um, 36,070 um2). A first pass o
 with no overflow and a first detailed-routing pass. The whole flow to GDS and the full sign-off run, `make signoff`,
 is running on the frozen RTL from a clean checkout and has no result yet.
 
-Function figures come from `signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage` on commit 3b15d10.
+Function figures come from `signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage` on commit 3b15d10,
+and the mutants on 48b45d2, whose bench has directed cases for the earlier survivors.
 Placement figures come from run place-5 of `make signoff` on that commit ([runs/runs.rst](runs/runs.rst)), at SS with
 5% derates and 32 ps uncertainty, scan flip-flops and clock gates in, wires estimated from placement and an ideal
 clock. The clock-tree figures come from run cts-1 on the RTL of 42cf52b.
@@ -33,8 +34,8 @@ clock. The clock-tree figures come from run cts-1 on the RTL of 42cf52b.
 | `result_to_issue_max` | at most 8 cycles | 19 | 3b15d10 | open |
 | result to group after every thread of a nested region exits | at most 8 cycles | 14 | 3b15d10 | open |
 | line and branch coverage | 90% | passes | 3b15d10 | closed |
-| mutants, all modules | 85% | 90% (27 of 30) | 3b15d10 | closed |
-| mutants, control logic | 70% | 90% (18 of 20) | 3b15d10 | closed |
+| mutants, all modules | 85% | 96.7% (29 of 30) | 48b45d2 | closed |
+| mutants, control logic | 70% | 100% (20 of 20) | 48b45d2 | closed |
 | four-state run, no unknown control output after reset | none | none | 3b15d10 | closed |
 | scan shift through every chain | every chain | 9 of 9 chains, 14,236 flip-flops | global placement, RTL of 42cf52b | closed |
 | cells at first synthesis | about 50,000 | 88,821 logic cells at 24 warps | place-5 | open |

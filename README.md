@@ -63,7 +63,8 @@ It runs the reference model's tests, checks that the test images match their pro
 `signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage`, the four-state Icarus run (and shows it
 failing without a reset), the flow through global placement, the floorplan check on the placed database (and shows it
 failing on a database with planted faults), the scan shift simulation through every chain (and shows it failing on a
-broken chain), and `signoff run --early` on the placed database.
+broken chain), and `signoff run --early` on the placed database. A run of `.ci/run` from a clean checkout of 0f1443a
+with an empty HOME took 20 minutes, while a routing run shared the machine.
 
 `make signoff` rebuilds every result from the sources to GDS, runs the project's own target check and the scan shift
 simulation on the routed database, and then the whole `signoff run signoff/rcu.toml`. It takes hours and runs outside

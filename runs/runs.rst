@@ -119,3 +119,13 @@ detailed router's count of violations.
      - not run
      - 14,408
      - :doc:`cts-1`
+   * - route-2
+     - 3b15d10, 24 warps (frozen)
+     - detailed routing, three passes, and GDS
+     - +4.2 at global routing
+     - 0.0
+     - -1.5
+     - 0
+     - 17,591
+     - 14,457
+     - :doc:`route-2`

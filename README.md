@@ -16,15 +16,19 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and ordering rules 
 ## Status
 
 The block is not signed off. The RTL is frozen as of commit 3b15d10, and the plan states the outline that follows from
-it (core 229.77 x 153.36 um, die 231.93 x 155.52 um, 36,070 um2). A first pass of the older RTL reached global routing
-with no overflow and a first detailed-routing pass. The whole flow to GDS and the full sign-off run, `make signoff`,
-is running on the frozen RTL from a clean checkout and has no result yet.
+it (core 229.77 x 153.36 um, die 231.93 x 155.52 um, 36,070 um2). One `make signoff` from a clean checkout of the
+frozen RTL (runs place-5, cts-2 and route-2) has built the design to a routed database and a GDS, and ran the
+project's own checks and the whole `signoff run`. The checkout was 3b15d10 up to the clock tree; it was brought to
+3e7e80f (SLVT fill, three routing passes) when global routing first failed and was restarted, and to 48b45d2 (longer
+sign-off time-outs) before sign-off began. Detailed routing stops after three passes and
+leaves 17,591 router markers, so routing, DRC and LVS are open.
 
 Function figures come from `signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage` on commit 3b15d10,
 and the mutants on 48b45d2, whose bench has directed cases for the earlier survivors.
 Placement figures come from run place-5 of `make signoff` on that commit ([runs/runs.rst](runs/runs.rst)), at SS with
 5% derates and 32 ps uncertainty, scan flip-flops and clock gates in, wires estimated from placement and an ideal
-clock. The clock-tree figures come from run cts-1 on the RTL of 42cf52b.
+clock. The routed figures come from run route-2 of the same `make signoff`: the target check
+(`checks/target_check.py`) with parasitics extracted from the routes, and the scan shift simulation.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -37,15 +41,19 @@ clock. The clock-tree figures come from run cts-1 on the RTL of 42cf52b.
 | mutants, all modules | 85% | 96.7% (29 of 30) | 48b45d2 | closed |
 | mutants, control logic | 70% | 100% (20 of 20) | 48b45d2 | closed |
 | four-state run, no unknown control output after reset | none | none | 3b15d10 | closed |
-| scan shift through every chain | every chain | 9 of 9 chains, 14,236 flip-flops | global placement, RTL of 42cf52b | closed |
 | cells at first synthesis | about 50,000 | 88,821 logic cells at 24 warps | place-5 | open |
 | placed setup WNS at SS | -53 ps or better | -26.6 ps (TNS -1.90 ns) | place-5 | closed |
 | SLVT share | 35% at most | 1.1% (1,038 cells) after placement | place-5 | closed at placement |
 | starting utilization | 50% | 52.5% after placement repair | place-5 | closed |
 | keep-out, pin sides and order, macro orientation, routing layers, scan chains | the plan's | pass | floorplan and target checks | closed at placement |
-| `clk` insertion and skew at SS | 450 ps, 100 ps | 397.0 ps, 95.7 ps | cts-1 | closed before routing |
-| hold WNS at FF after the tree | 0 | +5.3 ps | cts-1 | closed before routing |
-| routing, GDS, static IR drop, power, DRC, LVS, whole sign-off | requirements | not yet | `make signoff` running | open |
+| scan shift through every chain of the routed netlist | every chain | 9 of 9 chains, 14,629 flip-flops | route-2 | closed |
+| utilization after routing | 70% at most | 48.4% (cells and taps over core less macros) | route-2 | closed |
+| SLVT share after routing | 35% at most | 1.3% (1,330 of 105,790 cells) | route-2 | closed |
+| `clk` insertion and skew at SS, extracted | 450 ps, 100 ps | 356.6 ps, 79.3 ps | route-2 | closed |
+| `ring_clk` insertion and skew at SS, extracted | 1000 ps, 200 ps | 58.6 ps, 3.2 ps | route-2 | closed |
+| keep-out free of cells and M1 to M4 shapes, pins on their sides and in order | the plan's | pass | route-2 | closed |
+| global-routing overflow | 0 | 0 | route-2 | closed |
+| detailed-routing violations | 0 | 17,591 after three passes | route-2 | open |
 
 The open items with their figures are also in `signoff/pending`. The requirement plans about 50,000 cells, while the
 locked limits give 100,000 as the planned size. The unit is built with 24 warps, the value in the architects' range

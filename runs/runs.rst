@@ -129,3 +129,13 @@ detailed router's count of violations.
      - 17,591
      - 14,457
      - :doc:`route-2`
+   * - signoff-1
+     - 3b15d10, 24 warps (frozen)
+     - whole sign-off on the routed database and GDS
+     - -94.8 (extracted)
+     - -24.0
+     - +5.3
+     - 0
+     - 17,591 router markers, 950 LVS shorts
+     - 14,457
+     - :doc:`signoff-1`

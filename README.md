@@ -21,7 +21,9 @@ frozen RTL (runs place-5, cts-2 and route-2) has built the design to a routed da
 project's own checks and the whole `signoff run`. The checkout was 3b15d10 up to the clock tree; it was brought to
 3e7e80f (SLVT fill, three routing passes) when global routing first failed and was restarted, and to 48b45d2 (longer
 sign-off time-outs) before sign-off began. Detailed routing stops after three passes and
-leaves 17,591 router markers, so routing, DRC and LVS are open.
+leaves 17,591 router markers, so routing, DRC and LVS are open, and no repair runs after detailed routing yet, so setup
+and slew miss once parasitics are extracted. The static drop of about 20%, worst at the two-port macros, is the other
+large miss. Run signoff-1 ([runs/signoff-1.rst](runs/signoff-1.rst)) has the check-by-check result.
 
 Function figures come from `signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage` on commit 3b15d10,
 and the mutants on 48b45d2, whose bench has directed cases for the earlier survivors.
@@ -54,6 +56,15 @@ clock. The routed figures come from run route-2 of the same `make signoff`: the 
 | keep-out free of cells and M1 to M4 shapes, pins on their sides and in order | the plan's | pass | route-2 | closed |
 | global-routing overflow | 0 | 0 | route-2 | closed |
 | detailed-routing violations | 0 | 17,591 after three passes | route-2 | open |
+| sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, routing, IR drop, DRC, LVS, slack, clocks, electrical and record fail, goals open | signoff-1 | open |
+| setup WNS at SS, extracted | 0 | -94.8 ps (907 endpoints, TNS -24.0 ns) | signoff-1 | open |
+| hold WNS, every corner | 0 | +5.3 ps | signoff-1 | closed |
+| equivalence, netlist against RTL, crossings, gate-level bench | pass | pass | signoff-1 | closed |
+| power on the workload at SS | none | 99.9 mW (macros at their stated figures, an estimate) | signoff-1 | figure |
+| static IR drop | 3% per rail | 20.6% VDD, 19.8% VSS | signoff-1 | open |
+| slew | Liberty and SDC limits | 1,583 pins over at SS, worst 610 ps against 320 ps | signoff-1 | open |
+| DRC beyond a stock block's | none | 507 markers in 9 rules, in 77 of 384 windows | signoff-1 | open |
+| LVS | no short or open | 950 shorts | signoff-1 | open |
 
 The open items with their figures are also in `signoff/pending`. The requirement plans about 50,000 cells, while the
 locked limits give 100,000 as the planned size. The unit is built with 24 warps, the value in the architects' range

@@ -16,6 +16,7 @@ HOLE = 15 << 60
 STATUS_READY = 0x8000
 RING_RESET_CONTROL = 0x0001
 RING_ID = 0x5243
+FIGURE_NAME_WORDS = 4
 
 
 class Image:
@@ -115,17 +116,23 @@ def frame_expectation(program, frame, control, status):
 def build_image(program, runs):
     image = Image()
 
-    workload = 2 if program.workload else 0
+    flags = int(program.pairing) | int(program.workload) << 1 | int(program.ready_held) << 2
     image.section(2, [
-        int(program.pairing) | workload,
+        flags,
         program.seed,
         (program.latency[1] << 32) | program.latency[0],
         program.ready["ig0"] | program.ready["ig1"] << 16 | program.ready["spill_out"] << 32,
         program.watchdog,
         program.warps,
         min(program.instructions, default=0),
-        0,
+        program.latency_limit,
     ], 8)
+
+    # figures named by launches, 1 upwards, in order of first use
+    figures = []
+    for launch in program.launches:
+        if launch.figure is not None and launch.figure not in figures:
+            figures.append(launch.figure)
 
     group_lists = [[1 << 63 if group == RETIRE else (group[0] << 32) | group[1] for group in run.groups]
                    for run in runs]
@@ -134,8 +141,8 @@ def build_image(program, runs):
     spill_offset = group_offset + sum(map(len, group_lists))
     words = []
     for launch, group_list, spill_list in zip(program.launches, group_lists, spill_lists):
-        words += [launch.at << 32 | int(launch.timed) << 10 | int(launch.early) << 9 | int(launch.cascade) << 8
-                  | launch.warp,
+        figure = figures.index(launch.figure) + 1 if launch.figure is not None else 0
+        words += [launch.at << 32 | figure << 16 | int(launch.timed) << 10 | int(launch.early) << 9 | launch.warp,
                   launch.pc << 32 | launch.mask,
                   group_offset << 32 | len(group_list),
                   spill_offset << 32 | len(spill_list)]
@@ -201,6 +208,12 @@ def build_image(program, runs):
         words += [frame["at"] << 32 | header << 16 | (frame["data"] & 0xFFFF),
                   int(frame["end"]) << 32 | (value & 0xFFFF) << 16 | (compare & 0xFFFF)]
     image.section(10, words, len(program.frames))
+
+    words = []
+    for name in figures:
+        text = name.encode().ljust(FIGURE_NAME_WORDS * 8, b"\0")
+        words += [int.from_bytes(text[8 * i:8 * i + 8], "big") for i in range(FIGURE_NAME_WORDS)]
+    image.section(11, words, len(figures))
     return image.text()
 
 

@@ -57,7 +57,7 @@ class Launch:
     mask: int
     pc: int
     at: int
-    cascade: bool
+    figure: str = None
     early: bool = False
     timed: bool = False
 
@@ -73,6 +73,8 @@ class Program:
     warps: int = NUM_WARPS
     pairing: bool = True
     workload: bool = False
+    ready_held: bool = False
+    latency_limit: int = 0
     seed: int = 1
     latency: tuple = (4, 8)
     ready: dict = field(default_factory=lambda: dict.fromkeys(READY_PORTS, 1000))
@@ -282,6 +284,10 @@ def parse_option(program, arguments, line):
         program.watchdog = number(arguments[1])
     elif key == "workload":
         program.workload = True
+    elif key == "ready_held":
+        program.ready_held = True
+    elif key == "latency_limit":
+        program.latency_limit = number(arguments[1])
     elif key == "warps":
         warps = number(arguments[1])
         if warps % 2 or not 24 <= warps <= 32:
@@ -296,10 +302,15 @@ def parse_launch(program, arguments, line):
     first, _, last = fields["warp"].partition("-")
     warps = range(number(first), number(last or first) + 1)
     pc = resolve(program, fields["pc"], line)
+    figure = fields.get("figure")
+    if figure is not None and not re.fullmatch(r"[a-z][a-z0-9_]{0,31}", figure):
+        raise ProgramError(f"line {line}: figure name {figure} is not 1 to 32 lower-case letters, digits and _")
+    unknown = flags - {"early", "timed"} | set(fields) - {"warp", "mask", "pc", "at", "figure"}
+    if unknown:
+        raise ProgramError(f"line {line}: unknown field {sorted(unknown)[0]} in launch")
     for warp in warps:
         program.launches.append(Launch(warp, number(fields["mask"]) & 0xFFFF_FFFF, pc,
-                                       number(fields.get("at", "0")), "cascade" in flags, "early" in flags,
-                                       "timed" in flags))
+                                       number(fields.get("at", "0")), figure, "early" in flags, "timed" in flags))
 
 
 def parse_injection(program, arguments, line):

@@ -10,6 +10,8 @@ PROGRAM = """
     option ready ig1 250
     option seed 77
     option watchdog 5000
+    option ready_held
+    option latency_limit 8
     at 40 ready spill_out 0
     reset core at=100 length=4 phase=300
     pred half = 0x0000ffff rot repeat
@@ -21,7 +23,7 @@ PROGRAM = """
             bmov_in b6 mask=0x00ff00ff late
             bsync b6
     join:   exit all
-    launch warp=17 mask=0x00ffff00 pc=start at=3 cascade
+    launch warp=17 mask=0x00ffff00 pc=start at=3 figure=exit_cascade_latency
     launch warp=17 mask=0x0000000f pc=join at=4 early timed
     inject cr1 at=9 warp=2 op=11 barrier=1 mask=0x5 next=0x7 target=0x9 status=2
     inject cr1 at=12 retiring warp=1 op=0 mask=0x3 next=0x126 status=2
@@ -42,22 +44,22 @@ class ImageLayout(unittest.TestCase):
     def test_header(self):
         self.assertEqual(self.words[0], 0x5243_5556_4543_0001)
         self.assertEqual(self.words[1], len(self.words))
-        self.assertEqual(self.words[11:16], [0] * 5)
+        self.assertEqual(self.words[12:16], [0] * 4)
 
     def test_options(self):
         offset, count = section(self.words, 2)
         options = self.words[offset:offset + count]
-        self.assertEqual(options[0], 0)
+        self.assertEqual(options[0], 4)
         self.assertEqual(options[1], 77)
         self.assertEqual(options[2], 9 << 32 | 5)
         self.assertEqual(options[3], 1000 << 32 | 250 << 16 | 1000)
-        self.assertEqual(options[4:7], [5000, 24, 0x120])
+        self.assertEqual(options[4:8], [5000, 24, 0x120, 8])
 
     def test_launch_and_groups(self):
         offset, count = section(self.words, 3)
         self.assertEqual(count, 2)
         record = self.words[offset:offset + 4]
-        self.assertEqual(record[0], 3 << 32 | 1 << 8 | 17)
+        self.assertEqual(record[0], 3 << 32 | 1 << 16 | 17)
         self.assertEqual(self.words[offset + 4], 4 << 32 | 1 << 10 | 1 << 9 | 17)
         self.assertEqual(record[1], 0x120 << 32 | 0x00FF_FF00)
         groups = self.words[record[2] >> 32:(record[2] >> 32) + (record[2] & 0xFFFF_FFFF)]
@@ -67,6 +69,12 @@ class ImageLayout(unittest.TestCase):
                                   0x123 << 32 | 0x00FE_0000, 0x126 << 32 | 0x00FF_0000, 1 << 63])
         spills = self.words[record[3] >> 32:(record[3] >> 32) + (record[3] & 0xFFFF_FFFF)]
         self.assertEqual(spills, [17 << 40 | 6 << 32 | 0x00FF_FF00])
+
+    def test_figure_names(self):
+        offset, count = section(self.words, 11)
+        self.assertEqual(count, 1)
+        text = b"".join(word.to_bytes(8, "big") for word in self.words[offset:offset + 4])
+        self.assertEqual(text.rstrip(b"\0"), b"exit_cascade_latency")
 
     def test_program_words(self):
         offset, count = section(self.words, 4)
@@ -140,6 +148,12 @@ class Refusals(unittest.TestCase):
             run_program(program)
         with self.assertRaisesRegex(ProgramError, "even"):
             parse("option warps 25")
+
+    def test_launch_fields_are_checked(self):
+        with self.assertRaisesRegex(ProgramError, "unknown field cascade"):
+            parse("org 0x10\nstart: exit all\nlaunch warp=1 mask=0x1 pc=start cascade")
+        with self.assertRaisesRegex(ProgramError, "figure name"):
+            parse("org 0x10\nstart: exit all\nlaunch warp=1 mask=0x1 pc=start figure=Late")
 
     def test_results_for_warps_beyond_the_unit_are_dropped(self):
         program = parse("""

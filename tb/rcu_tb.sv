@@ -9,11 +9,12 @@ module rcu_tb;
   localparam int INITIAL_CORE_RESET = 8;
   localparam int INITIAL_RING_RESET = 3;
   localparam int CONTROL_SETTLE = 12;
-  localparam int ISSUE_DELAY = 7;
   localparam int RESULT_TO_GROUP = 6;
   localparam int WARPSYNC_TO_GROUP = 8;
   localparam int PAIRING_GRACE = 10;
   localparam int READY_PATIENCE = 100;
+  localparam int FIGURE_LIMIT = 16;
+  localparam int FIGURE_NAME_WORDS = 4;
 
   localparam logic [3:0] OP_LAUNCH = 4'd0;
   localparam logic [3:0] OP_BRA = 4'd1;
@@ -57,8 +58,18 @@ module rcu_tb;
     logic [27:0] next_pc;
     logic [27:0] target_pc;
     int          needed;
+    int          kind;
     longint      ready;
   } action_t;
+
+  // kinds of result, for the counts of the mix
+  localparam int KIND_PLAIN = 0;
+  localparam int KIND_UNIFORM = 1;
+  localparam int KIND_DIVERGING = 2;
+  localparam int KIND_WHOLE = 3;
+  localparam int KIND_PART = 4;
+  localparam int KIND_PASS = 5;
+  localparam int KIND_SUBSET = 6;
 
   // clocks and resets
   real period_ns = 1.06666;
@@ -181,6 +192,8 @@ module rcu_tb;
   longint program_base = 0;
   bit pairing_start = 1'b1;
   bit workload = 1'b0;
+  bit ready_held = 1'b0;
+  longint latency_limit = 0;
   longint watchdog = 100000;
   int latency_min = 4;
   int latency_max = 8;
@@ -190,7 +203,7 @@ module rcu_tb;
   // launches
   int launch_warp [];
   longint launch_cycle [];
-  bit launch_cascade [];
+  int launch_figure [];
   bit launch_early [];
   bit launch_timed [];
   logic [27:0] launch_pc [];
@@ -205,6 +218,12 @@ module rcu_tb;
   int launch_arrived [];
   logic [31:0] launch_word [];
   int warp_records [WARPS][$];
+  int first_record [WARPS];
+  int last_record [WARPS];
+  int figure_count = 0;
+  string figure_name [FIGURE_LIMIT];
+  longint figure_latency [FIGURE_LIMIT];
+  longint figure_samples [FIGURE_LIMIT];
 
   // warps
   int warp_launch [WARPS];
@@ -213,12 +232,14 @@ module rcu_tb;
   bit early_group [WARPS];
   bit retire_next [WARPS];
   bit group_due [WARPS];
-  longint due_edge [WARPS];
-  bit due_held [WARPS];
+  longint due_from [WARPS];
+  int due_wait [WARPS];
   bit timing [WARPS];
   longint timing_from [WARPS];
-  longint timing_blocked [WARPS];
-  bit timing_warpsync [WARPS];
+  longint timing_passed [WARPS];
+  bit timing_stalled [WARPS];
+  bit timing_ends_path [WARPS];
+  logic [31:0] exited [WARPS];
   bit late_pending [WARPS];
   action_t late_action [WARPS];
   bit first_due [WARPS];
@@ -275,13 +296,16 @@ module rcu_tb;
   longint window_cycles = 0;
   longint window_results = 0;
   longint window_groups = 0;
-  longint offered_cycles = 0;
-  longint offered_results = 0;
+  longint offered_cycles [2];
+  longint offered_results [2];
   longint eligible_cycles = 0;
   longint eligible_groups = 0;
-  longint latency_max_seen = 0;
+  longint latency_max_seen = -1;
   longint latency_count = 0;
-  longint cascade_latency = -1;
+  longint latency_stalled = 0;
+  longint operation_count [16];
+  longint kind_count [7];
+  longint transfers_total = 0;
   longint results_total = 0;
   longint groups_total = 0;
   longint pairs_total = 0;
@@ -365,6 +389,8 @@ module rcu_tb;
     options_at = field_offset(2);
     pairing_start = image[options_at][0];
     workload = image[options_at][1];
+    ready_held = image[options_at][2];
+    latency_limit = longint'(image[options_at + 7][31:0]);
     seed = image[options_at + 1];
     if ($value$plusargs("seed=%d", seed)) $display("seed %0d from the command line", seed);
     latency_min = int'(image[options_at + 2][31:0]);
@@ -400,7 +426,7 @@ module rcu_tb;
 
     launch_warp = new[launch_count];
     launch_cycle = new[launch_count];
-    launch_cascade = new[launch_count];
+    launch_figure = new[launch_count];
     launch_early = new[launch_count];
     launch_timed = new[launch_count];
     launch_pc = new[launch_count];
@@ -417,7 +443,7 @@ module rcu_tb;
     for (int i = 0; i < launch_count; i++) begin
       record = launch_at + 4 * i;
       launch_warp[i] = int'(image[record][4:0]);
-      launch_cascade[i] = image[record][8];
+      launch_figure[i] = int'(image[record][23:16]);
       launch_early[i] = image[record][9];
       launch_timed[i] = image[record][10];
       launch_cycle[i] = longint'(image[record][63:32]);
@@ -430,6 +456,27 @@ module rcu_tb;
       launch_state[i] = LAUNCH_WAITING;
       if (launch_warp[i] % 16 >= local_warps) fail($sformatf("launch of warp %0d beyond the unit's warps", launch_warp[i]));
       warp_records[launch_warp[i]].push_back(i);
+      if (first_record[launch_warp[i]] < 0) first_record[launch_warp[i]] = i;
+      last_record[launch_warp[i]] = i;
+    end
+
+    // figure names, eight characters a word
+    figure_count = field_count(11);
+    if (figure_count > FIGURE_LIMIT) fail($sformatf("image names %0d figures, more than the bench keeps", figure_count));
+    for (int f = 0; f < figure_count && f < FIGURE_LIMIT; f++) begin
+      figure_name[f] = "";
+      for (int w = 0; w < FIGURE_NAME_WORDS; w++) begin
+        for (int c = 7; c >= 0; c--) begin
+          byte character;
+          character = byte'(image[field_offset(11) + FIGURE_NAME_WORDS * f + w][8 * c +: 8]);
+          if (character != 0) figure_name[f] = {figure_name[f], string'(character)};
+        end
+      end
+      figure_latency[f] = -1;
+      figure_samples[f] = 0;
+    end
+    for (int i = 0; i < launch_count; i++) begin
+      if (launch_figure[i] > figure_count) fail($sformatf("launch %0d names figure %0d, which the image lacks", i, launch_figure[i]));
     end
     for (int i = 0; i < launch_count * 8; i++) begin
       launch_sent[i] = 0;
@@ -524,6 +571,7 @@ module rcu_tb;
     action.next_pc = next_pc;
     action.target_pc = target_pc;
     action.needed = 0;
+    action.kind = KIND_PLAIN;
     action.ready = ready;
 
     // fields that the operation does not use carry random values
@@ -534,7 +582,8 @@ module rcu_tb;
     return action;
   endfunction
 
-  task automatic push_result(int warp, action_t action);
+  task automatic push_result(int warp, action_t action, int kind = KIND_PLAIN);
+    action.kind = kind;
     actions[warp].push_back(action);
     if (late_pending[warp]) begin
       late_action[warp].ready = action.ready;
@@ -573,7 +622,8 @@ module rcu_tb;
         INSTRUCTION_JMP: pc = longint'(word[27:0]);
         INSTRUCTION_BRA: begin
           mask = (threads & predicate(int'(word[55:48]), visit, warp)) | junk(int'(word[47:40]), visit, warp, threads);
-          push_result(warp, new_result(OP_BRA, barrier, mask, 28'(pc + 1), word[27:0], 1'b1, ready));
+          push_result(warp, new_result(OP_BRA, barrier, mask, 28'(pc + 1), word[27:0], 1'b1, ready),
+                      (mask & threads) == threads || (mask & threads) == 0 ? KIND_UNIFORM : KIND_DIVERGING);
           return;
         end
         INSTRUCTION_BSSY: begin
@@ -585,7 +635,8 @@ module rcu_tb;
           return;
         end
         INSTRUCTION_WARPSYNC: begin
-          push_result(warp, new_result(OP_WARPSYNC, barrier, word[31:0], 28'(pc + 1), '0, 1'b1, ready));
+          push_result(warp, new_result(OP_WARPSYNC, barrier, word[31:0], 28'(pc + 1), '0, 1'b1, ready),
+                      (word[31:0] & ~exited[warp] & ~threads) == 0 ? KIND_PASS : KIND_SUBSET);
           return;
         end
         INSTRUCTION_BREAK: begin
@@ -599,7 +650,9 @@ module rcu_tb;
         end
         INSTRUCTION_EXIT: begin
           mask = (threads & predicate(int'(word[55:48]), visit, warp)) | junk(int'(word[47:40]), visit, warp, threads);
-          push_result(warp, new_result(OP_EXIT, barrier, mask, 28'(pc + 1), '0, 1'b1, ready));
+          push_result(warp, new_result(OP_EXIT, barrier, mask, 28'(pc + 1), '0, 1'b1, ready),
+                      (mask & threads) == threads ? KIND_WHOLE : KIND_PART);
+          exited[warp] |= mask & threads;
           return;
         end
         INSTRUCTION_BMOV_OUT: begin
@@ -683,9 +736,14 @@ module rcu_tb;
     warp_offered[warp] = 1'b0;
     path_open[warp] = 1'b0;
     group_due[warp] = 1'b1;
-    due_edge[warp] = at_edge;
-    due_held[warp] = 1'b1;
-    timing[warp] = 1'b0;
+    due_from[warp] = at_edge;
+    due_wait[warp] = RESULT_TO_GROUP;
+    timing[warp] = !launch_early[record];
+    timing_from[warp] = at_edge;
+    timing_passed[warp] = 0;
+    timing_stalled[warp] = 1'b0;
+    timing_ends_path[warp] = 1'b0;
+    exited[warp] = ~launch_mask[record];
     late_pending[warp] = 1'b0;
     retire_next[warp] = 1'b0;
     early_group[warp] = 1'b0;
@@ -735,12 +793,17 @@ module rcu_tb;
     int record;
     action_t action;
     case (cr_offer_kind[port])
-      OFFER_LAUNCH: start_warp(cr_offer_index[port], edge_count);
+      OFFER_LAUNCH: begin
+        start_warp(cr_offer_index[port], edge_count);
+        operation_count[OP_LAUNCH]++;
+      end
       OFFER_INJECTION: injection_done[cr_offer_index[port]] = 1'b1;
       OFFER_ACTION: begin
         warp = cr_offer_index[port];
         note_front_end(warp);
         action = actions[warp].pop_front();
+        operation_count[action.op]++;
+        kind_count[action.kind]++;
         if (action.op == OP_BMOV_OUT) begin
           slot = warp_launch[warp] * 8 + int'(action.barrier);
           launch_accepted[slot] = launch_accepted[slot] + 1;
@@ -751,12 +814,13 @@ module rcu_tb;
           retire_next[warp] = launch_group_next[record] < launch_group_end[record] && image[launch_group_next[record]][63];
           path_open[warp] = 1'b0;
           group_due[warp] = 1'b1;
-          due_edge[warp] = edge_count;
-          due_held[warp] = 1'b1;
+          due_from[warp] = edge_count;
+          due_wait[warp] = action.op == OP_WARPSYNC ? WARPSYNC_TO_GROUP : RESULT_TO_GROUP;
           timing[warp] = 1'b1;
           timing_from[warp] = edge_count;
-          timing_blocked[warp] = 0;
-          timing_warpsync[warp] = action.op == OP_WARPSYNC;
+          timing_passed[warp] = 0;
+          timing_stalled[warp] = 1'b0;
+          timing_ends_path[warp] = 1'b1;
         end
       end
       default: fail($sformatf("cr%0d transfer with nothing offered", port));
@@ -773,10 +837,13 @@ module rcu_tb;
         warp = spill_offer_index;
         note_front_end(warp);
         void'(actions[warp].pop_front());
-        if (group_due[warp] && due_edge[warp] < edge_count) due_edge[warp] = edge_count;
+        transfers_total++;
+
+        // a late transfer may change the group that its warp's result made due, so the wait starts again
+        if (group_due[warp] && due_from[warp] < edge_count) due_from[warp] = edge_count;
         if (timing[warp] && timing_from[warp] < edge_count) begin
           timing_from[warp] = edge_count;
-          timing_blocked[warp] = 0;
+          timing_passed[warp] = 0;
         end
       end
       default: fail("spill_in transfer with nothing offered");
@@ -835,7 +902,7 @@ module rcu_tb;
       end
       launch_group_next[record_a]++;
       end_warp(warp_a, LAUNCH_RETIRED);
-      if (workload && window_open) begin
+      if (workload && window_open && record_a == last_record[warp_a]) begin
         window_open = 1'b0;
         window_done = 1'b1;
       end
@@ -1115,29 +1182,14 @@ module rcu_tb;
   endtask
 
   // figures
-  // the workload window opens once every launch has been accepted and closes at the first retire group.
-  // results_per_cycle counts the cycles in which both crh_ ports are offered a result. A warp counts as eligible from
-  // the seventh edge after its path-ending result (or LAUNCH) was accepted, the first edge at which its next group
-  // could be taken, until that group is taken. A result held by an interlock shows as crh_ready low on its port once
-  // the skid buffer behind it is full, so the count starts again after the last edge at which that port was not ready,
-  // until the port has been ready for three edges in a row. groups_per_cycle counts the cycles in which both halves
-  // have an eligible warp and both igh_ready are high. result_to_issue_max runs from the edge that accepts a
-  // path-ending result (or a later spill_in_ transfer of the warp) to the edge that first puts the warp's next group on
-  // igh_, less the edges at which that port was stalled and, from the seventh edge on, those that took another group.
-  task automatic follow_held_results();
-    for (int warp = 0; warp < WARPS; warp++) begin
-      if (due_held[warp] && group_due[warp]) begin
-        if (!cr_ready[warp / 16]) due_edge[warp] = edge_count;
-        else if (edge_count >= due_edge[warp] + 3) due_held[warp] = 1'b0;
-      end
-    end
-  endtask
-
+  // A warp's next group is due once the result that decides it has been accepted at edge t, and may be on igh_ from
+  // edge t+6 (t+8 after a WARPSYNC). For groups_per_cycle the warp counts as eligible from the edge after that, the
+  // first that can take the group, until the group is taken.
   function automatic bit half_eligible(int port);
     int warp;
     for (int k = 0; k < local_warps; k++) begin
       warp = port * 16 + k;
-      if (warp_launch[warp] >= 0 && group_due[warp] && edge_count >= due_edge[warp] + ISSUE_DELAY) begin
+      if (warp_launch[warp] >= 0 && group_due[warp] && edge_count > due_from[warp] + longint'(due_wait[warp])) begin
         bit waiting;
         waiting = 1'b0;
         foreach (actions[warp][i]) if (actions[warp][i].spill) waiting = 1'b1;
@@ -1147,61 +1199,111 @@ module rcu_tb;
     return 1'b0;
   endfunction
 
+  function automatic bit in_group(int warp, int port);
+    return int'(ig_warp_a[port]) == warp || ig_pair[port] && int'(ig_warp_b[port]) == warp;
+  endfunction
+
+  // A result's latency runs from the edge that accepts it to the edge that puts its warp's next group on igh_. An
+  // edge from the due edge on at which igh_ takes up a group of an older warp instead is not counted, since the warp
+  // is then not the oldest eligible one. Results during whose wait igh_ready is low are left out.
   task automatic note_latency(int port);
-    int members [2];
+    longint put_on;
     longint latency;
     longint expected;
+    int warp;
+    int members [2];
+    bit older;
+    put_on = edge_count - 1;
     members[0] = int'(ig_warp_a[port]);
     members[1] = ig_pair[port] ? int'(ig_warp_b[port]) : -1;
+
+    for (int k = 0; k < local_warps; k++) begin
+      warp = port * 16 + k;
+      if (timing[warp] && !in_group(warp, port) && put_on >= timing_from[warp] + longint'(due_wait[warp])) begin
+        older = 1'b0;
+        for (int i = 0; i < 2; i++) begin
+          if (members[i] >= 0 && group_due[members[i]] && due_from[members[i]] < timing_from[warp]) older = 1'b1;
+        end
+        if (older) timing_passed[warp]++;
+      end
+    end
+
     for (int i = 0; i < 2; i++) begin
-      if (members[i] >= 0 && timing[members[i]] && warp_launch[members[i]] >= 0 && !early_group[members[i]]) begin
-        latency = edge_count - 1 - timing_from[members[i]] - timing_blocked[members[i]];
+      warp = members[i];
+      if (warp >= 0 && timing[warp] && warp_launch[warp] >= 0 && !early_group[warp]) begin
+        timing[warp] = 1'b0;
+        if (timing_stalled[warp]) begin
+          latency_stalled++;
+          continue;
+        end
+        latency = put_on - timing_from[warp] - timing_passed[warp];
+        if ($test$plusargs("trace_latency")) $display("latency warp %0d: accepted %0d, on igh_ %0d, passed %0d, latency %0d, retire %0d, pc %h", warp, timing_from[warp], put_on, timing_passed[warp], latency, ig_retire[port], ig_pc[port]);
         if (latency > latency_max_seen) latency_max_seen = latency;
         latency_count++;
-        if (launch_cascade[warp_launch[members[i]]] && latency > cascade_latency) cascade_latency = latency;
+        if (launch_figure[warp_launch[warp]] > 0) begin
+          int f;
+          f = launch_figure[warp_launch[warp]] - 1;
+          if (latency > figure_latency[f]) figure_latency[f] = latency;
+          figure_samples[f]++;
+        end
 
         // a timed launch meets no interlock of its own, so each group leaves at the first edge allowed
-        expected = timing_warpsync[members[i]] ? WARPSYNC_TO_GROUP : RESULT_TO_GROUP;
-        if (launch_timed[warp_launch[members[i]]] && latency != expected) begin
-          fail($sformatf("warp %0d: group %0d cycles after its result, expected %0d", members[i], latency, expected));
+        expected = longint'(due_wait[warp]);
+        if (launch_timed[warp_launch[warp]] && timing_ends_path[warp] && latency != expected) begin
+          fail($sformatf("warp %0d: group %0d cycles after its result, expected %0d", warp, latency, expected));
         end
-        timing[members[i]] = 1'b0;
       end
     end
   endtask
 
-  task automatic count_blocked(int port, bit transfer);
+  task automatic note_stall(int port);
     int warp;
+    if (ig_ready[port]) return;
     for (int k = 0; k < local_warps; k++) begin
       warp = port * 16 + k;
-      if (timing[warp]) begin
-        if (ig_valid[port] && !ig_ready[port]) timing_blocked[warp]++;
-        else if (edge_count >= timing_from[warp] + ISSUE_DELAY && transfer && int'(ig_warp_a[port]) != warp && !(ig_pair[port] && int'(ig_warp_b[port]) == warp)) timing_blocked[warp]++;
-      end
+      if (timing[warp]) timing_stalled[warp] = 1'b1;
     end
   endtask
 
   task automatic print_figures();
-    $display("%0d results, %0d groups of which %0d pairs", results_total, groups_total, pairs_total);
+    string mix;
+    $display("%0d results, %0d groups of which %0d pairs, %0d spill_in transfers", results_total, groups_total, pairs_total,
+             transfers_total);
+    mix = $sformatf("LAUNCH %0d, BRA %0d (%0d diverging, %0d uniform), BSSY %0d, BSYNC %0d, WARPSYNC %0d (%0d subsets, %0d passes), ",
+                    operation_count[OP_LAUNCH], operation_count[OP_BRA], kind_count[KIND_DIVERGING], kind_count[KIND_UNIFORM],
+                    operation_count[OP_BSSY], operation_count[OP_BSYNC], operation_count[OP_WARPSYNC], kind_count[KIND_SUBSET],
+                    kind_count[KIND_PASS]);
+    mix = {mix, $sformatf("BREAK %0d, YIELD %0d, EXIT %0d (%0d of a whole path, %0d of part), BMOV_OUT %0d",
+                          operation_count[OP_BREAK], operation_count[OP_YIELD], operation_count[OP_EXIT], kind_count[KIND_WHOLE],
+                          kind_count[KIND_PART], operation_count[OP_BMOV_OUT])};
+    $display("results accepted: %s", mix);
     $display("FIGURE cycles %0d", cycle);
     $display("front end: first result of a path %0d to %0d cycles after its group, drawn from %0d to %0d", front_end_min,
              front_end_max, latency_min, latency_max);
+    $display("result to issue: at most %0d cycles over %0d results, %0d left out behind a low igh_ready", latency_max_seen,
+             latency_count, latency_stalled);
     if (workload) begin
-      if (offered_cycles == 0 || eligible_cycles == 0 || window_cycles == 0) begin
-        fail($sformatf("workload window too short (%0d cycles, %0d offered, %0d eligible)", window_cycles, offered_cycles,
-                       eligible_cycles));
+      if (offered_cycles[0] == 0 || offered_cycles[1] == 0 || eligible_cycles == 0 || window_cycles == 0 || latency_count == 0) begin
+        fail($sformatf("workload window too short (%0d cycles, %0d and %0d offered, %0d eligible, %0d results timed)",
+                       window_cycles, offered_cycles[0], offered_cycles[1], eligible_cycles, latency_count));
       end
-      $display("window: %0d cycles, %0d with both ports offered a result, %0d with both halves eligible and ready",
-               window_cycles, offered_cycles, eligible_cycles);
-      $display("FIGURE results_per_cycle %0.4f", real'(offered_results) / real'(offered_cycles));
+      $display("window: %0d cycles, cr0 offered a result in %0d and cr1 in %0d, both halves eligible and ready in %0d",
+               window_cycles, offered_cycles[0], offered_cycles[1], eligible_cycles);
+      $display("FIGURE results_per_cycle %0.4f", real'(offered_results[0]) / real'(offered_cycles[0])
+                                                 + real'(offered_results[1]) / real'(offered_cycles[1]));
       $display("FIGURE groups_per_cycle %0.4f", real'(eligible_groups) / real'(eligible_cycles));
       $display("FIGURE result_to_issue_max %0d", latency_max_seen);
       $display("FIGURE closed_results_per_cycle %0.4f", real'(window_results) / real'(window_cycles));
       $display("FIGURE closed_groups_per_cycle %0.4f", real'(window_groups) / real'(window_cycles));
-    end else begin
-      $display("result to issue: at most %0d cycles over %0d paths", latency_max_seen, latency_count);
     end
-    if (cascade_latency >= 0) $display("FIGURE exit_cascade_latency %0d", cascade_latency);
+    for (int f = 0; f < figure_count; f++) begin
+      if (figure_samples[f] == 0) fail($sformatf("figure %s: no result of its launches was timed", figure_name[f]));
+      $display("FIGURE %s %0d", figure_name[f], figure_latency[f]);
+    end
+    if (latency_limit > 0) begin
+      if (latency_count == 0) fail("no result was timed");
+      $display("FIGURE worst_result_to_issue %0d", latency_max_seen);
+    end
   endtask
 
   // end of run
@@ -1295,7 +1397,11 @@ module rcu_tb;
       history_expect[port] = '0;
       history_compare[port] = '0;
       history_last[port] = 1'b0;
+      offered_cycles[port] = 0;
+      offered_results[port] = 0;
     end
+    for (int op = 0; op < 16; op++) operation_count[op] = 0;
+    for (int kind = 0; kind < 7; kind++) kind_count[kind] = 0;
     spill_out_ready = 1'b0;
     spill_in_valid = 1'b0;
     spill_in_warp = '0;
@@ -1313,11 +1419,16 @@ module rcu_tb;
       early_group[warp] = 1'b0;
       retire_next[warp] = 1'b0;
       group_due[warp] = 1'b0;
-      due_edge[warp] = 0;
-      due_held[warp] = 1'b0;
+      due_from[warp] = 0;
+      due_wait[warp] = RESULT_TO_GROUP;
+      first_record[warp] = -1;
+      last_record[warp] = -1;
+      exited[warp] = '0;
       timing[warp] = 1'b0;
       timing_from[warp] = 0;
-      timing_blocked[warp] = 0;
+      timing_passed[warp] = 0;
+      timing_stalled[warp] = 1'b0;
+      timing_ends_path[warp] = 1'b0;
       late_pending[warp] = 1'b0;
       late_action[warp] = '0;
       first_due[warp] = 1'b0;
@@ -1332,6 +1443,7 @@ module rcu_tb;
   always @(posedge clk) begin
     bit cr_transfer [2];
     bit ig_transfer [2];
+    bit ig_new [2];
     bit spill_in_transfer;
     bit spill_out_transfer;
     bit eligible [2];
@@ -1379,6 +1491,7 @@ module rcu_tb;
     for (int port = 0; port < 2; port++) begin
       cr_transfer[port] = cr_valid[port] && cr_ready[port];
       ig_transfer[port] = ig_valid[port] && ig_ready[port];
+      ig_new[port] = ig_valid[port] && !(prior_ig_valid[port] && !prior_ig_transfer[port]);
     end
     spill_in_transfer = spill_in_valid && spill_in_ready;
     spill_out_transfer = spill_out_valid && spill_out_ready;
@@ -1411,8 +1524,16 @@ module rcu_tb;
       end
     end
     if (started && !finished && !failed) begin
-      follow_held_results();
       for (int port = 0; port < 2; port++) eligible[port] = half_eligible(port);
+
+      // a run with ready_held allows no wait on crh_ from the first edge at which the port may accept
+      if (ready_held && control_ready && !core_between(0, 3)) begin
+        for (int port = 0; port < 2; port++) begin
+          if (cr_valid[port] && !cr_ready[port]) begin
+            fail($sformatf("cr%0d_ready low with a result offered (warp %0d op %0d)", port, cr_warp[port], cr_op[port]));
+          end
+        end
+      end
 
       // a port may wait on spill-out credits, but not for long once every spilled word has left
       for (int port = 0; port < 2; port++) begin
@@ -1430,30 +1551,34 @@ module rcu_tb;
       end
       if (spill_in_transfer) take_transfer();
       for (int port = 0; port < 2; port++) begin
-        if (ig_valid[port]) note_latency(port);
+        if (ig_new[port] && !near_reset) note_latency(port);
         if (ig_transfer[port]) begin
           groups_total++;
           if (ig_pair[port]) pairs_total++;
           take_group(port);
         end
-        count_blocked(port, ig_transfer[port]);
+        note_stall(port);
       end
       if (spill_out_transfer) take_spill_word();
 
-      // workload window
+      // the workload window opens once every warp's first launch has been accepted
       if (workload && !window_open && !window_done) begin
         bit accepted;
         accepted = 1'b1;
-        for (int i = 0; i < launch_count; i++) if (launch_state[i] == LAUNCH_WAITING) accepted = 1'b0;
+        for (int warp = 0; warp < WARPS; warp++) begin
+          if (first_record[warp] >= 0 && launch_state[first_record[warp]] == LAUNCH_WAITING) accepted = 1'b0;
+        end
         if (accepted) window_open = 1'b1;
       end
       if (window_open) begin
         window_cycles++;
         window_results += longint'(cr_transfer[0]) + longint'(cr_transfer[1]);
         window_groups += longint'(ig_transfer[0]) + longint'(ig_transfer[1]);
-        if (cr_valid[0] && cr_valid[1]) begin
-          offered_cycles++;
-          offered_results += longint'(cr_transfer[0]) + longint'(cr_transfer[1]);
+        for (int port = 0; port < 2; port++) begin
+          if (cr_valid[port]) begin
+            offered_cycles[port]++;
+            offered_results[port] += longint'(cr_transfer[port]);
+          end
         end
         if (eligible[0] && eligible[1] && ig_ready[0] && ig_ready[1]) begin
           eligible_cycles++;

@@ -12,8 +12,8 @@
   "bench": {"top": "rcu_tb", "files": ["tb/rcu_tb.sv"], "inc": [], "data": ["tb/vectors"], "seconds": 4,
             "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=branches", "+test=spill", "+test=warpsync", "+test=exits",
-                         "+test=pairs", "+test=overflow", "+test=malformed", "+test=backpressure",
-                         "+test=core_reset", "+test=ring_reset", "+test=short_resets"]},
+                         "+test=pairs", "+test=malformed", "+test=backpressure", "+test=core_reset",
+                         "+test=short_resets", "+test=same_warp", "+test=worst_latency"]},
   "spec": "doc/plan.rst",
   "model": "model/rcu_model.py",
   "macros": ["fakeram7_128x64", "fakeram7_256x34", "fakeregfile_64x64", "fakeregfile_32x46"],

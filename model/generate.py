@@ -116,7 +116,8 @@ def frame_expectation(program, frame, control, status):
 def build_image(program, runs):
     image = Image()
 
-    flags = int(program.pairing) | int(program.workload) << 1 | int(program.ready_held) << 2
+    flags = (int(program.pairing) | int(program.workload) << 1 | int(program.ready_held) << 2
+             | int(program.bursts) << 3)
     image.section(2, [
         flags,
         program.seed,

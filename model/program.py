@@ -74,6 +74,7 @@ class Program:
     pairing: bool = True
     workload: bool = False
     ready_held: bool = False
+    bursts: bool = False
     latency_limit: int = 0
     seed: int = 1
     latency: tuple = (4, 8)
@@ -286,6 +287,8 @@ def parse_option(program, arguments, line):
         program.workload = True
     elif key == "ready_held":
         program.ready_held = True
+    elif key == "bursts":
+        program.bursts = True
     elif key == "latency_limit":
         program.latency_limit = number(arguments[1])
     elif key == "warps":

@@ -11,6 +11,7 @@ PROGRAM = """
     option seed 77
     option watchdog 5000
     option ready_held
+    option bursts
     option latency_limit 8
     at 40 ready spill_out 0
     reset core at=100 length=4 phase=300
@@ -49,7 +50,7 @@ class ImageLayout(unittest.TestCase):
     def test_options(self):
         offset, count = section(self.words, 2)
         options = self.words[offset:offset + count]
-        self.assertEqual(options[0], 4)
+        self.assertEqual(options[0], 12)
         self.assertEqual(options[1], 77)
         self.assertEqual(options[2], 9 << 32 | 5)
         self.assertEqual(options[3], 1000 << 32 | 250 << 16 | 1000)

@@ -193,6 +193,7 @@ module rcu_tb;
   bit pairing_start = 1'b1;
   bit workload = 1'b0;
   bit ready_held = 1'b0;
+  bit bursts = 1'b0;
   longint latency_limit = 0;
   longint watchdog = 100000;
   int latency_min = 4;
@@ -277,6 +278,10 @@ module rcu_tb;
   int spill_offer_kind = OFFER_NONE;
   int spill_offer_index = 0;
   int rotate [2];
+  int burst_warp [2];
+  int last_warp [2];
+  int last_op [2];
+  longint ready_stalls = 0;
   bit prior_ig_valid [2];
   bit prior_ig_transfer [2];
   logic [263:0] prior_ig_data [2];
@@ -390,6 +395,7 @@ module rcu_tb;
     pairing_start = image[options_at][0];
     workload = image[options_at][1];
     ready_held = image[options_at][2];
+    bursts = image[options_at][3];
     latency_limit = longint'(image[options_at + 7][31:0]);
     seed = image[options_at + 1];
     if ($value$plusargs("seed=%d", seed)) $display("seed %0d from the command line", seed);
@@ -796,12 +802,18 @@ module rcu_tb;
       OFFER_LAUNCH: begin
         start_warp(cr_offer_index[port], edge_count);
         operation_count[OP_LAUNCH]++;
+        last_warp[port] = launch_warp[cr_offer_index[port]];
+        last_op[port] = OP_LAUNCH;
       end
       OFFER_INJECTION: injection_done[cr_offer_index[port]] = 1'b1;
       OFFER_ACTION: begin
         warp = cr_offer_index[port];
         note_front_end(warp);
         action = actions[warp].pop_front();
+        if ($test$plusargs("trace_results")) $display("cycle %0d: cr%0d takes warp %0d op %0d", cycle, port, warp, action.op);
+        burst_warp[port] = warp;
+        last_warp[port] = warp;
+        last_op[port] = action.op;
         operation_count[action.op]++;
         kind_count[action.kind]++;
         if (action.op == OP_BMOV_OUT) begin
@@ -837,6 +849,7 @@ module rcu_tb;
         warp = spill_offer_index;
         note_front_end(warp);
         void'(actions[warp].pop_front());
+        burst_warp[warp / 16] = warp;
         transfers_total++;
 
         // a late transfer may change the group that its warp's result made due, so the wait starts again
@@ -1091,6 +1104,13 @@ module rcu_tb;
         end
       end
       rotate[port] = (rotate[port] + 1) % local_warps;
+
+      // with bursts, a warp whose result or transfer was just taken keeps the port while it has results ready
+      warp = burst_warp[port];
+      if (bursts && warp >= 0 && actions[warp].size() > 0 && !actions[warp][0].spill && actions[warp][0].ready <= cycle + 1) begin
+        kind = OFFER_ACTION;
+        index = warp;
+      end
     end
 
     cr_offer_kind[port] = kind;
@@ -1390,6 +1410,9 @@ module rcu_tb;
       cr_offer_index[port] = 0;
       stalled[port] = 0;
       rotate[port] = 0;
+      burst_warp[port] = -1;
+      last_warp[port] = -1;
+      last_op[port] = -1;
       prior_ig_valid[port] = 1'b0;
       prior_ig_transfer[port] = 1'b0;
       prior_ig_data[port] = '0;
@@ -1530,7 +1553,11 @@ module rcu_tb;
       if (ready_held && control_ready && !core_between(0, 3)) begin
         for (int port = 0; port < 2; port++) begin
           if (cr_valid[port] && !cr_ready[port]) begin
-            fail($sformatf("cr%0d_ready low with a result offered (warp %0d op %0d)", port, cr_warp[port], cr_op[port]));
+            ready_stalls++;
+            if (ready_stalls <= 20) begin
+              $display("cycle %0d: cr%0d_ready low with warp %0d op %0d offered, the last taken warp %0d op %0d", cycle, port,
+                       port * 16 + int'(cr_warp[port]), cr_op[port], last_warp[port], last_op[port]);
+            end
           end
         end
       end
@@ -1648,7 +1675,11 @@ module rcu_tb;
           final_checks();
           finished = 1'b1;
           print_figures();
-          $display("BENCH PASS");
+          if (ready_held && ready_stalls > 0) fail($sformatf("crh_ready low in %0d cycles with a result offered", ready_stalls));
+          if (latency_limit > 0 && latency_max_seen > latency_limit) begin
+            fail($sformatf("a group left %0d cycles after its result, more than %0d", latency_max_seen, latency_limit));
+          end
+          if (!failed) $display("BENCH PASS");
           $finish;
         end
       end

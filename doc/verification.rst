@@ -76,11 +76,12 @@ global warp number, so warps that share a program diverge differently. ``M*N`` s
 Launches and options
 ~~~~~~~~~~~~~~~~~~~~
 
-``launch warp=W mask=M pc=L at=C [cascade] [early] [timed]`` launches global warp W (or a range ``W0-W1``) with thread
-mask M at the PC of label or number L. The LAUNCH result is offered on the warp's half's port from cycle C on, and not
-before the warp's previous launch has retired or was cut by a core reset. A launch whose cycle falls inside a core reset
-is offered during the reset, so it must be accepted at the first edge at which the port may accept. ``cascade`` marks
-the warp whose result-to-group latency the testbench reports as the exit cascade figure. With ``early`` the front end
+``launch warp=W mask=M pc=L at=C [figure=NAME] [early] [timed]`` launches global warp W (or a range ``W0-W1``) with
+thread mask M at the PC of label or number L. The LAUNCH result is offered on the warp's half's port from cycle C on,
+and not before the warp's previous launch has retired or was cut by a core reset. A launch whose cycle falls inside a
+core reset is offered during the reset, so it must be accepted at the first edge at which the port may accept. With
+``figure=NAME`` the testbench prints ``FIGURE NAME`` with the largest result-to-group latency of the launches that
+name it (Figures). A name has 1 to 32 lower-case letters, digits and underscores. With ``early`` the front end
 runs the first path as soon as the LAUNCH is accepted, so the path's first result follows the LAUNCH on the next cycle
 and sees the launched mask. The launch group is still checked, but its path is not run again. It must be issued before
 that result changes the top, so an early launch is placed where no other warp of its half is eligible. With ``timed``
@@ -109,6 +110,15 @@ interlock that the specification lists, and any other wait fails the run.
      - ``clk`` cycles after which the run fails
    * - ``option workload``
      - the run measures and prints the throughput figures
+   * - ``option ready_held``
+     - the run fails if ``crh_ready`` is low at an edge at which its port is offered a result, from the first edge at
+       which the port may accept after a reset. Each such edge is printed, up to 20
+   * - ``option bursts``
+     - once a result or transfer of a warp has been taken, the port offers that warp's next result before any other
+       while it has one ready, so the results of one path follow each other on consecutive cycles
+   * - ``option latency_limit CYCLES``
+     - the run prints ``FIGURE worst_result_to_issue`` and fails if a measured result-to-group latency exceeds
+       CYCLES
    * - ``at C ready PORT PERMILLE``
      - from ``clk`` cycle C on, the duty of that ready changes
    * - ``reset core|ring at=C length=N phase=PS``
@@ -168,7 +178,9 @@ An image is a flat array of 64-bit words, one per line in hexadecimal, read with
      - injections: {offset, number of records}, three words each
    * - 10
      - ring frames: {offset, number of records}, two words each
-   * - 11 to 15
+   * - 11
+     - figure names: {offset, number of names}, four words each
+   * - 12 to 15
      - zero
 
 Each directory word is {offset[63:32], count[31:0]}.
@@ -183,8 +195,8 @@ Options
      - bits
      - meaning
    * - 0
-     - [0], [1]
-     - pairing at the start, workload run
+     - [0], [1], [2], [3]
+     - pairing at the start, workload run, ``ready_held``, ``bursts``
    * - 1
      - [63:0]
      - seed
@@ -204,8 +216,8 @@ Options
      - [27:0]
      - PC of the first program word
    * - 7
-     - [63:0]
-     - zero
+     - [31:0]
+     - ``latency_limit`` in cycles, 0 for none
 
 Launches
 ~~~~~~~~
@@ -216,7 +228,7 @@ Launches
    * - word
      - bits
    * - 0
-     - [63:32] cycle, [10] timed, [9] early, [8] cascade, [4:0] global warp
+     - [63:32] cycle, [23:16] figure (1 for the first name, 0 for none), [10] timed, [9] early, [4:0] global warp
    * - 1
      - [59:32] start PC, [31:0] mask
    * - 2
@@ -299,6 +311,12 @@ Injections
 
 Every injection is dropped by the unit and changes no warp.
 
+Figure names
+~~~~~~~~~~~~
+
+Each name is 32 ASCII characters in four words, first character in bits 63 to 56 of the first word, padded with
+zero bytes. Names are numbered from 1 in the order in which launches first use them.
+
 Ring frames
 ~~~~~~~~~~~
 
@@ -344,8 +362,8 @@ Runs
 
 Each run is one image, selected with ``+test=NAME``.
 
-The workload, branches, pairs, spill, warpsync and exits runs end with a read of STATUS, which must show no error bit,
-since their traffic is legal. A spurious error (for example a barrier-overwrite report caused by another warp's
+The workload, branches, pairs, spill, exits, same_warp and worst_latency runs end with a read of STATUS, which must
+show no error bit, since their traffic is legal. A spurious error (for example a barrier-overwrite report caused by another warp's
 barrier state) then fails the run even where the paths stay right.
 
 .. list-table::
@@ -354,11 +372,8 @@ barrier state) then fails the run even where the paths stay right.
    * - run
      - what it covers
    * - ``workload``
-     - All 24 warps in a loop of if/else, inner regions without divergence inside an outer region, a second
-       divergence inside a nested region, a spilled outer barrier around an inner region that reuses it, and EXITs.
-       Warps of 8 to 16 threads run the same program with pairing on. Each warp diverges its own way and
-       ``igh_ready`` stays high, so pairs seldom form. The run gives the throughput figures and the activity for
-       power.
+     - The sustained mix described below (Workload). It gives the throughput and latency figures and the activity
+       for power.
    * - ``branches``
      - An if/else burst of twelve warps in half 0 inside an outer region, so that every reconvergence refills from
        memory. Also early reconvergence with BREAK, a spin lock with YIELD, a BREAK that empties the pending mask
@@ -381,11 +396,14 @@ barrier state) then fails the run even where the paths stay right.
        subset whose partner exits, a mask of part of the warp, and WARPSYNC inside a BSSY region. Threads that
        break out of b0 and still arrive at its BSYNC wait with no point to release them, so a WARPSYNC of the whole
        warp is a first subset with no other path and no point below it. The warp must stay active until a late BMOV
-       of the running threads into the WARPSYNC's barrier lets it pass.
+       of the running threads into the WARPSYNC's barrier lets it pass. Once these warps have retired, 40 nested
+       BSSY with the barrier spilled at each level drop seven levels with the overflow bit, and 32 one-thread paths
+       leave 30 split entries in memory. STATUS at the end must show the overflow bit of warp 0 alone.
    * - ``exits``
      - Every thread exits inside two nested regions and the warp is launched again. Threads wait at an outer BSYNC
-       while the rest exit inside two nested regions (the exit cascade). An EXIT that reconverges while part of its
-       path lives on, EXIT of part of a path and of no thread, and repeated launches of warps in both halves.
+       while the rest exit inside two nested regions (the exit cascade, whose launch prints
+       ``exit_cascade_latency``). An EXIT that reconverges while part of its path lives on, EXIT of part of a path
+       and of no thread, and repeated launches of warps in both halves.
        Last, every warp of half 0 sheds one thread at a time. In odd warps the thread exits inside an inner region
        of its own, so the EXIT writes only the exit row and the outer level is refilled behind it, while the EXITs
        of even warps write both rows. The refill must wait for the exit row write when that write is still queued.
@@ -399,9 +417,6 @@ barrier state) then fails the run even where the paths stay right.
        26's next top must not join it. Launches of three more warps keep warp 26's YIELD off ``cr1_`` until warp 20
        has waited there for some cycles. Warps 1 and 27 wait at PC 0 beside a 32-thread warp at another PC, which
        must not join them either.
-   * - ``overflow``
-     - 40 nested BSSY with the barrier spilled at each level, so seven levels are dropped with the overflow bit, and
-       32 one-thread paths (30 split entries in memory). STATUS is read at the end.
    * - ``malformed``
      - First, ``spill_in_`` transfers for local warps 12 to 15 of both halves, and then LAUNCH with threads on both
        ``crh_`` ports for local warps 12 to 15. Each kind is alone between two STATUS reads, and the two reads are
@@ -418,15 +433,30 @@ barrier state) then fails the run even where the paths stay right.
      - A core reset of 20 cycles while all warps but warp 27 run. Launches and a ``spill_in_`` transfer for the idle
        warp 27 are offered during the reset and must be taken in the first cycle that the ports allow. STATUS shows
        only that transfer.
-   * - ``ring_reset``
-     - A ring reset while every warp runs, with pairing written off before it. CONTROL is read in the first ring
-       cycle after the reset and must show pairing on again.
    * - ``short_resets``
      - Core and ring resets of two cycles of their own clock, four of each at different phases. A core reset this
-       short ends within one ``ring_clk`` period while the status handshake runs.
+       short ends within one ``ring_clk`` period while the status handshake runs. After them, pairing is written off
+       and a ring reset of three cycles comes while every warp runs. CONTROL is read in the first ring cycle after
+       that reset and must show pairing on again.
+   * - ``same_warp``
+     - Local warp 0 of each half runs paths whose results follow one another on consecutive cycles (``bursts``), so
+       that every kind of result comes right behind another result of the same warp: BSSY behind BSSY, BREAK and
+       BMOV_OUT, a diverging BRA behind BSSY, uniform BRA taken and not taken, BSYNC behind its own BSSY and behind
+       BREAK, WARPSYNC as first subset, later subset and pass, YIELD that swaps behind a BREAK on the top's barrier,
+       EXIT of part of a path behind BSSY, EXIT of a whole path behind BMOV_OUT that reconverges its region, BREAK
+       behind BREAK, and a ``spill_in_`` transfer onto the top's barrier with the BSYNC right behind it. Eleven warps
+       of each half run single uniform branches, so the port is offered a result in every cycle. The run has
+       ``ready_held`` and is described below (Directed runs).
+   * - ``worst_latency``
+     - The worst cases of result-to-group latency, each alone in its half: every warp of
+       half 0 reconverging an inner region within a few cycles of the others, each reconvergence loading the outer
+       level from memory; a BSYNC right behind a BMOV in onto the top's barrier, around an inner region that reuses
+       the barrier; and the exit cascade at nesting depths 1, 2 and 3, where threads wait at an outer BSYNC and every
+       other thread exits inside the nested regions. Each case prints its own figure, and the run has
+       ``latency_limit 8``.
 
-The findings of the design review are covered as follows: DR1 by the reconverged masks of every run and by
-``result_to_issue_max``, DR2 by the burst in ``branches``, DR3 by ``warpsync``, DR4 by ``spill``, DR5 by every if/else
+The findings of the design review are covered as follows: DR1 by the reconverged masks of every run, by
+``result_to_issue_max`` and by ``worst_latency``, DR2 by the burst in ``branches``, DR3 by ``warpsync``, DR4 by ``spill``, DR5 by every if/else
 and by ``results_per_cycle``, DR6 by ``core_reset`` and ``short_resets``, DR7 by ``backpressure``, DR8 by ``exits``
 and DR9 by ``pairs`` and the workload's two capacity figures. DR10 concerns hold timing and has no run.
 
@@ -439,6 +469,107 @@ decides whether a BREAK that reconverges puts the reconverged path on top or bel
 by the running path, and it is applied only with decisions formed from the current head, so the copy is always set
 when it matters. A mutation that holds it at 1 therefore cannot be seen at the ports, and no run is meant to catch
 it.
+
+Workload
+~~~~~~~~
+
+The workload runs one kernel on all 24 warps with pairing on and ``igh_ready`` held high, and the front end returns a
+path's first result 4 to 6 cycles after its group. Each warp runs the kernel three times, retiring and being launched
+again at once, so launches and retires go on while the figures are measured. In the first and third launches half 0
+has six warps of 16 threads and six of 32, and half 1 three of 8, three of 12 and six of 32. The second launches are
+all of 32 threads.
+
+The kernel is four passes through a loop inside an outer region on b7. Each pass runs the following:
+
+* an if/else region (b0) with two inner regions without divergence on one side and a second divergence in a nested
+  region (b2) on the other,
+* a WARPSYNC of the whole warp behind a branch that diverges on the third pass, so the WARPSYNC passes on the
+  converged warp three times and is reached by a first and a later subset once,
+* on the first and third passes, a search loop of two iterations in a region (b4). Threads that find leave the body
+  region (b5) by BREAK and wait at the loop's exit,
+* on the second and fourth passes, a lock region (b6). On the second pass the waiters YIELD once to the one thread
+  that holds the lock,
+* on the third pass, an outer region (b3) whose barrier is spilled by BMOV_OUT while an inner region reuses it, and
+  moved back in through ``spill_in_`` right before its BSYNC,
+* an EXIT of one thread on the second and fourth passes, and of none on the others.
+
+The kernel ends in a region (b4) in which the threads of one parity wait while every thread of a nested region (b5)
+exits, so the nested region reconverges empty and the outer one is tested once its level is loaded. Then the warp
+passes the BSYNC of b7 and exits.
+
+The run accepts these results, the same on any correct unit since the paths depend only on the program:
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - results
+     - share
+   * - LAUNCH
+     - 72
+     - 0.8%
+   * - BRA
+     - 2,860 (954 diverging, 1,906 uniform)
+     - 32.5%
+   * - BSSY
+     - 2,002
+     - 22.8%
+   * - BSYNC
+     - 2,744
+     - 31.2%
+   * - WARPSYNC
+     - 356 (136 subsets, 220 passes)
+     - 4.0%
+   * - BREAK
+     - 182
+     - 2.1%
+   * - YIELD
+     - 72
+     - 0.8%
+   * - EXIT
+     - 432 (144 of a whole path, 288 of part of a path or of none)
+     - 4.9%
+   * - BMOV_OUT
+     - 72
+     - 0.8%
+   * - total
+     - 8,792, and 72 ``spill_in_`` transfers
+     -
+
+The rates follow from the shape of compiled control flow, not from a trace. A branch that can diverge sits in a
+BSSY region, so BSSY and BSYNC make up about half of the results, and two thirds of the branches are uniform (loop
+ends, and branches that every thread of the path takes). BREAK, YIELD and BMOV belong to particular code (loops left
+early, locks, barriers saved around deep nesting), so each stays near one or two results in a hundred. WARPSYNC comes
+once a pass, as a warp-level reduction in a loop body would have it. A kernel of about 120 results a warp keeps
+LAUNCH near one result in a hundred, often enough that every warp retires and starts again twice inside the window.
+The predicate tables are rotated by the warp number, so the warps diverge differently and reach their points at
+different times, and pairs form only where warps happen to wait at one PC.
+
+The window opens at the first edge at which the first launch of every warp has been accepted, and closes at the
+retire group of the first warp whose last launch ends. Twelve warps a half with a front end of 4 to 6 cycles have
+more results ready than a port can take, so each port is offered a result in nearly every cycle of the window. The
+testbench prints how many.
+
+Directed runs
+~~~~~~~~~~~~~
+
+``same_warp`` has ``ready_held``. The specification (Throughput) lets ``crh_ready`` fall in reset, while C1 holds a
+result for a warp whose refill is busy, while an internal reconvergence test or a BMOV in takes C1, in the second
+and third C1 cycles of a WARPSYNC, in the waits after a write of the same warp, and while the spill-out credits or
+the wait and exit write queue run short. Only the last two are limits of shared resources that legal traffic can
+reach, and the run is built so that neither is reached, so it allows none of these cases. Each path of warp 0 sends
+at most one BMOV_OUT, and the warp's next path starts at least eleven cycles later, by which time the word has left
+and its credit has returned. At most two words are in flight, one a half, so at least two of the four credits are
+free in every cycle. The filler warps write no memory, and no path of warp 0 writes the wait and exit file more than
+twice, so the four-entry queue, which drains one write a cycle, never holds more than two. The run fails if
+``crh_ready`` is low at any edge at which a result is offered, once the port has left reset, and every group is
+checked against the model as in every run.
+
+``worst_latency`` has ``latency_limit 8``. It prints ``FIGURE worst_result_to_issue``, the largest latency of all its
+results, and one figure for each case: ``mass_reconvergence_latency``, ``bmov_bsync_latency`` and
+``exit_cascade_latency_depth1`` to ``exit_cascade_latency_depth3``. Each is the largest latency of the results of that
+case's launches, all measured by the rule of ``result_to_issue_max``. The run fails if any latency exceeds eight
+cycles. Sign-off reads the figures of a run only when the run passes, so while it fails they stand in its log.
 
 Figures
 -------
@@ -461,18 +592,58 @@ Figures
    * - ``closed_results_per_cycle``, ``closed_groups_per_cycle``
      - ``workload``
      - printed only
+   * - ``worst_result_to_issue`` and one figure for each case
+     - ``worst_latency``
+     - at most 8 cycles, or the run fails
    * - ``exit_cascade_latency``
      - ``exits``
-     - known miss (each emptied level adds a refill)
+     - printed only
 
-The two capacity figures are defined in the specification (Throughput). ``result_to_issue_max`` is the largest number
-of cycles from the acceptance of a path-ending result to that warp's next group. ``exit_cascade_latency`` is the same
-measure for the launch marked ``cascade``.
+Every figure is computed from the ports. The testbench is the front end, so for each warp it knows the edge t that
+decides the warp's next group: the edge that accepted the result that ended the path, or the LAUNCH, or a later
+``spill_in_`` transfer of the warp (a ``late`` one), which may change that group. By the specification the group can
+be on ``igh_`` from edge t+6, or t+8 after a WARPSYNC, the warp's due edge d, and taken at edge d+1.
+
+``results_per_cycle``
+  For each port, the edges of the window at which ``crh_valid`` is high are counted, and the results accepted at
+  those edges. The figure is the sum over the two ports of results accepted per offered edge. An edge at which the
+  front end has no result for a port does not count for that port.
+
+``groups_per_cycle``
+  A warp is eligible at edge e when e > d, its group has not been taken and no ``spill_in_`` transfer of the warp is
+  still to come. The figure is the number of groups taken at the edges of the window at which both halves have an
+  eligible warp and both ``igh_ready`` are high, divided by the number of those edges. A pair is one group, and a
+  retire group is a group.
+
+``result_to_issue_max``
+  The latency of a result is g - t, where g is the edge that puts the warp's next group on ``igh_`` (as warp a, or as
+  warp b of a pair), less each edge e with d <= e < g at which the half puts on ``igh_`` a group that does not hold
+  the warp but holds an older one, whose own t is earlier. At those edges the warp is not the oldest eligible one and
+  the pick rightly serves the other first, so the count covers exactly the cycles in which the warp is the oldest
+  eligible one or not yet due. It is measured for every LAUNCH other than an early one and every result that ends a
+  path (BRA, BSYNC, WARPSYNC, YIELD, EXIT), including the one after which the warp retires, whose next group is the
+  retire group. BSSY, BREAK and BMOV_OUT leave the path running and have no group of their own, so they are not
+  measured, and a wait that they cause shows in the latency of the result that ends the path. A result is left out
+  when ``igh_ready`` of its half is low at any edge from t to g, since the output queue then sets the order, and the
+  number left out is printed. The workload and ``worst_latency`` hold ``igh_ready`` high, so none is left out there.
+  The figure is the largest latency of the run.
+
+A launch with ``figure=NAME`` prints the largest latency of its own results by the same rule, and ``timed`` launches
+are held to exactly six cycles (eight after a WARPSYNC) by it. A figure with no measured result, and a workload
+window without offered or eligible edges, fail the run.
+
+The rule for ``groups_per_cycle`` is the specification's eligibility seen at the ports. A warp becomes eligible when C1
+writes its head at t+2, and its group can leave four edges later, so a unit that makes no result wait has an eligible
+warp in exactly the cycles that the rule counts. Where the unit makes a result wait (behind an interlock, a refill or
+a WARPSYNC in C1), the rule still counts the half as having work, and the wait lowers the figure. This is what the
+requirements ask: two groups a cycle, sustained, and each result's group within eight cycles. The testbench infers
+nothing from ``crh_ready``.
 
 Memory accesses
 ---------------
 
-The model gives these counts for the workload run (7,038 groups, 9,714 results and 192 ``spill_in_`` transfers).
+The model gives these counts for the workload run (6,536 groups, 8,792 results, 72 ``spill_in_`` transfers and 72
+internal tests).
 
 .. list-table::
    :header-rows: 1
@@ -483,32 +654,33 @@ The model gives these counts for the workload run (7,038 groups, 9,714 results a
      - reads per input
      - writes per input
    * - split stack
-     - 308
-     - 308
-     - 0.031
-     - 0.031
+     - 172
+     - 172
+     - 0.019
+     - 0.019
    * - reconvergence stack
-     - 2,460
-     - 2,460
-     - 0.248
-     - 0.248
+     - 1,998
+     - 1,998
+     - 0.225
+     - 0.225
    * - barrier file
-     - 2,844
-     - 2,676
-     - 0.287
-     - 0.270
+     - 2,142
+     - 2,324
+     - 0.242
+     - 0.262
    * - wait and exit file
-     - 5,304
-     - 4,170
-     - 0.535
-     - 0.421
+     - 4,496
+     - 3,710
+     - 0.507
+     - 0.419
 
 No operation in any run makes more than one access to the split stack or to the reconvergence stack. The wait and
-exit file takes at most two writes from one input (an EXIT that reconverges, in ``exits`` and ``warpsync``), which the
-four-entry write queue covers. It takes at most three reads (a WARPSYNC's exit row and then a refill's exit and wait
-rows), issued in different cycles. The highest rates on the two-port files are 0.65 reads of the barrier file and
-0.64 reads of the wait and exit file per input in ``backpressure``, and 0.68 writes of the wait and exit file per input
-in ``warpsync``, all below one access per port per cycle.
+exit file takes at most two writes from one input (an EXIT that reconverges, in ``workload``, ``exits``,
+``warpsync``, ``same_warp`` and ``worst_latency``), which the four-entry write queue covers. It takes at most three
+reads (a WARPSYNC's exit row and then a refill's exit and wait rows, in ``workload``, ``warpsync`` and ``same_warp``),
+issued in different cycles. The highest rates on the two-port files are 0.65 reads of the barrier file and 0.64 reads
+of the wait and exit file per input in ``backpressure``, and 0.66 writes of the wait and exit file per input in
+``exits``, all below one access per port per cycle.
 
 Scan and implementation checks
 ------------------------------

@@ -83,3 +83,7 @@ min = 2.0
 [[goal]]
 figure = "bench_result_to_issue_max"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 36070

@@ -5,7 +5,7 @@ JOBS ?= 8
 # make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails
+.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size
 
 # everything that runs on each landing
 test: model vectors function xcheck xcheck-fails flow-place floorplan-check scan-shift scan-shift-fails early
@@ -45,6 +45,10 @@ early: flow-place
 
 clean:
 	rm -rf build/*
+
+# cells, flip-flops and inverters of every unit, from a synthesis that keeps the hierarchy
+size:
+	$(MAKE) -f flow/Makefile size
 
 # the README's picture: the routed design, drawn by the flow and reduced to a small palette image
 picture: IMAGE_STAGE ?= route

@@ -18,7 +18,7 @@ SDC_FILES := $(wildcard $(ROOT)/constraints/*.sdc) /opt/signoff/sdc.tcl
 SETUP := $(ROOT)/flow/settings/common.tcl $(ROOT)/flow/platform.tcl $(ROOT)/flow/open.tcl
 STAGE_INPUTS := $(SETUP) $(SDC_FILES)
 
-.PHONY: all synth floorplan grid global_place place cts global_route detail_route route gds check check-fails congestion early image clean FORCE
+.PHONY: all synth floorplan grid global_place place cts global_route detail_route route gds size check check-fails congestion early image clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -99,6 +99,16 @@ $(BUILD)/route.def: $(BUILD)/route.odb $(ROOT)/flow/gds.tcl
 	$(call stage,def,$(OPENROAD) flow/gds.tcl)
 $(BUILD)/route.gds: $(BUILD)/route.def $(ROOT)/flow/gds.py
 	$(call stage,gds,$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD))
+
+# cells by unit: the RTL synthesized with its hierarchy kept, at the lowest NUM_WARPS that the architecture accepts
+SIZE_BUILD := build/size
+SIZE_THREADS ?= 3
+size:
+	@mkdir -p $(ROOT)/$(SIZE_BUILD)
+	@echo "flow: synthesis by unit"
+	@$(RUN) SIZE_BUILD=$(SIZE_BUILD) SIZE_THREADS=$(SIZE_THREADS) TOP_PARAMS="NUM_WARPS 24" $(YOSYS) -c flow/synth_units.tcl \
+		> $(SIZE_BUILD)/synth.log 2>&1 || { tail -20 $(SIZE_BUILD)/synth.log; exit 1; }
+	@$(RUN) python3 flow/unit_size.py $(SIZE_BUILD)/units_stat.json
 
 # timing, cells and area of a stage, from its database in a fresh session
 $(BUILD)/%.rpt: $(BUILD)/%.odb $(ROOT)/flow/report.tcl

@@ -14,8 +14,8 @@ The ports, registers and every ordering rule at the ports are given in the inter
 Warps and halves
 ----------------
 
-The unit holds ``NUM_WARPS`` warps (even, 24 to 32). It is built with 24, the value in the range whose synthesized
-cell count lies nearest the planned size. They are split into two
+The unit holds ``NUM_WARPS`` warps (even, 24 to 32). It is built with 24, the lowest value of the range, since the
+throughput is the same across it and 24 gives the smallest block (see Planned size). The warps are split into two
 halves. Half h owns the local warps 0 to NUM_WARPS/2-1, whose global number is {h, local}. Half h receives control
 results on port ``crh_`` and issues groups on port ``igh_``. The halves share only the register ring and the barrier
 spill port, and each half has its own eight macros, so the halves never contend.
@@ -533,6 +533,95 @@ Sizes and margins
    * - SLVT cells
      - 35% of the cells at most
      - requirement
+   * - cells at 24 warps
+     - 97,646 (97,358 logic cells), routed logic cells within 10% of that
+     - synthesis by unit (Planned size)
+
+Planned size
+~~~~~~~~~~~~
+
+The planned size is the cell count of the RTL at 24 warps with every unit and macro at the size that this
+specification requires. It was measured by ``make size``, which synthesizes the RTL with the flow's cells, mapping and
+period but keeps every module apart (run size-units, recorded with the size at first synthesis in the run records).
+Nothing is padded and no function is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (both halves where per half)
+     - cells
+     - flip-flops
+     - inverters
+   * - ``rcu_result_stage``
+     - 13,136
+     - 1,096
+     - 2,501
+   * - ``rcu_head_file``
+     - 22,298
+     - 6,048
+     - 6,122
+   * - ``rcu_head_update``
+     - 12,677
+     - 720
+     - 1,469
+   * - ``rcu_stack_memory``
+     - 9,862
+     - 1,624
+     - 1,888
+   * - ``rcu_pick``
+     - 11,362
+     - 724
+     - 1,317
+   * - ``rcu_compact``
+     - 13,615
+     - 1,464
+     - 2,154
+   * - ``rcu_issue_stage``
+     - 12,722
+     - 2,645
+     - 2,123
+   * - ``rcu_spill``
+     - 1,639
+     - 269
+     - 283
+   * - ``rcu_ring_node``
+     - 319
+     - 93
+     - 74
+   * - ``rcu`` (reset synchronizers and feed-through buffers)
+     - 16
+     - 4
+     - 2
+   * - total
+     - 97,646
+     - 14,687
+     - 17,933
+
+``rcu_half`` only connects its units and has no cells of its own. The total holds 24 clock gates, 288 buffers and
+ties, and 97,358 logic cells. The 16 macros are not counted.
+
+The requirement's estimate of about 50,000 cells is exceeded for these reasons:
+
+* Every flip-flop brings an inverter. The kit's only scan flip-flop (SDFHx1) has an inverted output alone, so
+  synthesis maps to DFFHQNx1 and inverts its output, and scan insertion keeps that inverter. The 14,687 flip-flops
+  and their inverters make up 30% of the cells.
+* The head file holds 252 flip-flops a warp, the 244 head bits and eight registered write choices, 6,048 at 24
+  warps. Every head bit chooses between C1's write bus, its refill port and its own value, which adds about 1.6
+  cells a bit beside the flip-flop and its inverter.
+* The output stage of each half holds five groups of 264 bits (the output register and four queue entries), so that
+  a group can leave every cycle behind a registered ``igh_ready``. That is 2,645 flip-flops and the read multiplexer
+  in front of the output register.
+* Pick and compaction take about 12,500 cells a half. The pick keeps the age order of 12 warps and a registered match
+  matrix (PC compare and thread-count fit) over the 66 pairs of a half, and compaction forms the prefix counts of two
+  32-bit masks and the compress and spread networks of 32 lanes with 6-bit sources, registered between I1, I2 and I3.
+* C1 reads and rewrites one of 12 heads of 244 bits in one cycle, and C0 forms every warp's predicates for C1 from
+  its own flip-flops (reconvergence test, empty and covering masks, yield test, barrier match and half thread
+  count), which the result stage and the head update carry at about 13,000 cells each.
+
+The flat netlist that the flow builds has 92,245 cells at synthesis and 92,230 logic cells after routing (run
+route-3), 5.3% fewer than the planned size, because flat synthesis merges logic and propagates constants across the
+units' boundaries. Its chains hold 14,629 flip-flops, 58 fewer. The routed logic-cell count must lie within 10% of the
+planned 97,358.
 
 RTL freeze
 ----------

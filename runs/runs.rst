@@ -39,6 +39,16 @@ detailed router's count of violations.
      -
      - 10,890
      - :doc:`size`
+   * - size-units
+     - 3b15d10, 24 warps (frozen)
+     - synthesis by unit, hierarchy kept
+     -
+     -
+     -
+     -
+     -
+     - 11,989
+     - :doc:`size`
    * - place-1
      - 530e1ab, 32 warps
      - placement, repair_design only

@@ -1,0 +1,324 @@
+Haderslev-RCU integration notes
+===============================
+
+Haderslev-RCU is placed in the streaming multiprocessor as one hard block, ``rcu``, built flat in ASAP7. The die is
+231.93 x 155.52 um (36,070 um2), long east-west, with a core of 229.77 x 153.36 um inside a margin of 1.08 um. It
+contains 16 SRAM macros in a spine down the middle. Signals are routed on M1 to M7, M8 carries only the block's own
+supply, and the supply pins are on M9. Two revisions are delivered: the base revision, and the ECO revision, which
+moves the issue-group ports to the east edge and is timed at wider port budgets. Port functions, handshakes and
+ordering rules are given in the interface specification.
+
+Pin map
+-------
+
+Coordinates are in um from the south-west corner of the die. North and south pins are on M5, west and east pins on
+M4, at least two tracks apart. Within a group the pins follow the listed field order, and each bus runs in index
+order, bit 0 first. The exact positions are those of the routed DEF of each revision.
+
+Base revision
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - span
+     - pins, read west to east or south to north
+   * - north
+     - 3.08 to 113.97
+     - ``cr0_``: valid, ready, warp[3:0], op[3:0], barrier[2:0], mask[31:0], next_pc[27:0], target_pc[27:0] (101 pins)
+   * - north
+     - 115.47 to 116.47
+     - ``clk``
+   * - north
+     - 117.97 to 220.85
+     - ``cr1_``, as ``cr0_``
+   * - south
+     - 3.08 to 113.97
+     - ``ig0_``: valid, ready, pc[27:0], warp_a[4:0], warp_b[4:0], pair, retire, lane_valid[31:0], lane_src[191:0]
+       (266 pins)
+   * - south
+     - 117.97 to 220.85
+     - ``ig1_``, as ``ig0_``
+   * - west
+     - whole edge
+     - groups ``spill_out_`` and ``spill_in_`` (valid, ready, warp[4:0], barrier[2:0], mask[31:0], 42 pins each),
+       ``ring_in_`` and ``ring_out_`` (valid, data[15:0], 17 pins each); and ``ring_clk``, ``ring_rst_n``,
+       ``rst_n``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``, placed by the pin placer
+   * - east
+     - none
+     - no pin; a 10 um strip along the edge is held at low placement density for the ECO revision
+
+That is 875 signal pins. The two halves' ports lie over their own halves, and the 4 um around the centre line of the
+north edge holds only ``clk``.
+
+ECO revision
+~~~~~~~~~~~~
+
+Every ``ig0_`` and ``ig1_`` pin moves from the south edge to the east edge in the same order. The south edge read
+west to east becomes the east edge read south to north, so the east edge carries ``ig0_valid`` at its south end,
+then the rest of ``ig0_`` and all of ``ig1_`` in the order of the table above, on M4. Every other pin, the outline,
+the macros and the supply grid stay as in the base revision. The south edge then carries no pin.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - function
+     - period
+     - notes
+   * - ``clk``
+     - core clock, every unit but the ring node
+     - 1066.66 ps (937.5 MHz); 10 ns in shift
+     - ratio-locked to the memory clock. Insertion 340.0 ps, skew 67.7 ps at SS (route-3, extracted)
+   * - ``ring_clk``
+     - register ring node and scan chain 8
+     - 10 ns
+     - asynchronous to ``clk``. Insertion 64.1 ps, skew 3.8 ps at SS (route-3, extracted)
+   * - ``rst_n``
+     - core reset, active low
+     - at least two ``clk`` cycles
+     - asynchronous at the pin, synchronized in two stages
+   * - ``ring_rst_n``
+     - ring reset, active low
+     - at least two ``ring_clk`` cycles
+     - asynchronous at the pin, synchronized in two stages
+
+The crossings between the clocks go through two-stage synchronizers and a handshake with held data, bounded to 1.0
+ns. No timing relation between ``clk`` and ``ring_clk`` is needed at the multiprocessor.
+
+Each reset may be asserted alone, while the other domain runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Clears all core state: every warp idle, queues and sequencers empty, status errors clear. ``crh_ready``,
+       ``spill_in_ready``, ``igh_valid`` and ``spill_out_valid`` are low from the third ``clk`` edge after ``rst_n``
+       falls until the third edge after it rises, and a transfer offered in that first cycle is accepted. The ring
+       registers keep their values. Memory contents are not cleared, since LAUNCH writes what a warp needs.
+   * - ``ring_rst_n`` alone
+     - Returns the ring registers to their reset values (pairing enabled) and holds ``ring_out_valid`` low. The core
+       keeps running and takes the reset configuration through its synchronizers. The node takes its first word at the
+       third ``ring_clk`` edge after ``ring_rst_n`` rises.
+
+A reset of either domain is also carried into the other and holds every handshake between them idle until both
+sides have seen it, so a pulse shorter than the other clock's period is never missed.
+
+Port budgets
+------------
+
+Every input is driven by a BUFx4_ASAP7_75t_L and every output loaded with 5 fF. Every port is registered at the edge,
+with only a buffer between the pin and its flip-flop. The delays below are the time outside the block, counted from
+the mean arrival of the port's clock at the block's registers, not from the clock pin. Minimum delays are zero on
+every port. Uncertainty is 32 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - base, func
+     - base, shift
+     - ECO, func
+     - ECO, shift
+   * - ``cr*`` inputs
+     - ``clk``
+     - 45%, 480.0 ps
+     - 45%, 4500 ps
+     - 55%, 586.7 ps
+     - 55%, 5500 ps
+   * - ``crh_ready``
+     - ``clk``
+     - 45%, 480.0 ps
+     - 45%, 4500 ps
+     - 45%, 480.0 ps
+     - 45%, 4500 ps
+   * - ``ig*`` outputs
+     - ``clk``
+     - 40%, 426.7 ps
+     - 40%, 4000 ps
+     - 50%, 533.3 ps
+     - 50%, 5000 ps
+   * - ``igh_ready``
+     - ``clk``
+     - 40%, 426.7 ps
+     - 40%, 4000 ps
+     - 40%, 426.7 ps
+     - 40%, 4000 ps
+   * - ``spill_out_*``, ``spill_in_*``, both directions
+     - ``clk``
+     - 45%, 480.0 ps
+     - 45%, 4500 ps
+     - as base
+     - as base
+   * - ``ring_in_*`` inputs, ``ring_out_*`` outputs
+     - ``ring_clk``
+     - 40%, 4000 ps
+     - 40%, 4000 ps
+     - as base
+     - as base
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 40%, 426.7 ps
+     - 40%, 4000 ps
+     - as base
+     - as base
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 40%, 4000 ps
+     - 40%, 4000 ps
+     - as base
+     - as base
+
+Mode ``func`` holds ``scan_en`` low. Mode ``shift`` runs both clocks at 10 ns with ``scan_en`` high. The ECO
+revision has constraint files of its own, with the figures above, and the base files stay as they are.
+
+Scan
+----
+
+Scan is full, and the head clock gates open while ``scan_en`` is high. The kit's scan flip-flop (SDFHx1) has only an
+inverted output, which drives the next scan input, so a chain of odd length returns its pattern inverted. All nine
+chains are of odd length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - in
+     - out
+     - clock
+     - flip-flops
+   * - 0 to 7
+     - ``scan_in[0]`` to ``scan_in[7]``
+     - ``scan_out[0]`` to ``scan_out[7]``
+     - ``clk``
+     - 1,823 each
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - ``ring_clk``
+     - 45
+
+The lengths are those traced by the scan shift simulation of run signoff-1 on the frozen RTL. Run route-3 traced the
+same nine chains with 14,629 flip-flops in all and shifted a pattern through each. No chain ends on a synchronizer's
+first stage.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on the M9 straps, which run north-south over the whole core, 1.6 um wide, with a pitch of
+21.6 um, the pitch of the multiprocessor's own M9 grid. There are 11 straps of each net.
+
+The static drop is judged with a source every 21.6 um along each M9 strap, at the points where the multiprocessor's
+grid is expected to feed it. Fewer feed points raise the drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - source points x (um)
+     - source points y (um)
+   * - ``VSS``
+     - 5.08 + 21.6 k, k = 0 to 10
+     - 10.8 + 21.6 j, j = 0 to 6
+   * - ``VDD``
+     - 7.48 + 21.6 k, k = 0 to 10
+     - 10.8 + 21.6 j, j = 0 to 6
+
+The limit of 3% of 0.63 V per rail at SS is the block's own share, with the macros at 1.1 mW (single-port) and 0.8
+mW (two-port). Drop in the multiprocessor's grid up to these points adds to it and must be budgeted at the top level.
+Sign-off run signoff-3 passed the block's static drop check. The same analysis on the placed database of route-2 with
+the present grid gave a worst VDD drop of 1.63%. Power on the workload is 99.3 mW at SS (signoff-3), an estimate
+because the macros are counted at their stated figures.
+
+Keep-out
+--------
+
+A 12 x 12 um area centred 40 um from the west die edge on the horizontal midline (34.0 to 46.0 um by 71.76 to 83.76
+um) is left for the multiprocessor's thermal sensor and process monitor. It holds no cell of the block, and no shape of
+the block on M1 to M4, supply rails included. The block's wires and straps on M5 and above may pass over it. Run route-3
+found no cell and no M1 to M4 shape in it.
+
+Macro timing views
+------------------
+
+The SRAM macros (fakeram7_128x64, fakeram7_256x34, fakeregfile_64x64 and fakeregfile_32x46) have only a typical
+timing view, which is used at every corner. Their cell delays therefore get a derate of 0.90 early and 1.10 late at
+every corner, against 0.95 and 1.05 on every other cell and net. Each macro input has a hold requirement of about 50
+ps, met by hold buffers between its flip-flop and the pin. Every timing figure of a path through a macro rests on
+the typical view and is an estimate.
+
+Sign-off state
+--------------
+
+The block is not signed off. The figures below are those of sign-off run signoff-3 on the base revision unless another
+run is named, and a later run replaces them. The ECO revision has not been signed off, and none of its figures is
+given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - figure
+     - run
+   * - setup WNS, every mode and corner
+     - 0
+     - passes, +32.9 ps at SS
+     - signoff-3
+   * - hold WNS at SS
+     - 0
+     - -1.5 ps, ``scan_in[6]`` through its port buffer to the first flip-flop of chain 6, both modes
+     - signoff-3
+   * - hold WNS at FF
+     - 0
+     - +3.0 ps
+     - route-3
+   * - slew, capacitance and fanout
+     - Liberty limits
+     - pass
+     - signoff-3
+   * - clock-pin slew at TT
+     - 60 ps
+     - pass
+     - signoff-3
+   * - static drop
+     - 3% per rail
+     - pass
+     - signoff-3
+   * - routing check, LVS
+     - no marker, short or open
+     - pass
+     - signoff-3
+   * - DRC beyond a stock block's
+     - none
+     - none in the 77 of 384 windows checked; the other windows were not checked
+     - signoff-3
+   * - equivalence, crossings, gate-level testbench
+     - pass
+     - pass
+     - signoff-3
+   * - results per cycle, groups per cycle
+     - 2.0 each
+     - 1.8855 and 1.9961
+     - signoff-3
+   * - result to issue, worst case
+     - 8 cycles
+     - 19 cycles
+     - signoff-3
+   * - result to group after every thread of a nested region exits
+     - 8 cycles
+     - 14 cycles
+     - testbench at 3b15d10
+   * - whole run
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, with hold at SS and the bench goals open
+     - signoff-3
+
+Until the hold miss is closed, the multiprocessor must give ``scan_in[6]`` a minimum input delay of at least 1.5 ps.

@@ -10,8 +10,9 @@ the wait and exit masks. The block is built flat in ASAP7 for 937.5 MHz at the S
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and ordering rules are in
 [doc/interface.rst](doc/interface.rst), the review findings and their tests are in
-[doc/design_review.rst](doc/design_review.rst), and the verification plan is in
-[doc/verification.rst](doc/verification.rst). Run records are in [runs/](runs/).
+[doc/design_review.rst](doc/design_review.rst), the verification plan is in
+[doc/verification.rst](doc/verification.rst), and the integration notes for placing the block in the streaming
+multiprocessor are in [doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/).
 
 ## Status
 

@@ -612,7 +612,7 @@ The requirement's estimate of about 50,000 cells is exceeded for these reasons:
   a group can leave every cycle behind a registered ``igh_ready``. That is 2,645 flip-flops and the read multiplexer
   in front of the output register.
 * Pick and compaction take about 12,500 cells a half. The pick keeps the age order of 12 warps and a registered match
-  matrix (PC compare and thread-count fit) over the 66 pairs of a half, and compaction forms the prefix counts of two
+  matrix (PC compare and thread-count fit) over every pair of its warps, and compaction forms the prefix counts of two
   32-bit masks and the compress and spread networks of 32 lanes with 6-bit sources, registered between I1, I2 and I3.
 * C1 reads and rewrites one of 12 heads of 244 bits in one cycle, and C0 forms every warp's predicates for C1 from
   its own flip-flops (reconvergence test, empty and covering masks, yield test, barrier match and half thread

@@ -13,6 +13,7 @@ ISSUE_FIELDS = ["valid", "ready", "pc", "warp_a", "warp_b", "pair", "retire", "l
 WEST_PREFIXES = ("spill_", "ring_", "scan_")
 WEST_PORTS = {"rst_n", "ring_rst_n", "ring_clk"}
 CORE_CHAINS = 8
+SCAN_ENABLE_DEPTH = 6
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 SYNCHRONISER_FIRST = re.compile(r"(^|\.)sync_first(\\?\[\d+\\?\])?\$")
 
@@ -444,7 +445,7 @@ class Check:
                 pending.extend(t.getNet() for t in inst.getITerms() if t.isOutputSignal())
         return found
 
-    # The bound only stops a loop: timing-driven placement strings up to 64 buffers on scan_en.
+    # the bound only stops a loop
     def source(self, iterm):
         net = iterm.getNet()
         for _ in range(1024):
@@ -466,6 +467,31 @@ class Check:
                 return None
         return None
 
+    # the most buffers and inverters in series from scan_en to an enable pin, and that pin's cell
+    def enable_depth(self):
+        port = self.block.findBTerm("scan_en")
+        if port is None or port.getNet() is None:
+            raise Unreadable("scan_en is missing or unconnected")
+        deepest = (0, None)
+        seen = set()
+        pending = [(port.getNet(), 0)]
+        while pending:
+            net, depth = pending.pop()
+            if net is None or net.getId() in seen:
+                continue
+            seen.add(net.getId())
+            for iterm in net.getITerms():
+                if iterm.isOutputSignal():
+                    continue
+                inst = iterm.getInst()
+                if PASS_THROUGH.match(inst.getMaster().getName()):
+                    pending.extend((t.getNet(), depth + 1) for t in inst.getITerms() if t.isOutputSignal())
+                elif iterm.getMTerm().getName() == "SE" and depth >= deepest[0]:
+                    deepest = (depth, inst.getName())
+        if deepest[1] is None:
+            raise Unreadable("scan_en reaches no enable pin")
+        return deepest
+
     def scan(self):
         flops = [inst for inst in self.block.getInsts() if inst.getMaster().getName().startswith("SDF")]
         plain = [inst.getName() for inst in self.block.getInsts() if re.match(r"^(DFF|DHL|DLL)", inst.getMaster().getName())]
@@ -474,6 +500,11 @@ class Check:
         enables = [inst for inst in flops] + [inst for inst in self.block.getInsts() if inst.getMaster().getName().startswith("ICG")]
         loose = [inst.getName() for inst in enables if self.source(inst.findITerm("SE")) != "scan_en"]
         self.result("scan_enable", not loose, f"SE of {len(enables)} flops and clock gates on scan_en" if not loose else f"{len(loose)} SE pins not on scan_en, first {loose[0]}")
+
+        depth, deepest = self.enable_depth()
+        self.result("scan_enable_depth", depth <= SCAN_ENABLE_DEPTH,
+                    f"scan_en reaches every enable pin through at most {depth} buffers and inverters in series (limit {SCAN_ENABLE_DEPTH})"
+                    if depth <= SCAN_ENABLE_DEPTH else f"{depth} buffers and inverters in series from scan_en to {deepest} (limit {SCAN_ENABLE_DEPTH})")
 
         chains = []
         problems = []

@@ -445,8 +445,17 @@ No port accepts a transfer, and no port drives valid, while the logic behind it 
 
 Scan is full: every flip-flop is on a chain. Eight balanced core chains run on ``clk`` and one chain in the ``ring_clk``
 domain, with ports ``scan_in[8:0]`` and ``scan_out[8:0]`` (chain 8 is the ring chain). No chain ends on a
-synchronizer's first stage. The head clock gates are integrated clock gates whose test enable is ``scan_en``. Mode
-``shift`` runs both clocks at 10 ns with ``scan_en`` high.
+synchronizer's first stage. The core chains are ordered once the clock tree is built: a walk through the tree takes
+the flip-flops of one leaf after another, so that a shift hop crosses between leaves only where a leaf ends. The head
+clock gates are integrated clock gates whose test enable is ``scan_en``. Mode ``shift`` runs both clocks at 10 ns with
+``scan_en`` high.
+
+``scan_en`` reaches every enable pin through five buffers in series: the port buffer, a root at the centre of the
+core, one buffer for each of four columns, one for each of four regions in a column, and one for each tile of at most
+48 enable pins. The tree is built after global placement and kept out of repair.
+
+Each SRAM clock pin has a clock buffer of its own on the register tree, fed where it arrives near the mean arrival of
+the flip-flops that feed the SRAM and take its outputs.
 
 Floorplan
 ---------

@@ -272,3 +272,119 @@ while {[llength $ring_units]} {
     set ring_units [lreplace $ring_units $best $best]
 }
 stitch $core_chains $ring_order
+
+# scan enable tree
+# Timing-driven placement buffers scan_en as chains up to 64 deep, so its buffers make way for a planned tree:
+# a root at the centre of the core, a buffer for each of four columns and for each of four regions in a column,
+# and a buffer for each tile of at most 48 enable pins. The tree is dont_touch, so that repair leaves it as built.
+set enable_columns 4
+set enable_rows 4
+set enable_tile_pins 48
+set enable_port_net [[$block findBTerm scan_en] getNet]
+set enable_pins {}
+set old_buffers {}
+set pending [list $enable_port_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match BUF* $master_name]} {
+            lappend old_buffers $inst
+            lappend pending [[$inst findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "SE" && [regexp {^(SDF|ICG)} $master_name]} {
+            lappend enable_pins $iterm
+        } else {
+            error "scan: scan_en reaches [$inst getName] ($master_name), which the tree does not serve"
+        }
+    }
+}
+foreach iterm $enable_pins {
+    $iterm disconnect
+}
+foreach inst $old_buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+proc enable_buffer {name master x y loads} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block $name]
+    [$inst findITerm Y] connect $net
+    foreach load $loads {
+        $load connect $net
+    }
+    lappend ::enable_tree $inst
+    return $inst
+}
+
+proc centre_of {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# halves along the longer side until a tile holds few enough pins
+proc tiles_of {points limit} {
+    if {[llength $points] <= $limit} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $points]
+    set middle [expr {[llength $sorted] / 2}]
+    return [concat [tiles_of [lrange $sorted 0 $middle-1] $limit] [tiles_of [lrange $sorted $middle end] $limit]]
+}
+
+set core [$block getCoreArea]
+set regions {}
+foreach iterm $enable_pins {
+    lassign [location [$iterm getInst]] x y
+    set column [expr {min($enable_columns - 1, ($x - [$core xMin]) * $enable_columns / [$core dx])}]
+    set row [expr {min($enable_rows - 1, ($y - [$core yMin]) * $enable_rows / [$core dy])}]
+    dict lappend regions [list $column $row] [list $x $y $iterm]
+}
+
+set enable_tree {}
+set column_buffers {}
+for {set column 0} {$column < $enable_columns} {incr column} {
+    set region_buffers {}
+    for {set row 0} {$row < $enable_rows} {incr row} {
+        if {![dict exists $regions [list $column $row]]} continue
+        set tile_buffers {}
+        set index 0
+        foreach tile [tiles_of [dict get $regions [list $column $row]] $enable_tile_pins] {
+            set inst [enable_buffer scan_enable_tile_${column}_${row}_$index BUFx6f_ASAP7_75t_L {*}[centre_of $tile] \
+                [lmap point $tile {lindex $point 2}]]
+            lappend tile_buffers [list {*}[location $inst] [$inst findITerm A]]
+            incr index
+        }
+        set inst [enable_buffer scan_enable_region_${column}_$row BUFx12f_ASAP7_75t_L {*}[centre_of $tile_buffers] \
+            [lmap point $tile_buffers {lindex $point 2}]]
+        lappend region_buffers [list {*}[location $inst] [$inst findITerm A]]
+    }
+    if {![llength $region_buffers]} continue
+    set inst [enable_buffer scan_enable_column_$column BUFx12f_ASAP7_75t_L {*}[centre_of $region_buffers] \
+        [lmap point $region_buffers {lindex $point 2}]]
+    lappend column_buffers [list {*}[location $inst] [$inst findITerm A]]
+}
+set root [enable_buffer scan_enable_root BUFx12f_ASAP7_75t_L {*}[centre_of $column_buffers] \
+    [lmap point $column_buffers {lindex $point 2}]]
+[$root findITerm A] connect $enable_port_net
+
+# supply pins first, since global_connect passes over instances that are dont_touch
+global_connect
+foreach inst $enable_tree {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+puts "scan: scan_en reaches [llength $enable_pins] enable pins through [llength $enable_tree] buffers, four in series"

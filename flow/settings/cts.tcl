@@ -2,3 +2,5 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin 10
+set sram_feed_radius 40
+set tree_setup_margin 20

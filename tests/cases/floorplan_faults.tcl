@@ -32,6 +32,25 @@ foreach inst [$block getInsts] {
     }
 }
 
+# eight buffers spliced in series in front of one enable pin of the scan enable tree
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    $net setDoNotTouch 0
+    $enable disconnect
+    for {set stage 0} {$stage < 8} {incr stage} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_enable_fault_$stage]
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block scan_enable_fault_$stage]
+        [$buffer findITerm Y] connect $net
+    }
+    $enable connect $net
+    break
+}
+
 # the M6 supply straps over one macro removed
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue

@@ -95,10 +95,10 @@ scan-shift-fails: flow-place
 		echo "scan-shift-fails: the check passed a broken chain"; exit 1; \
 	else grep -E "^trace: error|^chain .* mismatches [1-9]|^SCAN SHIFT" build/scan_shift/fault.log; echo "scan-shift-fails: the check failed on a broken chain, as it must"; fi
 
-# the route stage's guard must pass a threshold-voltage swap and stop on a resized and on a moved cell
+# the swap stage's guard must pass a threshold-voltage swap and stop on a resized and on a moved cell
 swap-guard-fails:
-	$(MAKE) -f flow/Makefile route
+	$(MAKE) -f flow/Makefile swap
 	@mkdir -p build/targets
-	SWAP_FAULT_DB=build/flow/route.odb FLOW_BUILD=build/flow openroad -no_init -no_splash -threads 2 -exit \
+	SWAP_FAULT_DB=build/flow/swap.odb FLOW_BUILD=build/flow openroad -no_init -no_splash -threads 2 -exit \
 		tests/cases/swap_guard_fault.tcl > build/targets/swap_guard.log 2>&1 || { tail -5 build/targets/swap_guard.log; exit 1; }
 	@grep "swap guard test" build/targets/swap_guard.log

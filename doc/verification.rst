@@ -700,8 +700,14 @@ the cell count against the planned size. Its limits are those of the plan's size
 on ``tests/cases/target_faults.tcl``, which adds cells, swaps cells to SLVT, draws a cell and a wire into the
 keep-out, swaps two pins of a bus and delays one flip-flop's clock.
 
-The route stage repairs setup on the routed design by threshold-voltage swaps alone, which keep each cell's outline,
+The swap stage repairs setup on the routed design by threshold-voltage swaps alone, which keep each cell's outline,
 pins and wires. Its guard (``flow/swap_guard.tcl``) records every cell's master, outline, pin shapes, place and
 connections before the repair and stops the flow on any other change. ``make swap-guard-fails`` runs
 ``tests/cases/swap_guard_fault.tcl`` on the routed database: a swap of an INVx1 to its SLVT flavour must pass, and a
 resize to INVx3 and a move by one site must each stop the guard.
+
+The route stage then repairs hold on the routed design, one corner to a session as sign-off times it, with the
+parasitics extracted from the routes read ahead of the constraints. Every endpoint below the hold margin of the
+route settings (6 ps) gets a delay cell at its pin, provided that setup stays above its own margin, and the changed
+nets alone are routed again. The stage ends with each corner timed again in its own session on the newly
+extracted parasitics, and its log gives the worst hold and the endpoints still below the margin.

@@ -18,7 +18,7 @@ SDC_FILES := $(wildcard $(ROOT)/constraints/*.sdc) /opt/signoff/sdc.tcl
 SETUP := $(ROOT)/flow/settings/common.tcl $(ROOT)/flow/platform.tcl $(ROOT)/flow/open.tcl
 STAGE_INPUTS := $(SETUP) $(SDC_FILES)
 
-.PHONY: all synth floorplan grid global_place place cts global_route detail_route route gds size check check-fails congestion early image clean FORCE
+.PHONY: all synth floorplan grid global_place place cts global_route detail_route swap route gds size check check-fails congestion early image clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -31,6 +31,7 @@ place: $(BUILD)/place.odb $(BUILD)/place.rpt
 cts: $(BUILD)/cts.odb $(BUILD)/cts.rpt
 global_route: $(BUILD)/global_route.odb $(BUILD)/global_route.rpt
 detail_route: $(BUILD)/detail_route.odb $(BUILD)/detail_route.rpt
+swap: $(BUILD)/swap.odb
 route: $(BUILD)/route.odb $(BUILD)/route.rpt
 gds: $(BUILD)/route.gds
 
@@ -88,11 +89,26 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	$(call stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
 # setup repair by threshold-voltage swaps on the routed design's parasitics, extracted in a session of their own
-$(BUILD)/route.stamp: $(BUILD)/detail_route.odb FORCE
-	$(call stamp,$< $(ROOT)/flow/route.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/swap_guard.tcl $(ROOT)/flow/settings/route.tcl $(STAGE_INPUTS))
-$(BUILD)/route.odb: $(BUILD)/route.stamp
+$(BUILD)/swap.stamp: $(BUILD)/detail_route.odb FORCE
+	$(call stamp,$< $(ROOT)/flow/swap.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/swap_guard.tcl $(ROOT)/flow/settings/route.tcl $(STAGE_INPUTS))
+$(BUILD)/swap.odb: $(BUILD)/swap.stamp
 	$(call stage,extract,EXTRACT_STAGE=detail_route $(OPENROAD) flow/extract.tcl)
-	$(call stage,route,$(OPENROAD) flow/route.tcl)
+	$(call stage,swap,$(OPENROAD) flow/swap.tcl)
+
+# hold mended by delay cells, each corner timed in a session of its own, and the changed nets routed again;
+# the routed result is then timed the same way
+HOLD := HOLD_STAGE=swap HOLD_SPEF=$(FLOW_BUILD)/detail_route_rc.spef HOLD_MODE=repair
+HOLD_CHECK := HOLD_STAGE=route HOLD_SPEF=$(FLOW_BUILD)/route_rc.spef HOLD_MODE=check
+$(BUILD)/route.stamp: $(BUILD)/swap.odb FORCE
+	$(call stamp,$< $(ROOT)/flow/hold.tcl $(ROOT)/flow/hold_route.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/settings/route.tcl $(ROOT)/flow/settings/cts.tcl $(STAGE_INPUTS))
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(call stage,hold_slow,$(HOLD) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
+	$(call stage,hold_fast,$(HOLD) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)
+	$(call stage,hold_route,HOLD_STAGE=swap $(OPENROAD) flow/hold_route.tcl)
+	$(call stage,extract_route,EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl)
+	$(call stage,hold_check_slow,$(HOLD_CHECK) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
+	$(call stage,hold_check_fast,$(HOLD_CHECK) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)
+	@grep -h "^hold:" $(BUILD)/hold_*.log
 
 # the stream: cell layouts merged under the routed DEF
 $(BUILD)/route.def: $(BUILD)/route.odb $(ROOT)/flow/gds.tcl

@@ -23,6 +23,7 @@ if {$scaled != 6} {
     error "global_route: found $scaled of the six signal layers' values in $rc_script"
 }
 estimate_parasitics -global_routing
+read_budgets
 global_route -start_incremental
 # Routed wires came out longer than these estimates: in the first routed design 1,583 pins broke the slew
 # limit at SS and setup lost 99 ps against them. Slew and setup are repaired here with margins for that.

@@ -27,6 +27,18 @@ proc read_timing {corners} {
 
 # A constraint that matches nothing stops the flow.
 proc read_constraints {} {
+    read_budgets
+    source $::rc_script
+
+    # M8 and M9 carry only the supply mesh, and the kit gives them no resistance, which the drop analysis needs.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# The port budgets count from the clock's mean arrival as the session times it when the SDC is read, so a
+# session reads the SDC again once its parasitics are in place. Read ahead of the routed design's SPEF, they counted
+# from an arrival 4.7 ps off sign-off's, and the flow found +3.1 ps on a scan_in hold path that sign-off found at -1.5.
+proc read_budgets {} {
     set ::scan_en_free 1
     utl::teeStringBegin
     read_sdc [file join $::repo_dir constraints rcu_func.sdc]
@@ -35,15 +47,10 @@ proc read_constraints {} {
             error "constraints: $line"
         }
     }
-    source $::rc_script
 
     # scan_en changes only between shift and capture, and sign-off times it at the shift clock, so the flow
     # leaves it free for hold repair on the shift paths but does not hold its setup to the functional clock.
     set_false_path -setup -from [get_ports scan_en]
-
-    # M8 and M9 carry only the supply mesh, and the kit gives them no resistance, which the drop analysis needs.
-    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
 # An unconstrained endpoint stops the flow. check_setup counts the reset synchronisers' first stages as
@@ -87,9 +94,15 @@ proc reset_pin_load {pin} {
     return 0
 }
 
-proc open_stage {name} {
+# A routed stage reads its extracted parasitics ahead of the constraints.
+proc open_stage {name {spef ""} {corners {slow fast}}} {
     read_db [file join $::out $name.odb]
-    read_timing {slow fast}
+    read_timing $corners
+    if {$spef ne ""} {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    }
     read_constraints
     set_dont_use $::impl_dont_use
 

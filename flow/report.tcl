@@ -17,6 +17,7 @@ if {$stage in {detail_route route}} {
 } else {
     estimate_parasitics -placement
 }
+read_budgets
 
 proc ps {value} {
     return [format %.1f $value]

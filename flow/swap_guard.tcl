@@ -43,23 +43,23 @@ proc check_swaps {} {
         incr count
         set name [$inst getName]
         if {![dict exists $::recorded_cells $name]} {
-            error "route: $name was added, and it has no wires"
+            error "swap: $name was added, and it has no wires"
         }
         lassign [dict get $::recorded_cells $name] master shape
         if {[[$inst getMaster] getName] eq $master} {
             if {[outline $inst] ne $shape} {
-                error "route: $name moved or changed its connections"
+                error "swap: $name moved or changed its connections"
             }
             continue
         }
         if {[outline $inst] ne $shape} {
-            error "route: $name changed from $master to [[$inst getMaster] getName], with another outline, other pins or other connections"
+            error "swap: $name changed from $master to [[$inst getMaster] getName], with another outline, other pins or other connections"
         }
         incr swapped
     }
     if {$count != [dict size $::recorded_cells]} {
-        error "route: [expr {[dict size $::recorded_cells] - $count}] cells were removed"
+        error "swap: [expr {[dict size $::recorded_cells] - $count}] cells were removed"
     }
-    puts "route: $swapped cells swapped to another threshold voltage, outlines, pins and connections unchanged"
+    puts "swap: $swapped cells swapped to another threshold voltage, outlines, pins and connections unchanged"
     return $swapped
 }

@@ -9,3 +9,7 @@ set route_cap_margin 10
 set route_setup_margin 20
 # the setup repair on the routed design, by threshold-voltage swaps against the extracted parasitics
 set eco_setup_margin 5
+# Hold on the routed design, each corner in a session of its own: endpoints below the margin take delay cells,
+# which may not take setup below its own margin. The block is left with that margin of hold for its integration.
+set hold_eco_margin 6
+set hold_eco_setup_margin 10

@@ -1,4 +1,4 @@
-# The route stage's guard must pass a threshold-voltage swap and stop on a resized cell and on a moved one.
+# The swap stage's guard must pass a threshold-voltage swap and stop on a resized cell and on a moved one.
 source [file join [pwd] flow open.tcl]
 read_db $::env(SWAP_FAULT_DB)
 source [file join $flow_dir swap_guard.tcl]

@@ -2,18 +2,13 @@ source [file join [file dirname [info script]] open.tcl]
 
 # Setup repair on the routed design, with the parasitics extracted from its wires. Only threshold-voltage swaps are
 # allowed: the kit's L, R and SL flavours of a cell share its outline and pins, so the routed wires stay as they
-# are and no routing follows. Buffering, sizing and hold repair would need the changed nets routed again.
+# are and no routing follows. Hold is mended in the next stage, which routes the nets that it changes.
 set ::clock_tree_built 1
-open_stage detail_route
+open_stage detail_route [file join $out detail_route_rc.spef]
 set block [ord::get_db_block]
 
-# parasitics extracted by flow/extract.tcl in a session of its own
-foreach corner {slow fast} {
-    read_spef -corner $corner [file join $out detail_route_rc.spef]
-}
-
 proc timing_summary {when} {
-    puts [format "route: %s: setup %.1f ps (TNS %.1f ps) at SS, hold %.1f ps at FF, %d slew violations" \
+    puts [format "swap: %s: setup %.1f ps (TNS %.1f ps) at SS, hold %.1f ps at FF, %d slew violations" \
         $when [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] [worst_slack -min -scene fast] \
         [sta::max_slew_violation_count]]
 }
@@ -29,4 +24,4 @@ timing_summary "after the swaps"
 
 check_swaps
 
-save_stage route
+save_stage swap

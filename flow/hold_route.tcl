@@ -1,0 +1,74 @@
+source [file join [file dirname [info script]] open.tcl]
+
+# The delay cells found at each corner go into the routed database: the new cells alone are legalised, and only
+# the nets whose pins changed lose their wires and are routed again.
+set ::clock_tree_built 1
+open_stage $::env(HOLD_STAGE)
+unset_dont_use $hold_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# both corners' lists, the longer chain where an endpoint is on both
+set chains {}
+foreach corner {slow fast} {
+    set listing [open [file join $out hold_cells_$corner.txt]]
+    foreach line [split [read -nonewline $listing] "\n"] {
+        set pin [lindex $line 0]
+        set chain [lrange $line 1 end]
+        if {![dict exists $chains $pin] || [llength $chain] > [llength [dict get $chains $pin]]} {
+            dict set chains $pin $chain
+        }
+    }
+    close $listing
+}
+
+remove_fillers
+set status {}
+foreach inst [$block getInsts] {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+}
+
+global_route -start_incremental
+set count 0
+set touched {}
+dict for {pin chain} $chains {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    lappend touched [[$iterm getNet] getName]
+    foreach cell $chain {
+        set name hold_eco_[incr count]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location $location -buffer_name $name \
+            -net_name ${name}_net
+        lappend touched ${name}_net
+    }
+}
+puts "hold: $count delay cells in front of [dict size $chains] endpoints"
+
+dict for {name placement} $status {
+    if {$placement eq "PLACED"} {
+        [$block findInst $name] setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {name placement} $status {
+    if {$placement eq "PLACED"} {
+        [$block findInst $name] setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+foreach name [lsort -unique $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+set_thread_count $route_threads
+detailed_route -output_drc [file join $out route_drc.rpt] -droute_end_iter $route_iterations -verbose 1
+filler_placement $fill_cells
+check_placement -verbose
+
+save_stage route

@@ -5,7 +5,7 @@ JOBS ?= 8
 # make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size
+.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture placement-picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size
 
 # everything that runs on each landing
 test: model vectors function xcheck xcheck-fails flow-place floorplan-check scan-shift scan-shift-fails early
@@ -67,6 +67,13 @@ signoff:
 	signoff run signoff/rcu.toml -j $(JOBS) --out build/signoff/rcu $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=1; \
 	tail -3 build/signoff.log; \
 	exit $$status
+
+# the placed design with its macros, keep-out and pins (cr north in red, ig south in blue, the rest west in orange)
+placement-picture:
+	$(MAKE) -f flow/Makefile place
+	FLOW_BUILD=build/flow xvfb-run -a openroad -no_init -no_splash -gui flow/placement_image.tcl > build/flow/placement_image.log 2>&1
+	convert build/flow/placement.png -bordercolor white -border 24 -draw "$$(cat build/flow/placement_pins.mvg)" \
+		-resize 900x -colors 32 PNG8:doc/placement.png
 
 # targets that sign-off does not measure, on the routed design; every item must first fail on planted faults
 target-check:

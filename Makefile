@@ -5,7 +5,7 @@ JOBS ?= 8
 # make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture placement-picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size
+.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture placement-picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size views views-base views-eco
 
 # everything that runs on each landing
 test: model vectors function xcheck xcheck-fails flow-place floorplan-check scan-shift scan-shift-fails early
@@ -66,7 +66,24 @@ signoff:
 	SCAN_SHIFT_DIR=build/scan_shift/route checks/scan_shift/run.sh build/flow/route.odb || status=1; \
 	signoff run signoff/rcu.toml -j $(JOBS) --out build/signoff/rcu $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=1; \
 	tail -3 build/signoff.log; \
+	$(MAKE) views || status=1; \
 	exit $$status
+
+# Hand-off views of each revision from the databases as they stand in build/flow and build/eco, each set read back
+# by its own check, which must also fail on a copy of the base set with a LEF pin removed and a Liberty arc moved.
+PYTHON_EXE ?= python3
+VIEWS_base := build/flow/route.odb build/flow/route_rc.spef build/flow/route.gds constraints/rcu_func.sdc constraints/rcu_shift.sdc
+VIEWS_eco := build/eco/route.odb build/eco/route_rc.spef build/eco/route.gds eco/constraints/rcu_func.sdc eco/constraints/rcu_shift.sdc
+views:
+	@status=0; \
+	$(MAKE) views-base && $(PYTHON_EXE) tests/cases/views_faults.py build/views/base build/views/faults || status=1; \
+	$(MAKE) views-eco || status=1; \
+	exit $$status
+
+views-base views-eco: views-%:
+	@mkdir -p build/views
+	views/write.sh build/views/$* $(VIEWS_$*) > build/views/$*.log 2>&1 || { tail -5 build/views/$*.log; exit 1; }
+	$(PYTHON_EXE) checks/views_check.py build/views/$*
 
 # the placed design with its macros, keep-out and pins (cr north in red, ig south in blue, the rest west in orange)
 placement-picture:

@@ -5,7 +5,7 @@ JOBS ?= 8
 # make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture placement-picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size views views-base views-eco
+.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture placement-picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size views views-base views-eco pin-map
 
 # everything that runs on each landing
 test: model vectors function xcheck xcheck-fails flow-place floorplan-check scan-shift scan-shift-fails early
@@ -84,6 +84,12 @@ views-base views-eco: views-%:
 	@mkdir -p build/views
 	views/write.sh build/views/$* $(VIEWS_$*) > build/views/$*.log 2>&1 || { tail -5 build/views/$*.log; exit 1; }
 	$(PYTHON_EXE) checks/views_check.py build/views/$*
+
+# the integration notes' pin map, from the routed base and the ECO database once it exists
+PIN_MAP_SOURCE ?= the routed databases of both revisions
+pin-map:
+	openroad -python -no_init -no_splash -exit views/pin_map.py build/flow/route.odb \
+		$(if $(wildcard build/eco/route.odb),--eco build/eco/route.odb) --out doc/pin_map.inc --source "$(PIN_MAP_SOURCE)"
 
 # the placed design with its macros, keep-out and pins (cr north in red, ig south in blue, the rest west in orange)
 placement-picture:

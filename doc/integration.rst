@@ -12,45 +12,15 @@ Pin map
 -------
 
 Coordinates are in um from the south-west corner of the die. North and south pins are on M5, west and east pins on
-M4, at least two tracks apart. Within a group the pins follow the listed field order, and each bus runs in index
-order, bit 0 first. The exact positions are those of the routed DEF of each revision.
+M4, two tracks (0.096 um) apart. Within a group the pins follow the field order of the interface specification,
+north and south pins from west to east and west pins from south to north. Each bus runs in index order from bit 0,
+except ``scan_in`` and ``scan_out``, whose bit 0 is their northmost pin. The table gives every port with the positions of its first and last bit. It is generated from the databases of both
+revisions by views/pin_map.py (``make pin-map``), and the LEF abstract of each revision holds the same positions.
 
-Base revision
-~~~~~~~~~~~~~
+.. include:: pin_map.inc
 
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - span
-     - pins, read west to east or south to north
-   * - north
-     - 3.08 to 113.97
-     - ``cr0_``: valid, ready, warp[3:0], op[3:0], barrier[2:0], mask[31:0], next_pc[27:0], target_pc[27:0] (101 pins)
-   * - north
-     - 115.47 to 116.47
-     - ``clk``
-   * - north
-     - 117.97 to 220.85
-     - ``cr1_``, as ``cr0_``
-   * - south
-     - 3.08 to 113.97
-     - ``ig0_``: valid, ready, pc[27:0], warp_a[4:0], warp_b[4:0], pair, retire, lane_valid[31:0], lane_src[191:0]
-       (266 pins)
-   * - south
-     - 117.97 to 220.85
-     - ``ig1_``, as ``ig0_``
-   * - west
-     - whole edge
-     - groups ``spill_out_`` and ``spill_in_`` (valid, ready, warp[4:0], barrier[2:0], mask[31:0], 42 pins each),
-       ``ring_in_`` and ``ring_out_`` (valid, data[15:0], 17 pins each); and ``ring_clk``, ``ring_rst_n``,
-       ``rst_n``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``, placed by the pin placer
-   * - east
-     - none
-     - no pin; a 10 um strip along the edge is held at low placement density for the ECO revision
-
-That is 875 signal pins. The two halves' ports lie over their own halves, and the 4 um around the centre line of the
-north edge holds only ``clk``.
+That is 875 signal pins. The two halves' ports lie over their own halves, and the north edge holds only ``clk``
+between ``cr0_`` and ``cr1_``.
 
 ECO revision
 ~~~~~~~~~~~~

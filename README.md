@@ -113,3 +113,5 @@ not committed.
 | `python3 model/generate.py` | regenerates the test images in tb/vectors from tests/cases |
 | `tb/xcheck/run.sh` | the four-state run |
 | `make picture` | redraws doc/layout.png from the routed database |
+| `make views` | the hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) in build/views, each set read back by its own check, which must also fail on a faulty set |
+| `make pin-map` | regenerates the integration notes' pin map (doc/pin_map.inc) from the routed databases |

@@ -292,7 +292,8 @@ def compare_timing(check, views, work, netlist, modes, corners):
                 unannotated, loaded, names, unresolved = annotation
                 nets = sorted(set(unresolved))
                 check.report(f"spef/{corner}", loaded == "0" and not unresolved,
-                             f"{unannotated} drivers without parasitics, {loaded} of them with a load {names}; "
+                             f"{unannotated} drivers without parasitics, {loaded} of them with a load"
+                             f"{' (' + names + ')' if names else ''}; "
                              f"{len(unresolved)} nodes not found in the netlist" +
                              (f" on {len(nets)} nets ({', '.join(nets[:4])})" if nets else ""))
             good, detail = port_agreement(block, model, clocks[mode], BOUNDS)

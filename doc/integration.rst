@@ -224,6 +224,76 @@ every corner, against 0.95 and 1.05 on every other cell and net. Each macro inpu
 ps, met by hold buffers between its flip-flop and the pin. Every timing figure of a path through a macro rests on
 the typical view and is an estimate.
 
+Hand-off views
+--------------
+
+``make views`` writes the views of each revision from its databases, the base from build/flow into build/views/base
+and the ECO revision from build/eco into build/views/eco. None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``rcu.gds``
+     - the layout, with the 16 SRAM macros as instances of empty cells, since the kit has no layout for them
+   * - ``rcu.lef``
+     - the abstract: signal pins, ``VDD`` and ``VSS`` on M9, and obstructions on the routing and cut layers, with M1 to
+       M4 open over the keep-out
+   * - ``rcu.v``, ``rcu_physical.v``
+     - the netlist without taps and decap and fill cells, and with them and the supply connections
+   * - ``rcu_SS.spef``, ``rcu_TT.spef``, ``rcu_FF.spef``
+     - the parasitics of the routed design, from one extraction, because the kit has one set of extraction rules
+   * - ``rcu_func.sdc``, ``rcu_shift.sdc``
+     - the constraints of each mode as the block is timed, with the port budgets resolved against their reference
+       flip-flop
+   * - ``rcu_MODE_CORNER.lib``
+     - the timing model of each mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+
+Each model is written in a session that loads its corner alone, because with several corners loaded the fast model
+gets the slow corner's clock-to-output. The SRAM macros have only a typical view, which every corner uses, so every
+model arc through a macro is an estimate. The models are written without the driving cells of the SDC, because the
+model writer counts a clock port's driving cell into every arc, and the top applies its own drivers.
+
+The model writer sets the derates aside, so a model holds the block's timing without its on-chip variation. Its input
+setup and hold checks are scalar. Each output has one clock-to-output arc, the latest, which also serves hold. Against
+the block's own timing with its derates, the models of run views-1 (clock-tree database, parasitics estimated from
+placement) read as follows, where a positive figure is the model's optimism.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - TT
+     - FF
+   * - input setup
+     - up to +41.0 ps
+     - up to +27.6 ps
+     - up to +22.1 ps
+   * - input hold
+     - up to +27.3 ps
+     - up to +21.3 ps
+     - up to +18.4 ps
+   * - output setup
+     - up to +25.1 ps
+     - up to +19.6 ps
+     - up to +16.5 ps
+   * - output hold
+     - +23.2 to +68.4 ps
+     - +15.8 to +49.6 ps
+     - +11.7 to +38.7 ps
+
+The top must therefore derate the model's arcs with its own figures, and must judge hold at the block's ports by flat
+timing, not by the model. Figures from the routed databases replace these once the views have been written from them.
+
+Each set is read back by checks/views_check.py. It holds the LEF's pins against the netlist's ports and the GDS's
+labels, checks the supplies, the keep-out and the macro instances, reads each SDC alone on the netlist and the SPEF on
+the netlist, and times every port of each model against the block timed without derates. Input checks must agree
+within 2 ps, output arcs may be up to 15 ps pessimistic, and output hold up to 50 ps optimistic. In run views-1 the
+SPEF reader dropped the 419 nets of the scan-enable tree, because each buffer of the tree carries the name of the net
+that it drives, so the check fails on the base until those nets are renamed.
+
 Sign-off state
 --------------
 

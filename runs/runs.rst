@@ -199,3 +199,13 @@ detailed router's count of violations.
      - 0 in sign-off's routing check and DRC, no LVS short or open
      - 14,643
      - :doc:`signoff-3`
+   * - views-1
+     - 8d14073, as cts of make signoff
+     - hand-off views of the clock-tree database and their readback check; fails on the scan-enable tree's SPEF
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`views-1`

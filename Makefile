@@ -76,7 +76,8 @@ VIEWS_base := build/flow/route.odb build/flow/route_rc.spef build/flow/route.gds
 VIEWS_eco := build/eco/route.odb build/eco/route_rc.spef build/eco/route.gds eco/constraints/rcu_func.sdc eco/constraints/rcu_shift.sdc
 views:
 	@status=0; \
-	$(MAKE) views-base && $(PYTHON_EXE) tests/cases/views_faults.py build/views/base build/views/faults || status=1; \
+	$(MAKE) views-base || status=1; \
+	$(PYTHON_EXE) tests/cases/views_faults.py build/views/base build/views/faults || status=1; \
 	$(MAKE) views-eco || status=1; \
 	exit $$status
 

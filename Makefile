@@ -5,7 +5,7 @@ JOBS ?= 8
 # make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture placement-picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size views views-base views-eco pin-map
+.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture placement-picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size
 
 # everything that runs on each landing
 test: model vectors function xcheck xcheck-fails flow-place floorplan-check scan-shift scan-shift-fails early
@@ -71,6 +71,7 @@ signoff:
 
 # Hand-off views of each revision from the databases as they stand in build/flow and build/eco, each set read back
 # by its own check, which must also fail on a copy of the base set with a LEF pin removed and a Liberty arc moved.
+.PHONY: views views-base views-eco pin-map
 PYTHON_EXE ?= python3
 VIEWS_base := build/flow/route.odb build/flow/route_rc.spef build/flow/route.gds constraints/rcu_func.sdc constraints/rcu_shift.sdc
 VIEWS_eco := build/eco/route.odb build/eco/route_rc.spef build/eco/route.gds eco/constraints/rcu_func.sdc eco/constraints/rcu_shift.sdc

@@ -313,7 +313,7 @@ proc enable_buffer {name master x y loads} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_net]
     [$inst findITerm Y] connect $net
     foreach load $loads {
         $load connect $net

@@ -66,8 +66,30 @@ foreach name [lsort -unique $touched] {
 }
 global_route -end_incremental
 
+# On a routed database the router can stop at pin access (DRT-1231) on a pin of a net that was not touched. That
+# net loses its wires as well and routing starts again, at most three times.
 set_thread_count $route_threads
-detailed_route -output_drc [file join $out route_drc.rpt] -droute_end_iter $route_iterations -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc [file join $out route_drc.rpt] -droute_end_iter $route_iterations -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt == 3 || ![llength $pins]} {
+        error "hold: detailed routing failed: $message"
+    }
+    foreach {match pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "hold: detailed routing failed at $pin, which has no net: $message"
+        }
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "hold: $pin has no access point; its net is routed again"
+    }
+}
 filler_placement $fill_cells
 check_placement -verbose
 

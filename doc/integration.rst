@@ -257,7 +257,7 @@ model writer counts a clock port's driving cell into every arc, and the top appl
 
 The model writer sets the derates aside, so a model holds the block's timing without its on-chip variation. Its input
 setup and hold checks are scalar. Each output has one clock-to-output arc, the latest, which also serves hold. Against
-the block's own timing with its derates, the models of run views-1 (clock-tree database, parasitics estimated from
+the block's own timing with its derates, the models of run views-2 (clock-tree database, parasitics estimated from
 placement) read as follows, where a positive figure is the model's optimism.
 
 .. list-table::
@@ -290,9 +290,9 @@ timing, not by the model. Figures from the routed databases replace these once t
 Each set is read back by checks/views_check.py. It holds the LEF's pins against the netlist's ports and the GDS's
 labels, checks the supplies, the keep-out and the macro instances, reads each SDC alone on the netlist and the SPEF on
 the netlist, and times every port of each model against the block timed without derates. Input checks must agree
-within 2 ps, output arcs may be up to 15 ps pessimistic, and output hold up to 50 ps optimistic. In run views-1 the
-SPEF reader dropped the 419 nets of the scan-enable tree, because each buffer of the tree carries the name of the net
-that it drives, so the check fails on the base until those nets are renamed.
+within 2 ps, output arcs may be up to 15 ps pessimistic, and output hold up to 50 ps optimistic. Run views-2 passed
+every item. In run views-1, before the nets of the scan-enable tree had names of their own, the SPEF reader dropped
+419 of them, because each buffer of the tree carried the name of the net that it drives.
 
 Sign-off state
 --------------

@@ -209,3 +209,13 @@ detailed router's count of violations.
      -
      -
      - :doc:`views-1`
+   * - views-2
+     - 3cd2f39, as cts of make signoff
+     - make views on the clock-tree database; the base's views pass their check
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`views-1`

@@ -19,7 +19,7 @@ reader drops the net's parasitics. The 419 nets of the tree and their 15,490 loa
 extracted SPEF names its nodes the same way and should meet the same fault, which is not yet seen on a routed
 database. With the nets renamed in a
 further copy of the database (the buffer's name and ``_net``), the same set had no node left unfound and passed every
-item in mode ``func``. The flow still names them alike, so the check fails on the base until the stitch renames them.
+item in mode ``func``. The stitch has since given each of those nets a name of its own in the same way (3cd2f39).
 
 .. list-table::
    :header-rows: 1
@@ -64,5 +64,11 @@ Against the block's timing with its derates the models are optimistic, which the
      - +7.0 to +22.4
 
 Shift mode gave the same differences as functional mode. The fault run failed ``lef/pins``, ``gds/labels`` and
-``timing/func/SS`` (``cr1_valid setup: block 1172.1 ps, model 1197.1 ps``), as it must. Nothing was run on a routed
-database, so the extracted SPEF, the routed abstract and the ECO revision's views are untested.
+``timing/func/SS`` (``cr1_valid setup: block 1172.1 ps, model 1197.1 ps``), as it must.
+
+Run views-2 is ``make views`` on the clock-tree database of 3cd2f39, whose scan-enable nets have names of their own,
+with the base's inputs pointed at that database and its placement estimate. Every item passed at each corner in both
+modes (``VIEWS PASS``), with no SPEF node left unfound and the same port differences as views-1. The fault run failed
+as before, and the ECO revision failed for want of its database (``views: no input file 'build/eco/route.odb'``).
+Nothing was run on a routed database, so the extracted SPEF, the routed abstract and the ECO revision's views are
+untested.

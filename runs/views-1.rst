@@ -70,5 +70,7 @@ Run views-2 is ``make views`` on the clock-tree database of 3cd2f39, whose scan-
 with the base's inputs pointed at that database and its placement estimate. Every item passed at each corner in both
 modes (``VIEWS PASS``), with no SPEF node left unfound and the same port differences as views-1. The fault run failed
 as before, and the ECO revision failed for want of its database (``views: no input file 'build/eco/route.odb'``).
+The ECO revision's constraint files, written on the same database, gave an SDC with the ECO budgets (586.7 ps on
+``cr0_valid``, 533.3 ps on ``ig0_valid``) and models that passed the check at SS in both modes.
 Nothing was run on a routed database, so the extracted SPEF, the routed abstract and the ECO revision's views are
 untested.

@@ -35,12 +35,15 @@ dict for {pin chain} $chains {
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
     set box [$iterm getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    lappend touched [[$iterm getNet] getName]
+    # insert_buffer may add a number to the names that it is given, so the nets are kept as objects
+    set net [$iterm getNet]
+    dict set touched [$net getId] $net
     foreach cell $chain {
         set name hold_eco_[incr count]
         insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location $location -buffer_name $name \
             -net_name ${name}_net
-        lappend touched ${name}_net
+        set net [$iterm getNet]
+        dict set touched [$net getId] $net
     }
 }
 puts "hold: $count delay cells in front of [dict size $chains] endpoints"
@@ -58,8 +61,8 @@ dict for {name placement} $status {
 }
 check_placement -verbose
 
-foreach name [lsort -unique $touched] {
-    set wire [[$block findNet $name] getWire]
+dict for {id net} $touched {
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }

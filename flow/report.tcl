@@ -93,6 +93,17 @@ puts $channel [format "cell_area_um2 %.1f" $cell_area]
 puts $channel [format "macro_area_um2 %.1f" $macro_area]
 puts $channel [format "core_area_um2 %.1f" $core_area]
 puts $channel [format "utilisation_pct %.1f" [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+
+# ten worst setup paths at SS, one endpoint each: slack, start point, end point
+set rank 0
+foreach path_end [lrange [find_timing_paths -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+        -sort_by_slack] 0 9] {
+    puts $channel [format "setup_path_%d_slow_ps %s %s %s" [incr rank] [ps [get_property $path_end slack]] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+if {$rank != 10} {
+    error "report: found $rank setup paths at SS, not ten"
+}
 close $channel
 puts [exec cat [file join $out $stage.rpt]]
 

@@ -18,7 +18,7 @@ SDC_FILES := $(wildcard $(ROOT)/constraints/*.sdc) /opt/signoff/sdc.tcl
 SETUP := $(ROOT)/flow/settings/common.tcl $(ROOT)/flow/platform.tcl $(ROOT)/flow/open.tcl
 STAGE_INPUTS := $(SETUP) $(SDC_FILES)
 
-.PHONY: all synth floorplan grid global_place place cts global_route detail_route swap route gds size check check-fails congestion early image clean FORCE
+.PHONY: all synth floorplan grid global_place place cts global_route detail_route swap route gds size check check-fails congestion congestion-map early image clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -147,6 +147,14 @@ check-fails: $(BUILD)/place.odb
 congestion: $(BUILD)/place.odb
 	$(call stage,congestion,$(OPENROAD) flow/congestion.tcl)
 	@grep -A12 "Final congestion report" $(BUILD)/congestion.log
+
+# usage of each layer by global routing, as the flow routes a stage, mapped in bins, and the heat map drawn
+MAP_STAGE ?= cts
+congestion-map: $(BUILD)/$(MAP_STAGE).odb
+	@echo "flow: congestion map of $(MAP_STAGE)"
+	@$(RUN) MAP_STAGE=$(MAP_STAGE) xvfb-run -a openroad -no_init -no_splash -gui flow/congestion_map.tcl \
+		> $(FLOW_BUILD)/$(MAP_STAGE)_map.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(MAP_STAGE)_map.log; exit 1; }
+	@head -7 $(BUILD)/$(MAP_STAGE)_congestion_map.txt
 
 early: $(BUILD)/place.odb
 	$(RUN) signoff run signoff/rcu.toml --early $(FLOW_BUILD)/place.odb

@@ -105,6 +105,7 @@ proc open_stage {name {spef ""} {corners {slow fast}}} {
     }
     read_constraints
     set_dont_use $::impl_dont_use
+    set_placement_padding -masters $::padded_masters -right $::padded_sites
 
     # A fanout limit for the flow alone makes repair build trees for scan_en, the resets and the selects.
     set_max_fanout $::max_fanout [current_design]

@@ -199,3 +199,13 @@ detailed router's count of violations.
      - 0 in sign-off's routing check and DRC, no LVS short or open
      - 14,643
      - :doc:`signoff-3`
+   * - congestion-1
+     - as place-6; pin-dense gates padded, M2 adjustment 0.55
+     - global routing with repair; detailed routing not run
+     - +27.8 at global routing
+     - 0.0
+     - -0.0 at global routing
+     - 0
+     - not run
+     - 14,188
+     - :doc:`congestion-1`

@@ -62,7 +62,14 @@ signoff:
 	SCAN_SHIFT_DIR=build/scan_shift/route checks/scan_shift/run.sh build/flow/route.odb || status=1; \
 	signoff run signoff/rcu.toml -j $(JOBS) --out build/signoff/rcu $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=1; \
 	tail -3 build/signoff.log; \
+	$(MAKE) -f eco/Makefile all signoff > build/eco-signoff.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|eco check)" build/eco-signoff.log; tail -1 build/eco-signoff.log; \
 	exit $$status
+
+# the I/O-budget and bus-move ECO on the routed base database (BASE_DB), with its own check; eco/Makefile
+.PHONY: eco
+eco:
+	$(MAKE) -f eco/Makefile
 
 # targets that sign-off does not measure, on the routed design; every item must first fail on planted faults
 target-check:

@@ -1,0 +1,145 @@
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow open.tcl]
+source [file join $repo_dir eco settings.tcl]
+set_thread_count $eco_threads
+
+read_db $::env(BASE_DB)
+read_timing {slow fast}
+set ::clock_tree_built 1
+set ::scan_en_free 1
+read_sdc [file join $repo_dir eco constraints rcu_func.sdc]
+source $rc_script
+# The flow leaves scan_en free for hold repair, and sign-off times its setup at the shift clock.
+set_false_path -setup -from [get_ports scan_en]
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_dont_use $impl_dont_use
+set_max_fanout $max_fanout [current_design]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# base cells and their state
+set base_cells {}
+foreach inst [$block getInsts] {
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# clock tree held as it is
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set_dont_touch [sta::find_net [$net getName]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set_dont_touch [sta::find_instance [[$iterm getInst] getName]]
+        }
+    }
+}
+
+remove_fillers
+
+# Repair estimates every net from placement, with the capacitance raised as the flow's global routing raises
+# it: a fresh global routing of the routed base misses the pins of over a thousand nets that its wires reach.
+set rc_channel [open $rc_script]
+regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $rc_channel] -> ohms farads
+close $rc_channel
+set_wire_rc -signal -resistance $ohms -capacitance [expr {$farads * $route_cap_scale}]
+estimate_parasitics -placement
+
+foreach {layers adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental
+
+# issue-group pins: the south edge read west to east becomes the east edge read south to north
+set issue_ports {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^ig[01]_} [$bterm getName]]} {
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        if {[$box yMin] != [$die yMin]} {
+            error "eco: [$bterm getName] is not on the south edge of the base"
+        }
+        lappend issue_ports [list [expr {[$box xMin] + [$box xMax]}] $bterm]
+    }
+}
+set issue_ports [lmap entry [lsort -integer -index 0 $issue_ports] {lindex $entry 1}]
+
+set layer [[ord::get_db_tech] findLayer $pin_layer_horizontal]
+set track_grid [$block findTrackGrid $layer]
+lassign [$track_grid getGridPatternY 0] track_origin track_count track_step
+set pin_step [expr {$pin_tracks * $track_step}]
+set first_track [expr {int(ceil((round($east_pins_from * $dbu) - $track_origin) / double($track_step)))}]
+set pin_y [expr {$track_origin + $first_track * $track_step}]
+set pin_x [expr {[$die xMax] - $pin_depth / 2.0}]
+set moved {}
+foreach bterm $issue_ports {
+    place_pin -pin_name [$bterm getName] -layer $pin_layer_horizontal -location [list [expr {$pin_x / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -pin_size [list [expr {double($pin_depth) / $dbu}] [expr {double([$layer getWidth]) / $dbu}]] -placed_status
+
+    # The port's buffer moves beside its pin; repair then buffers the long net behind it.
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {[$core xMax] - $width}] [expr {$pin_y - $pin_y % [[$inst getMaster] getHeight]}]
+        lappend moved [$inst getName]
+    }
+    incr pin_y $pin_step
+}
+puts "eco: [llength $issue_ports] issue-group pins on the east edge, [llength $moved] port buffers beside them"
+
+# repair on the new budgets, clock tree untouched
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $issue_setup_margin -skip_gate_cloning -skip_buffer_removal
+puts [format "eco: setup %.1f ps at SS after repair, estimated from placement" [worst_slack -max -scene slow]]
+
+# only added, moved and resized cells are legalised
+set changed {}
+set statuses {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name] || $name in $moved
+            || [lindex [dict get $base_cells $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        continue
+    }
+    dict set statuses $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+        $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+}
+puts "eco: [llength $changed] cells added, moved or resized"
+
+# wires of every net whose pins changed or moved
+set rerouted {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set rerouted [$net getName] $net
+        }
+    }
+}
+foreach bterm $issue_ports {
+    dict set rerouted [[$bterm getNet] getName] [$bterm getNet]
+}
+dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $rerouted] nets to route again"
+global_route -end_incremental
+
+filler_placement $fill_cells
+check_placement -verbose
+write_db [file join $out eco_place.odb]
+
+detailed_route -output_drc [file join $out route_drc.rpt] -droute_end_iter $route_iterations -verbose 1
+save_stage route

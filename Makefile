@@ -5,7 +5,7 @@ JOBS ?= 8
 # make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails
+.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size
 
 # everything that runs on each landing
 test: model vectors function xcheck xcheck-fails flow-place floorplan-check scan-shift scan-shift-fails early
@@ -45,6 +45,10 @@ early: flow-place
 
 clean:
 	rm -rf build/*
+
+# cells, flip-flops and inverters of every unit, from a synthesis that keeps the hierarchy
+size:
+	$(MAKE) -f flow/Makefile size
 
 # the README's picture: the routed design, drawn by the flow and reduced to a small palette image
 picture: IMAGE_STAGE ?= route
@@ -98,10 +102,10 @@ scan-shift-fails: flow-place
 		echo "scan-shift-fails: the check passed a broken chain"; exit 1; \
 	else grep -E "^trace: error|^chain .* mismatches [1-9]|^SCAN SHIFT" build/scan_shift/fault.log; echo "scan-shift-fails: the check failed on a broken chain, as it must"; fi
 
-# the route stage's guard must pass a threshold-voltage swap and stop on a resized and on a moved cell
+# the swap stage's guard must pass a threshold-voltage swap and stop on a resized and on a moved cell
 swap-guard-fails:
-	$(MAKE) -f flow/Makefile route
+	$(MAKE) -f flow/Makefile swap
 	@mkdir -p build/targets
-	SWAP_FAULT_DB=build/flow/route.odb FLOW_BUILD=build/flow openroad -no_init -no_splash -threads 2 -exit \
+	SWAP_FAULT_DB=build/flow/swap.odb FLOW_BUILD=build/flow openroad -no_init -no_splash -threads 2 -exit \
 		tests/cases/swap_guard_fault.tcl > build/targets/swap_guard.log 2>&1 || { tail -5 build/targets/swap_guard.log; exit 1; }
 	@grep "swap guard test" build/targets/swap_guard.log

@@ -10,31 +10,53 @@ PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 JOBS ?= 4
 
-.PHONY: all check check-fails signoff
+FLOW_SETUP := $(ROOT)/flow/open.tcl $(ROOT)/flow/platform.tcl $(wildcard $(ROOT)/flow/settings/*.tcl)
+SDC_FILES := $(wildcard $(ROOT)/eco/constraints/*.sdc) $(wildcard $(ROOT)/constraints/*.sdc) /opt/signoff/sdc.tcl
+STAGE_INPUTS := $(FLOW_SETUP) $(ROOT)/eco/settings.tcl $(SDC_FILES)
+
+.PHONY: all check check-fails signoff FORCE
 .DELETE_ON_ERROR:
 
 all: $(BUILD)/route.gds $(BUILD)/route.rpt check
 
+# As in the flow, a stage reruns when the content of its inputs changes: each stamp holds their hashes and is
+# rewritten only when they differ. The base database is an input by content like any other.
+define stamp
+	@mkdir -p $(BUILD)
+	@new=$$(mktemp $@.XXXXXX); { sha256sum $(1); echo '$(2)'; } | sed 's# $(ROOT)/# #' > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+endef
+
 define stage
 	@echo "eco: $(1)"
-	@mkdir -p $(BUILD)
 	@$(RUN) $(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
 endef
 
 # pins moved, port buffers moved and repaired, changed nets routed again
-$(BUILD)/route.odb: $(ROOT)/$(BASE_DB) $(ROOT)/eco/eco.tcl $(ROOT)/eco/settings.tcl $(wildcard $(ROOT)/eco/constraints/*.sdc)
+$(BUILD)/route.stamp: $(ROOT)/$(BASE_DB) FORCE
+	$(call stamp,$(ROOT)/$(BASE_DB) $(ROOT)/eco/eco.tcl $(STAGE_INPUTS))
+$(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call stage,eco,$(OPENROAD) eco/eco.tcl)
 
 # parasitics in a session of their own, as in the flow's route stage
-$(BUILD)/route_rc.spef: $(BUILD)/route.odb
+$(BUILD)/extract.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$< $(ROOT)/flow/extract.tcl $(STAGE_INPUTS))
+$(BUILD)/route_rc.spef: $(BUILD)/extract.stamp
 	$(call stage,extract,EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl)
 
-$(BUILD)/route.rpt: $(BUILD)/route_rc.spef $(ROOT)/eco/report.tcl
+$(BUILD)/report.stamp: $(BUILD)/route_rc.spef FORCE
+	$(call stamp,$(BUILD)/route.odb $< $(ROOT)/eco/report.tcl $(STAGE_INPUTS))
+$(BUILD)/route.rpt: $(BUILD)/report.stamp
 	$(call stage,report,$(OPENROAD) eco/report.tcl)
 
-$(BUILD)/route.def: $(BUILD)/route.odb
+$(BUILD)/def.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$< $(ROOT)/flow/gds.tcl $(FLOW_SETUP))
+$(BUILD)/route.def: $(BUILD)/def.stamp
 	$(call stage,def,$(OPENROAD) flow/gds.tcl)
-$(BUILD)/route.gds: $(BUILD)/route.def
+
+$(BUILD)/gds.stamp: $(BUILD)/route.def FORCE
+	$(call stamp,$< $(ROOT)/flow/gds.py)
+$(BUILD)/route.gds: $(BUILD)/gds.stamp
 	$(call stage,gds,$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD))
 
 # The check must fail each item on a copy of the ECO database with a fault planted for it.

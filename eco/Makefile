@@ -5,7 +5,13 @@ RUN := cd $(ROOT) &&
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/eco
 export TMPDIR := /tmp
+export FLOW_SDC := eco/constraints/rcu_func.sdc
+# the routed base and its extracted parasitics, inside this checkout
 export BASE_DB ?= build/flow/route.odb
+export BASE_SPEF ?= build/flow/route_rc.spef
+ifneq ($(filter /% ../%,$(BASE_DB) $(BASE_SPEF))$(findstring /../,$(BASE_DB) $(BASE_SPEF)),)
+$(error BASE_DB and BASE_SPEF must be paths inside the repository)
+endif
 PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 JOBS ?= 4
@@ -33,8 +39,8 @@ define stage
 endef
 
 # pins moved, port buffers moved and repaired, changed nets routed again
-$(BUILD)/route.stamp: $(ROOT)/$(BASE_DB) FORCE
-	$(call stamp,$(ROOT)/$(BASE_DB) $(ROOT)/eco/eco.tcl $(STAGE_INPUTS))
+$(BUILD)/route.stamp: $(ROOT)/$(BASE_DB) $(ROOT)/$(BASE_SPEF) FORCE
+	$(call stamp,$(ROOT)/$(BASE_DB) $(ROOT)/$(BASE_SPEF) $(ROOT)/eco/eco.tcl $(STAGE_INPUTS))
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call stage,eco,$(OPENROAD) eco/eco.tcl)
 

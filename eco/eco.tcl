@@ -1,17 +1,20 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow open.tcl]
 source [file join $repo_dir eco settings.tcl]
 set_thread_count $eco_threads
+if {![info exists ::env(FLOW_SDC)]} {
+    error "eco: FLOW_SDC must name the ECO's constraints"
+}
 
+# The base is timed as the flow times a routed stage: its extracted parasitics go in ahead of the ECO's constraints,
+# so that the port budgets count from the clock arrival that sign-off sees.
+set ::clock_tree_built 1
 read_db $::env(BASE_DB)
 read_timing {slow fast}
-set ::clock_tree_built 1
-set ::scan_en_free 1
-read_sdc [file join $repo_dir eco constraints rcu_func.sdc]
-source $rc_script
-# The flow leaves scan_en free for hold repair, and sign-off times its setup at the shift clock.
-set_false_path -setup -from [get_ports scan_en]
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BASE_SPEF)
+}
+read_constraints
+check_constraints
 set_dont_use $impl_dont_use
 set_max_fanout $max_fanout [current_design]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -27,16 +30,47 @@ foreach inst [$block getInsts] {
     dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# clock tree held as it is
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set_dont_touch [sta::find_net [$net getName]]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set_dont_touch [sta::find_instance [[$iterm getInst] getName]]
+# Every cell from the clock ports to the register clock pins, found as the ECO check finds them, with its master,
+# place and orientation.
+proc clock_cells {block} {
+    set cells {}
+    set nets {}
+    foreach port {clk ring_clk} {
+        lappend nets [[$block findBTerm $port] getNet]
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || [dict exists $cells [$inst getName]] || [$master isBlock]
+                    || ![regexp {^(BUF|CKINV|INV|ICG|HB)} [$master getName]]} continue
+            dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# Clock tree frozen: its cells, the clock port nets and the nets that its cells drive. The enables of the clock
+# gates are left free, since they are logic that repair may mend.
+set clock_tree [clock_cells $block]
+foreach port {clk ring_clk} {
+    set_dont_touch [sta::find_net [[[$block findBTerm $port] getNet] getName]]
+}
+foreach name [dict keys $clock_tree] {
+    set_dont_touch [sta::find_instance $name]
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set_dont_touch [sta::find_net [[$iterm getNet] getName]]
         }
     }
 }
+puts "eco: [dict size $clock_tree] clock tree cells held"
 
 remove_fillers
 
@@ -139,6 +173,16 @@ global_route -end_incremental
 
 filler_placement $fill_cells
 check_placement -verbose
+
+# Any change to the clock tree stops the ECO before routing.
+dict for {name cell} [clock_cells $block] {
+    if {![dict exists $clock_tree $name] || [dict get $clock_tree $name] ne $cell} {
+        error "eco: clock tree cell $name changed to $cell"
+    }
+}
+if {[dict size [clock_cells $block]] != [dict size $clock_tree]} {
+    error "eco: the clock tree lost cells"
+}
 write_db [file join $out eco_place.odb]
 
 detailed_route -output_drc [file join $out route_drc.rpt] -droute_end_iter $route_iterations -verbose 1

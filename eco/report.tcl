@@ -1,18 +1,13 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow open.tcl]
 source [file join $repo_dir eco settings.tcl]
 set_thread_count $eco_threads
-
-# functional mode at the new budgets, scan_en held low as sign-off holds it
-set ::clock_tree_built 1
-read_db [file join $out route.odb]
-read_timing {slow fast}
-read_sdc [file join $repo_dir eco constraints rcu_func.sdc]
-source $rc_script
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-foreach corner {slow fast} {
-    read_spef -corner $corner [file join $out route_rc.spef]
+if {![info exists ::env(FLOW_SDC)]} {
+    error "eco: FLOW_SDC must name the ECO's constraints"
 }
+
+# functional mode at the new budgets on the extracted parasitics, read ahead of the constraints as the flow reads them
+set ::clock_tree_built 1
+open_stage route [file join $out route_rc.spef]
 
 proc ps {value} {
     return [format %.1f $value]

@@ -39,9 +39,14 @@ proc read_constraints {} {
 # session reads the SDC again once its parasitics are in place. Read ahead of the routed design's SPEF, they counted
 # from an arrival 4.7 ps off sign-off's, and the flow found +3.1 ps on a scan_in hold path that sign-off found at -1.5.
 proc read_budgets {} {
+    # FLOW_SDC names another revision's constraints, relative to the repository. The base reads its own.
+    set sdc [file join $::repo_dir constraints rcu_func.sdc]
+    if {[info exists ::env(FLOW_SDC)]} {
+        set sdc [file join $::repo_dir $::env(FLOW_SDC)]
+    }
     set ::scan_en_free 1
     utl::teeStringBegin
-    read_sdc [file join $::repo_dir constraints rcu_func.sdc]
+    read_sdc $sdc
     foreach line [split [utl::teeStringEnd] "\n"] {
         if {[regexp {^\[WARNING STA-[0-9]+\] .* not found} $line]} {
             error "constraints: $line"

@@ -22,6 +22,8 @@ STAGE_INPUTS := $(FLOW_SETUP) $(ROOT)/eco/settings.tcl $(SDC_FILES)
 
 .PHONY: all check check-fails signoff FORCE
 .DELETE_ON_ERROR:
+# one stage at a time: the routing sessions need most of the machine's memory
+.NOTPARALLEL:
 
 all: $(BUILD)/route.gds $(BUILD)/route.rpt check
 
@@ -39,19 +41,35 @@ define stage
 endef
 
 # pins moved, port buffers moved and repaired, changed nets routed again
-$(BUILD)/route.stamp: $(ROOT)/$(BASE_DB) $(ROOT)/$(BASE_SPEF) FORCE
+$(BUILD)/eco.stamp: $(ROOT)/$(BASE_DB) $(ROOT)/$(BASE_SPEF) FORCE
 	$(call stamp,$(ROOT)/$(BASE_DB) $(ROOT)/$(BASE_SPEF) $(ROOT)/eco/eco.tcl $(STAGE_INPUTS))
-$(BUILD)/route.odb: $(BUILD)/route.stamp
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call stage,eco,$(OPENROAD) eco/eco.tcl)
 
 # parasitics in a session of their own, as in the flow's route stage
-$(BUILD)/extract.stamp: $(BUILD)/route.odb FORCE
+$(BUILD)/eco_rc.stamp: $(BUILD)/eco.odb FORCE
 	$(call stamp,$< $(ROOT)/flow/extract.tcl $(STAGE_INPUTS))
-$(BUILD)/route_rc.spef: $(BUILD)/extract.stamp
-	$(call stage,extract,EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl)
+$(BUILD)/eco_rc.spef: $(BUILD)/eco_rc.stamp
+	$(call stage,extract_eco,EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl)
 
-$(BUILD)/report.stamp: $(BUILD)/route_rc.spef FORCE
-	$(call stamp,$(BUILD)/route.odb $< $(ROOT)/eco/report.tcl $(STAGE_INPUTS))
+# Hold mended as the flow's route stage mends it, with the ECO's constraints and its own names for the delay cells:
+# each corner in a session of its own, the changed nets routed again, then both corners timed again.
+HOLD := HOLD_STAGE=eco HOLD_SPEF=$(FLOW_BUILD)/eco_rc.spef HOLD_MODE=repair
+HOLD_CHECK := HOLD_STAGE=route HOLD_SPEF=$(FLOW_BUILD)/route_rc.spef HOLD_MODE=check
+export HOLD_PREFIX := eco_hold
+$(BUILD)/route.stamp: $(BUILD)/eco_rc.spef FORCE
+	$(call stamp,$(BUILD)/eco.odb $< $(ROOT)/flow/hold.tcl $(ROOT)/flow/hold_route.tcl $(ROOT)/flow/extract.tcl $(STAGE_INPUTS))
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(call stage,hold_slow,$(HOLD) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
+	$(call stage,hold_fast,$(HOLD) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)
+	$(call stage,hold_route,HOLD_STAGE=eco $(OPENROAD) flow/hold_route.tcl)
+	$(call stage,extract_route,EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl)
+	$(call stage,hold_check_slow,$(HOLD_CHECK) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
+	$(call stage,hold_check_fast,$(HOLD_CHECK) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)
+	@grep -h "^hold:" $(BUILD)/hold_*.log
+
+$(BUILD)/report.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$< $(BUILD)/route_rc.spef $(ROOT)/eco/report.tcl $(STAGE_INPUTS))
 $(BUILD)/route.rpt: $(BUILD)/report.stamp
 	$(call stage,report,$(OPENROAD) eco/report.tcl)
 

@@ -185,5 +185,5 @@ if {[dict size [clock_cells $block]] != [dict size $clock_tree]} {
 }
 write_db [file join $out eco_place.odb]
 
-detailed_route -output_drc [file join $out route_drc.rpt] -droute_end_iter $route_iterations -verbose 1
-save_stage route
+detailed_route -output_drc [file join $out eco_drc.rpt] -droute_end_iter $route_iterations -verbose 1
+save_stage eco

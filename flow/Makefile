@@ -4,8 +4,8 @@ RUN := cd $(ROOT) &&
 
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/flow
-# the base always reads its own constraints
-unexport FLOW_SDC
+# the base always reads its own constraints and names its own delay cells
+unexport FLOW_SDC HOLD_PREFIX
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit

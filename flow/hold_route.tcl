@@ -28,6 +28,11 @@ foreach inst [$block getInsts] {
     dict set status [$inst getName] [$inst getPlacementStatus]
 }
 
+# HOLD_PREFIX names the delay cells of another revision apart from those already in its database.
+set prefix hold_eco
+if {[info exists ::env(HOLD_PREFIX)]} {
+    set prefix $::env(HOLD_PREFIX)
+}
 global_route -start_incremental
 set count 0
 set touched {}
@@ -37,7 +42,7 @@ dict for {pin chain} $chains {
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     lappend touched [[$iterm getNet] getName]
     foreach cell $chain {
-        set name hold_eco_[incr count]
+        set name ${prefix}_[incr count]
         insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location $location -buffer_name $name \
             -net_name ${name}_net
         lappend touched ${name}_net

@@ -14,6 +14,8 @@ CLOCK_PORTS = ("clk", "ring_clk")
 CLOCK_CELLS = re.compile(r"^(BUF|CKINV|INV|ICG|HB)")
 PIN_LAYER = "M4"
 PIN_TRACKS = 2
+# the delay cells of the ECO's hold stage, named by HOLD_PREFIX in eco/Makefile
+HOLD_CELLS = "eco_hold_"
 
 
 def read_block(path):
@@ -113,9 +115,11 @@ class EcoCheck:
                  if name in base and (inst.getLocation(), inst.getOrient()) != (base[name].getLocation(), base[name].getOrient())]
         resized = [name for name, inst in eco.items()
                    if name in base and inst.getMaster().getName() != base[name].getMaster().getName()]
+        delay_cells = [name for name in added if name.startswith(HOLD_CELLS)]
         percent = 100 * (len(added) + len(moved)) / len(base)
         print(f"      base {len(base)} standard cells, ECO {len(eco)} (taps, fill and decaps left out)")
-        print(f"      added {len(added)}, moved {len(moved)}, resized {len(resized)}, removed {len(removed)}")
+        print(f"      added {len(added)} ({len(delay_cells)} delay cells of the hold stage), moved {len(moved)}, "
+              f"resized {len(resized)}, removed {len(removed)}")
         self.result("cell_changes", percent <= CHANGE_LIMIT_PCT and not removed,
                     f"{len(added)} added and {len(moved)} moved of {len(base)} cells, {percent:.2f}% against {CHANGE_LIMIT_PCT:.0f}%"
                     + (f", {len(removed)} removed (first {removed[0]})" if removed else ""))

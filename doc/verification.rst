@@ -711,3 +711,20 @@ parasitics extracted from the routes read ahead of the constraints. Every endpoi
 route settings (6 ps) gets a delay cell at its pin, provided that setup stays above its own margin, and the changed
 nets alone are routed again. The stage ends with each corner timed again in its own session on the newly
 extracted parasitics, and its log gives the worst hold and the endpoints still below the margin.
+
+The ECO revision is built by ``make eco`` from the routed base database and its extracted parasitics, which are
+inputs by content like those of every stage. The ECO script reads its own constraints by the base's rules, so a
+constraint that matches nothing stops it and the parasitics are read ahead of the SDC. It holds every cell of the
+clock network and the nets that they drive, and it stops before routing if any of them has changed. Hold is then
+mended by the base's own hold stage, run on the ECO's database with the ECO's constraints, and its delay cells are
+named ``eco_hold_``.
+
+The ECO check (``checks/eco_check.py BASE.odb ECO.odb``) counts the added and moved standard cells against the
+specification's 4% of the base's standard cells. Taps, fill cells and decaps are left out of both the counts and the
+base figure. A cell is added when its name is not in the base, so every delay cell of the ECO's hold stage counts as
+added, and the check prints how many of the added cells they are. Resized cells are listed but not counted, since the
+limit covers added and moved cells. The check also matches every clock network cell against the base in name, master,
+place, orientation and loads, and checks that the issue-group pins lie on the east edge in the base's order. It must
+fail every item on ``tests/cases/eco_faults.tcl``, which moves one logic cell in twenty by a site, moves a clock
+buffer, swaps two issue-group pins and adds a delay cell beside one logic cell in two hundred. Its count of added
+cells must rise by exactly the number of planted delay cells.

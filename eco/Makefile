@@ -83,13 +83,20 @@ $(BUILD)/gds.stamp: $(BUILD)/route.def FORCE
 $(BUILD)/route.gds: $(BUILD)/gds.stamp
 	$(call stage,gds,$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD))
 
-# The check must fail each item on a copy of the ECO database with a fault planted for it.
+# The check must fail each item on a copy of the ECO database with a fault planted for it, and must count the
+# planted delay cells, named as the hold stage names its own, among the added cells.
 check-fails: $(BUILD)/route.odb
 	$(call stage,faults,ECO_DB=$(FLOW_BUILD)/route.odb ECO_FAULTS=$(FLOW_BUILD)/faults.odb $(OPENROAD) tests/cases/eco_faults.tcl)
+	-@$(RUN) openroad -python -no_init -no_splash -exit checks/eco_check.py $(BASE_DB) $(FLOW_BUILD)/route.odb > $(FLOW_BUILD)/check.log 2>&1
 	-@$(RUN) openroad -python -no_init -no_splash -exit checks/eco_check.py $(BASE_DB) $(FLOW_BUILD)/faults.odb > $(FLOW_BUILD)/faults_check.log 2>&1
 	@$(RUN) if [ $$(grep -cE '^FAIL  (cell_changes|clock_tree|east_pins):' $(FLOW_BUILD)/faults_check.log) -ne 3 ]; then \
 		grep -E '^(PASS|FAIL)' $(FLOW_BUILD)/faults_check.log; echo "eco check: an item passed with its fault planted"; exit 1; \
 	else grep -E '^FAIL' $(FLOW_BUILD)/faults_check.log; echo "eco check: every item failed on the planted faults, as it must"; fi
+	@$(RUN) planted=$$(sed -n 's/^faults: \([0-9]*\) delay cells added$$/\1/p' $(FLOW_BUILD)/faults.log); \
+		set -- $$(sed -n 's/^ *added \([0-9]*\) (\([0-9]*\) delay cells.*/\1 \2/p' $(FLOW_BUILD)/check.log $(FLOW_BUILD)/faults_check.log); \
+		if [ -z "$$planted" ] || [ $$# -ne 4 ] || [ $$3 -ne $$(($$1 + planted)) ] || [ $$4 -ne $$(($$2 + planted)) ]; then \
+			echo "eco check: the $$planted planted delay cells are not all counted as added ($$*)"; exit 1; \
+		else echo "eco check: the $$planted planted delay cells are counted as added, as they must be"; fi
 
 check: check-fails
 	$(RUN) openroad -python -no_init -no_splash -exit checks/eco_check.py $(BASE_DB) $(FLOW_BUILD)/route.odb

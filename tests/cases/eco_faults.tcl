@@ -11,17 +11,27 @@ proc drives_clock {inst} {
     return 0
 }
 
-# one logic cell in twenty moved a site east, which with the ECO's own moves passes the 4% limit
+# One logic cell in twenty moved a site east, which with the ECO's own moves passes the 4% limit. Beside one in
+# two hundred, a delay cell named as the hold stage names its own, which the check must count as added.
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 set count 0
+set delay_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [drives_clock $inst]} continue
-    if {[incr count] % 20 == 0} {
-        lassign [$inst getLocation] x y
+    incr count
+    lassign [$inst getLocation] x y
+    if {$count % 20 == 0} {
         $inst setLocation [expr {$x + $site_width}] $y
+    }
+    if {$count % 200 == 0} {
+        set delay [odb::dbInst_create $block $delay_master eco_hold_planted_[incr delay_cells]]
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
     }
 }
 puts "faults: [expr {$count / 20}] cells moved a site east"
+puts "faults: $delay_cells delay cells added"
 
 # a clock buffer of the tree moved a site east
 set buffer [$block findInst clkbuf_regs_0_clk]

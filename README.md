@@ -30,7 +30,8 @@ signoff-3, detailed routing, sign-off's routing check, DRC and LVS find no marke
 slew, clock slew and setup (+32.9 ps at SS) pass. What is still open is listed in `signoff/pending`: hold at SS on
 one scan input port path (-1.5 ps), the three bench goals, and the project's own rows (exit cascade latency, the
 63-buffer chain on `scan_en`). `make signoff` has not yet run straight through from a clean checkout
-with this flow; the last clean-checkout run (signoff-1) was of the earlier flow.
+with this flow; the last clean-checkout run (signoff-1) was of the earlier flow. The ECO revision has not been
+built on a routed base of the current flow, and none of its figures exists yet.
 
 Function figures come from signoff-3 (the bench, coverage and mutant runs of `signoff run`, with the same results as
 on commit 3b15d10 and, for the mutants, 48b45d2). Placement figures come from run place-6 ([runs/runs.rst](runs/runs.rst)), at SS with
@@ -94,9 +95,10 @@ with an empty HOME took 29 minutes on an idle machine; global placement is about
 
 `make signoff` rebuilds every result from the sources to GDS, runs the project's own target check, the route stage's
 swap-guard test (it must stop on a resized and on a moved cell) and the scan shift simulation on the routed
-database, and then the whole `signoff run signoff/rcu.toml`. It runs outside CI: on this machine, with every stage
-to build, about four and a half hours in all, of which detailed routing takes two (12 threads, 42 GB peak) and
-sign-off 50 minutes.
+database, and then the whole `signoff run signoff/rcu.toml`. It then builds the ECO revision on the routed base,
+with its hold stage and the ECO check, and runs `signoff run signoff/rcu_eco.toml` on it. It runs outside CI. On
+this machine, with every stage of the base to build, the base takes about four and a half hours in all, of which
+detailed routing takes two (12 threads, 42 GB peak) and sign-off 50 minutes.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the project's sign-off; only
 `SIGNOFF PASS` is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 and the ASAP7
@@ -107,6 +109,7 @@ not committed.
 |---|---|
 | `make test` | everything above |
 | `make signoff` | the flow to GDS, the own checks and the whole sign-off (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make eco` | the I/O-budget and bus-move ECO on the routed base (`build/flow/route.odb`), its hold stage, GDS and the ECO check; `make signoff` runs it too, with the ECO's own sign-off |
 | `make -f flow/Makefile synth` / `floorplan` / `grid` / `global_place` / `place` / `cts` / `global_route` / `detail_route` / `route` / `gds` | flow stages, each restarting from the last database whose inputs did not change; `route` is the setup repair on the extracted parasitics of the routed design |
 | `make size` | cells, flip-flops and inverters of every unit, from a synthesis that keeps the hierarchy |
 | `make target-check` | utilization, SLVT share, clock insertion and skew, keep-out, pins and cell count on the routed design, after the same check has failed on planted faults |

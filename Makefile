@@ -67,7 +67,7 @@ signoff:
 	signoff run signoff/rcu.toml -j $(JOBS) --out build/signoff/rcu $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=1; \
 	tail -3 build/signoff.log; \
 	$(MAKE) -f eco/Makefile all signoff > build/eco-signoff.log 2>&1 || status=1; \
-	grep -E "^(PASS|FAIL|eco check)" build/eco-signoff.log; tail -1 build/eco-signoff.log; \
+	grep -E "^(PASS|FAIL|eco check|hold:)" build/eco-signoff.log; tail -1 build/eco-signoff.log; \
 	exit $$status
 
 # the I/O-budget and bus-move ECO on the routed base database (BASE_DB), with its own check; eco/Makefile

@@ -5,7 +5,7 @@ JOBS ?= 8
 # make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size
+.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture placement-picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size
 
 # everything that runs on each landing
 test: model vectors function xcheck xcheck-fails flow-place floorplan-check scan-shift scan-shift-fails early
@@ -68,12 +68,44 @@ signoff:
 	tail -3 build/signoff.log; \
 	$(MAKE) -f eco/Makefile all signoff > build/eco-signoff.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|eco check|hold:)" build/eco-signoff.log; tail -1 build/eco-signoff.log; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 # the I/O-budget and bus-move ECO on the routed base database (BASE_DB), with its own check; eco/Makefile
 .PHONY: eco
 eco:
 	$(MAKE) -f eco/Makefile
+
+# Hand-off views of each revision from the databases as they stand in build/flow and build/eco, each set read back
+# by its own check, which must also fail on a copy of the base set with a LEF pin removed and a Liberty arc moved.
+.PHONY: views views-base views-eco pin-map
+PYTHON_EXE ?= python3
+VIEWS_base := build/flow/route.odb build/flow/route_rc.spef build/flow/route.gds constraints/rcu_func.sdc constraints/rcu_shift.sdc
+VIEWS_eco := build/eco/route.odb build/eco/route_rc.spef build/eco/route.gds eco/constraints/rcu_func.sdc eco/constraints/rcu_shift.sdc
+views:
+	@status=0; \
+	$(MAKE) views-base || status=1; \
+	$(PYTHON_EXE) tests/cases/views_faults.py build/views/base build/views/faults || status=1; \
+	$(MAKE) views-eco || status=1; \
+	exit $$status
+
+views-base views-eco: views-%:
+	@mkdir -p build/views
+	views/write.sh build/views/$* $(VIEWS_$*) > build/views/$*.log 2>&1 || { tail -5 build/views/$*.log; exit 1; }
+	$(PYTHON_EXE) checks/views_check.py build/views/$*
+
+# the integration notes' pin map, from the routed base and the ECO database once it exists
+PIN_MAP_SOURCE ?= the routed databases of both revisions
+pin-map:
+	openroad -python -no_init -no_splash -exit views/pin_map.py build/flow/route.odb \
+		$(if $(wildcard build/eco/route.odb),--eco build/eco/route.odb) --out doc/pin_map.inc --source "$(PIN_MAP_SOURCE)"
+
+# the placed design with its macros, keep-out and pins (cr north in red, ig south in blue, the rest west in orange)
+placement-picture:
+	$(MAKE) -f flow/Makefile place
+	FLOW_BUILD=build/flow xvfb-run -a openroad -no_init -no_splash -gui flow/placement_image.tcl > build/flow/placement_image.log 2>&1
+	convert build/flow/placement.png -bordercolor white -border 24 -draw "$$(cat build/flow/placement_pins.mvg)" \
+		-resize 900x -colors 32 PNG8:doc/placement.png
 
 # targets that sign-off does not measure, on the routed design; every item must first fail on planted faults
 target-check:

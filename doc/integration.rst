@@ -12,45 +12,15 @@ Pin map
 -------
 
 Coordinates are in um from the south-west corner of the die. North and south pins are on M5, west and east pins on
-M4, at least two tracks apart. Within a group the pins follow the listed field order, and each bus runs in index
-order, bit 0 first. The exact positions are those of the routed DEF of each revision.
+M4, two tracks (0.096 um) apart. Within a group the pins follow the field order of the interface specification,
+north and south pins from west to east and west pins from south to north. Each bus runs in index order from bit 0,
+except ``scan_in`` and ``scan_out``, whose bit 0 is their northmost pin. The table gives every port with the positions of its first and last bit. It is generated from the databases of both
+revisions by views/pin_map.py (``make pin-map``), and the LEF abstract of each revision holds the same positions.
 
-Base revision
-~~~~~~~~~~~~~
+.. include:: pin_map.inc
 
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - span
-     - pins, read west to east or south to north
-   * - north
-     - 3.08 to 113.97
-     - ``cr0_``: valid, ready, warp[3:0], op[3:0], barrier[2:0], mask[31:0], next_pc[27:0], target_pc[27:0] (101 pins)
-   * - north
-     - 115.47 to 116.47
-     - ``clk``
-   * - north
-     - 117.97 to 220.85
-     - ``cr1_``, as ``cr0_``
-   * - south
-     - 3.08 to 113.97
-     - ``ig0_``: valid, ready, pc[27:0], warp_a[4:0], warp_b[4:0], pair, retire, lane_valid[31:0], lane_src[191:0]
-       (266 pins)
-   * - south
-     - 117.97 to 220.85
-     - ``ig1_``, as ``ig0_``
-   * - west
-     - whole edge
-     - groups ``spill_out_`` and ``spill_in_`` (valid, ready, warp[4:0], barrier[2:0], mask[31:0], 42 pins each),
-       ``ring_in_`` and ``ring_out_`` (valid, data[15:0], 17 pins each); and ``ring_clk``, ``ring_rst_n``,
-       ``rst_n``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``, placed by the pin placer
-   * - east
-     - none
-     - no pin; a 10 um strip along the edge is held at low placement density for the ECO revision
-
-That is 875 signal pins. The two halves' ports lie over their own halves, and the 4 um around the centre line of the
-north edge holds only ``clk``.
+That is 875 signal pins. The two halves' ports lie over their own halves, and the north edge holds only ``clk``
+between ``cr0_`` and ``cr1_``.
 
 ECO revision
 ~~~~~~~~~~~~
@@ -253,6 +223,76 @@ timing view, which is used at every corner. Their cell delays therefore get a de
 every corner, against 0.95 and 1.05 on every other cell and net. Each macro input has a hold requirement of about 50
 ps, met by hold buffers between its flip-flop and the pin. Every timing figure of a path through a macro rests on
 the typical view and is an estimate.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each revision from its databases, the base from build/flow into build/views/base
+and the ECO revision from build/eco into build/views/eco. None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``rcu.gds``
+     - the layout, with the 16 SRAM macros as instances of empty cells, since the kit has no layout for them
+   * - ``rcu.lef``
+     - the abstract: signal pins, ``VDD`` and ``VSS`` on M9, and obstructions on the routing and cut layers, with M1 to
+       M4 open over the keep-out
+   * - ``rcu.v``, ``rcu_physical.v``
+     - the netlist without taps and decap and fill cells, and with them and the supply connections
+   * - ``rcu_SS.spef``, ``rcu_TT.spef``, ``rcu_FF.spef``
+     - the parasitics of the routed design, from one extraction, because the kit has one set of extraction rules
+   * - ``rcu_func.sdc``, ``rcu_shift.sdc``
+     - the constraints of each mode as the block is timed, with the port budgets resolved against their reference
+       flip-flop
+   * - ``rcu_MODE_CORNER.lib``
+     - the timing model of each mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+
+Each model is written in a session that loads its corner alone, because with several corners loaded the fast model
+gets the slow corner's clock-to-output. The SRAM macros have only a typical view, which every corner uses, so every
+model arc through a macro is an estimate. The models are written without the driving cells of the SDC, because the
+model writer counts a clock port's driving cell into every arc, and the top applies its own drivers.
+
+The model writer sets the derates aside, so a model holds the block's timing without its on-chip variation. Its input
+setup and hold checks are scalar. Each output has one clock-to-output arc, the latest, which also serves hold. Against
+the block's own timing with its derates, the models of run views-2 (clock-tree database, parasitics estimated from
+placement) read as follows, where a positive figure is the model's optimism.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - TT
+     - FF
+   * - input setup
+     - up to +41.0 ps
+     - up to +27.6 ps
+     - up to +22.1 ps
+   * - input hold
+     - up to +27.3 ps
+     - up to +21.3 ps
+     - up to +18.4 ps
+   * - output setup
+     - up to +25.1 ps
+     - up to +19.6 ps
+     - up to +16.5 ps
+   * - output hold
+     - +23.2 to +68.4 ps
+     - +15.8 to +49.6 ps
+     - +11.7 to +38.7 ps
+
+The top must therefore derate the model's arcs with its own figures, and must judge hold at the block's ports by flat
+timing, not by the model. Figures from the routed databases replace these once the views have been written from them.
+
+Each set is read back by checks/views_check.py. It holds the LEF's pins against the netlist's ports and the GDS's
+labels, checks the supplies, the keep-out and the macro instances, reads each SDC alone on the netlist and the SPEF on
+the netlist, and times every port of each model against the block timed without derates. Input checks must agree
+within 2 ps, output arcs may be up to 15 ps pessimistic, and output hold up to 50 ps optimistic. Run views-2 passed
+every item. In run views-1, before the nets of the scan-enable tree had names of their own, the SPEF reader dropped
+419 of them, because each buffer of the tree carried the name of the net that it drives.
 
 Sign-off state
 --------------

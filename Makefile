@@ -66,8 +66,15 @@ signoff:
 	SCAN_SHIFT_DIR=build/scan_shift/route checks/scan_shift/run.sh build/flow/route.odb || status=1; \
 	signoff run signoff/rcu.toml -j $(JOBS) --out build/signoff/rcu $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=1; \
 	tail -3 build/signoff.log; \
+	$(MAKE) -f eco/Makefile all signoff > build/eco-signoff.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|eco check|hold:)" build/eco-signoff.log; tail -1 build/eco-signoff.log; \
 	$(MAKE) views || status=1; \
 	exit $$status
+
+# the I/O-budget and bus-move ECO on the routed base database (BASE_DB), with its own check; eco/Makefile
+.PHONY: eco
+eco:
+	$(MAKE) -f eco/Makefile
 
 # Hand-off views of each revision from the databases as they stand in build/flow and build/eco, each set read back
 # by its own check, which must also fail on a copy of the base set with a LEF pin removed and a Liberty arc moved.

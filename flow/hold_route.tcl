@@ -28,6 +28,11 @@ foreach inst [$block getInsts] {
     dict set status [$inst getName] [$inst getPlacementStatus]
 }
 
+# HOLD_PREFIX names the delay cells of another revision apart from those already in its database.
+set prefix hold_eco
+if {[info exists ::env(HOLD_PREFIX)]} {
+    set prefix $::env(HOLD_PREFIX)
+}
 global_route -start_incremental
 set count 0
 set touched {}
@@ -39,7 +44,7 @@ dict for {pin chain} $chains {
     set net [$iterm getNet]
     dict set touched [$net getId] $net
     foreach cell $chain {
-        set name hold_eco_[incr count]
+        set name ${prefix}_[incr count]
         insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location $location -buffer_name $name \
             -net_name ${name}_net
         set net [$iterm getNet]

@@ -276,12 +276,14 @@ Timing and order
 
 Result to group
   A result accepted at edge t that ends a path is applied at edge t+2. The warp's next group is on ``igh_`` from edge
-  t+6 at the earliest (t+8 after a WARPSYNC), and later only while older eligible warps of the half are issued first,
-  while the result waits behind an interlock that the specification lists, or while ``igh_ready`` is low.
+  t+6 at the earliest, and later only while older eligible warps of the half are issued first, while the result waits
+  for one of the causes that the specification lists (Pipeline and latency, Waits), while ``igh_ready`` is low, or
+  after an exit cascade that the specification lists as slow.
 
 Back-to-back results of one warp
   Results of one warp are applied in the order of acceptance on their port, and each sees the head that the one before
-  it wrote.
+  it wrote. A result accepted in the cycle after another of its warp is applied in the cycle after it, whatever the
+  two operations are, except for the waits that the specification lists.
 
 The two members of a pair
   Each member returns its own result on its half's port. They are different warps, so their order is free.
@@ -291,11 +293,13 @@ The two members of a pair
   one transfer every three cycles.
   The streaming multiprocessor must complete a warp's ``spill_in_`` transfer before it offers that warp's next control
   result. A transfer is applied before any result accepted at the same edge or later. If a result for the warp is
-  accepted before the transfer, the result is applied first.
+  accepted before the transfer, the result is applied first. A transfer does not hold up ``crh_`` unless it completes
+  a reconvergence, which takes a C1 cycle.
 
-A refill against a new result
-  A result for a warp whose refill is busy is held in C0, with ``crh_ready`` low, until the refill has written the head.
-  An internal reconvergence test is applied before any result that is still in C0.
+Background reads against a new result
+  A result for a warp whose reconvergence top is still being read from memory is held, with ``crh_ready`` low once the
+  skid buffer is full, until the head has been written. Reads of deeper levels hold no result. An internal
+  reconvergence test is applied before any result that is still in C0.
 
 Reads and writes of one barrier word
   A BMOV_OUT reads the barrier word before a later operation of the same warp writes it, so a BMOV_OUT followed at once
@@ -305,10 +309,6 @@ Spill-out queue
   The queue holds four entries and keeps the order of BMOV_OUT within a half. Entries of both halves made in the same
   cycle enter half 0 first. C1 holds a BMOV_OUT in a cycle that starts with fewer than two free credits, and the port
   then fills its skid buffer and drops ``crh_ready``.
-
-Wait and exit write queue
-  Writes to the wait and exit file leave the queue in order, one a cycle. Every read of a row waits until no queued
-  write targets it. ``crh_ready`` is low while the queue cannot take two more writes.
 
 Groups of one warp
   The groups of a warp leave in the order of its paths. The order between warps, and between halves, is free.

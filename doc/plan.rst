@@ -18,7 +18,7 @@ The unit holds ``NUM_WARPS`` warps (even, 24 to 32). It is built with 24, the va
 cell count lies nearest the planned size. They are split into two
 halves. Half h owns the local warps 0 to NUM_WARPS/2-1, whose global number is {h, local}. Half h receives control
 results on port ``crh_`` and issues groups on port ``igh_``. The halves share only the register ring and the barrier
-spill port, and each half has its own eight macros, so the halves never contend.
+spill port, and each half has its own seven macros, so the halves never contend.
 
 Each warp has at most one running path. A path is issued as a group, the streaming multiprocessor executes it, and it
 reports the control operation that ends it as a control result. Operations that leave the path running (BSSY, BREAK
@@ -41,21 +41,22 @@ The state of a warp is split between its head (flip-flops) and the memories.
      - Paths waiting to run, each a PC and a 32-bit thread mask. The top entry is the running path. The top and second
        entries are in the head, the deeper entries (up to 32) in memory.
    * - reconvergence stack
-     - Reconvergence points, each a PC, a barrier index and a kind (BSYNC or WARPSYNC). The top entry is in the head,
-       up to 32 deeper entries in memory.
+     - Reconvergence points (levels), each a PC, a barrier index and a kind (BSYNC or WARPSYNC). The top entry is in
+       the head, up to 32 deeper entries in memory. The head also keeps copies of the deeper levels that a pop can
+       reach (Reconvergence levels in the head).
    * - barrier masks B0 to B7
      - The threads that must meet at a reconvergence point. The masks are in memory, their valid bits in the head.
    * - wait mask W
-     - Threads that have arrived at a BSYNC or WARPSYNC and wait there. In memory.
+     - Threads that have arrived at a BSYNC or WARPSYNC and wait there. In the head.
    * - exit mask X
-     - Threads that have exited, and threads that were never launched. In memory.
-   * - reconvergence mask
-     - In the head. The top reconvergence entry's barrier mask less X.
+     - Threads that have exited, and threads that were never launched. In the head.
+   * - reconvergence mask R
+     - In the head. The top entry's barrier mask less X.
    * - pending mask
-     - In the head. The reconvergence mask less W, the threads that the top point still waits for.
+     - R AND NOT W, the threads that the top point still waits for. It is formed where it is used and not stored.
 
-The two head masks make the common path independent of the memories. Exited threads are removed from a barrier mask
-whenever the mask is used, so the stored barrier words may still hold them.
+With R, W and X in the head, C1 forms every mask it needs from flip-flops. Exited threads are removed from a barrier
+mask whenever the mask is used, so the stored barrier words may still hold them.
 
 The head of each warp contains:
 
@@ -66,25 +67,36 @@ The head of each warp contains:
      - bits
    * - split top: valid, PC, mask
      - 1 + 28 + 32
+   * - split top: thread count, count known
+     - 6 + 1
    * - split second: valid, PC, mask, arriving from memory
      - 1 + 28 + 32 + 1
+   * - split second: thread count, count known
+     - 6 + 1
    * - split entries in memory
      - 6
-   * - reconvergence top: valid, PC, barrier, kind
-     - 1 + 28 + 3 + 1
+   * - reconvergence top: valid, PC, barrier, kind, arriving from memory
+     - 1 + 28 + 3 + 1 + 1
+   * - reconvergence mask R
+     - 32
    * - reconvergence entries in memory
      - 6
+   * - same-thread run: length, barrier set
+     - 3 + 8
+   * - next level: PC, barrier, kind, arriving from memory
+     - 28 + 3 + 1 + 1
+   * - enclosing level: state, PC, barrier, kind, reconvergence mask E
+     - 2 + 28 + 3 + 1 + 32
    * - barrier valid bits
      - 8
-   * - reconvergence mask, pending mask
+   * - wait mask W, exit mask X
      - 32 + 32
-   * - wait row clean
-     - 1
-   * - state (idle, active, retiring), refill busy
-     - 2 + 1
+   * - state (idle, active, retiring)
+     - 2
 
-That is 244 flip-flops a warp. Every head sits behind one clock gate per warp. The synchronized core reset is ORed
-into every gate's enable, so a reset reaches warps that see no traffic.
+That is 399 flip-flops a warp. The frozen RTL has 244 in the head and a five-bit half thread count beside it, which the
+two counts above replace, so a warp gains 150. Every head sits behind one clock gate per warp. The synchronized core
+reset is ORed into every gate's enable, so a reset reaches warps that see no traffic.
 
 Operations
 ----------
@@ -141,8 +153,8 @@ BMOV into a barrier arrives on ``spill_in_`` and is applied like an operation of
 LAUNCH
   Allowed for a warp that is idle, or retiring with its retire group sent. The split top becomes (next_pc, mask), and
   every other entry is cleared: no second entry, no entries in memory, no reconvergence entry, all barriers invalid,
-  both head masks zero. The exit row is written with the inverse of the mask, so threads that were not launched count
-  as exited. The wait row is marked clean, and reads as zero until its first write. The warp becomes active.
+  R and W zero. X becomes the inverse of the mask, so threads that were not launched count as exited. The warp
+  becomes active.
 
 BRA
   Let M = mask AND T. If M equals T the path continues at target_pc, and if M is zero at next_pc. Otherwise the warp
@@ -152,67 +164,73 @@ BRA
 
 BSSY b
   Barrier b is written with T and marked valid. A reconvergence entry (target_pc, b, BSYNC) is pushed, and the old
-  reconvergence top goes to memory. Both head masks become T, since active threads neither wait nor have exited.
+  reconvergence top goes to memory. R becomes T, since active threads neither wait nor have exited.
 
 BSYNC
   With no reconvergence entry the BSYNC passes and the path continues at next_pc. Otherwise the path's threads arrive:
-  T is added to W, removed from the pending mask, and the top is popped. The barrier operand is not compared with the
-  reconvergence top, because threads that broke out of an inner region arrive at an outer point while the inner one is
-  still on top, and W keeps them until their point is reached.
+  T is added to W and the top is popped. The barrier operand is not compared with the reconvergence top, because
+  threads that broke out of an inner region arrive at an outer point while the inner one is still on top, and W keeps
+  them until their point is reached.
 
 WARPSYNC m, b
-  Let L = m AND NOT X, the live threads to synchronize. T must lie within m. If L
-  lies within T the WARPSYNC passes and the path continues at next_pc. Otherwise, if the reconvergence top is
-  (WARPSYNC, b) this is a later subset and it arrives as at BSYNC. Otherwise it is the first subset: barrier b is written
-  with m and marked valid, a reconvergence entry (next_pc, b, WARPSYNC) is pushed, the reconvergence mask becomes L and
-  the pending mask L AND NOT T, T is added to W and the top is popped. Threads of m that already wait at an outer
-  point are a fault of the program, since they can never arrive here.
+  Let L = m AND NOT X, the live threads to synchronize. T must lie within m. If L lies within T the WARPSYNC passes
+  and the path continues at next_pc. Otherwise, if the reconvergence top is (WARPSYNC, b) this is a later subset and
+  it arrives as at BSYNC. Otherwise it is the first subset: barrier b is written with L AND NOT W and marked valid, a
+  reconvergence entry (next_pc, b, WARPSYNC) is pushed, R becomes L AND NOT W, T is added to W and the top is popped.
+  Threads of m that already wait at an outer point are a fault of the program. They are left out of the new point,
+  which therefore does not wait for them.
 
 BREAK b
-  Let M = mask AND T. M is cleared in barrier b. If b is the reconvergence top's barrier, M is also cleared in both head
-  masks, and the reconvergence test runs. The path runs on.
+  Let M = mask AND T. M is cleared in barrier b. If b is the reconvergence top's barrier, M is also cleared in R, and
+  the reconvergence test runs. The path runs on.
 
 YIELD
   The path continues at next_pc. If a second entry exists, a reconvergence entry exists and the union of the top and
   second masks lies within the pending mask, the top and second entries are swapped, so the sibling path runs next.
 
 EXIT
-  Let M = mask AND T. M is added to X and removed from both head masks and from the top. If the top keeps threads it
-  continues at next_pc, otherwise it is popped.
+  Let M = mask AND T. M is added to X and removed from R and from the top. If X then holds every thread, the warp
+  retires at once (see Retirement). Otherwise the top continues at next_pc if it keeps threads, and is popped if it
+  does not.
 
 BMOV_OUT b
   The stored word of barrier b is sent on ``spill_out_`` and barrier b becomes invalid. The word may still hold exited
   threads. The path runs on.
 
 BMOV in (``spill_in_``)
-  Applied only to an active warp whose refill is not busy, and held until then. Barrier b is written with the
-  transferred mask and marked valid. If b is the reconvergence top's barrier, both head
-  masks are reloaded (reconvergence mask = mask AND NOT X, pending = that AND NOT W) by the refill sequencer, and the
-  reconvergence test runs when they are loaded.
+  Applied to an active warp. Barrier b is written with the transferred mask and marked valid. If b is the
+  reconvergence top's barrier, R becomes mask AND NOT X and the reconvergence test runs.
 
 Popping the top
   The second entry becomes the top. When entries remain in memory the deepest one in the head is refilled from memory
   (the arriving flag is set until it is written), otherwise the second entry becomes empty.
 
 Reconvergence test
-  The test runs after every operation that ends a path, after BREAK, and after a refill of the head masks. It succeeds
-  when a reconvergence entry exists, its barrier is valid and the pending mask is zero. Then:
+  The test runs after every operation that ends a path, after BREAK, after a BMOV in onto the top's barrier, and on a
+  level that has just become the top. It succeeds when a reconvergence entry exists, its barrier is valid and the
+  pending mask is zero. Then:
 
-  1. the reconverged path R = (reconvergence PC, reconvergence mask) is formed from the head,
+  1. the reconverged path (reconvergence PC, R) is formed from the head,
   2. R's threads are cleared in W, and the barrier becomes invalid,
-  3. the reconvergence top is popped. When entries remain in memory the next one is loaded with its two masks by the
-     refill sequencer, otherwise the reconvergence stack becomes empty and both masks zero,
-  4. if R has no threads (all of them exited) nothing is pushed, and the test runs again once the next level is
-     loaded,
-  5. otherwise R is pushed. After an operation that ended the path, R becomes the top. After BREAK or a refill, R goes
-     below the current top when there is one, because that path is running, and becomes the top otherwise.
+  3. the reconvergence top is popped, and the next level becomes the top with R set to its barrier mask less X, or to
+     zero when its barrier is invalid at that point. With no further level the reconvergence stack becomes empty,
+  4. if the reconverged path has no threads (all of them exited) nothing is pushed, and the test runs again on the
+     new top,
+  5. otherwise the path is pushed. After an operation that ended the path, it becomes the top. After BREAK, a BMOV in
+     or the test of a level that has just become the top, it goes below the current top when there is one, because
+     that path is running, and becomes the top otherwise.
 
-  Every operation therefore pushes or pops at most one split entry in memory and at most one reconvergence entry.
+  Step 4 can pop several levels for one operation. C1 pops them in the operation's own cycle from the copies in the
+  head where it has them (Reconvergence levels in the head). An operation writes at most one split entry and one
+  reconvergence entry to memory, and C1 reads none.
 
 Retirement
-  When an operation leaves the warp active with no split entry and no reconvergence entry, the warp becomes retiring
-  and sends exactly one group with ``igh_retire`` set. A new LAUNCH is accepted once that group has been
-  picked for issue. The new groups still leave after the retire group, since the output stage keeps their order.
+  When an operation leaves the warp active with no split entry and no reconvergence entry, or an EXIT leaves no live
+  thread, the warp becomes retiring and sends exactly one group with ``igh_retire`` set. An EXIT that leaves no live
+  thread clears both stacks. No split entry can remain then, since every path holds live threads, and the
+  reconvergence levels it clears could only have reconverged empty paths (or waited for a BMOV in that no thread is
+  left to issue). A new LAUNCH is accepted once the retire group has been picked for issue. The new groups still leave
+  after the retire group, since the output stage keeps their order.
 
 Errors and malformed input
 --------------------------
@@ -240,7 +258,8 @@ first warp that erred) and the result is handled as below.
    * - BSSY or WARPSYNC first subset on a barrier that is valid
      - the barrier is overwritten, barrier bit
    * - reconvergence top with an invalid (spilled) barrier
-     - no error; the point waits until BMOV restores the barrier
+     - no error; the point waits until BMOV restores the barrier, and R stays zero until then unless an operation sets
+       it
    * - ``spill_in_`` warp whose local number is at or beyond NUM_WARPS/2, or a warp that is not active (idle or
        retiring)
      - transfer dropped, malformed bit
@@ -248,7 +267,7 @@ first warp that erred) and the result is handled as below.
 Memories
 --------
 
-Each half has eight macros. Every macro input is driven from a flip-flop placed beside it.
+Each half has seven macros. Every macro input is driven from a flip-flop placed beside it.
 
 .. list-table::
    :header-rows: 1
@@ -273,47 +292,156 @@ Each half has eight macros. Every macro input is driven from a flip-flop placed 
      - 1
      - address {v[3:0], b[2:1]}, half word by b[0] (b[0] = 1 in bits 63 to 32)
      - two masks
-   * - wait and exit masks
-     - fakeregfile_32x46
-     - 1
-     - address {v[3:0], select} (select 0 wait, 1 exit)
-     - {14'b0, mask[31:0]}
 
 v is the local warp number and depth the entry's position in memory (0 is the oldest). Kind is 0 for BSYNC and 1 for
-WARPSYNC.
+WARPSYNC. The wait and exit masks are kept in the head, so the wait and exit file of the requirement (one
+fakeregfile_32x46 a half) is not used, and the unit has 14 macros (see RTL freeze).
 
 Each warp has 34 split entries (two in the head) and 33 reconvergence entries. At most 32 disjoint paths exist, so the
 split stack cannot overflow without a fault of the program. A control result makes at most one access to each
-single-port macro.
+single-port macro: the write of a push, or the read that refills the split second entry. A pop of the reconvergence
+stack only lowers the count of entries in memory, and the entries it leaves are read back by the sequencer.
 
 A barrier word that has not been written since the warp's LAUNCH is undefined, and a BREAK or BMOV_OUT on it leaves or
-sends an undefined word. The two-port files are written with their bit mask, so no write needs a read: set bits on BSYNC, WARPSYNC and EXIT,
-cleared bits on BREAK and reconvergence, full words on BSSY, WARPSYNC's first subset, BMOV in and LAUNCH. The first
-write to a clean wait row writes all 32 bits. The wait and exit file takes up to two writes from one result (an EXIT
-that reconverges), so its writes pass through a four-entry write queue, and ``crh_ready`` is low while the queue cannot
-take two more.
+sends an undefined word. The barrier file is written with its bit mask, so no write needs a read: cleared bits on
+BREAK, full words on BSSY, WARPSYNC's first subset and BMOV in. Its reads come from C2 (BMOV_OUT) and from the half's
+sequencer, C2 first. A barrier write reaches the file two cycles after its C1 operation. A sequencer read of a word
+waits while a write of that word from an earlier operation is still to be made, and a job whose word a later
+operation writes starts again (Sequencer), so every value written into the head sees every earlier write.
 
-Reads of the two-port files come from C2 commands (BMOV_OUT and the exit row for WARPSYNC) and from the half's refill
-sequencer. C2 commands come first. A read of a wait or exit row is issued only when no queued write targets that row,
-so every read sees every earlier write.
+Reconvergence levels in the head
+--------------------------------
 
-Refill sequencer
-~~~~~~~~~~~~~~~~
+C1 pops reconvergence levels without reading memory. Besides the top, the head keeps copies of the levels that a pop
+can reach in one operation.
 
-Loading a new reconvergence top reads the reconvergence stack, then the barrier word and the exit row, then the wait
-row (skipped when the row is clean). The sequencer then writes the top and both masks into the head through a write
-port of its own, next to C1's, and clears refill busy. When the loaded pending mask is zero and the barrier valid it
-asks C1 for an internal reconvergence test, which C1 takes from the cycle after that write, ahead of ``crh_``. BMOV in onto the top's
-barrier uses the same sequence without the stack read. Refilling the split second entry is a single read of the split
-stack, written through the same port three cycles after C1.
+The same-thread run is the sequence of levels directly below the top whose barrier mask less X equals R. The head
+records its length (0 to 7) and the set of its barrier indices, which are distinct and differ from the top's, so the
+length cannot exceed seven. The run's masks are not stored, since they equal R. The first level of the run is the
+next level, and the head keeps its header (PC, barrier, kind).
 
-Without contention a reconvergence refill ends six cycles after C1 (C2 command, stack read, barrier and exit reads,
-wait read, write). A result for a warp whose refill is busy waits in C0. After a reconvergence that cannot happen when the front
-end takes at least four cycles from issue to result, since the reconverged path itself leaves six cycles after its
-result. It does happen to a result right behind a BMOV in onto the top's barrier on the same path (typically the BSYNC
-that the BMOV prepares), which waits for the masks to load, and the results behind it in the skid buffer wait too.
-Refills of several warps queue on the half's one sequencer. Both cases take the result-to-group latency beyond eight
-cycles and are listed as open.
+The enclosing level is the nearest level below the run, normally the first one with threads outside R. The head keeps
+its header and its reconvergence mask E (its barrier mask less X). Its state is one of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - none
+     - The run reaches the bottom of the stack.
+   * - known
+     - Header and E are in the head.
+   * - waiting
+     - The header is in the head, but E is not known, because the level's barrier was invalid when it was read or its
+       index is also used by the top or the run. Such a level becomes the top with R zero and cannot reconverge before
+       a BMOV in restores its barrier while it is the top, which sets R.
+   * - unknown
+     - The sequencer is reading the levels below the run.
+
+The run and the enclosing level keep their entries in memory. With D entries in memory and a run of length n, the
+next level is entry D-1 and the enclosing level entry D-1-n. A pop of k levels lowers D by k.
+
+The copies change with the operations as follows. M is the operation's mask AND T, and N the mask of a new
+reconvergence entry (T for BSSY, L AND NOT W for a WARPSYNC first subset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - run and enclosing level
+   * - push (BSSY, WARPSYNC first subset)
+     - If R equals N and the new barrier is neither the old top's nor in the run, the old top joins the run as its
+       first level and becomes the next level. Otherwise the old top becomes the enclosing level, known with E = R, or
+       waiting when the new barrier equals its own, and the run is emptied. A warp that had no reconvergence entry gets
+       an empty run and state none.
+   * - EXIT
+     - M is cleared in E. If E then lies within R, the state is known, and the enclosing barrier is valid and is
+       neither the top's nor in the run, the enclosing level joins the run as its last level (as the next level when
+       the run was empty), and the state becomes unknown.
+   * - BREAK b, or BMOV in onto b (E' = transferred mask AND NOT X)
+     - b is the top's barrier: the run is emptied, and if it had levels, the next level becomes the enclosing level,
+       known with E = R as it was before the operation. b is the next level's barrier: the next level becomes the
+       enclosing level, known with E = R AND NOT M (BREAK) or E' (BMOV in), and the run is emptied. b is another run
+       barrier: the run is cut to the next level and the state becomes unknown. b is the enclosing barrier and neither
+       the top's nor in the run: BREAK clears M in E, and BMOV in sets E = E' and the state known. While the next
+       header is arriving, its barrier is not known, so an operand equal to the top's barrier or in the run set empties
+       the run and leaves the state unknown.
+   * - BMOV_OUT
+     - No change besides the barrier's valid bit.
+   * - BRA, YIELD, arrival at BSYNC or WARPSYNC
+     - No change. An arrival changes only W.
+   * - reconvergence, path with threads
+     - Run not empty: the next level becomes the top with R unchanged (zero if its barrier is invalid) and its header
+       from the head, and leaves the run. If the run keeps levels, the sequencer reads the new next header (next level arriving). If the next header
+       was itself still arriving, the top is arriving instead. Run empty, state known or waiting: the enclosing level
+       becomes the top with R = E (zero when waiting, or when its barrier is then invalid), and the state becomes
+       unknown. Run empty, state unknown: the
+       level below becomes the top and is read by the sequencer (top arriving). State none: the stack becomes empty.
+   * - reconvergence, path without threads (collapse)
+     - If every run barrier is valid, the top and the whole run pop, and their barriers become invalid. The enclosing
+       level, when known or waiting, then becomes the top with R = E less the threads that the operation removes from
+       E (zero when waiting, or when its barrier is then invalid), and its test runs in the same cycle. If it fails, the level stays the top and the state becomes unknown. If
+       it succeeds with threads, the path is pushed and the level below becomes the top, read by the sequencer (top
+       arriving). If it succeeds without threads, the level pops too, and the level below is read and then tested by
+       an internal test. With state unknown, the level below the run becomes the top, read and then tested the same
+       way. Where no level is left below, the stack becomes empty. If a run barrier is invalid, only the top pops, the
+       next level becomes the top with R zero, and its test runs as an internal test.
+   * - LAUNCH, retirement
+     - Run empty, state none, nothing arriving.
+
+The new top's own test runs in C1 only in the collapse above. Any other level that becomes the top with an empty
+pending mask (after a top refill or a collapse stopped by an invalid barrier, or in a program whose reconverged path
+lies outside its enclosing region) is tested by an internal test.
+
+Sequencer
+~~~~~~~~~
+
+Each half has one sequencer, which reads reconvergence levels from memory in the background. It holds at most one job
+per warp, and a newer job of a warp replaces the older one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - reads
+     - writes into the head
+   * - top refill
+     - the header of the entry that became the top, then its barrier word
+     - the top's header and R = word AND NOT X (zero if the barrier is invalid), then continues as a scan
+   * - next header
+     - the header of entry D-1
+     - the next level's header
+   * - scan
+     - from entry D-1-n down: each level's header, then its barrier word
+     - the levels in turn, as run levels or as the enclosing level, or state none at the bottom
+
+A scanned level joins the run when its barrier is valid, its index is neither the top's nor already in the run, and
+its word less X equals R. The first level that fails becomes the enclosing level, known when its barrier is valid and
+its index is new, and waiting otherwise. The scan stops there or at the bottom, so it reads at most eight levels. When
+a top refill lands with a zero pending mask and a valid barrier, the sequencer asks C1 for an internal reconvergence
+test, which C1 takes in the cycle after that write, ahead of ``crh_``.
+
+Top refills go first, then next headers, then scans, and among jobs of one kind the warp that asked first. A job reads
+its warp's reconvergence stack bank, and two cycles later the barrier file, in cycles in which C2 does not use them
+(pushes on the stack, BMOV_OUT reads on the barrier file). A scan reads one level a cycle. Without contention a header
+is in the head three cycles after the C1 operation that asked for it (edge t+5 for a result accepted at edge t), and a
+header with its mask six cycles after (t+8). Each further level of a scan adds a cycle. A read waits one cycle for each
+read of a job ahead of it and for each cycle in which C2 uses its macro, so a top refill waits only for the reads of
+other top refills and for C2.
+
+A job writes the head through the fill port at an edge at which C1 does not write its warp and no result of its warp
+enters C1, so no result ever meets a fill that its predicates did not see. The values are formed at that write from
+the head's X, R and barrier valid bits, so EXITs and BMOV_OUTs since the reads are included. A job starts again from
+its first read when, after it has read, an operation of its warp pushes or pops the reconvergence stack, writes a
+barrier word that the job has read, or changes R by a BREAK or BMOV in on the top's barrier. It then does what the
+head's new state asks for. A LAUNCH of the warp and a core reset end it.
+
+Refilling the split second entry is a single read of the split stack, made by C2 and written through a fill port of
+its own three cycles after C1 (t+5). A per-half count unit forms the thread count of a split entry written without
+one (a refilled second, or a reconverged path that C1 puts on top or below it) from the head in the two cycles after
+the write. Its write gives way to a C1 write of the same warp's split entries, after which it starts again if the count
+is still not known.
 
 Pipeline and latency
 --------------------
@@ -326,14 +454,15 @@ Pipeline and latency
      - work
    * - C0
      - t (accepted)
-     - input register at the north edge, skid buffer, predecode, interlocks
+     - input register at the north edge, skid buffer, predecode, and the result's predicates
    * - C1
      - t+2
-     - reads and rewrites the warp's head in one cycle: divergence, pops, yield and reconvergence tests
+     - reads and rewrites the warp's head in one cycle: divergence, pops, yield and reconvergence tests, the collapse
+       of empty levels; beside it, the predicates of the next result of the same warp
    * - C2
      - t+3
-     - C1's outcome, registered in compact form at t+2, becomes the macro commands beside the macros, the write queue
-       entries and the refill jobs
+     - C1's outcome, registered in compact form at t+2, becomes the macro commands beside the macros and the
+       sequencer's jobs
    * - I0
      - t+3
      - pick: oldest eligible warp, and a partner of equal PC whose thread count fits
@@ -349,31 +478,169 @@ Pipeline and latency
        edge
 
 A result accepted at edge t rewrites the head at edge t+2, and the warp's next group is on ``igh_`` from edge t+6
-when the warp is the oldest eligible one. A WARPSYNC stays three cycles in C1, because it needs the exit row, which
-is read by a registered command after its first C1 cycle. Its group leaves from edge t+8, and the port loses two
-cycles. A reconverged path is formed in C1 from flip-flops, so it meets the same six cycles.
+when the warp is the oldest eligible one. This holds for every operation that ends a path, WARPSYNC included, since X
+is in the head. A reconverged path is formed in C1 from flip-flops, whether its level was the top or an enclosing level
+reached by a collapse, so it meets the same six cycles.
 
-C1 reads and rewrites a head in one cycle, so back-to-back results for one warp see each other's update. To keep C1
-short, the predicates that C1 needs (the reconvergence test, empty and covering masks, the yield test, the barrier
-match and a five-bit half thread count for the majority path) are formed in C0 from each warp's own flip-flops. After
-a write or refill of a warp these are one cycle old, so a BSYNC, WARPSYNC, BREAK, YIELD or EXIT waits one cycle after
-any write or refill of its warp, and a BRA waits up to two cycles after its warp's top changed. A BSYNC right behind
-its BSSY and a BRA behind an operation that kept the top are forwarded and do not wait.
+Every thread of a region exiting
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A reconvergence whose path has no threads (every thread exited) needs the next level's masks from memory before that
-level can be tested. The next path then leaves about eleven cycles after the result, and each further emptied level adds
-a refill. This case does not meet the required eight cycles and is listed as open.
+The last EXIT of a region pops the emptied levels in its own C1 cycle. In the cases below the regions are opened in
+the order given, and the last EXIT is accepted at edge t.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - the last EXIT's C1 cycle
+     - next group
+   * - every live thread of the warp exits, at any depth of nesting
+     - retirement, both stacks cleared
+     - retire group, t+6
+   * - one level: b0 over threads 16 to 31 of a path whose sibling (threads 0 to 15) waits in the split stack
+     - b0 pops, and the sibling becomes the top
+     - sibling, t+6
+   * - one level: b0 over every thread, threads 0 to 15 wait at its BSYNC
+     - b0 reconverges with threads 0 to 15
+     - t+6
+   * - two levels: b0 over every thread (threads 0 to 15 wait at its BSYNC), b1 over threads 16 to 31
+     - b1 pops, b0 (enclosing, known) becomes the top and reconverges
+     - t+6
+   * - three levels: b0 over every thread (threads 0 to 15 wait at its BSYNC), b1 and b2 over threads 16 to 31
+     - b2 and the run b1 pop, b0 (enclosing) reconverges
+     - t+6
+   * - three levels: b0 over every thread, b1 over threads 8 to 31, b2 over threads 16 to 31; threads 0 to 7 wait at
+       b0's BSYNC and 8 to 15 at b1's
+     - b2 pops, b1 (enclosing) reconverges with threads 8 to 15, and b0 is read back as the top (in the head at t+8,
+       before the path's first result)
+     - t+6
+   * - the enclosing level has no live thread left, or its copy is not yet made (state unknown)
+     - the top, the run and the enclosing level pop, the level below is read (t+8) and tested by an internal test in
+       the next cycle
+     - t+13
+
+The last case misses the required eight cycles. Its reconverged path can be formed only from the level below the
+enclosing copy, whose mask needs a stack read and a barrier read (five cycles after C2) and then a C1 cycle. It occurs
+when the enclosing level's own threads exit after its copy was made without the copy joining the run (its barrier is
+then invalid or shared with the top or the run), or when the top empties within about six cycles of the operation that
+left the state unknown (a promotion or a join), which needs a path to run and end in that time. The exits run keeps
+measuring it as ``exit_cascade_latency``.
+
+Predicates
+~~~~~~~~~~
+
+C1 uses decisions on the warp's head that are formed for the result in C0 and registered with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - predicate
+     - formed as
+   * - majority (BRA)
+     - twice the mask's thread count at least the top's count
+   * - covers, outside (BRA, BREAK, EXIT)
+     - T AND NOT mask is zero, mask AND NOT T is not zero
+   * - test (BSYNC, WARPSYNC, BREAK, EXIT)
+     - a top entry with a valid barrier, and R AND NOT W AND NOT A zero, where A is T for an arrival and the mask for
+       an EXIT or a BREAK of the top's barrier
+   * - empty
+     - R AND NOT the mask (EXIT, BREAK of the top's barrier) is zero
+   * - yield
+     - a second entry and a top entry, and (T OR S) AND NOT (R AND NOT W) zero
+   * - WARPSYNC pass, match
+     - mask AND NOT X AND NOT T is zero, the top is (WARPSYNC, operand)
+   * - same threads (BSSY, WARPSYNC first subset)
+     - R equals N
+   * - last live threads (EXIT)
+     - X OR mask is all ones
+   * - enclosing free, test, empty
+     - state known and the enclosing barrier valid and neither the top's nor in the run; with that, E AND NOT W AND
+       NOT (threads removed from E) zero; E AND NOT (threads removed from E) zero
+   * - run ready, enclosing joins (EXIT)
+     - every run barrier valid; E AND NOT M within R AND NOT M, with the conditions for a join
+   * - barrier matches
+     - the operand against the barriers of the top, the next level and the enclosing level, and the run set
+
+The predicates are formed against the head that the result meets in C1. When C1 does not write the result's warp at
+the edge at which the result enters C1, they come from the warp's own flip-flops: each warp has its own zero tests,
+and only their one-bit outcomes pass the warp select. When C1 does write that warp (the result follows another result,
+an internal test or a transfer of the same warp), they are formed in C1 beside the head write, from the new head
+values that C1 is about to write, before these fan out to the head file, and from the result's fields held in C0, and
+they are registered with the result at that edge. A result therefore never waits because the operation ahead of it
+changed its warp. The sequencer's fills land only at edges at which no result of their warp enters C1, and the split
+refill changes only the second entry, which no result reads while it arrives, so neither needs forwarding.
+
+The forwarded predicates are zero tests of 32-bit masks. After the new head values they take one gate level to combine
+a value with the result's mask, a three-level reduction (NOR4, NAND4, NOR2) and one level for the choice into the C1
+register, five levels in all. After the same values the head write takes two levels of fan-out buffers to the half's
+heads (twelve at 24 warps, sixteen at 32), one or two levels of field input select, and the wiring across the head
+file. The forwarding logic sits between the head update and the C1 register, so its own wires are short, and its
+depth matches the head write's. The majority needs no popcount there. C1 forms the new top's thread count by adding and subtracting the six-bit counts of its
+result's mask, the top and the second (four levels, beside the mask path), and the forwarded decision compares it with
+twice the next mask's count, formed in C0 (three levels). A top or second that C1 takes from a reconvergence mask has
+no count until the count unit has formed it.
+
+C1 itself gains one level of choice on the reconvergence fields and the top mask, for the collapse and the enclosing
+level's test. Moving the majority decision into C0 takes the six-bit addition and compare out of C1's path choice,
+about four levels, which pays for it. If placement still shows C1 short of time, the enclosing level's test in the
+collapse cycle is the first logic to leave C1. The enclosing level then becomes the top at the collapse and is tested
+by an internal test in the next cycle, which puts its group at t+7 and takes one C1 cycle for each such collapse.
+
+BMOV in
+~~~~~~~
+
+A transfer from ``spill_in_`` passes C0 like a result. There its word less X, its reconvergence test and its effect on
+the warp's barrier bits, R and the copies are formed and registered. It is applied at the first edge after that at
+which C1 does not apply a result of its warp accepted before it: through the fill port when C1 does not write its warp
+at that edge, and ahead of C1's operation when C1 applies a later result of its warp, which then reads the restored
+head. A result of its warp that is in C0 while the transfer is registered and not yet applied has its predicates
+formed with the transfer's values. A transfer takes C1 for a cycle of its own only when its reconvergence test passes,
+because the reconvergence must then be applied. A transfer waits, like a result, while its warp's top is arriving.
+
+Waits
+~~~~~
+
+A result waits in the C1 register, with ``crh_ready`` low once the skid buffer behind it is full, only in these cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wait
+     - cause
+     - at most
+   * - a BRA whose top count is not known
+     - its warp's top was written without a count (a reconverged path, or a refilled second that was popped) in one of
+       the two cycles before
+     - three cycles
+   * - an operation that reads or replaces the split second (BSYNC, WARPSYNC and EXIT that pop, YIELD, a diverging
+       BRA) while it arrives
+     - a pop of its warp in one of the three cycles before
+     - four cycles
+   * - any result of a warp whose top is arriving
+     - a reconvergence that reached a level with no copy in the head
+     - one cycle after the sequencer writes the top (at t+5 for a header and t+8 for a header with its mask, later by
+       the jobs ahead)
+   * - a BRA, BREAK or EXIT with mask bits outside T
+     - clipping
+     - one cycle
+   * - a BMOV_OUT
+     - fewer than two spill-out credits (Shared units)
+     - the credit loop
+
+The first two need a result that follows a path-ending result of its own warp at once, that is a result of a path
+that has not yet been issued. The third needs the warp's reconverged path to report before the top is written, which
+without contention takes a front end faster than two cycles from issue to result (the testbench draws four to eight).
+So none of them is expected in the workload, and each is bounded as given.
 
 Throughput
 ~~~~~~~~~~
 
 Each port can carry one transfer every cycle, sustained, for any NUM_WARPS from 24 to 32. ``crh_ready`` is low only in
-reset, while C1 holds a result for a warp whose refill is busy, while an internal reconvergence test or a BMOV in takes
-C1, for the second and third C1 cycles of a WARPSYNC, for the waits after a write of the same warp given above, and
-while the spill-out credits or the wait and exit write queue run short.
-Note that a stream of BMOV_OUT is bounded by the spill-out credits, not by the port. Each half issues a group in every cycle
-in which it has an eligible warp and ``igh_ready`` is high. Behind a low ``igh_ready`` the output stage holds up to
-five picked groups (the output register and four queue entries), and the pick stops only when all five are taken.
+reset, for the waits above, and while an internal reconvergence test or a transfer whose test passes takes C1.
+Back-to-back results of one warp, of any kind, do not lower it, and a transfer takes no C1 cycle of its own otherwise.
+Note that a stream of BMOV_OUT is bounded by the spill-out credits, not by the port. Each half issues a group in every
+cycle in which it has an eligible warp and ``igh_ready`` is high. Behind a low ``igh_ready`` the output stage holds up
+to five picked groups (the output register and four queue entries), and the pick stops only when all five are taken.
 
 A paired group returns two results, one for each member, on its half's port. In a closed loop where a fraction p of the
 groups are pairs, the group rate is therefore 2/(1+p) per cycle while the thread rate rises. The testbench measures both
@@ -452,11 +719,11 @@ Floorplan
 ---------
 
 The outline is 1.5:1, long east-west. The halves are mirror images about the vertical centre line. The macros form a
-spine down the middle: per half, an outer column of the four split-stack macros and the wait and exit file, with pins
-facing that half's logic, and an inner column of the two reconvergence macros and the barrier file, with pins facing a
-centre channel that holds their command flip-flops. Each half's logic runs from its ``cr`` pins on the north edge
-through the head file beside the spine to pick, compaction and the ``ig`` output flip-flops on the south edge, so the
-compaction outputs cross no macro.
+spine down the middle: per half, an outer column of the four split-stack macros, with pins facing that half's logic,
+and an inner column of the two reconvergence macros and the barrier file, with pins facing a centre channel that holds
+their command flip-flops. Each half's logic runs from its ``cr`` pins on the north edge through the head file beside
+the spine to pick, compaction and the ``ig`` output flip-flops on the south edge, so the compaction outputs cross no
+macro. The place of the frozen design's wait and exit file in the outer column is left to standard cells.
 
 The keep-out is 12 x 12 um, centred 40 um from the west die edge on the horizontal midline, in half 0's logic. It has a
 hard placement blockage and routing blockages on M1 to M4, power rails included. The spill and ring logic sits at the
@@ -502,14 +769,20 @@ Sizes and margins
      - 4000 ps
      - 40% of ``ring_clk``
    * - head flip-flops
-     - 244 per warp, 7,808 at 32 warps
+     - 399 per warp, 9,576 at 24 warps, 12,768 at 32
      - field table above
+   * - flip-flops in all, estimate
+     - about 17,600 at 24 warps
+     - 14,629 in the routed frozen design, plus 3,720 in the heads (155 a warp), less the 120 of the old half counts,
+       less about 1,060 of the wait and exit write queue, the refill job queue and the WARPSYNC and wait-row stages,
+       plus about 420 of sequencer fill registers and C0 forwarding and transfer registers
    * - macro area
-     - 5,061 um2
-     - 8 x 361 + 4 x 375 + 2 x 234 + 2 x 102
+     - 4,856 um2
+     - 8 x 361 + 4 x 375 + 2 x 234
    * - hold buffers at macro inputs
-     - 2,300 to 5,800 cells
-     - 1,156 inputs, two to five buffers each (about 58 ps of hold at FF)
+     - 1,900 to 4,700 cells
+     - 948 inputs (the frozen design's 1,156 less the 208 of the two wait and exit files), two to five buffers each
+       (about 58 ps of hold at FF)
    * - core at 50% utilization
      - 229.77 x 153.36 um (35,237 um2)
      - frozen netlist: 12,531.3 um2 of standard cells with scan plus 5,061.9 um2 of macros, divided by 0.5, at 1.5:1,
@@ -517,6 +790,19 @@ Sizes and margins
    * - die
      - 231.93 x 155.52 um (36,070 um2)
      - the core with a margin of 1.08 um (four rows) on each side
+   * - standard cells after routing, estimate
+     - about 18,000 um2 at 24 warps, about 21,600 um2 at 32
+     - 14,643 um2 routed (run route-3), plus 3,600 head flip-flops at 0.57 um2 (scan flip-flop, output inverter and
+       input select, from a synthesis of the head file) and 30 um2 a warp of read select and zero tests, plus 10% for
+       repair and hold buffers, plus about 1,000 um2 of new shared logic, less about 650 um2 of removed logic; at 32
+       warps the routed figure scaled by the synthesized ratio of 32 to 24 warps (1.174)
+   * - logic cells after routing, estimate
+     - about 114,000 at 24 warps
+     - 92,230 routed, plus about 10,800 cells of head flip-flops and their selects and about 11,000 of read selects and
+       zero tests
+   * - utilization after routing, estimate
+     - about 60% at 24 warps, about 72% at 32
+     - the cell estimate and taps over 30,381 um2 (core less macros)
    * - ``clk`` insertion delay at SS
      - 450 ps at most
      - an ``ig*`` output has 640 ps after the edge, less about 190 ps for clock to output and the output buffer
@@ -534,6 +820,11 @@ Sizes and margins
      - 35% of the cells at most
      - requirement
 
+The 70% limit allows 21,267 um2 of cells and taps in this outline, about 3,200 um2 more than the 24-warp estimate. The
+outline therefore holds the 24-warp build, and a 32-warp build would need a larger one. The estimates rest on the
+routed frozen design and a synthesis of its head file, not on a synthesis of the new RTL, and are checked by its first
+synthesis and placement.
+
 RTL freeze
 ----------
 
@@ -545,3 +836,44 @@ finding or a failing test, and is listed here with that reason.
 The floorplan takes the outline from the frozen figure of 12,531.3 um2, not from the netlist at hand, so that later
 changes to synthesis leave the outline as it is. Leaving out AO221 and AO32 (see Floorplan) raised the synthesized
 standard-cell area to 12,837.8 um2 (+2.4%) with the RTL unchanged.
+
+The freeze is lifted for the changes below, and for no others. Each answers a figure of the frozen RTL that misses its
+goal on the bench (sign-off run 3, and the exits run): ``results_per_cycle`` 1.8855 and ``groups_per_cycle`` 1.9961
+against 2.0, ``result_to_issue_max`` 19 cycles and ``exit_cascade_latency`` 14 cycles against 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cause in the frozen RTL
+     - figure
+   * - predicates of a result that follows a write of its own warp formed beside C1's head write, and thread counts
+       kept with the split entries
+     - the predicates came from the warp's flip-flops a cycle ahead, so a BSYNC, WARPSYNC, BREAK, YIELD or EXIT waited
+       one cycle after any write or refill of its warp, and a BRA up to two after its top changed
+     - 1.8855, 1.9961
+   * - X in the head, and WARPSYNC in one C1 cycle
+     - WARPSYNC held C1 for three cycles while the exit row was read, and its group left at t+8
+     - 1.8855, 1.9961
+   * - W in the head in place of the pending mask, BMOV in applied to R at once without a C1 cycle of its own, and a
+       WARPSYNC first subset that leaves out threads waiting elsewhere
+     - a BMOV in onto the top's barrier reloaded the masks through the refill sequencer, and the results behind it
+       waited for the refill
+     - 1.8855, 19
+   * - same-thread run and enclosing level kept in the head, the sequencer reading only in the background, and R zero
+       for a level that becomes the top with an invalid barrier
+     - a reconvergence that emptied a level waited for one refill per level, and refills of several warps queued on
+       the half's one sequencer
+     - 19, 14
+   * - an EXIT that leaves no live thread retires the warp at once
+     - such a warp popped its levels one refill at a time, and by the frozen specification it waits for ever at a
+       level whose barrier is spilled, since no thread is left to restore it
+     - 14
+   * - the wait and exit file (two fakeregfile_32x46) no longer used
+     - with W and X in the head the file holds nothing that is read
+     - none; this departs from the requirement's list of memories (16 macros, wait and exit masks in 2 x 32x46
+       two-port) and is listed as such
+
+The outline does not change. The estimate under Sizes and margins gives about 60% utilization after routing at 24
+warps, within the 70% limit.
+

@@ -18,7 +18,7 @@ The unit holds ``NUM_WARPS`` warps (even, 24 to 32). It is built with 24, the va
 cell count lies nearest the planned size. They are split into two
 halves. Half h owns the local warps 0 to NUM_WARPS/2-1, whose global number is {h, local}. Half h receives control
 results on port ``crh_`` and issues groups on port ``igh_``. The halves share only the register ring and the barrier
-spill port, and each half has its own seven macros, so the halves never contend.
+spill port, and each half has seven macros of its own, so the halves never contend.
 
 Each warp has at most one running path. A path is issued as a group, the streaming multiprocessor executes it, and it
 reports the control operation that ends it as a control result. Operations that leave the path running (BSSY, BREAK
@@ -220,7 +220,7 @@ Reconvergence test
      or the test of a level that has just become the top, it goes below the current top when there is one, because
      that path is running, and becomes the top otherwise.
 
-  Step 4 can pop several levels for one operation. C1 pops them in the operation's own cycle from the copies in the
+  Step 4 can pop several levels for one operation. C1 pops them in the operation's cycle from the copies in the
   head where it has them (Reconvergence levels in the head). An operation writes at most one split entry and one
   reconvergence entry to memory, and C1 reads none.
 
@@ -351,10 +351,10 @@ reconvergence entry (T for BSSY, L AND NOT W for a WARPSYNC first subset).
    * - event
      - run and enclosing level
    * - push (BSSY, WARPSYNC first subset)
-     - If R equals N and the new barrier is neither the old top's nor in the run, the old top joins the run as its
-       first level and becomes the next level. Otherwise the old top becomes the enclosing level, known with E = R, or
-       waiting when the new barrier equals its own, and the run is emptied. A warp that had no reconvergence entry gets
-       an empty run and state none.
+     - If R equals N and the new barrier is neither the old top's nor in the run, the old top joins the run as its first
+       level and becomes the next level. Otherwise the old top becomes the enclosing level, known with E = R, or waiting
+       when its barrier is invalid or the new barrier equals it, and the run is emptied. A warp that had no
+       reconvergence entry gets an empty run and state none.
    * - EXIT
      - M is cleared in E. If E then lies within R, the state is known, and the enclosing barrier is valid and is
        neither the top's nor in the run, the enclosing level joins the run as its last level (as the next level when
@@ -373,24 +373,25 @@ reconvergence entry (T for BSSY, L AND NOT W for a WARPSYNC first subset).
      - No change. An arrival changes only W.
    * - reconvergence, path with threads
      - Run not empty: the next level becomes the top with R unchanged (zero if its barrier is invalid) and its header
-       from the head, and leaves the run. If the run keeps levels, the sequencer reads the new next header (next level arriving). If the next header
-       was itself still arriving, the top is arriving instead. Run empty, state known or waiting: the enclosing level
-       becomes the top with R = E (zero when waiting, or when its barrier is then invalid), and the state becomes
-       unknown. Run empty, state unknown: the
-       level below becomes the top and is read by the sequencer (top arriving). State none: the stack becomes empty.
+       from the head, and leaves the run. If the run keeps levels, the sequencer reads the new next header (next level
+       arriving). If the next header was itself still arriving, the top is arriving instead. Run empty, state known or
+       waiting: the enclosing level becomes the top with R = E (zero when waiting, or when its barrier is then invalid),
+       and the state becomes unknown. Run empty, state unknown: the level below becomes the top and is read by the
+       sequencer (top arriving). State none: the stack becomes empty.
    * - reconvergence, path without threads (collapse)
      - If every run barrier is valid, the top and the whole run pop, and their barriers become invalid. The enclosing
-       level, when known or waiting, then becomes the top with R = E less the threads that the operation removes from
-       E (zero when waiting, or when its barrier is then invalid), and its test runs in the same cycle. If it fails, the level stays the top and the state becomes unknown. If
-       it succeeds with threads, the path is pushed and the level below becomes the top, read by the sequencer (top
-       arriving). If it succeeds without threads, the level pops too, and the level below is read and then tested by
-       an internal test. With state unknown, the level below the run becomes the top, read and then tested the same
-       way. Where no level is left below, the stack becomes empty. If a run barrier is invalid, only the top pops, the
-       next level becomes the top with R zero, and its test runs as an internal test.
+       level, when known or waiting, then becomes the top with R = E less the threads that the operation removes from E
+       (zero when waiting, or when its barrier is then invalid), and its test runs in the same cycle. If it fails, the
+       level stays the top and the state becomes unknown. If it succeeds with threads, the path is pushed and the level
+       below becomes the top, read by the sequencer (top arriving). If it succeeds without threads, the level pops too,
+       and the level below is read and then tested by an internal test. With state unknown, the level below the run
+       becomes the top, read and then tested the same way. Where no level is left below, the stack becomes empty. If a
+       run barrier is invalid, only the top pops, the next level becomes the top with R zero, and its test runs as an
+       internal test.
    * - LAUNCH, retirement
      - Run empty, state none, nothing arriving.
 
-The new top's own test runs in C1 only in the collapse above. Any other level that becomes the top with an empty
+The test of a new top runs in C1 only in the collapse above. Any other level that becomes the top with an empty
 pending mask (after a top refill or a collapse stopped by an invalid barrier, or in a program whose reconverged path
 lies outside its enclosing region) is tested by an internal test.
 
@@ -411,7 +412,8 @@ per warp, and a newer job of a warp replaces the older one.
      - the top's header and R = word AND NOT X (zero if the barrier is invalid), then continues as a scan
    * - next header
      - the header of entry D-1
-     - the next level's header
+     - the next level's header, or the top's when the top is arriving instead (R then becomes zero if that barrier is
+       invalid)
    * - scan
      - from entry D-1-n down: each level's header, then its barrier word
      - the levels in turn, as run levels or as the enclosing level, or state none at the bottom
@@ -428,7 +430,7 @@ its warp's reconvergence stack bank, and two cycles later the barrier file, in c
 is in the head three cycles after the C1 operation that asked for it (edge t+5 for a result accepted at edge t), and a
 header with its mask six cycles after (t+8). Each further level of a scan adds a cycle. A read waits one cycle for each
 read of a job ahead of it and for each cycle in which C2 uses its macro, so a top refill waits only for the reads of
-other top refills and for C2.
+other top refills (at most 11 at 24 warps and 15 at 32) and for C2.
 
 A job writes the head through the fill port at an edge at which C1 does not write its warp and no result of its warp
 enters C1, so no result ever meets a fill that its predicates did not see. The values are formed at that write from
@@ -437,8 +439,8 @@ its first read when, after it has read, an operation of its warp pushes or pops 
 barrier word that the job has read, or changes R by a BREAK or BMOV in on the top's barrier. It then does what the
 head's new state asks for. A LAUNCH of the warp and a core reset end it.
 
-Refilling the split second entry is a single read of the split stack, made by C2 and written through a fill port of
-its own three cycles after C1 (t+5). A per-half count unit forms the thread count of a split entry written without
+Refilling the split second entry is a single read of the split stack, made by C2 and written through a second fill
+port three cycles after C1 (t+5). A per-half count unit forms the thread count of a split entry written without
 one (a refilled second, or a reconverged path that C1 puts on top or below it) from the head in the two cycles after
 the write. Its write gives way to a C1 write of the same warp's split entries, after which it starts again if the count
 is still not known.
@@ -485,7 +487,7 @@ reached by a collapse, so it meets the same six cycles.
 Every thread of a region exiting
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The last EXIT of a region pops the emptied levels in its own C1 cycle. In the cases below the regions are opened in
+The last EXIT of a region pops the emptied levels in its C1 cycle. In the cases below the regions are opened in
 the order given, and the last EXIT is accepted at edge t.
 
 .. list-table::
@@ -521,7 +523,7 @@ the order given, and the last EXIT is accepted at edge t.
 
 The last case misses the required eight cycles. Its reconverged path can be formed only from the level below the
 enclosing copy, whose mask needs a stack read and a barrier read (five cycles after C2) and then a C1 cycle. It occurs
-when the enclosing level's own threads exit after its copy was made without the copy joining the run (its barrier is
+when the enclosing level's other threads exit after its copy was made without the copy joining the run (its barrier is
 then invalid or shared with the top or the run), or when the top empties within about six cycles of the operation that
 left the state unknown (a promotion or a join), which needs a path to run and end in that time. The exits run keeps
 measuring it as ``exit_cascade_latency``.
@@ -546,7 +548,7 @@ C1 uses decisions on the warp's head that are formed for the result in C0 and re
    * - empty
      - R AND NOT the mask (EXIT, BREAK of the top's barrier) is zero
    * - yield
-     - a second entry and a top entry, and (T OR S) AND NOT (R AND NOT W) zero
+     - a second split entry and a reconvergence entry, and (T OR S) AND NOT (R AND NOT W) zero
    * - WARPSYNC pass, match
      - mask AND NOT X AND NOT T is zero, the top is (WARPSYNC, operand)
    * - same threads (BSSY, WARPSYNC first subset)
@@ -561,41 +563,43 @@ C1 uses decisions on the warp's head that are formed for the result in C0 and re
    * - barrier matches
      - the operand against the barriers of the top, the next level and the enclosing level, and the run set
 
-The predicates are formed against the head that the result meets in C1. When C1 does not write the result's warp at
-the edge at which the result enters C1, they come from the warp's own flip-flops: each warp has its own zero tests,
+The predicates are formed against the head that the result meets in C1. When C1 does not write the result's warp at the
+edge at which the result enters C1, they come from the warp's flip-flops: each warp has its zero tests beside its head,
 and only their one-bit outcomes pass the warp select. When C1 does write that warp (the result follows another result,
-an internal test or a transfer of the same warp), they are formed in C1 beside the head write, from the new head
-values that C1 is about to write, before these fan out to the head file, and from the result's fields held in C0, and
-they are registered with the result at that edge. A result therefore never waits because the operation ahead of it
-changed its warp. The sequencer's fills land only at edges at which no result of their warp enters C1, and the split
-refill changes only the second entry, which no result reads while it arrives, so neither needs forwarding.
+an internal test or a transfer of the same warp), they are formed in C1 beside the head write, from the new head values
+that C1 is about to write, before these fan out to the head file, and from the result's fields held in C0, and they are
+registered with the result at that edge. Apart from the waits listed below, a result therefore does not wait because the
+operation ahead of it changed its warp. The sequencer's fills land only at edges at which no result of their warp enters
+C1, and the split refill changes only the second entry, which no result reads while it arrives, so neither needs
+forwarding.
 
-The forwarded predicates are zero tests of 32-bit masks. After the new head values they take one gate level to combine
-a value with the result's mask, a three-level reduction (NOR4, NAND4, NOR2) and one level for the choice into the C1
+The forwarded predicates are zero tests of 32-bit masks. After the new head values they take one gate level to combine a
+value with the result's mask, a three-level reduction (NOR4, NAND4, NOR2) and one level for the choice into the C1
 register, five levels in all. After the same values the head write takes two levels of fan-out buffers to the half's
-heads (twelve at 24 warps, sixteen at 32), one or two levels of field input select, and the wiring across the head
-file. The forwarding logic sits between the head update and the C1 register, so its own wires are short, and its
-depth matches the head write's. The majority needs no popcount there. C1 forms the new top's thread count by adding and subtracting the six-bit counts of its
-result's mask, the top and the second (four levels, beside the mask path), and the forwarded decision compares it with
-twice the next mask's count, formed in C0 (three levels). A top or second that C1 takes from a reconvergence mask has
-no count until the count unit has formed it.
+heads (twelve at 24 warps, sixteen at 32), one or two levels of field input select, and the wiring across the head file.
+The forwarding logic sits between the head update and the C1 register, so its wires are short, and its depth matches the
+head write's. The majority needs no popcount there. C1 forms the new top's thread count by adding and subtracting the
+six-bit counts of its result's mask, the top and the second (four levels, beside the mask path), and the forwarded
+decision compares it with twice the next mask's count, formed in C0 (three levels). A top or second that C1 takes from a
+reconvergence mask has no count until the count unit has formed it.
 
 C1 itself gains one level of choice on the reconvergence fields and the top mask, for the collapse and the enclosing
-level's test. Moving the majority decision into C0 takes the six-bit addition and compare out of C1's path choice,
-about four levels, which pays for it. If placement still shows C1 short of time, the enclosing level's test in the
-collapse cycle is the first logic to leave C1. The enclosing level then becomes the top at the collapse and is tested
-by an internal test in the next cycle, which puts its group at t+7 and takes one C1 cycle for each such collapse.
+level's test. Moving the majority decision into C0 takes the six-bit addition and compare out of C1's path choice, about
+four levels, which is expected to pay for it. If placement still shows C1 short of time, the enclosing level's test in
+the collapse cycle is the first logic to leave C1. The enclosing level then becomes the top at the collapse and is
+tested by an internal test in the next cycle, which puts its group at t+7 and takes one C1 cycle for each such collapse.
 
 BMOV in
 ~~~~~~~
 
 A transfer from ``spill_in_`` passes C0 like a result. There its word less X, its reconvergence test and its effect on
-the warp's barrier bits, R and the copies are formed and registered. It is applied at the first edge after that at
-which C1 does not apply a result of its warp accepted before it: through the fill port when C1 does not write its warp
-at that edge, and ahead of C1's operation when C1 applies a later result of its warp, which then reads the restored
-head. A result of its warp that is in C0 while the transfer is registered and not yet applied has its predicates
-formed with the transfer's values. A transfer takes C1 for a cycle of its own only when its reconvergence test passes,
-because the reconvergence must then be applied. A transfer waits, like a result, while its warp's top is arriving.
+the warp's barrier bits, R and the copies are formed and registered. It is applied at the first edge after that at which
+C1 does not apply a result of its warp accepted before it: through the fill port when C1 does not write its warp at that
+edge, and ahead of C1's operation when C1 applies a later result of its warp, which then reads the restored head. The
+transfer has the fill port before the sequencer. A result of its warp that is in C0 while the transfer is registered and
+not yet applied has its predicates formed with the transfer's values. A transfer takes a C1 cycle only when its
+reconvergence test passes, because the reconvergence must then be applied. A transfer waits, like a result, while its
+warp's top is arriving.
 
 Waits
 ~~~~~
@@ -627,7 +631,7 @@ A result waits in the C1 register, with ``crh_ready`` low once the skid buffer b
      - fewer than two spill-out credits (Shared units)
      - the credit loop
 
-The first two need a result that follows a path-ending result of its own warp at once, that is a result of a path
+The first two need a result that follows a path-ending result of the same warp at once, that is a result of a path
 that has not yet been issued. The third needs the warp's reconverged path to report before the top is written, which
 without contention takes a front end faster than two cycles from issue to result (the testbench draws four to eight).
 So none of them is expected in the workload, and each is bounded as given.
@@ -637,10 +641,11 @@ Throughput
 
 Each port can carry one transfer every cycle, sustained, for any NUM_WARPS from 24 to 32. ``crh_ready`` is low only in
 reset, for the waits above, and while an internal reconvergence test or a transfer whose test passes takes C1.
-Back-to-back results of one warp, of any kind, do not lower it, and a transfer takes no C1 cycle of its own otherwise.
-Note that a stream of BMOV_OUT is bounded by the spill-out credits, not by the port. Each half issues a group in every
-cycle in which it has an eligible warp and ``igh_ready`` is high. Behind a low ``igh_ready`` the output stage holds up
-to five picked groups (the output register and four queue entries), and the pick stops only when all five are taken.
+Back-to-back results of one warp do not lower it, apart from the first two waits, which follow only a path-ending
+result, and a transfer takes no C1 cycle otherwise. Note that a stream of BMOV_OUT is bounded by the spill-out credits,
+not by the port. Each half issues a group in every cycle in which it has an eligible warp and ``igh_ready`` is high.
+Behind a low ``igh_ready`` the output stage holds up to five picked groups (the output register and four queue entries),
+and the pick stops only when all five are taken.
 
 A paired group returns two results, one for each member, on its half's port. In a closed loop where a fraction p of the
 groups are pairs, the group rate is therefore 2/(1+p) per cycle while the thread rate rises. The testbench measures both
@@ -847,7 +852,7 @@ against 2.0, ``result_to_issue_max`` 19 cycles and ``exit_cascade_latency`` 14 c
    * - change
      - cause in the frozen RTL
      - figure
-   * - predicates of a result that follows a write of its own warp formed beside C1's head write, and thread counts
+   * - predicates of a result that follows a write of the same warp formed beside C1's head write, and thread counts
        kept with the split entries
      - the predicates came from the warp's flip-flops a cycle ahead, so a BSYNC, WARPSYNC, BREAK, YIELD or EXIT waited
        one cycle after any write or refill of its warp, and a BRA up to two after its top changed
@@ -855,7 +860,7 @@ against 2.0, ``result_to_issue_max`` 19 cycles and ``exit_cascade_latency`` 14 c
    * - X in the head, and WARPSYNC in one C1 cycle
      - WARPSYNC held C1 for three cycles while the exit row was read, and its group left at t+8
      - 1.8855, 1.9961
-   * - W in the head in place of the pending mask, BMOV in applied to R at once without a C1 cycle of its own, and a
+   * - W in the head in place of the pending mask, BMOV in applied to R at once without a C1 cycle, and a
        WARPSYNC first subset that leaves out threads waiting elsewhere
      - a BMOV in onto the top's barrier reloaded the masks through the refill sequencer, and the results behind it
        waited for the refill

@@ -24,7 +24,7 @@ First review
        issue, so the group leaves at t+8 or t+9 and I0 can issue a stale mask.
      - serious
      - The head keeps the reconvergence mask beside the pending mask, and C1 forms the reconverged path from flops.
-     - run workload (``result_to_issue_max``, open at 19) and the if/else warps of run branches, which check the mask of every
+     - run workload (``result_to_issue_max``, 6) and the if/else warps of run branches, which check the mask of every
        reconverged group
    * - DR2
      - Two reconvergences in one half at t and t+1 need barrier, exit and wait reads on one read port each.
@@ -49,7 +49,7 @@ First review
      - BSSY followed at once by BRA stalls the port while the new top's masks load.
      - serious
      - BSSY sets both head masks to the top mask with no memory read.
-     - run workload (``results_per_cycle``, open at 1.8855) with BSSY and BRA back to back
+     - run workload (``results_per_cycle``, 2.0000) with BSSY and BRA back to back
    * - DR6
      - Head flops behind an idle warp's clock gate miss the reset, and keep an old path.
      - serious
@@ -116,8 +116,9 @@ Second review
      - After an EXIT of every thread in a nested region, the outer level's masks must be read before it can
        reconverge, so the next group leaves about eleven cycles after the result.
      - serious
-     - Not fixed. The specification states the case, and it is listed as open.
-     - run exits, which prints ``exit_cascade_latency`` (14 cycles, open)
+     - The head keeps three copies of the levels below the top, and C1 pops up to four levels in one cycle (T5).
+     - run exits, which prints ``exit_cascade_latency`` (6 cycles), and run worst_latency (6 cycles at one, two and
+       three levels)
    * - R5
      - A core reset shorter than a ``ring_clk`` period is missed by the ring side, which keeps a stale acknowledge.
      - serious
@@ -130,8 +131,7 @@ Second review
      - serious
      - The refill writes the head through its own port, and asks for a C1 slot only when the loaded pending mask is
        already empty. Nested regions are part of the workload.
-     - run workload with nested regions (``results_per_cycle``, open at 1.8855 for the other causes in the
-       specification)
+     - run workload with nested regions (``results_per_cycle``, 2.0000)
 
 Third review
 ------------
@@ -150,11 +150,13 @@ Third review
        warp of the same half, or ahead of a BSSY or BREAK of its own warp. Both barrier writes reach the half's
        barrier file two cycles later, and the file has one write port, so one of them is lost.
      - serious
-     - A transfer is applied only at an edge at which C1 writes no barrier word in its half, and ``spill_in_ready``
-       stays low while it waits. A later result of its warp that writes a barrier word waits one cycle behind it.
-     - run spill, with a new directed case in which ``spill_in_`` offers a transfer every cycle while the other
-       warps of the half send BSSY and BREAK back to back, and one in which a BSSY of the transfer's own warp
-       follows it at once
+     - The transfer's word goes to a write register of its own beside the barrier file, which takes the write port
+       in a cycle without a C2 write. While it holds a word, no other transfer is applied, an operation of its warp
+       that writes or reads a barrier word waits in C1, and the sequencer reads no level of that warp. After three
+       cycles of waiting, C1 holds back barrier writes for one cycle, so the word waits four cycles at most.
+     - run spill (transfers between BSSY and BREAK of other warps); open for the testbench: a case of run spill in
+       which ``spill_in_`` offers a transfer every cycle while the other warps of the half send BSSY and BREAK back
+       to back, and one in which a BSSY or BMOV_OUT of the transfer's own warp follows it at once
    * - T2
      - A BSYNC of a warp whose top is arriving waits in the C1 register. Its predicates were formed when it entered
        C1, before the top's header and R were loaded. The top refill lands while it waits, since the fill rule only
@@ -164,11 +166,12 @@ Third review
        unclipped mask. The Waits table and the statement that no result meets a fill that its predicates did not see
        disagree.
      - serious
-     - A result held in the C1 register forms its predicates again in every cycle in which it waits, beside C1,
-       from its warp's head and its own fields. It leaves only with predicates that saw every write to its warp, and
-       the bounds in the Waits table count that cycle.
-     - run same_warp, with a new directed case for each wait of the Waits table (a front end of one and two cycles,
-       and a BSYNC behind a top refill delayed by the other warps' refills)
+     - C1 forms every decision from the head that it reads in its own cycle, and C0 forms only the mask's thread
+       counts, so a result that waits reads the head again in each cycle and sees every fill. A clipped result is
+       applied in the next cycle with its counts formed again from the clipped mask.
+     - run same_warp (``crh_ready`` never low with a result offered); open for the testbench: a case of run
+       same_warp for each wait of the Waits table, with a front end of one and two cycles, and a BSYNC behind a top
+       fill delayed by other warps' fills
    * - T3
      - A BSSY of warp w waits in the C1 register because w's top is arriving, and a BMOV in of w is accepted in the
        next cycle. The transfer's word less X, its test and its effect on R and the copies are formed in C0 from the
@@ -177,11 +180,13 @@ Third review
        transfer register on R, the barrier bits and the copies at the start of C1, which the depth count under
        Predicates leaves out.
      - serious
-     - A transfer forms its values beside C1's head write at the edge at which the last earlier result of its warp
-       is applied, and again after any fill of its warp. It is applied at the next edge through the fill port, and a
-       later result of its warp that would enter C1 at that edge waits one cycle, so C1 reads no transfer register.
-     - run spill, with a new directed case of a BSSY and a BMOV in of the old top's barrier in consecutive cycles,
-       with the warp's top arriving and without
+     - A transfer forms its values from the head in the cycle before it is written through the side port, and is
+       written only at an edge at which C1 does not write its warp, after every earlier result of its warp and never
+       while its top is arriving. A later result of its warp waits in C1 until it is written and then reads the
+       restored head, so C1 reads no transfer register.
+     - run spill and run worst_latency (BMOV in then BSYNC, 6 cycles); open for the testbench: a case of run spill
+       with a BSSY and a BMOV in of the old top's barrier in consecutive cycles, with the warp's top arriving and
+       without
    * - T4
      - A reconvergence with threads leaves a run of two levels, and the next header waits behind the half's top
        refills. The reconverged path's first EXIT (at t+12 with a four-cycle front end) lets the enclosing level join
@@ -189,11 +194,12 @@ Third review
        older, and a scan starts at entry D-1-n, below the next level. The next header is never read, and the next
        reconvergence leaves the top arriving with no job to fill it, so the half's C1 waits for ever.
      - serious
-     - A job is derived from the head's state when it starts and whenever it starts again. A scan whose warp's next
-       header is arriving starts at entry D-1 and writes it as the next header first. A job starts again after any
-       push, pop or barrier write of its warp from the edge at which its first read is issued.
-     - run exits, with a new directed case in which the other warps of the half keep the sequencer busy with top
-       refills while one warp reconverges and then exits part of its threads
+     - The sequencer keeps no queue of jobs. In each cycle it derives a job from the heads (an arriving top, then the
+       shallowest copy that is not known), so no need can be lost. A job whose warp pushes, pops, writes a barrier
+       word or takes a transfer after it started is dropped at its fill and derived again from the head.
+     - runs spill and warpsync, which load levels from memory (24 and 29 stack reads in the model's counts); open
+       for the testbench: a case of run exits in which warps with nests deeper than four levels keep the sequencer
+       busy while one warp reconverges twice within a fill's time and then exits part of its threads
    * - T5
      - The last case of the exits table gives the group at t+13 without contention. With contention its top refill
        waits for up to 11 other top refills at 24 warps and 15 at 32, which gives about t+24 and t+28 before C2's
@@ -202,35 +208,62 @@ Third review
        reconverged path can run and exit. This misses the requirement's eight cycles, and the statement under
        Pipeline and latency that every operation that ends a path meets six cycles disagrees with the table.
      - serious
-     - The specification states the bound with contention for both values of NUM_WARPS, and the miss is listed as a
-       departure from the requirement for the architects' decision. A copy of the level below the enclosing one
-       (66 flip-flops a warp, 1,584 at 24 warps) would make the case need two promotions within one scan time, but
-       would not remove it.
-     - run exits (``exit_cascade_latency`` under a burst of reconvergences in the same half) and run worst_latency
+     - The head keeps three level copies, so C1 pops up to four levels in one cycle, and every case of the exits
+       table up to three emptied levels inside a level with threads gives its group at t+6. Copy fills go shallowest
+       first across warps, and a warp whose top is arriving has its fill and its rows first. A collapse past the
+       copies, or onto a copy not filled yet, still gives t+14 without contention and t+36 at 24 warps (t+44 at 32);
+       the specification derives the bound and the case stays in the pending list.
+     - run exits (``exit_cascade_latency``, 6) and run worst_latency (6 at one, two and three levels); open for the
+       testbench: a case of run worst_latency with five nested levels of which the four innermost empty at once
    * - T6
      - The specification drops the two wait and exit files (fakeregfile_32x46), so the unit has 14 macros. The
        requirement lists 16 macros with the wait and exit masks in 2 x 32x46 two-port, and the binding architecture
        lists the same memories, the file in each half's outer macro column and 5,061 um2 of macros. The departure is
        listed in the specification but not resolved.
      - serious
-     - The architecture and its memory list, floorplan and macro area are revised to 14 macros before the RTL
-       changes, or the change keeps the files. The files cannot be kept without a function, since every cell must
-       serve one.
-     - the floorplan check in CI (macro count, columns and orientation against the architecture)
+     - The 16 macros stand. The wait and exit file of each half is the store of record of W and X: C1 marks each row
+       it changes, a writer puts the head's copy back into the file one row a cycle, and the sequencer reads the exit
+       row for every level it loads and the wait row for a top, forming the loaded masks and the top's test from
+       them. The head keeps copies of W and X for C1.
+     - the floorplan check in CI (macro count, columns and orientation against the architecture); the model's access
+       counts, in which runs spill and warpsync read the file (24 and 29 reads)
    * - T7
      - The run is defined by barrier masks less X equal to R, but an EXIT joins the enclosing level when E lies
        within R. After a WARPSYNC first subset whose mask N covers more than the old top's R, E is the old R and lies
        within the new R from the first EXIT on. The level then joins the run, and a later reconvergence with threads
        gives it the WARPSYNC's R instead of E, against the run's definition.
      - minor
-     - The join requires E AND NOT M to equal R AND NOT M, which is two zero tests.
-     - run warpsync, with a new directed case of a full-mask WARPSYNC inside a BSSY region over half the warp, an
-       EXIT in the other half, and then both subsets
+     - No longer applies: the run of levels with R's mask is gone, and each level copy keeps its own mask, so no
+       level takes another's mask.
+     - run warpsync; open for the testbench: a case of run warpsync with a full-mask WARPSYNC inside a BSSY region
+       over half the warp, an EXIT in the other half, and then both subsets
    * - T8
      - The specification gives the edge at which the ports open after ``rst_n`` rises, but not the edge at which they
        close after it falls. With a registered ready and the reset synchronizer's delay, a result or a transfer can be
        accepted after ``rst_n`` falls and is then lost.
      - minor
-     - State the last edge after ``rst_n`` falls at which a transfer can be accepted, and that such a transfer is
-       discarded by the reset.
-     - run core_reset, with a result and a transfer offered in every cycle across the fall of ``rst_n``
+     - The interface specification (Timing and order, Reset) states that a result or transfer can be accepted at
+       the first three edges after ``rst_n`` falls and is discarded by the reset, which clears every head at the
+       third edge.
+     - run core_reset (resets in mid-traffic); open for the testbench: a case of run core_reset with a result and a
+       transfer offered in every cycle across the fall of ``rst_n``
+
+Cases still to be written
+-------------------------
+
+The third review's fixes are covered by the runs named above, but these directed cases, which the table names as
+open, are not yet in the testbench:
+
+* run spill: a transfer offered every cycle while the other warps of the half send BSSY and BREAK back to back, and a
+  BSSY or BMOV_OUT of the transfer's own warp right behind it (T1);
+* run spill: a BSSY and a BMOV in of the old top's barrier in consecutive cycles, with the warp's top arriving and
+  without (T3);
+* run same_warp: one case for each wait of the specification's Waits table, with a front end of one and two cycles,
+  and a BSYNC behind a top fill delayed by other warps' fills (T2);
+* run exits: warps with nests deeper than four levels keeping the sequencer busy while one warp reconverges twice
+  within a fill's time and then exits part of its threads (T4);
+* run worst_latency: five nested levels of which the four innermost empty at once, whose figure is expected at 14
+  cycles without contention (T5);
+* run warpsync: a full-mask WARPSYNC inside a BSSY region over half the warp, an EXIT in the other half, and then both
+  subsets (T7);
+* run core_reset: a result and a transfer offered in every cycle across the fall of ``rst_n`` (T8).

@@ -292,18 +292,20 @@ The two members of a pair
   ``spill_in_`` has a single-entry buffer, and ``spill_in_ready`` is low while it is full, so the port carries at most
   one transfer every three cycles.
   The streaming multiprocessor must complete a warp's ``spill_in_`` transfer before it offers that warp's next control
-  result. A transfer is applied before any result accepted at the same edge or later. If a result for the warp is
-  accepted before the transfer, the result is applied first. A transfer does not hold up ``crh_`` unless it completes
-  a reconvergence, which takes a C1 cycle.
+  result. A transfer is applied before any result accepted at the same edge or later, and such a result sees the
+  restored barrier. If a result for the warp is accepted before the transfer, the result is applied first. A transfer
+  does not hold up ``crh_`` unless it completes a reconvergence or is dropped, either of which takes a C1 cycle.
 
 Background reads against a new result
   A result for a warp whose reconvergence top is still being read from memory is held, with ``crh_ready`` low once the
-  skid buffer is full, until the head has been written. Reads of deeper levels hold no result. An internal
-  reconvergence test is applied before any result that is still in C0.
+  skid buffer is full, until the head has been written. Reads of the levels below the top hold no result. An internal
+  reconvergence test is applied before any later result or transfer of its warp.
 
 Reads and writes of one barrier word
   A BMOV_OUT reads the barrier word before a later operation of the same warp writes it, so a BMOV_OUT followed at once
-  by a BSSY on the same barrier spills the old word.
+  by a BSSY on the same barrier spills the old word. A word written by a transfer is in the barrier file before any
+  later operation of its warp reads or writes a barrier word, so a BMOV in followed at once by a BMOV_OUT of the same
+  barrier spills the transferred word.
 
 Spill-out queue
   The queue holds four entries and keeps the order of BMOV_OUT within a half. Entries of both halves made in the same
@@ -316,9 +318,10 @@ Groups of one warp
 Reset
   While a domain is in reset, its ports accept nothing and drive no valid. The reset synchronizers have two stages.
   ``crh_ready``, ``spill_in_ready``, ``igh_valid`` and ``spill_out_valid`` are low from the third ``clk`` edge after
-  ``rst_n`` falls. ``crh_ready`` and ``spill_in_ready`` rise at the third ``clk`` edge after ``rst_n`` rises, and a
-  result or transfer offered in that first cycle is accepted. The ring node takes its first word at the third
-  ``ring_clk`` edge after ``ring_rst_n`` rises.
+  ``rst_n`` falls. A result or transfer can still be accepted at the first three edges after the fall, and is
+  discarded by the reset, which clears every head at the third edge. ``crh_ready`` and ``spill_in_ready`` rise at
+  the third ``clk`` edge after ``rst_n`` rises, and a result or transfer offered in that first cycle is accepted.
+  The ring node takes its first word at the third ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 First erring warp
   When several errors arrive in one cycle, STATUS records the warp of half 0, then of half 1, then of the spill port.

@@ -18,7 +18,7 @@ The unit holds ``NUM_WARPS`` warps (even, 24 to 32). It is built with 24, the lo
 throughput is the same across it and 24 gives the smallest block (see Planned size). The warps are split into two
 halves. Half h owns the local warps 0 to NUM_WARPS/2-1, whose global number is {h, local}. Half h receives control
 results on port ``crh_`` and issues groups on port ``igh_``. The halves share only the register ring and the barrier
-spill port, and each half has seven macros of its own, so the halves never contend.
+spill port, and each half has eight macros of its own, so the halves never contend.
 
 Each warp has at most one running path. A path is issued as a group, the streaming multiprocessor executes it, and it
 reports the control operation that ends it as a control result. Operations that leave the path running (BSSY, BREAK
@@ -42,21 +42,25 @@ The state of a warp is split between its head (flip-flops) and the memories.
        entries are in the head, the deeper entries (up to 32) in memory.
    * - reconvergence stack
      - Reconvergence points (levels), each a PC, a barrier index and a kind (BSYNC or WARPSYNC). The top entry is in
-       the head, up to 32 deeper entries in memory. The head also keeps copies of the deeper levels that a pop can
-       reach (Reconvergence levels in the head).
+       the head, up to 32 deeper entries in memory. The head also keeps copies of the three levels below the top
+       (Level copies).
    * - barrier masks B0 to B7
      - The threads that must meet at a reconvergence point. The masks are in memory, their valid bits in the head.
    * - wait mask W
-     - Threads that have arrived at a BSYNC or WARPSYNC and wait there. In the head.
+     - Threads that have arrived at a BSYNC or WARPSYNC and wait there. Stored in the wait and exit file, with a copy
+       in the head.
    * - exit mask X
-     - Threads that have exited, and threads that were never launched. In the head.
+     - Threads that have exited, and threads that were never launched. Stored in the wait and exit file, with a copy
+       in the head.
    * - reconvergence mask R
      - In the head. The top entry's barrier mask less X.
    * - pending mask
      - R AND NOT W, the threads that the top point still waits for. It is formed where it is used and not stored.
 
-With R, W and X in the head, C1 forms every mask it needs from flip-flops. Exited threads are removed from a barrier
-mask whenever the mask is used, so the stored barrier words may still hold them.
+With R and the copies of W and X in the head, C1 forms every mask it needs from flip-flops. The wait and exit file
+stays the store of record of W and X: every change of a copy is written back to the file, and the file's rows are
+read whenever a level is loaded from memory (Sequencer). Exited threads are removed from a barrier mask whenever the
+mask is used, so the stored barrier words may still hold them.
 
 The head of each warp contains:
 
@@ -67,36 +71,29 @@ The head of each warp contains:
      - bits
    * - split top: valid, PC, mask
      - 1 + 28 + 32
-   * - split top: thread count, count known
-     - 6 + 1
    * - split second: valid, PC, mask, arriving from memory
      - 1 + 28 + 32 + 1
-   * - split second: thread count, count known
-     - 6 + 1
    * - split entries in memory
      - 6
-   * - reconvergence top: valid, PC, barrier, kind, arriving from memory
-     - 1 + 28 + 3 + 1 + 1
+   * - reconvergence top: valid, arriving from memory, PC, barrier, kind
+     - 1 + 1 + 28 + 3 + 1
    * - reconvergence mask R
      - 32
-   * - reconvergence entries in memory
+   * - reconvergence entries in memory (D)
      - 6
-   * - same-thread run: length, barrier set
-     - 3 + 8
-   * - next level: PC, barrier, kind, arriving from memory
-     - 28 + 3 + 1 + 1
-   * - enclosing level: state, PC, barrier, kind, reconvergence mask E
-     - 2 + 28 + 3 + 1 + 32
+   * - level copies 0 to 2: known, PC, barrier, kind, mask
+     - 3 x (1 + 28 + 3 + 1 + 32)
    * - barrier valid bits
      - 8
-   * - wait mask W, exit mask X
+   * - copies of W and X
      - 32 + 32
    * - state (idle, active, retiring)
      - 2
 
-That is 399 flip-flops a warp. The frozen RTL has 244 in the head and a five-bit half thread count beside it, which the
-two counts above replace, so a warp gains 150. Every head sits behind one clock gate per warp. The synchronized core
-reset is ORed into every gate's enable, so a reset reaches warps that see no traffic.
+That is 470 flip-flops a warp. Beside the head, each warp has the half thread count of its top (five bits, for the
+majority choice), two write-back bits for its rows of the wait and exit file and an internal-test request bit. The
+frozen RTL has 244 flip-flops in the head, so a warp gains 226. Every head sits behind one clock gate per warp. The
+synchronized core reset is ORed into every gate's enable, so a reset reaches warps that see no traffic.
 
 Operations
 ----------
@@ -221,7 +218,7 @@ Reconvergence test
      that path is running, and becomes the top otherwise.
 
   Step 4 can pop several levels for one operation. C1 pops them in the operation's cycle from the copies in the
-  head where it has them (Reconvergence levels in the head). An operation writes at most one split entry and one
+  head where it has them (Level copies). An operation writes at most one split entry and one
   reconvergence entry to memory, and C1 reads none.
 
 Retirement
@@ -267,7 +264,7 @@ first warp that erred) and the result is handled as below.
 Memories
 --------
 
-Each half has seven macros. Every macro input is driven from a flip-flop placed beside it.
+Each half has eight macros, 16 in all. Every macro input is driven from a flip-flop placed beside it.
 
 .. list-table::
    :header-rows: 1
@@ -292,158 +289,123 @@ Each half has seven macros. Every macro input is driven from a flip-flop placed 
      - 1
      - address {v[3:0], b[2:1]}, half word by b[0] (b[0] = 1 in bits 63 to 32)
      - two masks
+   * - wait and exit masks
+     - fakeregfile_32x46
+     - 1
+     - address {v[3:0], row}, row 0 for W and 1 for X
+     - {14'b0, mask[31:0]}
 
 v is the local warp number and depth the entry's position in memory (0 is the oldest). Kind is 0 for BSYNC and 1 for
-WARPSYNC. The wait and exit masks are kept in the head, so the wait and exit file of the requirement (one
-fakeregfile_32x46 a half) is not used, and the unit has 14 macros (see RTL freeze).
+WARPSYNC.
 
 Each warp has 34 split entries (two in the head) and 33 reconvergence entries. At most 32 disjoint paths exist, so the
 split stack cannot overflow without a fault of the program. A control result makes at most one access to each
 single-port macro: the write of a push, or the read that refills the split second entry. A pop of the reconvergence
-stack only lowers the count of entries in memory, and the entries it leaves are read back by the sequencer.
+stack only lowers the count of entries in memory, and the levels that it uncovers are read by the sequencer.
 
 A barrier word that has not been written since the warp's LAUNCH is undefined, and a BREAK or BMOV_OUT on it leaves or
 sends an undefined word. The barrier file is written with its bit mask, so no write needs a read: cleared bits on
-BREAK, full words on BSSY, WARPSYNC's first subset and BMOV in. Its reads come from C2 (BMOV_OUT) and from the half's
-sequencer, C2 first. A barrier write reaches the file two cycles after its C1 operation. A sequencer read of a word
-waits while a write of that word from an earlier operation is still to be made, and a job whose word a later
-operation writes starts again (Sequencer), so every value written into the head sees every earlier write.
+BREAK, full words on BSSY, WARPSYNC's first subset and BMOV in. A barrier write of an operation reaches the file two
+cycles after its C1 cycle. The file's write port takes C2's write first and then the word of a transfer (BMOV in), and
+its read port takes C2's read (BMOV_OUT) first and then the sequencer.
 
-Reconvergence levels in the head
---------------------------------
+The wait and exit file holds the W and X of every warp of the half, one row each. When C1 changes a warp's W or X, it
+marks that row for write-back, and a writer in each half writes one marked row a cycle from the head's copy, as a
+full word. Rows of a warp whose reconvergence top is arriving go first, then the lowest row. LAUNCH marks both rows.
+The sequencer reads a row only while it is not marked, so each read sees every change made before it. One operation
+marks at most two rows. A top fill therefore waits for the write-back only behind the rows of other warps whose tops
+are arriving.
 
-C1 pops reconvergence levels without reading memory. Besides the top, the head keeps copies of the levels that a pop
-can reach in one operation.
+Level copies
+------------
 
-The same-thread run is the sequence of levels directly below the top whose barrier mask less X equals R. The head
-records its length (0 to 7) and the set of its barrier indices, which are distinct and differ from the top's, so the
-length cannot exceed seven. The run's masks are not stored, since they equal R. The first level of the run is the
-next level, and the head keeps its header (PC, barrier, kind).
+C1 reconverges levels without reading memory. Besides the top, the head keeps copies of the three levels directly
+below it. With D entries in memory, copy k is entry D-1-k, and a copy with k at or beyond D is not used. A copy holds
+the level's header (PC, barrier, kind), its mask (the barrier word less the threads that had exited when the copy was
+made) and a known bit, which is clear while the sequencer has still to fill it.
 
-The enclosing level is the nearest level below the run, normally the first one with threads outside R. The head keeps
-its header and its reconvergence mask E (its barrier mask less X). Its state is one of these:
-
-.. list-table::
-   :header-rows: 1
-
-   * - state
-     - meaning
-   * - none
-     - The run reaches the bottom of the stack.
-   * - known
-     - Header and E are in the head.
-   * - waiting
-     - The header is in the head, but E is not known, because the level's barrier was invalid when it was read or its
-       index is also used by the top or the run. Such a level becomes the top with R zero and cannot reconverge before
-       a BMOV in restores its barrier while it is the top, which sets R.
-   * - unknown
-     - The sequencer is reading the levels below the run.
-
-The run and the enclosing level keep their entries in memory. With D entries in memory and a run of length n, the
-next level is entry D-1 and the enclosing level entry D-1-n. A pop of k levels lowers D by k.
-
-The copies change with the operations as follows. M is the operation's mask AND T, and N the mask of a new
-reconvergence entry (T for BSSY, L AND NOT W for a WARPSYNC first subset).
+The copies change with the operations as follows. M is the operation's mask AND T.
 
 .. list-table::
    :header-rows: 1
 
    * - event
-     - run and enclosing level
-   * - push (BSSY, WARPSYNC first subset)
-     - If R equals N and the new barrier is neither the old top's nor in the run, the old top joins the run as its first
-       level and becomes the next level. Otherwise the old top becomes the enclosing level, known with E = R, or waiting
-       when its barrier is invalid or the new barrier equals it, and the run is emptied. A warp that had no
-       reconvergence entry gets an empty run and state none.
-   * - EXIT
-     - M is cleared in E. If E then lies within R, the state is known, and the enclosing barrier is valid and is
-       neither the top's nor in the run, the enclosing level joins the run as its last level (as the next level when
-       the run was empty), and the state becomes unknown.
-   * - BREAK b, or BMOV in onto b (E' = transferred mask AND NOT X)
-     - b is the top's barrier: the run is emptied, and if it had levels, the next level becomes the enclosing level,
-       known with E = R as it was before the operation. b is the next level's barrier: the next level becomes the
-       enclosing level, known with E = R AND NOT M (BREAK) or E' (BMOV in), and the run is emptied. b is another run
-       barrier: the run is cut to the next level and the state becomes unknown. b is the enclosing barrier and neither
-       the top's nor in the run: BREAK clears M in E, and BMOV in sets E = E' and the state known. While the next
-       header is arriving, its barrier is not known, so an operand equal to the top's barrier or in the run set empties
-       the run and leaves the state unknown.
-   * - BMOV_OUT
-     - No change besides the barrier's valid bit.
-   * - BRA, YIELD, arrival at BSYNC or WARPSYNC
-     - No change. An arrival changes only W.
-   * - reconvergence, path with threads
-     - Run not empty: the next level becomes the top with R unchanged (zero if its barrier is invalid) and its header
-       from the head, and leaves the run. If the run keeps levels, the sequencer reads the new next header (next level
-       arriving). If the next header was itself still arriving, the top is arriving instead. Run empty, state known or
-       waiting: the enclosing level becomes the top with R = E (zero when waiting, or when its barrier is then invalid),
-       and the state becomes unknown. Run empty, state unknown: the level below becomes the top and is read by the
-       sequencer (top arriving). State none: the stack becomes empty.
-   * - reconvergence, path without threads (collapse)
-     - If every run barrier is valid, the top and the whole run pop, and their barriers become invalid. The enclosing
-       level, when known or waiting, then becomes the top with R = E less the threads that the operation removes from E
-       (zero when waiting, or when its barrier is then invalid), and its test runs in the same cycle. If it fails, the
-       level stays the top and the state becomes unknown. If it succeeds with threads, the path is pushed and the level
-       below becomes the top, read by the sequencer (top arriving). If it succeeds without threads, the level pops too,
-       and the level below is read and then tested by an internal test. With state unknown, the level below the run
-       becomes the top, read and then tested the same way. Where no level is left below, the stack becomes empty. If a
-       run barrier is invalid, only the top pops, the next level becomes the top with R zero, and its test runs as an
-       internal test.
+     - copies
+   * - push (BSSY, WARPSYNC first subset) onto a reconvergence entry
+     - The old top becomes copy 0, known, with R as its mask. Copies 0 and 1 become copies 1 and 2, and copy 2 is
+       dropped, since its entry stays in memory. A push that overflows changes no copy.
+   * - pop of k levels
+     - Copy k-1 becomes the top (k from 1 to 3), and copies k to 2 become copies 0 to 2-k. The places behind them are
+       not known.
+   * - BREAK b
+     - M is cleared in every copy of barrier b.
+   * - BMOV in onto b
+     - Every copy of barrier b takes the transferred word less X.
    * - LAUNCH, retirement
-     - Run empty, state none, nothing arriving.
+     - No copy is known, and D is zero.
+   * - any other operation
+     - No change.
 
-The test of a new top runs in C1 only in the collapse above. Any other level that becomes the top with an empty
-pending mask (after a top refill or a collapse stopped by an invalid barrier, or in a program whose reconverged path
-lies outside its enclosing region) is tested by an internal test.
+A level that becomes the top takes R = its mask less X when its barrier is valid, and zero otherwise. A BSSY or
+WARPSYNC on a barrier index that a copy also holds leaves the copy as it is. The new level above must pop before the
+copy becomes the top, and that pop makes the barrier invalid, so the copy's mask is used again only after a BMOV in has
+rewritten it. The mask of a copy therefore equals the stored word less X whenever C1 uses it.
+
+Collapse
+~~~~~~~~
+
+C1 tests up to four levels in one cycle: the top after the operation and the three copies, all with X and W as the
+operation leaves them. A level below the top counts only when every level above it passes its test with no threads,
+and its barrier counts as invalid when a level above it has the same index, because that level's pop makes the index
+invalid. C1 pops every level that passes with no threads. The first level that passes with threads pops as well and
+gives the reconverged path, and a level that fails stays the top. The level after the last pop becomes the top. When
+that level is a known copy it comes from flip-flops. When it is a copy that is not known yet, or the level beyond copy
+2, the top is marked arriving and the sequencer reads it (top fill).
+
+The reconverged path of the top's own test after an operation that ended the path goes on top. A path reached through
+a collapse, or after BREAK, a BMOV in or an internal test, goes below the current top when there is one, because that
+path is running, and becomes the top otherwise. At most one path is pushed, so an operation still writes at most one
+split entry to memory. When the level that becomes the top after a reconverged path already has an empty pending mask,
+C1 asks for an internal test of the warp, which runs before any later result or transfer of the warp.
 
 Sequencer
 ~~~~~~~~~
 
-Each half has one sequencer, which reads reconvergence levels from memory in the background. It holds at most one job
-per warp, and a newer job of a warp replaces the older one.
+Each half has one sequencer, which reads levels from memory into the head in the background. It keeps no queue of
+jobs. In each cycle it derives a job from the heads, in this order: a top that is arriving, then copy 0 of any warp,
+then copy 1, then copy 2, and the lowest warp among equals. A warp has one job at most. A job does not start while its
+warp's exit row (and, for a top, its wait row) is marked for write-back, or while its warp's transfer word waits for
+the barrier file. No job starts in a cycle in which a push in C2 takes the stack's command flip-flops, which both
+banks share, or in the cycle after a top job started, whose wait row read takes the file's read port.
 
 .. list-table::
    :header-rows: 1
 
-   * - job
-     - reads
-     - writes into the head
-   * - top refill
-     - the header of the entry that became the top, then its barrier word
-     - the top's header and R = word AND NOT X (zero if the barrier is invalid), then continues as a scan
-   * - next header
-     - the header of entry D-1
-     - the next level's header, or the top's when the top is arriving instead (R then becomes zero if that barrier is
-       invalid)
-   * - scan
-     - from entry D-1-n down: each level's header, then its barrier word
-     - the levels in turn, as run levels or as the enclosing level, or state none at the bottom
+   * - edge after the start
+     - command
+   * - 1
+     - read of the reconvergence stack (entry D for a top, D-1-k for copy k) and of the exit row
+   * - 2
+     - read of the wait row (top only)
+   * - 3
+     - read of the barrier word that the header names
+   * - 5
+     - the fill is registered, and written into the head at the next edge at which it is free to
 
-A scanned level joins the run when its barrier is valid, its index is neither the top's nor already in the run, and
-its word less X equals R. The first level that fails becomes the enclosing level, known when its barrier is valid and
-its index is new, and waiting otherwise. The scan stops there or at the bottom, so it reads at most eight levels. When
-a top refill lands with a zero pending mask and a valid barrier, the sequencer asks C1 for an internal reconvergence
-test, which C1 takes in the cycle after that write, ahead of ``crh_``.
+A copy fill writes the header, the mask (word AND NOT exit row) and the known bit. A top fill writes the header, clears
+the arriving bit and sets R to word AND NOT exit row AND NOT X, or to zero when the barrier is invalid. The head's X is
+applied as well, but it cannot change while the top arrives, since every operation of the warp waits then. When the
+barrier is valid and R AND NOT wait row is zero, the top fill asks for an internal test. The rows that the job reads
+were written back before it started, so the masks that it forms are those of the file, the store of record.
 
-Top refills go first, then next headers, then scans, and among jobs of one kind the warp that asked first. A job reads
-its warp's reconvergence stack bank, and two cycles later the barrier file, in cycles in which C2 does not use them
-(pushes on the stack, BMOV_OUT reads on the barrier file). A scan reads one level a cycle. Without contention a header
-is in the head three cycles after the C1 operation that asked for it (edge t+5 for a result accepted at edge t), and a
-header with its mask six cycles after (t+8). Each further level of a scan adds a cycle. A read waits one cycle for each
-read of a job ahead of it and for each cycle in which C2 uses its macro, so a top refill waits only for the reads of
-other top refills (at most 11 at 24 warps and 15 at 32) and for C2.
+A job is dropped when, after it started, its warp pushes or pops a level, writes a barrier word, is launched, retires
+or takes a transfer, or when a BMOV_OUT takes the barrier read port at the job's third edge. The head still shows the
+need, so the job is derived again. Fills and transfers share one side port of the head file, transfers first. A copy
+fill waits while C1 holds an operation of its warp. A top fill does not, since C1 holds back every operation of a warp
+whose top is arriving, and C1 therefore never writes a warp at the edge at which the side port does.
 
-A job writes the head through the fill port at an edge at which C1 does not write its warp and no result of its warp
-enters C1, so no result ever meets a fill that its predicates did not see. The values are formed at that write from
-the head's X, R and barrier valid bits, so EXITs and BMOV_OUTs since the reads are included. A job starts again from
-its first read when, after it has read, an operation of its warp pushes or pops the reconvergence stack, writes a
-barrier word that the job has read, or changes R by a BREAK or BMOV in on the top's barrier. It then does what the
-head's new state asks for. A LAUNCH of the warp and a core reset end it.
-
-Refilling the split second entry is a single read of the split stack, made by C2 and written through a second fill
-port three cycles after C1 (t+5). A per-half count unit forms the thread count of a split entry written without
-one (a refilled second, or a reconverged path that C1 puts on top or below it) from the head in the two cycles after
-the write. Its write gives way to a C1 write of the same warp's split entries, after which it starts again if the count
-is still not known.
+Refilling the split second entry is a single read of the split stack, made by C2 and written through a port of its own
+three cycles after C1 (t+5).
 
 Pipeline and latency
 --------------------
@@ -456,15 +418,15 @@ Pipeline and latency
      - work
    * - C0
      - t (accepted)
-     - input register at the north edge, skid buffer, predecode, and the result's predicates
+     - input register at the north edge, skid buffer, predecode, the thread counts of the result's mask, and the
+       choice between a transfer, an internal test and the result for C1
    * - C1
      - t+2
-     - reads and rewrites the warp's head in one cycle: divergence, pops, yield and reconvergence tests, the collapse
-       of empty levels; beside it, the predicates of the next result of the same warp
+     - reads and rewrites the warp's head in one cycle: every decision on the head, divergence, pops, yield test,
+       the collapse of up to four levels and the copies
    * - C2
      - t+3
-     - C1's outcome, registered in compact form at t+2, becomes the macro commands beside the macros and the
-       sequencer's jobs
+     - C1's outcome, registered in compact form at t+2, becomes the macro commands beside the macros
    * - I0
      - t+3
      - pick: oldest eligible warp, and a partner of equal PC whose thread count fits
@@ -481,14 +443,14 @@ Pipeline and latency
 
 A result accepted at edge t rewrites the head at edge t+2, and the warp's next group is on ``igh_`` from edge t+6
 when the warp is the oldest eligible one. This holds for every operation that ends a path, WARPSYNC included, since X
-is in the head. A reconverged path is formed in C1 from flip-flops, whether its level was the top or an enclosing level
-reached by a collapse, so it meets the same six cycles.
+is in the head. A reconverged path is formed in C1 from flip-flops, whether its level was the top or a copy reached by
+a collapse, so it meets the same six cycles.
 
 Every thread of a region exiting
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The last EXIT of a region pops the emptied levels in its C1 cycle. In the cases below the regions are opened in
-the order given, and the last EXIT is accepted at edge t.
+The last EXIT of a region pops the emptied levels in its C1 cycle. In the cases below the regions are opened in the
+order given, and the last EXIT is accepted at edge t.
 
 .. list-table::
    :header-rows: 1
@@ -505,101 +467,69 @@ the order given, and the last EXIT is accepted at edge t.
    * - one level: b0 over every thread, threads 0 to 15 wait at its BSYNC
      - b0 reconverges with threads 0 to 15
      - t+6
-   * - two levels: b0 over every thread (threads 0 to 15 wait at its BSYNC), b1 over threads 16 to 31
-     - b1 pops, b0 (enclosing, known) becomes the top and reconverges
-     - t+6
-   * - three levels: b0 over every thread (threads 0 to 15 wait at its BSYNC), b1 and b2 over threads 16 to 31
-     - b2 and the run b1 pop, b0 (enclosing) reconverges
+   * - two to four levels: b0 over every thread (threads 0 to 15 wait at its BSYNC), one to three levels over threads
+       16 to 31
+     - the inner levels pop, and b0 (copy 0, 1 or 2) reconverges
      - t+6
    * - three levels: b0 over every thread, b1 over threads 8 to 31, b2 over threads 16 to 31; threads 0 to 7 wait at
        b0's BSYNC and 8 to 15 at b1's
-     - b2 pops, b1 (enclosing) reconverges with threads 8 to 15, and b0 is read back as the top (in the head at t+8,
-       before the path's first result)
+     - b2 pops, b1 (copy 0) reconverges with threads 8 to 15, and b0 (copy 1) becomes the top
      - t+6
-   * - the enclosing level has no live thread left, or its copy is not yet made (state unknown)
-     - the top, the run and the enclosing level pop, the level below is read (t+8) and tested by an internal test in
-       the next cycle
-     - t+13
+   * - five or more levels, of which the four innermost empty at once, or a collapse onto a copy that the sequencer
+       has not filled yet
+     - the levels pop, the next level is read as the top (in the head at t+8) and tested by an internal test in the
+       cycle after
+     - t+14 without contention
 
-The last case misses the required eight cycles. Its reconverged path can be formed only from the level below the
-enclosing copy, whose mask needs a stack read and a barrier read (five cycles after C2) and then a C1 cycle. It occurs
-when the enclosing level's other threads exit after its copy was made without the copy joining the run (its barrier is
-then invalid or shared with the top or the run), or when the top empties within about six cycles of the operation that
-left the state unknown (a promotion or a join), which needs a path to run and end in that time. The exits run keeps
-measuring it as ``exit_cascade_latency``.
+The last case misses the required eight cycles. Its level is only in memory, because the head holds the top and three
+copies: its reconverged path needs a stack read and a barrier read, six cycles from C1, and then a C1 cycle. A copy is
+not filled yet when a warp with more than four levels pops again within the six cycles of a fill, or while the fill
+waits for other warps' jobs or is dropped by the warp's own pushes, pops and barrier writes. No bench run reaches the
+case. Under contention, a top job waits two cycles for each other warp of its half whose top arrives at the same time
+and has a lower number, and one cycle for each push of its half in C2, so the group leaves by t+36 at 24 warps and by
+t+44 at 32, plus one cycle for each such push. The case is listed as a miss of the requirement's eight cycles in the
+sign-off's pending list.
 
-Predicates
-~~~~~~~~~~
+Decisions in C1
+~~~~~~~~~~~~~~~
 
-C1 uses decisions on the warp's head that are formed for the result in C0 and registered with it.
+C1 forms every decision from the head that it reads in its own cycle: the warp select picks the warp's fields, and the
+operation's masks, the zero tests, the yield test, the four level tests and the choices follow. C0 forms only the
+thread counts of the result's mask, from the mask alone, and each warp's half thread count of its top is formed from
+its own flip-flops in the two cycles after its top changes. A result in C1 therefore sees every write to its warp up
+to the edge at which its C1 cycle begins, whether it came from C1, a fill or a transfer, and a result that waits reads
+the head again in each cycle. A result that follows another result of its warp at once needs no wait.
 
-.. list-table::
-   :header-rows: 1
-
-   * - predicate
-     - formed as
-   * - majority (BRA)
-     - twice the mask's thread count at least the top's count
-   * - covers, outside (BRA, BREAK, EXIT)
-     - T AND NOT mask is zero, mask AND NOT T is not zero
-   * - test (BSYNC, WARPSYNC, BREAK, EXIT)
-     - a top entry with a valid barrier, and R AND NOT W AND NOT A zero, where A is T for an arrival and the mask for
-       an EXIT or a BREAK of the top's barrier
-   * - empty
-     - R AND NOT the mask (EXIT, BREAK of the top's barrier) is zero
-   * - yield
-     - a second split entry and a reconvergence entry, and (T OR S) AND NOT (R AND NOT W) zero
-   * - WARPSYNC pass, match
-     - mask AND NOT X AND NOT T is zero, the top is (WARPSYNC, operand)
-   * - same threads (BSSY, WARPSYNC first subset)
-     - R equals N
-   * - last live threads (EXIT)
-     - X OR mask is all ones
-   * - enclosing free, test, empty
-     - state known and the enclosing barrier valid and neither the top's nor in the run; with that, E AND NOT W AND
-       NOT (threads removed from E) zero; E AND NOT (threads removed from E) zero
-   * - run ready, enclosing joins (EXIT)
-     - every run barrier valid; E AND NOT M within R AND NOT M, with the conditions for a join
-   * - barrier matches
-     - the operand against the barriers of the top, the next level and the enclosing level, and the run set
-
-The predicates are formed against the head that the result meets in C1. When C1 does not write the result's warp at the
-edge at which the result enters C1, they come from the warp's flip-flops: each warp has its zero tests beside its head,
-and only their one-bit outcomes pass the warp select. When C1 does write that warp (the result follows another result,
-an internal test or a transfer of the same warp), they are formed in C1 beside the head write, from the new head values
-that C1 is about to write, before these fan out to the head file, and from the result's fields held in C0, and they are
-registered with the result at that edge. Apart from the waits listed below, a result therefore does not wait because the
-operation ahead of it changed its warp. The sequencer's fills land only at edges at which no result of their warp enters
-C1, and the split refill changes only the second entry, which no result reads while it arrives, so neither needs
-forwarding.
-
-The forwarded predicates are zero tests of 32-bit masks. After the new head values they take one gate level to combine a
-value with the result's mask, a three-level reduction (NOR4, NAND4, NOR2) and one level for the choice into the C1
-register, five levels in all. After the same values the head write takes two levels of fan-out buffers to the half's
-heads (twelve at 24 warps, sixteen at 32), one or two levels of field input select, and the wiring across the head file.
-The forwarding logic sits between the head update and the C1 register, so its wires are short, and its depth matches the
-head write's. The majority needs no popcount there. C1 forms the new top's thread count by adding and subtracting the
-six-bit counts of its result's mask, the top and the second (four levels, beside the mask path), and the forwarded
-decision compares it with twice the next mask's count, formed in C0 (three levels). A top or second that C1 takes from a
-reconvergence mask has no count until the count unit has formed it.
-
-C1 itself gains one level of choice on the reconvergence fields and the top mask, for the collapse and the enclosing
-level's test. Moving the majority decision into C0 takes the six-bit addition and compare out of C1's path choice, about
-four levels, which is expected to pay for it. If placement still shows C1 short of time, the enclosing level's test in
-the collapse cycle is the first logic to leave C1. The enclosing level then becomes the top at the collapse and is
-tested by an internal test in the next cycle, which puts its group at t+7 and takes one C1 cycle for each such collapse.
+C1's path runs from the select flip-flops through the read multiplexer (a one-hot AND-OR of the half's twelve warps at
+24 warps, sixteen at 32), the operation's masks (one level), a 32-bit zero test (three levels), the choice among the
+popped levels (two levels), the write bus (three levels of choice) and two levels of fan-out to the head file, where
+each field takes the bus, the side port or its own value. Eight copies of the select flip-flops, one per field group,
+hold the multiplexer's load to about 100 pins each. The path is longer than the frozen C1's, which took its tests from
+C0. It has not been timed yet. If placement shows C1 short of time, the tests of copies 1 and 2 are the first logic
+to leave C1: a collapse that reaches them then takes an internal test in the next cycle, which gives its group at t+7.
 
 BMOV in
 ~~~~~~~
 
-A transfer from ``spill_in_`` passes C0 like a result. There its word less X, its reconvergence test and its effect on
-the warp's barrier bits, R and the copies are formed and registered. It is applied at the first edge after that at which
-C1 does not apply a result of its warp accepted before it: through the fill port when C1 does not write its warp at that
-edge, and ahead of C1's operation when C1 applies a later result of its warp, which then reads the restored head. The
-transfer has the fill port before the sequencer. A result of its warp that is in C0 while the transfer is registered and
-not yet applied has its predicates formed with the transfer's values. A transfer takes a C1 cycle only when its
-reconvergence test passes, because the reconvergence must then be applied. A transfer waits, like a result, while its
-warp's top is arriving.
+A transfer from ``spill_in_`` passes C0, where its warp's reconvergence top, the barriers of the copies, W and X are
+read from the head. A transfer whose warp is active and whose word does not complete the top's reconvergence is
+written through the side port of the head file: the barrier's valid bit, R = word AND NOT X when b is the top's
+barrier, and the mask of every copy of barrier b. It takes no C1 cycle. A transfer that completes the top's
+reconvergence, or whose warp is not active, takes a C1 cycle ahead of internal tests and results, in which C1 applies
+it like an operation.
+
+The transfer's values are formed from the head in the cycle before the write, and the transfer is written only at an
+edge at which C1 does not write its warp. It waits while C1 holds an earlier result, an internal test or a transfer of
+its warp, or while results of its warp that were accepted before it are still in C0. A result of its warp accepted
+after it waits in C1 until it has been written, and reads the restored head. A transfer also waits while its warp's
+top is arriving, while an internal test of its warp is pending, and while the previous transfer's word still waits for
+the barrier file.
+
+The barrier word goes to a write register beside the barrier file, which takes the file's write port in a cycle in
+which C2 does not write. While it holds a word, an operation of the same warp that writes or reads a barrier word
+(BSSY, WARPSYNC, BREAK, BMOV_OUT) waits in C1, and the sequencer reads no level of that warp. Once the word has waited
+three cycles, C1 holds back every operation that writes a barrier word for one cycle, so the word waits at most four
+cycles.
 
 Waits
 ~~~~~
@@ -613,17 +543,26 @@ A result waits in the C1 register, with ``crh_ready`` low once the skid buffer b
      - cause
      - at most
    * - a BRA whose top count is not known
-     - its warp's top was written without a count (a reconverged path, or a refilled second that was popped) in one of
-       the two cycles before
-     - three cycles
-   * - an operation that reads or replaces the split second (BSYNC, WARPSYNC and EXIT that pop, YIELD, a diverging
-       BRA) while it arrives
+     - its warp's top changed in one of the two cycles before
+     - two cycles
+   * - any operation of a warp whose split second is arriving
      - a pop of its warp in one of the three cycles before
+     - three cycles
+   * - any operation of a warp whose top is arriving
+     - a collapse onto a level that the copies do not hold
+     - until the top fill is written (Sequencer)
+   * - a result of a warp with an internal test pending
+     - a level that became the top already complete
+     - until the test has run, normally one cycle
+   * - a result accepted after a transfer of its warp
+     - the transfer is not yet written (BMOV in)
+     - until it is written
+   * - a BSSY, WARPSYNC, BREAK or BMOV_OUT of a warp whose transfer word waits for the barrier file
+     - the barrier file's write port
      - four cycles
-   * - any result of a warp whose top is arriving
-     - a reconvergence that reached a level with no copy in the head
-     - one cycle after the sequencer writes the top (at t+5 for a header and t+8 for a header with its mask, later by
-       the jobs ahead)
+   * - a BSSY, WARPSYNC or BREAK of any warp while a transfer word has waited three cycles
+     - the barrier file's write port
+     - one cycle
    * - a BRA, BREAK or EXIT with mask bits outside T
      - clipping
      - one cycle
@@ -631,21 +570,21 @@ A result waits in the C1 register, with ``crh_ready`` low once the skid buffer b
      - fewer than two spill-out credits (Shared units)
      - the credit loop
 
-The first two need a result that follows a path-ending result of the same warp at once, that is a result of a path
-that has not yet been issued. The third needs the warp's reconverged path to report before the top is written, which
-without contention takes a front end faster than two cycles from issue to result (the testbench draws four to eight).
-So none of them is expected in the workload, and each is bounded as given.
+The first two need a result that follows a path-ending result of its warp within two or three cycles, that is a result
+of a path that has not yet been issued. The third needs a collapse past the copies (Every thread of a region exiting).
+The fourth follows only a program whose reconverged path lies outside its enclosing region. So none of them is
+expected in the workload, and each is bounded as given. A transfer through the side port and a back-to-back result of
+the same warp take no wait.
 
 Throughput
 ~~~~~~~~~~
 
 Each port can carry one transfer every cycle, sustained, for any NUM_WARPS from 24 to 32. ``crh_ready`` is low only in
-reset, for the waits above, and while an internal reconvergence test or a transfer whose test passes takes C1.
-Back-to-back results of one warp do not lower it, apart from the first two waits, which follow only a path-ending
-result, and a transfer takes no C1 cycle otherwise. Note that a stream of BMOV_OUT is bounded by the spill-out credits,
-not by the port. Each half issues a group in every cycle in which it has an eligible warp and ``igh_ready`` is high.
-Behind a low ``igh_ready`` the output stage holds up to five picked groups (the output register and four queue entries),
-and the pick stops only when all five are taken.
+reset, for the waits above, and while an internal test, or a transfer that completes a reconvergence or is dropped,
+takes C1. Back-to-back results of one warp do not lower it. Note that a stream of BMOV_OUT is bounded by the spill-out
+credits, not by the port. Each half issues a group in every cycle in which it has an eligible warp and ``igh_ready`` is
+high. Behind a low ``igh_ready`` the output stage holds up to five picked groups (the output register and four queue
+entries), and the pick stops only when all five are taken.
 
 A paired group returns two results, one for each member, on its half's port. In a closed loop where a fraction p of the
 groups are pairs, the group rate is therefore 2/(1+p) per cycle while the thread rate rises. The testbench measures both
@@ -705,10 +644,11 @@ handshake between the domains are held idle.
    * - reset
      - effect
    * - ``rst_n`` (core)
-     - All core state is cleared: every warp idle, queues and sequencers empty, status errors clear. ``crh_ready``,
-       ``spill_in_ready``, ``igh_valid`` and ``spill_out_valid`` are low until three ``clk`` edges after ``rst_n``
-       rises. The ring registers keep their values, and the status handshake restarts once the request is
-       acknowledged. Memory contents are not cleared; LAUNCH writes what a warp needs.
+     - Every warp becomes idle (the head's valid and state bits clear, and the data behind them is written before it
+       is used), queues and sequencers empty, status errors clear. ``crh_ready``, ``spill_in_ready``, ``igh_valid``
+       and ``spill_out_valid`` are low until three ``clk`` edges after ``rst_n`` rises. The ring registers keep
+       their values, and the status handshake restarts once the request is acknowledged. Memory contents are not
+       cleared; LAUNCH writes what a warp needs.
    * - ``ring_rst_n`` (ring)
      - The ring registers return to their reset values (pairing enabled) and ``ring_out_valid`` is low. The core keeps
        running, and the synchronized configuration follows the reset values.
@@ -737,7 +677,7 @@ spine down the middle: per half, an outer column of the four split-stack macros,
 and an inner column of the two reconvergence macros and the barrier file, with pins facing a centre channel that holds
 their command flip-flops. Each half's logic runs from its ``cr`` pins on the north edge through the head file beside
 the spine to pick, compaction and the ``ig`` output flip-flops on the south edge, so the compaction outputs cross no
-macro. The place of the frozen design's wait and exit file in the outer column is left to standard cells.
+macro. The wait and exit file sits at the foot of the outer column, below the split-stack macros.
 
 The keep-out is 12 x 12 um, centred 40 um from the west die edge on the horizontal midline, in half 0's logic. It has a
 hard placement blockage and routing blockages on M1 to M4, power rails included. The spill and ring logic sits at the
@@ -783,20 +723,17 @@ Sizes and margins
      - 4000 ps
      - 40% of ``ring_clk``
    * - head flip-flops
-     - 399 per warp, 9,576 at 24 warps, 12,768 at 32
+     - 470 per warp, 11,280 at 24 warps, 15,040 at 32
      - field table above
-   * - flip-flops in all, estimate
-     - about 17,600 at 24 warps
-     - 14,629 in the routed frozen design, plus 3,720 in the heads (155 a warp), less the 120 of the old half counts,
-       less about 1,060 of the wait and exit write queue, the refill job queue and the WARPSYNC and wait-row stages,
-       plus about 420 of sequencer fill registers and C0 forwarding and transfer registers
+   * - flip-flops in all
+     - 19,383 at 24 warps
+     - flat synthesis of this RTL by the flow (14,629 for the frozen RTL in the same flow)
    * - macro area
-     - 4,856 um2
-     - 8 x 361 + 4 x 375 + 2 x 234
+     - 5,062 um2
+     - 8 x 361 + 4 x 375 + 2 x 234 + 2 x 102
    * - hold buffers at macro inputs
-     - 1,900 to 4,700 cells
-     - 948 inputs (the frozen design's 1,156 less the 208 of the two wait and exit files), two to five buffers each
-       (about 58 ps of hold at FF)
+     - 2,300 to 5,800 cells
+     - 1,156 inputs, two to five buffers each (about 58 ps of hold at FF)
    * - core at 50% utilization
      - 229.77 x 153.36 um (35,237 um2)
      - frozen netlist: 12,531.3 um2 of standard cells with scan plus 5,061.9 um2 of macros, divided by 0.5, at 1.5:1,
@@ -804,19 +741,21 @@ Sizes and margins
    * - die
      - 231.93 x 155.52 um (36,070 um2)
      - the core with a margin of 1.08 um (four rows) on each side
+   * - standard cells at synthesis
+     - 15,669 um2 at 24 warps
+     - flat synthesis of this RTL by the flow, without scan (11,773 um2 for the frozen RTL in the same flow)
    * - standard cells after routing, estimate
-     - about 18,000 um2 at 24 warps, about 21,600 um2 at 32
-     - 14,643 um2 routed (run route-3), plus 3,600 head flip-flops at 0.57 um2 (scan flip-flop, output inverter and
-       input select, from a synthesis of the head file) and 30 um2 a warp of read select and zero tests, plus 10% for
-       repair and hold buffers, plus about 1,000 um2 of new shared logic, less about 650 um2 of removed logic; at 32
-       warps the routed figure scaled by the synthesized ratio of 32 to 24 warps (1.174)
+     - about 19,700 um2 at 24 warps
+     - 15,669 um2, plus 0.068 um2 a flip-flop for the scan flip-flop (1,318 um2), plus the frozen design's 2,033 um2
+       of taps, buffers, hold buffers and repair (14,801 um2 routed in run signoff-2 less 11,773 um2 and its 995 um2 of
+       scan) scaled by the cell ratio of 1.33
    * - logic cells after routing, estimate
-     - about 114,000 at 24 warps
-     - 92,230 routed, plus about 10,800 cells of head flip-flops and their selects and about 11,000 of read selects and
-       zero tests
+     - about 123,000 at 24 warps
+     - 122,970 standard cells at flat synthesis, and the frozen design lost 15 cells from synthesis to routing
    * - utilization after routing, estimate
-     - about 60% at 24 warps, about 72% at 32
-     - the cell estimate and taps over 30,381 um2 (core less macros)
+     - about 65% at 24 warps
+     - the cell estimate and taps over 30,176 um2 (core less macros); a 32-warp build scales the heads and the pick by
+       a third or more and would exceed 70% in this outline
    * - ``clk`` insertion delay at SS
      - 450 ps at most
      - an ``ig*`` output has 640 ps after the edge, less about 190 ps for clock to output and the output buffer
@@ -834,16 +773,15 @@ Sizes and margins
      - 35% of the cells at most
      - requirement
    * - cells at 24 warps
-     - 97,646 (97,358 logic cells), routed logic cells within 10% of that
+     - 132,838 (132,431 logic cells), routed logic cells within 10% of that
      - synthesis by unit (Planned size)
 
 Planned size
 ~~~~~~~~~~~~
 
 The planned size is the cell count of the RTL at 24 warps with every unit and macro at the size that this
-specification requires. It was measured by ``make size``, which synthesizes the RTL with the flow's cells, mapping and
-period but keeps every module apart (run size-units, recorded with the size at first synthesis in the run records).
-Nothing is padded and no function is left out.
+specification requires. It is measured by ``make size``, which synthesizes the RTL with the flow's cells, mapping and
+period but keeps every module apart. Nothing is padded and no function is left out.
 
 .. list-table::
    :header-rows: 1
@@ -853,29 +791,29 @@ Nothing is padded and no function is left out.
      - flip-flops
      - inverters
    * - ``rcu_result_stage``
-     - 13,136
-     - 1,096
-     - 2,501
+     - 6,318
+     - 1,012
+     - 858
    * - ``rcu_head_file``
-     - 22,298
-     - 6,048
-     - 6,122
+     - 51,290
+     - 11,280
+     - 11,600
    * - ``rcu_head_update``
-     - 12,677
-     - 720
-     - 1,469
+     - 24,349
+     - 590
+     - 2,503
    * - ``rcu_stack_memory``
-     - 9,862
-     - 1,624
-     - 1,888
+     - 11,289
+     - 1,304
+     - 1,870
    * - ``rcu_pick``
-     - 11,362
+     - 11,296
      - 724
-     - 1,317
+     - 1,505
    * - ``rcu_compact``
-     - 13,615
+     - 13,598
      - 1,464
-     - 2,154
+     - 2,124
    * - ``rcu_issue_stage``
      - 12,722
      - 2,645
@@ -893,40 +831,39 @@ Nothing is padded and no function is left out.
      - 4
      - 2
    * - total
-     - 97,646
-     - 14,687
-     - 17,933
+     - 132,838
+     - 19,385
+     - 22,942
 
-``rcu_half`` only connects its units and has no cells of its own. The total holds 24 clock gates, 288 buffers and
-ties, and 97,358 logic cells. The 16 macros are not counted.
+``rcu_half`` only connects its units and has two cells of its own. The total holds 24 clock gates, 383 buffers and
+ties, and 132,431 logic cells. The 16 macros are not counted.
 
 The requirement's estimate of about 50,000 cells is exceeded for these reasons:
 
 * Every flip-flop brings an inverter. The kit's only scan flip-flop (SDFHx1) has an inverted output alone, so
-  synthesis maps to DFFHQNx1 and inverts its output, and scan insertion keeps that inverter. The 14,687 flip-flops
-  and their inverters make up 30% of the cells.
-* The head file holds 252 flip-flops a warp, the 244 head bits and eight registered write choices, 6,048 at 24
-  warps. Every head bit chooses between C1's write bus, its refill port and its own value, which adds about 1.6
-  cells a bit beside the flip-flop and its inverter.
+  synthesis maps to DFFHQNx1 and inverts its output, and scan insertion keeps that inverter. The 19,385 flip-flops
+  and their inverters make up 32% of the cells.
+* The head file holds 470 flip-flops a warp, 11,280 at 24 warps. Every head bit chooses between C1's write bus, the
+  side port or the split refill, and its own value, which adds about 2.5 cells a bit beside the flip-flop and its
+  inverter.
 * The output stage of each half holds five groups of 264 bits (the output register and four queue entries), so that
   a group can leave every cycle behind a registered ``igh_ready``. That is 2,645 flip-flops and the read multiplexer
   in front of the output register.
-* Pick and compaction take about 12,500 cells a half. The pick keeps the age order of 12 warps and a registered match
+* Pick and compaction take about 12,450 cells a half. The pick keeps the age order of 12 warps and a registered match
   matrix (PC compare and thread-count fit) over every pair of its warps, and compaction forms the prefix counts of two
   32-bit masks and the compress and spread networks of 32 lanes with 6-bit sources, registered between I1, I2 and I3.
-* C1 reads and rewrites one of 12 heads of 244 bits in one cycle, and C0 forms every warp's predicates for C1 from
-  its own flip-flops (reconvergence test, empty and covering masks, yield test, barrier match and half thread
-  count), which the result stage and the head update carry at about 13,000 cells each.
+* C1 reads one of 12 heads of 470 bits in one cycle, forms every decision on it, including the tests of four levels,
+  and writes it back, which the head update carries at about 12,200 cells a half.
 
-The flat netlist that the flow builds has 92,245 cells at synthesis and 92,230 logic cells after routing (run
-route-3), 5.3% fewer than the planned size, because flat synthesis merges logic and propagates constants across the
-units' boundaries. Its chains hold 14,629 flip-flops, 58 fewer. The routed logic-cell count must lie within 10% of the
-planned 97,358.
+The flat netlist that the flow builds has 122,986 cells at synthesis (16 of them macros), 7.4% fewer than the planned
+size, because flat synthesis merges logic and propagates constants across the units' boundaries. It holds 19,383
+flip-flops, two fewer than the synthesis by unit. The routed logic-cell count must lie within 10% of the planned
+132,431.
 
-The 70% limit allows 21,267 um2 of cells and taps in this outline, about 3,200 um2 more than the 24-warp estimate. The
-outline therefore holds the 24-warp build, and a 32-warp build would need a larger one. The estimates rest on the
-routed frozen design and a synthesis of its head file, not on a synthesis of the new RTL, and are checked by its first
-synthesis and placement.
+The 70% limit allows 21,123 um2 of cells and taps in this outline, about 1,400 um2 more than the 24-warp estimate. The
+outline therefore holds the 24-warp build, and a 32-warp build would need a larger one. The estimate rests on a
+synthesis of this RTL and on the routed frozen design, and is checked by the first placement of this RTL, which has
+not been run.
 
 RTL freeze
 ----------
@@ -941,8 +878,10 @@ changes to synthesis leave the outline as it is. Leaving out AO221 and AO32 (see
 standard-cell area to 12,837.8 um2 (+2.4%) with the RTL unchanged.
 
 The freeze is lifted for the changes below, and for no others. Each answers a figure of the frozen RTL that misses its
-goal on the bench (sign-off run 3, and the exits run): ``results_per_cycle`` 1.8855 and ``groups_per_cycle`` 1.9961
-against 2.0, ``result_to_issue_max`` 19 cycles and ``exit_cascade_latency`` 14 cycles against 8.
+goal on the current bench (run bench-1, on the frozen RTL): ``results_per_cycle`` 1.5138 and
+``groups_per_cycle`` 1.3934 against 2.0, ``result_to_issue_max`` 22 cycles against 8, run same_warp failing with
+``crh_ready`` low in 262 cycles with a result offered, and run worst_latency failing with a mass reconvergence at 8
+cycles, BMOV in then BSYNC at 12 and exit cascades at 15, 23 and 31 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -950,33 +889,34 @@ against 2.0, ``result_to_issue_max`` 19 cycles and ``exit_cascade_latency`` 14 c
    * - change
      - cause in the frozen RTL
      - figure
-   * - predicates of a result that follows a write of the same warp formed beside C1's head write, and thread counts
-       kept with the split entries
-     - the predicates came from the warp's flip-flops a cycle ahead, so a BSYNC, WARPSYNC, BREAK, YIELD or EXIT waited
-       one cycle after any write or refill of its warp, and a BRA up to two after its top changed
-     - 1.8855, 1.9961
-   * - X in the head, and WARPSYNC in one C1 cycle
+   * - every decision formed in C1 from the head that it reads, so a result right behind one of its warp needs no
+       wait
+     - the decisions came from the warp's flip-flops a cycle ahead, so a BSYNC, WARPSYNC, BREAK, YIELD or EXIT waited
+       one cycle after any write or refill of its warp
+     - 1.5138, 1.3934, same_warp
+   * - copies of X and W in the head, WARPSYNC in one C1 cycle
      - WARPSYNC held C1 for three cycles while the exit row was read, and its group left at t+8
-     - 1.8855, 1.9961
-   * - W in the head in place of the pending mask, BMOV in applied to R at once without a C1 cycle, and a
-       WARPSYNC first subset that leaves out threads waiting elsewhere
+     - 1.5138, 1.3934, same_warp
+   * - BMOV in forms R from the transferred word and the head's X and W, and is written through a side port of the
+       head file without a C1 cycle
      - a BMOV in onto the top's barrier reloaded the masks through the refill sequencer, and the results behind it
        waited for the refill
-     - 1.8855, 19
-   * - same-thread run and enclosing level kept in the head, the sequencer reading only in the background, and R zero
-       for a level that becomes the top with an invalid barrier
+     - same_warp, 12
+   * - three level copies below the top, a collapse of up to four levels in one C1 cycle, the sequencer filling the
+       copies in the background, and R zero for a level that becomes the top with an invalid barrier
      - a reconvergence that emptied a level waited for one refill per level, and refills of several warps queued on
        the half's one sequencer
-     - 19, 14
+     - 22, 8, 15, 23, 31
+   * - the wait and exit file written back from the head's copies, one row a cycle, in place of the write queue
+     - the queue of bit-masked writes dropped ``crh_ready`` while it could not take two more
+     - 1.5138
    * - an EXIT that leaves no live thread retires the warp at once
      - such a warp popped its levels one refill at a time, and by the frozen specification it waits for ever at a
        level whose barrier is spilled, since no thread is left to restore it
-     - 14
-   * - the wait and exit file (two fakeregfile_32x46) no longer used
-     - with W and X in the head the file holds nothing that is read
-     - none; this departs from the requirement's list of memories (16 macros, wait and exit masks in 2 x 32x46
-       two-port) and is listed as such
+     - 23, 31
+   * - a WARPSYNC first subset leaves out threads that already wait at another point
+     - with W in the head the pending mask is R AND NOT W, so a waiting thread cannot stay in R
+     - none; a fault of the program
 
-The outline does not change. The estimate under Sizes and margins gives about 60% utilization after routing at 24
-warps, within the 70% limit.
-
+The outline and the 16 macros do not change. The estimate under Sizes and margins gives the utilization after routing
+at 24 warps against the 70% limit.

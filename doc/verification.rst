@@ -353,9 +353,11 @@ Management in Modern GPUs" (section VI) worked by hand and the review cases.
 
 Memory accesses are counted per operation, where an operation is an accepted result, a ``spill_in_`` transfer or an
 internal reconvergence test. The split stack counts the net change of the entries in memory, so a pop followed by a
-push in one operation costs nothing. A refill's reads (reconvergence stack, barrier word, exit row and wait row
-unless clean) count against the operation that started it. A set and a clear of one wait or exit row in one
-operation count as one bit-masked write.
+push in one operation costs nothing. The model keeps count of the level copies in the head: a level that becomes the
+top without a copy costs a read of the reconvergence stack, the barrier word, the exit row and the wait row, and
+after each input the copies are filled again, each fill costing a stack read, a barrier read and an exit-row read.
+These reads are the sequencer's and are left out of the check of one access per operation on the single-port stores.
+Each wait or exit row that an operation changes counts as one write-back.
 
 Runs
 ----
@@ -553,15 +555,13 @@ testbench prints how many.
 Directed runs
 ~~~~~~~~~~~~~
 
-``same_warp`` has ``ready_held``. The specification (Throughput) lets ``crh_ready`` fall in reset, while C1 holds a
-result for a warp whose refill is busy, while an internal reconvergence test or a BMOV in takes C1, in the second
-and third C1 cycles of a WARPSYNC, in the waits after a write of the same warp, and while the spill-out credits or
-the wait and exit write queue run short. Only the last two are limits of shared resources that legal traffic can
-reach, and the run is built so that neither is reached, so it allows none of these cases. Each path of warp 0 sends
+``same_warp`` has ``ready_held``. The specification (Waits, Throughput) lets ``crh_ready`` fall in reset, for the
+waits that it lists, and while an internal reconvergence test or a BMOV in that completes a reconvergence takes C1.
+Of these only the spill-out credits are a limit of a shared resource that legal traffic can reach, and the run is
+built so that it is not reached, so it allows none of these cases. Each path of warp 0 sends
 at most one BMOV_OUT, and the warp's next path starts at least eleven cycles later, by which time the word has left
 and its credit has returned. At most two words are in flight, one a half, so at least two of the four credits are
-free in every cycle. The filler warps write no memory, and no path of warp 0 writes the wait and exit file more than
-twice, so the four-entry queue, which drains one write a cycle, never holds more than two. The run fails if
+free in every cycle. The run fails if
 ``crh_ready`` is low at any edge at which a result is offered, once the port has left reset, and every group is
 checked against the model as in every run.
 
@@ -659,28 +659,27 @@ internal tests).
      - 0.019
      - 0.019
    * - reconvergence stack
+     - 0
      - 1,998
-     - 1,998
-     - 0.225
+     - 0.000
      - 0.225
    * - barrier file
-     - 2,142
+     - 72
      - 2,324
-     - 0.242
+     - 0.008
      - 0.262
    * - wait and exit file
-     - 4,496
-     - 3,710
-     - 0.507
-     - 0.419
+     - 0
+     - 3,782
+     - 0.000
+     - 0.427
 
-No operation in any run makes more than one access to the split stack or to the reconvergence stack. The wait and
-exit file takes at most two writes from one input (an EXIT that reconverges, in ``workload``, ``exits``,
-``warpsync``, ``same_warp`` and ``worst_latency``), which the four-entry write queue covers. It takes at most three
-reads (a WARPSYNC's exit row and then a refill's exit and wait rows, in ``workload``, ``warpsync`` and ``same_warp``),
-issued in different cycles. The highest rates on the two-port files are 0.65 reads of the barrier file and 0.64 reads
-of the wait and exit file per input in ``backpressure``, and 0.66 writes of the wait and exit file per input in
-``exits``, all below one access per port per cycle.
+The workload nests at most four levels, which the top and the three copies hold, so no level is read back from memory
+in it. Levels are read in ``spill`` and ``warpsync`` (24 and 29 reads of the reconvergence stack and of the wait and
+exit file). No operation in any run makes more than one access of its own to the split stack or to the reconvergence
+stack. The wait and exit file takes at most two write-backs from one input (an EXIT that reconverges). The highest
+rates on the two-port files are 0.33 reads of the barrier file per input in ``backpressure`` and 0.79 writes of the
+wait and exit file per input in ``worst_latency``, both below one access per port per cycle.
 
 Scan and implementation checks
 ------------------------------

@@ -135,7 +135,9 @@ def peak_accesses(steps):
             for name, count in table.items():
                 key = (name, kind)
                 peak[key] = max(peak.get(key, 0), count)
+        # the operation's own commands; the sequencer's reads are spread over the cycles that follow
         for name in ("split", "recon"):
             key = (name, "accesses")
-            peak[key] = max(peak.get(key, 0), step.access.reads[name] + step.access.writes[name])
+            own = step.access.reads[name] - step.access.background[name] + step.access.writes[name]
+            peak[key] = max(peak.get(key, 0), own)
     return peak

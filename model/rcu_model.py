@@ -2,6 +2,7 @@ from dataclasses import dataclass, field
 
 FULL = 0xFFFF_FFFF
 MEMORY_DEPTH = 32
+HEAD_LEVELS = 3
 
 LAUNCH, BRA, BSSY, BSYNC, WARPSYNC, BREAK, YIELD, EXIT, BMOV_OUT = range(9)
 BMOV_IN = 16
@@ -47,11 +48,23 @@ class Result:
 class Access:
     reads: dict = field(default_factory=lambda: dict.fromkeys(FILES, 0))
     writes: dict = field(default_factory=lambda: dict.fromkeys(FILES, 0))
+    # reads of the sequencer, made in the background and not by the operation's own C2 commands
+    background: dict = field(default_factory=lambda: dict.fromkeys(FILES, 0))
 
     def add(self, other):
         for name in FILES:
             self.reads[name] += other.reads[name]
             self.writes[name] += other.writes[name]
+            self.background[name] += other.background[name]
+
+    def load_level(self, top):
+        # header, barrier word and exit row; a top that is read from memory also needs the wait row
+        for name in ("recon", "barrier", "waitexit"):
+            self.reads[name] += 1
+            self.background[name] += 1
+        if top:
+            self.reads["waitexit"] += 1
+            self.background["waitexit"] += 1
 
 
 class ModelError(Exception):
@@ -75,10 +88,11 @@ class Warp:
         self.barrier_written = [False] * 8
         self.wait = 0
         self.exited = 0
-        self.wait_clean = True
         self.recon_mask = 0
         self.pending = 0
         self.refill = False
+        # levels below the reconvergence top that the head holds copies of
+        self.copies = 0
 
     # split stack, head holds the top two entries
 
@@ -125,6 +139,7 @@ class Warp:
             else:
                 self.recon_memory.append(self.recon[0])
                 self.access.writes["recon"] += 1
+                self.copies = min(self.copies + 1, HEAD_LEVELS)
         self.recon = [point]
         self.recon_mask = mask
         self.pending = pending
@@ -135,26 +150,34 @@ class Warp:
         self.pending = 0
         if self.recon_memory:
             self.recon = [self.recon_memory.pop()]
-            self.access.reads["recon"] += 1
+            if self.copies:
+                self.copies -= 1
+            else:
+                self.access.load_level(top=True)
             self.refill = True
             self._load_masks()
 
     def _load_masks(self):
-        # refill sequencer: barrier word and exit row, then the wait row unless clean
+        # a level that becomes the top takes its barrier mask less X, or nothing while its barrier is invalid
         point = self.recon[0]
-        self.access.reads["barrier"] += 1
-        self.access.reads["waitexit"] += 1
-        if not self.wait_clean:
-            self.access.reads["waitexit"] += 1
-        self.recon_mask = self.barrier_word[point.barrier] & ~self.exited & FULL
+        if self.barrier_valid[point.barrier]:
+            self.recon_mask = self.barrier_word[point.barrier] & ~self.exited & FULL
+        else:
+            self.recon_mask = 0
         self.pending = self.recon_mask & ~self.wait & FULL
+
+    def _refill_copies(self):
+        # the sequencer brings the copies back to the levels below the top, between operations
+        target = min(HEAD_LEVELS, len(self.recon_memory))
+        for _ in range(target - self.copies):
+            self.access.load_level(top=False)
+        self.copies = max(self.copies, target)
 
     # two-port files
 
     # a set and a clear of one row in one operation go out as one bit-masked write
     def _write_wait(self, mask, value):
         self.wait = (self.wait | mask) if value else (self.wait & ~mask & FULL)
-        self.wait_clean = False
         self._rows_written.add("wait")
 
     def _write_exit(self, mask):
@@ -175,7 +198,8 @@ class Warp:
         if not self.barrier_valid[point.barrier] or self.pending:
             return
         reconverged = Path(point.pc, self.recon_mask)
-        self._write_wait(reconverged.mask, 0)
+        if reconverged.mask:
+            self._write_wait(reconverged.mask, 0)
         self.barrier_valid[point.barrier] = False
         self._recon_pop()
         if not reconverged.mask:
@@ -195,6 +219,8 @@ class Warp:
             point = self.recon[0]
             if self.barrier_valid[point.barrier] and not self.pending:
                 steps.append(self._operation(Result(INTERNAL)))
+        self.access = steps[-1].access
+        self._refill_copies()
         return steps
 
     def _operation(self, result):
@@ -230,6 +256,7 @@ class Warp:
         self._clear()
         self.split = [Path(result.next_pc, result.mask & FULL)]
         self._write_exit(~result.mask & FULL)
+        self._write_wait(FULL, 0)
         self.state = "active"
 
     def _bra(self, result):
@@ -274,7 +301,6 @@ class Warp:
 
     def _warpsync(self, result):
         top = self.top
-        self.access.reads["waitexit"] += 1
         mask = result.mask & FULL
         if top.mask & ~mask & FULL:
             self.errors |= ERROR_MALFORMED
@@ -290,9 +316,11 @@ class Warp:
             return
         if self.barrier_valid[result.barrier]:
             self.errors |= ERROR_BARRIER
-        self._write_barrier(result.barrier, mask)
+        # threads that already wait at an outer point (a fault of the program) are left out of the new point
+        recon_mask = live & ~self.wait & FULL
+        self._write_barrier(result.barrier, recon_mask)
         self.barrier_valid[result.barrier] = True
-        self._recon_push(Point(result.next_pc, result.barrier, KIND_WARPSYNC), live, live & ~top.mask & FULL)
+        self._recon_push(Point(result.next_pc, result.barrier, KIND_WARPSYNC), recon_mask, recon_mask & ~top.mask & FULL)
         self._write_wait(top.mask, 1)
         self._split_pop()
         self._reconvergence_test(path_ended=True)
@@ -318,6 +346,18 @@ class Warp:
         top = self.top
         mask = result.mask & top.mask
         self._write_exit(mask)
+        if self.exited == FULL:
+            # no live thread is left: both stacks are cleared and the warp retires
+            self.split = []
+            self.split_memory = []
+            self.recon = []
+            self.recon_memory = []
+            self.copies = 0
+            self.barrier_valid = [False] * 8
+            self.recon_mask = 0
+            self.pending = 0
+            self._write_wait(FULL, 0)
+            return
         self.recon_mask &= ~mask & FULL
         self.pending &= ~mask & FULL
         top.mask &= ~mask & FULL
@@ -340,6 +380,7 @@ class Warp:
             raise ModelError(f"warp {self.number}: spill_in_ while {self.state}")
         self._write_barrier(result.barrier, result.mask)
         self.barrier_valid[result.barrier] = True
+        # the head forms the masks from the transferred word and its own X and W, with no read
         if self.recon and self.recon[0].barrier == result.barrier:
             self.refill = True
             self._load_masks()

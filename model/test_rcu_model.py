@@ -4,7 +4,7 @@ from frontend import RETIRE, run_launch
 from program import Launch, parse
 from rcu_model import (
     BMOV_IN, BMOV_OUT, BRA, BREAK, BSSY, BSYNC, ERROR_BARRIER, ERROR_MALFORMED, ERROR_OVERFLOW, EXIT,
-    FULL, LAUNCH, WARPSYNC, YIELD, Result, Warp,
+    FULL, INTERNAL, LAUNCH, WARPSYNC, YIELD, Result, Warp,
 )
 
 
@@ -70,7 +70,7 @@ class NestedDivergenceWithSpill(unittest.TestCase):
         self.check(late=True)
 
     def test_stale_pending_does_not_reconverge(self):
-        # after E the point at F is loaded from the stale B0 word (1100), so its pending mask is 1100
+        # after E the point at F becomes the top while B0 is spilled, so its masks stay empty until BMOV in
         warp = launched(0xF)
         warp.apply(Result(BSSY, barrier=0, target_pc=0x50))
         warp.apply(Result(BMOV_OUT, barrier=0))
@@ -80,7 +80,7 @@ class NestedDivergenceWithSpill(unittest.TestCase):
         warp.apply(Result(BSYNC, barrier=0, next_pc=0x2F))
         warp.apply(Result(BSYNC, barrier=0, next_pc=0x2F))
         self.assertEqual(head(warp), [(0x30, 0xC), (0x11, 0x3)])
-        self.assertEqual((warp.recon_mask, warp.pending), (0xC, 0xC))
+        self.assertEqual((warp.recon_mask, warp.pending), (0, 0))
         self.assertFalse(warp.barrier_valid[0])
         warp.apply(Result(BMOV_IN, barrier=0, mask=0xF))
         self.assertEqual((warp.recon_mask, warp.pending), (0xF, 0xF))
@@ -188,14 +188,32 @@ class ReviewCases(unittest.TestCase):
         self.assertEqual(head(warp), [(0x30, 0x00FF_FFFF)])
         self.assertEqual(warp.wait, 0)
 
-    def test_reconvergence_refill_reads(self):
+    def test_levels_read_in_the_background(self):
         warp = launched(FULL)
-        warp.apply(Result(BSSY, barrier=0, target_pc=0x40))
-        warp.apply(Result(BSSY, barrier=1, target_pc=0x30))
-        steps = warp.apply(Result(BSYNC, barrier=1, next_pc=0x12))
-        reads = steps[0].access.reads
-        self.assertEqual((reads["recon"], reads["barrier"], reads["waitexit"]), (1, 1, 2))
-        self.assertEqual(steps[0].access.writes["waitexit"], 1)
+        for level in range(5):
+            warp.apply(Result(BSSY, barrier=level, target_pc=0x40 + level))
+        self.assertEqual((len(warp.recon_memory), warp.copies), (4, 3))
+        steps = warp.apply(Result(BSYNC, barrier=4, next_pc=0x12))
+        # the top pops to the first copy, and the sequencer reads one level to refill the copies
+        access = steps[-1].access
+        self.assertEqual((access.reads["recon"], access.reads["barrier"], access.reads["waitexit"]), (1, 1, 1))
+        self.assertEqual(access.background["recon"], 1)
+        self.assertEqual(access.writes["waitexit"], 1)
+        self.assertEqual((warp.recon[0].pc, warp.recon_mask, warp.copies), (0x43, FULL, 3))
+
+    def test_pop_past_the_copies_reads_the_top(self):
+        warp = launched(FULL)
+        warp.apply(Result(BSSY, barrier=1, target_pc=0x41))
+        warp.apply(Result(BRA, mask=0x0000_FFFF, target_pc=0x20, next_pc=0x11))
+        warp.apply(Result(BSYNC, barrier=1, next_pc=0x21))
+        for level in range(2, 6):
+            warp.apply(Result(BSSY, barrier=level, target_pc=0x40 + level))
+        # b5 to b2 empty at once, b1 lies beyond the three copies and is read from memory as the top, and its
+        # test then reconverges the waiting threads
+        steps = warp.apply(Result(EXIT, mask=0xFFFF_0000, next_pc=0x12))
+        self.assertEqual((steps[0].op, steps[-1].op), (EXIT, INTERNAL))
+        self.assertEqual(head(warp), [(0x41, 0x0000_FFFF)])
+        self.assertEqual(sum(step.access.reads["waitexit"] for step in steps), 2)
 
     def test_warpsync_full_mask_on_converged_warp(self):
         warp = launched(FULL)
@@ -240,8 +258,8 @@ class ReviewCases(unittest.TestCase):
         warp.apply(Result(EXIT, mask=0x0000_FFFF, next_pc=0x21))
         self.assertEqual(warp.state, "active")
         steps = warp.apply(Result(EXIT, mask=0xFFFF_0000, next_pc=0x12))
-        self.assertEqual(len(steps), 2)
-        self.assertEqual(warp.split, [])
+        self.assertEqual(len(steps), 1)
+        self.assertEqual((warp.split, warp.recon, warp.recon_memory), ([], [], []))
         self.assertEqual(warp.state, "retiring")
         warp.apply(Result(LAUNCH, mask=0xF, next_pc=0x80))
         self.assertEqual(head(warp), [(0x80, 0xF)])
@@ -287,7 +305,8 @@ class ReviewCases(unittest.TestCase):
         self.assertEqual(head(warp), [(0x40, 0xFFFF_0000)])
 
     def test_first_subset_with_no_other_path(self):
-        # threads 0 to 15 break out of b0 and arrive at it anyway, so they wait with no point to release them
+        # threads 0 to 15 break out of b0 and arrive at it anyway, so they wait with no point to release them.
+        # the WARPSYNC leaves them out of its point, which then completes with the running path alone
         warp = launched(FULL)
         warp.apply(Result(BSSY, barrier=0, target_pc=0x40))
         warp.apply(Result(BRA, mask=0x0000_FFFF, target_pc=0x20, next_pc=0x11))
@@ -297,10 +316,8 @@ class ReviewCases(unittest.TestCase):
         self.assertEqual(head(warp), [(0x40, 0xFFFF_0000)])
         self.assertEqual((warp.recon, warp.wait), ([], 0x0000_FFFF))
         warp.apply(Result(WARPSYNC, barrier=1, mask=FULL, next_pc=0x41))
-        self.assertEqual((head(warp), warp.state, warp.pending), ([], "active", 0x0000_FFFF))
-        steps = warp.apply(Result(BMOV_IN, barrier=1, mask=0xFFFF_0000))
-        self.assertEqual(len(steps), 2)
-        self.assertEqual(head(warp), [(0x41, 0xFFFF_0000)])
+        self.assertEqual((head(warp), warp.state, warp.recon), ([(0x41, 0xFFFF_0000)], "active", []))
+        self.assertEqual(warp.wait, 0x0000_FFFF)
 
 
 class Errors(unittest.TestCase):

@@ -22,8 +22,8 @@ ROUTABLE_UTILISATION = 70
 SLVT_SHARE = 35
 CLOCK_LIMITS = {"clk": (450, 100), "ring_clk": (1000, 200)}
 # logic cells of the synthesis by unit at 24 warps (make size); the flat netlist, optimized across the units'
-# boundaries, comes out about 5% below it
-PLANNED_CELLS = 97358
+# boundaries, comes out about 7% below it
+PLANNED_CELLS = 132431
 CELL_TOLERANCE = 10
 
 # clock arrival at every register and macro clock pin, one line per pin and clock

@@ -306,19 +306,19 @@ given here.
      - signoff-3
    * - results per cycle, groups per cycle
      - 2.0 each
-     - 1.8855 and 1.9961
-     - signoff-3
+     - 2.0000 and 2.0000, on the changed RTL
+     - bench-1
    * - result to issue, worst case
      - 8 cycles
-     - 19 cycles
-     - signoff-3
+     - 6 cycles, on the changed RTL
+     - bench-1
    * - result to group after every thread of a nested region exits
      - 8 cycles
-     - 14 cycles
-     - testbench at 3b15d10
+     - 6 cycles at one to three levels on the changed RTL; t+14 derived for a collapse past the three level copies
+     - bench-1
    * - whole run
      - SIGNOFF PASS
-     - SIGNOFF FAIL, with hold at SS and the bench goals open
+     - SIGNOFF FAIL, with hold at SS and the bench goals open, on the frozen RTL
      - signoff-3
 
 Until the hold miss is closed, the multiprocessor must give ``scan_in[6]`` a minimum input delay of at least 1.5 ps.

@@ -50,26 +50,31 @@ module rcu_half #(
 );
 
   // head flops
-  logic [LOCAL_WARPS-1:0]       head_top_valid;
-  logic [LOCAL_WARPS-1:0][27:0] head_top_pc;
-  logic [LOCAL_WARPS-1:0][31:0] head_top_mask;
-  logic [LOCAL_WARPS-1:0]       head_second_valid;
-  logic [LOCAL_WARPS-1:0][27:0] head_second_pc;
-  logic [LOCAL_WARPS-1:0][31:0] head_second_mask;
-  logic [LOCAL_WARPS-1:0]       head_second_arriving;
-  logic [LOCAL_WARPS-1:0][5:0]  head_split_depth;
-  logic [LOCAL_WARPS-1:0]       head_recon_valid;
-  logic [LOCAL_WARPS-1:0][27:0] head_recon_pc;
-  logic [LOCAL_WARPS-1:0][2:0]  head_recon_barrier;
-  logic [LOCAL_WARPS-1:0]       head_recon_kind;
-  logic [LOCAL_WARPS-1:0][5:0]  head_recon_depth;
-  logic [LOCAL_WARPS-1:0][7:0]  head_barrier_valid;
-  logic [LOCAL_WARPS-1:0][31:0] head_recon_mask;
-  logic [LOCAL_WARPS-1:0][31:0] head_pending_mask;
-  logic [LOCAL_WARPS-1:0]       head_wait_clean;
-  logic [LOCAL_WARPS-1:0]       head_active;
-  logic [LOCAL_WARPS-1:0]       head_retiring;
-  logic [LOCAL_WARPS-1:0]       head_refill_busy;
+  logic [LOCAL_WARPS-1:0]            head_top_valid;
+  logic [LOCAL_WARPS-1:0][27:0]      head_top_pc;
+  logic [LOCAL_WARPS-1:0][31:0]      head_top_mask;
+  logic [LOCAL_WARPS-1:0]            head_second_valid;
+  logic [LOCAL_WARPS-1:0][27:0]      head_second_pc;
+  logic [LOCAL_WARPS-1:0][31:0]      head_second_mask;
+  logic [LOCAL_WARPS-1:0]            head_second_arriving;
+  logic [LOCAL_WARPS-1:0][5:0]       head_split_depth;
+  logic [LOCAL_WARPS-1:0]            head_recon_valid;
+  logic [LOCAL_WARPS-1:0]            head_recon_arriving;
+  logic [LOCAL_WARPS-1:0][27:0]      head_recon_pc;
+  logic [LOCAL_WARPS-1:0][2:0]       head_recon_barrier;
+  logic [LOCAL_WARPS-1:0]            head_recon_kind;
+  logic [LOCAL_WARPS-1:0][5:0]       head_recon_depth;
+  logic [LOCAL_WARPS-1:0][7:0]       head_barrier_valid;
+  logic [LOCAL_WARPS-1:0][31:0]      head_recon_mask;
+  logic [LOCAL_WARPS-1:0][31:0]      head_wait_mask;
+  logic [LOCAL_WARPS-1:0][31:0]      head_exit_mask;
+  logic [LOCAL_WARPS-1:0][2:0]       head_level_known;
+  logic [LOCAL_WARPS-1:0][2:0][27:0] head_level_pc;
+  logic [LOCAL_WARPS-1:0][2:0][2:0]  head_level_barrier;
+  logic [LOCAL_WARPS-1:0][2:0]       head_level_kind;
+  logic [LOCAL_WARPS-1:0][2:0][31:0] head_level_mask;
+  logic [LOCAL_WARPS-1:0]            head_active;
+  logic [LOCAL_WARPS-1:0]            head_retiring;
 
   // operation in C1
   localparam int READ_COPIES = 8;
@@ -90,7 +95,6 @@ module rcu_half #(
   logic                                    c1_bmov_out;
   logic [3:0]                              c1_warp;
   logic [READ_COPIES-1:0][LOCAL_WARPS-1:0] c1_read_select;
-  logic [LOCAL_WARPS-1:0]                  c1_stall_select;
   logic [LOCAL_WARPS-1:0]                  c1_write_select;
   logic [2:0]                              c1_barrier;
   logic [7:0]                              c1_barrier_select;
@@ -100,28 +104,12 @@ module rcu_half #(
   logic                                    c1_mask_nonzero;
   logic [4:0]                              c1_count_low;
   logic [4:0]                              c1_count_high;
-  logic [4:0]                              c1_half_count;
-  logic                                    c1_test;
-  logic                                    c1_empty;
-  logic                                    c1_covers;
-  logic                                    c1_clip;
   logic                                    c1_clipped;
-  logic                                    c1_yield_ready;
-  logic                                    c1_warpsync_match;
-  logic                                    c1_break_hits;
-  logic                                    c1_point_valid;
-  logic                                    c1_top_valid;
-  logic                                    c1_point_deep;
-  logic                                    c1_stale;
-  logic                                    c1_warpsync_data;
-  logic                                    c1_warpsync_apply;
   logic                                    c1_spill_wait;
-  logic                                    c1_applied;
+  logic                                    c1_stall;
+  logic                                    c1_clip;
   logic [31:0]                             clip_mask;
-  logic                                    forward_empty;
-  logic                                    forward_point_deep;
   logic                                    internal_done;
-  logic [LOCAL_WARPS-1:0][4:0]             top_half_count;
   logic [LOCAL_WARPS-1:0]                  top_count_ready;
 
   // head write port
@@ -135,33 +123,56 @@ module rcu_half #(
   logic                   write_second_arriving;
   logic [5:0]             write_split_depth;
   logic                   write_recon_valid;
+  logic                   write_recon_arriving;
   logic [27:0]            write_recon_pc;
   logic [2:0]             write_recon_barrier;
   logic                   write_recon_kind;
   logic [5:0]             write_recon_depth;
   logic [7:0]             write_barrier_valid;
   logic [31:0]            write_recon_mask;
-  logic [31:0]            write_pending_mask;
-  logic                   write_wait_clean;
+  logic [31:0]            write_wait_mask;
+  logic [31:0]            write_exit_mask;
+  logic [2:0]             write_level_known;
+  logic [2:0][27:0]       write_level_pc;
+  logic [2:0][2:0]        write_level_barrier;
+  logic [2:0]             write_level_kind;
+  logic [2:0][31:0]       write_level_mask;
   logic                   write_active;
   logic                   write_retiring;
-  logic                   write_refill_busy;
 
-  // refill ports
+  // split refill and side port
   logic [LOCAL_WARPS-1:0] second_fill_select;
   logic [27:0]            second_fill_pc;
   logic [31:0]            second_fill_mask;
-  logic [LOCAL_WARPS-1:0] recon_fill_select;
-  logic [27:0]            recon_fill_pc;
-  logic [2:0]             recon_fill_barrier;
-  logic                   recon_fill_kind;
-  logic [LOCAL_WARPS-1:0] mask_fill_select;
-  logic [31:0]            mask_fill_recon;
-  logic [31:0]            mask_fill_pending;
-  logic                   mask_fill_busy;
-  logic [LOCAL_WARPS-1:0] second_fill_next;
-  logic [LOCAL_WARPS-1:0] recon_fill_next;
-  logic [LOCAL_WARPS-1:0] mask_fill_next;
+  logic [LOCAL_WARPS-1:0] side_select;
+  logic                   side_top;
+  logic [27:0]            side_top_pc;
+  logic [2:0]             side_top_barrier;
+  logic                   side_top_kind;
+  logic                   side_recon_mask_enable;
+  logic [31:0]            side_recon_mask;
+  logic [7:0]             side_barrier_set;
+  logic [2:0]             side_level_header;
+  logic [2:0]             side_level_mask_enable;
+  logic [27:0]            side_level_pc;
+  logic [2:0]             side_level_barrier;
+  logic                   side_level_kind;
+  logic [31:0]            side_level_mask;
+
+  // transfers through the side port
+  logic                   side_transfer;
+  logic [LOCAL_WARPS-1:0] side_transfer_select;
+  logic [3:0]             side_transfer_warp;
+  logic [2:0]             side_transfer_barrier;
+  logic [31:0]            side_transfer_word;
+  logic                   side_transfer_top;
+  logic [31:0]            side_transfer_recon;
+  logic [2:0]             side_transfer_levels;
+  logic                   transfer_write_valid;
+  logic [3:0]             transfer_write_warp;
+  logic                   transfer_write_late;
+  logic [LOCAL_WARPS-1:0] test_pending;
+  logic                   spill_in_take_c1;
 
   // C1 outcome registered for C2
   logic [3:0]  c2_warp;
@@ -170,7 +181,6 @@ module rcu_half #(
   logic [4:0]  c2_split_depth;
   logic [27:0] c2_split_pc;
   logic [31:0] c2_split_mask;
-  logic        c2_recon_enable;
   logic        c2_recon_write;
   logic [4:0]  c2_recon_depth;
   logic [27:0] c2_recon_pc;
@@ -180,33 +190,18 @@ module rcu_half #(
   logic        c2_barrier_read;
   logic [2:0]  c2_barrier_index;
   logic        c2_barrier_bssy;
-  logic        c2_barrier_spill;
   logic        c2_barrier_break;
   logic [31:0] c2_top_mask;
   logic [31:0] c2_mask;
-  logic        c2_exit_write;
-  logic        c2_exit_launch;
-  logic        c2_wait_write;
-  logic        c2_wait_arrive;
-  logic        c2_wait_depart;
-  logic        c2_wait_clean;
-  logic [31:0] c2_recon_mask;
-  logic        c2_job_enable;
-  logic        c2_job_masks_only;
-  logic [1:0]  queue_writes_next;
 
-  // stack memory state
+  // rows, levels and tests
+  logic [LOCAL_WARPS-1:0] exit_row_changed;
+  logic [LOCAL_WARPS-1:0] wait_row_changed;
+  logic [LOCAL_WARPS-1:0] level_changed;
+  logic [LOCAL_WARPS-1:0] test_request;
   logic                   internal_valid;
   logic [3:0]             internal_warp;
   logic [LOCAL_WARPS-1:0] internal_select;
-  logic                   queue_room;
-  logic                   queue_free_two;
-  logic [LOCAL_WARPS-1:0] exit_write_pending;
-  logic                   sequencer_port_reserved;
-  logic                   exit_read_valid;
-  logic                   exit_read_start;
-  logic [3:0]             exit_read_warp;
-  logic [31:0]            exit_read_data;
 
   // issue side
   logic [LOCAL_WARPS-1:0] reissue;
@@ -229,6 +224,8 @@ module rcu_half #(
   logic [31:0]            compact_lane_valid;
   logic [191:0]           compact_lane_src;
 
+  assign spill_in_take = spill_in_take_c1 || side_transfer;
+
   rcu_result_stage #(
     .LOCAL_WARPS(LOCAL_WARPS),
     .READ_COPIES(READ_COPIES)
@@ -250,36 +247,26 @@ module rcu_half #(
     .internal_valid(internal_valid),
     .internal_warp(internal_warp),
     .internal_select(internal_select),
-    .head_top_valid(head_top_valid),
-    .head_top_mask(head_top_mask),
-    .head_second_valid(head_second_valid),
-    .head_second_mask(head_second_mask),
+    .test_pending(test_pending),
     .head_recon_valid(head_recon_valid),
+    .head_recon_arriving(head_recon_arriving),
     .head_recon_barrier(head_recon_barrier),
-    .head_recon_kind(head_recon_kind),
-    .head_recon_depth(head_recon_depth),
-    .head_barrier_valid(head_barrier_valid),
-    .head_recon_mask(head_recon_mask),
-    .head_pending_mask(head_pending_mask),
-    .head_refill_busy(head_refill_busy),
-    .head_second_arriving(head_second_arriving),
-    .top_half_count(top_half_count),
-    .top_count_ready(top_count_ready),
-    .second_fill_select(second_fill_select),
-    .recon_fill_select(recon_fill_select),
-    .mask_fill_select(mask_fill_select),
-    .queue_room(queue_room),
-    .queue_free_two(queue_free_two),
-    .spill_credits_ok(spill_credits_ok),
-    .exit_write_pending(exit_write_pending),
-    .sequencer_port_reserved(sequencer_port_reserved),
-    .exit_read_valid(exit_read_valid),
-    .exit_read_start(exit_read_start),
-    .exit_read_warp(exit_read_warp),
-    .c1_applied(c1_applied),
+    .head_wait_mask(head_wait_mask),
+    .head_exit_mask(head_exit_mask),
+    .head_level_barrier(head_level_barrier),
+    .head_active(head_active),
+    .transfer_write_valid(transfer_write_valid),
+    .side_transfer(side_transfer),
+    .side_transfer_select(side_transfer_select),
+    .side_transfer_warp(side_transfer_warp),
+    .side_transfer_barrier(side_transfer_barrier),
+    .side_transfer_word(side_transfer_word),
+    .side_transfer_top(side_transfer_top),
+    .side_transfer_recon(side_transfer_recon),
+    .side_transfer_levels(side_transfer_levels),
+    .c1_stall(c1_stall),
+    .c1_clip(c1_clip),
     .clip_mask(clip_mask),
-    .forward_empty(forward_empty),
-    .forward_point_deep(forward_point_deep),
     .c1_valid(c1_valid),
     .c1_result(c1_result),
     .c1_spill(c1_spill),
@@ -296,7 +283,6 @@ module rcu_half #(
     .c1_bmov_out(c1_bmov_out),
     .c1_warp(c1_warp),
     .c1_read_select(c1_read_select),
-    .c1_stall_select(c1_stall_select),
     .c1_write_select(c1_write_select),
     .c1_barrier(c1_barrier),
     .c1_barrier_select(c1_barrier_select),
@@ -306,21 +292,7 @@ module rcu_half #(
     .c1_mask_nonzero(c1_mask_nonzero),
     .c1_count_low(c1_count_low),
     .c1_count_high(c1_count_high),
-    .c1_half_count(c1_half_count),
-    .c1_test(c1_test),
-    .c1_empty(c1_empty),
-    .c1_covers(c1_covers),
-    .c1_clip(c1_clip),
     .c1_clipped(c1_clipped),
-    .c1_yield_ready(c1_yield_ready),
-    .c1_warpsync_match(c1_warpsync_match),
-    .c1_break_hits(c1_break_hits),
-    .c1_point_valid(c1_point_valid),
-    .c1_top_valid(c1_top_valid),
-    .c1_point_deep(c1_point_deep),
-    .c1_stale(c1_stale),
-    .c1_warpsync_data(c1_warpsync_data),
-    .c1_warpsync_apply(c1_warpsync_apply),
     .c1_spill_wait(c1_spill_wait)
   );
 
@@ -340,28 +312,39 @@ module rcu_half #(
     .write_second_arriving(write_second_arriving),
     .write_split_depth(write_split_depth),
     .write_recon_valid(write_recon_valid),
+    .write_recon_arriving(write_recon_arriving),
     .write_recon_pc(write_recon_pc),
     .write_recon_barrier(write_recon_barrier),
     .write_recon_kind(write_recon_kind),
     .write_recon_depth(write_recon_depth),
     .write_barrier_valid(write_barrier_valid),
     .write_recon_mask(write_recon_mask),
-    .write_pending_mask(write_pending_mask),
-    .write_wait_clean(write_wait_clean),
+    .write_wait_mask(write_wait_mask),
+    .write_exit_mask(write_exit_mask),
+    .write_level_known(write_level_known),
+    .write_level_pc(write_level_pc),
+    .write_level_barrier(write_level_barrier),
+    .write_level_kind(write_level_kind),
+    .write_level_mask(write_level_mask),
     .write_active(write_active),
     .write_retiring(write_retiring),
-    .write_refill_busy(write_refill_busy),
+    .second_fill_select(second_fill_select),
     .second_fill_pc(second_fill_pc),
     .second_fill_mask(second_fill_mask),
-    .recon_fill_pc(recon_fill_pc),
-    .recon_fill_barrier(recon_fill_barrier),
-    .recon_fill_kind(recon_fill_kind),
-    .mask_fill_recon(mask_fill_recon),
-    .mask_fill_pending(mask_fill_pending),
-    .mask_fill_busy(mask_fill_busy),
-    .second_fill_next(second_fill_next),
-    .recon_fill_next(recon_fill_next),
-    .mask_fill_next(mask_fill_next),
+    .side_select(side_select),
+    .side_top(side_top),
+    .side_top_pc(side_top_pc),
+    .side_top_barrier(side_top_barrier),
+    .side_top_kind(side_top_kind),
+    .side_recon_mask_enable(side_recon_mask_enable),
+    .side_recon_mask(side_recon_mask),
+    .side_barrier_set(side_barrier_set),
+    .side_level_header(side_level_header),
+    .side_level_mask_enable(side_level_mask_enable),
+    .side_level_pc(side_level_pc),
+    .side_level_barrier(side_level_barrier),
+    .side_level_kind(side_level_kind),
+    .side_level_mask(side_level_mask),
     .head_top_valid(head_top_valid),
     .head_top_pc(head_top_pc),
     .head_top_mask(head_top_mask),
@@ -371,17 +354,22 @@ module rcu_half #(
     .head_second_arriving(head_second_arriving),
     .head_split_depth(head_split_depth),
     .head_recon_valid(head_recon_valid),
+    .head_recon_arriving(head_recon_arriving),
     .head_recon_pc(head_recon_pc),
     .head_recon_barrier(head_recon_barrier),
     .head_recon_kind(head_recon_kind),
     .head_recon_depth(head_recon_depth),
     .head_barrier_valid(head_barrier_valid),
     .head_recon_mask(head_recon_mask),
-    .head_pending_mask(head_pending_mask),
-    .head_wait_clean(head_wait_clean),
+    .head_wait_mask(head_wait_mask),
+    .head_exit_mask(head_exit_mask),
+    .head_level_known(head_level_known),
+    .head_level_pc(head_level_pc),
+    .head_level_barrier(head_level_barrier),
+    .head_level_kind(head_level_kind),
+    .head_level_mask(head_level_mask),
     .head_active(head_active),
-    .head_retiring(head_retiring),
-    .head_refill_busy(head_refill_busy)
+    .head_retiring(head_retiring)
   );
 
   rcu_head_update #(
@@ -407,7 +395,6 @@ module rcu_half #(
     .c1_bmov_out(c1_bmov_out),
     .c1_warp(c1_warp),
     .c1_read_select(c1_read_select),
-    .c1_stall_select(c1_stall_select),
     .c1_write_select(c1_write_select),
     .c1_barrier(c1_barrier),
     .c1_barrier_select(c1_barrier_select),
@@ -417,30 +404,19 @@ module rcu_half #(
     .c1_mask_nonzero(c1_mask_nonzero),
     .c1_count_low(c1_count_low),
     .c1_count_high(c1_count_high),
-    .c1_half_count(c1_half_count),
-    .c1_test(c1_test),
-    .c1_empty(c1_empty),
-    .c1_covers(c1_covers),
-    .c1_clip(c1_clip),
     .c1_clipped(c1_clipped),
-    .c1_yield_ready(c1_yield_ready),
-    .c1_warpsync_match(c1_warpsync_match),
-    .c1_break_hits(c1_break_hits),
-    .c1_point_valid(c1_point_valid),
-    .c1_top_valid(c1_top_valid),
-    .c1_point_deep(c1_point_deep),
-    .c1_stale(c1_stale),
-    .c1_warpsync_data(c1_warpsync_data),
-    .c1_warpsync_apply(c1_warpsync_apply),
     .c1_spill_wait(c1_spill_wait),
-    .c1_applied(c1_applied),
+    .c1_stall(c1_stall),
+    .c1_clip(c1_clip),
     .clip_mask(clip_mask),
-    .forward_empty(forward_empty),
-    .forward_point_deep(forward_point_deep),
     .spill_credits_ok(spill_credits_ok),
     .spill_take(spill_take),
-    .spill_in_take(spill_in_take),
+    .spill_in_take(spill_in_take_c1),
     .internal_done(internal_done),
+    .transfer_write_valid(transfer_write_valid),
+    .transfer_write_warp(transfer_write_warp),
+    .transfer_write_late(transfer_write_late),
+    .test_pending(test_pending),
     .head_top_valid(head_top_valid),
     .head_top_pc(head_top_pc),
     .head_top_mask(head_top_mask),
@@ -450,20 +426,23 @@ module rcu_half #(
     .head_second_arriving(head_second_arriving),
     .head_split_depth(head_split_depth),
     .head_recon_valid(head_recon_valid),
+    .head_recon_arriving(head_recon_arriving),
     .head_recon_pc(head_recon_pc),
     .head_recon_barrier(head_recon_barrier),
     .head_recon_kind(head_recon_kind),
     .head_recon_depth(head_recon_depth),
     .head_barrier_valid(head_barrier_valid),
     .head_recon_mask(head_recon_mask),
-    .head_pending_mask(head_pending_mask),
-    .head_wait_clean(head_wait_clean),
+    .head_wait_mask(head_wait_mask),
+    .head_exit_mask(head_exit_mask),
+    .head_level_known(head_level_known),
+    .head_level_pc(head_level_pc),
+    .head_level_barrier(head_level_barrier),
+    .head_level_kind(head_level_kind),
+    .head_level_mask(head_level_mask),
     .head_active(head_active),
     .head_retiring(head_retiring),
-    .head_refill_busy(head_refill_busy),
     .issued(issued),
-    .exit_read_data(exit_read_data),
-    .queue_free_two(queue_free_two),
     .write_select(write_select),
     .write_top_valid(write_top_valid),
     .write_top_pc(write_top_pc),
@@ -474,19 +453,27 @@ module rcu_half #(
     .write_second_arriving(write_second_arriving),
     .write_split_depth(write_split_depth),
     .write_recon_valid(write_recon_valid),
+    .write_recon_arriving(write_recon_arriving),
     .write_recon_pc(write_recon_pc),
     .write_recon_barrier(write_recon_barrier),
     .write_recon_kind(write_recon_kind),
     .write_recon_depth(write_recon_depth),
     .write_barrier_valid(write_barrier_valid),
     .write_recon_mask(write_recon_mask),
-    .write_pending_mask(write_pending_mask),
-    .write_wait_clean(write_wait_clean),
+    .write_wait_mask(write_wait_mask),
+    .write_exit_mask(write_exit_mask),
+    .write_level_known(write_level_known),
+    .write_level_pc(write_level_pc),
+    .write_level_barrier(write_level_barrier),
+    .write_level_kind(write_level_kind),
+    .write_level_mask(write_level_mask),
     .write_active(write_active),
     .write_retiring(write_retiring),
-    .write_refill_busy(write_refill_busy),
     .reissue(reissue),
-    .top_half_count(top_half_count),
+    .exit_row_changed(exit_row_changed),
+    .wait_row_changed(wait_row_changed),
+    .level_changed(level_changed),
+    .test_request(test_request),
     .top_count_ready(top_count_ready),
     .c2_warp(c2_warp),
     .c2_split_enable(c2_split_enable),
@@ -494,7 +481,6 @@ module rcu_half #(
     .c2_split_depth(c2_split_depth),
     .c2_split_pc(c2_split_pc),
     .c2_split_mask(c2_split_mask),
-    .c2_recon_enable(c2_recon_enable),
     .c2_recon_write(c2_recon_write),
     .c2_recon_depth(c2_recon_depth),
     .c2_recon_pc(c2_recon_pc),
@@ -504,20 +490,9 @@ module rcu_half #(
     .c2_barrier_read(c2_barrier_read),
     .c2_barrier_index(c2_barrier_index),
     .c2_barrier_bssy(c2_barrier_bssy),
-    .c2_barrier_spill(c2_barrier_spill),
     .c2_barrier_break(c2_barrier_break),
     .c2_top_mask(c2_top_mask),
     .c2_mask(c2_mask),
-    .c2_exit_write(c2_exit_write),
-    .c2_exit_launch(c2_exit_launch),
-    .c2_wait_write(c2_wait_write),
-    .c2_wait_arrive(c2_wait_arrive),
-    .c2_wait_depart(c2_wait_depart),
-    .c2_wait_clean(c2_wait_clean),
-    .c2_recon_mask(c2_recon_mask),
-    .c2_job_enable(c2_job_enable),
-    .c2_job_masks_only(c2_job_masks_only),
-    .queue_writes_next(queue_writes_next),
     .error_overflow(error_overflow),
     .error_malformed(error_malformed),
     .error_barrier(error_barrier),
@@ -536,7 +511,6 @@ module rcu_half #(
     .c2_split_depth(c2_split_depth),
     .c2_split_pc(c2_split_pc),
     .c2_split_mask(c2_split_mask),
-    .c2_recon_enable(c2_recon_enable),
     .c2_recon_write(c2_recon_write),
     .c2_recon_depth(c2_recon_depth),
     .c2_recon_pc(c2_recon_pc),
@@ -546,51 +520,56 @@ module rcu_half #(
     .c2_barrier_read(c2_barrier_read),
     .c2_barrier_index(c2_barrier_index),
     .c2_barrier_bssy(c2_barrier_bssy),
-    .c2_barrier_spill(c2_barrier_spill),
     .c2_barrier_break(c2_barrier_break),
     .c2_top_mask(c2_top_mask),
     .c2_mask(c2_mask),
-    .c2_exit_write(c2_exit_write),
-    .c2_exit_launch(c2_exit_launch),
-    .c2_wait_write(c2_wait_write),
-    .c2_wait_arrive(c2_wait_arrive),
-    .c2_wait_depart(c2_wait_depart),
-    .c2_wait_clean(c2_wait_clean),
-    .c2_recon_mask(c2_recon_mask),
-    .c2_job_enable(c2_job_enable),
-    .c2_job_masks_only(c2_job_masks_only),
-    .command_warp(c1_warp),
+    .c1_valid(c1_valid),
+    .c1_warp(c1_warp),
     .internal_done(internal_done),
-    .queue_writes_next(queue_writes_next),
-    .exit_read_valid(exit_read_valid),
-    .exit_read_start(exit_read_start),
-    .exit_read_warp(exit_read_warp),
-    .exit_read_data(exit_read_data),
+    .exit_row_changed(exit_row_changed),
+    .wait_row_changed(wait_row_changed),
+    .level_changed(level_changed),
+    .test_request(test_request),
+    .side_transfer(side_transfer),
+    .side_transfer_select(side_transfer_select),
+    .side_transfer_warp(side_transfer_warp),
+    .side_transfer_barrier(side_transfer_barrier),
+    .side_transfer_word(side_transfer_word),
+    .side_transfer_top(side_transfer_top),
+    .side_transfer_recon(side_transfer_recon),
+    .side_transfer_levels(side_transfer_levels),
+    .transfer_write_valid(transfer_write_valid),
+    .transfer_write_warp(transfer_write_warp),
+    .transfer_write_late(transfer_write_late),
+    .head_active(head_active),
     .head_recon_valid(head_recon_valid),
-    .head_recon_barrier(head_recon_barrier),
-    .head_wait_clean(head_wait_clean),
+    .head_recon_arriving(head_recon_arriving),
+    .head_recon_depth(head_recon_depth),
+    .head_level_known(head_level_known),
     .head_barrier_valid(head_barrier_valid),
+    .head_wait_mask(head_wait_mask),
+    .head_exit_mask(head_exit_mask),
     .second_fill_select(second_fill_select),
     .second_fill_pc(second_fill_pc),
     .second_fill_mask(second_fill_mask),
-    .recon_fill_select(recon_fill_select),
-    .recon_fill_pc(recon_fill_pc),
-    .recon_fill_barrier(recon_fill_barrier),
-    .recon_fill_kind(recon_fill_kind),
-    .mask_fill_select(mask_fill_select),
-    .mask_fill_recon(mask_fill_recon),
-    .mask_fill_pending(mask_fill_pending),
-    .mask_fill_busy(mask_fill_busy),
-    .second_fill_next(second_fill_next),
-    .recon_fill_next(recon_fill_next),
-    .mask_fill_next(mask_fill_next),
+    .side_select(side_select),
+    .side_top(side_top),
+    .side_top_pc(side_top_pc),
+    .side_top_barrier(side_top_barrier),
+    .side_top_kind(side_top_kind),
+    .side_recon_mask_enable(side_recon_mask_enable),
+    .side_recon_mask(side_recon_mask),
+    .side_barrier_set(side_barrier_set),
+    .side_level_header(side_level_header),
+    .side_level_mask_enable(side_level_mask_enable),
+    .side_level_pc(side_level_pc),
+    .side_level_barrier(side_level_barrier),
+    .side_level_kind(side_level_kind),
+    .side_level_mask(side_level_mask),
     .internal_valid(internal_valid),
     .internal_warp(internal_warp),
     .internal_select(internal_select),
-    .queue_room(queue_room),
-    .queue_free_two(queue_free_two),
-    .exit_write_pending(exit_write_pending),
-    .sequencer_port_reserved(sequencer_port_reserved),
+    .test_pending(test_pending),
     .spill_push_valid(spill_push_valid),
     .spill_push_warp(spill_push_warp),
     .spill_push_barrier(spill_push_barrier),

@@ -1,102 +1,102 @@
 module rcu_head_file #(
   parameter int LOCAL_WARPS = 16
 ) (
-  input  logic                         clk,
-  input  logic                         reset,
-  input  logic                         scan_en,
+  input  logic                              clk,
+  input  logic                              reset,
+  input  logic                              scan_en,
 
   // head update write port, all fields
-  input  logic [LOCAL_WARPS-1:0]       write_select,
-  input  logic                         write_top_valid,
-  input  logic [27:0]                  write_top_pc,
-  input  logic [31:0]                  write_top_mask,
-  input  logic                         write_second_valid,
-  input  logic [27:0]                  write_second_pc,
-  input  logic [31:0]                  write_second_mask,
-  input  logic                         write_second_arriving,
-  input  logic [5:0]                   write_split_depth,
-  input  logic                         write_recon_valid,
-  input  logic [27:0]                  write_recon_pc,
-  input  logic [2:0]                   write_recon_barrier,
-  input  logic                         write_recon_kind,
-  input  logic [5:0]                   write_recon_depth,
-  input  logic [7:0]                   write_barrier_valid,
-  input  logic [31:0]                  write_recon_mask,
-  input  logic [31:0]                  write_pending_mask,
-  input  logic                         write_wait_clean,
-  input  logic                         write_active,
-  input  logic                         write_retiring,
-  input  logic                         write_refill_busy,
+  input  logic [LOCAL_WARPS-1:0]            write_select,
+  input  logic                              write_top_valid,
+  input  logic [27:0]                       write_top_pc,
+  input  logic [31:0]                       write_top_mask,
+  input  logic                              write_second_valid,
+  input  logic [27:0]                       write_second_pc,
+  input  logic [31:0]                       write_second_mask,
+  input  logic                              write_second_arriving,
+  input  logic [5:0]                        write_split_depth,
+  input  logic                              write_recon_valid,
+  input  logic                              write_recon_arriving,
+  input  logic [27:0]                       write_recon_pc,
+  input  logic [2:0]                        write_recon_barrier,
+  input  logic                              write_recon_kind,
+  input  logic [5:0]                        write_recon_depth,
+  input  logic [7:0]                        write_barrier_valid,
+  input  logic [31:0]                       write_recon_mask,
+  input  logic [31:0]                       write_wait_mask,
+  input  logic [31:0]                       write_exit_mask,
+  input  logic [2:0]                        write_level_known,
+  input  logic [2:0][27:0]                  write_level_pc,
+  input  logic [2:0][2:0]                   write_level_barrier,
+  input  logic [2:0]                        write_level_kind,
+  input  logic [2:0][31:0]                  write_level_mask,
+  input  logic                              write_active,
+  input  logic                              write_retiring,
 
-  // refill ports
-  input  logic [27:0]                  second_fill_pc,
-  input  logic [31:0]                  second_fill_mask,
-  input  logic [27:0]                  recon_fill_pc,
-  input  logic [2:0]                   recon_fill_barrier,
-  input  logic                         recon_fill_kind,
-  input  logic [31:0]                  mask_fill_recon,
-  input  logic [31:0]                  mask_fill_pending,
-  input  logic                         mask_fill_busy,
+  // split second refill
+  input  logic [LOCAL_WARPS-1:0]            second_fill_select,
+  input  logic [27:0]                       second_fill_pc,
+  input  logic [31:0]                       second_fill_mask,
 
-  // refill writes of the next cycle
-  input  logic [LOCAL_WARPS-1:0]       second_fill_next,
-  input  logic [LOCAL_WARPS-1:0]       recon_fill_next,
-  input  logic [LOCAL_WARPS-1:0]       mask_fill_next,
+  // side port: spill-in transfers and the sequencer's level fills
+  input  logic [LOCAL_WARPS-1:0]            side_select,
+  input  logic                              side_top,
+  input  logic [27:0]                       side_top_pc,
+  input  logic [2:0]                        side_top_barrier,
+  input  logic                              side_top_kind,
+  input  logic                              side_recon_mask_enable,
+  input  logic [31:0]                       side_recon_mask,
+  input  logic [7:0]                        side_barrier_set,
+  input  logic [2:0]                        side_level_header,
+  input  logic [2:0]                        side_level_mask_enable,
+  input  logic [27:0]                       side_level_pc,
+  input  logic [2:0]                        side_level_barrier,
+  input  logic                              side_level_kind,
+  input  logic [31:0]                       side_level_mask,
 
   // head flops
-  output logic [LOCAL_WARPS-1:0]       head_top_valid,
-  output logic [LOCAL_WARPS-1:0][27:0] head_top_pc,
-  output logic [LOCAL_WARPS-1:0][31:0] head_top_mask,
-  output logic [LOCAL_WARPS-1:0]       head_second_valid,
-  output logic [LOCAL_WARPS-1:0][27:0] head_second_pc,
-  output logic [LOCAL_WARPS-1:0][31:0] head_second_mask,
-  output logic [LOCAL_WARPS-1:0]       head_second_arriving,
-  output logic [LOCAL_WARPS-1:0][5:0]  head_split_depth,
-  output logic [LOCAL_WARPS-1:0]       head_recon_valid,
-  output logic [LOCAL_WARPS-1:0][27:0] head_recon_pc,
-  output logic [LOCAL_WARPS-1:0][2:0]  head_recon_barrier,
-  output logic [LOCAL_WARPS-1:0]       head_recon_kind,
-  output logic [LOCAL_WARPS-1:0][5:0]  head_recon_depth,
-  output logic [LOCAL_WARPS-1:0][7:0]  head_barrier_valid,
-  output logic [LOCAL_WARPS-1:0][31:0] head_recon_mask,
-  output logic [LOCAL_WARPS-1:0][31:0] head_pending_mask,
-  output logic [LOCAL_WARPS-1:0]       head_wait_clean,
-  output logic [LOCAL_WARPS-1:0]       head_active,
-  output logic [LOCAL_WARPS-1:0]       head_retiring,
-  output logic [LOCAL_WARPS-1:0]       head_refill_busy
+  output logic [LOCAL_WARPS-1:0]            head_top_valid,
+  output logic [LOCAL_WARPS-1:0][27:0]      head_top_pc,
+  output logic [LOCAL_WARPS-1:0][31:0]      head_top_mask,
+  output logic [LOCAL_WARPS-1:0]            head_second_valid,
+  output logic [LOCAL_WARPS-1:0][27:0]      head_second_pc,
+  output logic [LOCAL_WARPS-1:0][31:0]      head_second_mask,
+  output logic [LOCAL_WARPS-1:0]            head_second_arriving,
+  output logic [LOCAL_WARPS-1:0][5:0]       head_split_depth,
+  output logic [LOCAL_WARPS-1:0]            head_recon_valid,
+  output logic [LOCAL_WARPS-1:0]            head_recon_arriving,
+  output logic [LOCAL_WARPS-1:0][27:0]      head_recon_pc,
+  output logic [LOCAL_WARPS-1:0][2:0]       head_recon_barrier,
+  output logic [LOCAL_WARPS-1:0]            head_recon_kind,
+  output logic [LOCAL_WARPS-1:0][5:0]       head_recon_depth,
+  output logic [LOCAL_WARPS-1:0][7:0]       head_barrier_valid,
+  output logic [LOCAL_WARPS-1:0][31:0]      head_recon_mask,
+  output logic [LOCAL_WARPS-1:0][31:0]      head_wait_mask,
+  output logic [LOCAL_WARPS-1:0][31:0]      head_exit_mask,
+  output logic [LOCAL_WARPS-1:0][2:0]       head_level_known,
+  output logic [LOCAL_WARPS-1:0][2:0][27:0] head_level_pc,
+  output logic [LOCAL_WARPS-1:0][2:0][2:0]  head_level_barrier,
+  output logic [LOCAL_WARPS-1:0][2:0]       head_level_kind,
+  output logic [LOCAL_WARPS-1:0][2:0][31:0] head_level_mask,
+  output logic [LOCAL_WARPS-1:0]            head_active,
+  output logic [LOCAL_WARPS-1:0]            head_retiring
 );
 
   for (genvar warp = 0; warp < LOCAL_WARPS; warp++) begin : g_warp
-    // one-hot choice per field group: the update's bus, the group's refill port, or hold
-    // the gate opens only for the warp that C1 writes, so the bus needs no select of its own.
-    // C1 and a refill never write one warp in the same cycle. the choices are registered a cycle
-    // ahead from the refill flags and reset, so the head clears at the edge after each reset cycle.
-    // each warp keeps select flops of its own, since a common clear flop is merged across both
-    // halves and then fans out to every head
+    // C1 and the side port never write one warp at the same edge, and the split refill lands only
+    // on a warp whose second entry C1 leaves alone, so each field group takes one source at most
     logic take_bus;
-    logic hold_main;
+    logic take_side;
     logic take_second;
-    logic hold_second;
-    logic take_recon;
-    logic hold_recon;
-    logic take_masks;
-    logic hold_masks;
 
-    always_ff @(posedge clk) begin
-      take_bus <= !reset && !second_fill_next[warp] && !recon_fill_next[warp] && !mask_fill_next[warp];
-      hold_main <= !reset && (second_fill_next[warp] || recon_fill_next[warp] || mask_fill_next[warp]);
-      take_second <= !reset && second_fill_next[warp];
-      hold_second <= !reset && (recon_fill_next[warp] || mask_fill_next[warp]) && !second_fill_next[warp];
-      take_recon <= !reset && recon_fill_next[warp];
-      hold_recon <= !reset && (second_fill_next[warp] || mask_fill_next[warp]) && !recon_fill_next[warp];
-      take_masks <= !reset && mask_fill_next[warp];
-      hold_masks <= !reset && (second_fill_next[warp] || recon_fill_next[warp]) && !mask_fill_next[warp];
-    end
+    assign take_bus = write_select[warp];
+    assign take_side = side_select[warp] && !write_select[warp];
+    assign take_second = second_fill_select[warp] && !write_select[warp];
 
     logic gate_enable;
     logic gated_clk;
 
-    assign gate_enable = write_select[warp] || !take_bus;
+    assign gate_enable = reset || take_bus || side_select[warp] || second_fill_select[warp];
 
     rcu_clock_gate u_gate (
       .clk(clk),
@@ -105,61 +105,155 @@ module rcu_head_file #(
       .gated_clk(gated_clk)
     );
 
-    logic        top_valid;
-    logic [27:0] top_pc;
-    logic [31:0] top_mask;
-    logic        second_valid;
-    logic [27:0] second_pc;
-    logic [31:0] second_mask;
-    logic        second_arriving;
-    logic [5:0]  split_depth;
-    logic        recon_valid;
-    logic [27:0] recon_pc;
-    logic [2:0]  recon_barrier;
-    logic        recon_kind;
-    logic [5:0]  recon_depth;
-    logic [7:0]  barrier_valid;
-    logic [31:0] recon_mask;
-    logic [31:0] pending_mask;
-    logic        wait_clean;
-    logic        active;
-    logic        retiring;
-    logic        refill_busy;
+    logic              top_valid;
+    logic [27:0]       top_pc;
+    logic [31:0]       top_mask;
+    logic              second_valid;
+    logic [27:0]       second_pc;
+    logic [31:0]       second_mask;
+    logic              second_arriving;
+    logic [5:0]        split_depth;
+    logic              recon_valid;
+    logic              recon_arriving;
+    logic [27:0]       recon_pc;
+    logic [2:0]        recon_barrier;
+    logic              recon_kind;
+    logic [5:0]        recon_depth;
+    logic [7:0]        barrier_valid;
+    logic [31:0]       recon_mask;
+    logic [31:0]       wait_mask;
+    logic [31:0]       exit_mask;
+    logic [2:0]        level_known;
+    logic [2:0][27:0]  level_pc;
+    logic [2:0][2:0]   level_barrier;
+    logic [2:0]        level_kind;
+    logic [2:0][31:0]  level_mask;
+    logic              active;
+    logic              retiring;
 
-    // fields that only the head update writes
+    // state bits clear at reset; the data behind them is written before it is used
     always_ff @(posedge gated_clk) begin
-      top_valid <= write_top_valid && take_bus || top_valid && hold_main;
-      top_pc <= write_top_pc & {28{take_bus}} | top_pc & {28{hold_main}};
-      top_mask <= write_top_mask & {32{take_bus}} | top_mask & {32{hold_main}};
-      split_depth <= write_split_depth & {6{take_bus}} | split_depth & {6{hold_main}};
-      recon_depth <= write_recon_depth & {6{take_bus}} | recon_depth & {6{hold_main}};
-      barrier_valid <= write_barrier_valid & {8{take_bus}} | barrier_valid & {8{hold_main}};
-      wait_clean <= write_wait_clean && take_bus || wait_clean && hold_main;
-      active <= write_active && take_bus || active && hold_main;
-      retiring <= write_retiring && take_bus || retiring && hold_main;
+      if (reset) begin
+        top_valid <= 1'b0;
+        split_depth <= '0;
+        recon_valid <= 1'b0;
+        recon_depth <= '0;
+        active <= 1'b0;
+        retiring <= 1'b0;
+      end else if (take_bus) begin
+        top_valid <= write_top_valid;
+        split_depth <= write_split_depth;
+        recon_valid <= write_recon_valid;
+        recon_depth <= write_recon_depth;
+        active <= write_active;
+        retiring <= write_retiring;
+      end
+    end
+
+    // fields that only C1 writes
+    always_ff @(posedge gated_clk) begin
+      if (take_bus) begin
+        top_pc <= write_top_pc;
+        top_mask <= write_top_mask;
+        wait_mask <= write_wait_mask;
+        exit_mask <= write_exit_mask;
+      end
     end
 
     // second split entry
     always_ff @(posedge gated_clk) begin
-      second_valid <= write_second_valid && take_bus || take_second || second_valid && hold_second;
-      second_pc <= write_second_pc & {28{take_bus}} | second_fill_pc & {28{take_second}} | second_pc & {28{hold_second}};
-      second_mask <= write_second_mask & {32{take_bus}} | second_fill_mask & {32{take_second}} | second_mask & {32{hold_second}};
-      second_arriving <= write_second_arriving && take_bus || second_arriving && hold_second;
+      if (reset) begin
+        second_valid <= 1'b0;
+        second_arriving <= 1'b0;
+      end else if (take_bus) begin
+        second_valid <= write_second_valid;
+        second_arriving <= write_second_arriving;
+      end else if (take_second) begin
+        second_valid <= 1'b1;
+        second_arriving <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (take_bus) begin
+        second_pc <= write_second_pc;
+        second_mask <= write_second_mask;
+      end else if (take_second) begin
+        second_pc <= second_fill_pc;
+        second_mask <= second_fill_mask;
+      end
     end
 
     // reconvergence top
     always_ff @(posedge gated_clk) begin
-      recon_valid <= write_recon_valid && take_bus || take_recon || recon_valid && hold_recon;
-      recon_pc <= write_recon_pc & {28{take_bus}} | recon_fill_pc & {28{take_recon}} | recon_pc & {28{hold_recon}};
-      recon_barrier <= write_recon_barrier & {3{take_bus}} | recon_fill_barrier & {3{take_recon}} | recon_barrier & {3{hold_recon}};
-      recon_kind <= write_recon_kind && take_bus || recon_fill_kind && take_recon || recon_kind && hold_recon;
+      if (reset) begin
+        recon_arriving <= 1'b0;
+      end else if (take_bus) begin
+        recon_arriving <= write_recon_arriving;
+      end else if (take_side && side_top) begin
+        recon_arriving <= 1'b0;
+      end
     end
 
-    // reconvergence and pending masks
     always_ff @(posedge gated_clk) begin
-      recon_mask <= write_recon_mask & {32{take_bus}} | mask_fill_recon & {32{take_masks}} | recon_mask & {32{hold_masks}};
-      pending_mask <= write_pending_mask & {32{take_bus}} | mask_fill_pending & {32{take_masks}} | pending_mask & {32{hold_masks}};
-      refill_busy <= write_refill_busy && take_bus || mask_fill_busy && take_masks || refill_busy && hold_masks;
+      if (take_bus) begin
+        recon_pc <= write_recon_pc;
+        recon_barrier <= write_recon_barrier;
+        recon_kind <= write_recon_kind;
+      end else if (take_side && side_top) begin
+        recon_pc <= side_top_pc;
+        recon_barrier <= side_top_barrier;
+        recon_kind <= side_top_kind;
+      end
+    end
+
+    // reconvergence mask and barrier valid bits
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        barrier_valid <= '0;
+      end else if (take_bus) begin
+        barrier_valid <= write_barrier_valid;
+      end else if (take_side) begin
+        barrier_valid <= barrier_valid | side_barrier_set;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (take_bus) begin
+        recon_mask <= write_recon_mask;
+      end else if (take_side && side_recon_mask_enable) begin
+        recon_mask <= side_recon_mask;
+      end
+    end
+
+    // copies of the levels below the top
+    for (genvar level = 0; level < 3; level++) begin : g_level
+      // a copy counts only below the top of an active warp, and LAUNCH clears it, so it needs no reset
+      always_ff @(posedge gated_clk) begin
+        if (take_bus) begin
+          level_known[level] <= write_level_known[level];
+        end else if (take_side && side_level_header[level]) begin
+          level_known[level] <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge gated_clk) begin
+        if (take_bus) begin
+          level_pc[level] <= write_level_pc[level];
+          level_barrier[level] <= write_level_barrier[level];
+          level_kind[level] <= write_level_kind[level];
+          level_mask[level] <= write_level_mask[level];
+        end else if (take_side) begin
+          if (side_level_header[level]) begin
+            level_pc[level] <= side_level_pc;
+            level_barrier[level] <= side_level_barrier;
+            level_kind[level] <= side_level_kind;
+          end
+          if (side_level_mask_enable[level]) begin
+            level_mask[level] <= side_level_mask;
+          end
+        end
+      end
     end
 
     assign head_top_valid[warp] = top_valid;
@@ -171,17 +265,22 @@ module rcu_head_file #(
     assign head_second_arriving[warp] = second_arriving;
     assign head_split_depth[warp] = split_depth;
     assign head_recon_valid[warp] = recon_valid;
+    assign head_recon_arriving[warp] = recon_arriving;
     assign head_recon_pc[warp] = recon_pc;
     assign head_recon_barrier[warp] = recon_barrier;
     assign head_recon_kind[warp] = recon_kind;
     assign head_recon_depth[warp] = recon_depth;
     assign head_barrier_valid[warp] = barrier_valid;
     assign head_recon_mask[warp] = recon_mask;
-    assign head_pending_mask[warp] = pending_mask;
-    assign head_wait_clean[warp] = wait_clean;
+    assign head_wait_mask[warp] = wait_mask;
+    assign head_exit_mask[warp] = exit_mask;
+    assign head_level_known[warp] = level_known;
+    assign head_level_pc[warp] = level_pc;
+    assign head_level_barrier[warp] = level_barrier;
+    assign head_level_kind[warp] = level_kind;
+    assign head_level_mask[warp] = level_mask;
     assign head_active[warp] = active;
     assign head_retiring[warp] = retiring;
-    assign head_refill_busy[warp] = refill_busy;
   end
 
 endmodule

@@ -23,7 +23,6 @@ module rcu_head_update #(
   input  logic                                    c1_bmov_out,
   input  logic [3:0]                              c1_warp,
   input  logic [READ_COPIES-1:0][LOCAL_WARPS-1:0] c1_read_select,
-  input  logic [LOCAL_WARPS-1:0]                  c1_stall_select,
   input  logic [LOCAL_WARPS-1:0]                  c1_write_select,
   input  logic [2:0]                              c1_barrier,
   input  logic [7:0]                              c1_barrier_select,
@@ -33,30 +32,21 @@ module rcu_head_update #(
   input  logic                                    c1_mask_nonzero,
   input  logic [4:0]                              c1_count_low,
   input  logic [4:0]                              c1_count_high,
-  input  logic [4:0]                              c1_half_count,
-  input  logic                                    c1_test,
-  input  logic                                    c1_empty,
-  input  logic                                    c1_covers,
-  input  logic                                    c1_clip,
   input  logic                                    c1_clipped,
-  input  logic                                    c1_yield_ready,
-  input  logic                                    c1_warpsync_match,
-  input  logic                                    c1_break_hits,
-  input  logic                                    c1_point_valid,
-  input  logic                                    c1_top_valid,
-  input  logic                                    c1_point_deep,
-  input  logic                                    c1_stale,
-  input  logic                                    c1_warpsync_data,
-  input  logic                                    c1_warpsync_apply,
   input  logic                                    c1_spill_wait,
-  output logic                                    c1_applied,
+  output logic                                    c1_stall,
+  output logic                                    c1_clip,
   output logic [31:0]                             clip_mask,
-  output logic                                    forward_empty,
-  output logic                                    forward_point_deep,
   input  logic                                    spill_credits_ok,
   output logic                                    spill_take,
   output logic                                    spill_in_take,
   output logic                                    internal_done,
+
+  // barrier word of a transfer still to be written
+  input  logic                                    transfer_write_valid,
+  input  logic [3:0]                              transfer_write_warp,
+  input  logic                                    transfer_write_late,
+  input  logic [LOCAL_WARPS-1:0]                  test_pending,
 
   // head flops
   input  logic [LOCAL_WARPS-1:0]                  head_top_valid,
@@ -68,24 +58,25 @@ module rcu_head_update #(
   input  logic [LOCAL_WARPS-1:0]                  head_second_arriving,
   input  logic [LOCAL_WARPS-1:0][5:0]             head_split_depth,
   input  logic [LOCAL_WARPS-1:0]                  head_recon_valid,
+  input  logic [LOCAL_WARPS-1:0]                  head_recon_arriving,
   input  logic [LOCAL_WARPS-1:0][27:0]            head_recon_pc,
   input  logic [LOCAL_WARPS-1:0][2:0]             head_recon_barrier,
   input  logic [LOCAL_WARPS-1:0]                  head_recon_kind,
   input  logic [LOCAL_WARPS-1:0][5:0]             head_recon_depth,
   input  logic [LOCAL_WARPS-1:0][7:0]             head_barrier_valid,
   input  logic [LOCAL_WARPS-1:0][31:0]            head_recon_mask,
-  input  logic [LOCAL_WARPS-1:0][31:0]            head_pending_mask,
-  input  logic [LOCAL_WARPS-1:0]                  head_wait_clean,
+  input  logic [LOCAL_WARPS-1:0][31:0]            head_wait_mask,
+  input  logic [LOCAL_WARPS-1:0][31:0]            head_exit_mask,
+  input  logic [LOCAL_WARPS-1:0][2:0]             head_level_known,
+  input  logic [LOCAL_WARPS-1:0][2:0][27:0]       head_level_pc,
+  input  logic [LOCAL_WARPS-1:0][2:0][2:0]        head_level_barrier,
+  input  logic [LOCAL_WARPS-1:0][2:0]             head_level_kind,
+  input  logic [LOCAL_WARPS-1:0][2:0][31:0]       head_level_mask,
   input  logic [LOCAL_WARPS-1:0]                  head_active,
   input  logic [LOCAL_WARPS-1:0]                  head_retiring,
-  input  logic [LOCAL_WARPS-1:0]                  head_refill_busy,
   input  logic [LOCAL_WARPS-1:0]                  issued,
 
-  // other inputs
-  input  logic [31:0]                             exit_read_data,
-  input  logic                                    queue_free_two,
-
-  // head write port
+  // head update write port
   output logic [LOCAL_WARPS-1:0]                  write_select,
   output logic                                    write_top_valid,
   output logic [27:0]                             write_top_pc,
@@ -96,21 +87,31 @@ module rcu_head_update #(
   output logic                                    write_second_arriving,
   output logic [5:0]                              write_split_depth,
   output logic                                    write_recon_valid,
+  output logic                                    write_recon_arriving,
   output logic [27:0]                             write_recon_pc,
   output logic [2:0]                              write_recon_barrier,
   output logic                                    write_recon_kind,
   output logic [5:0]                              write_recon_depth,
   output logic [7:0]                              write_barrier_valid,
   output logic [31:0]                             write_recon_mask,
-  output logic [31:0]                             write_pending_mask,
-  output logic                                    write_wait_clean,
+  output logic [31:0]                             write_wait_mask,
+  output logic [31:0]                             write_exit_mask,
+  output logic [2:0]                              write_level_known,
+  output logic [2:0][27:0]                        write_level_pc,
+  output logic [2:0][2:0]                         write_level_barrier,
+  output logic [2:0]                              write_level_kind,
+  output logic [2:0][31:0]                        write_level_mask,
   output logic                                    write_active,
   output logic                                    write_retiring,
-  output logic                                    write_refill_busy,
   output logic [LOCAL_WARPS-1:0]                  reissue,
 
+  // rows of the wait and exit file to write back, levels changed, tests asked for
+  output logic [LOCAL_WARPS-1:0]                  exit_row_changed,
+  output logic [LOCAL_WARPS-1:0]                  wait_row_changed,
+  output logic [LOCAL_WARPS-1:0]                  level_changed,
+  output logic [LOCAL_WARPS-1:0]                  test_request,
+
   // thread count of each warp's top, halved and rounded up
-  output logic [LOCAL_WARPS-1:0][4:0]             top_half_count,
   output logic [LOCAL_WARPS-1:0]                  top_count_ready,
 
   // C1 outcome registered for C2
@@ -120,7 +121,6 @@ module rcu_head_update #(
   output logic [4:0]                              c2_split_depth,
   output logic [27:0]                             c2_split_pc,
   output logic [31:0]                             c2_split_mask,
-  output logic                                    c2_recon_enable,
   output logic                                    c2_recon_write,
   output logic [4:0]                              c2_recon_depth,
   output logic [27:0]                             c2_recon_pc,
@@ -130,20 +130,9 @@ module rcu_head_update #(
   output logic                                    c2_barrier_read,
   output logic [2:0]                              c2_barrier_index,
   output logic                                    c2_barrier_bssy,
-  output logic                                    c2_barrier_spill,
   output logic                                    c2_barrier_break,
   output logic [31:0]                             c2_top_mask,
   output logic [31:0]                             c2_mask,
-  output logic                                    c2_exit_write,
-  output logic                                    c2_exit_launch,
-  output logic                                    c2_wait_write,
-  output logic                                    c2_wait_arrive,
-  output logic                                    c2_wait_depart,
-  output logic                                    c2_wait_clean,
-  output logic [31:0]                             c2_recon_mask,
-  output logic                                    c2_job_enable,
-  output logic                                    c2_job_masks_only,
-  output logic [1:0]                              queue_writes_next,
 
   // errors
   output logic                                    error_overflow,
@@ -153,54 +142,47 @@ module rcu_head_update #(
 );
 
   localparam logic [5:0] MEMORY_FULL = 6'd32;
+  localparam logic [31:0] ALL_THREADS = 32'hffff_ffff;
 
   // select copies by field group
-  localparam int COPY_TOP_MASK = 0;
-  localparam int COPY_TOP_PC = 1;
-  localparam int COPY_SECOND_MASK = 2;
-  localparam int COPY_SECOND_PC = 3;
-  localparam int COPY_PENDING = 4;
-  localparam int COPY_RECON = 5;
-  localparam int COPY_POINT = 6;
+  localparam int COPY_TOP = 0;
+  localparam int COPY_SECOND = 1;
+  localparam int COPY_MASKS = 2;
+  localparam int COPY_POINT = 3;
+  localparam int COPY_LEVEL = 4;
   localparam int COPY_STATE = 7;
 
   // selected head, one-hot AND-OR
-  logic        top_valid;
-  logic [27:0] top_pc;
-  logic [31:0] top_mask;
-  logic        second_valid;
-  logic [27:0] second_pc;
-  logic [31:0] second_mask;
-  logic [5:0]  depth;
-  logic        point_valid;
-  logic [27:0] point_pc;
-  logic [2:0]  point_barrier;
-  logic        point_kind;
-  logic [5:0]  point_depth;
-  logic [7:0]  barrier_valid;
-  logic [31:0] recon_mask;
-  logic [31:0] pending_mask;
-  logic        wait_clean;
-  logic        active;
-  logic        retiring;
-  logic        warp_issued;
-  logic        split_empty;
-  logic        split_full;
-  logic        point_empty;
-  logic        point_full;
+  logic             top_valid;
+  logic [27:0]      top_pc;
+  logic [31:0]      top_mask;
+  logic             second_valid;
+  logic [27:0]      second_pc;
+  logic [31:0]      second_mask;
+  logic             second_arriving;
+  logic [5:0]       depth;
+  logic             point_valid;
+  logic             point_arriving;
+  logic [27:0]      point_pc;
+  logic [2:0]       point_barrier;
+  logic             point_kind;
+  logic [5:0]       point_depth;
+  logic [7:0]       barrier_valid;
+  logic [31:0]      recon_mask;
+  logic [31:0]      wait_mask;
+  logic [31:0]      exit_mask;
+  logic [2:0]       level_known;
+  logic [2:0][27:0] level_pc;
+  logic [2:0][2:0]  level_barrier;
+  logic [2:0]       level_kind;
+  logic [2:0][31:0] level_mask;
+  logic             active;
+  logic             retiring;
+  logic             warp_issued;
+  logic [4:0]       half_count;
+  logic             count_ready;
 
-  // depth tests on each warp's own flops, so that only their outcome passes the mux
-  logic [LOCAL_WARPS-1:0] warp_split_empty;
-  logic [LOCAL_WARPS-1:0] warp_split_full;
-  logic [LOCAL_WARPS-1:0] warp_point_empty;
-  logic [LOCAL_WARPS-1:0] warp_point_full;
-
-  for (genvar w = 0; w < LOCAL_WARPS; w++) begin : g_depth
-    assign warp_split_empty[w] = head_split_depth[w] == '0;
-    assign warp_split_full[w] = head_split_depth[w] == MEMORY_FULL;
-    assign warp_point_empty[w] = head_recon_depth[w] == '0;
-    assign warp_point_full[w] = head_recon_depth[w] == MEMORY_FULL;
-  end
+  logic [LOCAL_WARPS-1:0][4:0] top_half_count;
 
   always_comb begin
     top_valid = 1'b0;
@@ -209,202 +191,438 @@ module rcu_head_update #(
     second_valid = 1'b0;
     second_pc = '0;
     second_mask = '0;
+    second_arriving = 1'b0;
     depth = '0;
     point_valid = 1'b0;
+    point_arriving = 1'b0;
     point_pc = '0;
     point_barrier = '0;
     point_kind = 1'b0;
     point_depth = '0;
     barrier_valid = '0;
     recon_mask = '0;
-    pending_mask = '0;
-    wait_clean = 1'b0;
+    wait_mask = '0;
+    exit_mask = '0;
     active = 1'b0;
     retiring = 1'b0;
     warp_issued = 1'b0;
-    split_empty = 1'b0;
-    split_full = 1'b0;
-    point_empty = 1'b0;
-    point_full = 1'b0;
+    half_count = '0;
+    count_ready = 1'b0;
     for (int w = 0; w < LOCAL_WARPS; w++) begin
-      top_valid = top_valid | (head_top_valid[w] & c1_read_select[COPY_TOP_MASK][w]);
-      top_mask = top_mask | (head_top_mask[w] & {32{c1_read_select[COPY_TOP_MASK][w]}});
-      top_pc = top_pc | (head_top_pc[w] & {28{c1_read_select[COPY_TOP_PC][w]}});
-      second_valid = second_valid | (head_second_valid[w] & c1_read_select[COPY_SECOND_MASK][w]);
-      second_mask = second_mask | (head_second_mask[w] & {32{c1_read_select[COPY_SECOND_MASK][w]}});
-      second_pc = second_pc | (head_second_pc[w] & {28{c1_read_select[COPY_SECOND_PC][w]}});
-      pending_mask = pending_mask | (head_pending_mask[w] & {32{c1_read_select[COPY_PENDING][w]}});
-      recon_mask = recon_mask | (head_recon_mask[w] & {32{c1_read_select[COPY_RECON][w]}});
+      top_valid = top_valid | (head_top_valid[w] & c1_read_select[COPY_TOP][w]);
+      top_pc = top_pc | (head_top_pc[w] & {28{c1_read_select[COPY_TOP][w]}});
+      top_mask = top_mask | (head_top_mask[w] & {32{c1_read_select[COPY_TOP][w]}});
+      half_count = half_count | (top_half_count[w] & {5{c1_read_select[COPY_TOP][w]}});
+      count_ready = count_ready | (top_count_ready[w] & c1_read_select[COPY_TOP][w]);
+      second_valid = second_valid | (head_second_valid[w] & c1_read_select[COPY_SECOND][w]);
+      second_pc = second_pc | (head_second_pc[w] & {28{c1_read_select[COPY_SECOND][w]}});
+      second_mask = second_mask | (head_second_mask[w] & {32{c1_read_select[COPY_SECOND][w]}});
+      second_arriving = second_arriving | (head_second_arriving[w] & c1_read_select[COPY_SECOND][w]);
+      depth = depth | (head_split_depth[w] & {6{c1_read_select[COPY_SECOND][w]}});
+      recon_mask = recon_mask | (head_recon_mask[w] & {32{c1_read_select[COPY_MASKS][w]}});
+      wait_mask = wait_mask | (head_wait_mask[w] & {32{c1_read_select[COPY_MASKS][w]}});
+      exit_mask = exit_mask | (head_exit_mask[w] & {32{c1_read_select[COPY_MASKS][w]}});
       point_valid = point_valid | (head_recon_valid[w] & c1_read_select[COPY_POINT][w]);
+      point_arriving = point_arriving | (head_recon_arriving[w] & c1_read_select[COPY_POINT][w]);
       point_pc = point_pc | (head_recon_pc[w] & {28{c1_read_select[COPY_POINT][w]}});
       point_barrier = point_barrier | (head_recon_barrier[w] & {3{c1_read_select[COPY_POINT][w]}});
       point_kind = point_kind | (head_recon_kind[w] & c1_read_select[COPY_POINT][w]);
-      depth = depth | (head_split_depth[w] & {6{c1_read_select[COPY_STATE][w]}});
-      point_depth = point_depth | (head_recon_depth[w] & {6{c1_read_select[COPY_STATE][w]}});
-      barrier_valid = barrier_valid | (head_barrier_valid[w] & {8{c1_read_select[COPY_STATE][w]}});
-      wait_clean = wait_clean | (head_wait_clean[w] & c1_read_select[COPY_STATE][w]);
+      point_depth = point_depth | (head_recon_depth[w] & {6{c1_read_select[COPY_POINT][w]}});
+      barrier_valid = barrier_valid | (head_barrier_valid[w] & {8{c1_read_select[COPY_POINT][w]}});
       active = active | (head_active[w] & c1_read_select[COPY_STATE][w]);
       retiring = retiring | (head_retiring[w] & c1_read_select[COPY_STATE][w]);
       warp_issued = warp_issued | (issued[w] & c1_read_select[COPY_STATE][w]);
-      split_empty = split_empty | (warp_split_empty[w] & c1_read_select[COPY_STATE][w]);
-      split_full = split_full | (warp_split_full[w] & c1_read_select[COPY_STATE][w]);
-      point_empty = point_empty | (warp_point_empty[w] & c1_read_select[COPY_STATE][w]);
-      point_full = point_full | (warp_point_full[w] & c1_read_select[COPY_STATE][w]);
     end
   end
 
+  // copies of the levels below the top, one select copy each
+  for (genvar l = 0; l < 3; l++) begin : g_level_read
+    logic [LOCAL_WARPS-1:0]       warp_known;
+    logic [LOCAL_WARPS-1:0][27:0] warp_pc;
+    logic [LOCAL_WARPS-1:0][2:0]  warp_barrier;
+    logic [LOCAL_WARPS-1:0]       warp_kind;
+    logic [LOCAL_WARPS-1:0][31:0] warp_mask;
+    logic                         known;
+    logic [27:0]                  pc;
+    logic [2:0]                   barrier;
+    logic                         kind;
+    logic [31:0]                  mask;
+
+    for (genvar w = 0; w < LOCAL_WARPS; w++) begin : g_warp
+      assign warp_known[w] = head_level_known[w][l] & c1_read_select[COPY_LEVEL+l][w];
+      assign warp_pc[w] = head_level_pc[w][l] & {28{c1_read_select[COPY_LEVEL+l][w]}};
+      assign warp_barrier[w] = head_level_barrier[w][l] & {3{c1_read_select[COPY_LEVEL+l][w]}};
+      assign warp_kind[w] = head_level_kind[w][l] & c1_read_select[COPY_LEVEL+l][w];
+      assign warp_mask[w] = head_level_mask[w][l] & {32{c1_read_select[COPY_LEVEL+l][w]}};
+    end
+
+    always_comb begin
+      known = |warp_known;
+      kind = |warp_kind;
+      pc = '0;
+      barrier = '0;
+      mask = '0;
+      for (int w = 0; w < LOCAL_WARPS; w++) begin
+        pc = pc | warp_pc[w];
+        barrier = barrier | warp_barrier[w];
+        mask = mask | warp_mask[w];
+      end
+    end
+
+    assign level_known[l] = known;
+    assign level_pc[l] = pc;
+    assign level_barrier[l] = barrier;
+    assign level_kind[l] = kind;
+    assign level_mask[l] = mask;
+  end
+
+  // masks of the operation
+  logic [31:0] taken;
+  logic [31:0] kept;
+  logic        covers;
+  logic        outside;
+
+  assign taken = c1_mask & top_mask;
+  assign kept = top_mask & ~c1_mask;
+  assign covers = kept == '0;
+  assign outside = (c1_mask & ~top_mask) != '0;
+  assign clip_mask = taken;
+
   // stalls and legality
-  logic warp_busy;
-  logic warp_arriving;
+  logic operation;
+  logic barrier_op;
   logic stall;
   logic launch_legal;
   logic legal;
   logic write_enable;
 
-  assign warp_busy = |(head_refill_busy & c1_stall_select);
-  assign warp_arriving = |(head_second_arriving & c1_stall_select);
-  assign stall = ((c1_result && !c1_drop) || c1_spill) && (warp_busy || warp_arriving)
-              || c1_internal && warp_arriving
-              || c1_result && (c1_stale || c1_clip || c1_spill_wait)
-              || c1_warpsync && !c1_warpsync_apply
-              || c1_exit && !queue_free_two
-              || c1_bmov_out && !spill_credits_ok;
-  assign c1_applied = c1_valid && !stall;
-  assign spill_in_take = c1_applied && c1_spill;
-  assign internal_done = c1_applied && c1_internal;
+  assign operation = c1_result && !c1_drop || c1_spill || c1_internal;
+  assign barrier_op = c1_bssy || c1_warpsync || c1_break || c1_bmov_out;
+  assign c1_clip = c1_result && !c1_drop && outside && (c1_bra || c1_break || c1_exit);
+  assign stall = operation && (point_arriving || second_arriving)
+              || c1_clip
+              || c1_result && c1_spill_wait
+              || c1_bra && !count_ready
+              || c1_bmov_out && !spill_credits_ok
+              || barrier_op && transfer_write_valid && transfer_write_warp == c1_warp
+              || (c1_bssy || c1_warpsync || c1_break || c1_spill) && transfer_write_late
+              || c1_result && |(test_pending & c1_write_select);
+  assign c1_stall = c1_valid && stall;
+  assign spill_in_take = c1_valid && !stall && c1_spill;
+  assign internal_done = c1_valid && !stall && c1_internal;
 
   assign launch_legal = (!active && !retiring || retiring && warp_issued) && c1_mask_nonzero;
   assign legal = c1_result && !c1_drop && (c1_launch ? launch_legal : active) || c1_spill && active || c1_internal;
-  assign write_enable = c1_applied && legal;
+  assign write_enable = c1_valid && !stall && legal;
 
-  // a branch, BREAK or EXIT reaches C1 with its mask inside the running path, so the taken
-  // threads are the mask itself
-  logic [31:0] kept;
-
-  assign clip_mask = c1_mask & top_mask;
-  assign forward_empty = top_mask == '0;
-  assign forward_point_deep = write_recon_depth != '0;
-  assign kept = top_mask & ~c1_mask;
-
-  // WARPSYNC: the exit row arrives in its second C1 cycle, and what it decides is held for the
-  // third, in which the head is written
-  logic [31:0] warpsync_live;
+  // operation cases
+  logic [31:0] sync_mask;
+  logic [31:0] sync_live;
   logic        warpsync_pass;
+  logic        warpsync_match;
   logic        warpsync_first;
   logic        warpsync_later;
+  logic        majority_taken;
+  logic        bra_diverge;
+  logic        bra_target;
+  logic        exit_keeps;
+  logic        bsync_pass;
+  logic        arrive;
+  logic        wait_set;
+  logic        pop;
+  logic        break_hits;
+  logic        spill_hits;
+  logic        removes;
+  logic        yield_swap;
+  logic        path_ends;
+  logic        push_point;
+  logic        last_live;
+  logic [31:0] exit_next;
 
-  always_ff @(posedge clk) begin
-    if (c1_warpsync_data) begin
-      warpsync_live <= (c1_mask | top_mask) & ~exit_read_data;
-      warpsync_pass <= (c1_mask & ~exit_read_data & ~top_mask) == '0;
-      warpsync_first <= (c1_mask & ~exit_read_data & ~top_mask) != '0 && !c1_warpsync_match;
-      warpsync_later <= (c1_mask & ~exit_read_data & ~top_mask) != '0 && c1_warpsync_match;
+  assign sync_mask = c1_mask | top_mask;
+  assign sync_live = sync_mask & ~exit_mask;
+  assign warpsync_pass = (sync_live & ~top_mask) == '0;
+  assign warpsync_match = point_valid && point_kind && point_barrier == c1_barrier;
+  assign warpsync_first = c1_warpsync && !warpsync_pass && !warpsync_match;
+  assign warpsync_later = c1_warpsync && !warpsync_pass && warpsync_match;
+
+  // the taken path goes on top when the counts are equal
+  assign majority_taken = 6'(c1_count_low) + 6'(c1_count_high) >= 6'(half_count);
+  assign bra_target = c1_bra && covers;
+  assign bra_diverge = c1_bra && !covers && c1_mask_nonzero;
+  assign exit_keeps = c1_exit && !covers;
+
+  assign bsync_pass = c1_bsync && !point_valid;
+  assign arrive = c1_bsync && point_valid || warpsync_later;
+  assign wait_set = arrive || warpsync_first;
+  assign pop = wait_set || c1_exit && covers;
+  assign break_hits = c1_break && point_valid && point_barrier == c1_barrier;
+  assign spill_hits = c1_spill && point_valid && point_barrier == c1_barrier;
+  assign removes = c1_exit || break_hits;
+  assign yield_swap = c1_yield && second_valid && point_valid
+                   && ((top_mask | second_mask) & ~(recon_mask & ~wait_mask)) == '0;
+  assign path_ends = c1_bsync || c1_warpsync || c1_exit;
+  assign push_point = c1_bssy || warpsync_first;
+  assign exit_next = exit_mask | (taken & {32{c1_exit}});
+  assign last_live = c1_exit && exit_next == ALL_THREADS;
+
+  // wait mask and barrier valid bits after the operation, before any reconvergence
+  logic [31:0] wait_after;
+  logic [7:0]  barrier_after;
+
+  assign wait_after = wait_set ? wait_mask | top_mask : wait_mask;
+
+  always_comb begin
+    barrier_after = barrier_valid;
+    if (c1_bssy || warpsync_first || c1_spill) begin
+      barrier_after = barrier_valid | c1_barrier_select;
+    end else if (c1_bmov_out) begin
+      barrier_after = barrier_valid & ~c1_barrier_select;
     end
   end
 
-  // operation cases
-  logic majority_taken;
-  logic bra_diverge;
-  logic bra_target;
-  logic exit_keeps;
-  logic warpsync_passes;
-  logic warpsync_first_now;
-  logic bsync_pass;
-  logic arrive;
-  logic wait_set;
-  logic pop;
-  logic break_hits;
-  logic spill_hits;
-  logic yield_swap;
-  logic removes_mask;
-  logic path_ends;
+  // levels in the order a reconvergence reaches them: level 0 is the top after the operation,
+  // levels 1 to 3 sit below it. a push moves the old top down into the copies
+  logic [3:0]       chain_valid;
+  logic [3:0]       chain_known;
+  logic [3:0][27:0] chain_pc;
+  logic [3:0][2:0]  chain_barrier;
+  logic [3:0]       chain_kind;
+  logic [3:0][31:0] chain_mask;
+  logic [5:0]       chain_depth;
+  logic             shifted;
+  logic [31:0]      point_mask;
 
-  // the taken path goes on top when the counts are equal
-  assign majority_taken = 6'(c1_count_low) + 6'(c1_count_high) >= 6'(c1_half_count);
-  assign bra_target = c1_bra && c1_covers;
-  assign bra_diverge = c1_bra && !c1_covers && c1_mask_nonzero;
-  assign exit_keeps = c1_exit && !c1_covers;
+  // BREAK and BMOV in change the copies that share their barrier
+  logic [2:0][31:0] copy_mask;
 
-  assign warpsync_passes = c1_warpsync && warpsync_pass;
-  assign warpsync_first_now = c1_warpsync && warpsync_first;
-
-  assign bsync_pass = c1_bsync && !c1_point_valid;
-  assign arrive = c1_bsync && c1_point_valid || c1_warpsync && warpsync_later;
-  assign wait_set = arrive || warpsync_first_now;
-  assign pop = wait_set || c1_exit && c1_covers;
-  assign break_hits = c1_break && c1_break_hits;
-  assign spill_hits = c1_spill && point_valid && point_barrier == c1_barrier;
-  assign yield_swap = c1_yield && c1_yield_ready;
-  assign removes_mask = c1_exit || break_hits;
-  assign path_ends = c1_bsync || c1_warpsync || c1_exit;
-
-  // reconvergence test, from the decisions formed in C0
-  logic test_pass;
-  logic push_reconverged;
-  logic on_top;
-  logic below;
-  logic point_refill;
-
-  assign test_pass = (c1_bsync || c1_exit || c1_break || c1_internal || c1_warpsync && warpsync_later) && c1_test;
-  assign push_reconverged = test_pass && !c1_empty;
-  assign on_top = push_reconverged && (path_ends || !c1_top_valid);
-  assign below = push_reconverged && !path_ends && c1_top_valid;
-  assign point_refill = test_pass && c1_point_deep;
-
-  // reconvergence and pending masks after the operation
-  logic [31:0] operation_recon_mask;
-  logic [31:0] operation_pending_mask;
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      copy_mask[l] = level_mask[l];
+      if (c1_break && level_barrier[l] == c1_barrier) begin
+        copy_mask[l] = level_mask[l] & ~taken;
+      end else if (c1_spill && level_barrier[l] == c1_barrier) begin
+        copy_mask[l] = c1_mask & ~exit_mask;
+      end
+    end
+  end
 
   always_comb begin
     if (c1_bssy) begin
-      operation_recon_mask = top_mask;
-      operation_pending_mask = top_mask;
-    end else if (warpsync_first_now) begin
-      operation_recon_mask = warpsync_live;
-      operation_pending_mask = warpsync_live & ~top_mask;
-    end else if (arrive) begin
-      operation_recon_mask = recon_mask;
-      operation_pending_mask = pending_mask & ~top_mask;
-    end else if (removes_mask) begin
-      operation_recon_mask = recon_mask & ~c1_mask;
-      operation_pending_mask = pending_mask & ~c1_mask;
+      point_mask = top_mask;
+    end else if (warpsync_first) begin
+      point_mask = sync_live & ~wait_mask;
+    end else if (spill_hits) begin
+      point_mask = c1_mask & ~exit_mask;
+    end else if (removes) begin
+      point_mask = recon_mask & ~taken;
     end else begin
-      operation_recon_mask = recon_mask;
-      operation_pending_mask = pending_mask;
+      point_mask = recon_mask;
     end
   end
 
-  // split top and second entry after the operation
-  // the running path is formed first and the reconvergence outcome picks last, so the
-  // majority count and the test each meet the data only at the final choices
+  assign shifted = push_point && point_valid && point_depth != MEMORY_FULL;
+
+  always_comb begin
+    chain_valid[0] = point_valid || push_point;
+    chain_known[0] = 1'b1;
+    chain_pc[0] = c1_bssy ? c1_target_pc : warpsync_first ? c1_next_pc : point_pc;
+    chain_barrier[0] = push_point ? c1_barrier : point_barrier;
+    chain_kind[0] = c1_bssy ? 1'b0 : warpsync_first ? 1'b1 : point_kind;
+    chain_mask[0] = point_mask;
+    if (shifted) begin
+      chain_known[1] = 1'b1;
+      chain_pc[1] = point_pc;
+      chain_barrier[1] = point_barrier;
+      chain_kind[1] = point_kind;
+      chain_mask[1] = recon_mask;
+      for (int l = 2; l < 4; l++) begin
+        chain_known[l] = level_known[l-2];
+        chain_pc[l] = level_pc[l-2];
+        chain_barrier[l] = level_barrier[l-2];
+        chain_kind[l] = level_kind[l-2];
+        chain_mask[l] = copy_mask[l-2];
+      end
+      chain_depth = point_depth + 6'd1;
+    end else begin
+      for (int l = 1; l < 4; l++) begin
+        chain_known[l] = level_known[l-1];
+        chain_pc[l] = level_pc[l-1];
+        chain_barrier[l] = level_barrier[l-1];
+        chain_kind[l] = level_kind[l-1];
+        chain_mask[l] = copy_mask[l-1];
+      end
+      chain_depth = point_depth;
+    end
+    for (int l = 1; l < 4; l++) begin
+      chain_valid[l] = chain_valid[0] && chain_depth >= 6'(l);
+    end
+  end
+
+  // reconvergence test on each level, all at once. a level below the top counts only if every
+  // level above it pops with no threads, so its barrier cannot be one of theirs
+  logic        test_run;
+  logic [3:0]  level_barrier_ok;
+  logic [3:0][31:0] level_recon;
+  logic [3:0]  level_pass;
+  logic [3:0]  level_empty;
+  logic [4:0]  collapse;
+  logic [2:0]  pops;
+  logic        reconverge;
+  logic [1:0]  reconverged_level;
+  logic [27:0] reconverged_pc;
+  logic [31:0] reconverged_mask;
+
+  assign test_run = c1_bsync || c1_warpsync || c1_exit || c1_break || c1_internal || spill_hits;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      level_barrier_ok[l] = barrier_after[chain_barrier[l]];
+      for (int upper = 0; upper < l; upper++) begin
+        if (chain_barrier[upper] == chain_barrier[l]) begin
+          level_barrier_ok[l] = 1'b0;
+        end
+      end
+      if (l == 0) begin
+        level_recon[l] = chain_mask[l] & ~exit_next;
+      end else begin
+        level_recon[l] = chain_mask[l] & ~exit_next & {32{level_barrier_ok[l]}};
+      end
+      level_empty[l] = level_recon[l] == '0;
+      level_pass[l] = chain_valid[l] && chain_known[l] && level_barrier_ok[l] && (level_recon[l] & ~wait_after) == '0;
+    end
+  end
+
+  assign collapse[0] = test_run && !last_live;
+
+  for (genvar l = 0; l < 4; l++) begin : g_collapse
+    assign collapse[l+1] = collapse[l] && level_pass[l] && level_empty[l];
+  end
+
+  always_comb begin
+    reconverge = 1'b0;
+    reconverged_level = '0;
+    pops = '0;
+    for (int l = 0; l < 4; l++) begin
+      if (collapse[l]) begin
+        pops = 3'(l);
+        if (level_pass[l] && !level_empty[l]) begin
+          reconverge = 1'b1;
+          reconverged_level = 2'(l);
+          pops = 3'(l + 1);
+        end
+      end
+    end
+    if (collapse[4]) begin
+      pops = 3'd4;
+    end
+  end
+
+  always_comb begin
+    reconverged_pc = chain_pc[reconverged_level];
+    reconverged_mask = level_recon[reconverged_level];
+  end
+
+  // new reconvergence top and copies
+  logic [3:0] popped_barriers;
+  logic [7:0] barrier_final;
+  logic       new_point_valid;
+  logic       new_point_arriving;
+  logic [27:0] new_point_pc;
+  logic [2:0]  new_point_barrier;
+  logic        new_point_kind;
+  logic [31:0] new_point_mask;
+  logic [5:0]  new_point_depth;
+  logic [31:0] wait_final;
+  logic        promoted_test;
+
+  always_comb begin
+    barrier_final = barrier_after;
+    for (int l = 0; l < 4; l++) begin
+      if (3'(l) < pops) begin
+        barrier_final = barrier_final & ~(8'b1 << chain_barrier[l]);
+      end
+    end
+  end
+
+  assign wait_final = reconverge ? wait_after & ~reconverged_mask : wait_after;
+
+  always_comb begin
+    new_point_valid = chain_valid[0];
+    new_point_arriving = 1'b0;
+    new_point_pc = chain_pc[0];
+    new_point_barrier = chain_barrier[0];
+    new_point_kind = chain_kind[0];
+    new_point_mask = level_recon[0];
+    new_point_depth = chain_depth;
+    promoted_test = 1'b0;
+    if (pops != '0) begin
+      new_point_depth = chain_depth - 6'(pops);
+      if (chain_depth < 6'(pops)) begin
+        new_point_valid = 1'b0;
+        new_point_depth = '0;
+      end
+      new_point_pc = '0;
+      new_point_barrier = '0;
+      new_point_kind = 1'b0;
+      new_point_mask = '0;
+      if (pops == 3'd4) begin
+        new_point_arriving = new_point_valid;
+      end else begin
+        new_point_arriving = new_point_valid && !chain_known[pops[1:0]];
+        new_point_pc = chain_pc[pops[1:0]];
+        new_point_barrier = chain_barrier[pops[1:0]];
+        new_point_kind = chain_kind[pops[1:0]];
+        new_point_mask = level_recon[pops[1:0]];
+        promoted_test = new_point_valid && chain_known[pops[1:0]] && reconverge && level_barrier_ok[pops[1:0]]
+                     && (level_recon[pops[1:0]] & ~wait_final) == '0;
+      end
+    end
+  end
+
+  // the copies after the pops, and after a push that moved the old top down
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      write_level_known[l] = 1'b0;
+      write_level_pc[l] = '0;
+      write_level_barrier[l] = '0;
+      write_level_kind[l] = 1'b0;
+      write_level_mask[l] = '0;
+      for (int source = 1; source < 4; source++) begin
+        if (source == l + 1 + int'(pops)) begin
+          write_level_known[l] = chain_known[source];
+          write_level_pc[l] = chain_pc[source];
+          write_level_barrier[l] = chain_barrier[source];
+          write_level_kind[l] = chain_kind[source];
+          write_level_mask[l] = chain_mask[source];
+        end
+      end
+    end
+    if (c1_launch || last_live) begin
+      write_level_known = '0;
+    end
+  end
+
+  // split top and second entry after the operation, before the reconverged path
   logic        path_valid;
   logic [27:0] path_pc;
   logic [31:0] path_mask;
   logic        sibling_valid;
   logic [27:0] sibling_pc;
   logic [31:0] sibling_mask;
-  logic [27:0] other_pc;
-  logic [31:0] other_mask;
-  logic [27:0] other_sibling_pc;
-  logic [31:0] other_sibling_mask;
-  logic        other_sibling_valid;
   logic        to_next;
 
-  assign to_next = c1_launch || c1_bra && !c1_covers || c1_yield && !yield_swap || bsync_pass || warpsync_passes || exit_keeps;
-  assign other_pc = to_next ? c1_next_pc : bra_target ? c1_target_pc : yield_swap ? second_pc : top_pc;
-  assign other_mask = c1_launch ? c1_mask : exit_keeps ? kept : yield_swap ? second_mask : top_mask;
-  assign other_sibling_valid = yield_swap || second_valid && !c1_launch;
-  assign other_sibling_pc = yield_swap ? c1_next_pc : c1_launch ? '0 : second_pc;
-  assign other_sibling_mask = yield_swap ? top_mask : c1_launch ? '0 : second_mask;
+  assign to_next = c1_launch || c1_bra && !covers || c1_yield && !yield_swap || bsync_pass || c1_warpsync && warpsync_pass || exit_keeps;
 
   always_comb begin
-    path_valid = top_valid || c1_launch || bra_diverge;
-    path_pc = other_pc;
-    path_mask = other_mask;
-    sibling_valid = other_sibling_valid;
-    sibling_pc = other_sibling_pc;
-    sibling_mask = other_sibling_mask;
+    path_valid = top_valid || c1_launch;
+    path_pc = to_next ? c1_next_pc : bra_target ? c1_target_pc : yield_swap ? second_pc : top_pc;
+    path_mask = c1_launch ? c1_mask : exit_keeps ? kept : yield_swap ? second_mask : top_mask;
+    sibling_valid = yield_swap || second_valid && !c1_launch;
+    sibling_pc = yield_swap ? c1_next_pc : second_pc;
+    sibling_mask = yield_swap ? top_mask : second_mask;
     if (bra_diverge) begin
+      path_valid = 1'b1;
       sibling_valid = 1'b1;
       if (majority_taken) begin
         path_pc = c1_target_pc;
@@ -417,144 +635,114 @@ module rcu_head_update #(
         sibling_mask = c1_mask;
       end
     end
+    if (pop) begin
+      path_valid = second_valid;
+      path_pc = second_pc;
+      path_mask = second_mask;
+      sibling_valid = 1'b0;
+      sibling_pc = '0;
+      sibling_mask = '0;
+    end
   end
 
+  // the reconverged path goes on top after an operation that ended the path, or when no path is
+  // left. one reached by a collapse, or after BREAK, BMOV in or an internal test goes below
+  logic place_top;
+  logic place_below;
+  logic push_second;
+  logic split_push;
+  logic split_pop;
+  logic split_full;
+  logic split_empty;
+
+  assign place_top = reconverge && (path_ends && reconverged_level == '0 || !path_valid);
+  assign place_below = reconverge && !place_top;
+  assign split_full = depth == MEMORY_FULL;
+  assign split_empty = depth == '0;
+
   always_comb begin
-    if (on_top) begin
+    if (place_top) begin
       write_top_valid = 1'b1;
-      write_top_pc = point_pc;
-      write_top_mask = removes_mask ? recon_mask & ~c1_mask : recon_mask;
-    end else if (pop) begin
-      write_top_valid = second_valid;
-      write_top_pc = second_pc;
-      write_top_mask = second_mask;
+      write_top_pc = reconverged_pc;
+      write_top_mask = reconverged_mask;
+      write_second_valid = pop ? second_valid : path_valid;
+      write_second_pc = pop ? second_pc : path_pc;
+      write_second_mask = pop ? second_mask : path_mask;
+    end else if (place_below) begin
+      write_top_valid = path_valid;
+      write_top_pc = path_pc;
+      write_top_mask = path_mask;
+      write_second_valid = 1'b1;
+      write_second_pc = reconverged_pc;
+      write_second_mask = reconverged_mask;
     end else begin
       write_top_valid = path_valid;
       write_top_pc = path_pc;
       write_top_mask = path_mask;
-    end
-  end
-
-  // with R on top and no pop, the running path goes below it: the kept threads of an EXIT, or
-  // the empty top of a warp that had no running path
-  always_comb begin
-    if (on_top && pop) begin
-      write_second_valid = second_valid;
-      write_second_pc = second_pc;
-      write_second_mask = second_mask;
-    end else if (on_top) begin
-      write_second_valid = top_valid;
-      write_second_pc = exit_keeps ? c1_next_pc : top_pc;
-      write_second_mask = exit_keeps ? kept : top_mask;
-    end else if (below) begin
-      write_second_valid = 1'b1;
-      write_second_pc = point_pc;
-      write_second_mask = operation_recon_mask;
-    end else if (pop) begin
-      write_second_valid = 1'b0;
-      write_second_pc = '0;
-      write_second_mask = '0;
-    end else begin
       write_second_valid = sibling_valid;
       write_second_pc = sibling_pc;
       write_second_mask = sibling_mask;
     end
+    if (last_live) begin
+      write_top_valid = 1'b0;
+      write_second_valid = 1'b0;
+    end
   end
 
-  // split stack after the operation and the reconvergence push
-  logic push_second;
-  logic split_push;
-  logic split_pop;
-
-  assign push_second = second_valid && (on_top && !pop || below || bra_diverge);
+  // one split entry goes to memory at most: the old second below a divergence or below a
+  // reconverged path that does not replace a popped top. a pop with a reconverged path leaves
+  // the memory as it was
+  assign push_second = second_valid && !pop && (bra_diverge || reconverge) && !last_live;
   assign split_push = push_second && !split_full;
-  assign split_pop = pop && !on_top && !split_empty;
+  assign split_pop = pop && !reconverge && !split_empty && !last_live;
 
   assign write_second_arriving = split_pop;
 
-  logic [5:0] depth_up;
-  logic [5:0] depth_down;
+  always_comb begin
+    if (c1_launch || last_live) begin
+      write_split_depth = '0;
+    end else if (split_push) begin
+      write_split_depth = depth + 6'd1;
+    end else if (split_pop) begin
+      write_split_depth = depth - 6'd1;
+    end else begin
+      write_split_depth = depth;
+    end
+  end
 
-  assign depth_up = depth + 6'd1;
-  assign depth_down = depth - 6'd1;
-  assign write_split_depth = depth_up & {6{split_push && !c1_launch}}
-                           | depth_down & {6{split_pop && !c1_launch}}
-                           | depth & {6{!split_push && !split_pop && !c1_launch}};
+  // reconvergence top, masks and valid bits
+  logic point_full;
 
-  // reconvergence stack
-  logic push_point;
-  logic point_push;
-
-  assign push_point = (c1_bssy || warpsync_first_now) && point_valid;
-  assign point_push = push_point && !point_full;
+  assign point_full = point_depth == MEMORY_FULL;
 
   always_comb begin
-    if (c1_bssy) begin
-      write_recon_valid = 1'b1;
-      write_recon_pc = c1_target_pc;
-      write_recon_barrier = c1_barrier;
-      write_recon_kind = 1'b0;
-    end else if (warpsync_first_now) begin
-      write_recon_valid = 1'b1;
-      write_recon_pc = c1_next_pc;
-      write_recon_barrier = c1_barrier;
-      write_recon_kind = 1'b1;
-    end else if (c1_launch || test_pass) begin
+    write_recon_valid = new_point_valid;
+    write_recon_arriving = new_point_arriving;
+    write_recon_pc = new_point_pc;
+    write_recon_barrier = new_point_barrier;
+    write_recon_kind = new_point_kind;
+    write_recon_depth = new_point_depth;
+    write_recon_mask = new_point_mask;
+    write_barrier_valid = barrier_final;
+    write_wait_mask = wait_final;
+    write_exit_mask = exit_next;
+    if (c1_launch || last_live) begin
       write_recon_valid = 1'b0;
-      write_recon_pc = '0;
-      write_recon_barrier = '0;
-      write_recon_kind = 1'b0;
-    end else begin
-      write_recon_valid = point_valid;
-      write_recon_pc = point_pc;
-      write_recon_barrier = point_barrier;
-      write_recon_kind = point_kind;
-    end
-  end
-
-  logic [5:0] point_depth_up;
-  logic [5:0] point_depth_down;
-
-  assign point_depth_up = point_depth + 6'd1;
-  assign point_depth_down = point_depth - 6'd1;
-  assign write_recon_depth = point_depth_up & {6{point_push && !c1_launch}}
-                           | point_depth_down & {6{point_refill && !point_push && !c1_launch}}
-                           | point_depth & {6{!point_push && !point_refill && !c1_launch}};
-
-  always_comb begin
-    if (c1_launch || test_pass) begin
+      write_recon_arriving = 1'b0;
+      write_recon_depth = '0;
       write_recon_mask = '0;
-      write_pending_mask = '0;
-    end else begin
-      write_recon_mask = operation_recon_mask;
-      write_pending_mask = operation_pending_mask;
-    end
-  end
-
-  always_comb begin
-    write_barrier_valid = barrier_valid;
-    if (c1_bssy || warpsync_first_now || c1_spill) begin
-      write_barrier_valid = barrier_valid | c1_barrier_select;
-    end else if (c1_bmov_out) begin
-      write_barrier_valid = barrier_valid & ~c1_barrier_select;
-    end else if (test_pass) begin
-      write_barrier_valid = barrier_valid & ~(8'b1 << point_barrier);
+      write_barrier_valid = '0;
+      write_wait_mask = '0;
     end
     if (c1_launch) begin
-      write_barrier_valid = '0;
+      write_exit_mask = ~c1_mask;
     end
   end
 
-  assign write_refill_busy = point_refill || spill_hits;
-  assign write_wait_clean = c1_launch || wait_clean && !wait_set;
-
-  // retirement
-  // both stacks end empty only when the running path is popped, or a test finds no path,
-  // with nothing below it, so this is formed from the head instead of the new fields
+  // retirement: an EXIT of the last live thread, or an operation that leaves both stacks empty
   logic retire;
 
-  assign retire = active && !c1_launch && !warpsync_first_now && (pop || c1_internal && !c1_top_valid) && !second_valid && split_empty
-               && point_empty && (test_pass ? c1_empty : !point_valid);
+  assign retire = active && !c1_launch && (last_live || !write_top_valid && !write_recon_valid);
   assign write_active = c1_launch || active && !retire;
   assign write_retiring = !c1_launch && (retiring || retire);
 
@@ -563,7 +751,7 @@ module rcu_head_update #(
   // a new path on top clears the pick's issued flag with the head write
   logic path_replaced;
 
-  assign path_replaced = c1_launch || c1_bra || c1_bsync || c1_warpsync || c1_yield || c1_exit || on_top || retire;
+  assign path_replaced = c1_launch || c1_bra || c1_bsync || c1_warpsync || c1_yield || c1_exit || place_top || retire;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -573,22 +761,36 @@ module rcu_head_update #(
     end
   end
 
+  // rows, levels and tests
+  logic exit_changed;
+  logic wait_changed;
+  logic levels_moved;
+  logic barrier_write;
+  logic barrier_read;
+
+  assign barrier_write = write_enable && (c1_bssy || warpsync_first || c1_break || c1_spill);
+  assign barrier_read = c1_valid && !stall && c1_bmov_out && active;
+  assign exit_changed = c1_launch || c1_exit;
+  assign wait_changed = c1_launch || wait_set || reconverge || last_live;
+  assign levels_moved = c1_launch || last_live || shifted || pops != '0 || c1_break || c1_spill || push_point;
+
+  assign exit_row_changed = write_select & {LOCAL_WARPS{exit_changed}};
+  assign wait_row_changed = write_select & {LOCAL_WARPS{wait_changed}};
+  assign level_changed = write_select & {LOCAL_WARPS{levels_moved || barrier_write}};
+  assign test_request = write_select & {LOCAL_WARPS{promoted_test && !last_live}};
+
   // thread count of the top for the majority choice
   // a warp's count is formed over the two cycles after its top changes, from its own flops.
-  // its next branch cannot come sooner, since the path must first be issued, and C0 waits
-  // for the count otherwise
+  // its next branch cannot come sooner, since the path must first be issued
   logic [LOCAL_WARPS-1:0] count_select;
   logic [LOCAL_WARPS-1:0] count_sum_select;
   logic [31:0]            count_mask;
   logic [3:0][3:0]        count_bytes;
 
+  // no write is enabled in reset, so the selects clear without a reset of their own
   (* keep *)
   always_ff @(posedge clk) begin
-    if (reset) begin
-      count_select <= '0;
-    end else begin
-      count_select <= write_select & {LOCAL_WARPS{path_replaced}};
-    end
+    count_select <= write_select & {LOCAL_WARPS{path_replaced}};
   end
 
   always_comb begin
@@ -599,11 +801,7 @@ module rcu_head_update #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      count_sum_select <= '0;
-    end else begin
-      count_sum_select <= count_select;
-    end
+    count_sum_select <= count_select;
     for (int part = 0; part < 4; part++) begin
       count_bytes[part] <= 4'($countones(count_mask[8*part +: 8]));
     end
@@ -626,40 +824,20 @@ module rcu_head_update #(
   assign top_count_ready = ~(count_select | count_sum_select);
 
   // C1 outcome for C2
-  // data fields load every cycle and only the enables wait for the outcome, so C2 builds the
-  // macro commands, queue entries and jobs from flops one cycle after C1
-  logic        barrier_write;
-  logic        barrier_read;
-  logic        exit_write;
-  logic        wait_write;
-
-  assign barrier_write = write_enable && (c1_bssy || warpsync_first_now || c1_break || c1_spill);
-  assign barrier_read = c1_applied && c1_bmov_out && active;
-  assign exit_write = write_enable && (c1_launch || c1_exit);
-  assign wait_write = write_enable && (wait_set || push_reconverged && !wait_clean);
-
-  // a spill-out credit goes with the barrier read, so a BMOV_OUT dropped as malformed takes none.
-  // the read is formed apart from the write enable, whose LAUNCH check waits for the pick
+  // a spill-out credit goes with the barrier read, so a BMOV_OUT dropped as malformed takes none
   assign spill_take = barrier_read;
-  assign queue_writes_next = 2'(exit_write) + 2'(wait_write);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       c2_split_enable <= 1'b0;
-      c2_recon_enable <= 1'b0;
+      c2_recon_write <= 1'b0;
       c2_barrier_write <= 1'b0;
       c2_barrier_read <= 1'b0;
-      c2_exit_write <= 1'b0;
-      c2_wait_write <= 1'b0;
-      c2_job_enable <= 1'b0;
     end else begin
       c2_split_enable <= write_enable && (split_push || split_pop);
-      c2_recon_enable <= write_enable && (point_push || point_refill);
+      c2_recon_write <= write_enable && shifted;
       c2_barrier_write <= barrier_write;
       c2_barrier_read <= barrier_read;
-      c2_exit_write <= exit_write;
-      c2_wait_write <= wait_write;
-      c2_job_enable <= write_enable && (point_refill || spill_hits);
     end
   end
 
@@ -669,40 +847,28 @@ module rcu_head_update #(
     c2_split_depth <= split_push ? depth[4:0] : depth[4:0] - 5'd1;
     c2_split_pc <= second_pc;
     c2_split_mask <= second_mask;
-    c2_recon_write <= point_push;
-    c2_recon_depth <= point_push ? point_depth[4:0] : point_depth[4:0] - 5'd1;
+    c2_recon_depth <= point_depth[4:0];
     c2_recon_pc <= point_pc;
     c2_recon_barrier <= point_barrier;
     c2_recon_kind <= point_kind;
     c2_barrier_index <= c1_barrier;
     c2_barrier_bssy <= c1_bssy;
-    c2_barrier_spill <= c1_spill;
     c2_barrier_break <= c1_break;
     c2_top_mask <= top_mask;
-    c2_mask <= c1_mask;
-    c2_exit_launch <= c1_launch;
-    c2_wait_arrive <= wait_set;
-    c2_wait_depart <= test_pass;
-    c2_wait_clean <= wait_clean;
-    c2_recon_mask <= operation_recon_mask;
-    c2_job_masks_only <= spill_hits;
+    c2_mask <= c1_break ? taken : warpsync_first ? point_mask : c1_mask;
   end
 
   // errors
-  logic top_outside_mask;
-
-  assign top_outside_mask = !c1_covers;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       error_overflow <= 1'b0;
       error_malformed <= 1'b0;
       error_barrier <= 1'b0;
     end else begin
-      error_overflow <= write_enable && (push_second && split_full || push_point && point_full);
-      error_malformed <= c1_applied && !legal && !c1_internal
-                      || write_enable && ((c1_bra || c1_break || c1_exit) && c1_clipped || c1_warpsync && top_outside_mask);
-      error_barrier <= write_enable && (c1_bssy || warpsync_first_now) && |(barrier_valid & c1_barrier_select);
+      error_overflow <= write_enable && (push_second && split_full || push_point && point_valid && point_full);
+      error_malformed <= c1_valid && !stall && !legal && !c1_internal
+                      || write_enable && ((c1_bra || c1_break || c1_exit) && c1_clipped || c1_warpsync && !((top_mask & ~c1_mask) == '0));
+      error_barrier <= write_enable && push_point && |(barrier_valid & c1_barrier_select);
     end
   end
 

@@ -199,3 +199,23 @@ detailed router's count of violations.
      - 0 in sign-off's routing check and DRC, no LVS short or open
      - 14,643
      - :doc:`signoff-3`
+   * - bench-1
+     - the changed architecture, 24 warps
+     - sign-off's bench, coverage and mutants on the RTL, and the four-state run
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-1`
+   * - size-2
+     - the changed architecture, 24 warps
+     - flat synthesis by the flow, and synthesis by unit
+     -
+     -
+     -
+     -
+     -
+     - 15,669
+     - :doc:`size-2`

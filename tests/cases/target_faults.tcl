@@ -23,7 +23,7 @@ proc master {name} {
 
 # logic added beyond the routable utilisation, which also raises the cell count
 set added [master SDFHx4_ASAP7_75t_L]
-for {set i 0} {$i < 18000} {incr i} {
+for {set i 0} {$i < 30000} {incr i} {
     odb::dbInst_create $block $added added_$i
 }
 

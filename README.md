@@ -28,28 +28,35 @@ saved the database after extracting parasitics in the same session, which droppe
 sign-off found tens of thousands of routing and DRC markers; the stage now extracts in a session of its own. In
 signoff-3, detailed routing, sign-off's routing check, DRC and LVS find no marker, short or open, and static drop,
 slew, clock slew and setup (+32.9 ps at SS) pass. What is still open is listed in `signoff/pending`: hold at SS on
-one scan input port path (-1.5 ps), the three bench goals, and the project's own rows (exit cascade latency, the
-63-buffer chain on `scan_en`). `make signoff` has not yet run straight through from a clean checkout
-with this flow; the last clean-checkout run (signoff-1) was of the earlier flow.
+one scan input port path (-1.5 ps) and the project's own rows (the 63-buffer chain on `scan_en`). `make signoff` has
+not yet run straight through from a clean checkout with this flow; the last clean-checkout run (signoff-1) was of the
+earlier flow.
 
-Function figures come from signoff-3 (the bench, coverage and mutant runs of `signoff run`, with the same results as
-on commit 3b15d10 and, for the mutants, 48b45d2). Placement figures come from run place-6 ([runs/runs.rst](runs/runs.rst)), at SS with
+The freeze was then lifted for the changes that the bench's three goals and its runs same_warp and worst_latency
+asked for (the specification's RTL freeze lists them). The changed RTL passes every bench run and meets the three
+goals (run bench-1, [runs/bench-1.rst](runs/bench-1.rst)), and has been synthesized (run size-2,
+[runs/size-2.rst](runs/size-2.rst)) but not placed, so the physical figures below are still those of the frozen RTL.
+Its mutant scores fall short and stay open, and a collapse of more than four levels, which no run reaches, misses
+the eight cycles by the specification's derivation.
+
+Function figures come from bench-1 (the bench, coverage and mutant runs of `signoff run` on the changed RTL, and the
+four-state run). Placement figures come from run place-6 ([runs/runs.rst](runs/runs.rst)), at SS with
 5% derates and 32 ps uncertainty, scan flip-flops and clock gates in, wires estimated from placement and an ideal
 clock. The routed figures come from route-3: the target check (`checks/target_check.py`) and the flow's reports with
 parasitics extracted from the routes, and the scan shift simulation; and from signoff-2.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| bench, twelve runs on the RTL | all pass | 12 of 12 pass | signoff-3 | closed |
-| `results_per_cycle` (workload, pairing on) | at least 2.0 | 1.8855 | signoff-3 | open |
-| `groups_per_cycle` | at least 2.0 | 1.9961 | signoff-3 | open |
-| `result_to_issue_max` | at most 8 cycles | 19 | signoff-3 | open |
-| result to group after every thread of a nested region exits | at most 8 cycles | 14 | 3b15d10 | open |
-| line and branch coverage | 90% | passes | signoff-3 | closed |
-| mutants, all modules | 85% | 96.7% (29 of 30) | signoff-3 | closed |
-| mutants, control logic | 70% | 100% (20 of 20) | signoff-3 | closed |
-| four-state run, no unknown control output after reset | none | none | 3b15d10 | closed |
-| cells | about 50,000 as estimated; planned 97,646 at 24 warps (97,358 logic cells), within 10% | 92,230 logic cells (-5.3%) | size-units, route-3 | closed |
+| bench, twelve runs on the RTL | all pass | 12 of 12 pass | bench-1 | closed |
+| `results_per_cycle` (workload, pairing on) | at least 2.0 | 2.0000 | bench-1 | closed |
+| `groups_per_cycle` | at least 2.0 | 2.0000 | bench-1 | closed |
+| `result_to_issue_max` | at most 8 cycles | 6 | bench-1 | closed |
+| result to group after every thread of a nested region exits | at most 8 cycles | 6 at one to three levels (runs exits, worst_latency); t+14 derived for a collapse past the three level copies | bench-1 | open |
+| line and branch coverage | 90% | passes | bench-1 | closed |
+| mutants, all modules | 85% | 66.7% (20 of 30) | bench-1 | open |
+| mutants, control logic | 70% | 50% (10 of 20) | bench-1 | open |
+| four-state run, no unknown control output after reset | none | none | bench-1 | closed |
+| cells | about 50,000 as estimated; planned 132,838 at 24 warps (132,431 logic cells), within 10% | 122,986 at flat synthesis, not yet placed | size-2 | open |
 | placed setup WNS at SS | -53 ps or better | +20.3 ps | place-6 | closed |
 | starting utilization | 50% | 53.2% after placement | place-6 | closed |
 | keep-out, pin sides and order, macro orientation and straps, routing layers, scan chains | the plan's | pass | floorplan check on place-6 | closed |

@@ -154,9 +154,9 @@ Third review
        in a cycle without a C2 write. While it holds a word, no other transfer is applied, an operation of its warp
        that writes or reads a barrier word waits in C1, and the sequencer reads no level of that warp. After three
        cycles of waiting, C1 holds back barrier writes for one cycle, so the word waits four cycles at most.
-     - run spill (transfers between BSSY and BREAK of other warps); open for the testbench: a case of run spill in
-       which ``spill_in_`` offers a transfer every cycle while the other warps of the half send BSSY and BREAK back
-       to back, and one in which a BSSY or BMOV_OUT of the transfer's own warp follows it at once
+     - run spill: transfers between BSSY and BREAK of other warps, and the cases feed and churn, in which six warps
+       of half 0 keep a transfer offered on ``spill_in_`` in every cycle, each followed at once by a BSSY or a
+       BMOV_OUT of its own warp, while the other six send BSSY and BREAK back to back
    * - T2
      - A BSYNC of a warp whose top is arriving waits in the C1 register. Its predicates were formed when it entered
        C1, before the top's header and R were loaded. The top refill lands while it waits, since the fill rule only
@@ -169,9 +169,12 @@ Third review
      - C1 forms every decision from the head that it reads in its own cycle, and C0 forms only the mask's thread
        counts, so a result that waits reads the head again in each cycle and sees every fill. A clipped result is
        applied in the next cycle with its counts formed again from the clipped mask.
-     - run same_warp (``crh_ready`` never low with a result offered); open for the testbench: a case of run
-       same_warp for each wait of the Waits table, with a front end of one and two cycles, and a BSYNC behind a top
-       fill delayed by other warps' fills
+     - run same_warp (``crh_ready`` never low with a result offered) and its wait cases, each with a front end of
+       one and of two cycles: count (a diverging BRA right behind an early LAUNCH), pending (the first result of a
+       path while its warp's top is read from memory and then behind the internal test that the fill asks for) and
+       queued (a BSYNC behind a top fill that waits for three other warps' fills). The waits behind a transfer are
+       in run spill (T1, T3), clipping in run malformed and the spill-out credits in run backpressure. The wait for
+       an arriving split second needs a result of a path that has not been issued, which the testbench never sends
    * - T3
      - A BSSY of warp w waits in the C1 register because w's top is arriving, and a BMOV in of w is accepted in the
        next cycle. The transfer's word less X, its test and its effect on R and the copies are formed in C0 from the
@@ -184,9 +187,8 @@ Third review
        written only at an edge at which C1 does not write its warp, after every earlier result of its warp and never
        while its top is arriving. A later result of its warp waits in C1 until it is written and then reads the
        restored head, so C1 reads no transfer register.
-     - run spill and run worst_latency (BMOV in then BSYNC, 6 cycles); open for the testbench: a case of run spill
-       with a BSSY and a BMOV in of the old top's barrier in consecutive cycles, with the warp's top arriving and
-       without
+     - run spill, cases stale and fresh (a BSSY and a BMOV in of the old top's barrier in consecutive cycles, with
+       the top arriving after four BREAKs and without), and run worst_latency (BMOV in then BSYNC, 6 cycles)
    * - T4
      - A reconvergence with threads leaves a run of two levels, and the next header waits behind the half's top
        refills. The reconverged path's first EXIT (at t+12 with a four-cycle front end) lets the enclosing level join
@@ -197,9 +199,9 @@ Third review
      - The sequencer keeps no queue of jobs. In each cycle it derives a job from the heads (an arriving top, then the
        shallowest copy that is not known), so no need can be lost. A job whose warp pushes, pops, writes a barrier
        word or takes a transfer after it started is dropped at its fill and derived again from the head.
-     - runs spill and warpsync, which load levels from memory (24 and 29 stack reads in the model's counts); open
-       for the testbench: a case of run exits in which warps with nests deeper than four levels keep the sequencer
-       busy while one warp reconverges twice within a fill's time and then exits part of its threads
+     - runs spill and warpsync, which load levels from memory, and run exits, cases deep and twice: nine warps of
+       half 0 nest six levels and pop them one at a time, while warp 9, with a front end of one cycle, reconverges
+       two levels about six cycles apart and then exits part of its threads
    * - T5
      - The last case of the exits table gives the group at t+13 without contention. With contention its top refill
        waits for up to 11 other top refills at 24 warps and 15 at 32, which gives about t+24 and t+28 before C2's
@@ -213,8 +215,10 @@ Third review
        first across warps, and a warp whose top is arriving has its fill and its rows first. A collapse past the
        copies, or onto a copy not filled yet, still gives t+14 without contention and t+36 at 24 warps (t+44 at 32);
        the specification derives the bound and the case stays in the pending list.
-     - run exits (``exit_cascade_latency``, 6) and run worst_latency (6 at one, two and three levels); open for the
-       testbench: a case of run worst_latency with five nested levels of which the four innermost empty at once
+     - run exits (``exit_cascade_latency``, 6) and run worst_latency (6 at one, two and three levels, and
+       ``exit_cascade_latency_depth4``, 15, for five levels of which the four innermost empty at once). The launch is
+       held to 15 cycles: t+14 and the cycle in which the EXIT's exit row is written back, since no top job starts
+       while its warp's exit row is marked (Sequencer)
    * - T6
      - The specification drops the two wait and exit files (fakeregfile_32x46), so the unit has 14 macros. The
        requirement lists 16 macros with the wait and exit masks in 2 x 32x46 two-port, and the binding architecture
@@ -235,8 +239,8 @@ Third review
      - minor
      - No longer applies: the run of levels with R's mask is gone, and each level copy keeps its own mask, so no
        level takes another's mask.
-     - run warpsync; open for the testbench: a case of run warpsync with a full-mask WARPSYNC inside a BSSY region
-       over half the warp, an EXIT in the other half, and then both subsets
+     - run warpsync, case inside (a WARPSYNC of the whole warp inside a region over the lower half as the first
+       subset, an EXIT of two threads of the upper half, and the rest of the upper half as the later subset)
    * - T8
      - The specification gives the edge at which the ports open after ``rst_n`` rises, but not the edge at which they
        close after it falls. With a registered ready and the reset synchronizer's delay, a result or a transfer can be
@@ -245,25 +249,5 @@ Third review
      - The interface specification (Timing and order, Reset) states that a result or transfer can be accepted at
        the first three edges after ``rst_n`` falls and is discarded by the reset, which clears every head at the
        third edge.
-     - run core_reset (resets in mid-traffic); open for the testbench: a case of run core_reset with a result and a
-       transfer offered in every cycle across the fall of ``rst_n``
-
-Cases still to be written
--------------------------
-
-The third review's fixes are covered by the runs named above, but these directed cases, which the table names as
-open, are not yet in the testbench:
-
-* run spill: a transfer offered every cycle while the other warps of the half send BSSY and BREAK back to back, and a
-  BSSY or BMOV_OUT of the transfer's own warp right behind it (T1);
-* run spill: a BSSY and a BMOV in of the old top's barrier in consecutive cycles, with the warp's top arriving and
-  without (T3);
-* run same_warp: one case for each wait of the specification's Waits table, with a front end of one and two cycles,
-  and a BSYNC behind a top fill delayed by other warps' fills (T2);
-* run exits: warps with nests deeper than four levels keeping the sequencer busy while one warp reconverges twice
-  within a fill's time and then exits part of its threads (T4);
-* run worst_latency: five nested levels of which the four innermost empty at once, whose figure is expected at 14
-  cycles without contention (T5);
-* run warpsync: a full-mask WARPSYNC inside a BSSY region over half the warp, an EXIT in the other half, and then both
-  subsets (T7);
-* run core_reset: a result and a transfer offered in every cycle across the fall of ``rst_n`` (T8).
+     - run core_reset (a reset in mid-traffic, across whose fall both ``crh_`` ports and ``spill_in_`` are offered
+       something at every edge that may accept it, all of which the reset must discard)

@@ -143,8 +143,9 @@ def build_image(program, runs):
     words = []
     for launch, group_list, spill_list in zip(program.launches, group_lists, spill_lists):
         figure = figures.index(launch.figure) + 1 if launch.figure is not None else 0
-        words += [launch.at << 32 | figure << 16 | int(launch.timed) << 10 | int(launch.early) << 9 | launch.warp,
-                  launch.pc << 32 | launch.mask,
+        words += [launch.at << 32 | launch.limit << 24 | figure << 16 | int(launch.waits) << 11 | int(launch.timed) << 10
+                  | int(launch.early) << 9 | launch.warp,
+                  launch.latency << 60 | launch.pc << 32 | launch.mask,
                   group_offset << 32 | len(group_list),
                   spill_offset << 32 | len(spill_list)]
         group_offset += len(group_list)
@@ -187,7 +188,7 @@ def build_image(program, runs):
         if event[0] == "ready":
             events += [event[1] << 32, event[2] << 32 | event[3]]
         else:
-            events += [event[1] << 32 | kinds[event[0]], event[2] << 32 | event[3]]
+            events += [event[1] << 32 | int(event[4]) << 2 | kinds[event[0]], event[2] << 32 | event[3]]
     image.section(8, events, len(events) // 2)
 
     words = []

@@ -60,6 +60,9 @@ class Launch:
     figure: str = None
     early: bool = False
     timed: bool = False
+    waits: bool = False
+    limit: int = 0
+    latency: int = 0
 
 
 @dataclass
@@ -161,7 +164,7 @@ def parse(text, name="program"):
                 raise ProgramError(f"line {line_number}: bad event")
             program.events.append(("ready", cycle, READY_PORTS[arguments[2]], number(arguments[3])))
         elif word == "reset":
-            fields, _ = parse_fields(arguments[1:], line_number)
+            fields, flags = parse_fields(arguments[1:], line_number)
             if arguments[0] not in ("core", "ring"):
                 raise ProgramError(f"line {line_number}: bad reset domain")
             length = number(fields.get("length", "2"))
@@ -169,7 +172,9 @@ def parse(text, name="program"):
             period = 1066 if arguments[0] == "core" else 10000
             if not 0 < phase < period or length < 2:
                 raise ProgramError(f"line {line_number}: reset phase outside the period or shorter than two cycles")
-            program.events.append((arguments[0], number(fields["at"]), phase, length))
+            if flags - {"busy"} or ("busy" in flags and arguments[0] != "core"):
+                raise ProgramError(f"line {line_number}: unknown flag in reset")
+            program.events.append((arguments[0], number(fields["at"]), phase, length, "busy" in flags))
         elif word == "inject":
             parse_injection(program, arguments, line_number)
         elif word == "ring":
@@ -308,12 +313,17 @@ def parse_launch(program, arguments, line):
     figure = fields.get("figure")
     if figure is not None and not re.fullmatch(r"[a-z][a-z0-9_]{0,31}", figure):
         raise ProgramError(f"line {line}: figure name {figure} is not 1 to 32 lower-case letters, digits and _")
-    unknown = flags - {"early", "timed"} | set(fields) - {"warp", "mask", "pc", "at", "figure"}
+    unknown = flags - {"early", "timed", "waits"} | set(fields) - {"warp", "mask", "pc", "at", "figure", "limit", "latency"}
     if unknown:
         raise ProgramError(f"line {line}: unknown field {sorted(unknown)[0]} in launch")
+    limit = number(fields.get("limit", "0"))
+    latency = number(fields.get("latency", "0"))
+    if not 0 <= limit < 256 or not 0 <= latency < 16:
+        raise ProgramError(f"line {line}: limit beyond 255 or latency beyond 15 cycles")
     for warp in warps:
         program.launches.append(Launch(warp, number(fields["mask"]) & 0xFFFF_FFFF, pc,
-                                       number(fields.get("at", "0")), figure, "early" in flags, "timed" in flags))
+                                       number(fields.get("at", "0")), figure, "early" in flags, "timed" in flags,
+                                       "waits" in flags, limit, latency))
 
 
 def parse_injection(program, arguments, line):

@@ -47,6 +47,7 @@ module rcu_tb;
   localparam int OFFER_LAUNCH = 1;
   localparam int OFFER_INJECTION = 2;
   localparam int OFFER_ACTION = 3;
+  localparam int OFFER_DISCARDED = 4;
 
   typedef struct packed {
     logic        spill;
@@ -207,6 +208,9 @@ module rcu_tb;
   int launch_figure [];
   bit launch_early [];
   bit launch_timed [];
+  bit launch_waits [];
+  int launch_limit [];
+  int launch_latency [];
   logic [27:0] launch_pc [];
   logic [31:0] launch_mask [];
   int launch_group_next [];
@@ -253,6 +257,8 @@ module rcu_tb;
   longint core_reset_cycle [$];
   int core_reset_length [$];
   int core_reset_phase [$];
+  bit core_reset_busy [$];
+  bit core_busy = 1'b0;
   longint ring_reset_cycle [$];
   int ring_reset_length [$];
   int ring_reset_phase [$];
@@ -435,6 +441,9 @@ module rcu_tb;
     launch_figure = new[launch_count];
     launch_early = new[launch_count];
     launch_timed = new[launch_count];
+    launch_waits = new[launch_count];
+    launch_limit = new[launch_count];
+    launch_latency = new[launch_count];
     launch_pc = new[launch_count];
     launch_mask = new[launch_count];
     launch_group_next = new[launch_count];
@@ -452,6 +461,9 @@ module rcu_tb;
       launch_figure[i] = int'(image[record][23:16]);
       launch_early[i] = image[record][9];
       launch_timed[i] = image[record][10];
+      launch_waits[i] = image[record][11];
+      launch_limit[i] = int'(image[record][31:24]);
+      launch_latency[i] = int'(image[record + 1][63:60]);
       launch_cycle[i] = longint'(image[record][63:32]);
       launch_pc[i] = image[record + 1][59:32];
       launch_mask[i] = image[record + 1][31:0];
@@ -507,6 +519,7 @@ module rcu_tb;
           core_reset_cycle.push_back(longint'(image[record][63:32]));
           core_reset_length.push_back(int'(image[record + 1][31:0]));
           core_reset_phase.push_back(int'(image[record + 1][63:32]));
+          core_reset_busy.push_back(image[record][2]);
         end
         2'd2: begin
           ring_reset_cycle.push_back(longint'(image[record][63:32]));
@@ -806,6 +819,11 @@ module rcu_tb;
         last_op[port] = OP_LAUNCH;
       end
       OFFER_INJECTION: injection_done[cr_offer_index[port]] = 1'b1;
+      OFFER_DISCARDED: begin
+        if ($test$plusargs("trace_results")) $display("cycle %0d: cr%0d takes warp %0d op %0d, to be discarded", cycle, port, cr_warp[port], cr_op[port]);
+        cr_offer_kind[port] = OFFER_NONE;
+        return;
+      end
       OFFER_ACTION: begin
         warp = cr_offer_index[port];
         note_front_end(warp);
@@ -845,9 +863,11 @@ module rcu_tb;
     int warp;
     case (spill_offer_kind)
       OFFER_INJECTION: injection_done[spill_offer_index] = 1'b1;
+      OFFER_DISCARDED: ;
       OFFER_ACTION: begin
         warp = spill_offer_index;
         note_front_end(warp);
+        if ($test$plusargs("trace_results")) $display("cycle %0d: spill_in takes warp %0d barrier %0d", cycle, warp, spill_in_barrier);
         void'(actions[warp].pop_front());
         burst_warp[warp / 16] = warp;
         transfers_total++;
@@ -866,6 +886,12 @@ module rcu_tb;
 
   function automatic bit pairing_forbidden();
     return pairing_off && $realtime > pairing_off_from + PAIRING_GRACE * period_ns;
+  endfunction
+
+  // a launch may fix its own front-end latency, below the run's range
+  function automatic longint front_end_latency(int warp);
+    if (launch_latency[warp_launch[warp]] > 0) return longint'(launch_latency[warp_launch[warp]]);
+    return longint'(draw(0, latency_min, latency_max));
   endfunction
 
   task automatic take_group(int port);
@@ -984,7 +1010,7 @@ module rcu_tb;
       path_open[warp_a] = 1'b1;
       first_due[warp_a] = 1'b1;
       issued_cycle[warp_a] = cycle;
-      execute_path(warp_a, ig_pc[port], expect_a[31:0], cycle + longint'(draw(0, latency_min, latency_max)));
+      execute_path(warp_a, ig_pc[port], expect_a[31:0], cycle + front_end_latency(warp_a));
     end
     if (ig_pair[port]) begin
       launch_group_next[record_b]++;
@@ -995,7 +1021,7 @@ module rcu_tb;
         path_open[warp_b] = 1'b1;
         first_due[warp_b] = 1'b1;
         issued_cycle[warp_b] = cycle;
-        execute_path(warp_b, ig_pc[port], expect_b[31:0], cycle + longint'(draw(0, latency_min, latency_max)));
+        execute_path(warp_b, ig_pc[port], expect_b[31:0], cycle + front_end_latency(warp_b));
       end
     end
   endtask
@@ -1057,6 +1083,35 @@ module rcu_tb;
   function automatic bit core_between(longint first, longint last);
     return edge_count >= core_fall + first && edge_count <= core_fall + longint'(core_length) + last;
   endfunction
+
+  // Across the fall of a busy core reset every port is offered something in each cycle that it may still accept. A
+  // LAUNCH at pc 0 and a transfer for a warp that ran before the reset must both be discarded by the reset.
+  task automatic offer_discarded();
+    action_t action;
+    for (int port = 0; port < 2; port++) begin
+      cr_offer_kind[port] = OFFER_DISCARDED;
+      action = new_result(OP_LAUNCH, 3'(next_random(0)), 32'hffff_ffff, 28'h0, 28'(next_random(0)), 1'b0, 0);
+      drive_result(port, 4'(draw(0, 0, local_warps - 1)), action);
+    end
+    spill_offer_kind = OFFER_DISCARDED;
+    spill_in_valid <= 1'b1;
+    spill_in_warp <= 5'(draw(0, 0, 1) * 16 + draw(0, 0, local_warps - 1));
+    spill_in_barrier <= 3'(next_random(0));
+    spill_in_mask <= 32'(next_random(0));
+  endtask
+
+  task automatic withdraw_discarded();
+    for (int port = 0; port < 2; port++) begin
+      if (cr_offer_kind[port] == OFFER_DISCARDED) begin
+        cr_offer_kind[port] = OFFER_NONE;
+        cr_valid[port] <= 1'b0;
+      end
+    end
+    if (spill_offer_kind == OFFER_DISCARDED) begin
+      spill_offer_kind = OFFER_NONE;
+      spill_in_valid <= 1'b0;
+    end
+  endtask
 
   // offers
   task automatic drive_result(int port, logic [3:0] warp, action_t action);
@@ -1219,6 +1274,14 @@ module rcu_tb;
     return 1'b0;
   endfunction
 
+  // a launch with waits meets the waits that the specification lists, so its port is spared the ready_held check
+  function automatic bit waits_allowed(int port);
+    for (int k = 0; k < local_warps; k++) begin
+      if (warp_launch[port * 16 + k] >= 0 && launch_waits[warp_launch[port * 16 + k]]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit in_group(int warp, int port);
     return int'(ig_warp_a[port]) == warp || ig_pair[port] && int'(ig_warp_b[port]) == warp;
   endfunction
@@ -1232,6 +1295,7 @@ module rcu_tb;
     longint expected;
     int warp;
     int members [2];
+    int limit;
     bit older;
     put_on = edge_count - 1;
     members[0] = int'(ig_warp_a[port]);
@@ -1258,7 +1322,13 @@ module rcu_tb;
         end
         latency = put_on - timing_from[warp] - timing_passed[warp];
         if ($test$plusargs("trace_latency")) $display("latency warp %0d: accepted %0d, on igh_ %0d, passed %0d, latency %0d, retire %0d, pc %h", warp, timing_from[warp], put_on, timing_passed[warp], latency, ig_retire[port], ig_pc[port]);
-        if (latency > latency_max_seen) latency_max_seen = latency;
+
+        // a launch with a limit of its own is a case that the specification lists as slower
+        limit = launch_limit[warp_launch[warp]];
+        if (limit > 0 && latency > longint'(limit)) begin
+          fail($sformatf("warp %0d: group %0d cycles after its result, more than the launch's %0d", warp, latency, limit));
+        end
+        if (limit == 0 && latency > latency_max_seen) latency_max_seen = latency;
         latency_count++;
         if (launch_figure[warp_launch[warp]] > 0) begin
           int f;
@@ -1552,7 +1622,7 @@ module rcu_tb;
       // a run with ready_held allows no wait on crh_ from the first edge at which the port may accept
       if (ready_held && control_ready && !core_between(0, 3)) begin
         for (int port = 0; port < 2; port++) begin
-          if (cr_valid[port] && !cr_ready[port]) begin
+          if (cr_valid[port] && !cr_ready[port] && !waits_allowed(port)) begin
             ready_stalls++;
             if (ready_stalls <= 20) begin
               $display("cycle %0d: cr%0d_ready low with warp %0d op %0d offered, the last taken warp %0d op %0d", cycle, port,
@@ -1630,6 +1700,7 @@ module rcu_tb;
         void'(core_reset_cycle.pop_front());
         void'(core_reset_length.pop_front());
         void'(core_reset_phase.pop_front());
+        core_busy = core_reset_busy.pop_front();
         if (core_reset_cycle.size() > 0 && core_reset_cycle[0] <= cycle + longint'(length) + 8) fail("core resets overlap");
         $display("core reset at cycle %0d for %0d cycles, %0d ps after the edge", cycle, length, phase);
         cut_all();
@@ -1646,6 +1717,8 @@ module rcu_tb;
 
       // offers for the next edge
       withdrawn = !control_ready || edge_count >= core_fall && edge_count <= core_fall + 2;
+      if (core_busy && edge_count >= core_fall && edge_count <= core_fall + 2) offer_discarded();
+      if (core_busy && edge_count == core_fall + 3) withdraw_discarded();
       if (!withdrawn) begin
         for (int port = 0; port < 2; port++) begin
           if (cr_offer_kind[port] == OFFER_NONE) offer_result(port, core_between(0, 3));

@@ -143,7 +143,8 @@ def build_image(program, runs):
     words = []
     for launch, group_list, spill_list in zip(program.launches, group_lists, spill_lists):
         figure = figures.index(launch.figure) + 1 if launch.figure is not None else 0
-        words += [launch.at << 32 | launch.limit << 24 | figure << 16 | int(launch.waits) << 11 | int(launch.timed) << 10
+        words += [launch.at << 32 | launch.limit << 24 | figure << 16 | int(launch.eager) << 12 | int(launch.waits) << 11
+                  | int(launch.timed) << 10
                   | int(launch.early) << 9 | launch.warp,
                   launch.latency << 60 | launch.pc << 32 | launch.mask,
                   group_offset << 32 | len(group_list),

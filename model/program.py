@@ -61,6 +61,7 @@ class Launch:
     early: bool = False
     timed: bool = False
     waits: bool = False
+    eager: bool = False
     limit: int = 0
     latency: int = 0
 
@@ -313,7 +314,7 @@ def parse_launch(program, arguments, line):
     figure = fields.get("figure")
     if figure is not None and not re.fullmatch(r"[a-z][a-z0-9_]{0,31}", figure):
         raise ProgramError(f"line {line}: figure name {figure} is not 1 to 32 lower-case letters, digits and _")
-    unknown = flags - {"early", "timed", "waits"} | set(fields) - {"warp", "mask", "pc", "at", "figure", "limit", "latency"}
+    unknown = flags - {"early", "timed", "waits", "eager"} | set(fields) - {"warp", "mask", "pc", "at", "figure", "limit", "latency"}
     if unknown:
         raise ProgramError(f"line {line}: unknown field {sorted(unknown)[0]} in launch")
     limit = number(fields.get("limit", "0"))
@@ -323,7 +324,7 @@ def parse_launch(program, arguments, line):
     for warp in warps:
         program.launches.append(Launch(warp, number(fields["mask"]) & 0xFFFF_FFFF, pc,
                                        number(fields.get("at", "0")), figure, "early" in flags, "timed" in flags,
-                                       "waits" in flags, limit, latency))
+                                       "waits" in flags, "eager" in flags, limit, latency))
 
 
 def parse_injection(program, arguments, line):

@@ -25,7 +25,7 @@ PROGRAM = """
             bsync b6
     join:   exit all
     launch warp=17 mask=0x00ffff00 pc=start at=3 figure=exit_cascade_latency
-    launch warp=17 mask=0x0000000f pc=join at=4 early timed waits limit=14 latency=2
+    launch warp=17 mask=0x0000000f pc=join at=4 early timed waits eager limit=14 latency=2
     inject cr1 at=9 warp=2 op=11 barrier=1 mask=0x5 next=0x7 target=0x9 status=2
     inject cr1 at=12 retiring warp=1 op=0 mask=0x3 next=0x126 status=2
     ring read addr=status at=20 end expect=status
@@ -61,7 +61,7 @@ class ImageLayout(unittest.TestCase):
         self.assertEqual(count, 2)
         record = self.words[offset:offset + 4]
         self.assertEqual(record[0], 3 << 32 | 1 << 16 | 17)
-        self.assertEqual(self.words[offset + 4], 4 << 32 | 14 << 24 | 1 << 11 | 1 << 10 | 1 << 9 | 17)
+        self.assertEqual(self.words[offset + 4], 4 << 32 | 14 << 24 | 1 << 12 | 1 << 11 | 1 << 10 | 1 << 9 | 17)
         self.assertEqual(self.words[offset + 5] >> 60, 2)
         self.assertEqual(record[1], 0x120 << 32 | 0x00FF_FF00)
         groups = self.words[record[2] >> 32:(record[2] >> 32) + (record[2] & 0xFFFF_FFFF)]

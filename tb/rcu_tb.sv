@@ -53,6 +53,7 @@ module rcu_tb;
     logic        spill;
     logic        from_file;
     logic        ends_path;
+    logic        held;
     logic [3:0]  op;
     logic [2:0]  barrier;
     logic [31:0] mask;
@@ -209,6 +210,7 @@ module rcu_tb;
   bit launch_early [];
   bit launch_timed [];
   bit launch_waits [];
+  bit launch_eager [];
   int launch_limit [];
   int launch_latency [];
   logic [27:0] launch_pc [];
@@ -442,6 +444,7 @@ module rcu_tb;
     launch_early = new[launch_count];
     launch_timed = new[launch_count];
     launch_waits = new[launch_count];
+    launch_eager = new[launch_count];
     launch_limit = new[launch_count];
     launch_latency = new[launch_count];
     launch_pc = new[launch_count];
@@ -462,6 +465,7 @@ module rcu_tb;
       launch_early[i] = image[record][9];
       launch_timed[i] = image[record][10];
       launch_waits[i] = image[record][11];
+      launch_eager[i] = image[record][12];
       launch_limit[i] = int'(image[record][31:24]);
       launch_latency[i] = int'(image[record + 1][63:60]);
       launch_cycle[i] = longint'(image[record][63:32]);
@@ -584,6 +588,7 @@ module rcu_tb;
     action.spill = 1'b0;
     action.from_file = 1'b0;
     action.ends_path = ends_path;
+    action.held = 1'b0;
     action.op = op;
     action.barrier = barrier;
     action.mask = mask;
@@ -806,6 +811,19 @@ module rcu_tb;
     if (latency > front_end_max) front_end_max = latency;
   endtask
 
+  // An eager front end runs the warp's next path as soon as the result that ends the current one is taken, from the
+  // group that the image expects next. The path's results that leave the path running follow at once, and the one
+  // that ends it is held until the group has been taken, so the group still shows the path as it starts.
+  task automatic run_eager(int warp);
+    logic [63:0] expected;
+    expected = image[launch_group_next[warp_launch[warp]]];
+    early_group[warp] = 1'b1;
+    path_open[warp] = 1'b1;
+    timing[warp] = 1'b0;
+    execute_path(warp, expected[59:32], expected[31:0], cycle + front_end_latency(warp));
+    foreach (actions[warp][i]) if (actions[warp][i].ends_path) actions[warp][i].held = 1'b1;
+  endtask
+
   task automatic take_result(int port);
     int warp;
     int slot;
@@ -851,6 +869,7 @@ module rcu_tb;
           timing_passed[warp] = 0;
           timing_stalled[warp] = 1'b0;
           timing_ends_path[warp] = 1'b1;
+          if (launch_eager[record] && !retire_next[warp]) run_eager(warp);
         end
       end
       default: fail($sformatf("cr%0d transfer with nothing offered", port));
@@ -1005,6 +1024,7 @@ module rcu_tb;
     launch_group_next[record_a]++;
     if (early_group[warp_a]) begin
       early_group[warp_a] = 1'b0;
+      group_due[warp_a] = 1'b0;
     end else begin
       group_due[warp_a] = 1'b0;
       path_open[warp_a] = 1'b1;
@@ -1016,6 +1036,7 @@ module rcu_tb;
       launch_group_next[record_b]++;
       if (early_group[warp_b]) begin
         early_group[warp_b] = 1'b0;
+        group_due[warp_b] = 1'b0;
       end else begin
         group_due[warp_b] = 1'b0;
         path_open[warp_b] = 1'b1;
@@ -1152,7 +1173,7 @@ module rcu_tb;
       for (int k = 0; k < local_warps; k++) begin
         warp = port * 16 + (k + rotate[port]) % local_warps;
         if (actions[warp].size() > 0 && !actions[warp][0].spill && actions[warp][0].ready <= cycle + 1
-            && actions[warp][0].ready < best) begin
+            && !(actions[warp][0].held && early_group[warp]) && actions[warp][0].ready < best) begin
           best = actions[warp][0].ready;
           kind = OFFER_ACTION;
           index = warp;
@@ -1162,7 +1183,8 @@ module rcu_tb;
 
       // with bursts, a warp whose result or transfer was just taken keeps the port while it has results ready
       warp = burst_warp[port];
-      if (bursts && warp >= 0 && actions[warp].size() > 0 && !actions[warp][0].spill && actions[warp][0].ready <= cycle + 1) begin
+      if (bursts && warp >= 0 && actions[warp].size() > 0 && !actions[warp][0].spill && actions[warp][0].ready <= cycle + 1
+          && !(actions[warp][0].held && early_group[warp])) begin
         kind = OFFER_ACTION;
         index = warp;
       end

@@ -173,8 +173,9 @@ Third review
        one and of two cycles: count (a diverging BRA right behind an early LAUNCH), pending (the first result of a
        path while its warp's top is read from memory and then behind the internal test that the fill asks for) and
        queued (a BSYNC behind a top fill that waits for three other warps' fills). The waits behind a transfer are
-       in run spill (T1, T3), clipping in run malformed and the spill-out credits in run backpressure. The wait for
-       an arriving split second needs a result of a path that has not been issued, which the testbench never sends
+       in run spill (T1, T3), clipping in run malformed and the spill-out credits in run backpressure. In case
+       refill an eager front end sends a BREAK right behind the BSYNC that pops the split stack, so the BREAK waits
+       for the arriving second entry
    * - T3
      - A BSSY of warp w waits in the C1 register because w's top is arriving, and a BMOV in of w is accepted in the
        next cycle. The transfer's word less X, its test and its effect on R and the copies are formed in C0 from the

@@ -219,3 +219,33 @@ detailed router's count of violations.
      -
      - 15,669
      - :doc:`size-2`
+   * - bench-2
+     - the changed architecture, 24 warps
+     - sign-off's bench, coverage and mutants on the RTL, with the seven cases of the third review
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-2`
+   * - bench-3
+     - as bench-2
+     - the same, with cases aimed at bench-2's surviving mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-2`
+   * - bench-4
+     - as bench-2
+     - the same, with the eager front end and the exits cases open and taper
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-2`

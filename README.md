@@ -36,25 +36,25 @@ The freeze was then lifted for the changes that the bench's three goals and its 
 asked for (the specification's RTL freeze lists them). The changed RTL passes every bench run and meets the three
 goals (run bench-1, [runs/bench-1.rst](runs/bench-1.rst)), and has been synthesized (run size-2,
 [runs/size-2.rst](runs/size-2.rst)) but not placed, so the physical figures below are still those of the frozen RTL.
-Its mutant scores fall short and stay open, and a collapse of more than four levels, which no run reaches, misses
-the eight cycles by the specification's derivation.
+The bench's later cases meet both mutant bars (run bench-4, [runs/bench-2.rst](runs/bench-2.rst)). A collapse of
+more than four levels misses the eight cycles: run worst_latency measures 15 for it.
 
-Function figures come from bench-1 (the bench, coverage and mutant runs of `signoff run` on the changed RTL, and the
-four-state run). Placement figures come from run place-6 ([runs/runs.rst](runs/runs.rst)), at SS with
+Function figures come from bench-4 (the bench, coverage and mutant runs of `signoff run` on the changed RTL) and
+bench-1 (the four-state run). Placement figures come from run place-6 ([runs/runs.rst](runs/runs.rst)), at SS with
 5% derates and 32 ps uncertainty, scan flip-flops and clock gates in, wires estimated from placement and an ideal
 clock. The routed figures come from route-3: the target check (`checks/target_check.py`) and the flow's reports with
 parasitics extracted from the routes, and the scan shift simulation; and from signoff-2.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| bench, twelve runs on the RTL | all pass | 12 of 12 pass | bench-1 | closed |
-| `results_per_cycle` (workload, pairing on) | at least 2.0 | 2.0000 | bench-1 | closed |
-| `groups_per_cycle` | at least 2.0 | 2.0000 | bench-1 | closed |
-| `result_to_issue_max` | at most 8 cycles | 6 | bench-1 | closed |
-| result to group after every thread of a nested region exits | at most 8 cycles | 6 at one to three levels (runs exits, worst_latency); t+14 derived for a collapse past the three level copies | bench-1 | open |
-| line and branch coverage | 90% | passes | bench-1 | closed |
-| mutants, all modules | 85% | 66.7% (20 of 30) | bench-1 | open |
-| mutants, control logic | 70% | 50% (10 of 20) | bench-1 | open |
+| bench, twelve runs on the RTL | all pass | 12 of 12 pass | bench-4 | closed |
+| `results_per_cycle` (workload, pairing on) | at least 2.0 | 2.0000 | bench-4 | closed |
+| `groups_per_cycle` | at least 2.0 | 2.0000 | bench-4 | closed |
+| `result_to_issue_max` | at most 8 cycles | 6 | bench-4 | closed |
+| result to group after every thread of a nested region exits | at most 8 cycles | 6 at one to three levels (runs exits, worst_latency); 15 for a collapse past the three level copies (worst_latency) | bench-4 | open |
+| line and branch coverage | 90% | 99.7% and 99.7% | bench-4 | closed |
+| mutants, all modules | 85% | 93.3% (28 of 30) | bench-4 | closed |
+| mutants, control logic | 70% | 90% (18 of 20) | bench-4 | closed |
 | four-state run, no unknown control output after reset | none | none | bench-1 | closed |
 | cells | about 50,000 as estimated; planned 132,838 at 24 warps (132,431 logic cells), within 10% | 122,986 at flat synthesis, not yet placed | size-2 | open |
 | placed setup WNS at SS | -53 ps or better | +20.3 ps | place-6 | closed |

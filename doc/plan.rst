@@ -18,7 +18,7 @@ The unit holds ``NUM_WARPS`` warps (even, 24 to 32). It is built with 24, the lo
 throughput is the same across it and 24 gives the smallest block (see Planned size). The warps are split into two
 halves. Half h owns the local warps 0 to NUM_WARPS/2-1, whose global number is {h, local}. Half h receives control
 results on port ``crh_`` and issues groups on port ``igh_``. The halves share only the register ring and the barrier
-spill port, and each half has its own eight macros, so the halves never contend.
+spill port, and each half has eight macros of its own, so the halves never contend.
 
 Each warp has at most one running path. A path is issued as a group, the streaming multiprocessor executes it, and it
 reports the control operation that ends it as a control result. Operations that leave the path running (BSSY, BREAK
@@ -41,21 +41,26 @@ The state of a warp is split between its head (flip-flops) and the memories.
      - Paths waiting to run, each a PC and a 32-bit thread mask. The top entry is the running path. The top and second
        entries are in the head, the deeper entries (up to 32) in memory.
    * - reconvergence stack
-     - Reconvergence points, each a PC, a barrier index and a kind (BSYNC or WARPSYNC). The top entry is in the head,
-       up to 32 deeper entries in memory.
+     - Reconvergence points (levels), each a PC, a barrier index and a kind (BSYNC or WARPSYNC). The top entry is in
+       the head, up to 32 deeper entries in memory. The head also keeps copies of the three levels below the top
+       (Level copies).
    * - barrier masks B0 to B7
      - The threads that must meet at a reconvergence point. The masks are in memory, their valid bits in the head.
    * - wait mask W
-     - Threads that have arrived at a BSYNC or WARPSYNC and wait there. In memory.
+     - Threads that have arrived at a BSYNC or WARPSYNC and wait there. Stored in the wait and exit file, with a copy
+       in the head.
    * - exit mask X
-     - Threads that have exited, and threads that were never launched. In memory.
-   * - reconvergence mask
-     - In the head. The top reconvergence entry's barrier mask less X.
+     - Threads that have exited, and threads that were never launched. Stored in the wait and exit file, with a copy
+       in the head.
+   * - reconvergence mask R
+     - In the head. The top entry's barrier mask less X.
    * - pending mask
-     - In the head. The reconvergence mask less W, the threads that the top point still waits for.
+     - R AND NOT W, the threads that the top point still waits for. It is formed where it is used and not stored.
 
-The two head masks make the common path independent of the memories. Exited threads are removed from a barrier mask
-whenever the mask is used, so the stored barrier words may still hold them.
+With R and the copies of W and X in the head, C1 forms every mask it needs from flip-flops. The wait and exit file
+stays the store of record of W and X: every change of a copy is written back to the file, and the file's rows are
+read whenever a level is loaded from memory (Sequencer). Exited threads are removed from a barrier mask whenever the
+mask is used, so the stored barrier words may still hold them.
 
 The head of each warp contains:
 
@@ -70,21 +75,25 @@ The head of each warp contains:
      - 1 + 28 + 32 + 1
    * - split entries in memory
      - 6
-   * - reconvergence top: valid, PC, barrier, kind
-     - 1 + 28 + 3 + 1
-   * - reconvergence entries in memory
+   * - reconvergence top: valid, arriving from memory, PC, barrier, kind
+     - 1 + 1 + 28 + 3 + 1
+   * - reconvergence mask R
+     - 32
+   * - reconvergence entries in memory (D)
      - 6
+   * - level copies 0 to 2: known, PC, barrier, kind, mask
+     - 3 x (1 + 28 + 3 + 1 + 32)
    * - barrier valid bits
      - 8
-   * - reconvergence mask, pending mask
+   * - copies of W and X
      - 32 + 32
-   * - wait row clean
-     - 1
-   * - state (idle, active, retiring), refill busy
-     - 2 + 1
+   * - state (idle, active, retiring)
+     - 2
 
-That is 244 flip-flops a warp. Every head sits behind one clock gate per warp. The synchronized core reset is ORed
-into every gate's enable, so a reset reaches warps that see no traffic.
+That is 470 flip-flops a warp. Beside the head, each warp has the half thread count of its top (five bits, for the
+majority choice), two write-back bits for its rows of the wait and exit file and an internal-test request bit. The
+frozen RTL has 244 flip-flops in the head, so a warp gains 226. Every head sits behind one clock gate per warp. The
+synchronized core reset is ORed into every gate's enable, so a reset reaches warps that see no traffic.
 
 Operations
 ----------
@@ -141,8 +150,8 @@ BMOV into a barrier arrives on ``spill_in_`` and is applied like an operation of
 LAUNCH
   Allowed for a warp that is idle, or retiring with its retire group sent. The split top becomes (next_pc, mask), and
   every other entry is cleared: no second entry, no entries in memory, no reconvergence entry, all barriers invalid,
-  both head masks zero. The exit row is written with the inverse of the mask, so threads that were not launched count
-  as exited. The wait row is marked clean, and reads as zero until its first write. The warp becomes active.
+  R and W zero. X becomes the inverse of the mask, so threads that were not launched count as exited. The warp
+  becomes active.
 
 BRA
   Let M = mask AND T. If M equals T the path continues at target_pc, and if M is zero at next_pc. Otherwise the warp
@@ -152,67 +161,73 @@ BRA
 
 BSSY b
   Barrier b is written with T and marked valid. A reconvergence entry (target_pc, b, BSYNC) is pushed, and the old
-  reconvergence top goes to memory. Both head masks become T, since active threads neither wait nor have exited.
+  reconvergence top goes to memory. R becomes T, since active threads neither wait nor have exited.
 
 BSYNC
   With no reconvergence entry the BSYNC passes and the path continues at next_pc. Otherwise the path's threads arrive:
-  T is added to W, removed from the pending mask, and the top is popped. The barrier operand is not compared with the
-  reconvergence top, because threads that broke out of an inner region arrive at an outer point while the inner one is
-  still on top, and W keeps them until their point is reached.
+  T is added to W and the top is popped. The barrier operand is not compared with the reconvergence top, because
+  threads that broke out of an inner region arrive at an outer point while the inner one is still on top, and W keeps
+  them until their point is reached.
 
 WARPSYNC m, b
-  Let L = m AND NOT X, the live threads to synchronize. T must lie within m. If L
-  lies within T the WARPSYNC passes and the path continues at next_pc. Otherwise, if the reconvergence top is
-  (WARPSYNC, b) this is a later subset and it arrives as at BSYNC. Otherwise it is the first subset: barrier b is written
-  with m and marked valid, a reconvergence entry (next_pc, b, WARPSYNC) is pushed, the reconvergence mask becomes L and
-  the pending mask L AND NOT T, T is added to W and the top is popped. Threads of m that already wait at an outer
-  point are a fault of the program, since they can never arrive here.
+  Let L = m AND NOT X, the live threads to synchronize. T must lie within m. If L lies within T the WARPSYNC passes
+  and the path continues at next_pc. Otherwise, if the reconvergence top is (WARPSYNC, b) this is a later subset and
+  it arrives as at BSYNC. Otherwise it is the first subset: barrier b is written with L AND NOT W and marked valid, a
+  reconvergence entry (next_pc, b, WARPSYNC) is pushed, R becomes L AND NOT W, T is added to W and the top is popped.
+  Threads of m that already wait at an outer point are a fault of the program. They are left out of the new point,
+  which therefore does not wait for them.
 
 BREAK b
-  Let M = mask AND T. M is cleared in barrier b. If b is the reconvergence top's barrier, M is also cleared in both head
-  masks, and the reconvergence test runs. The path runs on.
+  Let M = mask AND T. M is cleared in barrier b. If b is the reconvergence top's barrier, M is also cleared in R, and
+  the reconvergence test runs. The path runs on.
 
 YIELD
   The path continues at next_pc. If a second entry exists, a reconvergence entry exists and the union of the top and
   second masks lies within the pending mask, the top and second entries are swapped, so the sibling path runs next.
 
 EXIT
-  Let M = mask AND T. M is added to X and removed from both head masks and from the top. If the top keeps threads it
-  continues at next_pc, otherwise it is popped.
+  Let M = mask AND T. M is added to X and removed from R and from the top. If X then holds every thread, the warp
+  retires at once (see Retirement). Otherwise the top continues at next_pc if it keeps threads, and is popped if it
+  does not.
 
 BMOV_OUT b
   The stored word of barrier b is sent on ``spill_out_`` and barrier b becomes invalid. The word may still hold exited
   threads. The path runs on.
 
 BMOV in (``spill_in_``)
-  Applied only to an active warp whose refill is not busy, and held until then. Barrier b is written with the
-  transferred mask and marked valid. If b is the reconvergence top's barrier, both head
-  masks are reloaded (reconvergence mask = mask AND NOT X, pending = that AND NOT W) by the refill sequencer, and the
-  reconvergence test runs when they are loaded.
+  Applied to an active warp. Barrier b is written with the transferred mask and marked valid. If b is the
+  reconvergence top's barrier, R becomes mask AND NOT X and the reconvergence test runs.
 
 Popping the top
   The second entry becomes the top. When entries remain in memory the deepest one in the head is refilled from memory
   (the arriving flag is set until it is written), otherwise the second entry becomes empty.
 
 Reconvergence test
-  The test runs after every operation that ends a path, after BREAK, and after a refill of the head masks. It succeeds
-  when a reconvergence entry exists, its barrier is valid and the pending mask is zero. Then:
+  The test runs after every operation that ends a path, after BREAK, after a BMOV in onto the top's barrier, and on a
+  level that has just become the top. It succeeds when a reconvergence entry exists, its barrier is valid and the
+  pending mask is zero. Then:
 
-  1. the reconverged path R = (reconvergence PC, reconvergence mask) is formed from the head,
+  1. the reconverged path (reconvergence PC, R) is formed from the head,
   2. R's threads are cleared in W, and the barrier becomes invalid,
-  3. the reconvergence top is popped. When entries remain in memory the next one is loaded with its two masks by the
-     refill sequencer, otherwise the reconvergence stack becomes empty and both masks zero,
-  4. if R has no threads (all of them exited) nothing is pushed, and the test runs again once the next level is
-     loaded,
-  5. otherwise R is pushed. After an operation that ended the path, R becomes the top. After BREAK or a refill, R goes
-     below the current top when there is one, because that path is running, and becomes the top otherwise.
+  3. the reconvergence top is popped, and the next level becomes the top with R set to its barrier mask less X, or to
+     zero when its barrier is invalid at that point. With no further level the reconvergence stack becomes empty,
+  4. if the reconverged path has no threads (all of them exited) nothing is pushed, and the test runs again on the
+     new top,
+  5. otherwise the path is pushed. After an operation that ended the path, it becomes the top. After BREAK, a BMOV in
+     or the test of a level that has just become the top, it goes below the current top when there is one, because
+     that path is running, and becomes the top otherwise.
 
-  Every operation therefore pushes or pops at most one split entry in memory and at most one reconvergence entry.
+  Step 4 can pop several levels for one operation. C1 pops them in the operation's cycle from the copies in the
+  head where it has them (Level copies). An operation writes at most one split entry and one
+  reconvergence entry to memory, and C1 reads none.
 
 Retirement
-  When an operation leaves the warp active with no split entry and no reconvergence entry, the warp becomes retiring
-  and sends exactly one group with ``igh_retire`` set. A new LAUNCH is accepted once that group has been
-  picked for issue. The new groups still leave after the retire group, since the output stage keeps their order.
+  When an operation leaves the warp active with no split entry and no reconvergence entry, or an EXIT leaves no live
+  thread, the warp becomes retiring and sends exactly one group with ``igh_retire`` set. An EXIT that leaves no live
+  thread clears both stacks. No split entry can remain then, since every path holds live threads, and the
+  reconvergence levels it clears could only have reconverged empty paths (or waited for a BMOV in that no thread is
+  left to issue). A new LAUNCH is accepted once the retire group has been picked for issue. The new groups still leave
+  after the retire group, since the output stage keeps their order.
 
 Errors and malformed input
 --------------------------
@@ -240,7 +255,8 @@ first warp that erred) and the result is handled as below.
    * - BSSY or WARPSYNC first subset on a barrier that is valid
      - the barrier is overwritten, barrier bit
    * - reconvergence top with an invalid (spilled) barrier
-     - no error; the point waits until BMOV restores the barrier
+     - no error; the point waits until BMOV restores the barrier, and R stays zero until then unless an operation sets
+       it
    * - ``spill_in_`` warp whose local number is at or beyond NUM_WARPS/2, or a warp that is not active (idle or
        retiring)
      - transfer dropped, malformed bit
@@ -248,7 +264,7 @@ first warp that erred) and the result is handled as below.
 Memories
 --------
 
-Each half has eight macros. Every macro input is driven from a flip-flop placed beside it.
+Each half has eight macros, 16 in all. Every macro input is driven from a flip-flop placed beside it.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +292,7 @@ Each half has eight macros. Every macro input is driven from a flip-flop placed 
    * - wait and exit masks
      - fakeregfile_32x46
      - 1
-     - address {v[3:0], select} (select 0 wait, 1 exit)
+     - address {v[3:0], row}, row 0 for W and 1 for X
      - {14'b0, mask[31:0]}
 
 v is the local warp number and depth the entry's position in memory (0 is the oldest). Kind is 0 for BSYNC and 1 for
@@ -284,36 +300,112 @@ WARPSYNC.
 
 Each warp has 34 split entries (two in the head) and 33 reconvergence entries. At most 32 disjoint paths exist, so the
 split stack cannot overflow without a fault of the program. A control result makes at most one access to each
-single-port macro.
+single-port macro: the write of a push, or the read that refills the split second entry. A pop of the reconvergence
+stack only lowers the count of entries in memory, and the levels that it uncovers are read by the sequencer.
 
 A barrier word that has not been written since the warp's LAUNCH is undefined, and a BREAK or BMOV_OUT on it leaves or
-sends an undefined word. The two-port files are written with their bit mask, so no write needs a read: set bits on BSYNC, WARPSYNC and EXIT,
-cleared bits on BREAK and reconvergence, full words on BSSY, WARPSYNC's first subset, BMOV in and LAUNCH. The first
-write to a clean wait row writes all 32 bits. The wait and exit file takes up to two writes from one result (an EXIT
-that reconverges), so its writes pass through a four-entry write queue, and ``crh_ready`` is low while the queue cannot
-take two more.
+sends an undefined word. The barrier file is written with its bit mask, so no write needs a read: cleared bits on
+BREAK, full words on BSSY, WARPSYNC's first subset and BMOV in. A barrier write of an operation reaches the file two
+cycles after its C1 cycle. The file's write port takes C2's write first and then the word of a transfer (BMOV in), and
+its read port takes C2's read (BMOV_OUT) first and then the sequencer.
 
-Reads of the two-port files come from C2 commands (BMOV_OUT and the exit row for WARPSYNC) and from the half's refill
-sequencer. C2 commands come first. A read of a wait or exit row is issued only when no queued write targets that row,
-so every read sees every earlier write.
+The wait and exit file holds the W and X of every warp of the half, one row each. When C1 changes a warp's W or X, it
+marks that row for write-back, and a writer in each half writes one marked row a cycle from the head's copy, as a
+full word. Rows of a warp whose reconvergence top is arriving go first, then the lowest row. LAUNCH marks both rows.
+The sequencer reads a row only while it is not marked, so each read sees every change made before it. One operation
+marks at most two rows. A top fill therefore waits for the write-back only behind the rows of other warps whose tops
+are arriving.
 
-Refill sequencer
-~~~~~~~~~~~~~~~~
+Level copies
+------------
 
-Loading a new reconvergence top reads the reconvergence stack, then the barrier word and the exit row, then the wait
-row (skipped when the row is clean). The sequencer then writes the top and both masks into the head through a write
-port of its own, next to C1's, and clears refill busy. When the loaded pending mask is zero and the barrier valid it
-asks C1 for an internal reconvergence test, which C1 takes from the cycle after that write, ahead of ``crh_``. BMOV in onto the top's
-barrier uses the same sequence without the stack read. Refilling the split second entry is a single read of the split
-stack, written through the same port three cycles after C1.
+C1 reconverges levels without reading memory. Besides the top, the head keeps copies of the three levels directly
+below it. With D entries in memory, copy k is entry D-1-k, and a copy with k at or beyond D is not used. A copy holds
+the level's header (PC, barrier, kind), its mask (the barrier word less the threads that had exited when the copy was
+made) and a known bit, which is clear while the sequencer has still to fill it.
 
-Without contention a reconvergence refill ends six cycles after C1 (C2 command, stack read, barrier and exit reads,
-wait read, write). A result for a warp whose refill is busy waits in C0. After a reconvergence that cannot happen when the front
-end takes at least four cycles from issue to result, since the reconverged path itself leaves six cycles after its
-result. It does happen to a result right behind a BMOV in onto the top's barrier on the same path (typically the BSYNC
-that the BMOV prepares), which waits for the masks to load, and the results behind it in the skid buffer wait too.
-Refills of several warps queue on the half's one sequencer. Both cases take the result-to-group latency beyond eight
-cycles and are listed as open.
+The copies change with the operations as follows. M is the operation's mask AND T.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - copies
+   * - push (BSSY, WARPSYNC first subset) onto a reconvergence entry
+     - The old top becomes copy 0, known, with R as its mask. Copies 0 and 1 become copies 1 and 2, and copy 2 is
+       dropped, since its entry stays in memory. A push that overflows changes no copy.
+   * - pop of k levels
+     - Copy k-1 becomes the top (k from 1 to 3), and copies k to 2 become copies 0 to 2-k. The places behind them are
+       not known.
+   * - BREAK b
+     - M is cleared in every copy of barrier b.
+   * - BMOV in onto b
+     - Every copy of barrier b takes the transferred word less X.
+   * - LAUNCH, retirement
+     - No copy is known, and D is zero.
+   * - any other operation
+     - No change.
+
+A level that becomes the top takes R = its mask less X when its barrier is valid, and zero otherwise. A BSSY or
+WARPSYNC on a barrier index that a copy also holds leaves the copy as it is. The new level above must pop before the
+copy becomes the top, and that pop makes the barrier invalid, so the copy's mask is used again only after a BMOV in has
+rewritten it. The mask of a copy therefore equals the stored word less X whenever C1 uses it.
+
+Collapse
+~~~~~~~~
+
+C1 tests up to four levels in one cycle: the top after the operation and the three copies, all with X and W as the
+operation leaves them. A level below the top counts only when every level above it passes its test with no threads,
+and its barrier counts as invalid when a level above it has the same index, because that level's pop makes the index
+invalid. C1 pops every level that passes with no threads. The first level that passes with threads pops as well and
+gives the reconverged path, and a level that fails stays the top. The level after the last pop becomes the top. When
+that level is a known copy it comes from flip-flops. When it is a copy that is not known yet, or the level beyond copy
+2, the top is marked arriving and the sequencer reads it (top fill).
+
+The reconverged path of the top's own test after an operation that ended the path goes on top. A path reached through
+a collapse, or after BREAK, a BMOV in or an internal test, goes below the current top when there is one, because that
+path is running, and becomes the top otherwise. At most one path is pushed, so an operation still writes at most one
+split entry to memory. When the level that becomes the top after a reconverged path already has an empty pending mask,
+C1 asks for an internal test of the warp, which runs before any later result or transfer of the warp.
+
+Sequencer
+~~~~~~~~~
+
+Each half has one sequencer, which reads levels from memory into the head in the background. It keeps no queue of
+jobs. In each cycle it derives a job from the heads, in this order: a top that is arriving, then copy 0 of any warp,
+then copy 1, then copy 2, and the lowest warp among equals. A warp has one job at most. A job does not start while its
+warp's exit row (and, for a top, its wait row) is marked for write-back, or while its warp's transfer word waits for
+the barrier file. No job starts in a cycle in which a push in C2 takes the stack's command flip-flops, which both
+banks share, or in the cycle after a top job started, whose wait row read takes the file's read port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after the start
+     - command
+   * - 1
+     - read of the reconvergence stack (entry D for a top, D-1-k for copy k) and of the exit row
+   * - 2
+     - read of the wait row (top only)
+   * - 3
+     - read of the barrier word that the header names
+   * - 5
+     - the fill is registered, and written into the head at the next edge at which it is free to
+
+A copy fill writes the header, the mask (word AND NOT exit row) and the known bit. A top fill writes the header, clears
+the arriving bit and sets R to word AND NOT exit row AND NOT X, or to zero when the barrier is invalid. The head's X is
+applied as well, but it cannot change while the top arrives, since every operation of the warp waits then. When the
+barrier is valid and R AND NOT wait row is zero, the top fill asks for an internal test. The rows that the job reads
+were written back before it started, so the masks that it forms are those of the file, the store of record.
+
+A job is dropped when, after it started, its warp pushes or pops a level, writes a barrier word, is launched, retires
+or takes a transfer, or when a BMOV_OUT takes the barrier read port at the job's third edge. The head still shows the
+need, so the job is derived again. Fills and transfers share one side port of the head file, transfers first. A copy
+fill waits while C1 holds an operation of its warp. A top fill does not, since C1 holds back every operation of a warp
+whose top is arriving, and C1 therefore never writes a warp at the edge at which the side port does.
+
+Refilling the split second entry is a single read of the split stack, made by C2 and written through a port of its own
+three cycles after C1 (t+5).
 
 Pipeline and latency
 --------------------
@@ -326,14 +418,15 @@ Pipeline and latency
      - work
    * - C0
      - t (accepted)
-     - input register at the north edge, skid buffer, predecode, interlocks
+     - input register at the north edge, skid buffer, predecode, the thread counts of the result's mask, and the
+       choice between a transfer, an internal test and the result for C1
    * - C1
      - t+2
-     - reads and rewrites the warp's head in one cycle: divergence, pops, yield and reconvergence tests
+     - reads and rewrites the warp's head in one cycle: every decision on the head, divergence, pops, yield test,
+       the collapse of up to four levels and the copies
    * - C2
      - t+3
-     - C1's outcome, registered in compact form at t+2, becomes the macro commands beside the macros, the write queue
-       entries and the refill jobs
+     - C1's outcome, registered in compact form at t+2, becomes the macro commands beside the macros
    * - I0
      - t+3
      - pick: oldest eligible warp, and a partner of equal PC whose thread count fits
@@ -349,31 +442,149 @@ Pipeline and latency
        edge
 
 A result accepted at edge t rewrites the head at edge t+2, and the warp's next group is on ``igh_`` from edge t+6
-when the warp is the oldest eligible one. A WARPSYNC stays three cycles in C1, because it needs the exit row, which
-is read by a registered command after its first C1 cycle. Its group leaves from edge t+8, and the port loses two
-cycles. A reconverged path is formed in C1 from flip-flops, so it meets the same six cycles.
+when the warp is the oldest eligible one. This holds for every operation that ends a path, WARPSYNC included, since X
+is in the head. A reconverged path is formed in C1 from flip-flops, whether its level was the top or a copy reached by
+a collapse, so it meets the same six cycles.
 
-C1 reads and rewrites a head in one cycle, so back-to-back results for one warp see each other's update. To keep C1
-short, the predicates that C1 needs (the reconvergence test, empty and covering masks, the yield test, the barrier
-match and a five-bit half thread count for the majority path) are formed in C0 from each warp's own flip-flops. After
-a write or refill of a warp these are one cycle old, so a BSYNC, WARPSYNC, BREAK, YIELD or EXIT waits one cycle after
-any write or refill of its warp, and a BRA waits up to two cycles after its warp's top changed. A BSYNC right behind
-its BSSY and a BRA behind an operation that kept the top are forwarded and do not wait.
+Every thread of a region exiting
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A reconvergence whose path has no threads (every thread exited) needs the next level's masks from memory before that
-level can be tested. The next path then leaves about eleven cycles after the result, and each further emptied level adds
-a refill. This case does not meet the required eight cycles and is listed as open.
+The last EXIT of a region pops the emptied levels in its C1 cycle. In the cases below the regions are opened in the
+order given, and the last EXIT is accepted at edge t.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - the last EXIT's C1 cycle
+     - next group
+   * - every live thread of the warp exits, at any depth of nesting
+     - retirement, both stacks cleared
+     - retire group, t+6
+   * - one level: b0 over threads 16 to 31 of a path whose sibling (threads 0 to 15) waits in the split stack
+     - b0 pops, and the sibling becomes the top
+     - sibling, t+6
+   * - one level: b0 over every thread, threads 0 to 15 wait at its BSYNC
+     - b0 reconverges with threads 0 to 15
+     - t+6
+   * - two to four levels: b0 over every thread (threads 0 to 15 wait at its BSYNC), one to three levels over threads
+       16 to 31
+     - the inner levels pop, and b0 (copy 0, 1 or 2) reconverges
+     - t+6
+   * - three levels: b0 over every thread, b1 over threads 8 to 31, b2 over threads 16 to 31; threads 0 to 7 wait at
+       b0's BSYNC and 8 to 15 at b1's
+     - b2 pops, b1 (copy 0) reconverges with threads 8 to 15, and b0 (copy 1) becomes the top
+     - t+6
+   * - five or more levels, of which the four innermost empty at once, or a collapse onto a copy that the sequencer
+       has not filled yet
+     - the levels pop, the next level is read as the top (in the head at t+8) and tested by an internal test in the
+       cycle after
+     - t+14 without contention
+
+The last case misses the required eight cycles. Its level is only in memory, because the head holds the top and three
+copies: its reconverged path needs a stack read and a barrier read, six cycles from C1, and then a C1 cycle. A copy is
+not filled yet when a warp with more than four levels pops again within the six cycles of a fill, or while the fill
+waits for other warps' jobs or is dropped by the warp's own pushes, pops and barrier writes. No bench run reaches the
+case. Under contention, a top job waits two cycles for each other warp of its half whose top arrives at the same time
+and has a lower number, and one cycle for each push of its half in C2, so the group leaves by t+36 at 24 warps and by
+t+44 at 32, plus one cycle for each such push. The case is listed as a miss of the requirement's eight cycles in the
+sign-off's pending list.
+
+Decisions in C1
+~~~~~~~~~~~~~~~
+
+C1 forms every decision from the head that it reads in its own cycle: the warp select picks the warp's fields, and the
+operation's masks, the zero tests, the yield test, the four level tests and the choices follow. C0 forms only the
+thread counts of the result's mask, from the mask alone, and each warp's half thread count of its top is formed from
+its own flip-flops in the two cycles after its top changes. A result in C1 therefore sees every write to its warp up
+to the edge at which its C1 cycle begins, whether it came from C1, a fill or a transfer, and a result that waits reads
+the head again in each cycle. A result that follows another result of its warp at once needs no wait.
+
+C1's path runs from the select flip-flops through the read multiplexer (a one-hot AND-OR of the half's twelve warps at
+24 warps, sixteen at 32), the operation's masks (one level), a 32-bit zero test (three levels), the choice among the
+popped levels (two levels), the write bus (three levels of choice) and two levels of fan-out to the head file, where
+each field takes the bus, the side port or its own value. Eight copies of the select flip-flops, one per field group,
+hold the multiplexer's load to about 100 pins each. The path is longer than the frozen C1's, which took its tests from
+C0. It has not been timed yet. If placement shows C1 short of time, the tests of copies 1 and 2 are the first logic
+to leave C1: a collapse that reaches them then takes an internal test in the next cycle, which gives its group at t+7.
+
+BMOV in
+~~~~~~~
+
+A transfer from ``spill_in_`` passes C0, where its warp's reconvergence top, the barriers of the copies, W and X are
+read from the head. A transfer whose warp is active and whose word does not complete the top's reconvergence is
+written through the side port of the head file: the barrier's valid bit, R = word AND NOT X when b is the top's
+barrier, and the mask of every copy of barrier b. It takes no C1 cycle. A transfer that completes the top's
+reconvergence, or whose warp is not active, takes a C1 cycle ahead of internal tests and results, in which C1 applies
+it like an operation.
+
+The transfer's values are formed from the head in the cycle before the write, and the transfer is written only at an
+edge at which C1 does not write its warp. It waits while C1 holds an earlier result, an internal test or a transfer of
+its warp, or while results of its warp that were accepted before it are still in C0. A result of its warp accepted
+after it waits in C1 until it has been written, and reads the restored head. A transfer also waits while its warp's
+top is arriving, while an internal test of its warp is pending, and while the previous transfer's word still waits for
+the barrier file.
+
+The barrier word goes to a write register beside the barrier file, which takes the file's write port in a cycle in
+which C2 does not write. While it holds a word, an operation of the same warp that writes or reads a barrier word
+(BSSY, WARPSYNC, BREAK, BMOV_OUT) waits in C1, and the sequencer reads no level of that warp. Once the word has waited
+three cycles, C1 holds back every operation that writes a barrier word for one cycle, so the word waits at most four
+cycles.
+
+Waits
+~~~~~
+
+A result waits in the C1 register, with ``crh_ready`` low once the skid buffer behind it is full, only in these cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wait
+     - cause
+     - at most
+   * - a BRA whose top count is not known
+     - its warp's top changed in one of the two cycles before
+     - two cycles
+   * - any operation of a warp whose split second is arriving
+     - a pop of its warp in one of the three cycles before
+     - three cycles
+   * - any operation of a warp whose top is arriving
+     - a collapse onto a level that the copies do not hold
+     - until the top fill is written (Sequencer)
+   * - a result of a warp with an internal test pending
+     - a level that became the top already complete
+     - until the test has run, normally one cycle
+   * - a result accepted after a transfer of its warp
+     - the transfer is not yet written (BMOV in)
+     - until it is written
+   * - a BSSY, WARPSYNC, BREAK or BMOV_OUT of a warp whose transfer word waits for the barrier file
+     - the barrier file's write port
+     - four cycles
+   * - a BSSY, WARPSYNC or BREAK of any warp while a transfer word has waited three cycles
+     - the barrier file's write port
+     - one cycle
+   * - a BRA, BREAK or EXIT with mask bits outside T
+     - clipping
+     - one cycle
+   * - a BMOV_OUT
+     - fewer than two spill-out credits (Shared units)
+     - the credit loop
+
+The first two need a result that follows a path-ending result of its warp within two or three cycles, that is a result
+of a path that has not yet been issued. The third needs a collapse past the copies (Every thread of a region exiting).
+The fourth follows only a program whose reconverged path lies outside its enclosing region. So none of them is
+expected in the workload, and each is bounded as given. A transfer through the side port and a back-to-back result of
+the same warp take no wait.
 
 Throughput
 ~~~~~~~~~~
 
 Each port can carry one transfer every cycle, sustained, for any NUM_WARPS from 24 to 32. ``crh_ready`` is low only in
-reset, while C1 holds a result for a warp whose refill is busy, while an internal reconvergence test or a BMOV in takes
-C1, for the second and third C1 cycles of a WARPSYNC, for the waits after a write of the same warp given above, and
-while the spill-out credits or the wait and exit write queue run short.
-Note that a stream of BMOV_OUT is bounded by the spill-out credits, not by the port. Each half issues a group in every cycle
-in which it has an eligible warp and ``igh_ready`` is high. Behind a low ``igh_ready`` the output stage holds up to
-five picked groups (the output register and four queue entries), and the pick stops only when all five are taken.
+reset, for the waits above, and while an internal test, or a transfer that completes a reconvergence or is dropped,
+takes C1. Back-to-back results of one warp do not lower it. Note that a stream of BMOV_OUT is bounded by the spill-out
+credits, not by the port. Each half issues a group in every cycle in which it has an eligible warp and ``igh_ready`` is
+high. Behind a low ``igh_ready`` the output stage holds up to five picked groups (the output register and four queue
+entries), and the pick stops only when all five are taken.
 
 A paired group returns two results, one for each member, on its half's port. In a closed loop where a fraction p of the
 groups are pairs, the group rate is therefore 2/(1+p) per cycle while the thread rate rises. The testbench measures both
@@ -433,10 +644,11 @@ handshake between the domains are held idle.
    * - reset
      - effect
    * - ``rst_n`` (core)
-     - All core state is cleared: every warp idle, queues and sequencers empty, status errors clear. ``crh_ready``,
-       ``spill_in_ready``, ``igh_valid`` and ``spill_out_valid`` are low until three ``clk`` edges after ``rst_n``
-       rises. The ring registers keep their values, and the status handshake restarts once the request is
-       acknowledged. Memory contents are not cleared; LAUNCH writes what a warp needs.
+     - Every warp becomes idle (the head's valid and state bits clear, and the data behind them is written before it
+       is used), queues and sequencers empty, status errors clear. ``crh_ready``, ``spill_in_ready``, ``igh_valid``
+       and ``spill_out_valid`` are low until three ``clk`` edges after ``rst_n`` rises. The ring registers keep
+       their values, and the status handshake restarts once the request is acknowledged. Memory contents are not
+       cleared; LAUNCH writes what a warp needs.
    * - ``ring_rst_n`` (ring)
      - The ring registers return to their reset values (pairing enabled) and ``ring_out_valid`` is low. The core keeps
        running, and the synchronized configuration follows the reset values.
@@ -461,11 +673,11 @@ Floorplan
 ---------
 
 The outline is 1.5:1, long east-west. The halves are mirror images about the vertical centre line. The macros form a
-spine down the middle: per half, an outer column of the four split-stack macros and the wait and exit file, with pins
-facing that half's logic, and an inner column of the two reconvergence macros and the barrier file, with pins facing a
-centre channel that holds their command flip-flops. Each half's logic runs from its ``cr`` pins on the north edge
-through the head file beside the spine to pick, compaction and the ``ig`` output flip-flops on the south edge, so the
-compaction outputs cross no macro.
+spine down the middle: per half, an outer column of the four split-stack macros, with pins facing that half's logic,
+and an inner column of the two reconvergence macros and the barrier file, with pins facing a centre channel that holds
+their command flip-flops. Each half's logic runs from its ``cr`` pins on the north edge through the head file beside
+the spine to pick, compaction and the ``ig`` output flip-flops on the south edge, so the compaction outputs cross no
+macro. The wait and exit file sits at the foot of the outer column, below the split-stack macros.
 
 The keep-out is 12 x 12 um, centred 40 um from the west die edge on the horizontal midline, in half 0's logic. It has a
 hard placement blockage and routing blockages on M1 to M4, power rails included. The spill and ring logic sits at the
@@ -511,10 +723,13 @@ Sizes and margins
      - 4000 ps
      - 40% of ``ring_clk``
    * - head flip-flops
-     - 244 per warp, 7,808 at 32 warps
+     - 470 per warp, 11,280 at 24 warps, 15,040 at 32
      - field table above
+   * - flip-flops in all
+     - 19,383 at 24 warps
+     - flat synthesis of this RTL by the flow (14,629 for the frozen RTL in the same flow)
    * - macro area
-     - 5,061 um2
+     - 5,062 um2
      - 8 x 361 + 4 x 375 + 2 x 234 + 2 x 102
    * - hold buffers at macro inputs
      - 2,300 to 5,800 cells
@@ -526,6 +741,21 @@ Sizes and margins
    * - die
      - 231.93 x 155.52 um (36,070 um2)
      - the core with a margin of 1.08 um (four rows) on each side
+   * - standard cells at synthesis
+     - 15,669 um2 at 24 warps
+     - flat synthesis of this RTL by the flow, without scan (11,773 um2 for the frozen RTL in the same flow)
+   * - standard cells after routing, estimate
+     - about 19,700 um2 at 24 warps
+     - 15,669 um2, plus 0.068 um2 a flip-flop for the scan flip-flop (1,318 um2), plus the frozen design's 2,033 um2
+       of taps, buffers, hold buffers and repair (14,801 um2 routed in run signoff-2 less 11,773 um2 and its 995 um2 of
+       scan) scaled by the cell ratio of 1.33
+   * - logic cells after routing, estimate
+     - about 123,000 at 24 warps
+     - 122,970 standard cells at flat synthesis, and the frozen design lost 15 cells from synthesis to routing
+   * - utilization after routing, estimate
+     - about 65% at 24 warps
+     - the cell estimate and taps over 30,176 um2 (core less macros); a 32-warp build scales the heads and the pick by
+       a third or more and would exceed 70% in this outline
    * - ``clk`` insertion delay at SS
      - 450 ps at most
      - an ``ig*`` output has 640 ps after the edge, less about 190 ps for clock to output and the output buffer
@@ -543,16 +773,15 @@ Sizes and margins
      - 35% of the cells at most
      - requirement
    * - cells at 24 warps
-     - 97,646 (97,358 logic cells), routed logic cells within 10% of that
+     - 132,838 (132,431 logic cells), routed logic cells within 10% of that
      - synthesis by unit (Planned size)
 
 Planned size
 ~~~~~~~~~~~~
 
 The planned size is the cell count of the RTL at 24 warps with every unit and macro at the size that this
-specification requires. It was measured by ``make size``, which synthesizes the RTL with the flow's cells, mapping and
-period but keeps every module apart (run size-units, recorded with the size at first synthesis in the run records).
-Nothing is padded and no function is left out.
+specification requires. It is measured by ``make size``, which synthesizes the RTL with the flow's cells, mapping and
+period but keeps every module apart. Nothing is padded and no function is left out.
 
 .. list-table::
    :header-rows: 1
@@ -562,29 +791,29 @@ Nothing is padded and no function is left out.
      - flip-flops
      - inverters
    * - ``rcu_result_stage``
-     - 13,136
-     - 1,096
-     - 2,501
+     - 6,318
+     - 1,012
+     - 858
    * - ``rcu_head_file``
-     - 22,298
-     - 6,048
-     - 6,122
+     - 51,290
+     - 11,280
+     - 11,600
    * - ``rcu_head_update``
-     - 12,677
-     - 720
-     - 1,469
+     - 24,349
+     - 590
+     - 2,503
    * - ``rcu_stack_memory``
-     - 9,862
-     - 1,624
-     - 1,888
+     - 11,289
+     - 1,304
+     - 1,870
    * - ``rcu_pick``
-     - 11,362
+     - 11,296
      - 724
-     - 1,317
+     - 1,505
    * - ``rcu_compact``
-     - 13,615
+     - 13,598
      - 1,464
-     - 2,154
+     - 2,124
    * - ``rcu_issue_stage``
      - 12,722
      - 2,645
@@ -602,35 +831,39 @@ Nothing is padded and no function is left out.
      - 4
      - 2
    * - total
-     - 97,646
-     - 14,687
-     - 17,933
+     - 132,838
+     - 19,385
+     - 22,942
 
-``rcu_half`` only connects its units and has no cells of its own. The total holds 24 clock gates, 288 buffers and
-ties, and 97,358 logic cells. The 16 macros are not counted.
+``rcu_half`` only connects its units and has two cells of its own. The total holds 24 clock gates, 383 buffers and
+ties, and 132,431 logic cells. The 16 macros are not counted.
 
 The requirement's estimate of about 50,000 cells is exceeded for these reasons:
 
 * Every flip-flop brings an inverter. The kit's only scan flip-flop (SDFHx1) has an inverted output alone, so
-  synthesis maps to DFFHQNx1 and inverts its output, and scan insertion keeps that inverter. The 14,687 flip-flops
-  and their inverters make up 30% of the cells.
-* The head file holds 252 flip-flops a warp, the 244 head bits and eight registered write choices, 6,048 at 24
-  warps. Every head bit chooses between C1's write bus, its refill port and its own value, which adds about 1.6
-  cells a bit beside the flip-flop and its inverter.
+  synthesis maps to DFFHQNx1 and inverts its output, and scan insertion keeps that inverter. The 19,385 flip-flops
+  and their inverters make up 32% of the cells.
+* The head file holds 470 flip-flops a warp, 11,280 at 24 warps. Every head bit chooses between C1's write bus, the
+  side port or the split refill, and its own value, which adds about 2.5 cells a bit beside the flip-flop and its
+  inverter.
 * The output stage of each half holds five groups of 264 bits (the output register and four queue entries), so that
   a group can leave every cycle behind a registered ``igh_ready``. That is 2,645 flip-flops and the read multiplexer
   in front of the output register.
-* Pick and compaction take about 12,500 cells a half. The pick keeps the age order of 12 warps and a registered match
+* Pick and compaction take about 12,450 cells a half. The pick keeps the age order of 12 warps and a registered match
   matrix (PC compare and thread-count fit) over every pair of its warps, and compaction forms the prefix counts of two
   32-bit masks and the compress and spread networks of 32 lanes with 6-bit sources, registered between I1, I2 and I3.
-* C1 reads and rewrites one of 12 heads of 244 bits in one cycle, and C0 forms every warp's predicates for C1 from
-  its own flip-flops (reconvergence test, empty and covering masks, yield test, barrier match and half thread
-  count), which the result stage and the head update carry at about 13,000 cells each.
+* C1 reads one of 12 heads of 470 bits in one cycle, forms every decision on it, including the tests of four levels,
+  and writes it back, which the head update carries at about 12,200 cells a half.
 
-The flat netlist that the flow builds has 92,245 cells at synthesis and 92,230 logic cells after routing (run
-route-3), 5.3% fewer than the planned size, because flat synthesis merges logic and propagates constants across the
-units' boundaries. Its chains hold 14,629 flip-flops, 58 fewer. The routed logic-cell count must lie within 10% of the
-planned 97,358.
+The flat netlist that the flow builds has 122,986 cells at synthesis (16 of them macros), 7.4% fewer than the planned
+size, because flat synthesis merges logic and propagates constants across the units' boundaries. It holds 19,383
+flip-flops, two fewer than the synthesis by unit. The routed logic-cell count must lie within 10% of the planned
+132,431.
+
+The 70% limit allows 21,123 um2 of cells and taps in this outline, about 1,400 um2 more than the 24-warp estimate. The
+outline therefore holds the 24-warp build, and a 32-warp build would need a larger one. The estimate rests on a
+synthesis of this RTL and on the routed frozen design, and is checked by the first placement of this RTL, which has
+not been run.
 
 RTL freeze
 ----------
@@ -643,3 +876,47 @@ finding or a failing test, and is listed here with that reason.
 The floorplan takes the outline from the frozen figure of 12,531.3 um2, not from the netlist at hand, so that later
 changes to synthesis leave the outline as it is. Leaving out AO221 and AO32 (see Floorplan) raised the synthesized
 standard-cell area to 12,837.8 um2 (+2.4%) with the RTL unchanged.
+
+The freeze is lifted for the changes below, and for no others. Each answers a figure of the frozen RTL that misses its
+goal on the current bench (run bench-1, on the frozen RTL): ``results_per_cycle`` 1.5138 and
+``groups_per_cycle`` 1.3934 against 2.0, ``result_to_issue_max`` 22 cycles against 8, run same_warp failing with
+``crh_ready`` low in 262 cycles with a result offered, and run worst_latency failing with a mass reconvergence at 8
+cycles, BMOV in then BSYNC at 12 and exit cascades at 15, 23 and 31 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cause in the frozen RTL
+     - figure
+   * - every decision formed in C1 from the head that it reads, so a result right behind one of its warp needs no
+       wait
+     - the decisions came from the warp's flip-flops a cycle ahead, so a BSYNC, WARPSYNC, BREAK, YIELD or EXIT waited
+       one cycle after any write or refill of its warp
+     - 1.5138, 1.3934, same_warp
+   * - copies of X and W in the head, WARPSYNC in one C1 cycle
+     - WARPSYNC held C1 for three cycles while the exit row was read, and its group left at t+8
+     - 1.5138, 1.3934, same_warp
+   * - BMOV in forms R from the transferred word and the head's X and W, and is written through a side port of the
+       head file without a C1 cycle
+     - a BMOV in onto the top's barrier reloaded the masks through the refill sequencer, and the results behind it
+       waited for the refill
+     - same_warp, 12
+   * - three level copies below the top, a collapse of up to four levels in one C1 cycle, the sequencer filling the
+       copies in the background, and R zero for a level that becomes the top with an invalid barrier
+     - a reconvergence that emptied a level waited for one refill per level, and refills of several warps queued on
+       the half's one sequencer
+     - 22, 8, 15, 23, 31
+   * - the wait and exit file written back from the head's copies, one row a cycle, in place of the write queue
+     - the queue of bit-masked writes dropped ``crh_ready`` while it could not take two more
+     - 1.5138
+   * - an EXIT that leaves no live thread retires the warp at once
+     - such a warp popped its levels one refill at a time, and by the frozen specification it waits for ever at a
+       level whose barrier is spilled, since no thread is left to restore it
+     - 23, 31
+   * - a WARPSYNC first subset leaves out threads that already wait at another point
+     - with W in the head the pending mask is R AND NOT W, so a waiting thread cannot stay in R
+     - none; a fault of the program
+
+The outline and the 16 macros do not change. The estimate under Sizes and margins gives the utilization after routing
+at 24 warps against the 70% limit.

@@ -219,6 +219,26 @@ detailed router's count of violations.
      -
      -
      - :doc:`views-1`
+   * - bench-1
+     - the changed architecture, 24 warps
+     - sign-off's bench, coverage and mutants on the RTL, and the four-state run
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-1`
+   * - size-2
+     - the changed architecture, 24 warps
+     - flat synthesis by the flow, and synthesis by unit
+     -
+     -
+     -
+     -
+     -
+     - 15,669
+     - :doc:`size-2`
    * - congestion-1
      - as place-6; pin-dense gates padded, M2 adjustment 0.55
      - global routing with repair; detailed routing not run
@@ -229,3 +249,33 @@ detailed router's count of violations.
      - not run
      - 14,188
      - :doc:`congestion-1`
+   * - bench-2
+     - the changed architecture, 24 warps
+     - sign-off's bench, coverage and mutants on the RTL, with the seven cases of the third review
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-2`
+   * - bench-3
+     - as bench-2
+     - the same, with cases aimed at bench-2's surviving mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-2`
+   * - bench-4
+     - as bench-2
+     - the same, with the eager front end and the exits cases open and taper
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-2`

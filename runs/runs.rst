@@ -279,3 +279,43 @@ detailed router's count of violations.
      -
      -
      - :doc:`bench-2`
+   * - place-7
+     - 3b15d10, 24 warps (frozen); flow of 3cd2f39
+     - placement with the planned scan-enable tree (four buffers in series)
+     - +20.3
+     - 0.0
+     - -14.7
+     - not run
+     - not run
+     - 13,524
+     - :doc:`route-4`
+   * - cts-4
+     - as place-7
+     - clock tree with SRAM clock buffers, chains ordered through the tree, setup and hold repair (1,576 delay cells)
+     - +21.5
+     - 0.0
+     - -6.7
+     - not run
+     - not run
+     - 14,148
+     - :doc:`route-4`
+   * - route-4
+     - as place-7; route stage of 85e3ed9
+     - global routing, eight passes of detailed routing, swaps, hold on the routed design one corner a session, GDS
+     - +32.9 (extracted)
+     - 0.0
+     - +6.1 (extracted, one corner a session; +19.3 at SS)
+     - 0
+     - 1 after eight passes
+     - 14,168
+     - :doc:`route-4`
+   * - place-8
+     - the changed architecture (bench-4), 24 warps; flow of 85e3ed9 with congestion-1
+     - placement; the clock-tree stage stops with a segmentation fault
+     - -382.8
+     - -3,036.7
+     - -13.7
+     - not run
+     - not run
+     - 19,379
+     - :doc:`place-8`

@@ -319,3 +319,33 @@ detailed router's count of violations.
      - not run
      - 19,379
      - :doc:`place-8`
+   * - signoff-4
+     - as route-4; checkout at 85e3ed9
+     - whole sign-off on the route-4 database and GDS, with the target check, scan shift and swap-guard test
+     - +32.9 (extracted)
+     - 0.0
+     - +6.1 (worst corner)
+     - 0
+     - 1 in sign-off's routing check (M4 end-of-line keep-out); DRC and LVS pass
+     - 14,168
+     - :doc:`signoff-4`
+   * - views-3
+     - as route-4
+     - make views-base on the routed database, and the fault test
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`views-1`
+   * - eco-1
+     - as route-4; ECO of 3baa6a0
+     - I/O-budget and bus-move ECO on the route-4 database, up to its detailed routing
+     - +20.8 (estimated from placement)
+     -
+     -
+     -
+     - not finished
+     -
+     - :doc:`eco-1`

@@ -74,3 +74,14 @@ The ECO revision's constraint files, written on the same database, gave an SDC w
 ``cr0_valid``, 533.3 ps on ``ig0_valid``) and models that passed the check at SS in both modes.
 Nothing was run on a routed database, so the extracted SPEF, the routed abstract and the ECO revision's views are
 untested.
+
+Run views-3 is ``make views-base`` and the fault test on the routed database of :doc:`route-4`, with the parasitics
+extracted from its routes and its GDS. Every item passes in both modes at each corner (VIEWS PASS), and the check
+fails on the faulty set, as it must. The model against the block's own timing without derates, and with them (not
+judged)::
+
+    PASS  timing/func/SS: 873 ports, model minus block: input hold -0.0 to +0.0 ps, input setup -0.0 to +0.0 ps, output hold +14.6 to +37.8 ps, output setup -9.3 to -7.4 ps
+    NOTE  timing/func/SS: against the block's timing with its derates, 873 ports, model minus block: input hold +0.0 to +23.3 ps, input setup +0.0 to +34.7 ps, output hold +23.0 to +63.8 ps, output setup +0.7 to +23.5 ps
+    PASS  timing/func/FF: 873 ports, model minus block: input hold -0.0 to +0.0 ps, input setup -0.0 to +0.0 ps, output hold +7.0 to +20.3 ps, output setup -4.3 to -3.7 ps
+
+The ECO revision's views were not written, since its routed database does not exist yet.

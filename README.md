@@ -16,73 +16,83 @@ multiprocessor are in [doc/integration.rst](doc/integration.rst). Run records ar
 
 ## Status
 
-The block is not signed off. The RTL is frozen as of commit 3b15d10, and the plan states the outline that follows from
-it (core 229.77 x 153.36 um, die 231.93 x 155.52 um, 36,070 um2). The flow was reworked after the first routed
-design (run route-2 and sign-off run signoff-1, [runs/diagnosis-1.rst](runs/diagnosis-1.rst)): AO221 and AO32 are
-left out of synthesis, each macro has its own supply straps with M8 straps every 5.4 um, placement is routability- and
-timing-driven, global routing repairs with margins, detailed routing runs eight passes, and a route stage repairs
-setup on the extracted parasitics. The frozen RTL then went through the flow in the working checkout, stage by
-stage (runs place-6, cts-3 and route-3), and `make signoff SIGNOFF_ARGS=--record` ran on that build (runs signoff-2
-at 513e265 and signoff-3 at 6f814ab, [runs/signoff-3.rst](runs/signoff-3.rst)). In signoff-2 the route stage had
-saved the database after extracting parasitics in the same session, which dropped the router's patch shapes, and
-sign-off found tens of thousands of routing and DRC markers; the stage now extracts in a session of its own. In
-signoff-3, detailed routing, sign-off's routing check, DRC and LVS find no marker, short or open, and static drop,
-slew, clock slew and setup (+32.9 ps at SS) pass. What is still open is listed in `signoff/pending`: hold at SS on
-one scan input port path (-1.5 ps) and the project's own rows (the 63-buffer chain on `scan_en`). `make signoff` has
-not yet run straight through from a clean checkout with this flow; the last clean-checkout run (signoff-1) was of the
-earlier flow.
+The block is not signed off. Two states of the RTL stand in this repository, and the figures below say which one
+each comes from.
 
-The freeze was then lifted for the changes that the bench's three goals and its runs same_warp and worst_latency
-asked for (the specification's RTL freeze lists them). The changed RTL passes every bench run and meets the three
-goals (run bench-1, [runs/bench-1.rst](runs/bench-1.rst)), and has been synthesized (run size-2,
-[runs/size-2.rst](runs/size-2.rst)) but not placed, so the physical figures below are still those of the frozen RTL.
-The bench's later cases meet both mutant bars (run bench-4, [runs/bench-2.rst](runs/bench-2.rst)). A collapse of
-more than four levels misses the eight cycles: run worst_latency measures 15 for it.
+The frozen RTL (3b15d10, 24 warps) is the one built to GDS. It went through the current flow from an empty build
+folder (runs place-7, cts-4 and route-4, [runs/route-4.rst](runs/route-4.rst)), every stage on files identical to
+those of commit 85e3ed9, and `signoff run` judged that build (run signoff-4). The scan-enable tree is now built by
+plan (four buffers in series where placement strung 63), each SRAM clock pin has a buffer of its own fed near the
+mean arrival of its flip-flops, the core chains are ordered leaf by leaf through the built tree, and the route stage
+mends hold on the routed design one corner a session, as sign-off times it, with delay cells and the changed nets
+routed again. Hold repair after the tree left 1,576 delay cells, where cts-1 left 6,582, and detailed routing took 82
+minutes on twelve threads (121 in route-3). Sign-off (run signoff-4,
+[runs/signoff-4.rst](runs/signoff-4.rst)) passes every timing item (setup +32.9 ps at SS, hold +6.1 ps at the worst
+corner), DRC, LVS, static drop (1.63%) and the other layout checks. It fails on one routing marker, an M4 end-of-line
+keep-out at the pins of half 1's wait and exit file that detailed routing left, and on the two hold rows of the
+pending list that nothing fails under any more, now removed. The frozen RTL misses the bench goals and fails the
+runs same_warp and worst_latency, so coverage and mutants could not run on it.
 
-Function figures come from bench-4 (the bench, coverage and mutant runs of `signoff run` on the changed RTL) and
-bench-1 (the four-state run). Placement figures come from run place-6 ([runs/runs.rst](runs/runs.rst)), at SS with
-5% derates and 32 ps uncertainty, scan flip-flops and clock gates in, wires estimated from placement and an ideal
-clock. The routed figures come from route-3: the target check (`checks/target_check.py`) and the flow's reports with
-parasitics extracted from the routes, and the scan shift simulation; and from signoff-2.
+The RTL on main is the changed architecture that the three bench goals asked for (the specification's RTL freeze
+lists the changes, and its third design review the findings and their fixes). It passes every bench run, meets the
+three goals and both mutant bars (run bench-4, [runs/bench-2.rst](runs/bench-2.rst)), but has only been placed (run
+place-8, [runs/place-8.rst](runs/place-8.rst)): setup misses by 382.8 ps at SS on C1's read and rewrite of the head,
+utilization is 69.8% after placement against 70% after routing, and the clock-tree stage stops with a segmentation
+fault in the resizer. Its pipelining and area are the next work, and it has no routed figure.
 
-| target | limit | measured | run | state |
-|---|---|---|---|---|
-| bench, twelve runs on the RTL | all pass | 12 of 12 pass | bench-4 | closed |
-| `results_per_cycle` (workload, pairing on) | at least 2.0 | 2.0000 | bench-4 | closed |
-| `groups_per_cycle` | at least 2.0 | 2.0000 | bench-4 | closed |
-| `result_to_issue_max` | at most 8 cycles | 6 | bench-4 | closed |
-| result to group after every thread of a nested region exits | at most 8 cycles | 6 at one to three levels (runs exits, worst_latency); 15 for a collapse past the three level copies (worst_latency) | bench-4 | open |
-| line and branch coverage | 90% | 99.7% and 99.7% | bench-4 | closed |
-| mutants, all modules | 85% | 93.3% (28 of 30) | bench-4 | closed |
-| mutants, control logic | 70% | 90% (18 of 20) | bench-4 | closed |
-| four-state run, no unknown control output after reset | none | none | bench-1 | closed |
-| cells | about 50,000 as estimated; planned 132,838 at 24 warps (132,431 logic cells), within 10% | 122,986 at flat synthesis, not yet placed | size-2 | open |
-| placed setup WNS at SS | -53 ps or better | +20.3 ps | place-6 | closed |
-| starting utilization | 50% | 53.2% after placement | place-6 | closed |
-| keep-out, pin sides and order, macro orientation and straps, routing layers, scan chains | the plan's | pass | floorplan check on place-6 | closed |
-| scan shift through every chain of the routed netlist | every chain | 9 of 9 chains, 14,629 flip-flops | route-3 | closed |
-| utilization after routing | 70% at most | 49.0% (cells and taps over core less macros) | route-3 | closed |
-| SLVT share after routing | 35% at most | 0.1% (101 of 109,448 cells) | route-3 | closed |
-| `clk` insertion and skew at SS, extracted | 450 ps, 100 ps | 340.0 ps, 67.7 ps | route-3 | closed |
-| `ring_clk` insertion and skew at SS, extracted | 1000 ps, 200 ps | 64.1 ps, 3.8 ps | route-3 | closed |
-| keep-out free of cells and M1 to M4 shapes, pins on their sides and in order | the plan's | pass | route-3 | closed |
-| global-routing overflow | 0 | 0 | route-3 | closed |
-| detailed-routing violations | 0 | 0 after eight passes | route-3 | closed |
-| setup WNS at SS, extracted | 0 | +32.9 ps | route-3, signoff-3 | closed |
-| hold WNS, every corner | 0 | -1.5 ps at SS, one scan input path; +3.0 ps at FF | signoff-3 | open |
-| slew, capacitance | Liberty limits | no pin over | signoff-3 | closed |
-| clock-pin slew at TT | 60 ps | passes | signoff-3 | closed |
-| static IR drop | 3% per rail | passes | signoff-3 | closed |
-| power on the workload at SS | none | 99.3 mW (macros at their stated figures, an estimate) | signoff-3 | figure |
-| equivalence, netlist against RTL, crossings, gate-level bench | pass | pass | signoff-3 | closed |
-| LVS (trace of the GDS to the cells' pins) | no short or open | no short or open, no wire missing from the GDS | signoff-3 | closed |
-| sign-off's check of the routing | no marker | no marker (41,661 in signoff-2, with the router's patch shapes lost) | signoff-3 | closed |
-| DRC beyond a stock block's | none | none in the 77 of 384 windows checked (28,259 in signoff-2, with the patch shapes lost) | signoff-3 | closed |
-| sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, DRC and LVS fail only on pending rows that nothing failed under any more, now removed; slack (hold at SS) and goals open, as listed | signoff-3 | open |
+The congestion changes of run congestion-1 (a free site beside pin-dense gates, M2 adjustment 0.55,
+[runs/congestion-1.rst](runs/congestion-1.rst)) are in the flow on main and were judged at global routing only;
+route-4 was built before them. The I/O-budget and bus-move ECO (eco/, `make eco`, sign-off configuration rcu-eco) was
+tried on the route-4 database (run eco-1, [runs/eco-1.rst](runs/eco-1.rst)) but has no routed database yet, so its
+check, views and sign-off have not run. `make views` wrote the base's hand-off views from route-4 and read them back
+(run views-3): every item passes at SS, TT and FF in both modes. `make signoff` has not yet run straight through from
+a clean checkout.
 
-The open items with their figures are also in `signoff/pending`. The unit is built with 24 warps, the lowest value
-of the architects' range. Its planned size is the count of a synthesis by unit (`make size`), which the specification
-breaks down under Sizes and margins, with the reasons it exceeds the requirement's estimate.
+Function figures come from bench-4 (changed RTL) and signoff-4 (frozen RTL). Physical figures come from route-4 and
+signoff-4 (frozen RTL, SS with 5% derates and 32 ps setup uncertainty, parasitics extracted from the routes) and
+place-8 (changed RTL, wires estimated from placement).
+
+| target | limit | frozen RTL | changed RTL | runs | state |
+|---|---|---|---|---|---|
+| bench, twelve runs on the RTL | all pass | 10 of 12 (same_warp and worst_latency fail) | 12 of 12 | signoff-4, bench-4 | closed on main |
+| `results_per_cycle` (workload, pairing on) | at least 2.0 | 1.5138 | 2.0000 | signoff-4, bench-4 | closed on main |
+| `groups_per_cycle` | at least 2.0 | 1.3934 | 2.0000 | signoff-4, bench-4 | closed on main |
+| `result_to_issue_max` | at most 8 cycles | 22 | 6 | signoff-4, bench-4 | closed on main |
+| result to group after every thread of a nested region exits | at most 8 cycles | 15, 23, 31 at one to three levels | 6 at one to three levels; 15 for a collapse past the three level copies | signoff-4, bench-4 | open |
+| line and branch coverage | 90% | not run (needs every run to pass) | 99.7% and 99.7% | signoff-4, bench-4 | closed on main |
+| mutants, all modules | 85% | not run | 93.3% (28 of 30) | bench-4 | closed on main |
+| mutants, control logic | 70% | not run | 90% (18 of 20) | bench-4 | closed on main |
+| four-state run, no unknown control output after reset | none | none | none | 3b15d10, bench-1 | closed |
+| cells | about 50,000 as estimated; the planned size, within 10% | 92,230 logic cells, planned 97,358 (-5.3%) | 122,956 logic cells placed, planned 132,431 | route-4, place-8 | closed (frozen), open (changed) |
+| placed setup WNS at SS | -53 ps or better | +20.3 ps | -382.8 ps | place-7, place-8 | open on main |
+| starting utilization | 50% | 53.2% after placement | 69.8% after placement | place-7, place-8 | open on main |
+| keep-out, pin sides and order, macro orientation and straps, routing layers, scan chains, scan-enable depth | the plan's | pass (four buffers in series, limit six) | pass at global placement | floorplan check on place-7 and place-8 | closed |
+| scan shift through every chain of the routed netlist | every chain | 9 of 9 chains, 14,629 flip-flops | not routed | route-4 | closed (frozen) |
+| utilization after routing | 70% at most | 47.5% (cells and taps over core less macros) | not routed | route-4 | closed (frozen) |
+| SLVT share after routing | 35% at most | 0.1% (123 of 104,090 cells) | not routed | route-4 | closed (frozen) |
+| `clk` insertion and skew at SS, extracted | 450 ps, 100 ps | 353.7 ps, 81.7 ps | not routed | route-4 | closed (frozen) |
+| `ring_clk` insertion and skew at SS, extracted | 1000 ps, 200 ps | 64.9 ps, 3.4 ps | not routed | route-4 | closed (frozen) |
+| keep-out free of cells and M1 to M4 shapes, pins on their sides and in order | the plan's | pass | not routed | route-4 | closed (frozen) |
+| global-routing overflow | 0 | 0 | not routed | route-4 | closed (frozen) |
+| detailed-routing violations | 0 | 1 (M4 end-of-line keep-out at the pins of half 1's wait and exit file) | not routed | route-4 | open |
+| setup WNS at SS, extracted | 0 | +32.9 ps | not routed | route-4, signoff-4 | closed (frozen) |
+| hold WNS, every corner, one corner a session | 0, with a stated 6 ps margin left in the block | +6.1 ps at FF, +19.3 ps at SS | not routed | route-4, signoff-4 | closed (frozen) |
+| slew, capacitance | Liberty limits | no pin over | not routed | signoff-4 | closed (frozen) |
+| clock-pin slew at TT | 60 ps | passes | not routed | signoff-4 | closed (frozen) |
+| static IR drop | 3% per rail | 1.63% (10.3 mV) | not routed | signoff-4 | closed (frozen) |
+| power on the workload at SS | none | 97.6 mW (macros at their stated figures, an estimate) | not routed | signoff-4 | figure |
+| equivalence, netlist against RTL, crossings | pass | pass | not run | signoff-4 | closed (frozen) |
+| LVS (trace of the GDS to the cells' pins) | no short or open | no short or open | not routed | signoff-4 | closed (frozen) |
+| sign-off's check of the routing | no marker | 1 marker (the detailed router's) | not routed | signoff-4 | open |
+| DRC beyond a stock block's | none | none in the 77 of 384 windows checked | not routed | signoff-4 | closed (frozen) |
+| hand-off views read back (LEF pins, netlist ports, GDS labels, Liberty port timing) | the check's tolerances | pass at SS, TT and FF in both modes | not routed | views-3 | closed (base) |
+| ECO: pins on the east edge, new budgets, 4% of cells, clock network unchanged, sign-off | SIGNOFF PASS | not routed | not built | eco-1 | open |
+| sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing fails on one marker and slack only on two pending rows that nothing fails under, now removed; function items open as listed | not run | signoff-4 | open |
+
+The open items with their figures are also in `signoff/pending`, for the RTL on main. The unit is built with 24
+warps, the lowest value of the architects' range. Its planned size is the count of a synthesis by unit (`make
+size`), which the specification breaks down under Sizes and margins, with the reasons it exceeds the requirement's
+estimate.
 
 The block is flat, so its flat timing is its own timing.
 
@@ -99,11 +109,12 @@ failing on a database with planted faults), the scan shift simulation through ev
 broken chain), and `signoff run --early` on the placed database. A run of `.ci/run` from a clean checkout of d90244b
 with an empty HOME took 29 minutes on an idle machine; global placement is about 14 of them.
 
-`make signoff` rebuilds every result from the sources to GDS, runs the project's own target check, the route stage's
-swap-guard test (it must stop on a resized and on a moved cell) and the scan shift simulation on the routed
-database, and then the whole `signoff run signoff/rcu.toml`. It runs outside CI: on this machine, with every stage
-to build, about four and a half hours in all, of which detailed routing takes two (12 threads, 42 GB peak) and
-sign-off 50 minutes.
+`make signoff` rebuilds every result from the sources to GDS, runs the project's own target check, the swap stage's
+guard test (it must stop on a resized and on a moved cell) and the scan shift simulation on the routed database, the
+whole `signoff run signoff/rcu.toml`, then the ECO with its check and sign-off, and the hand-off views of both
+revisions. It runs outside CI. For the frozen RTL's base on this machine (runs route-4 and signoff-4), synthesis to
+the clock tree took 19 minutes, global routing 16, detailed routing 82 (twelve threads, 41.9 GB peak), the route
+stage's hold cells 39 more and sign-off 31.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the project's sign-off; only
 `SIGNOFF PASS` is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 and the ASAP7
@@ -114,11 +125,13 @@ not committed.
 |---|---|
 | `make test` | everything above |
 | `make signoff` | the flow to GDS, the own checks and the whole sign-off (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
-| `make -f flow/Makefile synth` / `floorplan` / `grid` / `global_place` / `place` / `cts` / `global_route` / `detail_route` / `route` / `gds` | flow stages, each restarting from the last database whose inputs did not change; `route` is the setup repair on the extracted parasitics of the routed design |
+| `make -f flow/Makefile synth` / `floorplan` / `grid` / `global_place` / `place` / `cts` / `global_route` / `detail_route` / `swap` / `route` / `gds` | flow stages, each restarting from the last database whose inputs did not change; `swap` repairs setup by threshold-voltage swaps on the extracted parasitics, `route` mends hold on the routed design one corner a session and routes the changed nets again |
 | `make size` | cells, flip-flops and inverters of every unit, from a synthesis that keeps the hierarchy |
 | `make target-check` | utilization, SLVT share, clock insertion and skew, keep-out, pins and cell count on the routed design, after the same check has failed on planted faults |
 | `python3 model/generate.py` | regenerates the test images in tb/vectors from tests/cases |
 | `tb/xcheck/run.sh` | the four-state run |
 | `make picture` | redraws doc/layout.png from the routed database |
+| `make placement-picture` | redraws doc/placement.png, the placed design with its macros, keep-out and pins |
+| `make eco` | the I/O-budget and bus-move ECO on the routed base database, with its own check (eco/Makefile) |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) in build/views, each set read back by its own check, which must also fail on a faulty set |
 | `make pin-map` | regenerates the integration notes' pin map (doc/pin_map.inc) from the routed databases |

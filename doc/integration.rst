@@ -43,11 +43,11 @@ Clocks and resets
    * - ``clk``
      - core clock, every unit but the ring node
      - 1066.66 ps (937.5 MHz); 10 ns in shift
-     - ratio-locked to the memory clock. Insertion 340.0 ps, skew 67.7 ps at SS (route-3, extracted)
+     - ratio-locked to the memory clock. Insertion 353.7 ps, skew 81.7 ps at SS (route-4, extracted)
    * - ``ring_clk``
      - register ring node and scan chain 8
      - 10 ns
-     - asynchronous to ``clk``. Insertion 64.1 ps, skew 3.8 ps at SS (route-3, extracted)
+     - asynchronous to ``clk``. Insertion 64.9 ps, skew 3.4 ps at SS (route-4, extracted)
    * - ``rst_n``
      - core reset, active low
      - at least two ``clk`` cycles
@@ -175,8 +175,9 @@ chains are of odd length.
      - ``ring_clk``
      - 45
 
-The lengths are those traced by the scan shift simulation of run signoff-1 on the frozen RTL. Run route-3 traced the
-same nine chains with 14,629 flip-flops in all and shifted a pattern through each. No chain ends on a synchronizer's
+The lengths are those traced by the scan shift simulation on the routed database of run route-4 (frozen RTL), which
+shifted a pattern through each of the nine chains, 14,629 flip-flops in all. The core chains are ordered leaf by leaf
+through the built clock tree, so their flip-flops differ from one build to the next while the lengths stay. No chain ends on a synchronizer's
 first stage.
 
 Supply
@@ -203,16 +204,15 @@ grid is expected to feed it. Fewer feed points raise the drop.
 
 The limit of 3% of 0.63 V per rail at SS is the block's own share, with the macros at 1.1 mW (single-port) and 0.8
 mW (two-port). Drop in the multiprocessor's grid up to these points adds to it and must be budgeted at the top level.
-Sign-off run signoff-3 passed the block's static drop check. The same analysis on the placed database of route-2 with
-the present grid gave a worst VDD drop of 1.63%. Power on the workload is 99.3 mW at SS (signoff-3), an estimate
-because the macros are counted at their stated figures.
+Sign-off run signoff-4 gave a worst static drop of 1.63% (10.3 mV). Power on the workload is 97.6 mW at SS
+(signoff-4), an estimate because the macros are counted at their stated figures.
 
 Keep-out
 --------
 
 A 12 x 12 um area centred 40 um from the west die edge on the horizontal midline (34.0 to 46.0 um by 71.76 to 83.76
 um) is left for the multiprocessor's thermal sensor and process monitor. It holds no cell of the block, and no shape of
-the block on M1 to M4, supply rails included. The block's wires and straps on M5 and above may pass over it. Run route-3
+the block on M1 to M4, supply rails included. The block's wires and straps on M5 and above may pass over it. Run route-4
 found no cell and no M1 to M4 shape in it.
 
 Macro timing views
@@ -297,9 +297,9 @@ every item. In run views-1, before the nets of the scan-enable tree had names of
 Sign-off state
 --------------
 
-The block is not signed off. The figures below are those of sign-off run signoff-3 on the base revision unless another
-run is named, and a later run replaces them. The ECO revision has not been signed off, and none of its figures is
-given here.
+The block is not signed off. The figures below are those of sign-off run signoff-4 on the base revision (frozen RTL)
+unless another run is named, and a later run replaces them. The ECO revision has not been signed off, and none of its
+figures is given here.
 
 .. list-table::
    :header-rows: 1
@@ -311,54 +311,55 @@ given here.
    * - setup WNS, every mode and corner
      - 0
      - passes, +32.9 ps at SS
-     - signoff-3
-   * - hold WNS at SS
+     - signoff-4
+   * - hold WNS, every mode and corner
      - 0
-     - -1.5 ps, ``scan_in[6]`` through its port buffer to the first flip-flop of chain 6, both modes
-     - signoff-3
-   * - hold WNS at FF
-     - 0
-     - +3.0 ps
-     - route-3
+     - passes, +6.1 ps at FF and +19.3 ps at SS; the route stage leaves 6 ps of margin
+     - signoff-4, route-4
    * - slew, capacitance and fanout
      - Liberty limits
      - pass
-     - signoff-3
+     - signoff-4
    * - clock-pin slew at TT
      - 60 ps
      - pass
-     - signoff-3
+     - signoff-4
    * - static drop
      - 3% per rail
+     - 1.63%
+     - signoff-4
+   * - LVS
+     - no short or open
      - pass
-     - signoff-3
-   * - routing check, LVS
-     - no marker, short or open
-     - pass
-     - signoff-3
+     - signoff-4
+   * - routing check
+     - no marker
+     - one M4 end-of-line keep-out at the pins of half 1's wait and exit file
+     - signoff-4
    * - DRC beyond a stock block's
      - none
      - none in the 77 of 384 windows checked; the other windows were not checked
-     - signoff-3
-   * - equivalence, crossings, gate-level testbench
+     - signoff-4
+   * - equivalence, crossings
      - pass
      - pass
-     - signoff-3
+     - signoff-4
    * - results per cycle, groups per cycle
      - 2.0 each
-     - 2.0000 and 2.0000, on the changed RTL
-     - bench-1
+     - 2.0000 and 2.0000 on the changed RTL; 1.5138 and 1.3934 on the frozen RTL
+     - bench-4, signoff-4
    * - result to issue, worst case
      - 8 cycles
-     - 6 cycles, on the changed RTL
-     - bench-1
+     - 6 cycles on the changed RTL; 22 on the frozen RTL
+     - bench-4, signoff-4
    * - result to group after every thread of a nested region exits
      - 8 cycles
-     - 6 cycles at one to three levels on the changed RTL; t+14 derived for a collapse past the three level copies
-     - bench-1
+     - 6 cycles at one to three levels on the changed RTL; 15 for a collapse past the three level copies
+     - bench-4
    * - whole run
      - SIGNOFF PASS
-     - SIGNOFF FAIL, with hold at SS and the bench goals open, on the frozen RTL
-     - signoff-3
+     - SIGNOFF FAIL on the frozen RTL, with the routing marker and the bench goals open
+     - signoff-4
 
-Until the hold miss is closed, the multiprocessor must give ``scan_in[6]`` a minimum input delay of at least 1.5 ps.
+The changed RTL, whose function figures are given above, has been placed but not routed (run place-8), so none of the
+physical figures here are its own.

@@ -8,6 +8,9 @@ the wait and exit masks. The block is built flat in ASAP7 for 937.5 MHz at the S
 
 ![routed layout](doc/layout.png)
 
+The picture is the routed base of run route-4 (frozen RTL). [doc/placement.png](doc/placement.png) shows its
+placement with the macros, the keep-out (green) and the pins of each edge (`cr` north, `ig` south, the rest west).
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and ordering rules are in
 [doc/interface.rst](doc/interface.rst), the review findings and their tests are in
 [doc/design_review.rst](doc/design_review.rst), the verification plan is in

@@ -40,7 +40,10 @@ set skipped_chain_neighbours [list $broken [$flop getName] [$previous getName]]
 foreach other [lreverse [$block getInsts]] {
     if {![string match SDFH* [[$other getMaster] getName]]} continue
     if {[$other getName] in $skipped_chain_neighbours} continue
-    [$other findITerm SE] disconnect
+    # the scan-enable tree's nets are dont_touch
+    set enable [$other findITerm SE]
+    [$enable getNet] setDoNotTouch 0
+    $enable disconnect
     puts "scan fault: [$other getName] has no scan enable"
     break
 }

@@ -109,8 +109,10 @@ It runs the reference model's tests, checks that the test images match their pro
 `signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage`, the four-state Icarus run (and shows it
 failing without a reset), the flow through global placement, the floorplan check on the placed database (and shows it
 failing on a database with planted faults), the scan shift simulation through every chain (and shows it failing on a
-broken chain), and `signoff run --early` on the placed database. A run of `.ci/run` from a clean checkout of d90244b
-with an empty HOME took 29 minutes on an idle machine; global placement is about 14 of them.
+broken chain), and `signoff run --early` on the placed database. A run of `.ci/run` from a clean checkout of b7a0078
+with an empty HOME stopped after 27 minutes at the scan fault case, which c147d7f mends; the targets after it then
+passed in 5 minutes, so a whole run takes about 30 minutes on a machine with other runs on four threads beside it.
+It has not been timed on an idle machine since the changed RTL came in, whose global placement is longer.
 
 `make signoff` rebuilds every result from the sources to GDS, runs the project's own target check, the swap stage's
 guard test (it must stop on a resized and on a moved cell) and the scan shift simulation on the routed database, the

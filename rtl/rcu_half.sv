@@ -76,8 +76,36 @@ module rcu_half #(
   logic [LOCAL_WARPS-1:0]            head_active;
   logic [LOCAL_WARPS-1:0]            head_retiring;
 
+  // head of the warp in C1
+  logic                          held_top_valid;
+  logic [27:0]                   held_top_pc;
+  logic [31:0]                   held_top_mask;
+  logic                          held_second_valid;
+  logic [27:0]                   held_second_pc;
+  logic [31:0]                   held_second_mask;
+  logic                          held_second_arriving;
+  logic [5:0]                    held_split_depth;
+  logic                          held_recon_valid;
+  logic                          held_recon_arriving;
+  logic [27:0]                   held_recon_pc;
+  logic [2:0]                    held_recon_barrier;
+  logic                          held_recon_kind;
+  logic [5:0]                    held_recon_depth;
+  logic [7:0]                    held_barrier_valid;
+  logic [31:0]                   held_recon_mask;
+  logic [31:0]                   held_wait_mask;
+  logic [31:0]                   held_exit_mask;
+  logic [2:0]                    held_level_known;
+  logic [2:0][27:0]              held_level_pc;
+  logic [2:0][2:0]               held_level_barrier;
+  logic [2:0]                    held_level_kind;
+  logic [2:0][31:0]              held_level_mask;
+  logic                          held_active;
+  logic                          held_retiring;
+
   // operation in C1
-  localparam int READ_COPIES = 8;
+  localparam int READ_COPIES = 2;
+  logic [LOCAL_WARPS-1:0]                  c0_select;
 
   logic                                    c1_valid;
   logic                                    c1_result;
@@ -284,6 +312,7 @@ module rcu_half #(
     .c1_warp(c1_warp),
     .c1_read_select(c1_read_select),
     .c1_write_select(c1_write_select),
+    .c0_select(c0_select),
     .c1_barrier(c1_barrier),
     .c1_barrier_select(c1_barrier_select),
     .c1_mask(c1_mask),
@@ -369,7 +398,34 @@ module rcu_half #(
     .head_level_kind(head_level_kind),
     .head_level_mask(head_level_mask),
     .head_active(head_active),
-    .head_retiring(head_retiring)
+    .head_retiring(head_retiring),
+    .take_select(c0_select),
+    .held_select(c1_write_select),
+    .held_top_valid(held_top_valid),
+    .held_top_pc(held_top_pc),
+    .held_top_mask(held_top_mask),
+    .held_second_valid(held_second_valid),
+    .held_second_pc(held_second_pc),
+    .held_second_mask(held_second_mask),
+    .held_second_arriving(held_second_arriving),
+    .held_split_depth(held_split_depth),
+    .held_recon_valid(held_recon_valid),
+    .held_recon_arriving(held_recon_arriving),
+    .held_recon_pc(held_recon_pc),
+    .held_recon_barrier(held_recon_barrier),
+    .held_recon_kind(held_recon_kind),
+    .held_recon_depth(held_recon_depth),
+    .held_barrier_valid(held_barrier_valid),
+    .held_recon_mask(held_recon_mask),
+    .held_wait_mask(held_wait_mask),
+    .held_exit_mask(held_exit_mask),
+    .held_level_known(held_level_known),
+    .held_level_pc(held_level_pc),
+    .held_level_barrier(held_level_barrier),
+    .held_level_kind(held_level_kind),
+    .held_level_mask(held_level_mask),
+    .held_active(held_active),
+    .held_retiring(held_retiring)
   );
 
   rcu_head_update #(
@@ -417,31 +473,32 @@ module rcu_half #(
     .transfer_write_warp(transfer_write_warp),
     .transfer_write_late(transfer_write_late),
     .test_pending(test_pending),
-    .head_top_valid(head_top_valid),
-    .head_top_pc(head_top_pc),
+    .held_top_valid(held_top_valid),
+    .held_top_pc(held_top_pc),
+    .held_top_mask(held_top_mask),
+    .held_second_valid(held_second_valid),
+    .held_second_pc(held_second_pc),
+    .held_second_mask(held_second_mask),
+    .held_second_arriving(held_second_arriving),
+    .held_split_depth(held_split_depth),
+    .held_recon_valid(held_recon_valid),
+    .held_recon_arriving(held_recon_arriving),
+    .held_recon_pc(held_recon_pc),
+    .held_recon_barrier(held_recon_barrier),
+    .held_recon_kind(held_recon_kind),
+    .held_recon_depth(held_recon_depth),
+    .held_barrier_valid(held_barrier_valid),
+    .held_recon_mask(held_recon_mask),
+    .held_wait_mask(held_wait_mask),
+    .held_exit_mask(held_exit_mask),
+    .held_level_known(held_level_known),
+    .held_level_pc(held_level_pc),
+    .held_level_barrier(held_level_barrier),
+    .held_level_kind(held_level_kind),
+    .held_level_mask(held_level_mask),
+    .held_active(held_active),
+    .held_retiring(held_retiring),
     .head_top_mask(head_top_mask),
-    .head_second_valid(head_second_valid),
-    .head_second_pc(head_second_pc),
-    .head_second_mask(head_second_mask),
-    .head_second_arriving(head_second_arriving),
-    .head_split_depth(head_split_depth),
-    .head_recon_valid(head_recon_valid),
-    .head_recon_arriving(head_recon_arriving),
-    .head_recon_pc(head_recon_pc),
-    .head_recon_barrier(head_recon_barrier),
-    .head_recon_kind(head_recon_kind),
-    .head_recon_depth(head_recon_depth),
-    .head_barrier_valid(head_barrier_valid),
-    .head_recon_mask(head_recon_mask),
-    .head_wait_mask(head_wait_mask),
-    .head_exit_mask(head_exit_mask),
-    .head_level_known(head_level_known),
-    .head_level_pc(head_level_pc),
-    .head_level_barrier(head_level_barrier),
-    .head_level_kind(head_level_kind),
-    .head_level_mask(head_level_mask),
-    .head_active(head_active),
-    .head_retiring(head_retiring),
     .issued(issued),
     .write_select(write_select),
     .write_top_valid(write_top_valid),

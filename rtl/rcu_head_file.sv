@@ -79,8 +79,122 @@ module rcu_head_file #(
   output logic [LOCAL_WARPS-1:0][2:0]       head_level_kind,
   output logic [LOCAL_WARPS-1:0][2:0][31:0] head_level_mask,
   output logic [LOCAL_WARPS-1:0]            head_active,
-  output logic [LOCAL_WARPS-1:0]            head_retiring
+  output logic [LOCAL_WARPS-1:0]            head_retiring,
+
+  // C1's copy of the head of the warp it holds
+  input  logic [LOCAL_WARPS-1:0]            take_select,
+  input  logic [LOCAL_WARPS-1:0]            held_select,
+  output logic                                held_top_valid,
+  output logic [27:0]                         held_top_pc,
+  output logic [31:0]                         held_top_mask,
+  output logic                                held_second_valid,
+  output logic [27:0]                         held_second_pc,
+  output logic [31:0]                         held_second_mask,
+  output logic                                held_second_arriving,
+  output logic [5:0]                          held_split_depth,
+  output logic                                held_recon_valid,
+  output logic                                held_recon_arriving,
+  output logic [27:0]                         held_recon_pc,
+  output logic [2:0]                          held_recon_barrier,
+  output logic                                held_recon_kind,
+  output logic [5:0]                          held_recon_depth,
+  output logic [7:0]                          held_barrier_valid,
+  output logic [31:0]                         held_recon_mask,
+  output logic [31:0]                         held_wait_mask,
+  output logic [31:0]                         held_exit_mask,
+  output logic [2:0]                          held_level_known,
+  output logic [2:0][27:0]                    held_level_pc,
+  output logic [2:0][2:0]                     held_level_barrier,
+  output logic [2:0]                          held_level_kind,
+  output logic [2:0][31:0]                    held_level_mask,
+  output logic                                held_active,
+  output logic                                held_retiring
 );
+
+  typedef struct packed {
+    logic              top_valid;
+    logic [27:0]       top_pc;
+    logic [31:0]       top_mask;
+    logic              second_valid;
+    logic [27:0]       second_pc;
+    logic [31:0]       second_mask;
+    logic              second_arriving;
+    logic [5:0]        split_depth;
+    logic              recon_valid;
+    logic              recon_arriving;
+    logic [27:0]       recon_pc;
+    logic [2:0]        recon_barrier;
+    logic              recon_kind;
+    logic [5:0]        recon_depth;
+    logic [7:0]        barrier_valid;
+    logic [31:0]       recon_mask;
+    logic [31:0]       wait_mask;
+    logic [31:0]       exit_mask;
+    logic [2:0]        level_known;
+    logic [2:0][27:0]  level_pc;
+    logic [2:0][2:0]   level_barrier;
+    logic [2:0]        level_kind;
+    logic [2:0][31:0]  level_mask;
+    logic              active;
+    logic              retiring;
+  } head_t;
+
+  head_t [LOCAL_WARPS-1:0] head_now;
+  head_t                   head_bus;
+
+  for (genvar warp = 0; warp < LOCAL_WARPS; warp++) begin : g_now
+    assign head_now[warp].top_valid = head_top_valid[warp];
+    assign head_now[warp].top_pc = head_top_pc[warp];
+    assign head_now[warp].top_mask = head_top_mask[warp];
+    assign head_now[warp].second_valid = head_second_valid[warp];
+    assign head_now[warp].second_pc = head_second_pc[warp];
+    assign head_now[warp].second_mask = head_second_mask[warp];
+    assign head_now[warp].second_arriving = head_second_arriving[warp];
+    assign head_now[warp].split_depth = head_split_depth[warp];
+    assign head_now[warp].recon_valid = head_recon_valid[warp];
+    assign head_now[warp].recon_arriving = head_recon_arriving[warp];
+    assign head_now[warp].recon_pc = head_recon_pc[warp];
+    assign head_now[warp].recon_barrier = head_recon_barrier[warp];
+    assign head_now[warp].recon_kind = head_recon_kind[warp];
+    assign head_now[warp].recon_depth = head_recon_depth[warp];
+    assign head_now[warp].barrier_valid = head_barrier_valid[warp];
+    assign head_now[warp].recon_mask = head_recon_mask[warp];
+    assign head_now[warp].wait_mask = head_wait_mask[warp];
+    assign head_now[warp].exit_mask = head_exit_mask[warp];
+    assign head_now[warp].level_known = head_level_known[warp];
+    assign head_now[warp].level_pc = head_level_pc[warp];
+    assign head_now[warp].level_barrier = head_level_barrier[warp];
+    assign head_now[warp].level_kind = head_level_kind[warp];
+    assign head_now[warp].level_mask = head_level_mask[warp];
+    assign head_now[warp].active = head_active[warp];
+    assign head_now[warp].retiring = head_retiring[warp];
+  end
+
+  assign head_bus.top_valid = write_top_valid;
+  assign head_bus.top_pc = write_top_pc;
+  assign head_bus.top_mask = write_top_mask;
+  assign head_bus.second_valid = write_second_valid;
+  assign head_bus.second_pc = write_second_pc;
+  assign head_bus.second_mask = write_second_mask;
+  assign head_bus.second_arriving = write_second_arriving;
+  assign head_bus.split_depth = write_split_depth;
+  assign head_bus.recon_valid = write_recon_valid;
+  assign head_bus.recon_arriving = write_recon_arriving;
+  assign head_bus.recon_pc = write_recon_pc;
+  assign head_bus.recon_barrier = write_recon_barrier;
+  assign head_bus.recon_kind = write_recon_kind;
+  assign head_bus.recon_depth = write_recon_depth;
+  assign head_bus.barrier_valid = write_barrier_valid;
+  assign head_bus.recon_mask = write_recon_mask;
+  assign head_bus.wait_mask = write_wait_mask;
+  assign head_bus.exit_mask = write_exit_mask;
+  assign head_bus.level_known = write_level_known;
+  assign head_bus.level_pc = write_level_pc;
+  assign head_bus.level_barrier = write_level_barrier;
+  assign head_bus.level_kind = write_level_kind;
+  assign head_bus.level_mask = write_level_mask;
+  assign head_bus.active = write_active;
+  assign head_bus.retiring = write_retiring;
 
   for (genvar warp = 0; warp < LOCAL_WARPS; warp++) begin : g_warp
     // C1 and the side port never write one warp at the same edge, and the split refill lands only
@@ -282,5 +396,117 @@ module rcu_head_file #(
     assign head_active[warp] = active;
     assign head_retiring[warp] = retiring;
   end
+
+  // C1 reads its head from these flops rather than through a select of every warp. They take the next state of
+  // the warp that C1 takes at the edge, which for a warp that stays in C1 is its own head write
+  head_t    held;
+  head_t    held_next;
+  head_t    [1:0] candidate;
+  head_t    [1:0] candidate_next;
+  logic     [1:0] candidate_side;
+  logic     [1:0] candidate_second;
+  logic           stays;
+
+  assign stays = |(take_select & held_select);
+
+  always_comb begin
+    candidate[0] = '0;
+    for (int w = 0; w < LOCAL_WARPS; w++) begin
+      candidate[0] = candidate[0] | (head_now[w] & {$bits(head_t){take_select[w]}});
+    end
+    candidate[1] = held;
+    candidate_side[0] = |(side_select & take_select);
+    candidate_second[0] = |(second_fill_select & take_select);
+    candidate_side[1] = |(side_select & held_select);
+    candidate_second[1] = |(second_fill_select & held_select);
+  end
+
+  // the side port and the split refill, as the file applies them to a warp that C1 does not write
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      candidate_next[c] = candidate[c];
+      if (candidate_second[c]) begin
+        candidate_next[c].second_valid = 1'b1;
+        candidate_next[c].second_arriving = 1'b0;
+        candidate_next[c].second_pc = second_fill_pc;
+        candidate_next[c].second_mask = second_fill_mask;
+      end
+      if (candidate_side[c]) begin
+        if (side_top) begin
+          candidate_next[c].recon_arriving = 1'b0;
+          candidate_next[c].recon_pc = side_top_pc;
+          candidate_next[c].recon_barrier = side_top_barrier;
+          candidate_next[c].recon_kind = side_top_kind;
+        end
+        candidate_next[c].barrier_valid = candidate[c].barrier_valid | side_barrier_set;
+        if (side_recon_mask_enable) begin
+          candidate_next[c].recon_mask = side_recon_mask;
+        end
+        for (int level = 0; level < 3; level++) begin
+          if (side_level_header[level]) begin
+            candidate_next[c].level_known[level] = 1'b1;
+            candidate_next[c].level_pc[level] = side_level_pc;
+            candidate_next[c].level_barrier[level] = side_level_barrier;
+            candidate_next[c].level_kind[level] = side_level_kind;
+          end
+          if (side_level_mask_enable[level]) begin
+            candidate_next[c].level_mask[level] = side_level_mask;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (!stays) begin
+      held_next = candidate_next[0];
+    end else if (|write_select) begin
+      held_next = head_bus;
+    end else begin
+      held_next = candidate_next[1];
+    end
+    if (reset) begin
+      held_next.top_valid = 1'b0;
+      held_next.split_depth = '0;
+      held_next.recon_valid = 1'b0;
+      held_next.recon_depth = '0;
+      held_next.active = 1'b0;
+      held_next.retiring = 1'b0;
+      held_next.second_valid = 1'b0;
+      held_next.second_arriving = 1'b0;
+      held_next.recon_arriving = 1'b0;
+      held_next.barrier_valid = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held <= held_next;
+  end
+
+  assign held_top_valid = held.top_valid;
+  assign held_top_pc = held.top_pc;
+  assign held_top_mask = held.top_mask;
+  assign held_second_valid = held.second_valid;
+  assign held_second_pc = held.second_pc;
+  assign held_second_mask = held.second_mask;
+  assign held_second_arriving = held.second_arriving;
+  assign held_split_depth = held.split_depth;
+  assign held_recon_valid = held.recon_valid;
+  assign held_recon_arriving = held.recon_arriving;
+  assign held_recon_pc = held.recon_pc;
+  assign held_recon_barrier = held.recon_barrier;
+  assign held_recon_kind = held.recon_kind;
+  assign held_recon_depth = held.recon_depth;
+  assign held_barrier_valid = held.barrier_valid;
+  assign held_recon_mask = held.recon_mask;
+  assign held_wait_mask = held.wait_mask;
+  assign held_exit_mask = held.exit_mask;
+  assign held_level_known = held.level_known;
+  assign held_level_pc = held.level_pc;
+  assign held_level_barrier = held.level_barrier;
+  assign held_level_kind = held.level_kind;
+  assign held_level_mask = held.level_mask;
+  assign held_active = held.active;
+  assign held_retiring = held.retiring;
 
 endmodule

@@ -1,7 +1,7 @@
 module rcu_head_update #(
   parameter int HALF = 0,
   parameter int LOCAL_WARPS = 16,
-  parameter int READ_COPIES = 8
+  parameter int READ_COPIES = 2
 ) (
   input  logic                                    clk,
   input  logic                                    reset,
@@ -48,32 +48,33 @@ module rcu_head_update #(
   input  logic                                    transfer_write_late,
   input  logic [LOCAL_WARPS-1:0]                  test_pending,
 
-  // head flops
-  input  logic [LOCAL_WARPS-1:0]                  head_top_valid,
-  input  logic [LOCAL_WARPS-1:0][27:0]            head_top_pc,
+  // head of the warp in C1, and the tops of every warp for the thread counts
+  input  logic                                    held_top_valid,
+  input  logic [27:0]                             held_top_pc,
+  input  logic [31:0]                             held_top_mask,
+  input  logic                                    held_second_valid,
+  input  logic [27:0]                             held_second_pc,
+  input  logic [31:0]                             held_second_mask,
+  input  logic                                    held_second_arriving,
+  input  logic [5:0]                              held_split_depth,
+  input  logic                                    held_recon_valid,
+  input  logic                                    held_recon_arriving,
+  input  logic [27:0]                             held_recon_pc,
+  input  logic [2:0]                              held_recon_barrier,
+  input  logic                                    held_recon_kind,
+  input  logic [5:0]                              held_recon_depth,
+  input  logic [7:0]                              held_barrier_valid,
+  input  logic [31:0]                             held_recon_mask,
+  input  logic [31:0]                             held_wait_mask,
+  input  logic [31:0]                             held_exit_mask,
+  input  logic [2:0]                              held_level_known,
+  input  logic [2:0][27:0]                        held_level_pc,
+  input  logic [2:0][2:0]                         held_level_barrier,
+  input  logic [2:0]                              held_level_kind,
+  input  logic [2:0][31:0]                        held_level_mask,
+  input  logic                                    held_active,
+  input  logic                                    held_retiring,
   input  logic [LOCAL_WARPS-1:0][31:0]            head_top_mask,
-  input  logic [LOCAL_WARPS-1:0]                  head_second_valid,
-  input  logic [LOCAL_WARPS-1:0][27:0]            head_second_pc,
-  input  logic [LOCAL_WARPS-1:0][31:0]            head_second_mask,
-  input  logic [LOCAL_WARPS-1:0]                  head_second_arriving,
-  input  logic [LOCAL_WARPS-1:0][5:0]             head_split_depth,
-  input  logic [LOCAL_WARPS-1:0]                  head_recon_valid,
-  input  logic [LOCAL_WARPS-1:0]                  head_recon_arriving,
-  input  logic [LOCAL_WARPS-1:0][27:0]            head_recon_pc,
-  input  logic [LOCAL_WARPS-1:0][2:0]             head_recon_barrier,
-  input  logic [LOCAL_WARPS-1:0]                  head_recon_kind,
-  input  logic [LOCAL_WARPS-1:0][5:0]             head_recon_depth,
-  input  logic [LOCAL_WARPS-1:0][7:0]             head_barrier_valid,
-  input  logic [LOCAL_WARPS-1:0][31:0]            head_recon_mask,
-  input  logic [LOCAL_WARPS-1:0][31:0]            head_wait_mask,
-  input  logic [LOCAL_WARPS-1:0][31:0]            head_exit_mask,
-  input  logic [LOCAL_WARPS-1:0][2:0]             head_level_known,
-  input  logic [LOCAL_WARPS-1:0][2:0][27:0]       head_level_pc,
-  input  logic [LOCAL_WARPS-1:0][2:0][2:0]        head_level_barrier,
-  input  logic [LOCAL_WARPS-1:0][2:0]             head_level_kind,
-  input  logic [LOCAL_WARPS-1:0][2:0][31:0]       head_level_mask,
-  input  logic [LOCAL_WARPS-1:0]                  head_active,
-  input  logic [LOCAL_WARPS-1:0]                  head_retiring,
   input  logic [LOCAL_WARPS-1:0]                  issued,
 
   // head update write port
@@ -144,15 +145,7 @@ module rcu_head_update #(
   localparam logic [5:0] MEMORY_FULL = 6'd32;
   localparam logic [31:0] ALL_THREADS = 32'hffff_ffff;
 
-  // select copies by field group
-  localparam int COPY_TOP = 0;
-  localparam int COPY_SECOND = 1;
-  localparam int COPY_MASKS = 2;
-  localparam int COPY_POINT = 3;
-  localparam int COPY_LEVEL = 4;
-  localparam int COPY_STATE = 7;
-
-  // selected head, one-hot AND-OR
+  // head of the warp in C1
   logic             top_valid;
   logic [27:0]      top_pc;
   logic [31:0]      top_mask;
@@ -178,102 +171,51 @@ module rcu_head_update #(
   logic [2:0][31:0] level_mask;
   logic             active;
   logic             retiring;
-  logic             warp_issued;
-  logic [4:0]       half_count;
-  logic             count_ready;
 
+  assign top_valid = held_top_valid;
+  assign top_pc = held_top_pc;
+  assign top_mask = held_top_mask;
+  assign second_valid = held_second_valid;
+  assign second_pc = held_second_pc;
+  assign second_mask = held_second_mask;
+  assign second_arriving = held_second_arriving;
+  assign depth = held_split_depth;
+  assign point_valid = held_recon_valid;
+  assign point_arriving = held_recon_arriving;
+  assign point_pc = held_recon_pc;
+  assign point_barrier = held_recon_barrier;
+  assign point_kind = held_recon_kind;
+  assign point_depth = held_recon_depth;
+  assign barrier_valid = held_barrier_valid;
+  assign recon_mask = held_recon_mask;
+  assign wait_mask = held_wait_mask;
+  assign exit_mask = held_exit_mask;
+  assign level_known = held_level_known;
+  assign level_pc = held_level_pc;
+  assign level_barrier = held_level_barrier;
+  assign level_kind = held_level_kind;
+  assign level_mask = held_level_mask;
+  assign active = held_active;
+  assign retiring = held_retiring;
+
+  // state kept beside the head file, read through its own select copies
+  localparam int COPY_COUNT = 0;
+  localparam int COPY_STATE = 1;
+
+  logic                        warp_issued;
+  logic [4:0]                  half_count;
+  logic                        count_ready;
   logic [LOCAL_WARPS-1:0][4:0] top_half_count;
 
   always_comb begin
-    top_valid = 1'b0;
-    top_pc = '0;
-    top_mask = '0;
-    second_valid = 1'b0;
-    second_pc = '0;
-    second_mask = '0;
-    second_arriving = 1'b0;
-    depth = '0;
-    point_valid = 1'b0;
-    point_arriving = 1'b0;
-    point_pc = '0;
-    point_barrier = '0;
-    point_kind = 1'b0;
-    point_depth = '0;
-    barrier_valid = '0;
-    recon_mask = '0;
-    wait_mask = '0;
-    exit_mask = '0;
-    active = 1'b0;
-    retiring = 1'b0;
     warp_issued = 1'b0;
     half_count = '0;
     count_ready = 1'b0;
     for (int w = 0; w < LOCAL_WARPS; w++) begin
-      top_valid = top_valid | (head_top_valid[w] & c1_read_select[COPY_TOP][w]);
-      top_pc = top_pc | (head_top_pc[w] & {28{c1_read_select[COPY_TOP][w]}});
-      top_mask = top_mask | (head_top_mask[w] & {32{c1_read_select[COPY_TOP][w]}});
-      half_count = half_count | (top_half_count[w] & {5{c1_read_select[COPY_TOP][w]}});
-      count_ready = count_ready | (top_count_ready[w] & c1_read_select[COPY_TOP][w]);
-      second_valid = second_valid | (head_second_valid[w] & c1_read_select[COPY_SECOND][w]);
-      second_pc = second_pc | (head_second_pc[w] & {28{c1_read_select[COPY_SECOND][w]}});
-      second_mask = second_mask | (head_second_mask[w] & {32{c1_read_select[COPY_SECOND][w]}});
-      second_arriving = second_arriving | (head_second_arriving[w] & c1_read_select[COPY_SECOND][w]);
-      depth = depth | (head_split_depth[w] & {6{c1_read_select[COPY_SECOND][w]}});
-      recon_mask = recon_mask | (head_recon_mask[w] & {32{c1_read_select[COPY_MASKS][w]}});
-      wait_mask = wait_mask | (head_wait_mask[w] & {32{c1_read_select[COPY_MASKS][w]}});
-      exit_mask = exit_mask | (head_exit_mask[w] & {32{c1_read_select[COPY_MASKS][w]}});
-      point_valid = point_valid | (head_recon_valid[w] & c1_read_select[COPY_POINT][w]);
-      point_arriving = point_arriving | (head_recon_arriving[w] & c1_read_select[COPY_POINT][w]);
-      point_pc = point_pc | (head_recon_pc[w] & {28{c1_read_select[COPY_POINT][w]}});
-      point_barrier = point_barrier | (head_recon_barrier[w] & {3{c1_read_select[COPY_POINT][w]}});
-      point_kind = point_kind | (head_recon_kind[w] & c1_read_select[COPY_POINT][w]);
-      point_depth = point_depth | (head_recon_depth[w] & {6{c1_read_select[COPY_POINT][w]}});
-      barrier_valid = barrier_valid | (head_barrier_valid[w] & {8{c1_read_select[COPY_POINT][w]}});
-      active = active | (head_active[w] & c1_read_select[COPY_STATE][w]);
-      retiring = retiring | (head_retiring[w] & c1_read_select[COPY_STATE][w]);
+      half_count = half_count | (top_half_count[w] & {5{c1_read_select[COPY_COUNT][w]}});
+      count_ready = count_ready | (top_count_ready[w] & c1_read_select[COPY_COUNT][w]);
       warp_issued = warp_issued | (issued[w] & c1_read_select[COPY_STATE][w]);
     end
-  end
-
-  // copies of the levels below the top, one select copy each
-  for (genvar l = 0; l < 3; l++) begin : g_level_read
-    logic [LOCAL_WARPS-1:0]       warp_known;
-    logic [LOCAL_WARPS-1:0][27:0] warp_pc;
-    logic [LOCAL_WARPS-1:0][2:0]  warp_barrier;
-    logic [LOCAL_WARPS-1:0]       warp_kind;
-    logic [LOCAL_WARPS-1:0][31:0] warp_mask;
-    logic                         known;
-    logic [27:0]                  pc;
-    logic [2:0]                   barrier;
-    logic                         kind;
-    logic [31:0]                  mask;
-
-    for (genvar w = 0; w < LOCAL_WARPS; w++) begin : g_warp
-      assign warp_known[w] = head_level_known[w][l] & c1_read_select[COPY_LEVEL+l][w];
-      assign warp_pc[w] = head_level_pc[w][l] & {28{c1_read_select[COPY_LEVEL+l][w]}};
-      assign warp_barrier[w] = head_level_barrier[w][l] & {3{c1_read_select[COPY_LEVEL+l][w]}};
-      assign warp_kind[w] = head_level_kind[w][l] & c1_read_select[COPY_LEVEL+l][w];
-      assign warp_mask[w] = head_level_mask[w][l] & {32{c1_read_select[COPY_LEVEL+l][w]}};
-    end
-
-    always_comb begin
-      known = |warp_known;
-      kind = |warp_kind;
-      pc = '0;
-      barrier = '0;
-      mask = '0;
-      for (int w = 0; w < LOCAL_WARPS; w++) begin
-        pc = pc | warp_pc[w];
-        barrier = barrier | warp_barrier[w];
-        mask = mask | warp_mask[w];
-      end
-    end
-
-    assign level_known[l] = known;
-    assign level_pc[l] = pc;
-    assign level_barrier[l] = barrier;
-    assign level_kind[l] = kind;
-    assign level_mask[l] = mask;
   end
 
   // masks of the operation

@@ -68,6 +68,7 @@ module rcu_result_stage #(
   output logic [3:0]                              c1_warp,
   output logic [READ_COPIES-1:0][LOCAL_WARPS-1:0] c1_read_select,
   output logic [LOCAL_WARPS-1:0]                  c1_write_select,
+  output logic [LOCAL_WARPS-1:0]                  c0_select,
   output logic [2:0]                              c1_barrier,
   output logic [7:0]                              c1_barrier_select,
   output logic [31:0]                             c1_mask,
@@ -487,6 +488,8 @@ module rcu_result_stage #(
   always_ff @(posedge clk) begin
     c1_write_select <= choose_select;
   end
+
+  assign c0_select = choose_select;
 
   always_ff @(posedge clk) begin
     if (choose_spill) begin

@@ -670,28 +670,32 @@ module rcu_stack_memory #(
   // internal test requests
   // a test is asked for by C1 when a level it promotes is already complete, and by a top fill
   // whose level is. its bit stays set until C1 has applied it
+  // C1's requests are registered first and the choice is made from flops, so that C0 sees them at the
+  // same edge as before without the request's path from the head update reaching the choice
   logic [LOCAL_WARPS-1:0] internal_pending;
-  logic [LOCAL_WARPS-1:0] internal_pending_next;
+  logic [LOCAL_WARPS-1:0] requested;
+  logic [LOCAL_WARPS-1:0] pending_now;
   logic [LOCAL_WARPS-1:0] internal_done_select;
   logic [LOCAL_WARPS-1:0] fill_request;
 
   assign internal_done_select = warp_decode(c1_warp) & {LOCAL_WARPS{internal_done}};
-  assign test_pending = internal_pending;
   assign fill_request = fill_select & {LOCAL_WARPS{fill_lands && fill_top && fill_test && !side_transfer}};
-  assign internal_pending_next = (internal_pending & ~internal_done_select) | test_request | fill_request;
+  assign pending_now = internal_pending | requested;
+  assign test_pending = pending_now;
 
-  // lowest requesting warp first, chosen at the edge so that C0 sees a one-hot flop
   always_ff @(posedge clk) begin
     if (reset) begin
       internal_pending <= '0;
-      internal_valid <= 1'b0;
-      internal_select <= '0;
+      requested <= '0;
     end else begin
-      internal_pending <= internal_pending_next;
-      internal_valid <= |internal_pending_next;
-      internal_select <= internal_pending_next & ~(internal_pending_next - LOCAL_WARPS'(1));
+      internal_pending <= (pending_now & ~internal_done_select) | fill_request;
+      requested <= test_request;
     end
   end
+
+  // lowest requesting warp first
+  assign internal_valid = |pending_now;
+  assign internal_select = pending_now & ~(pending_now - LOCAL_WARPS'(1));
 
   always_comb begin
     internal_warp = '0;

@@ -5,10 +5,14 @@ JOBS ?= 8
 # make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: test model vectors function xcheck xcheck-fails flow-place floorplan-check early picture placement-picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size
+.PHONY: test test-parts model vectors function xcheck xcheck-fails flow-place floorplan-check early picture placement-picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size
 
-# everything that runs on each landing
-test: model vectors function xcheck xcheck-fails flow-place floorplan-check scan-shift scan-shift-fails early
+# everything that runs on each landing; the function runs go beside the flow, and the checks of the placed
+# design beside each other
+test:
+	$(MAKE) -j 4 --output-sync=target test-parts
+
+test-parts: model vectors function xcheck xcheck-fails flow-place floorplan-check scan-shift scan-shift-fails early
 
 model:
 	python3 -m unittest discover -s model

@@ -500,13 +500,26 @@ its own flip-flops in the two cycles after its top changes. A result in C1 there
 to the edge at which its C1 cycle begins, whether it came from C1, a fill or a transfer, and a result that waits reads
 the head again in each cycle. A result that follows another result of its warp at once needs no wait.
 
-C1's path runs from the select flip-flops through the read multiplexer (a one-hot AND-OR of the half's twelve warps at
-24 warps, sixteen at 32), the operation's masks (one level), a 32-bit zero test (three levels), the choice among the
-popped levels (two levels), the write bus (three levels of choice) and two levels of fan-out to the head file, where
-each field takes the bus, the side port or its own value. Eight copies of the select flip-flops, one per field group,
-hold the multiplexer's load to about 100 pins each. The path is longer than the frozen C1's, which took its tests from
-C0. It has not been timed yet. If placement shows C1 short of time, the tests of copies 1 and 2 are the first logic
-to leave C1: a collapse that reaches them then takes an internal test in the next cycle, which gives its group at t+7.
+C1 reads the head of its warp from a held copy of 470 flip-flops in each half, not from the file through a select.
+The copy is loaded at every edge with the next state of the warp that C1 takes at that edge: for a new warp, the
+file's fields selected in C0 (a one-hot AND-OR of the half's twelve warps at 24 warps) with the side port's and the
+split refill's writes of that edge applied, and for a warp that stays in C1, the head write of C1 itself, or the side
+port's and the refill's writes when C1 does not write. The copy therefore equals the file's fields of the warp in C1 in
+every cycle, and a result right behind another of its warp still sees that result's write. The select moves into C0,
+where it follows the arbitration, and C1's path runs from the copy through the operation's masks (one level), a 32-bit
+zero test (three levels), the level tests and the collapse, the choice among the popped levels (two levels), the write
+bus (three levels of choice) and one level of choice at the head file, where each field takes the bus, the side port or
+its own value, and at the copy. The half thread count, the count's ready bit and the issued bit stay beside the file
+and are read through two copies of the select flip-flops.
+
+An internal test that C1 asks for is registered before the choice of the next test, and the choice is formed from the
+pending and requested bits, both flip-flops. C0 sees the request at the same edge as when the choice was registered,
+so the timing of every operation is unchanged.
+
+In the placed design of the first changed RTL (run place-8), C1's path through the select missed setup by 382.8 ps at
+SS, with every one of the ten worst paths starting at the select flip-flops. If C1 is still short of time with the
+held copy, the tests of copies 1 and 2 are the first logic to leave C1: a collapse that reaches them then takes an
+internal test in the next cycle, which gives its group at t+7.
 
 BMOV in
 ~~~~~~~
@@ -877,8 +890,8 @@ The floorplan takes the outline from the frozen figure of 12,531.3 um2, not from
 changes to synthesis leave the outline as it is. Leaving out AO221 and AO32 (see Floorplan) raised the synthesized
 standard-cell area to 12,837.8 um2 (+2.4%) with the RTL unchanged.
 
-The freeze is lifted for the changes below, and for no others. Each answers a figure of the frozen RTL that misses its
-goal on the current bench (run bench-1, on the frozen RTL): ``results_per_cycle`` 1.5138 and
+The freeze is lifted for the changes below, and for no others. Each answers a figure that misses its goal, on the
+current bench for the frozen RTL (run bench-1) or after placement for the changed RTL (run place-8): ``results_per_cycle`` 1.5138 and
 ``groups_per_cycle`` 1.3934 against 2.0, ``result_to_issue_max`` 22 cycles against 8, run same_warp failing with
 ``crh_ready`` low in 262 cycles with a result offered, and run worst_latency failing with a mass reconvergence at 8
 cycles, BMOV in then BSYNC at 12 and exit cascades at 15, 23 and 31 cycles.
@@ -914,6 +927,10 @@ cycles, BMOV in then BSYNC at 12 and exit cascades at 15, 23 and 31 cycles.
      - such a warp popped its levels one refill at a time, and by the frozen specification it waits for ever at a
        level whose barrier is spilled, since no thread is left to restore it
      - 23, 31
+   * - C1 reads its head from a held copy loaded in C0, and its test requests are registered ahead of the choice of
+       the next internal test
+     - C1's path began at the select flip-flops and ran through the twelve-way read multiplexer (run place-8)
+     - -382.8 ps at SS after placement
    * - a WARPSYNC first subset leaves out threads that already wait at another point
      - with W in the head the pending mask is R AND NOT W, so a waiting thread cannot stay in R
      - none; a fault of the program

@@ -209,6 +209,7 @@ module rcu_head_file #(
 
     logic gate_enable;
     logic gated_clk;
+    logic bus_clk;
 
     assign gate_enable = reset || take_bus || side_select[warp] || second_fill_select[warp];
 
@@ -217,6 +218,14 @@ module rcu_head_file #(
       .enable(gate_enable),
       .test_enable(scan_en),
       .gated_clk(gated_clk)
+    );
+
+    // fields that only C1 writes have a gate of their own, so that they take the bus with no choice
+    rcu_clock_gate u_bus_gate (
+      .clk(clk),
+      .enable(reset || take_bus),
+      .test_enable(scan_en),
+      .gated_clk(bus_clk)
     );
 
     logic              top_valid;
@@ -246,7 +255,7 @@ module rcu_head_file #(
     logic              retiring;
 
     // state bits clear at reset; the data behind them is written before it is used
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge bus_clk) begin
       if (reset) begin
         top_valid <= 1'b0;
         split_depth <= '0;
@@ -254,7 +263,7 @@ module rcu_head_file #(
         recon_depth <= '0;
         active <= 1'b0;
         retiring <= 1'b0;
-      end else if (take_bus) begin
+      end else begin
         top_valid <= write_top_valid;
         split_depth <= write_split_depth;
         recon_valid <= write_recon_valid;
@@ -264,14 +273,12 @@ module rcu_head_file #(
       end
     end
 
-    // fields that only C1 writes
-    always_ff @(posedge gated_clk) begin
-      if (take_bus) begin
-        top_pc <= write_top_pc;
-        top_mask <= write_top_mask;
-        wait_mask <= write_wait_mask;
-        exit_mask <= write_exit_mask;
-      end
+    // fields that only C1 writes; in reset they take the bus as it stands
+    always_ff @(posedge bus_clk) begin
+      top_pc <= write_top_pc;
+      top_mask <= write_top_mask;
+      wait_mask <= write_wait_mask;
+      exit_mask <= write_exit_mask;
     end
 
     // second split entry
@@ -399,59 +406,79 @@ module rcu_head_file #(
 
   // C1 reads its head from these flops rather than through a select of every warp. They take the next state of
   // the warp that C1 takes at the edge, which for a warp that stays in C1 is its own head write
-  head_t    held;
-  head_t    held_next;
-  head_t    [1:0] candidate;
-  head_t    [1:0] candidate_next;
-  logic     [1:0] candidate_side;
-  logic     [1:0] candidate_second;
-  logic           stays;
+  head_t held;
+  head_t held_next;
+  head_t taken;
+  logic  stays;
 
   assign stays = |(take_select & held_select);
 
   always_comb begin
-    candidate[0] = '0;
+    taken = '0;
     for (int w = 0; w < LOCAL_WARPS; w++) begin
-      candidate[0] = candidate[0] | (head_now[w] & {$bits(head_t){take_select[w]}});
+      taken = taken | (head_now[w] & {$bits(head_t){take_select[w]}});
     end
-    candidate[1] = held;
-    candidate_side[0] = |(side_select & take_select);
-    candidate_second[0] = |(second_fill_select & take_select);
-    candidate_side[1] = |(side_select & held_select);
-    candidate_second[1] = |(second_fill_select & held_select);
   end
 
-  // the side port and the split refill, as the file applies them to a warp that C1 does not write
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      candidate_next[c] = candidate[c];
-      if (candidate_second[c]) begin
-        candidate_next[c].second_valid = 1'b1;
-        candidate_next[c].second_arriving = 1'b0;
-        candidate_next[c].second_pc = second_fill_pc;
-        candidate_next[c].second_mask = second_fill_mask;
+  // the side port and the split refill, as the file applies them to a warp that C1 does not write:
+  // candidate 0 is the warp taken from the file, candidate 1 the warp held
+  for (genvar c = 0; c < 2; c++) begin : g_candidate
+    head_t                  head;
+    head_t                  next;
+    logic [LOCAL_WARPS-1:0] select;
+    logic                   side;
+    logic                   second;
+
+    assign head = c == 0 ? taken : held;
+    assign select = c == 0 ? take_select : held_select;
+    assign side = |(side_select & select);
+    assign second = |(second_fill_select & select);
+
+    always_comb begin
+      next = head;
+      if (second) begin
+        next.second_valid = 1'b1;
+        next.second_arriving = 1'b0;
+        next.second_pc = second_fill_pc;
+        next.second_mask = second_fill_mask;
       end
-      if (candidate_side[c]) begin
+      if (side) begin
         if (side_top) begin
-          candidate_next[c].recon_arriving = 1'b0;
-          candidate_next[c].recon_pc = side_top_pc;
-          candidate_next[c].recon_barrier = side_top_barrier;
-          candidate_next[c].recon_kind = side_top_kind;
+          next.recon_arriving = 1'b0;
+          next.recon_pc = side_top_pc;
+          next.recon_barrier = side_top_barrier;
+          next.recon_kind = side_top_kind;
         end
-        candidate_next[c].barrier_valid = candidate[c].barrier_valid | side_barrier_set;
+        next.barrier_valid = head.barrier_valid | side_barrier_set;
         if (side_recon_mask_enable) begin
-          candidate_next[c].recon_mask = side_recon_mask;
+          next.recon_mask = side_recon_mask;
         end
-        for (int level = 0; level < 3; level++) begin
-          if (side_level_header[level]) begin
-            candidate_next[c].level_known[level] = 1'b1;
-            candidate_next[c].level_pc[level] = side_level_pc;
-            candidate_next[c].level_barrier[level] = side_level_barrier;
-            candidate_next[c].level_kind[level] = side_level_kind;
-          end
-          if (side_level_mask_enable[level]) begin
-            candidate_next[c].level_mask[level] = side_level_mask;
-          end
+        if (side_level_header[0]) begin
+          next.level_known[0] = 1'b1;
+          next.level_pc[0] = side_level_pc;
+          next.level_barrier[0] = side_level_barrier;
+          next.level_kind[0] = side_level_kind;
+        end
+        if (side_level_mask_enable[0]) begin
+          next.level_mask[0] = side_level_mask;
+        end
+        if (side_level_header[1]) begin
+          next.level_known[1] = 1'b1;
+          next.level_pc[1] = side_level_pc;
+          next.level_barrier[1] = side_level_barrier;
+          next.level_kind[1] = side_level_kind;
+        end
+        if (side_level_mask_enable[1]) begin
+          next.level_mask[1] = side_level_mask;
+        end
+        if (side_level_header[2]) begin
+          next.level_known[2] = 1'b1;
+          next.level_pc[2] = side_level_pc;
+          next.level_barrier[2] = side_level_barrier;
+          next.level_kind[2] = side_level_kind;
+        end
+        if (side_level_mask_enable[2]) begin
+          next.level_mask[2] = side_level_mask;
         end
       end
     end
@@ -459,13 +486,17 @@ module rcu_head_file #(
 
   always_comb begin
     if (!stays) begin
-      held_next = candidate_next[0];
+      held_next = g_candidate[0].next;
     end else if (|write_select) begin
       held_next = head_bus;
     end else begin
-      held_next = candidate_next[1];
+      held_next = g_candidate[1].next;
     end
     if (reset) begin
+      held_next.top_pc = write_top_pc;
+      held_next.top_mask = write_top_mask;
+      held_next.wait_mask = write_wait_mask;
+      held_next.exit_mask = write_exit_mask;
       held_next.top_valid = 1'b0;
       held_next.split_depth = '0;
       held_next.recon_valid = 1'b0;

@@ -417,21 +417,117 @@ module rcu_head_update #(
 
   assign test_run = c1_bsync || c1_warpsync || c1_exit || c1_break || c1_internal || spill_hits;
 
+  // The tests are formed twice, as if the operation were not a first WARPSYNC and as if it were, since only the
+  // second pushes a level of its own and moves the chain down. Each form then needs only flip-flops and the masks of
+  // the operation, and WARPSYNC's zero test chooses between the forms after the tests rather than ahead of them.
+  logic [31:0] wait_or_top;
+  logic [7:0]  barrier_unpushed;
+  logic [31:0] point_mask_unpushed;
+  logic        wait_set_unpushed;
+
+  assign wait_or_top = wait_mask | top_mask;
+  assign wait_set_unpushed = arrive;
+
   always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      level_barrier_ok[l] = barrier_after[chain_barrier[l]];
-      for (int upper = 0; upper < l; upper++) begin
-        if (chain_barrier[upper] == chain_barrier[l]) begin
-          level_barrier_ok[l] = 1'b0;
+    barrier_unpushed = barrier_valid;
+    if (c1_bssy || c1_spill) begin
+      barrier_unpushed = barrier_valid | c1_barrier_select;
+    end else if (c1_bmov_out) begin
+      barrier_unpushed = barrier_valid & ~c1_barrier_select;
+    end
+  end
+
+  always_comb begin
+    if (c1_bssy) begin
+      point_mask_unpushed = top_mask;
+    end else if (spill_hits) begin
+      point_mask_unpushed = c1_mask & ~exit_mask;
+    end else if (removes) begin
+      point_mask_unpushed = recon_mask & ~taken;
+    end else begin
+      point_mask_unpushed = recon_mask;
+    end
+  end
+
+  for (genvar form = 0; form < 2; form++) begin : g_form
+    logic             push;
+    logic             shift;
+    logic [7:0]       barriers;
+    logic [3:0]       valid;
+    logic [3:0]       known;
+    logic [3:0][2:0]  barrier;
+    logic [3:0][31:0] mask;
+    logic [5:0]       chain_depth;
+    logic [3:0]       barrier_ok;
+    logic [3:0][31:0] recon;
+    logic [3:0]       empty;
+    logic [3:0]       pass_waiting;
+    logic [3:0]       pass_joined;
+
+    assign push = form == 1 || c1_bssy;
+    assign shift = push && point_valid && point_depth != MEMORY_FULL;
+    assign barriers = form == 1 ? barrier_valid | c1_barrier_select : barrier_unpushed;
+
+    always_comb begin
+      valid[0] = point_valid || push;
+      known[0] = 1'b1;
+      barrier[0] = push ? c1_barrier : point_barrier;
+      mask[0] = form == 0 ? point_mask_unpushed : c1_bssy ? top_mask : sync_live & ~wait_mask;
+      if (shift) begin
+        known[1] = 1'b1;
+        barrier[1] = point_barrier;
+        mask[1] = recon_mask;
+        for (int l = 2; l < 4; l++) begin
+          known[l] = level_known[l-2];
+          barrier[l] = level_barrier[l-2];
+          mask[l] = copy_mask[l-2];
         end
-      end
-      if (l == 0) begin
-        level_recon[l] = chain_mask[l] & ~exit_next;
+        chain_depth = point_depth + 6'd1;
       end else begin
-        level_recon[l] = chain_mask[l] & ~exit_next & {32{level_barrier_ok[l]}};
+        for (int l = 1; l < 4; l++) begin
+          known[l] = level_known[l-1];
+          barrier[l] = level_barrier[l-1];
+          mask[l] = copy_mask[l-1];
+        end
+        chain_depth = point_depth;
       end
-      level_empty[l] = level_recon[l] == '0;
-      level_pass[l] = chain_valid[l] && chain_known[l] && level_barrier_ok[l] && (level_recon[l] & ~wait_after) == '0;
+      for (int l = 1; l < 4; l++) begin
+        valid[l] = valid[0] && chain_depth >= 6'(l);
+      end
+    end
+
+    // pass_waiting holds when the level's threads all wait once the top waits too, pass_joined without that
+    always_comb begin
+      for (int l = 0; l < 4; l++) begin
+        barrier_ok[l] = barriers[barrier[l]];
+        for (int upper = 0; upper < l; upper++) begin
+          if (barrier[upper] == barrier[l]) begin
+            barrier_ok[l] = 1'b0;
+          end
+        end
+        if (l == 0) begin
+          recon[l] = mask[l] & ~exit_next;
+        end else begin
+          recon[l] = mask[l] & ~exit_next & {32{barrier_ok[l]}};
+        end
+        empty[l] = recon[l] == '0;
+        pass_waiting[l] = valid[l] && known[l] && barrier_ok[l] && (recon[l] & ~wait_or_top) == '0;
+        pass_joined[l] = valid[l] && known[l] && barrier_ok[l] && (recon[l] & ~wait_mask) == '0;
+      end
+    end
+  end
+
+  always_comb begin
+    if (warpsync_first) begin
+      level_barrier_ok = g_form[1].barrier_ok;
+      level_recon = g_form[1].recon;
+      level_empty = g_form[1].empty;
+      level_pass = g_form[1].pass_waiting;
+    end else begin
+      level_barrier_ok = g_form[0].barrier_ok;
+      level_recon = g_form[0].recon;
+      level_empty = g_form[0].empty;
+      level_pass = wait_set_unpushed ? g_form[0].pass_waiting : g_form[0].pass_joined;
     end
   end
 

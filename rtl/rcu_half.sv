@@ -106,6 +106,7 @@ module rcu_half #(
   // operation in C1
   localparam int READ_COPIES = 2;
   logic [LOCAL_WARPS-1:0]                  c0_select;
+  logic                                    c0_stays;
 
   logic                                    c1_valid;
   logic                                    c1_result;
@@ -313,6 +314,7 @@ module rcu_half #(
     .c1_read_select(c1_read_select),
     .c1_write_select(c1_write_select),
     .c0_select(c0_select),
+    .c0_stays(c0_stays),
     .c1_barrier(c1_barrier),
     .c1_barrier_select(c1_barrier_select),
     .c1_mask(c1_mask),
@@ -400,6 +402,7 @@ module rcu_half #(
     .head_active(head_active),
     .head_retiring(head_retiring),
     .take_select(c0_select),
+    .take_stays(c0_stays),
     .held_select(c1_write_select),
     .held_top_valid(held_top_valid),
     .held_top_pc(held_top_pc),

@@ -83,6 +83,7 @@ module rcu_head_file #(
 
   // C1's copy of the head of the warp it holds
   input  logic [LOCAL_WARPS-1:0]            take_select,
+  input  logic                              take_stays,
   input  logic [LOCAL_WARPS-1:0]            held_select,
   output logic                                held_top_valid,
   output logic [27:0]                         held_top_pc,
@@ -411,7 +412,7 @@ module rcu_head_file #(
   head_t taken;
   logic  stays;
 
-  assign stays = |(take_select & held_select);
+  assign stays = take_stays;
 
   always_comb begin
     taken = '0;

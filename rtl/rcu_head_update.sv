@@ -453,12 +453,11 @@ module rcu_head_update #(
     logic             push;
     logic             shift;
     logic [7:0]       barriers;
+    logic [31:0]      top_level_mask;
     logic [3:0]       valid;
     logic [3:0]       known;
-    logic [3:0][2:0]  barrier;
-    logic [3:0][31:0] mask;
-    logic [5:0]       chain_depth;
     logic [3:0]       barrier_ok;
+    logic [3:0][31:0] masked;
     logic [3:0][31:0] recon;
     logic [3:0]       empty;
     logic [3:0]       pass_waiting;
@@ -467,49 +466,65 @@ module rcu_head_update #(
     assign push = form == 1 || c1_bssy;
     assign shift = push && point_valid && point_depth != MEMORY_FULL;
     assign barriers = form == 1 ? barrier_valid | c1_barrier_select : barrier_unpushed;
+    assign top_level_mask = form == 0 ? point_mask_unpushed : c1_bssy ? top_mask : sync_live & ~wait_mask;
 
-    always_comb begin
-      valid[0] = point_valid || push;
-      known[0] = 1'b1;
-      barrier[0] = push ? c1_barrier : point_barrier;
-      mask[0] = form == 0 ? point_mask_unpushed : c1_bssy ? top_mask : sync_live & ~wait_mask;
-      if (shift) begin
-        known[1] = 1'b1;
-        barrier[1] = point_barrier;
-        mask[1] = recon_mask;
-        for (int l = 2; l < 4; l++) begin
-          known[l] = level_known[l-2];
-          barrier[l] = level_barrier[l-2];
-          mask[l] = copy_mask[l-2];
+    // the chain as it stands without a push below the top (0) and with one (1), each tested from flip-flops,
+    // and the push chooses between them after the barrier tests
+    for (genvar moved = 0; moved < 2; moved++) begin : g_chain
+      logic [3:0]       chain_valid;
+      logic [3:0]       chain_known;
+      logic [3:0][2:0]  chain_barrier;
+      logic [3:0][31:0] chain_mask;
+      logic [5:0]       chain_depth;
+      logic [3:0]       ok;
+      logic [3:0][31:0] chain_masked;
+
+      always_comb begin
+        chain_known[0] = 1'b1;
+        chain_barrier[0] = push ? c1_barrier : point_barrier;
+        chain_mask[0] = top_level_mask;
+        if (moved == 1) begin
+          chain_known[1] = 1'b1;
+          chain_barrier[1] = point_barrier;
+          chain_mask[1] = recon_mask;
+          for (int l = 2; l < 4; l++) begin
+            chain_known[l] = level_known[l-2];
+            chain_barrier[l] = level_barrier[l-2];
+            chain_mask[l] = copy_mask[l-2];
+          end
+        end else begin
+          for (int l = 1; l < 4; l++) begin
+            chain_known[l] = level_known[l-1];
+            chain_barrier[l] = level_barrier[l-1];
+            chain_mask[l] = copy_mask[l-1];
+          end
         end
-        chain_depth = point_depth + 6'd1;
-      end else begin
+        chain_depth = point_depth + 6'(moved);
+        chain_valid[0] = point_valid || push;
         for (int l = 1; l < 4; l++) begin
-          known[l] = level_known[l-1];
-          barrier[l] = level_barrier[l-1];
-          mask[l] = copy_mask[l-1];
+          chain_valid[l] = chain_valid[0] && chain_depth >= 6'(l);
         end
-        chain_depth = point_depth;
-      end
-      for (int l = 1; l < 4; l++) begin
-        valid[l] = valid[0] && chain_depth >= 6'(l);
+        for (int l = 0; l < 4; l++) begin
+          ok[l] = barriers[chain_barrier[l]];
+          for (int upper = 0; upper < l; upper++) begin
+            if (chain_barrier[upper] == chain_barrier[l]) begin
+              ok[l] = 1'b0;
+            end
+          end
+          chain_masked[l] = l == 0 ? chain_mask[l] : chain_mask[l] & {32{ok[l]}};
+        end
       end
     end
+
+    assign valid = shift ? g_chain[1].chain_valid : g_chain[0].chain_valid;
+    assign known = shift ? g_chain[1].chain_known : g_chain[0].chain_known;
+    assign barrier_ok = shift ? g_chain[1].ok : g_chain[0].ok;
+    assign masked = shift ? g_chain[1].chain_masked : g_chain[0].chain_masked;
 
     // pass_waiting holds when the level's threads all wait once the top waits too, pass_joined without that
     always_comb begin
       for (int l = 0; l < 4; l++) begin
-        barrier_ok[l] = barriers[barrier[l]];
-        for (int upper = 0; upper < l; upper++) begin
-          if (barrier[upper] == barrier[l]) begin
-            barrier_ok[l] = 1'b0;
-          end
-        end
-        if (l == 0) begin
-          recon[l] = mask[l] & ~exit_next;
-        end else begin
-          recon[l] = mask[l] & ~exit_next & {32{barrier_ok[l]}};
-        end
+        recon[l] = masked[l] & ~exit_next;
         empty[l] = recon[l] == '0;
         pass_waiting[l] = valid[l] && known[l] && barrier_ok[l] && (recon[l] & ~wait_or_top) == '0;
         pass_joined[l] = valid[l] && known[l] && barrier_ok[l] && (recon[l] & ~wait_mask) == '0;

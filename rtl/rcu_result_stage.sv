@@ -69,6 +69,7 @@ module rcu_result_stage #(
   output logic [READ_COPIES-1:0][LOCAL_WARPS-1:0] c1_read_select,
   output logic [LOCAL_WARPS-1:0]                  c1_write_select,
   output logic [LOCAL_WARPS-1:0]                  c0_select,
+  output logic                                    c0_stays,
   output logic [2:0]                              c1_barrier,
   output logic [7:0]                              c1_barrier_select,
   output logic [31:0]                             c1_mask,
@@ -340,7 +341,6 @@ module rcu_result_stage #(
   logic                   transfer_point;
   logic                   transfer_arriving;
   logic [2:0]             transfer_point_barrier;
-  logic [31:0]            transfer_wait;
   logic [31:0]            transfer_exit;
   logic [2:0][2:0]        transfer_level_barrier;
   logic                   transfer_hits;
@@ -357,7 +357,6 @@ module rcu_result_stage #(
     transfer_point = 1'b0;
     transfer_arriving = 1'b0;
     transfer_point_barrier = '0;
-    transfer_wait = '0;
     transfer_exit = '0;
     transfer_level_barrier = '0;
     for (int w = 0; w < LOCAL_WARPS; w++) begin
@@ -365,7 +364,6 @@ module rcu_result_stage #(
       transfer_point = transfer_point | (head_recon_valid[w] & spill_warp_select[w]);
       transfer_arriving = transfer_arriving | (head_recon_arriving[w] & spill_warp_select[w]);
       transfer_point_barrier = transfer_point_barrier | (head_recon_barrier[w] & {3{spill_warp_select[w]}});
-      transfer_wait = transfer_wait | (head_wait_mask[w] & {32{spill_warp_select[w]}});
       transfer_exit = transfer_exit | (head_exit_mask[w] & {32{spill_warp_select[w]}});
       transfer_level_barrier = transfer_level_barrier | (head_level_barrier[w] & {9{spill_warp_select[w]}});
     end
@@ -373,7 +371,17 @@ module rcu_result_stage #(
 
   assign transfer_hits = transfer_point && transfer_point_barrier == spill_in_barrier;
   assign transfer_recon = spill_in_mask & ~transfer_exit;
-  assign transfer_test = transfer_hits && (transfer_recon & ~transfer_wait) == '0;
+
+  // the completion test is formed for every warp and then selected, so that the choice into C1 waits on no
+  // select of the masks
+  logic [LOCAL_WARPS-1:0] warp_test;
+
+  for (genvar w = 0; w < LOCAL_WARPS; w++) begin : g_transfer_test
+    assign warp_test[w] = head_recon_valid[w] && head_recon_barrier[w] == spill_in_barrier
+                       && (spill_in_mask & ~head_exit_mask[w] & ~head_wait_mask[w]) == '0;
+  end
+
+  assign transfer_test = |(warp_test & spill_warp_select);
   assign transfer_needs_c1 = !transfer_active || transfer_test;
   assign spill_blocked = result_tag_now || |entry_tag_now || |(test_pending & spill_warp_select);
   assign c1_holds_transfer_warp = c1_valid && c1_warp == spill_in_warp && (c1_internal || c1_spill || c1_result && result_tag_now);
@@ -489,7 +497,34 @@ module rcu_result_stage #(
     c1_write_select <= choose_select;
   end
 
-  assign c0_select = choose_select;
+  // The head copy of C1 is read through a select that assumes C1 keeps no result, so that the select does not wait
+  // on C1's stall. A result that C1 keeps stays in C1 with its warp, and the copy then takes that warp's own next
+  // state, so the select is not used. Whether the warp stays is formed from the selects in flip-flops.
+  logic                   take_oldest_free;
+  logic [LOCAL_WARPS-1:0] next_select_free;
+  logic                   held_spill;
+  logic                   held_internal;
+  logic                   held_oldest;
+  logic                   held_result;
+
+  assign take_oldest_free = (!result_valid || c1_valid && c1_result) && oldest_valid;
+  assign next_select_free = take_oldest_free ? oldest_select : result_select;
+
+  always_comb begin
+    if (choose_spill) begin
+      c0_select = spill_warp_select;
+    end else if (choose_internal) begin
+      c0_select = internal_select;
+    end else begin
+      c0_select = next_select_free;
+    end
+  end
+
+  assign held_spill = |(spill_warp_select & c1_write_select);
+  assign held_internal = |(internal_select & c1_write_select);
+  assign held_oldest = |(oldest_select & c1_write_select);
+  assign held_result = |(result_select & c1_write_select);
+  assign c0_stays = choose_spill ? held_spill : choose_internal ? held_internal : take_oldest ? held_oldest : held_result;
 
   always_ff @(posedge clk) begin
     if (choose_spill) begin

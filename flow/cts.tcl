@@ -376,6 +376,10 @@ foreach port $ports entry $pieces {
 }
 
 # buffers left without loads on the old hops go
+# The resizer keeps the driver list that it built in clock_tree_synthesis until it edits the netlist itself, and a
+# buffer deleted in the database stayed in that list for repair_design to read (signal 11). The buffers go through
+# remove_buffers instead, once the nets that the new stitching changed are estimated again (EST-0104).
+estimate_parasitics -placement
 set removed 0
 while {1} {
     set idle {}
@@ -383,18 +387,17 @@ while {1} {
         if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && ![llength [$output getBTerms]])} {
-            lappend idle $inst
+            lappend idle [$inst getName]
         }
     }
     if {![llength $idle]} break
-    foreach inst $idle {
-        set output [[$inst findITerm Y] getNet]
-        odb::dbInst_destroy $inst
-        if {$output ne "NULL"} {
-            odb::dbNet_destroy $output
+    remove_buffers {*}[lmap name $idle {sta::find_instance $name}]
+    foreach name $idle {
+        if {[$block findInst $name] ne "NULL"} {
+            error "cts: $name drives nothing, and the resizer did not remove it"
         }
-        incr removed
     }
+    incr removed [llength $idle]
 }
 
 set hops 0

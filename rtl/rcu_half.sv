@@ -174,6 +174,8 @@ module rcu_half #(
   logic [27:0]            second_fill_pc;
   logic [31:0]            second_fill_mask;
   logic [LOCAL_WARPS-1:0] side_select;
+  logic [LOCAL_WARPS-1:0] fill_open;
+  logic [LOCAL_WARPS-1:0] side_open;
   logic                   side_top;
   logic [27:0]            side_top_pc;
   logic [2:0]             side_top_barrier;
@@ -254,6 +256,10 @@ module rcu_half #(
   logic [191:0]           compact_lane_src;
 
   assign spill_in_take = spill_in_take_c1 || side_transfer;
+
+  for (genvar w = 0; w < LOCAL_WARPS; w++) begin : g_side_open
+    assign side_open[w] = fill_open[w] || spill_in_valid && spill_in_warp_local == 4'(w);
+  end
 
   rcu_result_stage #(
     .LOCAL_WARPS(LOCAL_WARPS),
@@ -363,6 +369,7 @@ module rcu_half #(
     .second_fill_pc(second_fill_pc),
     .second_fill_mask(second_fill_mask),
     .side_select(side_select),
+    .side_open(side_open),
     .side_top(side_top),
     .side_top_pc(side_top_pc),
     .side_top_barrier(side_top_barrier),
@@ -613,6 +620,7 @@ module rcu_half #(
     .second_fill_pc(second_fill_pc),
     .second_fill_mask(second_fill_mask),
     .side_select(side_select),
+    .fill_open(fill_open),
     .side_top(side_top),
     .side_top_pc(side_top_pc),
     .side_top_barrier(side_top_barrier),

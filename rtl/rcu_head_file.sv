@@ -40,6 +40,7 @@ module rcu_head_file #(
 
   // side port: spill-in transfers and the sequencer's level fills
   input  logic [LOCAL_WARPS-1:0]            side_select,
+  input  logic [LOCAL_WARPS-1:0]            side_open,
   input  logic                              side_top,
   input  logic [27:0]                       side_top_pc,
   input  logic [2:0]                        side_top_barrier,
@@ -212,7 +213,10 @@ module rcu_head_file #(
     logic gated_clk;
     logic bus_clk;
 
-    assign gate_enable = reset || take_bus || side_select[warp] || second_fill_select[warp];
+    // The gate opens for every warp that C1 holds, that a transfer or a fill may write and that the split refill
+    // writes, all known from flip-flops, since its enable is timed against the gate's own clock, ahead of the
+    // flip-flops behind it. The fields' own choices hold a warp that is not written.
+    assign gate_enable = reset || held_select[warp] || side_open[warp] || second_fill_select[warp];
 
     rcu_clock_gate u_gate (
       .clk(clk),

@@ -64,6 +64,7 @@ module rcu_stack_memory #(
 
   // side port of the head file
   output logic [LOCAL_WARPS-1:0]            side_select,
+  output logic [LOCAL_WARPS-1:0]            fill_open,
   output logic                              side_top,
   output logic [27:0]                       side_top_pc,
   output logic [2:0]                        side_top_barrier,
@@ -636,6 +637,9 @@ module rcu_stack_memory #(
 
   assign fill_recon = fill_word & ~fill_exit_now & {32{fill_barrier_valid[fill_barrier]}};
   assign fill_test = fill_barrier_valid[fill_barrier] && (fill_recon & ~fill_wait_row) == '0;
+
+  // warps that a fill may write at the next edge, known from flip-flops
+  assign fill_open = fill_select & {LOCAL_WARPS{fill_valid}};
 
   // side port: a transfer first, then a fill
   always_comb begin

@@ -124,10 +124,18 @@ foreach bterm $issue_ports {
 }
 puts "eco: [llength $issue_ports] issue-group pins on the east edge, [llength $moved] port buffers beside them"
 
-# repair on the new budgets, clock tree untouched
+# Repair on the new budgets, clock tree untouched. It mends the interface paths that the budgets tighten: the paths
+# between registers and macros are the base's, so this session leaves them out and changes no cell for them.
+set sequential [all_registers]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sequential [sta::find_instance [$inst getName]]
+    }
+}
+set_false_path -from $sequential -to $sequential
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $issue_setup_margin -skip_gate_cloning -skip_buffer_removal
-puts [format "eco: setup %.1f ps at SS after repair, estimated from placement" [worst_slack -max -scene slow]]
+puts [format "eco: setup %.1f ps at SS on the interface paths after repair, estimated from placement" [worst_slack -max -scene slow]]
 
 # only added, moved and resized cells are legalised
 set changed {}

@@ -421,11 +421,12 @@ read_constraints
 estimate_parasitics -placement
 repair_design
 
-# The delay cells serve hold repair from here on. Setup repair stops after a stated number of moves, so that the
-# stage ends in bounded time on a design that misses setup by more than repair can make up (the changed RTL's first
-# placement ran repair here for over an hour with 12,167 endpoints failing). Hold is repaired in full.
+# The delay cells serve hold repair from here on. Setup repair works on the worst path and stops after a stated
+# number of moves, as at placement, so that the stage ends in bounded time on a design that misses setup by more than
+# repair can make up: repair of every failing endpoint ran here for over an hour with 11,820 endpoints failing and
+# had not finished its first pass. Hold is repaired in full.
 unset_dont_use $hold_cells
-repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -max_iterations $tree_repair_moves
+repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 0 -max_iterations $tree_repair_moves
 repair_timing -hold -setup_margin $tree_setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

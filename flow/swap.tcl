@@ -19,7 +19,7 @@ timing_summary "routed"
 record_cells
 
 repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -max_iterations $swap_moves
+    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 0 -max_iterations $swap_moves
 timing_summary "after the swaps"
 
 check_swaps

@@ -94,8 +94,9 @@ That is 470 flip-flops a warp. Beside the head, each warp has the half thread co
 majority choice), two write-back bits for its rows of the wait and exit file and an internal-test request bit. The
 frozen RTL has 244 flip-flops in the head, so a warp gains 226. Every head sits behind two clock gates per warp. The
 fields that only C1 writes (the top's PC and mask, W, X, both depths and the state bits, 140 bits) have a gate that
-opens only for C1's write and take C1's bus with no choice, and the other fields have a gate that also opens for the
-side port and the split refill. The synchronized core reset is ORed into every gate's enable, so a reset reaches warps
+opens only for C1's write and take C1's bus with no choice. The other fields have a gate that opens for every warp
+that C1 holds or that the side port or the split refill may write, and each field chooses between C1's bus, the side
+port, the refill and its own value. The synchronized core reset is ORed into every gate's enable, so a reset reaches warps
 that see no traffic.
 
 Operations
@@ -525,12 +526,17 @@ so the timing of every operation is unchanged.
 In the placed design of the first changed RTL (run place-8), C1's path through the select missed setup by 382.8 ps at
 SS, with every one of the ten worst paths starting at the select flip-flops. The held copy, the clock gate of C1's own
 fields, the level tests formed ahead of WARPSYNC's choice, the per-warp completion test and the stall-free select took
-the placed miss to 267.6, 188.3 and 144.0 ps (runs place-9, place-10 and place-11). What is left is the side port's
-write of a transfer, whose decision fans out to the select of every field of the half's heads, and C1's own path to
-the head write. Both are open. The next change gives the level copies and the reconvergence fields clock gates of their
-own, so that the transfer's decision reaches a few gate enables rather than every field's multiplexer. If C1 is still
-short of time after that, the tests of copies 1 and 2 are the first logic to leave C1: a collapse that reaches them
-then takes an internal test in the next cycle, which gives its group at t+7.
+the placed miss to 267.6, 188.3 and 144.0 ps (runs place-9, place-10 and place-11). Once the clock was propagated
+through the built tree (run cts-5), the enables of the heads' clock gates failed first, at -267.2 ps, since a gate's
+enable is timed against the gate's own clock pin, which the tree reaches ahead of the flip-flops behind it, and the
+enable of the side-written fields waited on the transfer's decision. That gate now opens for every warp that C1 holds
+or that a transfer, a fill or the split refill may write, all known from flip-flops, and each field's own choice holds
+a warp that is not written. The placed miss is then 110.1 ps (run place-12). What is left is C1's own path to its
+internal test request and the side port's write of a transfer, whose decision fans out to the choice of every
+side-written field of the half's heads. Both are open. The next change gives the level copies and the reconvergence
+fields clock gates of their own, so that the transfer's decision reaches a few gate enables rather than every field's
+multiplexer. If C1 is still short of time after that, the tests of copies 1 and 2 are the first logic to leave C1: a
+collapse that reaches them then takes an internal test in the next cycle, which gives its group at t+7.
 
 BMOV in
 ~~~~~~~
@@ -954,6 +960,11 @@ cycles, BMOV in then BSYNC at 12 and exit cascades at 15, 23 and 31 cycles.
      - C1's tests began after WARPSYNC's zero test and the depth test, and the transfer's choice into C1 and C1's stall
        chose the copy's select (runs place-9 and place-10)
      - -267.6 and -188.3 ps at SS after placement
+   * - the gate of the side-written head fields opens for every warp that C1 holds or that the side port or the split
+       refill may write
+     - the gate's enable waited on C1's stall and the transfer's decision, and a gate's enable is timed against its own
+       clock, ahead of its flip-flops (run cts-5)
+     - -267.2 ps at SS once the clock tree was built
    * - a WARPSYNC first subset leaves out threads that already wait at another point
      - with W in the head the pending mask is R AND NOT W, so a waiting thread cannot stay in R
      - none; a fault of the program

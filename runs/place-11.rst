@@ -27,10 +27,7 @@ Setup improved by 44 ps::
 The worst path now runs from the spill-in mask register through the per-warp completion tests to the side port's
 decision (590 ps), and that decision then drives the select of every side-written field of the half's twelve heads:
 the placement's repair built a chain of four small buffers for it (330 ps). The second group is C1's own path to the
-internal test request, about as long as C1's path to the head write. This placement went on to the clock tree and
-routing (runs cts-5 and route-5), since no further change could be placed and routed in the same session. The next
-change is written into the specification (Decisions in C1): clock gates of their own for the level copies and the
-reconvergence fields, so that the transfer's decision reaches a few gate enables instead of every multiplexer.
+internal test request, about as long as C1's path to the head write. This placement went on to the clock tree (run cts-5), where the heads' gate enables failed first, and place-12 mends them.
 
 .. list-table::
    :header-rows: 1

@@ -319,6 +319,66 @@ detailed router's count of violations.
      - not run
      - 19,379
      - :doc:`place-8`
+   * - place-9
+     - 3e5dd4a, 24 warps: C1's head in a held copy
+     - placement
+     - -267.6
+     - -2,261.4
+     - -13.9
+     - not run
+     - not run
+     - 19,474
+     - :doc:`place-9`
+   * - place-10
+     - 557c99b: as place-9, with the second clock gate and the level tests in two forms
+     - placement
+     - -188.3
+     - -1,484.2
+     - -14.8
+     - not run
+     - not run
+     - 19,044
+     - :doc:`place-10`
+   * - size-3
+     - cb5a2b3, 24 warps
+     - synthesis, flat and by unit
+     -
+     -
+     -
+     -
+     -
+     - 15,731
+     - :doc:`size-3`
+   * - place-11
+     - cb5a2b3: as place-10, with the per-warp transfer test, the stall-free select and the chains tested both ways
+     - placement
+     - -144.0
+     - -971.0
+     - -14.2
+     - not run
+     - not run
+     - 19,028
+     - :doc:`place-11`
+   * - cts-5
+     - as place-11; flow with the stage's fault mended (0aabffc)
+     - clock tree built and chains stitched; stopped in setup repair
+     - -267.2 (propagated clock, before repair)
+     - -1,518.4
+     - not taken
+     - not run
+     - not run
+     -
+     - :doc:`cts-5`
+   * - place-12
+     - 9cbef51: as place-11, with the side-written fields' gate opened from flip-flops
+     - placement
+     - -110.1
+     - -627.4
+     - -12.9
+     - not run
+     - not run
+     - 19,012
+     - :doc:`place-12`
    * - signoff-4
      - as route-4; checkout at 85e3ed9
      - whole sign-off on the route-4 database and GDS, with the target check, scan shift and swap-guard test

@@ -395,7 +395,8 @@ barrier state) then fails the run even where the paths stay right.
      - An if/else burst of twelve warps in half 0 inside an outer region, so that every reconvergence refills from
        memory. Also early reconvergence with BREAK, a spin lock with YIELD, a BREAK that empties the pending mask
        followed by a divergent BRA of the running path, YIELD with a second path that is no sibling and with none,
-       three nested levels with EXIT, uniform branches and a BSYNC with no point. Two early launches in an idle
+       three nested levels with EXIT, uniform branches and a BSYNC with no point (in warp 23, and in warps 8 to 11
+       once their burst has retired). Two early launches in an idle
        half 1 send a BRA of no thread and an EXIT of half the threads right behind their LAUNCH, and each must see
        the launched mask. Last, warps 4 to 7 of each half refill an outer level at every reconvergence while timed
        warps 0 to 3 of the half run paths of a single YIELD or BRA, so a refill of one warp must not delay another
@@ -425,7 +426,8 @@ barrier state) then fails the run even where the paths stay right.
        of the whole warp inside a region over the lower half is reached first by the lower half, then two threads
        of the upper half exit and the rest arrive as the later subset. Every warp spills the barrier of an outer
        level, which then becomes the top again from its copy, and a WARPSYNC on that barrier must be a first subset
-       there, since the level is of kind BSYNC.
+       there, since the level is of kind BSYNC. The BSYNC that uncovers the level ends a path of its own, so C1 reads
+       the copy from the head file and not from its own write of the BSSY before it.
    * - ``exits``
      - Every thread exits inside two nested regions and the warp is launched again. Threads wait at an outer BSYNC
        while the rest exit inside two nested regions (the exit cascade, whose launch prints
@@ -495,7 +497,10 @@ barrier state) then fails the run even where the paths stay right.
        half 0 reconverging an inner region within a few cycles of the others, each reconvergence loading the outer
        level from memory; a BSYNC right behind a BMOV in onto the top's barrier, around an inner region that reuses
        the barrier; and the exit cascade at nesting depths 1, 2 and 3, where threads wait at an outer BSYNC and every
-       other thread exits inside the nested regions, the last at depth 3 also in warps 6 to 11 of half 0. Each case
+       other thread exits inside the nested regions, the last at depth 3 also in warps 6 to 11 of half 0. The depth-3
+       cascade comes once more in warps 11 and 27 after a fifth, inner level has reconverged, so that b0 is in copy 2
+       only once the sequencer has read it back from memory, and the EXIT collapses onto that copy. These are the
+       highest local warps of their halves, which the sequencer serves last among copy-2 jobs. Each case
        prints its own figure, and the run has ``latency_limit 8``. The same cascade at depth 4, five levels of which the four innermost empty at once,
        prints ``exit_cascade_latency_depth4`` and is held to 15 cycles (``limit=15``), as the Directed runs below
        explain.
@@ -692,8 +697,9 @@ Results on the changed RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's bench, coverage and mutant checks were run with ``signoff run signoff/rcu.toml --only
-lock,design,bench,mutants,coverage -j 3``. Every run passes in each of the three runs below. The twelve bench runs
-take 1.5 s together in run bench-4, against sign-off's 40 s.
+lock,design,bench,mutants,coverage -j 3`` (bench-5 with ``--only design,bench,mutants,coverage -j 4``). Every bench
+run passes in each of the runs below. The twelve bench runs take 1.5 s of simulation together in run bench-4 and 1.0 s
+in bench-5, against sign-off's 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -703,8 +709,10 @@ take 1.5 s together in run bench-4, against sign-off's 40 s.
      - bench-2
      - bench-3
      - bench-4
+     - bench-5
      - goal
    * - ``results_per_cycle``, ``groups_per_cycle`` (workload)
+     - 2.0000, 2.0000
      - 2.0000, 2.0000
      - 2.0000, 2.0000
      - 2.0000, 2.0000
@@ -715,8 +723,10 @@ take 1.5 s together in run bench-4, against sign-off's 40 s.
      - 6
      - 6
      - 6
+     - 6
      - at most 8
    * - ``worst_result_to_issue`` and the five figures of depth 3 or less (worst_latency)
+     - 6
      - 6
      - 6
      - 6
@@ -727,17 +737,20 @@ take 1.5 s together in run bench-4, against sign-off's 40 s.
      - 15
      - 15
      - 15
+     - 15
      - at most 15
    * - line and branch coverage
      - passes
      - 99.4%, 99.2%
      - 99.7%, 99.7%
      - 99.7%, 99.7%
+     - 99.3%, 99.6%
      - 90% each
    * - mutants, all modules
      - 66.7% (20 of 30)
      - 70.0% (21 of 30)
      - 90.0% (27 of 30)
+     - 93.3% (28 of 30)
      - 93.3% (28 of 30)
      - 85%
    * - mutants, control logic
@@ -745,25 +758,33 @@ take 1.5 s together in run bench-4, against sign-off's 40 s.
      - 55% (11 of 20)
      - 75% (15 of 20)
      - 90% (18 of 20)
+     - 80% (16 of 20)
      - 70%
 
 Run bench-2 has the seven cases of the design review's third group, bench-3 adds the cases aimed at bench-2's
-survivors, and bench-4 adds the eager front end and the cases open1 to open3 and taper. The draw of mutants is the
-same in all of them, since the RTL did not change.
+survivors, and bench-4 adds the eager front end and the cases open1 to open3 and taper. The RTL did not change
+between them, so they draw the same mutants. Bench-5 runs on the RTL in which C1 reads a held copy of its head
+(Decisions in C1), whose draw differs. Its cases aimed at that draw's survivors are the BSYNC with no point in warps 8
+to 11 (``branches``), the BSYNC of the kind case in a path of its own (``warpsync``) and the cascade onto a copy 2 that
+the sequencer read back (``worst_latency``).
 
-Four mutants survive in bench-4. Each changes the ports only in a situation that no run reaches:
+Two mutants of the draw over all modules survive in bench-5. Neither can change the ports, because the logic that
+they change is redundant for every input that the interface allows:
 
-* a copy's barrier index taken from the wrong level after a pop in half 1. No run turns it into a wrong group, a
-  hang or an error bit, and the case that would has not been worked out;
-* a copy-2 job started in half 1 for a warp that needs none or is already in flight. Such a job reads the entry that
-  the copy already holds, or is dropped as stale, so the copy keeps its value;
-* the match row of local warp 10 of half 1 not rewritten when that warp's top changes. It shows only when that warp
-  leaves a PC alone while a warp of the same PC still waits there, and both are then picked together;
-* a sequencer job of half 0 held back for a cycle while another warp's job is in its last read stage. This delays a
-  fill by one cycle, which no run sees unless the fill is the top of a timed case in a busy half.
+* the zero test of level 2 in the level tests for a first WARPSYNC, with one bit inverted (``rcu_head_update``). In
+  that form level 0 is the new WARPSYNC level, whose mask L AND NOT W holds the running path's threads, which are
+  live and wait nowhere. Level 0 therefore never pops empty, and the collapse never reaches the test of level 2;
+* one bit of X lost in a transfer's R and copy masks in half 1 (``rcu_result_stage``). The side port then writes an
+  exited thread into R or a copy, but C1 removes X from R and from every copy before each test and before it forms a
+  reconverged path or a new top, and the only other use, the YIELD test, compares R with the top and second masks,
+  which never hold an exited thread.
 
-The four lines and the branch that coverage misses are the choice of a copy-1 job in the sequencer
-(``rcu_stack_memory``), which no run makes.
+The four survivors of the control draw (a row of the pick's match matrix not marked pending, a sequencer stage that
+counts as in flight for every warp, a top count taken as ready for one warp, and a held result flag stuck) were not
+worked out.
+
+The nine lines and two branches that coverage misses in bench-5 are the choice of a copy-1 job in the sequencer
+(``rcu_stack_memory``) and the same fill as it reaches C1's held copy (``rcu_head_file``), which no run makes.
 
 Memory accesses
 ---------------
@@ -804,7 +825,7 @@ The workload nests at most four levels, which the top and the three copies hold,
 in it. Levels are read in ``spill`` and ``warpsync`` (24 and 29 reads of the reconvergence stack and of the wait and
 exit file). No operation in any run makes more than one access of its own to the split stack or to the reconvergence
 stack. The wait and exit file takes at most two write-backs from one input (an EXIT that reconverges). The highest
-rates on the two-port files are 0.33 reads of the barrier file per input in ``backpressure`` and 0.79 writes of the
+rates on the two-port files are 0.33 reads of the barrier file per input in ``backpressure`` and 0.78 writes of the
 wait and exit file per input in ``worst_latency``, both below one access per port per cycle.
 
 Scan and implementation checks

@@ -349,3 +349,13 @@ detailed router's count of violations.
      - not finished
      -
      - :doc:`eco-1`
+   * - bench-5
+     - cb5a2b3, 24 warps
+     - sign-off's bench, coverage and mutants on the RTL, with cases aimed at the survivors of its draw
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-5`

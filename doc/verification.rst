@@ -411,9 +411,10 @@ barrier state) then fails the run even where the paths stay right.
        a BMOV in of the old top's barrier, once after four BREAKs have popped the levels that the copies held, so
        that the top arrives from memory while the BSSY waits, and once without. Last, six warps of half 0 keep a
        transfer offered in every cycle, each followed at once by a BSSY or a BMOV_OUT of its own warp, while the
-       other six send BSSY and BREAK back to back. Every warp of half 1 spills b0, loses thread 2 by EXIT and moves
+       other six send BSSY and BREAK back to back. Every warp spills b0, loses thread 2 by EXIT and moves
        the word back in, before its BSYNC and after it, so that only the exit mask keeps thread 2 out of the top's
-       mask and out of the transfer's test.
+       mask and out of the transfer's test. In half 0 each warp has a mask of its own in the case after the BSYNC,
+       so a result that waits while another warp's transfer takes C1 must then read its own head.
    * - ``warpsync``
      - WARPSYNC of the full mask on a converged warp, after an early EXIT and after a LAUNCH of threads 0 to 15.
        A first subset on b5 while the other path runs a region on b1 before its own WARPSYNC. Three subsets, a
@@ -448,10 +449,12 @@ barrier state) then fails the run even where the paths stay right.
        without divergence inside an outer region. A second pass has a 32-thread warp in each half among small ones,
        and in half 1 a single 15-thread warp that is the only partner the 17-thread warps fit. A third pass lets
        every warp split its own way. Last, both ready inputs are held low until groups of other warps fill each
-       half's output and later tops must wait. Warp 20 waits at the PC from which warp 26 was just issued, and warp
-       26's next top must not join it. Launches of three more warps keep warp 26's YIELD off ``cr1_`` until warp 20
-       has waited there for some cycles. Warps 1 and 27 wait at PC 0 beside a 32-thread warp at another PC, which
-       must not join them either. Last, with both ready inputs mostly low, every warp loops between two PCs of a
+       half's output and later tops must wait. Warps 20 and 25 wait at the PC from which warp 26 was just issued,
+       and warp 26's next top must join neither. Launches of three more warps keep warp 26's YIELD off ``cr1_`` until
+       they have waited there for some cycles. Warps 1 and 27 wait at PC 0 beside a 32-thread warp at another PC,
+       which must not join them either. In half 0, warp 10 waits at another PC than warp 1, and the LAUNCH of warp 11
+       at PC 0 writes the last new top before the groups leave, so warps 1 and 10, which fit together, must not
+       pair. Last, with both ready inputs mostly low, every warp loops between two PCs of a
        block that it shares with one other warp of its half, so tops of many PCs wait together, a warp leaves a PC
        at which its partner still waits, and only the two warps of one block may ever pair.
    * - ``malformed``
@@ -486,7 +489,8 @@ barrier state) then fails the run even where the paths stay right.
        of each half run single uniform branches, so the port is offered a result in every cycle. The run has
        ``ready_held`` and is described below (Directed runs). Once these launches have retired, launches with
        ``waits`` meet the specification's waits, with a front end of one cycle in half 0 and two in half 1: a
-       diverging BRA right behind an early LAUNCH, the first result of a path while its warp's top is read from
+       diverging BRA right behind an early LAUNCH (twice, taking 8 of the 32 threads, so that the count of the
+       warp's previous top would put the taken path on top), the first result of a path while its warp's top is read from
        memory and then behind the internal test that the fill asks for (in ten warps, so that results of other
        warps wait behind the tests), and an EXIT of one thread and a BSYNC behind a top fill that queues behind
        three other warps' fills. Last, every warp in turn has an ``eager`` front end that sends a BREAK right
@@ -698,7 +702,7 @@ Results on the changed RTL
 
 Sign-off's bench, coverage and mutant checks were run with ``signoff run signoff/rcu.toml --only
 lock,design,bench,mutants,coverage -j 3`` (bench-5 with ``--only design,bench,mutants,coverage -j 4``). Every bench
-run passes in each of the runs below. The twelve bench runs take 1.5 s of simulation together in run bench-4 and 1.0 s
+run passes in each of the runs below. The twelve bench runs take 1.5 s of simulation together in run bench-4 and 1.2 s
 in bench-5, against sign-off's 40 s.
 
 .. list-table::
@@ -758,15 +762,17 @@ in bench-5, against sign-off's 40 s.
      - 55% (11 of 20)
      - 75% (15 of 20)
      - 90% (18 of 20)
-     - 80% (16 of 20)
+     - 95% (19 of 20)
      - 70%
 
 Run bench-2 has the seven cases of the design review's third group, bench-3 adds the cases aimed at bench-2's
 survivors, and bench-4 adds the eager front end and the cases open1 to open3 and taper. The RTL did not change
 between them, so they draw the same mutants. Bench-5 runs on the RTL in which C1 reads a held copy of its head
 (Decisions in C1), whose draw differs. Its cases aimed at that draw's survivors are the BSYNC with no point in warps 8
-to 11 (``branches``), the BSYNC of the kind case in a path of its own (``warpsync``) and the cascade onto a copy 2 that
-the sequencer read back (``worst_latency``).
+to 11 (``branches``), the BSYNC of the kind case in a path of its own (``warpsync``), the cascade onto a copy 2 that
+the sequencer read back (``worst_latency``), the second lead beside warp 26 and warps 1 and 10 behind the filler
+groups (``pairs``), the BRA of 8 threads behind an early LAUNCH (``same_warp``) and the late exit case with its own
+mask in every warp of half 0 (``spill``).
 
 Two mutants of the draw over all modules survive in bench-5. Neither can change the ports, because the logic that
 they change is redundant for every input that the interface allows:
@@ -779,9 +785,10 @@ they change is redundant for every input that the interface allows:
   reconverged path or a new top, and the only other use, the YIELD test, compares R with the top and second masks,
   which never hold an exited thread.
 
-The four survivors of the control draw (a row of the pick's match matrix not marked pending, a sequencer stage that
-counts as in flight for every warp, a top count taken as ready for one warp, and a held result flag stuck) were not
-worked out.
+One mutant of the control draw survives: local warp 10 of half 0 counts as having a sequencer job in flight whenever
+any job of its half is in its fourth stage. This holds back the jobs of warp 10 while other warps' jobs pass that
+stage, so a fill of warp 10 and the group behind it can come later but never differ. No run has a launch of warp 10
+held to an exact latency whose fill meets other warps' jobs.
 
 The nine lines and two branches that coverage misses in bench-5 are the choice of a copy-1 job in the sequencer
 (``rcu_stack_memory``) and the same fill as it reaches C1's held copy (``rcu_head_file``), which no run makes.

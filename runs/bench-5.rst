@@ -19,8 +19,8 @@ Three of the five survivors showed cases that no run reached:
   had to fill.
 
 The testbench gained the cases below. Each was first run against its mutant, written into a copy of the RTL outside
-the repository with the bench compiled there, and failed it (a hang at the watchdog, a missing launch, a
-group 15 cycles after its result against the limit of 8).
+the repository with the bench compiled there, and failed it: a hang at the watchdog (24), a launch never accepted
+(27), a group 15 cycles after its result against the limit of 8 (23), or a wrong group (the control mutants).
 
 .. list-table::
    :header-rows: 1
@@ -37,18 +37,38 @@ group 15 cycles after its result against the limit of 8).
    * - ``worst_latency``
      - the depth-3 cascade after a fifth, inner level has reconverged, in warps 11 and 27
      - 23
+   * - ``pairs``
+     - warp 25 waits at stale_x beside warp 20 while warp 26 moves on
+     - 91 (control)
+   * - ``pairs``
+     - warps 10 and 1 wait at different PCs behind the filler groups of half 0, and warp 11's LAUNCH at warp 1's PC
+       writes the last new top
+     - 104 (control)
+   * - ``same_warp``
+     - the BRA right behind an early LAUNCH takes 8 of 32 threads, and the case runs twice
+     - 107 (control)
+   * - ``spill``
+     - both exit cases in half 0, the late one with a mask of its own in every warp
+     - 108 (control)
 
 The first version of the worst_latency case ran in warps 5 and 21. It failed a mutant in which every warp's copy-2
 condition was stuck, but passed sign-off's, since that mutant sticks only the condition of warp 6, and warp 5 still
 takes precedence over it. The case now runs in the highest local warp of each half.
 
+The control draw's survivors were answered as well. Mutant 104 (the match entry of local warps 1 and 10 of half 0
+taking the new row of any warp) had been caught only by the timing of the scatter loops in pairs, and the launch
+added for mutant 91 moved the testbench's random draws so that it survived. The case behind the filler groups shows
+it whatever those draws are. Mutant 108 (C1 keeping its held copy for a result from the result slot) needs a result
+that waits while another warp's transfer takes C1, which only half 1 had, and the two warps' heads must differ, which
+equal launch masks hid.
+
 The run with the cases, with its own ``--out``::
 
-    PASS  bench        16 of 16 items passed, 50 s
-    PASS  coverage     3 of 3 items passed, 55 s
-    PASS  mutants      2 of 2 items passed, 396 s
+    PASS  bench        16 of 16 items passed, 59 s
+    PASS  coverage     3 of 3 items passed, 64 s
+    PASS  mutants      2 of 2 items passed, 355 s
     93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
-    80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+    95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
 
 .. list-table::
    :header-rows: 1
@@ -61,17 +81,17 @@ The run with the cases, with its own ``--out``::
      - 28 of 30
    * - mutants, control logic (70%)
      - 16 of 20
-     - 16 of 20
+     - 19 of 20
    * - line and branch coverage (90%)
      - not recorded
      - 99.3%, 99.6%
    * - the twelve runs, seconds of simulation
      - 1.2 (``--only design,bench``)
-     - 1.0
+     - 1.2
 
 The goals are unchanged: ``results_per_cycle`` and ``groups_per_cycle`` 2.0000, ``result_to_issue_max`` 6, 6 for
 every case of worst_latency up to depth 3 and 15 for depth 4.
 
 The two survivors over all modules change only logic that is redundant for every input that the interface allows,
-as the verification plan explains (Results on the changed RTL). The four survivors of the control draw were not
-worked out. The gate-level runs were not run.
+and the one left in the control draw can only delay a fill, as the verification plan explains (Results on
+the changed RTL). The gate-level runs were not run.

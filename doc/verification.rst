@@ -395,7 +395,8 @@ barrier state) then fails the run even where the paths stay right.
      - An if/else burst of twelve warps in half 0 inside an outer region, so that every reconvergence refills from
        memory. Also early reconvergence with BREAK, a spin lock with YIELD, a BREAK that empties the pending mask
        followed by a divergent BRA of the running path, YIELD with a second path that is no sibling and with none,
-       three nested levels with EXIT, uniform branches and a BSYNC with no point. Two early launches in an idle
+       three nested levels with EXIT, uniform branches and a BSYNC with no point (in warp 23, and in warps 8 to 11
+       once their burst has retired). Two early launches in an idle
        half 1 send a BRA of no thread and an EXIT of half the threads right behind their LAUNCH, and each must see
        the launched mask. Last, warps 4 to 7 of each half refill an outer level at every reconvergence while timed
        warps 0 to 3 of the half run paths of a single YIELD or BRA, so a refill of one warp must not delay another
@@ -410,9 +411,10 @@ barrier state) then fails the run even where the paths stay right.
        a BMOV in of the old top's barrier, once after four BREAKs have popped the levels that the copies held, so
        that the top arrives from memory while the BSSY waits, and once without. Last, six warps of half 0 keep a
        transfer offered in every cycle, each followed at once by a BSSY or a BMOV_OUT of its own warp, while the
-       other six send BSSY and BREAK back to back. Every warp of half 1 spills b0, loses thread 2 by EXIT and moves
+       other six send BSSY and BREAK back to back. Every warp spills b0, loses thread 2 by EXIT and moves
        the word back in, before its BSYNC and after it, so that only the exit mask keeps thread 2 out of the top's
-       mask and out of the transfer's test.
+       mask and out of the transfer's test. In half 0 each warp has a mask of its own in the case after the BSYNC,
+       so a result that waits while another warp's transfer takes C1 must then read its own head.
    * - ``warpsync``
      - WARPSYNC of the full mask on a converged warp, after an early EXIT and after a LAUNCH of threads 0 to 15.
        A first subset on b5 while the other path runs a region on b1 before its own WARPSYNC. Three subsets, a
@@ -425,7 +427,8 @@ barrier state) then fails the run even where the paths stay right.
        of the whole warp inside a region over the lower half is reached first by the lower half, then two threads
        of the upper half exit and the rest arrive as the later subset. Every warp spills the barrier of an outer
        level, which then becomes the top again from its copy, and a WARPSYNC on that barrier must be a first subset
-       there, since the level is of kind BSYNC.
+       there, since the level is of kind BSYNC. The BSYNC that uncovers the level ends a path of its own, so C1 reads
+       the copy from the head file and not from its own write of the BSSY before it.
    * - ``exits``
      - Every thread exits inside two nested regions and the warp is launched again. Threads wait at an outer BSYNC
        while the rest exit inside two nested regions (the exit cascade, whose launch prints
@@ -446,10 +449,12 @@ barrier state) then fails the run even where the paths stay right.
        without divergence inside an outer region. A second pass has a 32-thread warp in each half among small ones,
        and in half 1 a single 15-thread warp that is the only partner the 17-thread warps fit. A third pass lets
        every warp split its own way. Last, both ready inputs are held low until groups of other warps fill each
-       half's output and later tops must wait. Warp 20 waits at the PC from which warp 26 was just issued, and warp
-       26's next top must not join it. Launches of three more warps keep warp 26's YIELD off ``cr1_`` until warp 20
-       has waited there for some cycles. Warps 1 and 27 wait at PC 0 beside a 32-thread warp at another PC, which
-       must not join them either. Last, with both ready inputs mostly low, every warp loops between two PCs of a
+       half's output and later tops must wait. Warps 20 and 25 wait at the PC from which warp 26 was just issued,
+       and warp 26's next top must join neither. Launches of three more warps keep warp 26's YIELD off ``cr1_`` until
+       they have waited there for some cycles. Warps 1 and 27 wait at PC 0 beside a 32-thread warp at another PC,
+       which must not join them either. In half 0, warp 10 waits at another PC than warp 1, and the LAUNCH of warp 11
+       at PC 0 writes the last new top before the groups leave, so warps 1 and 10, which fit together, must not
+       pair. Last, with both ready inputs mostly low, every warp loops between two PCs of a
        block that it shares with one other warp of its half, so tops of many PCs wait together, a warp leaves a PC
        at which its partner still waits, and only the two warps of one block may ever pair.
    * - ``malformed``
@@ -484,7 +489,8 @@ barrier state) then fails the run even where the paths stay right.
        of each half run single uniform branches, so the port is offered a result in every cycle. The run has
        ``ready_held`` and is described below (Directed runs). Once these launches have retired, launches with
        ``waits`` meet the specification's waits, with a front end of one cycle in half 0 and two in half 1: a
-       diverging BRA right behind an early LAUNCH, the first result of a path while its warp's top is read from
+       diverging BRA right behind an early LAUNCH (twice, taking 8 of the 32 threads, so that the count of the
+       warp's previous top would put the taken path on top), the first result of a path while its warp's top is read from
        memory and then behind the internal test that the fill asks for (in ten warps, so that results of other
        warps wait behind the tests), and an EXIT of one thread and a BSYNC behind a top fill that queues behind
        three other warps' fills. Last, every warp in turn has an ``eager`` front end that sends a BREAK right
@@ -495,7 +501,10 @@ barrier state) then fails the run even where the paths stay right.
        half 0 reconverging an inner region within a few cycles of the others, each reconvergence loading the outer
        level from memory; a BSYNC right behind a BMOV in onto the top's barrier, around an inner region that reuses
        the barrier; and the exit cascade at nesting depths 1, 2 and 3, where threads wait at an outer BSYNC and every
-       other thread exits inside the nested regions, the last at depth 3 also in warps 6 to 11 of half 0. Each case
+       other thread exits inside the nested regions, the last at depth 3 also in warps 6 to 11 of half 0. The depth-3
+       cascade comes once more in warps 11 and 27 after a fifth, inner level has reconverged, so that b0 is in copy 2
+       only once the sequencer has read it back from memory, and the EXIT collapses onto that copy. These are the
+       highest local warps of their halves, which the sequencer serves last among copy-2 jobs. Each case
        prints its own figure, and the run has ``latency_limit 8``. The same cascade at depth 4, five levels of which the four innermost empty at once,
        prints ``exit_cascade_latency_depth4`` and is held to 15 cycles (``limit=15``), as the Directed runs below
        explain.
@@ -692,8 +701,9 @@ Results on the changed RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's bench, coverage and mutant checks were run with ``signoff run signoff/rcu.toml --only
-lock,design,bench,mutants,coverage -j 3``. Every run passes in each of the three runs below. The twelve bench runs
-take 1.5 s together in run bench-4, against sign-off's 40 s.
+lock,design,bench,mutants,coverage -j 3`` (bench-5 with ``--only design,bench,mutants,coverage -j 4``). Every bench
+run passes in each of the runs below. The twelve bench runs take 1.5 s of simulation together in run bench-4 and 1.2 s
+in bench-5, against sign-off's 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -703,8 +713,10 @@ take 1.5 s together in run bench-4, against sign-off's 40 s.
      - bench-2
      - bench-3
      - bench-4
+     - bench-5
      - goal
    * - ``results_per_cycle``, ``groups_per_cycle`` (workload)
+     - 2.0000, 2.0000
      - 2.0000, 2.0000
      - 2.0000, 2.0000
      - 2.0000, 2.0000
@@ -715,8 +727,10 @@ take 1.5 s together in run bench-4, against sign-off's 40 s.
      - 6
      - 6
      - 6
+     - 6
      - at most 8
    * - ``worst_result_to_issue`` and the five figures of depth 3 or less (worst_latency)
+     - 6
      - 6
      - 6
      - 6
@@ -727,17 +741,20 @@ take 1.5 s together in run bench-4, against sign-off's 40 s.
      - 15
      - 15
      - 15
+     - 15
      - at most 15
    * - line and branch coverage
      - passes
      - 99.4%, 99.2%
      - 99.7%, 99.7%
      - 99.7%, 99.7%
+     - 99.3%, 99.6%
      - 90% each
    * - mutants, all modules
      - 66.7% (20 of 30)
      - 70.0% (21 of 30)
      - 90.0% (27 of 30)
+     - 93.3% (28 of 30)
      - 93.3% (28 of 30)
      - 85%
    * - mutants, control logic
@@ -745,25 +762,36 @@ take 1.5 s together in run bench-4, against sign-off's 40 s.
      - 55% (11 of 20)
      - 75% (15 of 20)
      - 90% (18 of 20)
+     - 95% (19 of 20)
      - 70%
 
 Run bench-2 has the seven cases of the design review's third group, bench-3 adds the cases aimed at bench-2's
-survivors, and bench-4 adds the eager front end and the cases open1 to open3 and taper. The draw of mutants is the
-same in all of them, since the RTL did not change.
+survivors, and bench-4 adds the eager front end and the cases open1 to open3 and taper. The RTL did not change
+between them, so they draw the same mutants. Bench-5 runs on the RTL in which C1 reads a held copy of its head
+(Decisions in C1), whose draw differs. Its cases aimed at that draw's survivors are the BSYNC with no point in warps 8
+to 11 (``branches``), the BSYNC of the kind case in a path of its own (``warpsync``), the cascade onto a copy 2 that
+the sequencer read back (``worst_latency``), the second lead beside warp 26 and warps 1 and 10 behind the filler
+groups (``pairs``), the BRA of 8 threads behind an early LAUNCH (``same_warp``) and the late exit case with its own
+mask in every warp of half 0 (``spill``).
 
-Four mutants survive in bench-4. Each changes the ports only in a situation that no run reaches:
+Two mutants of the draw over all modules survive in bench-5. Neither can change the ports, because the logic that
+they change is redundant for every input that the interface allows:
 
-* a copy's barrier index taken from the wrong level after a pop in half 1. No run turns it into a wrong group, a
-  hang or an error bit, and the case that would has not been worked out;
-* a copy-2 job started in half 1 for a warp that needs none or is already in flight. Such a job reads the entry that
-  the copy already holds, or is dropped as stale, so the copy keeps its value;
-* the match row of local warp 10 of half 1 not rewritten when that warp's top changes. It shows only when that warp
-  leaves a PC alone while a warp of the same PC still waits there, and both are then picked together;
-* a sequencer job of half 0 held back for a cycle while another warp's job is in its last read stage. This delays a
-  fill by one cycle, which no run sees unless the fill is the top of a timed case in a busy half.
+* the zero test of level 2 in the level tests for a first WARPSYNC, with one bit inverted (``rcu_head_update``). In
+  that form level 0 is the new WARPSYNC level, whose mask L AND NOT W holds the running path's threads, which are
+  live and wait nowhere. Level 0 therefore never pops empty, and the collapse never reaches the test of level 2;
+* one bit of X lost in a transfer's R and copy masks in half 1 (``rcu_result_stage``). The side port then writes an
+  exited thread into R or a copy, but C1 removes X from R and from every copy before each test and before it forms a
+  reconverged path or a new top, and the only other use, the YIELD test, compares R with the top and second masks,
+  which never hold an exited thread.
 
-The four lines and the branch that coverage misses are the choice of a copy-1 job in the sequencer
-(``rcu_stack_memory``), which no run makes.
+One mutant of the control draw survives: local warp 10 of half 0 counts as having a sequencer job in flight whenever
+any job of its half is in its fourth stage. This holds back the jobs of warp 10 while other warps' jobs pass that
+stage, so a fill of warp 10 and the group behind it can come later but never differ. No run has a launch of warp 10
+held to an exact latency whose fill meets other warps' jobs.
+
+The nine lines and two branches that coverage misses in bench-5 are the choice of a copy-1 job in the sequencer
+(``rcu_stack_memory``) and the same fill as it reaches C1's held copy (``rcu_head_file``), which no run makes.
 
 Memory accesses
 ---------------
@@ -804,7 +832,7 @@ The workload nests at most four levels, which the top and the three copies hold,
 in it. Levels are read in ``spill`` and ``warpsync`` (24 and 29 reads of the reconvergence stack and of the wait and
 exit file). No operation in any run makes more than one access of its own to the split stack or to the reconvergence
 stack. The wait and exit file takes at most two write-backs from one input (an EXIT that reconverges). The highest
-rates on the two-port files are 0.33 reads of the barrier file per input in ``backpressure`` and 0.79 writes of the
+rates on the two-port files are 0.33 reads of the barrier file per input in ``backpressure`` and 0.78 writes of the
 wait and exit file per input in ``worst_latency``, both below one access per port per cycle.
 
 Scan and implementation checks

@@ -422,9 +422,9 @@ estimate_parasitics -placement
 repair_design
 
 # The delay cells serve hold repair from here on. Setup repair works on the worst path and stops after a stated
-# number of moves, as at placement, so that the stage ends in bounded time on a design that misses setup by more than
-# repair can make up: repair of every failing endpoint ran here for over an hour with 11,820 endpoints failing and
-# had not finished its first pass. Hold is repaired in full.
+# number of moves, so that the stage ends in bounded time on a design that misses setup by more than repair can make
+# up: with the clock propagated, each move times the whole design's required times again, and 3,000 moves had not
+# ended after 25 minutes (run cts-6). Hold is repaired in full.
 unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 0 -max_iterations $tree_repair_moves
 repair_timing -hold -setup_margin $tree_setup_margin -hold_margin $hold_margin

@@ -19,7 +19,7 @@ the gates::
     setup_path_4_slow_ps -108.5 half_in_mask[2]$_DFFE_PP_/QN u_half1.held_level_pc[60]$_DFFE_PP_/D
 
 The worst paths are C1's path to its internal test request and the spill-in transfer's write through the side port
-into C1's held copy. This placement went on to the clock tree and routing (runs cts-6 and route-5).
+into C1's held copy. This placement went on to the clock tree (run cts-6, stopped in repair, then cts-7) and routing (route-5).
 
 .. list-table::
    :header-rows: 1

@@ -8,8 +8,9 @@ the wait and exit masks. The block is built flat in ASAP7 for 937.5 MHz at the S
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed base of run route-4 (frozen RTL). [doc/placement.png](doc/placement.png) shows its
-placement with the macros, the keep-out (green) and the pins of each edge (`cr` north, `ig` south, the rest west).
+The picture is the routed base of run route-4, built from the frozen RTL of 3b15d10, which main no longer holds.
+[doc/placement.png](doc/placement.png) shows that build's placement with the macros, the keep-out (green) and the pins
+of each edge (`cr` north, `ig` south, the rest west). Neither picture has been redrawn from the RTL on main.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and ordering rules are in
 [doc/interface.rst](doc/interface.rst), the review findings and their tests are in
@@ -19,83 +20,60 @@ multiprocessor are in [doc/integration.rst](doc/integration.rst). Run records ar
 
 ## Status
 
-The block is not signed off. Two states of the RTL stand in this repository, and the figures below say which one
-each comes from.
+The block is not signed off. The RTL on main (logic of commit 9cbef51, bench cases of 43037a6) is the changed
+architecture that the three bench goals asked for: every bench run passes, the goals are met and both mutant bars
+pass (run bench-5, [runs/bench-5.rst](runs/bench-5.rst)). It does not yet meet timing. Five changes made for timing,
+each placed in turn (runs place-8 to place-12, [runs/place-12.rst](runs/place-12.rst)), took the placed setup miss at
+SS from 382.8 ps to 110.1 ps: C1 reads its head from a held copy loaded in C0, the fields that only C1 writes have a
+clock gate of their own, the level tests are formed ahead of WARPSYNC's zero test and of the depth test, the
+transfer's completion test is formed for every warp, and the side-written fields' gate opens from flip-flops. The
+worst paths left are C1's path to its internal test request and the side port's write of a transfer. Once the tree is
+built the miss grows (-216.6 ps before repair in run cts-6), since the skew between the held copy and the heads adds
+to it. The specification names the next change (Decisions in C1).
 
-The frozen RTL (3b15d10, 24 warps) is the one built to GDS. It went through the current flow from an empty build
-folder (runs place-7, cts-4 and route-4, [runs/route-4.rst](runs/route-4.rst)), every stage on files identical to
-those of commit 85e3ed9, and `signoff run` judged that build (run signoff-4). The scan-enable tree is now built by
-plan (four buffers in series where placement strung 63), each SRAM clock pin has a buffer of its own fed near the
-mean arrival of its flip-flops, the core chains are ordered leaf by leaf through the built tree, and the route stage
-mends hold on the routed design one corner a session, as sign-off times it, with delay cells and the changed nets
-routed again. Hold repair after the tree left 1,576 delay cells, where cts-1 left 6,582, and detailed routing took 82
-minutes on twelve threads (121 in route-3). Sign-off (run signoff-4,
-[runs/signoff-4.rst](runs/signoff-4.rst)) passes every timing item (setup +32.9 ps at SS, hold +6.1 ps at the worst
-corner), DRC, LVS, static drop (1.63%) and the other layout checks. It fails on one routing marker, an M4 end-of-line
-keep-out at the pins of half 1's wait and exit file that detailed routing left, and on the two hold rows of the
-pending list that nothing fails under any more, now removed. The frozen RTL misses the bench goals and fails the
-runs same_warp and worst_latency, so coverage and mutants could not run on it.
+The placement of 9cbef51 is being taken through the clock tree and routing (runs cts-7 and route-5). It has no routed
+figure yet, so every figure after placement in the table below is of the frozen RTL's build or not measured. The
+frozen RTL (3b15d10) was built to GDS with the same flow (runs place-7, cts-4, route-4) and signed off except for one
+routing marker (run signoff-4, [runs/signoff-4.rst](runs/signoff-4.rst)): setup +32.9 ps at SS, hold +6.1 ps at the
+worst corner, DRC and LVS clean, static drop 1.63%. It missed the bench goals, which is why the RTL changed.
 
-The RTL on main is the changed architecture that the three bench goals asked for (the specification's RTL freeze
-lists the changes, and its third design review the findings and their fixes). It passes every bench run, meets the
-three goals and both mutant bars (run bench-4, [runs/bench-2.rst](runs/bench-2.rst)), but has only been placed (run
-place-8, [runs/place-8.rst](runs/place-8.rst)): setup misses by 382.8 ps at SS on C1's read and rewrite of the head,
-utilization is 69.8% after placement against 70% after routing, and the clock-tree stage stops with a segmentation
-fault in the resizer. Its pipelining and area are the next work, and it has no routed figure.
+The I/O-budget and bus-move ECO (eco/, `make eco`, sign-off configuration rcu-eco) reached placement on the frozen
+RTL's database (run eco-1, [runs/eco-1.rst](runs/eco-1.rst)) and has not been routed or signed off. Its repair now
+leaves the paths between registers and macros out of its session, so that it mends only the interface paths that the
+new budgets tighten. `make views` wrote and read back the frozen base's hand-off views (run views-3). `make signoff`
+has not run straight through from a clean checkout.
 
-The congestion changes of run congestion-1 (a free site beside pin-dense gates, M2 adjustment 0.55,
-[runs/congestion-1.rst](runs/congestion-1.rst)) are in the flow on main and were judged at global routing only;
-route-4 was built before them. The I/O-budget and bus-move ECO (eco/, `make eco`, sign-off configuration rcu-eco) was
-tried on the route-4 database (run eco-1, [runs/eco-1.rst](runs/eco-1.rst)) but has no routed database yet, so its
-check, views and sign-off have not run. `make views` wrote the base's hand-off views from route-4 and read them back
-(run views-3): every item passes at SS, TT and FF in both modes. `make signoff` has not yet run straight through from
-a clean checkout.
+Function figures are from bench-5 (43037a6). Placed figures are from place-12 (9cbef51; SS with 5% derates and 32 ps
+setup uncertainty, wires estimated from placement, ideal clock). Figures marked frozen are from route-4 and signoff-4
+(3b15d10, parasitics extracted from the routes).
 
-Function figures come from bench-4 (changed RTL) and signoff-4 (frozen RTL). Physical figures come from route-4 and
-signoff-4 (frozen RTL, SS with 5% derates and 32 ps setup uncertainty, parasitics extracted from the routes) and
-place-8 (changed RTL, wires estimated from placement).
+| target | limit | result | run (commit) | state |
+|---|---|---|---|---|
+| bench, twelve runs on the RTL | all pass | 12 of 12 | bench-5 (43037a6) | closed |
+| `results_per_cycle` (workload, pairing on) | at least 2.0 | 2.0000 | bench-5 (43037a6) | closed |
+| `groups_per_cycle` | at least 2.0 | 2.0000 | bench-5 (43037a6) | closed |
+| `result_to_issue_max` | at most 8 cycles | 6 | bench-5 (43037a6) | closed |
+| result to group after every thread of a nested region exits | at most 8 cycles | 6 at one to three levels; 15 for a collapse past the three level copies | bench-5 (43037a6) | open |
+| line and branch coverage | 90% | 99.3% and 99.6% | bench-5 (43037a6) | closed |
+| mutants, all modules | 85% | 93.3% (28 of 30; the two left shown unreachable) | bench-5 (43037a6) | closed |
+| mutants, control logic | 70% | 95% (19 of 20) | bench-5 (43037a6) | closed |
+| four-state run, no unknown control output after reset | none | none | xcheck (9cbef51) | closed |
+| cells | about 50,000 as estimated; the planned size, within 10% | 119,743 logic cells placed against the planned 119,968 (-0.2%) | place-12, size-3 (9cbef51, cb5a2b3) | open until routed |
+| placed setup WNS at SS | -53 ps or better | -110.1 ps | place-12 (9cbef51) | open |
+| utilization | 50% at the start, 70% after routing | 68.8% after placement (the outline was fixed by the frozen RTL at 50%) | place-12 (9cbef51) | open until routed |
+| keep-out, pin sides and order, macro orientation and straps, routing layers, scan chains, scan-enable depth | the plan's | 31 of 31 items pass (four buffers in series on `scan_en`, limit six) | floorplan check on place-12's global placement (9cbef51) | closed at placement |
+| scan shift through every chain | every chain | 9 of 9 chains, 20,179 flip-flops, at global placement | scan-shift (9cbef51) | closed at placement |
+| early sign-off on the placed design | pass | lock, placement, exceptions, constrained and sdc pass | early (9cbef51) | closed |
+| routed checks: insertion and skew, overflow, detailed-routing markers, extracted setup and hold, slew, drop, DRC, LVS, equivalence | the requirements' | not measured on this RTL; the frozen build passed them all but one routing marker | route-4, signoff-4 (3b15d10) | open |
+| power on the workload at SS | none | not measured on this RTL (97.6 mW for the frozen build, macros at their stated figures, an estimate) | signoff-4 (3b15d10) | figure |
+| hand-off views read back | the check's tolerances | frozen base only | views-3 (3b15d10) | open |
+| ECO: pins on the east edge, new budgets, 4% of cells, clock network unchanged, sign-off | SIGNOFF PASS | not routed | eco-1 (3b15d10) | open |
+| sign-off, whole run | SIGNOFF PASS | not run on this RTL | | open |
 
-| target | limit | frozen RTL | changed RTL | runs | state |
-|---|---|---|---|---|---|
-| bench, twelve runs on the RTL | all pass | 10 of 12 (same_warp and worst_latency fail) | 12 of 12 | signoff-4, bench-4 | closed on main |
-| `results_per_cycle` (workload, pairing on) | at least 2.0 | 1.5138 | 2.0000 | signoff-4, bench-4 | closed on main |
-| `groups_per_cycle` | at least 2.0 | 1.3934 | 2.0000 | signoff-4, bench-4 | closed on main |
-| `result_to_issue_max` | at most 8 cycles | 22 | 6 | signoff-4, bench-4 | closed on main |
-| result to group after every thread of a nested region exits | at most 8 cycles | 15, 23, 31 at one to three levels | 6 at one to three levels; 15 for a collapse past the three level copies | signoff-4, bench-4 | open |
-| line and branch coverage | 90% | not run (needs every run to pass) | 99.7% and 99.7% | signoff-4, bench-4 | closed on main |
-| mutants, all modules | 85% | not run | 93.3% (28 of 30) | bench-4 | closed on main |
-| mutants, control logic | 70% | not run | 90% (18 of 20) | bench-4 | closed on main |
-| four-state run, no unknown control output after reset | none | none | none | 3b15d10, bench-1 | closed |
-| cells | about 50,000 as estimated; the planned size, within 10% | 92,230 logic cells, planned 97,358 (-5.3%) | 122,956 logic cells placed, planned 132,431 | route-4, place-8 | closed (frozen), open (changed) |
-| placed setup WNS at SS | -53 ps or better | +20.3 ps | -382.8 ps | place-7, place-8 | open on main |
-| starting utilization | 50% | 53.2% after placement | 69.8% after placement | place-7, place-8 | open on main |
-| keep-out, pin sides and order, macro orientation and straps, routing layers, scan chains, scan-enable depth | the plan's | pass (four buffers in series, limit six) | pass at global placement | floorplan check on place-7 and place-8 | closed |
-| scan shift through every chain of the routed netlist | every chain | 9 of 9 chains, 14,629 flip-flops | not routed | route-4 | closed (frozen) |
-| utilization after routing | 70% at most | 47.5% (cells and taps over core less macros) | not routed | route-4 | closed (frozen) |
-| SLVT share after routing | 35% at most | 0.1% (123 of 104,090 cells) | not routed | route-4 | closed (frozen) |
-| `clk` insertion and skew at SS, extracted | 450 ps, 100 ps | 353.7 ps, 81.7 ps | not routed | route-4 | closed (frozen) |
-| `ring_clk` insertion and skew at SS, extracted | 1000 ps, 200 ps | 64.9 ps, 3.4 ps | not routed | route-4 | closed (frozen) |
-| keep-out free of cells and M1 to M4 shapes, pins on their sides and in order | the plan's | pass | not routed | route-4 | closed (frozen) |
-| global-routing overflow | 0 | 0 | not routed | route-4 | closed (frozen) |
-| detailed-routing violations | 0 | 1 (M4 end-of-line keep-out at the pins of half 1's wait and exit file) | not routed | route-4 | open |
-| setup WNS at SS, extracted | 0 | +32.9 ps | not routed | route-4, signoff-4 | closed (frozen) |
-| hold WNS, every corner, one corner a session | 0, with a stated 6 ps margin left in the block | +6.1 ps at FF, +19.3 ps at SS | not routed | route-4, signoff-4 | closed (frozen) |
-| slew, capacitance | Liberty limits | no pin over | not routed | signoff-4 | closed (frozen) |
-| clock-pin slew at TT | 60 ps | passes | not routed | signoff-4 | closed (frozen) |
-| static IR drop | 3% per rail | 1.63% (10.3 mV) | not routed | signoff-4 | closed (frozen) |
-| power on the workload at SS | none | 97.6 mW (macros at their stated figures, an estimate) | not routed | signoff-4 | figure |
-| equivalence, netlist against RTL, crossings | pass | pass | not run | signoff-4 | closed (frozen) |
-| LVS (trace of the GDS to the cells' pins) | no short or open | no short or open | not routed | signoff-4 | closed (frozen) |
-| sign-off's check of the routing | no marker | 1 marker (the detailed router's) | not routed | signoff-4 | open |
-| DRC beyond a stock block's | none | none in the 77 of 384 windows checked | not routed | signoff-4 | closed (frozen) |
-| hand-off views read back (LEF pins, netlist ports, GDS labels, Liberty port timing) | the check's tolerances | pass at SS, TT and FF in both modes | not routed | views-3 | closed (base) |
-| ECO: pins on the east edge, new budgets, 4% of cells, clock network unchanged, sign-off | SIGNOFF PASS | not routed | not built | eco-1 | open |
-| sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing fails on one marker and slack only on two pending rows that nothing fails under, now removed; function items open as listed | not run | signoff-4 | open |
-
-The open items with their figures are also in `signoff/pending`, for the RTL on main. The unit is built with 24
-warps, the lowest value of the architects' range. Its planned size is the count of a synthesis by unit (`make
-size`), which the specification breaks down under Sizes and margins, with the reasons it exceeds the requirement's
-estimate.
+The open items with their figures are also in `signoff/pending`. The unit is built with 24 warps, the lowest value
+of the architects' range. Its planned size is the logic-cell count of the flow's flat synthesis, and `make size` gives
+its breakdown by unit, which the specification lists under Sizes and margins with the reasons it exceeds the
+requirement's estimate.
 
 The block is flat, so its flat timing is its own timing.
 

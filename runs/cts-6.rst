@@ -13,5 +13,5 @@ hang behind its two clock gates, and the tree's skew between them adds to C1's p
 
 After 25 minutes the repair had printed no further line. A stack sample showed it in the timer's search for required
 times, which it runs again after every move with the clock propagated. The stage was stopped, and the flow now makes
-at most 300 setup moves after the tree, 300 at global routing and 300 swaps on the routed design. Run cts-7 is the
+at most 300 setup moves after the tree, 100 at global routing and 100 swaps on the routed design. Run cts-7 is the
 same stage with those limits.

@@ -421,12 +421,14 @@ read_constraints
 estimate_parasitics -placement
 repair_design
 
-# The delay cells serve hold repair from here on. Setup repair works on the worst path and stops after a stated
-# number of moves, so that the stage ends in bounded time on a design that misses setup by more than repair can make
-# up: with the clock propagated, each move times the whole design's required times again, and 3,000 moves had not
-# ended after 25 minutes (run cts-6). Hold is repaired in full.
+# The delay cells serve hold repair from here on. Setup repair works on the worst path for a stated number of moves,
+# none when the number is zero: with the clock propagated each move times the whole design again, and on place-12's
+# design 300 moves had not ended after 15 minutes (run cts-7), where placement made 3,000 in five. Hold is repaired in
+# full.
 unset_dont_use $hold_cells
-repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 0 -max_iterations $tree_repair_moves
+if {$tree_repair_moves > 0} {
+    repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 0 -max_iterations $tree_repair_moves
+}
 repair_timing -hold -setup_margin $tree_setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -28,7 +28,9 @@ global_route -start_incremental
 # Routed wires came out longer than these estimates: in the first routed design 1,583 pins broke the slew
 # limit at SS and setup lost 99 ps against them. Slew and setup are repaired here with margins for that.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -max_iterations $route_repair_moves
+if {$route_repair_moves > 0} {
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -max_iterations $route_repair_moves
+}
 repair_timing -hold -setup_margin $route_setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

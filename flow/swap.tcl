@@ -18,8 +18,10 @@ source [file join $flow_dir swap_guard.tcl]
 timing_summary "routed"
 record_cells
 
-repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 0 -max_iterations $swap_moves
+if {$swap_moves > 0} {
+    repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 0 -max_iterations $swap_moves
+}
 timing_summary "after the swaps"
 
 check_swaps

@@ -11,7 +11,9 @@ The heads' gate enables no longer lead (cts-5: -267.2 ps at a gate enable). The 
 placement's with an ideal clock: the held copy and C1's registers hang on the register tree while each head's fields
 hang behind its two clock gates, and the tree's skew between them adds to C1's path.
 
-After 25 minutes the repair had printed no further line. A stack sample showed it in the timer's search for required
-times, which it runs again after every move with the clock propagated. The stage was stopped, and the flow now makes
-at most 300 setup moves after the tree, 100 at global routing and 100 swaps on the routed design. Run cts-7 is the
-same stage with those limits.
+After 25 minutes the repair had printed no further line. A stack sample showed it in the timer's search for arrival
+and required times, which it runs again after every move with the clock propagated. The stage was stopped. Run cts-7
+repeated it with at most 300 setup moves and was stopped after 15 minutes with no line printed either, where
+placement makes 3,000 moves in five. Run cts-8 makes no setup move after the tree, at global routing or in the routed
+swap (each limit is a setting of the flow, zero for this build), so that the route of place-12 ends within the
+session, and repairs hold in full.

@@ -4,4 +4,4 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_margin 10
 set sram_feed_radius 40
 set tree_setup_margin 20
-set tree_repair_moves 300
+set tree_repair_moves 0

@@ -87,7 +87,7 @@ It runs the reference model's tests, checks that the test images match their pro
 `signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage`, the four-state Icarus run (and shows it
 failing without a reset), the flow through global placement, the floorplan check on the placed database (and shows it
 failing on a database with planted faults), the scan shift simulation through every chain (and shows it failing on a
-broken chain), and `signoff run --early` on the placed database. `make test` runs these parts four at a time. A run of `.ci/run` from a clean checkout of e525671 with an empty HOME took 15.5 minutes to the end of global placement, with the function runs beside the flow, and stopped there on the mutant bar, which the bench cases of 43037a6 then met. The checks of the placed design took 6.5 minutes two at a time on the RTL of 9cbef51, so a whole run takes about 22 minutes on a machine with a flow on eight threads beside it. It has not been timed end to end on main.
+broken chain), and `signoff run --early` on the placed database. `make test` runs these parts four at a time. A run of `.ci/run` from a clean checkout of 89a3fa6 with an empty HOME passed in 19.5 minutes, with a clock-tree stage on four to eight threads beside it.
 
 `make signoff` rebuilds every result from the sources to GDS, runs the project's own target check, the swap stage's
 guard test (it must stop on a resized and on a moved cell) and the scan shift simulation on the routed database, the

@@ -379,6 +379,46 @@ detailed router's count of violations.
      - not run
      - 19,012
      - :doc:`place-12`
+   * - cts-6
+     - as place-12; at most 3,000 setup moves after the tree
+     - clock tree built; stopped in setup repair after 25 minutes
+     - -216.6 (propagated clock, before repair)
+     - -1,126.9
+     - not taken
+     - not run
+     - not run
+     -
+     - :doc:`cts-6`
+   * - cts-7
+     - as cts-6, at most 300 setup moves
+     - clock tree built; stopped in setup repair after 15 minutes
+     - -216.6 (before repair)
+     - -1,126.9
+     - not taken
+     - not run
+     - not run
+     -
+     - :doc:`cts-6`
+   * - cts-8
+     - as place-12; no setup move after the tree, hold repaired
+     - clock tree, chains stitched, 2,165 delay cells
+     - -215.2
+     - -1,120.8
+     - -10.6
+     - not run
+     - not run
+     - 19,859
+     - :doc:`cts-8`
+   * - route-5 (global routing)
+     - as cts-8; no setup move at global routing
+     - global routing with fill
+     - -215.2 (placement estimate)
+     - -1,120.8
+     - -8.5
+     - 0
+     - not run
+     - 19,909
+     - :doc:`route-5`
    * - signoff-4
      - as route-4; checkout at 85e3ed9
      - whole sign-off on the route-4 database and GDS, with the target check, scan shift and swap-guard test

@@ -176,7 +176,9 @@ chains are of odd length.
      - 45
 
 The lengths are those traced by the scan shift simulation on the routed database of run route-4 (frozen RTL), which
-shifted a pattern through each of the nine chains, 14,629 flip-flops in all. The core chains are ordered leaf by leaf
+shifted a pattern through each of the nine chains, 14,629 flip-flops in all. On the RTL on main the clock-tree stage
+stitches 20,170 core flip-flops into chains of 2,516 and 2,517 (run cts-8), and the shift simulation passed all nine
+chains at global placement (20,179 flip-flops); the routed chains have not been traced. The core chains are ordered leaf by leaf
 through the built clock tree, so their flip-flops differ from one build to the next while the lengths stay. No chain ends on a synchronizer's
 first stage.
 
@@ -297,9 +299,12 @@ every item. In run views-1, before the nets of the scan-enable tree had names of
 Sign-off state
 --------------
 
-The block is not signed off. The figures below are those of sign-off run signoff-4 on the base revision (frozen RTL)
-unless another run is named, and a later run replaces them. The ECO revision has not been signed off, and none of its
-figures is given here.
+The block is not signed off. The RTL on main (logic of 9cbef51) meets its function goals (run bench-5) but misses
+setup at SS: by 110.1 ps after placement (run place-12) and by 215.2 ps once the clock tree is built (run cts-8). Its
+route (run route-5) had not finished when these notes were written, so none of its routed figures is given here. The
+physical figures below are those of sign-off run signoff-4 on the frozen RTL's build, which shows what the flow and
+the checks gave on a design of the same outline, macros and pins; they are not the figures of the block on main. The
+ECO revision has not been signed off, and none of its figures is given here.
 
 .. list-table::
    :header-rows: 1
@@ -346,20 +351,20 @@ figures is given here.
      - signoff-4
    * - results per cycle, groups per cycle
      - 2.0 each
-     - 2.0000 and 2.0000 on the changed RTL; 1.5138 and 1.3934 on the frozen RTL
-     - bench-4, signoff-4
+     - 2.0000 and 2.0000 on the RTL on main; 1.5138 and 1.3934 on the frozen RTL
+     - bench-5, signoff-4
    * - result to issue, worst case
      - 8 cycles
-     - 6 cycles on the changed RTL; 22 on the frozen RTL
-     - bench-4, signoff-4
+     - 6 cycles on the RTL on main; 22 on the frozen RTL
+     - bench-5, signoff-4
    * - result to group after every thread of a nested region exits
      - 8 cycles
-     - 6 cycles at one to three levels on the changed RTL; 15 for a collapse past the three level copies
-     - bench-4
+     - 6 cycles at one to three levels on the RTL on main; 15 for a collapse past the three level copies
+     - bench-5
    * - whole run
      - SIGNOFF PASS
      - SIGNOFF FAIL on the frozen RTL, with the routing marker and the bench goals open
      - signoff-4
 
-The changed RTL, whose function figures are given above, has been placed but not routed (run place-8), so none of the
-physical figures here are its own.
+The setup miss of the RTL on main is listed with its four placed attempts in the run records (place-9 to place-12),
+and the specification names the next change (Decisions in C1).

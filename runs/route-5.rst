@@ -22,11 +22,22 @@ of hold at FF, 19,909 um2 of standard cells and 144,296 cells.
 Detailed routing
 ----------------
 
-Detailed routing ran on twelve threads, as for route-4. Its first passes took about 20 minutes each, against about 10
-on the frozen RTL's design, and the router's memory reached 48.4 GB, at the machine's limit of 49.5 GB, with nothing
-else running::
+Detailed routing ran on twelve threads, as for route-4, and ended with no marker after 81.5 minutes. Its first passes
+took about 20 minutes each, against about 10 on the frozen RTL's design, and the router's memory peaked at 47.6 GB,
+at the machine's limit of 49.5 GB, with nothing else running::
 
     [INFO DRT-0199]   Number of violations = 47471.     (pass 1; route-4: 31,840)
-        Completing 50% with 5502 violations.            (pass 4)
+    [INFO DRT-0199]   Number of violations = 7165.
+    [INFO DRT-0199]   Number of violations = 192.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 14:36:06, elapsed time = 01:21:31, memory = 43225.13 (MB), peak = 47626.63 (MB)
 
 A later run of this design must route on fewer threads to keep room in memory, which the requirements ask for.
+
+Timed against the parasitics extracted from the routes, in the swap stage, which made no swap in this build::
+
+    swap: routed: setup -320.4 ps (TNS -2038456.6 ps) at SS, hold 1.4 ps at FF, 0 slew violations
+
+Setup is 105 ps worse than the placement estimate of cts-8 (-215.2 ps): the extracted wires of C1's broadcast to the
+twelve heads carry more capacitance than the estimate gave.

@@ -34,10 +34,10 @@ to it. The specification names the next change (Decisions in C1).
 The placement of 9cbef51 went through the clock tree (run cts-8, [runs/cts-8.rst](runs/cts-8.rst): -215.2 ps at
 SS, 2,165 delay cells for hold) and global routing with no overflow (run route-5,
 [runs/route-5.rst](runs/route-5.rst)). Setup repair after placement was taken out of this build, because with the
-clock propagated each move times the whole design again (runs cts-6 and cts-7). Its detailed routing had not ended
-when this was written: the fourth of eight passes held 5,502 markers, and the router reached 48.4 GB on twelve
-threads, at the machine's limit. So the block on main has no routed figure, and every figure after global routing in
-the table below is of the frozen RTL's build or not measured. The frozen RTL (3b15d10) was built to GDS with the same flow (runs place-7, cts-4, route-4) and signed off except for one
+clock propagated each move times the whole design again (runs cts-6 and cts-7). Detailed routing ended
+with no marker in 81.5 minutes, at a memory peak of 47.6 GB on twelve threads, at the machine's limit. Against the
+extracted parasitics setup misses by 320.4 ps at SS, and hold holds +1.4 ps at FF before the route stage's hold
+repair. The frozen RTL (3b15d10) was built to GDS with the same flow (runs place-7, cts-4, route-4) and signed off except for one
 routing marker (run signoff-4, [runs/signoff-4.rst](runs/signoff-4.rst)): setup +32.9 ps at SS, hold +6.1 ps at the
 worst corner, DRC and LVS clean, static drop 1.63%. It missed the bench goals, which is why the RTL changed.
 
@@ -70,7 +70,9 @@ setup uncertainty, wires estimated from placement, ideal clock). Figures marked 
 | early sign-off on the placed design | pass | lock, placement, exceptions, constrained and sdc pass | early (9cbef51) | closed |
 | setup WNS at SS after the clock tree | 0 | -215.2 ps (no setup repair after placement) | cts-8 (9cbef51) | open |
 | global-routing overflow | 0 | 0 | route-5 (9cbef51) | closed |
-| routed checks: insertion and skew, detailed-routing markers, extracted setup and hold, slew, drop, DRC, LVS, equivalence | the requirements' | not measured on this RTL; the frozen build passed them all but one routing marker | route-4, signoff-4 (3b15d10) | open |
+| detailed-routing markers | 0 | 0 | route-5 (9cbef51) | closed |
+| setup WNS at SS, extracted | 0 | -320.4 ps, before the route stage | route-5 (9cbef51) | open |
+| routed checks of sign-off: insertion and skew, extracted hold, slew, drop, DRC, LVS, equivalence | the requirements' | not yet run on this RTL; the frozen build passed them all but one routing marker | route-4, signoff-4 (3b15d10) | open |
 | power on the workload at SS | none | not measured on this RTL (97.6 mW for the frozen build, macros at their stated figures, an estimate) | signoff-4 (3b15d10) | figure |
 | hand-off views read back | the check's tolerances | frozen base only | views-3 (3b15d10) | open |
 | ECO: pins on the east edge, new budgets, 4% of cells, clock network unchanged, sign-off | SIGNOFF PASS | not routed | eco-1 (3b15d10) | open |

@@ -76,7 +76,9 @@ global_route -end_incremental
 
 # On a routed database the router can stop at pin access (DRT-1231) on a pin of a net that was not touched. That
 # net loses its wires as well and routing starts again, at most three times.
-set_thread_count $route_threads
+# The routed design's second detailed routing runs on fewer threads than its first: on twelve, place-12's design
+# reached the machine's 49.5 GB here and was killed (run route-5).
+set_thread_count 8
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc [file join $out route_drc.rpt] -droute_end_iter $route_iterations -verbose 1} message]

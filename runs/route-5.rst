@@ -41,3 +41,15 @@ Timed against the parasitics extracted from the routes, in the swap stage, which
 
 Setup is 105 ps worse than the placement estimate of cts-8 (-215.2 ps): the extracted wires of C1's broadcast to the
 twelve heads carry more capacitance than the estimate gave.
+
+Route stage
+-----------
+
+The route stage mends hold one corner a session and routes the changed nets again::
+
+    hold: swap at slow: worst 22.43 ps, 0 endpoints below 6.0 ps
+    hold: swap at fast: worst 1.42 ps, 27 endpoints below 6.0 ps
+    hold: 27 endpoints take 27 delay cells at fast, 0 stay below zero; worst now 6.17 ps
+
+Its detailed routing on twelve threads reached 47.4 GB in its first pass and was killed by the kernel for want of
+memory (pass 1 at 90%, 327 markers). The stage now routes on eight threads and was run again.

@@ -531,7 +531,9 @@ through the built tree (run cts-5), the enables of the heads' clock gates failed
 enable is timed against the gate's own clock pin, which the tree reaches ahead of the flip-flops behind it, and the
 enable of the side-written fields waited on the transfer's decision. That gate now opens for every warp that C1 holds
 or that a transfer, a fill or the split refill may write, all known from flip-flops, and each field's own choice holds
-a warp that is not written. The placed miss is then 110.1 ps (run place-12). What is left is C1's own path to its
+a warp that is not written. The placed miss is then 110.1 ps (run place-12), 215.2 ps once the tree is built (run
+cts-8) and 320.4 ps against the parasitics extracted from the routes (run route-5), where C1's write to the twelve
+heads of its half carries more wire than the estimate gave. What is left is C1's own path to its
 internal test request and the side port's write of a transfer, whose decision fans out to the choice of every
 side-written field of the half's heads. Both are open. The next change gives the level copies and the reconvergence
 fields clock gates of their own, so that the transfer's decision reaches a few gate enables rather than every field's

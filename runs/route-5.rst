@@ -52,4 +52,23 @@ The route stage mends hold one corner a session and routes the changed nets agai
     hold: 27 endpoints take 27 delay cells at fast, 0 stay below zero; worst now 6.17 ps
 
 Its detailed routing on twelve threads reached 47.4 GB in its first pass and was killed by the kernel for want of
-memory (pass 1 at 90%, 327 markers). The stage now routes on eight threads and was run again.
+memory (pass 1 at 90%, 327 markers). The stage now routes on eight threads and was run again from its start. On eight
+threads the routing peaked at about 47.2 GB and ended with no marker after 62 minutes (392, 327, 327, 28 and 0 markers
+in its passes), so fewer threads saved little memory: the router's own copy of the design takes most of it. The
+timing of the routed result, one corner a session against its extracted parasitics::
+
+    hold: route at fast: worst 6.12 ps, 0 endpoints below 6.0 ps
+    hold: route at slow: worst 22.40 ps, 0 endpoints below 6.0 ps
+
+The project's target check on the routed database (checks/target_check.py, run by hand on route.odb while the stage's
+stream was written; its planted-fault half was not run for this build)::
+
+    PASS  utilisation: 66.5% (20068 um2 of cells and taps over 35238 um2 of core less 5062 um2 of macros), planned 50%, limit 70%
+    PASS  slvt_share: 2010 of 144323 standard cells are SLVT (1.4%), limit 35%
+    PASS  keepout: 0 cells and 0 M1 to M4 shapes in the keep-out (34.0, 71.8) to (46.0, 83.8) um
+    PASS  pins: 875 ports on their planned edges, 32 buses in index order, ig0 and ig1 in one order
+    PASS  cell_count: 119743 logic cells, -0.2% from the planned 119968, tolerance 10%
+    PASS  clock_tree: clk insertion 385.5 ps (limit 450), skew 94.4 ps (limit 100); ring_clk insertion 58.9 ps (limit 1000), skew 3.8 ps (limit 200); slow corner, parasitics extracted from the routes
+
+The stream (build/flow/route.gds) was written, and ``signoff run signoff/rcu.toml`` judged the result (run
+signoff-5).

@@ -409,15 +409,15 @@ detailed router's count of violations.
      - not run
      - 19,859
      - :doc:`cts-8`
-   * - route-5 (global routing)
-     - as cts-8; no setup move at global routing
-     - global routing with fill
-     - -215.2 (placement estimate)
-     - -1,120.8
-     - -8.5
+   * - route-5
+     - as cts-8; no setup move at global routing or in the swap; route stage on eight threads
+     - GDS; the route stage's first attempt, on twelve threads, was killed for want of memory
+     - -320.4 (extracted)
+     - -2,038.5
+     - +6.12 (FF, one corner a session)
      - 0
-     - not run
-     - 19,909
+     - 0
+     - 20,068 with taps
      - :doc:`route-5`
    * - signoff-4
      - as route-4; checkout at 85e3ed9

@@ -8,7 +8,7 @@ the wait and exit masks. The block is built flat in ASAP7 for 937.5 MHz at the S
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed base of run route-4, built from the frozen RTL of 3b15d10, which main no longer holds.
+The picture is the routed base of run route-5 (RTL of 9cbef51), with the macros in the middle columns.
 [doc/placement.png](doc/placement.png) shows the placement of the RTL on main (run place-12, 9cbef51) with the macros,
 the keep-out (green) and the pins of each edge (`cr` north, `ig` south, the rest west).
 

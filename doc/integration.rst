@@ -178,7 +178,8 @@ chains are of odd length.
 The lengths are those traced by the scan shift simulation on the routed database of run route-4 (frozen RTL), which
 shifted a pattern through each of the nine chains, 14,629 flip-flops in all. On the RTL on main the clock-tree stage
 stitches 20,170 core flip-flops into chains of 2,516 and 2,517 (run cts-8), and the shift simulation passed all nine
-chains at global placement (20,179 flip-flops); the routed chains have not been traced. The core chains are ordered leaf by leaf
+chains on the routed database of run route-5 (2,516 flip-flops in chains 0 and 1, 2,517 in chains 2 to 7, 45 in
+chain 8, 20,179 in all). Chains 0 and 1 are of even length, so they return their pattern as it went in. The core chains are ordered leaf by leaf
 through the built clock tree, so their flip-flops differ from one build to the next while the lengths stay. No chain ends on a synchronizer's
 first stage.
 

@@ -61,7 +61,8 @@ timing of the routed result, one corner a session against its extracted parasiti
     hold: route at slow: worst 22.40 ps, 0 endpoints below 6.0 ps
 
 The project's target check on the routed database (checks/target_check.py, run by hand on route.odb while the stage's
-stream was written; its planted-fault half was not run for this build)::
+stream was written; its planted-fault half, run next on this build's clock-tree database, failed all six items as it
+must)::
 
     PASS  utilisation: 66.5% (20068 um2 of cells and taps over 35238 um2 of core less 5062 um2 of macros), planned 50%, limit 70%
     PASS  slvt_share: 2010 of 144323 standard cells are SLVT (1.4%), limit 35%
@@ -69,6 +70,10 @@ stream was written; its planted-fault half was not run for this build)::
     PASS  pins: 875 ports on their planned edges, 32 buses in index order, ig0 and ig1 in one order
     PASS  cell_count: 119743 logic cells, -0.2% from the planned 119968, tolerance 10%
     PASS  clock_tree: clk insertion 385.5 ps (limit 450), skew 94.4 ps (limit 100); ring_clk insertion 58.9 ps (limit 1000), skew 3.8 ps (limit 200); slow corner, parasitics extracted from the routes
+
+The scan shift simulation on the routed netlist passed every chain (chains 0 to 7 of 2,516 and 2,517 flip-flops,
+chain 8 of 45, 20,179 in all, no mismatch), and the swap stage's guard test stopped on a resized and on a moved cell
+as it must.
 
 The stream (build/flow/route.gds) was written, and ``signoff run signoff/rcu.toml`` judged the result (run
 signoff-5).

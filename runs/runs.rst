@@ -459,3 +459,13 @@ detailed router's count of violations.
      -
      -
      - :doc:`bench-5`
+   * - signoff-5
+     - as route-5; checkout at 516e287
+     - whole sign-off on the route-5 database and GDS, with the target check, scan shift and swap-guard test
+     - -320.3 (extracted)
+     - -2,039
+     - +6.1 (worst corner)
+     - 0
+     - 0 in sign-off's routing check; DRC and LVS pass
+     - 20,068 with taps
+     - :doc:`signoff-5`

@@ -39,7 +39,12 @@ with no marker in 81.5 minutes, at a memory peak of 47.6 GB on twelve threads, a
 stage then left hold at +6.12 ps at FF and +22.40 ps at SS, one corner a session, with 27 delay cells and no marker,
 after its first attempt on twelve threads had been killed for want of memory. Against the extracted parasitics setup
 misses by 320.4 ps at SS. The project's target check passes on the routed database (utilization 66.5%, `clk`
-insertion 385.5 ps and skew 94.4 ps, 119,743 logic cells against the planned 119,968). The frozen RTL (3b15d10) was built to GDS with the same flow (runs place-7, cts-4, route-4) and signed off except for one
+insertion 385.5 ps and skew 94.4 ps, 119,743 logic cells against the planned 119,968), every chain shifts clean, and
+`signoff run` judged the build (run signoff-5, [runs/signoff-5.rst](runs/signoff-5.rst)): SIGNOFF FAIL, with 25
+checks passing, among them LVS, DRC, the routing check with no marker, equivalence, static drop (2.48%), every hold
+item and the gate-level bench on the routed netlist. It fails on setup at SS in mode func (-320.3 ps, 12,192 of 41,476
+endpoints), on one clock pin's slew at TT (77.6 ps against 60), on the gate-level pending row that nothing fails under
+any more (now removed) and on the record of runs/signoff.csv, which needs a run with `--record`. The frozen RTL (3b15d10) was built to GDS with the same flow (runs place-7, cts-4, route-4) and signed off except for one
 routing marker (run signoff-4, [runs/signoff-4.rst](runs/signoff-4.rst)): setup +32.9 ps at SS, hold +6.1 ps at the
 worst corner, DRC and LVS clean, static drop 1.63%. It missed the bench goals, which is why the RTL changed.
 
@@ -49,9 +54,12 @@ leaves the paths between registers and macros out of its session, so that it men
 new budgets tighten. `make views` wrote and read back the frozen base's hand-off views (run views-3). `make signoff`
 has not run straight through from a clean checkout.
 
+Release 1.0 has not been made: the ECO revision has no routed database of this RTL, so neither `make signoff` from a
+clean checkout nor `signoff run --release` has run.
+
 Function figures are from bench-5 (43037a6). Placed figures are from place-12 (9cbef51; SS with 5% derates and 32 ps
-setup uncertainty, wires estimated from placement, ideal clock). Figures marked frozen are from route-4 and signoff-4
-(3b15d10, parasitics extracted from the routes).
+setup uncertainty, wires estimated from placement, ideal clock). Routed figures are from route-5 and signoff-5
+(9cbef51, parasitics extracted from the routes).
 
 | target | limit | result | run (commit) | state |
 |---|---|---|---|---|
@@ -80,10 +88,20 @@ setup uncertainty, wires estimated from placement, ideal clock). Figures marked 
 | `clk` insertion and skew at SS, extracted | 450 ps, 100 ps | 385.5 ps, 94.4 ps | route-5 (9cbef51) | closed |
 | `ring_clk` insertion and skew at SS, extracted | 1000 ps, 200 ps | 58.9 ps, 3.8 ps | route-5 (9cbef51) | closed |
 | keep-out free of cells and M1 to M4 shapes, pins on their sides and in order | the plan's | pass | route-5 (9cbef51) | closed |
-| power on the workload at SS | none | not measured on this RTL (97.6 mW for the frozen build, macros at their stated figures, an estimate) | signoff-4 (3b15d10) | figure |
+| setup WNS at SS, sign-off | 0 | -320.3 ps (func; +25.2 ps at TT, +206.9 ps at FF; shift passes) | signoff-5 (9cbef51) | open |
+| hold WNS, sign-off, every corner and mode | 0 | +6.1 ps at FF, +22.4 ps at SS, +13.5 ps at TT | signoff-5 (9cbef51) | closed |
+| slew, capacitance, fanout | Liberty limits | no pin over | signoff-5 (9cbef51) | closed |
+| clock-pin slew at TT | 60 ps | 77.6 ps at one pin of 20,179 | signoff-5 (9cbef51) | open |
+| static IR drop | 3% per rail | 2.48% (15.6 mV) | signoff-5 (9cbef51) | closed |
+| power on the workload at SS | none | 102.9 mW (macros at their stated figures, an estimate) | signoff-5 (9cbef51) | figure |
+| equivalence, netlist against RTL, crossings | pass | pass | signoff-5 (9cbef51) | closed |
+| gate-level bench on the synthesized and the routed netlist | pass | pass | signoff-5 (9cbef51) | closed |
+| LVS | no short or open | pass | signoff-5 (9cbef51) | closed |
+| sign-off's check of the routing | no marker | no marker | signoff-5 (9cbef51) | closed |
+| DRC beyond a stock block's | none | pass | signoff-5 (9cbef51) | closed |
 | hand-off views read back | the check's tolerances | frozen base only | views-3 (3b15d10) | open |
 | ECO: pins on the east edge, new budgets, 4% of cells, clock network unchanged, sign-off | SIGNOFF PASS | not routed | eco-1 (3b15d10) | open |
-| sign-off, whole run | SIGNOFF PASS | not run on this RTL | | open |
+| sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack (setup at SS), clocks (one pin's slew), gatesim (a pending row now removed) and record fail | signoff-5 (9cbef51) | open |
 
 The open items with their figures are also in `signoff/pending`. The unit is built with 24 warps, the lowest value
 of the architects' range. Its planned size is the logic-cell count of the flow's flat synthesis, and `make size` gives

@@ -300,12 +300,15 @@ every item. In run views-1, before the nets of the scan-enable tree had names of
 Sign-off state
 --------------
 
-The block is not signed off. The RTL on main (logic of 9cbef51) meets its function goals (run bench-5) but misses
-setup at SS: by 110.1 ps after placement (run place-12) and by 215.2 ps once the clock tree is built (run cts-8). Its
-route (run route-5) had not finished when these notes were written, so none of its routed figures is given here. The
-physical figures below are those of sign-off run signoff-4 on the frozen RTL's build, which shows what the flow and
-the checks gave on a design of the same outline, macros and pins; they are not the figures of the block on main. The
-ECO revision has not been signed off, and none of its figures is given here.
+The block is not signed off. The RTL on main (logic of 9cbef51) meets its function goals (run bench-5) and was routed
+with no marker (run route-5). Sign-off of that build (run signoff-5) passes 25 checks, among them LVS, DRC, the routing
+check, equivalence, static drop (2.48%, 15.6 mV), every hold item (+6.1 ps at FF, +22.4 ps at SS, +13.5 ps at TT) and
+the gate-level bench on the routed netlist. It misses setup at SS in mode func by 320.3 ps (+25.2 ps at TT and
++206.9 ps at FF), and one clock pin sees 77.6 ps of slew at TT against 60 ps. Its `clk` insertion is 385.5 ps with
+94.4 ps of skew at SS, and power on the workload is 102.9 mW at SS (an estimate, with the macros at their stated
+figures). The table below holds the figures of sign-off run signoff-4 on the frozen RTL's build, for comparison; they
+are not the figures of the block on main. The ECO revision has not been built on the RTL on main, and none of its
+figures is given here.
 
 .. list-table::
    :header-rows: 1

@@ -125,7 +125,11 @@ broken chain), and `signoff run --early` on the placed database. `make test` run
 `make signoff` rebuilds every result from the sources to GDS, runs the project's own target check, the swap stage's
 guard test (it must stop on a resized and on a moved cell) and the scan shift simulation on the routed database, the
 whole `signoff run signoff/rcu.toml`, then the ECO with its check and sign-off, and the hand-off views of both
-revisions. It runs outside CI. For the build of 9cbef51 on this machine (runs place-12, cts-8, route-5 and signoff-5), synthesis to placement took 25 minutes, the clock tree 7 (with no setup repair), global routing 9, detailed routing 88 (twelve threads, 47.6 GB peak), the swap stage 6, the route stage 76 on eight threads with the stream, and sign-off 34. The route stage's first attempt on twelve threads was killed for want of memory, so the machine's 49.5 GB leave no room for a second run beside routing.
+revisions. It runs outside CI. For the build of 9cbef51 on this machine (runs place-12, cts-8, route-5 and signoff-5),
+synthesis to placement took 25 minutes, the clock tree 7 (with no setup repair), global routing 9, detailed routing 88
+(twelve threads, 47.6 GB peak), the swap stage 6, the route stage 76 on eight threads with the stream, and sign-off 34.
+The route stage's first attempt on twelve threads was killed for want of memory, so the machine's 49.5 GB leave no room
+for a second run beside routing.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the project's sign-off; only
 `SIGNOFF PASS` is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 and the ASAP7

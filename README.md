@@ -31,21 +31,23 @@ worst paths left are C1's path to its internal test request and the side port's 
 built the miss grows (-216.6 ps before repair in run cts-6), since the skew between the held copy and the heads adds
 to it. The specification names the next change (Decisions in C1).
 
-The placement of 9cbef51 went through the clock tree (run cts-8, [runs/cts-8.rst](runs/cts-8.rst): -215.2 ps at
-SS, 2,165 delay cells for hold) and global routing with no overflow (run route-5,
-[runs/route-5.rst](runs/route-5.rst)). Setup repair after placement was taken out of this build, because with the
-clock propagated each move times the whole design again (runs cts-6 and cts-7). Detailed routing ended
-with no marker in 81.5 minutes, at a memory peak of 47.6 GB on twelve threads, at the machine's limit. The route
-stage then left hold at +6.12 ps at FF and +22.40 ps at SS, one corner a session, with 27 delay cells and no marker,
-after its first attempt on twelve threads had been killed for want of memory. Against the extracted parasitics setup
-misses by 320.4 ps at SS. The project's target check passes on the routed database (utilization 66.5%, `clk`
-insertion 385.5 ps and skew 94.4 ps, 119,743 logic cells against the planned 119,968), every chain shifts clean, and
-`signoff run` judged the build (run signoff-5, [runs/signoff-5.rst](runs/signoff-5.rst)): SIGNOFF FAIL, with 25
-checks passing, among them LVS, DRC, the routing check with no marker, equivalence, static drop (2.48%), every hold
-item and the gate-level bench on the routed netlist. It fails on setup at SS in mode func (-320.3 ps, 12,192 of 41,476
-endpoints), on one clock pin's slew at TT (77.6 ps against 60), on the gate-level pending row that nothing fails under
-any more (now removed) and on the record of runs/signoff.csv, which needs a run with `--record`. The frozen RTL (3b15d10) was built to GDS with the same flow (runs place-7, cts-4, route-4) and signed off except for one
-routing marker (run signoff-4, [runs/signoff-4.rst](runs/signoff-4.rst)): setup +32.9 ps at SS, hold +6.1 ps at the
+The placement of 9cbef51 went through the clock tree (run cts-8, [runs/cts-8.rst](runs/cts-8.rst): -215.2 ps at SS,
+2,165 delay cells for hold) and global routing with no overflow (run route-5, [runs/route-5.rst](runs/route-5.rst)).
+Setup repair after placement was taken out of this build, because with the clock propagated each move times the whole
+design again (runs cts-6 and cts-7). Detailed routing ended with no marker in 81.5 minutes, at a memory peak of 47.6 GB
+on twelve threads, at the machine's limit. The route stage then left hold at +6.12 ps at FF and +22.40 ps at SS, one
+corner a session, with 27 delay cells and no marker, after its first attempt on twelve threads had been killed for want
+of memory. Against the extracted parasitics setup misses by 320.4 ps at SS. The project's target check passes on the
+routed database (utilization 66.5%, `clk` insertion 385.5 ps and skew 94.4 ps, 119,743 logic cells against the planned
+119,968), every chain shifts clean, and `signoff run` judged the build (run signoff-5,
+[runs/signoff-5.rst](runs/signoff-5.rst)): SIGNOFF FAIL, with 25 checks passing, among them LVS, DRC, the routing check
+with no marker, equivalence, static drop (2.48%), every hold item and the gate-level bench on the routed netlist. It
+fails on setup at SS in mode func (-320.3 ps, 12,192 of 41,476 endpoints), on one clock pin's slew at TT (77.6 ps
+against 60), on the gate-level pending row that nothing fails under any more (now removed) and on the record of
+runs/signoff.csv, which needs a run with `--record`.
+
+The frozen RTL (3b15d10) was built to GDS with the same flow (runs place-7, cts-4, route-4) and signed off except for
+one routing marker (run signoff-4, [runs/signoff-4.rst](runs/signoff-4.rst)): setup +32.9 ps at SS, hold +6.1 ps at the
 worst corner, DRC and LVS clean, static drop 1.63%. It missed the bench goals, which is why the RTL changed.
 
 The I/O-budget and bus-move ECO (eco/, `make eco`, sign-off configuration rcu-eco) reached placement on the frozen

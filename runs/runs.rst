@@ -469,3 +469,13 @@ detailed router's count of violations.
      - 0 in sign-off's routing check; DRC and LVS pass
      - 20,068 with taps
      - :doc:`signoff-5`
+   * - views-4
+     - as route-5
+     - hand-off views of the base written and read back (make views-base)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`views-4`

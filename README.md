@@ -53,7 +53,7 @@ worst corner, DRC and LVS clean, static drop 1.63%. It missed the bench goals, w
 The I/O-budget and bus-move ECO (eco/, `make eco`, sign-off configuration rcu-eco) reached placement on the frozen
 RTL's database (run eco-1, [runs/eco-1.rst](runs/eco-1.rst)) and has not been routed or signed off. Its repair now
 leaves the paths between registers and macros out of its session, so that it mends only the interface paths that the
-new budgets tighten. `make views` wrote and read back the frozen base's hand-off views (run views-3). `make signoff`
+new budgets tighten. `make views-base` wrote and read back the base's hand-off views of route-5, every item passing (run views-4). `make signoff`
 has not run straight through from a clean checkout.
 
 Release 1.0 has not been made: the ECO revision has no routed database of this RTL, so neither `make signoff` from a
@@ -101,7 +101,7 @@ setup uncertainty, wires estimated from placement, ideal clock). Routed figures 
 | LVS | no short or open | pass | signoff-5 (9cbef51) | closed |
 | sign-off's check of the routing | no marker | no marker | signoff-5 (9cbef51) | closed |
 | DRC beyond a stock block's | none | pass | signoff-5 (9cbef51) | closed |
-| hand-off views read back | the check's tolerances | frozen base only | views-3 (3b15d10) | open |
+| hand-off views read back (LEF pins, netlist ports, GDS labels, Liberty port timing at SS, TT and FF in both modes) | the check's tolerances | base: 29 of 29 items pass; ECO: not written | views-4 (9cbef51) | open for the ECO |
 | ECO: pins on the east edge, new budgets, 4% of cells, clock network unchanged, sign-off | SIGNOFF PASS | not routed | eco-1 (3b15d10) | open |
 | sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack (setup at SS), clocks (one pin's slew), gatesim (a pending row now removed) and record fail | signoff-5 (9cbef51) | open |
 

@@ -14,6 +14,9 @@ $(error BASE_DB and BASE_SPEF must be paths inside the repository)
 endif
 PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+# the routing stages run with jemalloc, as the base's do (flow/Makefile)
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ALLOCATOR = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC),$(error $(JEMALLOC) is missing: install libjemalloc2))
 JOBS ?= 4
 
 FLOW_SETUP := $(ROOT)/flow/open.tcl $(ROOT)/flow/platform.tcl $(wildcard $(ROOT)/flow/settings/*.tcl)
@@ -44,7 +47,7 @@ endef
 $(BUILD)/eco.stamp: $(ROOT)/$(BASE_DB) $(ROOT)/$(BASE_SPEF) FORCE
 	$(call stamp,$(ROOT)/$(BASE_DB) $(ROOT)/$(BASE_SPEF) $(ROOT)/eco/eco.tcl $(STAGE_INPUTS))
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
-	$(call stage,eco,$(OPENROAD) eco/eco.tcl)
+	$(call stage,eco,$(ROUTE_ALLOCATOR) $(OPENROAD) eco/eco.tcl)
 
 # parasitics in a session of their own, as in the flow's route stage
 $(BUILD)/eco_rc.stamp: $(BUILD)/eco.odb FORCE
@@ -62,7 +65,7 @@ $(BUILD)/route.stamp: $(BUILD)/eco_rc.spef FORCE
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call stage,hold_slow,$(HOLD) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
 	$(call stage,hold_fast,$(HOLD) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)
-	$(call stage,hold_route,HOLD_STAGE=eco $(OPENROAD) flow/hold_route.tcl)
+	$(call stage,hold_route,HOLD_STAGE=eco $(ROUTE_ALLOCATOR) $(OPENROAD) flow/hold_route.tcl)
 	$(call stage,extract_route,EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl)
 	$(call stage,hold_check_slow,$(HOLD_CHECK) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
 	$(call stage,hold_check_fast,$(HOLD_CHECK) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)

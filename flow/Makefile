@@ -9,6 +9,11 @@ unexport FLOW_SDC HOLD_PREFIX
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
+# Detailed routing with the C library's allocator grew to 47 GB on twelve threads and was killed in its second pass
+# (the machine has 49.5 GB); the router's memory is held in per-thread pools that it does not give back. The routing
+# stages run with jemalloc (Debian's libjemalloc2), which returns freed memory.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ALLOCATOR = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC),$(error $(JEMALLOC) is missing: install libjemalloc2))
 YOSYS := yosys
 
 RTL_FILES := $(shell cd $(ROOT) && $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -88,7 +93,7 @@ $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
 	$(call stamp,$< $(ROOT)/flow/detail_route.tcl $(ROOT)/flow/settings/route.tcl $(STAGE_INPUTS))
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
-	$(call stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
+	$(call stage,detail_route,$(ROUTE_ALLOCATOR) $(OPENROAD) flow/detail_route.tcl)
 
 # setup repair by threshold-voltage swaps on the routed design's parasitics, extracted in a session of their own
 $(BUILD)/swap.stamp: $(BUILD)/detail_route.odb FORCE
@@ -106,7 +111,7 @@ $(BUILD)/route.stamp: $(BUILD)/swap.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call stage,hold_slow,$(HOLD) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
 	$(call stage,hold_fast,$(HOLD) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)
-	$(call stage,hold_route,HOLD_STAGE=swap $(OPENROAD) flow/hold_route.tcl)
+	$(call stage,hold_route,HOLD_STAGE=swap $(ROUTE_ALLOCATOR) $(OPENROAD) flow/hold_route.tcl)
 	$(call stage,extract_route,EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl)
 	$(call stage,hold_check_slow,$(HOLD_CHECK) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
 	$(call stage,hold_check_fast,$(HOLD_CHECK) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)

@@ -19,7 +19,6 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -38,6 +37,34 @@ proc centre {object} {
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
+
+# Every flop hangs on a leaf. The tree builder left one flop of place-12's design on a branch net that drives
+# thirteen leaf buffers across 37 um, where its clock pin saw 77.6 ps of slew at TT against the limit of 60
+# (run signoff-5). Such a flop moves to the leaf of that branch whose buffer stands nearest to it.
+set moved_sinks 0
+foreach flop [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$flop getMaster] getName]]} continue
+    set clock_pin [$flop findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} continue
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+        set leaf [[$buffer findITerm Y] getNet]
+        set gap [distance [centre $buffer] [centre $flop]]
+        if {$leaf ne "NULL" && ($nearest eq "" || $gap < [lindex $nearest 1])} {
+            set nearest [list $leaf $gap]
+        }
+    }
+    if {$nearest eq ""} continue
+    $clock_pin disconnect
+    $clock_pin connect [lindex $nearest 0]
+    incr moved_sinks
+    puts "cts: [$flop getName] moved from branch [$net getName] to leaf [[lindex $nearest 0] getName]"
+}
+puts "cts: $moved_sinks flops moved from a branch net to a leaf"
+estimate_parasitics -placement
 
 proc clock_arrival {inst pin} {
     return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]

@@ -459,6 +459,16 @@ detailed router's count of violations.
      -
      -
      - :doc:`bench-5`
+   * - route-6
+     - 9cbef51 (flow of bf0406d)
+     - detailed routing; first attempt killed for want of memory
+     - -226.3 (global routing)
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`route-6`
    * - signoff-5
      - as route-5; checkout at 516e287
      - whole sign-off on the route-5 database and GDS, with the target check, scan shift and swap-guard test

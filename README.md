@@ -46,6 +46,14 @@ fails on setup at SS in mode func (-320.3 ps, 12,192 of 41,476 endpoints), on on
 against 60), on the gate-level pending row that nothing fails under any more (now removed) and on the record of
 runs/signoff.csv, which needs a run with `--record`.
 
+A second build of 9cbef51 from an empty build folder (run route-6, [runs/route-6.rst](runs/route-6.rst), flow of
+bf0406d) carries three flow changes: the routing stages run with jemalloc, after detailed routing with the C library's
+allocator was killed at 47 GB in its second pass (peak now 41.6 GB); the clock-tree stage moves a flop left on a branch
+net to a leaf, which takes away the clock pin of signoff-5's slew miss; and the swap stage swaps L cells on the
+missing paths to SL in timed rounds, which on place-12's placed design took setup at SS from -365.0 ps to +12.4 ps at
+20.6% SL (ideal clock). That build had reached detailed routing with no overflow when these figures were written; its
+swap, route stage and sign-off have no figures yet, so the routed figures below are still those of route-5.
+
 The frozen RTL (3b15d10) was built to GDS with the same flow (runs place-7, cts-4, route-4) and signed off except for
 one routing marker (run signoff-4, [runs/signoff-4.rst](runs/signoff-4.rst)): setup +32.9 ps at SS, hold +6.1 ps at the
 worst corner, DRC and LVS clean, static drop 1.63%. It missed the bench goals, which is why the RTL changed.
@@ -122,7 +130,7 @@ It runs the reference model's tests, checks that the test images match their pro
 `signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage`, the four-state Icarus run (and shows it
 failing without a reset), the flow through global placement, the floorplan check on the placed database (and shows it
 failing on a database with planted faults), the scan shift simulation through every chain (and shows it failing on a
-broken chain), and `signoff run --early` on the placed database. `make test` runs these parts four at a time. A run of `.ci/run` from a clean checkout of 89a3fa6 with an empty HOME passed in 19.5 minutes, with a clock-tree stage on four to eight threads beside it.
+broken chain), and `signoff run --early` on the placed database. `make test` runs these parts four at a time. A run of `.ci/run` on a checkout of 3f03242 with an empty build folder and an empty HOME passed in 16.3 minutes, beside a clock-tree and a global-routing stage.
 
 `make signoff` rebuilds every result from the sources to GDS, runs the project's own target check, the swap stage's
 guard test (it must stop on a resized and on a moved cell) and the scan shift simulation on the routed database, the
@@ -131,10 +139,11 @@ revisions. It runs outside CI. For the build of 9cbef51 on this machine (runs pl
 synthesis to placement took 25 minutes, the clock tree 7 (with no setup repair), global routing 9, detailed routing 88
 (twelve threads, 47.6 GB peak), the swap stage 6, the route stage 76 on eight threads with the stream, and sign-off 34.
 The route stage's first attempt on twelve threads was killed for want of memory, so the machine's 49.5 GB leave no room
-for a second run beside routing.
+for a second run beside routing. The routing stages now load jemalloc (Debian's libjemalloc2, which `.ci/run` installs),
+with which detailed routing peaked at 41.6 GB (route-6).
 
 Tools the project needs, all used where they are installed: the `signoff` command (the project's sign-off; only
-`SIGNOFF PASS` is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 and the ASAP7
+`SIGNOFF PASS` is signed off), Yosys with read_slang, OpenROAD, jemalloc (libjemalloc2, for the routing stages), Verilator, Icarus Verilog, Python 3 and the ASAP7
 platform of OpenROAD-flow-scripts (`$FLOW_HOME`, default /opt/orfs/flow). `build/` holds every generated file and is
 not committed.
 

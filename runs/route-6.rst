@@ -35,5 +35,22 @@ Global routing ended with no overflow (M2 69.8%, M3 58.8%, M4 58.1% used) and it
 setup at SS. Detailed routing on twelve threads peaked at 41.6 GB, against 47.6 GB in route-5, and its memory fell
 between the workers' batches (from 40.9 GB to 22.1 GB within pass 1).
 
-At the time of this record the swap stage, the route stage, the stream and sign-off of this build had not run; their
+Detailed routing ended after 90.8 minutes. The swap stage, against the parasitics extracted from the routes::
+
+    swap: routed: setup -333.6 ps (TNS -2115801.4 ps) at SS, hold 0.6 ps at FF, 17 slew violations
+    swap: round: 62090 L cells below the margin, the worst 25750 swapped to SL
+    swap: after the round: setup -204.5 ps (TNS -952945.5 ps) at SS
+    swap: round: 29180 L cells below the margin, the worst 12875 swapped to SL
+    swap: after the round: setup -204.6 ps (TNS -816511.3 ps) at SS
+    swap: round: 10727 L cells below the margin, the worst 4291 swapped to SL
+    swap: after the round: setup -204.6 ps (TNS -789144.4 ps) at SS
+    swap: 44935 of 149787 standard cells are SL (30.0%)
+
+The first round took 129 ps off the worst path; the later rounds did not move it, so what is left on the worst paths
+is in cells that keep their flavour (flip-flops, whose library has no SL twin here) and in wires. The next
+changes are the RTL change that the specification names (Decisions in C1) and swaps at placement, ahead of the tree,
+so that repair works from the faster cells. Hold repair at FF then took 10 delay cells (worst 0.62 ps before, 6.01 ps
+after, estimated); at SS no endpoint was below the margin.
+
+At the time of this record the route stage's routing, the stream and sign-off of this build had not finished; their
 figures are not known.

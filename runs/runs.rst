@@ -461,8 +461,8 @@ detailed router's count of violations.
      - :doc:`bench-5`
    * - route-6
      - 9cbef51 (flow of bf0406d)
-     - detailed routing; first attempt killed for want of memory
-     - -226.3 (global routing)
+     - swap stage; first attempt killed in detailed routing for want of memory
+     - -204.6 (extracted, after swaps; -333.6 before)
      -
      -
      - 0

@@ -51,8 +51,9 @@ bf0406d) carries three flow changes: the routing stages run with jemalloc, after
 allocator was killed at 47 GB in its second pass (peak now 41.6 GB); the clock-tree stage moves a flop left on a branch
 net to a leaf, which takes away the clock pin of signoff-5's slew miss; and the swap stage swaps L cells on the
 missing paths to SL in timed rounds, which on place-12's placed design took setup at SS from -365.0 ps to +12.4 ps at
-20.6% SL (ideal clock). That build had reached detailed routing with no overflow when these figures were written; its
-swap, route stage and sign-off have no figures yet, so the routed figures below are still those of route-5.
+20.6% SL (ideal clock). In that build, on the extracted routes, the swaps (30.0% SL) took setup at SS from -333.6 ps to
+-204.6 ps; its route stage and sign-off had not finished when these figures were written, so the routed figures below
+are still those of route-5.
 
 The frozen RTL (3b15d10) was built to GDS with the same flow (runs place-7, cts-4, route-4) and signed off except for
 one routing marker (run signoff-4, [runs/signoff-4.rst](runs/signoff-4.rst)): setup +32.9 ps at SS, hold +6.1 ps at the

@@ -409,6 +409,16 @@ detailed router's count of violations.
      - not run
      - 19,859
      - :doc:`cts-8`
+   * - cts-9
+     - as place-12; probe: 22.5% SL swaps at placement, ahead of the tree
+     - clock tree on the swapped placement
+     - -123.3
+     - -270.6
+     - -10.6
+     - not run
+     - not run
+     - 19,864
+     - :doc:`cts-9`
    * - route-5
      - as cts-8; no setup move at global routing or in the swap; route stage on eight threads
      - GDS; the route stage's first attempt, on twelve threads, was killed for want of memory

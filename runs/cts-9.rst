@@ -44,7 +44,13 @@ fanout repair (fanout45919, 16 loads) has 111 ps of slew and 81 ps of delay on t
 its slack at the ideal clock was above the margin. The rest is the data path's depth: the path of C1's operation
 flags into every head's wait mask runs through 39 cells.
 
-The swaps take 92 ps off the tree stage's miss. They are not in the build that signoff-6 judges, which had passed its
+flow/global_route.tcl and flow/report.tcl then ran on the probe's tree database, on four threads, beside the clean
+build's swap stage. Global routing ended with no overflow (M2 69.9%, M3 59.1%, M4 58.5% used, 1,408,152 um) and its
+stage report read -123.9 ps of setup at SS, against -226.3 ps at the same stage without the swaps; the worst path
+there is the side port's write into C1's held copy (half_in_mask[22] to u_half1.held_barrier_valid[6]). 32,476
+cells are SL after the repair at global routing.
+
+The swaps take 92 ps off the tree stage's miss and 102 ps off global routing's. They are not in the build that signoff-6 judges, which had passed its
 tree stage when the probe ended. The next changes, in order: the swaps at placement in the tree stage ahead of the tree, with the
 fanout buffers sized after the tree; the gated trees balanced with the register tree at the heads' bus gates; and
 the specification's Decisions in C1 change, which shortens the path of C1's flags.

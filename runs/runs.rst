@@ -411,13 +411,13 @@ detailed router's count of violations.
      - :doc:`cts-8`
    * - cts-9
      - as place-12; probe: 22.5% SL swaps at placement, ahead of the tree
-     - clock tree on the swapped placement
-     - -123.3
-     - -270.6
-     - -10.6
+     - global routing on the swapped placement (tree stage -123.3 ps)
+     - -123.9
+     -
+     - -8.5
+     - 0
      - not run
-     - not run
-     - 19,864
+     - 19,926
      - :doc:`cts-9`
    * - route-5
      - as cts-8; no setup move at global routing or in the swap; route stage on eight threads

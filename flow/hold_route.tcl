@@ -74,31 +74,46 @@ dict for {id net} $touched {
 }
 global_route -end_incremental
 
-# On a routed database the router can stop at pin access (DRT-1231) on a pin of a net that was not touched. That
-# net loses its wires as well and routing starts again, at most three times.
-# The routed design's second detailed routing runs on fewer threads than its first: on twelve, place-12's design
-# reached the machine's 49.5 GB here and was killed (run route-5).
-set_thread_count 8
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc [file join $out route_drc.rpt] -droute_end_iter $route_iterations -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt == 3 || ![llength $pins]} {
-        error "hold: detailed routing failed: $message"
-    }
-    foreach {match pin} $pins {
+# On a routed database the router can stop at pin access (DRT-1231) on a pin of a net that was not touched. Routing
+# must not go on in the session that raised the error: in the build of f4224b7 a second routing there stuck at 292
+# markers and the session then crashed. This session therefore ends on the error and writes the pins to
+# hold_route_access.txt; flow/hold_route.sh starts a new session, which takes the wires off those pins' nets as well
+# before it routes, at most three times.
+set access_file [file join $out hold_route_access.txt]
+if {[file exists $access_file]} {
+    set listing [open $access_file]
+    foreach pin [split [read -nonewline $listing] "\n"] {
         set iterm [$block findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "hold: detailed routing failed at $pin, which has no net: $message"
+            error "hold: $pin, listed without an access point, has no net"
         }
         set wire [[$iterm getNet] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        puts "hold: $pin has no access point; its net is routed again"
+        puts "hold: $pin had no access point in an earlier session; its net is routed again"
     }
+    close $listing
+}
+
+# The routed design's second detailed routing runs on fewer threads than its first: on twelve, place-12's design
+# reached the machine's 49.5 GB here and was killed (run route-5).
+set_thread_count 8
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc [file join $out route_drc.rpt] -droute_end_iter $route_iterations -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+        error "hold: detailed routing failed: $message"
+    }
+    set listing [open $access_file a]
+    foreach {match pin} $pins {
+        puts $listing $pin
+        puts "hold: pin access: $pin has no access point"
+    }
+    close $listing
+    error "hold: detailed routing stopped at pin access; a new session routes again"
 }
 filler_placement $fill_cells
 check_placement -verbose

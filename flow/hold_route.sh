@@ -1,0 +1,22 @@
+#!/bin/sh
+# Routes the hold stage's changes: runs flow/hold_route.tcl (the command given) in a new session each time, at most
+# three times, while a session ends at pin access (DRT-1231) with new pins listed in FLOW_BUILD/hold_route_access.txt.
+# Each attempt logs to FLOW_BUILD/hold_route_N.log; any other failure ends the stage.
+set -u
+access="$FLOW_BUILD/hold_route_access.txt"
+rm -f "$access"
+for attempt in 1 2 3; do
+    log="$FLOW_BUILD/hold_route_$attempt.log"
+    if "$@" > "$log" 2>&1; then
+        grep "^hold:" "$log"
+        exit 0
+    fi
+    if ! grep -q "^hold: pin access:" "$log"; then
+        tail -20 "$log"
+        echo "hold_route: attempt $attempt failed"
+        exit 1
+    fi
+    grep "^hold: pin access:" "$log"
+done
+echo "hold_route: three attempts ended at pin access"
+exit 1

@@ -489,6 +489,16 @@ detailed router's count of violations.
      - 0 in sign-off's routing check; DRC and LVS pass
      - 20,068 with taps
      - :doc:`signoff-5`
+   * - signoff-6
+     - 9cbef51 (flow of f4224b7, then 9c69b20); clean checkout, make signoff
+     - swaps as route-6; the route stage's first attempt crashed after routing again in the session that stopped at pin access
+     - -204.6 (extracted, after swaps)
+     -
+     -
+     - 0
+     - 0 after detailed routing; 292 left by the crashed attempt
+     -
+     - :doc:`signoff-6`
    * - views-4
      - as route-5
      - hand-off views of the base written and read back (make views-base)

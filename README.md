@@ -52,8 +52,13 @@ allocator was killed at 47 GB in its second pass (peak now 41.6 GB); the clock-t
 net to a leaf, which takes away the clock pin of signoff-5's slew miss; and the swap stage swaps L cells on the
 missing paths to SL in timed rounds, which on place-12's placed design took setup at SS from -365.0 ps to +12.4 ps at
 20.6% SL (ideal clock). In that build, on the extracted routes, the swaps (30.0% SL) took setup at SS from -333.6 ps to
--204.6 ps; its route stage and sign-off had not finished when these figures were written, so the routed figures below
-are still those of route-5.
+-204.6 ps. A third build of the same sources from a clean checkout (run signoff-6, [runs/signoff-6.rst](runs/signoff-6.rst))
+gave the same figures up to the swaps. Its route stage's routing of the hold cells stopped at pin access on a scan
+pin, routed again in the same session, stuck at 292 markers and crashed; from 9c69b20 a new session routes again
+instead (flow/hold_route.sh). The routed figures below are still those of route-5 until that build's sign-off ends.
+A probe of swaps at placement, ahead of the tree (run cts-9, [runs/cts-9.rst](runs/cts-9.rst)), took setup at SS from
+-215.2 ps to -123.3 ps at the tree stage and from -226.3 ps to -123.9 ps at global routing, at 22.5% SL; it is not
+yet in the flow.
 
 The frozen RTL (3b15d10) was built to GDS with the same flow (runs place-7, cts-4, route-4) and signed off except for
 one routing marker (run signoff-4, [runs/signoff-4.rst](runs/signoff-4.rst)): setup +32.9 ps at SS, hold +6.1 ps at the

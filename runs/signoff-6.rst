@@ -50,4 +50,17 @@ database, which takes the wires off the listed pins' nets before it routes, at m
 Route stage, second attempt (9c69b20)
 -------------------------------------
 
-(figures follow when the stage ends)
+The first session stopped at the same pin, in the same place, and listed it (hold_route_1.log)::
+
+    hold: 10 delay cells in front of 10 endpoints
+    hold: pin access: u_half0.head_level_barrier\[106\]$_DFFE_PP_/SE has no access point
+
+The second session took the wires off that pin's net as well and routed without a pin-access stop: 363 markers after
+its first pass (24 minutes on eight threads, peak 40.8 GB) and 350 at 90% of its second. Each of the router's first
+three passes reworks the whole die, about 25 minutes each, for the ten delay cells' nets and the one scan-enable
+net. The hold cells' routing therefore takes about as long as the whole design's first routing, and the route stage
+with its two sessions about two and a half hours.
+
+At the time of this record the second session was in its second pass, and the stream, the target check, the scan
+shift and `signoff run` of this build had not run; their figures are not known. The next changes for the route stage
+are fewer full passes for an ECO of a few nets, and delay cells legalised clear of the neighbours' pins.

@@ -107,11 +107,12 @@ $(BUILD)/swap.odb: $(BUILD)/swap.stamp
 HOLD := HOLD_STAGE=swap HOLD_SPEF=$(FLOW_BUILD)/detail_route_rc.spef HOLD_MODE=repair
 HOLD_CHECK := HOLD_STAGE=route HOLD_SPEF=$(FLOW_BUILD)/route_rc.spef HOLD_MODE=check
 $(BUILD)/route.stamp: $(BUILD)/swap.odb FORCE
-	$(call stamp,$< $(ROOT)/flow/hold.tcl $(ROOT)/flow/hold_route.tcl $(ROOT)/flow/hold_route.sh $(ROOT)/flow/extract.tcl $(ROOT)/flow/settings/route.tcl $(ROOT)/flow/settings/cts.tcl $(STAGE_INPUTS))
+	$(call stamp,$< $(ROOT)/flow/hold.tcl $(ROOT)/flow/hold_route.tcl $(ROOT)/flow/hold_route.sh $(ROOT)/flow/fill.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/settings/route.tcl $(ROOT)/flow/settings/cts.tcl $(STAGE_INPUTS))
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call stage,hold_slow,$(HOLD) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
 	$(call stage,hold_fast,$(HOLD) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)
 	$(call stage,hold_route,HOLD_STAGE=swap flow/hold_route.sh env $(ROUTE_ALLOCATOR) $(OPENROAD) flow/hold_route.tcl)
+	$(call stage,fill,$(OPENROAD) flow/fill.tcl)
 	$(call stage,extract_route,EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl)
 	$(call stage,hold_check_slow,$(HOLD_CHECK) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
 	$(call stage,hold_check_fast,$(HOLD_CHECK) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)

@@ -75,8 +75,8 @@ dict for {id net} $touched {
 global_route -end_incremental
 
 # On a routed database the router can stop at pin access (DRT-1231) on a pin of a net that was not touched. Routing
-# must not go on in the session that raised the error: in the build of f4224b7 a second routing there stuck at 292
-# markers and the session then crashed. This session therefore ends on the error and writes the pins to
+# does not go on in the session that raised the error: in the build of f4224b7 a second routing there stuck at 292
+# markers. This session therefore ends on the error and writes the pins to
 # hold_route_access.txt; flow/hold_route.sh starts a new session, which takes the wires off those pins' nets as well
 # before it routes, at most three times.
 set access_file [file join $out hold_route_access.txt]
@@ -115,7 +115,7 @@ if {$failed} {
     close $listing
     error "hold: detailed routing stopped at pin access; a new session routes again"
 }
-filler_placement $fill_cells
-check_placement -verbose
-
-save_stage route
+# The fill cells go in from a session of their own (flow/fill.tcl). In the build of f4224b7 the session that had
+# routed crashed (signal 11) right after placing them, twice, once with no routing error at all; the same placement
+# and check on the swap stage's database in a session that had not routed ran through.
+write_db [file join $out route_unfilled.odb]

@@ -50,7 +50,7 @@ stage report read -123.9 ps of setup at SS, against -226.3 ps at the same stage 
 there is the side port's write into C1's held copy (half_in_mask[22] to u_half1.held_barrier_valid[6]). 32,476
 cells are SL after the repair at global routing.
 
-The swaps take 92 ps off the tree stage's miss and 102 ps off global routing's. They are not in the build that signoff-6 judges, which had passed its
-tree stage when the probe ended. The next changes, in order: the swaps at placement in the tree stage ahead of the tree, with the
+The swaps take 92 ps off the tree stage's miss and 102 ps off global routing's. They are not in signoff-6's build, which had passed its tree stage when
+the probe ended. The next changes, in order: the swaps at placement in the tree stage ahead of the tree, with the
 fanout buffers sized after the tree; the gated trees balanced with the register tree at the heads' bus gates; and
 the specification's Decisions in C1 change, which shortens the path of C1's flags.

@@ -491,12 +491,12 @@ detailed router's count of violations.
      - :doc:`signoff-5`
    * - signoff-6
      - 9cbef51 (flow of f4224b7, then 9c69b20); clean checkout, make signoff
-     - swaps as route-6; the route stage's first attempt crashed after routing again in the session that stopped at pin access
+     - swaps as route-6; both route-stage attempts crashed after placing fill cells in the routing session (292 and 0 markers)
      - -204.6 (extracted, after swaps)
      -
      -
      - 0
-     - 0 after detailed routing; 292 left by the crashed attempt
+     - 0 after detailed routing; 292, then 0, in the route stage's crashed sessions
      -
      - :doc:`signoff-6`
    * - views-4

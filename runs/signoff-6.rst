@@ -1,5 +1,5 @@
-Whole build and sign-off from a clean checkout (base)
-=====================================================
+Whole build from a clean checkout (base), stopped in the route stage
+===================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of main with an empty build folder, first at f4224b7
 (RTL of 9cbef51, flow of bf0406d), then, after its route stage failed, at 9c69b20, which changes only the route
@@ -43,9 +43,9 @@ ten delay cells (6.01 ps after, estimated). The routing of the changed nets stop
 
 The stage then routed again in the same session, as it was written to. That routing began at 655 markers and stuck
 at 292 for its last passes, after 70 minutes; after the fill cells were placed the session crashed (signal 11), and
-the make stopped. A router that has raised an error is not fit to go on in its session. From 9c69b20 on, a session
-that stops at pin access lists the pins and ends, and flow/hold_route.sh starts a new session from the stage's
-database, which takes the wires off the listed pins' nets before it routes, at most three times.
+the make stopped. From 9c69b20 on, a session that stops at pin access lists the pins and ends, and
+flow/hold_route.sh starts a new session from the stage's database, which takes the wires off the listed pins' nets
+before it routes, at most three times.
 
 Route stage, second attempt (9c69b20)
 -------------------------------------
@@ -55,12 +55,20 @@ The first session stopped at the same pin, in the same place, and listed it (hol
     hold: 10 delay cells in front of 10 endpoints
     hold: pin access: u_half0.head_level_barrier\[106\]$_DFFE_PP_/SE has no access point
 
-The second session took the wires off that pin's net as well and routed without a pin-access stop: 363 markers after
-its first pass (24 minutes on eight threads, peak 40.8 GB) and 350 at 90% of its second. Each of the router's first
-three passes reworks the whole die, about 25 minutes each, for the ten delay cells' nets and the one scan-enable
-net. The hold cells' routing therefore takes about as long as the whole design's first routing, and the route stage
-with its two sessions about two and a half hours.
+The second session took the wires off that pin's net as well and routed without a pin-access stop.
 
-At the time of this record the second session was in its second pass, and the stream, the target check, the scan
-shift and `signoff run` of this build had not run; their figures are not known. The next changes for the route stage
-are fewer full passes for an ECO of a few nets, and delay cells legalised clear of the neighbours' pins.
+The second session's routing ended with no marker after seven passes and 71 minutes (363, 335, 333, 23, 1, 1 and 0
+markers, peak 40.8 GB). The session then placed the fill cells (132,802) and crashed again, with the same trace
+(signal 11 inside a Tcl command), and the make stopped; the routed database was not written. So the crash does not
+come from the routing error: both times it followed the fill placement in a session that had routed under jemalloc.
+The same removal, fill placement, placement check and write on the swap stage's database, in sessions that had not
+routed, ran through both with jemalloc and with the C library's allocator. From 17e8942 on, the routing session writes
+its database before any fill (route_unfilled.odb) and flow/fill.tcl places the fill cells in a session of its own,
+without jemalloc. That change has not yet run on a routed database.
+
+The build therefore ended in its route stage: the stream, the target check, the scan shift and `signoff run` did not
+run, and none of their figures is known. Sign-off's record file, runs/signoff.csv, still holds an earlier run's
+figures. The route stage with its two routing sessions took about three hours (20:19 to 22:20 and 22:23 to 00:30),
+against 76 minutes in route-5's build with the C library's allocator; each of the router's first three passes reworks
+the whole die for the ten delay cells' nets, about 25 minutes each on eight threads. The next changes for the route
+stage are fewer full passes for a change of a few nets, and delay cells legalised clear of the neighbours' pins.

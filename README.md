@@ -53,15 +53,15 @@ net to a leaf, which takes away the clock pin of signoff-5's slew miss; and the 
 missing paths to SL in timed rounds, which on place-12's placed design took setup at SS from -365.0 ps to +12.4 ps at
 20.6% SL (ideal clock). In that build, on the extracted routes, the swaps (30.0% SL) took setup at SS from -333.6 ps to
 -204.6 ps. A third build of the same sources from a clean checkout (run signoff-6, [runs/signoff-6.rst](runs/signoff-6.rst))
-gave the same figures up to the swaps. Its route stage's routing of the hold cells stopped at pin access on a scan
-pin, routed again in the same session, stuck at 292 markers and crashed; from 9c69b20 a new session routes again
-instead (flow/hold_route.sh), which routed past the stop. Each of the router's first three passes reworks the whole
-die for the ten delay cells' nets, about 25 minutes each, so that build's route stage takes about two and a half
-hours; its sign-off had not run when these figures were written, and the routed figures below are still those of
-route-5. On the extracted routes of that build the worst path drives long wires from cells of the smallest drive
-(OR3x1 at 169 ps of slew, BUFx2 with 14 loads), and no stage after placement sizes a data-path cell, which is the
-next change for setup beside the swaps at placement.
-A probe of swaps at placement, ahead of the tree (run cts-9, [runs/cts-9.rst](runs/cts-9.rst)), took setup at SS from
+gave the same figures up to the swaps. Its route stage did not finish: the routing of the ten hold cells stopped
+once at pin access on a scan pin, and both of its sessions (the second, from 9c69b20, routed in a new session with no
+marker left) crashed right after placing the fill cells, so no routed database was written and that build's stream
+and sign-off did not run. From 17e8942 the fill cells go in from a session of their own (flow/fill.tcl), which has
+not yet run on a routed database. Each of the router's first three passes reworks the whole die for the ten delay
+cells' nets, about 25 minutes each, so the route stage takes hours. The routed figures below are therefore still
+those of route-5. On the extracted routes of signoff-6's build the worst path drives long wires from cells of the
+smallest drive (OR3x1 at 169 ps of slew, BUFx2 with 14 loads), and no stage after placement sizes a data-path cell,
+which is the next change for setup beside the swaps at placement. A probe of swaps at placement, ahead of the tree (run cts-9, [runs/cts-9.rst](runs/cts-9.rst)), took setup at SS from
 -215.2 ps to -123.3 ps at the tree stage and from -226.3 ps to -123.9 ps at global routing, at 22.5% SL; it is not
 yet in the flow.
 

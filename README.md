@@ -73,7 +73,8 @@ The I/O-budget and bus-move ECO (eco/, `make eco`, sign-off configuration rcu-ec
 RTL's database (run eco-1, [runs/eco-1.rst](runs/eco-1.rst)) and has not been routed or signed off. Its repair now
 leaves the paths between registers and macros out of its session, so that it mends only the interface paths that the
 new budgets tighten. `make views-base` wrote and read back the base's hand-off views of route-5, every item passing (run views-4). `make signoff`
-has not run straight through from a clean checkout.
+has not run straight through from a clean checkout: its one attempt on the current flow (signoff-6) stopped in the
+route stage.
 
 Release 1.0 has not been made: the ECO revision has no routed database of this RTL, so neither `make signoff` from a
 clean checkout nor `signoff run --release` has run.

@@ -96,6 +96,14 @@ if {[file exists $access_file]} {
     close $listing
 }
 
+# With no delay cell and no net unrouted for pin access, nothing has changed, and the router's first three passes
+# would still visit the whole die (about 25 minutes each in the build of f4224b7): the database is written as it is.
+if {$count == 0 && ![file exists $access_file]} {
+    puts "hold: no delay cell, no net routed again"
+    write_db [file join $out route_unfilled.odb]
+    return
+}
+
 # The routed design's second detailed routing runs on fewer threads than its first: on twelve, place-12's design
 # reached the machine's 49.5 GB here and was killed (run route-5).
 set_thread_count 8

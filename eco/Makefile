@@ -23,12 +23,15 @@ FLOW_SETUP := $(ROOT)/flow/open.tcl $(ROOT)/flow/platform.tcl $(wildcard $(ROOT)
 SDC_FILES := $(wildcard $(ROOT)/eco/constraints/*.sdc) $(wildcard $(ROOT)/constraints/*.sdc) /opt/signoff/sdc.tcl
 STAGE_INPUTS := $(FLOW_SETUP) $(ROOT)/eco/settings.tcl $(SDC_FILES)
 
-.PHONY: all check check-fails signoff FORCE
+.PHONY: all place check check-fails signoff FORCE
 .DELETE_ON_ERROR:
 # one stage at a time: the routing sessions need most of the machine's memory
 .NOTPARALLEL:
 
 all: $(BUILD)/route.gds $(BUILD)/route.rpt check
+
+# the ECO up to its placed and filled database, ahead of routing
+place: $(BUILD)/eco_place.odb
 
 # As in the flow, a stage reruns when the content of its inputs changes: each stamp holds their hashes and is
 # rewritten only when they differ. The base database is an input by content like any other.
@@ -43,11 +46,17 @@ define stage
 	@$(RUN) $(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
 endef
 
-# pins moved, port buffers moved and repaired, changed nets routed again
-$(BUILD)/eco.stamp: $(ROOT)/$(BASE_DB) $(ROOT)/$(BASE_SPEF) FORCE
+# pins moved, port buffers moved and repaired, fill placed
+$(BUILD)/eco_place.stamp: $(ROOT)/$(BASE_DB) $(ROOT)/$(BASE_SPEF) FORCE
 	$(call stamp,$(ROOT)/$(BASE_DB) $(ROOT)/$(BASE_SPEF) $(ROOT)/eco/eco.tcl $(STAGE_INPUTS))
+$(BUILD)/eco_place.odb: $(BUILD)/eco_place.stamp
+	$(call stage,eco,$(OPENROAD) eco/eco.tcl)
+
+# the changed nets routed again, in a new session at each stop at pin access
+$(BUILD)/eco.stamp: $(BUILD)/eco_place.odb FORCE
+	$(call stamp,$< $(ROOT)/eco/route.tcl $(ROOT)/eco/route.sh $(STAGE_INPUTS))
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
-	$(call stage,eco,$(ROUTE_ALLOCATOR) $(OPENROAD) eco/eco.tcl)
+	$(call stage,eco_route,eco/route.sh env $(ROUTE_ALLOCATOR) $(OPENROAD) eco/route.tcl)
 
 # parasitics in a session of their own, as in the flow's route stage
 $(BUILD)/eco_rc.stamp: $(BUILD)/eco.odb FORCE

@@ -191,7 +191,5 @@ dict for {name cell} [clock_cells $block] {
 if {[dict size [clock_cells $block]] != [dict size $clock_tree]} {
     error "eco: the clock tree lost cells"
 }
+# The changed nets are routed in a session of their own (eco/route.tcl), which a stop at pin access can repeat.
 write_db [file join $out eco_place.odb]
-
-detailed_route -output_drc [file join $out eco_drc.rpt] -droute_end_iter $route_iterations -verbose 1
-save_stage eco

@@ -1,4 +1,7 @@
 set eco_threads 4
+# Detailed routing of the changed nets: the routed base takes about 41 GB whatever the thread count (the flow's route
+# stage on eight threads), and the router's first three passes visit the whole die, so it gets eight threads.
+set eco_route_threads 8
 
 # issue-group pins on the east edge, from the south end of the core's margin as the flow starts an edge
 set east_pins_from 3.08

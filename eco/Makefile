@@ -54,7 +54,7 @@ $(BUILD)/eco_place.odb: $(BUILD)/eco_place.stamp
 
 # the changed nets routed again, in a new session at each stop at pin access
 $(BUILD)/eco.stamp: $(BUILD)/eco_place.odb FORCE
-	$(call stamp,$< $(ROOT)/eco/route.tcl $(ROOT)/eco/route.sh $(STAGE_INPUTS))
+	$(call stamp,$< $(ROOT)/eco/route.tcl $(ROOT)/eco/route.sh $(ROOT)/flow/route_steps.tcl $(STAGE_INPUTS))
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call stage,eco_route,eco/route.sh env $(ROUTE_ALLOCATOR) $(OPENROAD) eco/route.tcl)
 

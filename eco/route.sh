@@ -11,6 +11,14 @@ for attempt in 1 2 3; do
         grep "^eco:" "$log"
         exit 0
     fi
+    # The flow's routing sessions crashed (signal 11 in the router's destructor, under jemalloc) as they ended, after
+    # their database had been written (flow/hold_route.sh). A session that reports its database written has done its
+    # work.
+    if grep -q "^eco: routed database written" "$log" && [ -s "$FLOW_BUILD/eco.odb" ]; then
+        grep "^eco:" "$log"
+        echo "eco route: the session failed as it ended, after writing its database (eco_route_$attempt.log)"
+        exit 0
+    fi
     if ! grep -q "^eco: pin access:" "$log"; then
         tail -20 "$log"
         echo "eco route: attempt $attempt failed"

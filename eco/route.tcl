@@ -45,3 +45,4 @@ if {$failed} {
     error "eco: detailed routing stopped at pin access; a new session routes again"
 }
 save_stage eco
+puts "eco: routed database written"

@@ -11,6 +11,13 @@ for attempt in 1 2 3; do
         grep "^hold:" "$log"
         exit 0
     fi
+    # In the build of f4224b7 the routing session crashed (signal 11 in the router's destructor, under jemalloc) as
+    # it ended, after its database had been written. A session that reports its database written has done its work.
+    if grep -q "^hold: routed database written" "$log" && [ -s "$FLOW_BUILD/route_unfilled.odb" ]; then
+        grep "^hold:" "$log"
+        echo "hold_route: the session failed as it ended, after writing its database (hold_route_$attempt.log)"
+        exit 0
+    fi
     if ! grep -q "^hold: pin access:" "$log"; then
         tail -20 "$log"
         echo "hold_route: attempt $attempt failed"

@@ -101,6 +101,7 @@ if {[file exists $access_file]} {
 if {$count == 0 && ![file exists $access_file]} {
     puts "hold: no delay cell, no net routed again"
     write_db [file join $out route_unfilled.odb]
+    puts "hold: routed database written"
     return
 }
 
@@ -127,3 +128,4 @@ if {$failed} {
 # routed crashed (signal 11) right after placing them, twice, once with no routing error at all; the same placement
 # and check on the swap stage's database in a session that had not routed ran through.
 write_db [file join $out route_unfilled.odb]
+puts "hold: routed database written"

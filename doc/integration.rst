@@ -43,11 +43,11 @@ Clocks and resets
    * - ``clk``
      - core clock, every unit but the ring node
      - 1066.66 ps (937.5 MHz); 10 ns in shift
-     - ratio-locked to the memory clock. Insertion 353.7 ps, skew 81.7 ps at SS (route-4, extracted)
+     - ratio-locked to the memory clock. Insertion 376.4 ps, skew 87.0 ps at SS (base, run signoff-7, extracted)
    * - ``ring_clk``
      - register ring node and scan chain 8
      - 10 ns
-     - asynchronous to ``clk``. Insertion 64.9 ps, skew 3.4 ps at SS (route-4, extracted)
+     - asynchronous to ``clk``. Insertion 58.7 ps, skew 3.7 ps at SS (base, run signoff-7, extracted)
    * - ``rst_n``
      - core reset, active low
      - at least two ``clk`` cycles
@@ -153,8 +153,7 @@ Scan
 ----
 
 Scan is full, and the head clock gates open while ``scan_en`` is high. The kit's scan flip-flop (SDFHx1) has only an
-inverted output, which drives the next scan input, so a chain of odd length returns its pattern inverted. All nine
-chains are of odd length.
+inverted output, which drives the next scan input, so a chain of odd length returns its pattern inverted.
 
 .. list-table::
    :header-rows: 1
@@ -164,24 +163,27 @@ chains are of odd length.
      - out
      - clock
      - flip-flops
-   * - 0 to 7
-     - ``scan_in[0]`` to ``scan_in[7]``
-     - ``scan_out[0]`` to ``scan_out[7]``
+   * - 0 and 1
+     - ``scan_in[0]``, ``scan_in[1]``
+     - ``scan_out[0]``, ``scan_out[1]``
      - ``clk``
-     - 1,823 each
+     - 2,516 each
+   * - 2 to 7
+     - ``scan_in[2]`` to ``scan_in[7]``
+     - ``scan_out[2]`` to ``scan_out[7]``
+     - ``clk``
+     - 2,517 each
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
      - ``ring_clk``
      - 45
 
-The lengths are those traced by the scan shift simulation on the routed database of run route-4 (frozen RTL), which
-shifted a pattern through each of the nine chains, 14,629 flip-flops in all. On the RTL on main the clock-tree stage
-stitches 20,170 core flip-flops into chains of 2,516 and 2,517 (run cts-8), and the shift simulation passed all nine
-chains on the routed database of run route-5 (2,516 flip-flops in chains 0 and 1, 2,517 in chains 2 to 7, 45 in
-chain 8, 20,179 in all). Chains 0 and 1 are of even length, so they return their pattern as it went in. The core chains are ordered leaf by leaf
-through the built clock tree, so their flip-flops differ from one build to the next while the lengths stay. No chain ends on a synchronizer's
-first stage.
+The lengths are those traced by the scan shift simulation on the routed base database of run signoff-7, which shifted
+a pattern through each of the nine chains with no mismatch, 20,179 flip-flops in all. Chains 0 and 1 are of even
+length, so they return their pattern as it went in; the others return it inverted. The core chains are ordered leaf
+by leaf through the built clock tree, so their flip-flops differ from one build to the next while the lengths stay.
+No chain ends on a synchronizer's first stage. The ECO revision keeps every flip-flop and chain of the base.
 
 Supply
 ------
@@ -215,8 +217,8 @@ Keep-out
 
 A 12 x 12 um area centred 40 um from the west die edge on the horizontal midline (34.0 to 46.0 um by 71.76 to 83.76
 um) is left for the multiprocessor's thermal sensor and process monitor. It holds no cell of the block, and no shape of
-the block on M1 to M4, supply rails included. The block's wires and straps on M5 and above may pass over it. Run route-4
-found no cell and no M1 to M4 shape in it.
+the block on M1 to M4, supply rails included. The block's wires and straps on M5 and above may pass over it. The target
+check of run signoff-7 found no cell and no M1 to M4 shape in it on the routed base.
 
 Macro timing views
 ------------------

@@ -509,3 +509,13 @@ detailed router's count of violations.
      -
      -
      - :doc:`views-4`
+   * - signoff-7
+     - 9cbef51 (stages to the swaps at f4224b7, route stage at b247bf9, the rest at c3865d7); clean checkout, make signoff
+     - route stage (ten hold cells, two routing sessions, the last steps by hand after the session crashed as it ended), stream, target check, scan shift, whole sign-off: SIGNOFF FAIL (electrical: 17 scan-enable slews), slack open
+     - -204.2 (sign-off, SS)
+     - -790.6
+     - +6.0 (FF)
+     - 0
+     - 0 in sign-off's routing check; DRC and LVS pass
+     - 19,916
+     - :doc:`signoff-7`

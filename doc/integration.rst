@@ -209,8 +209,9 @@ grid is expected to feed it. Fewer feed points raise the drop.
 
 The limit of 3% of 0.63 V per rail at SS is the block's own share, with the macros at 1.1 mW (single-port) and 0.8
 mW (two-port). Drop in the multiprocessor's grid up to these points adds to it and must be budgeted at the top level.
-Sign-off run signoff-4 gave a worst static drop of 1.63% (10.3 mV). Power on the workload is 97.6 mW at SS
-(signoff-4), an estimate because the macros are counted at their stated figures.
+Sign-off run signoff-7 gave a worst static drop of 2.44% (15.4 mV) on ``VSS`` and 1.66% (10.4 mV) on ``VDD`` for
+the base. Power on the workload is 106.8 mW at SS (signoff-7), an estimate because the macros are counted at their
+stated figures.
 
 Keep-out
 --------

@@ -85,7 +85,9 @@ estimate_parasitics -placement
 foreach {layers adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -start_incremental
+if {$eco_reroute ne "all"} {
+    global_route -start_incremental
+}
 
 # issue-group pins: the south edge read west to east becomes the east edge read south to north
 set issue_ports {}
@@ -171,13 +173,25 @@ foreach inst $changed {
 foreach bterm $issue_ports {
     dict set rerouted [[$bterm getNet] getName] [$bterm getNet]
 }
+if {$eco_reroute eq "all"} {
+    set rerouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set rerouted [$net getName] $net
+        }
+    }
+}
 dict for {name net} $rerouted {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 puts "eco: [dict size $rerouted] nets to route again"
-global_route -end_incremental
+if {$eco_reroute eq "all"} {
+    global_route -verbose -congestion_iterations 30 -congestion_report_file [file join $out eco_congestion.rpt]
+} else {
+    global_route -end_incremental
+}
 
 filler_placement $fill_cells
 check_placement -verbose

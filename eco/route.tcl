@@ -25,11 +25,17 @@ if {[file exists $access_file]} {
     close $listing
 }
 
-# a first, incremental pass for the nets without wires, then passes that repair markers only (flow/route_steps.tcl)
+# Every net routed again takes the flow's own detailed routing, on its thread count. A few changed nets take a first,
+# incremental pass for the nets without wires, then passes that repair markers only (flow/route_steps.tcl).
 source [file join $repo_dir flow route_steps.tcl]
-set_thread_count $eco_route_threads
 utl::teeStringBegin
-set failed [catch {route_changed_nets [file join $out eco_drc.rpt]} message]
+if {$eco_reroute eq "all"} {
+    set_thread_count $route_threads
+    set failed [catch {detailed_route -output_drc [file join $out eco_drc.rpt] -droute_end_iter $route_iterations -verbose 1} message]
+} else {
+    set_thread_count $eco_route_threads
+    set failed [catch {route_changed_nets [file join $out eco_drc.rpt]} message]
+}
 set log [utl::teeStringEnd]
 if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]

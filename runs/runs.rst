@@ -519,3 +519,13 @@ detailed router's count of violations.
      - 0 in sign-off's routing check; DRC and LVS pass
      - 19,916
      - :doc:`signoff-7`
+   * - eco-2
+     - as signoff-7; placement at a68c3b2, routing at c3865d7 with the wrapper of a68c3b2
+     - ECO placed and repaired on signoff-7's base (579 cells changed, 0.4%); routing of the 1,138 changed nets stopped in its second pass (20,731, then 15,776 markers)
+     - +19.9 (interface paths, placement estimate)
+     -
+     -
+     -
+     - 15,776 markers when stopped
+     -
+     - :doc:`eco-2`

@@ -263,8 +263,8 @@ model writer counts a clock port's driving cell into every arc, and the top appl
 
 The model writer sets the derates aside, so a model holds the block's timing without its on-chip variation. Its input
 setup and hold checks are scalar. Each output has one clock-to-output arc, the latest, which also serves hold. Against
-the block's own timing with its derates, the models of run views-2 (clock-tree database, parasitics estimated from
-placement) read as follows, where a positive figure is the model's optimism.
+the block timed without derates, the base's models from the routed database of run signoff-7 (run views-5) read as
+follows, where a positive figure is the model's optimism.
 
 .. list-table::
    :header-rows: 1
@@ -273,105 +273,106 @@ placement) read as follows, where a positive figure is the model's optimism.
      - SS
      - TT
      - FF
-   * - input setup
-     - up to +41.0 ps
-     - up to +27.6 ps
-     - up to +22.1 ps
-   * - input hold
-     - up to +27.3 ps
-     - up to +21.3 ps
-     - up to +18.4 ps
+   * - input setup and hold
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
    * - output setup
-     - up to +25.1 ps
-     - up to +19.6 ps
-     - up to +16.5 ps
+     - -9.0 to -7.2 ps
+     - -5.9 to -5.0 ps
+     - -4.2 to -3.6 ps
    * - output hold
-     - +23.2 to +68.4 ps
-     - +15.8 to +49.6 ps
-     - +11.7 to +38.7 ps
+     - +13.3 to +38.1 ps
+     - +9.3 to +26.3 ps
+     - +6.6 to +19.2 ps
 
-The top must therefore derate the model's arcs with its own figures, and must judge hold at the block's ports by flat
-timing, not by the model. Figures from the routed databases replace these once the views have been written from them.
+The figures are the same in both modes. The block's own timing carries derates of 5% (10% on the macros), which the
+models leave out, so the top must derate the model's arcs with its own figures, and must judge hold at the block's
+ports by flat timing, not by the model. The ECO revision's views have not been written, since it has no routed
+database yet.
 
 Each set is read back by checks/views_check.py. It holds the LEF's pins against the netlist's ports and the GDS's
 labels, checks the supplies, the keep-out and the macro instances, reads each SDC alone on the netlist and the SPEF on
 the netlist, and times every port of each model against the block timed without derates. Input checks must agree
-within 2 ps, output arcs may be up to 15 ps pessimistic, and output hold up to 50 ps optimistic. Run views-2 passed
-every item. In run views-1, before the nets of the scan-enable tree had names of their own, the SPEF reader dropped
-419 of them, because each buffer of the tree carried the name of the net that it drives.
+within 2 ps, output arcs may be up to 15 ps pessimistic, and output hold up to 50 ps optimistic. The base's set of run
+views-5 passed all 28 items, and the same check failed, as it must, on a copy of that set with a LEF pin removed and a
+Liberty arc moved by 25 ps. In run views-1, before the nets of the scan-enable tree had names of their own, the SPEF
+reader dropped 419 of them, because each buffer of the tree carried the name of the net that it drives.
 
 Sign-off state
 --------------
 
-The block is not signed off. The RTL on main (logic of 9cbef51) meets its function goals (run bench-5) and was routed
-with no marker (run route-5). Sign-off of that build (run signoff-5) passes 25 checks, among them LVS, DRC, the routing
-check, equivalence, static drop (2.48%, 15.6 mV), every hold item (+6.1 ps at FF, +22.4 ps at SS, +13.5 ps at TT) and
-the gate-level bench on the routed netlist. It misses setup at SS in mode func by 320.3 ps (+25.2 ps at TT and
-+206.9 ps at FF), and one clock pin sees 77.6 ps of slew at TT against 60 ps. Its `clk` insertion is 385.5 ps with
-94.4 ps of skew at SS, and power on the workload is 102.9 mW at SS (an estimate, with the macros at their stated
-figures). The table below holds the figures of sign-off run signoff-4 on the frozen RTL's build, for comparison; they
-are not the figures of the block on main. The ECO revision has not been built on the RTL on main, and none of its
-figures is given here.
+The block is not signed off. The base revision (RTL of 9cbef51) meets its function goals (run bench-5), was routed
+with no marker from a clean checkout and judged by sign-off (run signoff-7). The ECO revision was placed and repaired
+on that base but has no routed database yet (run eco-2), so none of its sign-off figures is known and its views were
+not written.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - limit
-     - figure
+     - base
      - run
-   * - setup WNS, every mode and corner
+   * - setup WNS, func
      - 0
-     - passes, +32.9 ps at SS
-     - signoff-4
+     - -204.2 ps at SS (11,209 of 41,476 endpoints), +76.6 ps at TT, +220.2 ps at FF
+     - signoff-7
+   * - setup WNS, shift
+     - 0
+     - passes, +832.7 ps at SS
+     - signoff-7
    * - hold WNS, every mode and corner
      - 0
-     - passes, +6.1 ps at FF and +19.3 ps at SS; the route stage leaves 6 ps of margin
-     - signoff-4, route-4
+     - passes, +6.0 ps at FF, +21.3 ps at SS, +12.4 ps at TT; the route stage leaves 6 ps of margin
+     - signoff-7
+   * - port skew at the port registers
+     - 53.3 ps in func
+     - 28.8 ps at SS
+     - signoff-7
    * - slew, capacitance and fanout
      - Liberty limits
-     - pass
-     - signoff-4
+     - 17 pins over 320 ps of slew at SS, up to 399 ps (inputs of the scan-enable tile buffers behind
+       ``scan_enable_region_0_1``); capacitance passes
+     - signoff-7
    * - clock-pin slew at TT
      - 60 ps
-     - pass
-     - signoff-4
+     - 25.4 ps
+     - signoff-7
    * - static drop
      - 3% per rail
-     - 1.63%
-     - signoff-4
-   * - LVS
-     - no short or open
+     - 2.44% on ``VSS``, 1.66% on ``VDD``
+     - signoff-7
+   * - LVS, routing check
+     - no short, open or marker
      - pass
-     - signoff-4
-   * - routing check
-     - no marker
-     - one M4 end-of-line keep-out at the pins of half 1's wait and exit file
-     - signoff-4
+     - signoff-7
    * - DRC beyond a stock block's
      - none
-     - none in the 77 of 384 windows checked; the other windows were not checked
-     - signoff-4
-   * - equivalence, crossings
+     - none in the 77 of 384 windows that sign-off checked; the other windows were not checked
+     - signoff-7
+   * - equivalence, crossings, gate-level bench on the routed netlist
      - pass
      - pass
-     - signoff-4
+     - signoff-7
    * - results per cycle, groups per cycle
      - 2.0 each
-     - 2.0000 and 2.0000 on the RTL on main; 1.5138 and 1.3934 on the frozen RTL
-     - bench-5, signoff-4
+     - 2.0000 and 2.0000
+     - bench-5, signoff-7
    * - result to issue, worst case
      - 8 cycles
-     - 6 cycles on the RTL on main; 22 on the frozen RTL
-     - bench-5, signoff-4
+     - 6 cycles
+     - bench-5, signoff-7
    * - result to group after every thread of a nested region exits
      - 8 cycles
-     - 6 cycles at one to three levels on the RTL on main; 15 for a collapse past the three level copies
+     - 6 cycles at one to three levels; 15 for a collapse past the three level copies
      - bench-5
    * - whole run
      - SIGNOFF PASS
-     - SIGNOFF FAIL on the frozen RTL, with the routing marker and the bench goals open
-     - signoff-4
+     - SIGNOFF FAIL: electrical (the scan-enable slews) fails, slack (setup at SS) is open on its pending row
+     - signoff-7
 
-The setup miss of the RTL on main is listed with its four placed attempts in the run records (place-9 to place-12),
-and the specification names the next change (Decisions in C1).
+The setup miss is listed with its recorded attempts in the run records (place-9 to place-12, route-6, signoff-7 and
+the probe cts-9), and the specification names the next change (Decisions in C1). Sign-off reports the scan-enable
+slew miss in both modes and at every corner; the fix, a second region buffer for the eastern tiles of that region, has
+not run.

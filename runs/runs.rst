@@ -529,3 +529,13 @@ detailed router's count of violations.
      - 15,776 markers when stopped
      -
      - :doc:`eco-2`
+   * - views-5
+     - as signoff-7
+     - hand-off views of the base written and read back (28 of 28 items), fault test failing as it must; ECO views not written
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`views-5`

@@ -16,13 +16,18 @@ the pins of each edge (`cr` north, `ig` south, the rest west).
 
 ## Release 1.0
 
-Release 1.0 has not been made yet. The base revision is built, routed and judged from a clean checkout (run signoff-7: SIGNOFF FAIL, on setup at SS and the slew of 17 scan-enable pins); the ECO revision's routing on that base is under way (run eco-2), and its sign-off and the hand-off views of both revisions have not run.
+Release 1.0 has not been made, and the block is not signed off. The base revision is built to GDS from a clean
+checkout and judged (run signoff-7): SIGNOFF FAIL, with 26 checks passing, setup at SS open on its pending row
+(-204.2 ps) and the slew of 17 scan-enable pins failing. Its hand-off views are written and read back (run views-5).
+The ECO revision is placed and repaired on that base, but its first routing, of the changed nets around the base's
+held wires, was stopped with 15,776 markers (run eco-2), so it has no routed database, sign-off or views; the ECO now
+routes every signal net again, which has not finished.
 
 ## Results
 
 Function figures are from bench-5 (43037a6) and were judged again in signoff-7. Base figures are from the build of
 signoff-7: the RTL of 9cbef51, stages to the swaps at f4224b7, the route stage at b247bf9, the rest at c3865d7 (runs
-place-12, cts-8, route-6 and signoff-7). ECO figures are from eco-2 (c3865d7 and a68c3b2) on that base. Placed figures are at
+place-12, cts-8, route-6 and signoff-7). ECO figures are from eco-2 (placement at a68c3b2, routing at c3865d7) on that base. Placed figures are at
 SS with 5% derates and 32 ps setup uncertainty, wires estimated from placement and an ideal clock; routed figures use
 parasitics extracted from the routes.
 
@@ -36,26 +41,26 @@ parasitics extracted from the routes.
 | line and branch coverage | 90% | 99.3% and 99.6% | | signoff-7 | closed |
 | mutants, all modules and control logic | 85% and 70% | 93.3% and 95% | | signoff-7 | closed |
 | four-state run, no unknown control output after reset | none | none | | xcheck (9cbef51) | closed |
-| cells | about 50,000 as estimated; the planned size, within 10% | 119,743 logic cells routed against the planned 119,968 (-0.2%) | not routed yet | signoff-7, size-3 (cb5a2b3) | closed |
+| cells | about 50,000 as estimated; the planned size, within 10% | 119,743 logic cells routed against the planned 119,968 (-0.2%) | 579 cells added, moved or resized at placement (0.4%) | signoff-7, size-3 (cb5a2b3) | closed |
 | placed setup WNS at SS | -53 ps or better | -110.1 ps | | place-12 (9cbef51) | open (pending) |
 | starting utilization | 50% | 68.8% after placement; the outline was fixed by the frozen RTL at 50% | | place-12 (9cbef51) | open |
 | floorplan check (keep-out, pin sides and order, macros, straps, layers, scan chains, scan-enable depth) | the plan's | 31 of 31 items | | floorplan check at global placement (9cbef51) | closed |
-| global-routing overflow, detailed-routing markers | 0 | 0 and 0 | routing under way | route-6, signoff-7 | closed |
+| global-routing overflow, detailed-routing markers | 0 | 0 and 0 | not routed: 15,776 markers when the routing was stopped | route-6, signoff-7 | closed |
 | setup WNS at SS, func, sign-off | 0 | -204.2 ps (11,209 of 41,476 endpoints); +76.6 ps at TT, +220.2 ps at FF; shift passes | not judged | signoff-7, eco-2 | open (pending) |
-| hold WNS, sign-off, every corner and mode | 0, with a stated 6 ps margin left in the block | +6.0 ps at FF, +21.3 ps at SS, +12.4 ps at TT | not judged | signoff-7, eco-2 | closed |
+| hold WNS, sign-off, every corner and mode | 0, with a stated 6 ps margin left in the block | +6.0 ps at FF, +21.3 ps at SS, +12.4 ps at TT | not judged | signoff-7, eco-2 | closed for the base |
 | slew, capacitance, fanout (Liberty limits) | none over | 17 pins over the 320 ps slew limit at SS (up to 399 ps), the scan-enable tile buffers behind `scan_enable_region_0_1`; capacitance passes | not judged | signoff-7, eco-2 | open |
-| clock-pin slew at TT | 60 ps | 25.4 ps | not judged | signoff-7, eco-2 | closed |
+| clock-pin slew at TT | 60 ps | 25.4 ps | not judged | signoff-7, eco-2 | closed for the base |
 | `clk` insertion and skew at SS | 450 ps, 100 ps | 376.4 ps, 87.0 ps | clock tree unchanged | signoff-7 target check | closed |
 | `ring_clk` insertion and skew at SS | 1000 ps, 200 ps | 58.7 ps, 3.7 ps | clock tree unchanged | signoff-7 target check | closed |
-| utilization after routing | 70% at most | 66.5% (cells and taps over core less macros) | not judged | signoff-7 | closed |
-| SLVT share after routing | 35% at most | 31.1% (44,935 of 144,387 cells) | not judged | signoff-7 | closed |
-| static IR drop | 3% per rail | 2.44% (VSS, 15.4 mV), 1.66% (VDD) | not judged | signoff-7, eco-2 | closed |
+| utilization after routing | 70% at most | 66.5% (cells and taps over core less macros) | not judged | signoff-7 | closed for the base |
+| SLVT share after routing | 35% at most | 31.1% (44,935 of 144,387 cells) | not judged | signoff-7 | closed for the base |
+| static IR drop | 3% per rail | 2.44% (VSS, 15.4 mV), 1.66% (VDD) | not judged | signoff-7, eco-2 | closed for the base |
 | power on the workload at SS | none | 106.8 mW (macros at their stated figures, an estimate) | not judged | signoff-7 | figure |
-| equivalence, crossings, gate-level bench on the routed netlist | pass | pass | not judged | signoff-7, eco-2 | closed |
-| LVS, routing check, DRC beyond a stock block's | pass, no marker | pass (DRC on 77 of 384 windows) | not judged | signoff-7, eco-2 | closed |
+| equivalence, crossings, gate-level bench on the routed netlist | pass | pass | not judged | signoff-7, eco-2 | closed for the base |
+| LVS, routing check, DRC beyond a stock block's | pass, no marker | pass (DRC on 77 of 384 windows) | not judged | signoff-7, eco-2 | closed for the base |
 | scan shift through every chain, routed | every chain | 9 of 9 chains, 20,179 flip-flops | same chains | signoff-7 | closed |
-| ECO: pins on the east edge in order, at most 4% of cells added or moved, clock network unchanged | the requirements' | | not routed yet | eco-2 | open |
-| hand-off views read back | the check's tolerances | 29 of 29 items on route-5's database (views-4); not written from signoff-7's | not written | views-4 (9cbef51) | open |
+| ECO: pins on the east edge in order, at most 4% of cells added or moved, clock network unchanged | the requirements' | | placed with the pins on the east edge in order and 0.4% of cells changed; the check runs on the routed database and has not run | eco-2 | open |
+| hand-off views read back | the check's tolerances | 28 of 28 items; the check fails on a faulty set, as it must | not written | views-5 (c3865d7) | closed for the base, open for the ECO |
 | sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; electrical fails; slack open (pending setup) | not run | signoff-7, eco-2 | open |
 
 The open items with three recorded attempts are in `signoff/pending` (setup at SS, the placed setup goal and the
@@ -83,7 +88,12 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   fixed (pending rows and the specification's Sizes and margins).
 - **Collapse past the three level copies** (15 cycles against 8), derived in the specification (Every thread of a
   region exiting).
-- **The ECO revision** (eco-2): placed with its pins on the east edge and repaired at the new budgets; its routing, check, sign-off and views have not finished.
+- **The ECO revision** (eco-2). The issue-group outputs keep the base's flip-flops beside the south edge, so each of
+  the 532 moved nets crosses to the lowest 51 um of the east edge. Routed around the base's held wires they left
+  20,731 markers after the incremental pass and 15,776 after 60% of the next, at about a quarter a pass, so the run
+  was stopped. The ECO now takes every signal net up and routes it again from new guides (`eco_reroute` in
+  eco/settings.tcl, the flow's own global and detailed routing); that run has not finished, so the ECO's check,
+  sign-off and views have not run.
 
 ## Building and testing
 
@@ -95,7 +105,7 @@ It runs the reference model's tests, checks that the test images match their pro
 `signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage`, the four-state Icarus run (and shows it
 failing without a reset), the flow through global placement, the floorplan check on the placed database (and shows it
 failing on a database with planted faults), the scan shift simulation through every chain (and shows it failing on a
-broken chain), and `signoff run --early` on the placed database. `make test` runs these parts four at a time. A run of `.ci/run` on a checkout of 3f03242 with an empty build folder and an empty HOME passed in 16.3 minutes, beside a clock-tree and a global-routing stage.
+broken chain), and `signoff run --early` on the placed database. `make test` runs these parts four at a time. A run of `.ci/run` on a clean clone of c4a4935 with an empty HOME passed in 20.2 minutes, beside the base's hand-off views and the ECO's placement.
 
 `make signoff` rebuilds every result from the sources to GDS, runs the project's own target check, the swap stage's
 guard test (it must stop on a resized and on a moved cell) and the scan shift simulation on the routed database, the

@@ -698,8 +698,8 @@ clock gates are integrated clock gates whose test enable is ``scan_en``. Mode ``
 ``scan_en`` high.
 
 ``scan_en`` reaches every enable pin through four buffers in series: a root at the centre of the core, one buffer
-for each of four columns, one for each of four regions in a column, and one for each tile of at most 48 enable pins.
-The tree is built after global placement and kept out of repair.
+for each of four columns, one for each group of at most 32 tiles in each of four regions of a column, and one for
+each tile of at most 48 enable pins. The tree is built after global placement and kept out of repair.
 
 Each SRAM clock pin has a clock buffer of its own on the register tree, fed where it arrives near the mean arrival of
 the flip-flops that feed the SRAM and take its outputs.

@@ -277,9 +277,12 @@ stitch $core_chains $ring_order
 # Timing-driven placement buffers scan_en as chains up to 64 deep, so its buffers make way for a planned tree:
 # a root at the centre of the core, a buffer for each of four columns and for each of four regions in a column,
 # and a buffer for each tile of at most 48 enable pins. The tree is dont_touch, so that repair leaves it as built.
+# A region buffer drives at most 32 tiles: in the build of signoff-7 one region of 64 tiles spread over 54 x 33 um
+# gave its farthest tile buffers 399 ps of slew at SS against the library's 320 ps.
 set enable_columns 4
 set enable_rows 4
 set enable_tile_pins 48
+set enable_region_tiles 32
 set enable_port_net [[$block findBTerm scan_en] getNet]
 set enable_pins {}
 set old_buffers {}
@@ -368,9 +371,17 @@ for {set column 0} {$column < $enable_columns} {incr column} {
             lappend tile_buffers [list {*}[location $inst] [$inst findITerm A]]
             incr index
         }
-        set inst [enable_buffer scan_enable_region_${column}_$row BUFx12f_ASAP7_75t_L {*}[centre_of $tile_buffers] \
-            [lmap point $tile_buffers {lindex $point 2}]]
-        lappend region_buffers [list {*}[location $inst] [$inst findITerm A]]
+        set groups [tiles_of $tile_buffers $enable_region_tiles]
+        set group 0
+        foreach tiles $groups {
+            set name scan_enable_region_${column}_$row
+            if {[llength $groups] > 1} {
+                append name _$group
+            }
+            set inst [enable_buffer $name BUFx12f_ASAP7_75t_L {*}[centre_of $tiles] [lmap point $tiles {lindex $point 2}]]
+            lappend region_buffers [list {*}[location $inst] [$inst findITerm A]]
+            incr group
+        }
     }
     if {![llength $region_buffers]} continue
     set inst [enable_buffer scan_enable_column_$column BUFx12f_ASAP7_75t_L {*}[centre_of $region_buffers] \

@@ -81,9 +81,9 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   drivers at global routing, and the RTL change that the specification names (Decisions in C1).
 - **Scan-enable slew.** The region buffer `scan_enable_region_0_1` (BUFx12f) drives 64 tile buffers over 55 x 33 um,
   and the 17 farthest inputs see up to 399 ps against 320 ps, at every corner and in both modes. The tree is kept
-  out of repair by design, so no stage mends it. The fix is a second region buffer for the eastern tiles, in the scan
-  stitch (scan-enable tiles per region) or as a scripted change on the routed database with the changed nets routed
-  again; neither has run.
+  out of repair by design, so no stage mends it. The scan stitch on main now gives a region buffer at most 32 tiles,
+  splitting such a region under two; that change has run through global placement only (the floorplan check passes
+  all 31 items, still four buffers in series), not through routing or sign-off.
 - **Placed setup goal and starting utilization**, which follow from the RTL's size in the outline that the frozen RTL
   fixed (pending rows and the specification's Sizes and margins).
 - **Collapse past the three level copies** (15 cycles against 8), derived in the specification (Every thread of a

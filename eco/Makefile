@@ -70,7 +70,7 @@ HOLD := HOLD_STAGE=eco HOLD_SPEF=$(FLOW_BUILD)/eco_rc.spef HOLD_MODE=repair
 HOLD_CHECK := HOLD_STAGE=route HOLD_SPEF=$(FLOW_BUILD)/route_rc.spef HOLD_MODE=check
 export HOLD_PREFIX := eco_hold
 $(BUILD)/route.stamp: $(BUILD)/eco_rc.spef FORCE
-	$(call stamp,$(BUILD)/eco.odb $< $(ROOT)/flow/hold.tcl $(ROOT)/flow/hold_route.tcl $(ROOT)/flow/hold_route.sh $(ROOT)/flow/fill.tcl $(ROOT)/flow/extract.tcl $(STAGE_INPUTS))
+	$(call stamp,$(BUILD)/eco.odb $< $(ROOT)/flow/hold.tcl $(ROOT)/flow/hold_route.tcl $(ROOT)/flow/hold_route.sh $(ROOT)/flow/route_steps.tcl $(ROOT)/flow/fill.tcl $(ROOT)/flow/extract.tcl $(STAGE_INPUTS))
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call stage,hold_slow,$(HOLD) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
 	$(call stage,hold_fast,$(HOLD) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)

@@ -81,7 +81,7 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,$< $(ROOT)/flow/cts.tcl $(ROOT)/flow/settings/cts.tcl $(STAGE_INPUTS))
+	$(call stamp,$< $(ROOT)/flow/cts.tcl $(ROOT)/flow/place_swap.tcl $(ROOT)/flow/settings/cts.tcl $(STAGE_INPUTS))
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
 
@@ -107,7 +107,7 @@ $(BUILD)/swap.odb: $(BUILD)/swap.stamp
 HOLD := HOLD_STAGE=swap HOLD_SPEF=$(FLOW_BUILD)/detail_route_rc.spef HOLD_MODE=repair
 HOLD_CHECK := HOLD_STAGE=route HOLD_SPEF=$(FLOW_BUILD)/route_rc.spef HOLD_MODE=check
 $(BUILD)/route.stamp: $(BUILD)/swap.odb FORCE
-	$(call stamp,$< $(ROOT)/flow/hold.tcl $(ROOT)/flow/hold_route.tcl $(ROOT)/flow/hold_route.sh $(ROOT)/flow/fill.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/settings/route.tcl $(ROOT)/flow/settings/cts.tcl $(STAGE_INPUTS))
+	$(call stamp,$< $(ROOT)/flow/hold.tcl $(ROOT)/flow/hold_route.tcl $(ROOT)/flow/hold_route.sh $(ROOT)/flow/route_steps.tcl $(ROOT)/flow/fill.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/settings/route.tcl $(ROOT)/flow/settings/cts.tcl $(STAGE_INPUTS))
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call stage,hold_slow,$(HOLD) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
 	$(call stage,hold_fast,$(HOLD) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)

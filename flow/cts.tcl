@@ -4,6 +4,10 @@ open_stage place
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# Swaps ahead of the tree: in probe cts-9 they took setup at SS from -215.2 to -123.3 ps once the tree was built.
+source [file join [file dirname [info script]] place_swap.tcl]
+place_swap $place_swap_margin $place_swap_share
+
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops that feed
 # them, so their clock pins leave the net for the build and get buffers of their own on the register tree afterwards.
 set sram_clocks {}

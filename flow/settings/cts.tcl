@@ -5,3 +5,6 @@ set hold_margin 10
 set sram_feed_radius 40
 set tree_setup_margin 20
 set tree_repair_moves 0
+# swaps on the placed design ahead of the tree (ps at SS, ideal clock; share of the standard cells)
+set place_swap_margin 100
+set place_swap_share 0.25

@@ -77,8 +77,9 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   routes took the routed miss from 333.6 ps to 204.6 ps (route-6); a probe of the swaps at placement took the tree
   stage from -215.2 ps to -123.3 ps and global routing from -226.3 ps to -123.9 ps (cts-9, not in the flow). On the
   routed worst path, cells of the smallest drive carry long wires (OR3x1 at 169 ps of slew, BUFx2 with 14 loads), and
-  no stage after placement sizes a data-path cell. The next changes are the swaps at placement in the flow, sizing of
-  drivers at global routing, and the RTL change that the specification names (Decisions in C1).
+  no stage after placement sizes a data-path cell. The tree stage on main now starts with the swaps at placement
+  (flow/place_swap.tcl, margin 100 ps, at most 25% SL), which has not yet run in a build. The next changes are sizing
+  of drivers at global routing and the RTL change that the specification names (Decisions in C1).
 - **Scan-enable slew.** The region buffer `scan_enable_region_0_1` (BUFx12f) drives 64 tile buffers over 55 x 33 um,
   and the 17 farthest inputs see up to 399 ps against 320 ps, at every corner and in both modes. The tree is kept
   out of repair by design, so no stage mends it. The scan stitch on main now gives a region buffer at most 32 tiles,
@@ -113,7 +114,9 @@ whole `signoff run signoff/rcu.toml`, then the ECO with its check and sign-off, 
 revisions. It runs outside CI. For the base of signoff-6 and signoff-7 on this machine, synthesis to placement took 20
 minutes, the clock tree 8, global routing 9, detailed routing 99 (twelve threads, 41.6 GB peak with jemalloc), the
 swap stage 6, the route stage about 95 (two routing sessions of 21 and 66 minutes at 40.9 GB on eight threads, one
-stopped at pin access), the stream, target check and scan shift 10, and sign-off 28 at about 21 GB. The routing
+stopped at pin access), the stream, target check and scan shift 10, and sign-off 28 at about 21 GB. The route
+stage on main routes its delay cells' nets with one incremental pass and then passes that repair markers only
+(flow/route_steps.tcl), as the ECO's first routing did in eco-2; in a build it has not yet run. The routing
 sessions need most of the machine's 47 GB, so nothing heavy runs beside them. The routing stages load jemalloc
 (Debian's libjemalloc2, which `.ci/run` installs).
 

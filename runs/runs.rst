@@ -539,3 +539,13 @@ detailed router's count of violations.
      -
      -
      - :doc:`views-5`
+   * - eco-3
+     - as signoff-7; ECO at e1b376e (every signal net routed again)
+     - ECO placed as eco-2, global routing of every net with no overflow (+10.7% wire length), detailed routing under way
+     - +19.9 (interface paths, placement estimate)
+     -
+     -
+     - 0
+     - 53,530 after the first pass; 30,391 at 60% of the second
+     -
+     - :doc:`eco-3`

@@ -93,8 +93,9 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   the 532 moved nets crosses to the lowest 51 um of the east edge. Routed around the base's held wires they left
   20,731 markers after the incremental pass and 15,776 after 60% of the next, at about a quarter a pass, so the run
   was stopped. The ECO now takes every signal net up and routes it again from new guides (`eco_reroute` in
-  eco/settings.tcl, the flow's own global and detailed routing); that run has not finished, so the ECO's check,
-  sign-off and views have not run.
+  eco/settings.tcl, the flow's own global and detailed routing). In run eco-3 its global routing ended with no
+  overflow (+10.7% wire length against the base) and its detailed routing had 53,530 markers after the first pass,
+  as the base's had 47,961; that run has not finished, so the ECO's check, sign-off and views have not run.
 
 ## Building and testing
 

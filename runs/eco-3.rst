@@ -15,10 +15,9 @@ overflow (the base's needed 9), and its wire length is 1,549,715 um against the 
 
 Detailed routing::
 
-    pass            0
-    markers    53,530      (the base's first detailed routing: 47,961)
-    minutes        27      peak 40.6 GB
+    pass            0         1
+    markers    53,530    10,048      (the base's first detailed routing: 47,961 and 8,730)
+    minutes        27        40      peak 42.0 GB
 
-The second pass (the schedule's second full ripup) had taken the markers to 30,391 at 60% of the die after 22
-minutes when this record was written. The routing, the ECO's route stage, its check, its sign-off and its views had
+The third pass had begun when this record was written. The routing, the ECO's route stage, its check, its sign-off and its views had
 not finished, so none of their figures is known.

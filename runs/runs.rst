@@ -546,6 +546,6 @@ detailed router's count of violations.
      -
      -
      - 0
-     - 53,530 after the first pass; 30,391 at 60% of the second
+     - 53,530 after the first pass, 10,048 after the second
      -
      - :doc:`eco-3`

@@ -15,9 +15,12 @@ overflow (the base's needed 9), and its wire length is 1,549,715 um against the 
 
 Detailed routing::
 
-    pass            0         1
-    markers    53,530    10,048      (the base's first detailed routing: 47,961 and 8,730)
-    minutes        27        40      peak 42.0 GB
+    pass            0         1         2         3         4         5
+    markers    53,530    10,048     8,565       238         3         0
+    minutes        27        40        35        18         4       0.5      2 h 04 min in all, peak 42.0 GB
 
-The third pass had begun when this record was written. The routing, the ECO's route stage, its check, its sign-off and its views had
+The base's first detailed routing went 47,961 / 8,730 / 7,222 / 236 / 16 / 10 / 10 / 0 in 99 minutes. The ECO's
+routing session wrote its database and ended without the crash that the base's route stage saw.
+
+The routing thus closes the ECO's routing miss of eco-2. The ECO's route stage, its check, its sign-off and its views had
 not finished, so none of their figures is known.

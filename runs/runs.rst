@@ -541,11 +541,11 @@ detailed router's count of violations.
      - :doc:`views-5`
    * - eco-3
      - as signoff-7; ECO at e1b376e (every signal net routed again)
-     - ECO placed as eco-2, global routing of every net with no overflow (+10.7% wire length), detailed routing under way
+     - ECO placed as eco-2, every net routed again: global routing with no overflow (+10.7% wire length), detailed routing to no marker in six passes (2 h 04 min); route stage under way
      - +19.9 (interface paths, placement estimate)
      -
      -
      - 0
-     - 53,530 after the first pass, 10,048 after the second
+     - 0 (53,530 after the first pass)
      -
      - :doc:`eco-3`

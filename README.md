@@ -20,8 +20,8 @@ Release 1.0 has not been made, and the block is not signed off. The base revisio
 checkout and judged (run signoff-7): SIGNOFF FAIL, with 26 checks passing, setup at SS open on its pending row
 (-204.2 ps) and the slew of 17 scan-enable pins failing. Its hand-off views are written and read back (run views-5).
 The ECO revision is placed and repaired on that base, but its first routing, of the changed nets around the base's
-held wires, was stopped with 15,776 markers (run eco-2), so it has no routed database, sign-off or views; the ECO now
-routes every signal net again, which has not finished.
+held wires, was stopped with 15,776 markers (run eco-2). With every signal net routed again it routed to no marker
+(run eco-3), but its route stage, check, sign-off and views have not run.
 
 ## Results
 
@@ -45,7 +45,7 @@ parasitics extracted from the routes.
 | placed setup WNS at SS | -53 ps or better | -110.1 ps | | place-12 (9cbef51) | open (pending) |
 | starting utilization | 50% | 68.8% after placement; the outline was fixed by the frozen RTL at 50% | | place-12 (9cbef51) | open |
 | floorplan check (keep-out, pin sides and order, macros, straps, layers, scan chains, scan-enable depth) | the plan's | 31 of 31 items | | floorplan check at global placement (9cbef51) | closed |
-| global-routing overflow, detailed-routing markers | 0 | 0 and 0 | not routed: 15,776 markers when the routing was stopped | route-6, signoff-7 | closed |
+| global-routing overflow, detailed-routing markers | 0 | 0 and 0 | 0 and 0 with every net routed again (eco-3); 15,776 when the first routing was stopped (eco-2) | route-6, signoff-7, eco-3 (e1b376e) | closed |
 | setup WNS at SS, func, sign-off | 0 | -204.2 ps (11,209 of 41,476 endpoints); +76.6 ps at TT, +220.2 ps at FF; shift passes | not judged | signoff-7, eco-2 | open (pending) |
 | hold WNS, sign-off, every corner and mode | 0, with a stated 6 ps margin left in the block | +6.0 ps at FF, +21.3 ps at SS, +12.4 ps at TT | not judged | signoff-7, eco-2 | closed for the base |
 | slew, capacitance, fanout (Liberty limits) | none over | 17 pins over the 320 ps slew limit at SS (up to 399 ps), the scan-enable tile buffers behind `scan_enable_region_0_1`; capacitance passes | not judged | signoff-7, eco-2 | open |
@@ -94,8 +94,8 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   20,731 markers after the incremental pass and 15,776 after 60% of the next, at about a quarter a pass, so the run
   was stopped. The ECO now takes every signal net up and routes it again from new guides (`eco_reroute` in
   eco/settings.tcl, the flow's own global and detailed routing). In run eco-3 its global routing ended with no
-  overflow (+10.7% wire length against the base) and its detailed routing had 53,530 markers after the first pass,
-  as the base's had 47,961; that run has not finished, so the ECO's check, sign-off and views have not run.
+  overflow (+10.7% wire length against the base) and its detailed routing reached no marker in six passes and two
+  hours. The ECO's route stage, check, sign-off and views had not run when this was written.
 
 ## Building and testing
 

@@ -22,5 +22,25 @@ Detailed routing::
 The base's first detailed routing went 47,961 / 8,730 / 7,222 / 236 / 16 / 10 / 10 / 0 in 99 minutes. The ECO's
 routing session wrote its database and ended without the crash that the base's route stage saw.
 
-The routing thus closes the ECO's routing miss of eco-2. The ECO's route stage, its check, its sign-off and its views had
+The routing thus closes the ECO's routing miss of eco-2.
+
+Route stage
+-----------
+
+Hold on the ECO's extracted parasitics, one corner a session, against the 6 ps margin::
+
+    hold: eco at fast: worst -39.17 ps, 262 endpoints below 6.0 ps
+    hold: 262 endpoints take 267 delay cells at fast, 0 stay below zero; worst now 6.01 ps
+    hold: eco at slow: worst -13.67 ps, 7 endpoints below 6.0 ps
+
+The base left +6.0 ps at FF and +21.3 ps at SS with the same cells. The misses lie on short paths between
+flip-flops (196 data and 27 scan inputs, such as ``u_half1.u_compact.stage1_pc[14]``) and at macro inputs (38), so
+they come from the clock: taking up every wire took up the clock nets' too, and their new routes move the arrivals
+at the flip-flops, while the tree's cells stayed. The ECO's next attempt keeps the clock nets' wires as the base
+routed them and routes every other signal net again.
+
+The session that was to place and route the delay cells (flow/hold_route.sh) crashed with signal 11 as it started,
+inside a Tcl command's creation, before it had read the database; the make stopped there. The second make of the
+command line (``make -f eco/Makefile signoff``) then began the route stage again, and was stopped, since the
+session's time was ending. The ECO's route stage, its check, its sign-off and its views had
 not finished, so none of their figures is known.

@@ -541,7 +541,7 @@ detailed router's count of violations.
      - :doc:`views-5`
    * - eco-3
      - as signoff-7; ECO at e1b376e (every signal net routed again)
-     - ECO placed as eco-2, every net routed again: global routing with no overflow (+10.7% wire length), detailed routing to no marker in six passes (2 h 04 min); route stage under way
+     - ECO placed as eco-2, every net routed again: global routing with no overflow (+10.7% wire length), detailed routing to no marker in six passes (2 h 04 min); hold -39.17 ps at FF (262 endpoints) with the clock nets rerouted; the hold routing session crashed as it started
      - +19.9 (interface paths, placement estimate)
      -
      -

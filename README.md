@@ -21,7 +21,8 @@ checkout and judged (run signoff-7): SIGNOFF FAIL, with 26 checks passing, setup
 (-204.2 ps) and the slew of 17 scan-enable pins failing. Its hand-off views are written and read back (run views-5).
 The ECO revision is placed and repaired on that base, but its first routing, of the changed nets around the base's
 held wires, was stopped with 15,776 markers (run eco-2). With every signal net routed again it routed to no marker
-(run eco-3), but its route stage, check, sign-off and views have not run.
+(run eco-3), but hold at FF then missed by 39.17 ps, since the clock nets were routed again too; its route stage,
+check, sign-off and views have not finished.
 
 ## Results
 
@@ -95,7 +96,10 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   was stopped. The ECO now takes every signal net up and routes it again from new guides (`eco_reroute` in
   eco/settings.tcl, the flow's own global and detailed routing). In run eco-3 its global routing ended with no
   overflow (+10.7% wire length against the base) and its detailed routing reached no marker in six passes and two
-  hours. The ECO's route stage, check, sign-off and views had not run when this was written.
+  hours. But the clock nets were routed again too, which moved the arrivals at the flip-flops: hold at FF fell to
+  -39.17 ps on 262 endpoints (-13.67 ps on 7 at SS), and the session that was to route 267 delay cells crashed as it
+  started. The next attempt keeps the clock nets' wires as the base routed them. The ECO's check, sign-off and views
+  have not run.
 
 ## Building and testing
 

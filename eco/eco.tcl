@@ -173,10 +173,11 @@ foreach inst $changed {
 foreach bterm $issue_ports {
     dict set rerouted [[$bterm getNet] getName] [$bterm getNet]
 }
+# The clock nets keep the base's wires, since routing them again moved the arrivals at the flip-flops (run eco-3).
 if {$eco_reroute eq "all"} {
     set rerouted {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
+        if {[$net getSigType] ni {POWER GROUND CLOCK}} {
             dict set rerouted [$net getName] $net
         }
     }

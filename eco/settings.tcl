@@ -13,7 +13,7 @@ set issue_setup_margin 20
 # the flow's global routing raised the layers' capacitance 1.15 times to meet the extracted figures
 set route_cap_scale 1.15
 
-# Every signal net is routed again from new guides. In run eco-2 the changed nets, routed around the base's wires
+# Every signal net but the clock nets is routed again from new guides. In run eco-2 the changed nets, routed around the base's wires
 # held in place, left 20,731 markers after the first pass and 15,776 after 60% of the second; the moved buses cross
 # the die to the lowest 51 um of the east edge, where the held wires leave them no room.
 set eco_reroute all

@@ -96,9 +96,9 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   was stopped. The ECO now takes every signal net up and routes it again from new guides (`eco_reroute` in
   eco/settings.tcl, the flow's own global and detailed routing). In run eco-3 its global routing ended with no
   overflow (+10.7% wire length against the base) and its detailed routing reached no marker in six passes and two
-  hours. But the clock nets were routed again too, which moved the arrivals at the flip-flops: hold at FF fell to
+  hours. But the clock nets were routed again too, which most likely moved the arrivals at the flip-flops: hold at FF fell to
   -39.17 ps on 262 endpoints (-13.67 ps on 7 at SS), and the session that was to route 267 delay cells crashed as it
-  started. The next attempt keeps the clock nets' wires as the base routed them. The ECO's check, sign-off and views
+  started. The ECO on main now keeps the clock nets' wires as the base routed them, which has not yet run. The ECO's check, sign-off and views
   have not run.
 
 ## Building and testing

@@ -37,7 +37,7 @@ The base left +6.0 ps at FF and +21.3 ps at SS with the same cells. The misses l
 flip-flops (196 data and 27 scan inputs, such as ``u_half1.u_compact.stage1_pc[14]``) and at macro inputs (38), so
 they most likely come from the clock: taking up every wire took up the clock nets' too, and new routes move the
 arrivals at the flip-flops, while the tree's cells stayed. The arrivals were not compared with the base's. From
-27fe3cf on, the ECO keeps the clock nets' wires as the base routed them and routes every other signal net again;
+f5d5702 on, the ECO keeps the clock nets' wires as the base routed them and routes every other signal net again;
 that has not run.
 
 The session that was to place and route the delay cells (flow/hold_route.sh) crashed with signal 11 as it started,

@@ -21,8 +21,10 @@ checkout and judged (run signoff-7): SIGNOFF FAIL, with 26 checks passing, setup
 (-204.2 ps) and the slew of 17 scan-enable pins failing. Its hand-off views are written and read back (run views-5).
 The ECO revision is placed and repaired on that base, but its first routing, of the changed nets around the base's
 held wires, was stopped with 15,776 markers (run eco-2). With every signal net routed again it routed to no marker
-(run eco-3), but hold at FF then missed by 39.17 ps, since the clock nets were routed again too; its route stage,
-check, sign-off and views have not finished.
+(run eco-3), but hold at FF then missed by 39.17 ps, most likely since the clock nets were routed again too; its
+route stage, check, sign-off and views have not finished. The main branch carries changes for the next build that
+have not yet run in one: the swaps at placement, the scan-enable regions of at most 32 tiles, the route stage's
+pass-by-pass routing and the ECO's held clock wires.
 
 ## Results
 
@@ -90,16 +92,16 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   fixed (pending rows and the specification's Sizes and margins).
 - **Collapse past the three level copies** (15 cycles against 8), derived in the specification (Every thread of a
   region exiting).
-- **The ECO revision** (eco-2). The issue-group outputs keep the base's flip-flops beside the south edge, so each of
+- **The ECO revision** (eco-2, eco-3). The issue-group outputs keep the base's flip-flops beside the south edge, so each of
   the 532 moved nets crosses to the lowest 51 um of the east edge. Routed around the base's held wires they left
   20,731 markers after the incremental pass and 15,776 after 60% of the next, at about a quarter a pass, so the run
   was stopped. The ECO now takes every signal net up and routes it again from new guides (`eco_reroute` in
   eco/settings.tcl, the flow's own global and detailed routing). In run eco-3 its global routing ended with no
   overflow (+10.7% wire length against the base) and its detailed routing reached no marker in six passes and two
-  hours. But the clock nets were routed again too, which most likely moved the arrivals at the flip-flops: hold at FF fell to
-  -39.17 ps on 262 endpoints (-13.67 ps on 7 at SS), and the session that was to route 267 delay cells crashed as it
-  started. The ECO on main now keeps the clock nets' wires as the base routed them, which has not yet run. The ECO's check, sign-off and views
-  have not run.
+  hours. But the clock nets were routed again too, which most likely moved the arrivals at the flip-flops: hold
+  at FF fell to -39.17 ps on 262 endpoints (-13.67 ps on 7 at SS), and the session that was to route 267 delay cells
+  crashed as it started. The ECO on main now keeps the clock nets' wires as the base routed them, which has not yet
+  run. The ECO's check, sign-off and views have not run.
 
 ## Building and testing
 

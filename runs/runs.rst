@@ -549,3 +549,13 @@ detailed router's count of violations.
      - 0 (53,530 after the first pass)
      -
      - :doc:`eco-3`
+   * - cts-10
+     - 9cbef51; flow of c39f1b5, clean clone
+     - tree stage with the swaps at placement (22.5% SL) and the scan-enable regions of at most 32 tiles
+     - -123.4
+     - -270.7
+     - -10.6 (before the route stage)
+     -
+     -
+     -
+     - :doc:`cts-10`

@@ -81,7 +81,8 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   stage from -215.2 ps to -123.3 ps and global routing from -226.3 ps to -123.9 ps (cts-9, not in the flow). On the
   routed worst path, cells of the smallest drive carry long wires (OR3x1 at 169 ps of slew, BUFx2 with 14 loads), and
   no stage after placement sizes a data-path cell. The tree stage on main now starts with the swaps at placement
-  (flow/place_swap.tcl, margin 100 ps, at most 25% SL), which has not yet run in a build. The next changes are sizing
+  (flow/place_swap.tcl, margin 100 ps, at most 25% SL); in a clean build of c39f1b5 it gave -123.4 ps after the
+  tree at 22.5% SL (run cts-10), which has not yet been routed. The next changes are sizing
   of drivers at global routing and the RTL change that the specification names (Decisions in C1).
 - **Scan-enable slew.** The region buffer `scan_enable_region_0_1` (BUFx12f) drives 64 tile buffers over 55 x 33 um,
   and the 17 farthest inputs see up to 399 ps against 320 ps, at every corner and in both modes. The tree is kept

@@ -559,3 +559,13 @@ detailed router's count of violations.
      -
      -
      - :doc:`cts-10`
+   * - sizing-1
+     - 9cbef51; flow of 7fef7dd, probe flow/probes/size_up.tcl on cts-10's tree stage
+     - one round of sizing of the drivers on failing paths with 40 ps of slew or more (1,245 cells); a second round made the worst slack worse
+     - -112.4 (from -123.4)
+     - -227.7 (from -270.7)
+     -
+     -
+     -
+     -
+     - :doc:`sizing-1`

@@ -1,13 +1,28 @@
 #!/bin/sh
 # Routes the ECO's changed nets: runs eco/route.tcl (the command given) in a new session each time, at most three
 # times, while a session ends at pin access (DRT-1231) with new pins listed in FLOW_BUILD/eco_route_access.txt.
+# A session that takes signal 11 before it has written its database is run again as well.
 # Each attempt logs to FLOW_BUILD/eco_route_N.log; any other failure ends the stage.
 set -u
 access="$FLOW_BUILD/eco_route_access.txt"
 rm -f "$access"
 for attempt in 1 2 3; do
     log="$FLOW_BUILD/eco_route_$attempt.log"
-    if "$@" > "$log" 2>&1; then
+    # A session can take signal 11 and then hang while it prints the stack, under jemalloc: as it started in the
+    # ECO of e1b376e and before routing in the build of 7fef7dd. It is stopped a minute after the signal.
+    "$@" > "$log" 2>&1 &
+    pid=$!
+    while kill -0 $pid 2>/dev/null; do
+        if grep -q "^Signal 11 received" "$log"; then
+            sleep 60
+            kill $pid 2>/dev/null
+            break
+        fi
+        sleep 10
+    done
+    wait $pid
+    status=$?
+    if [ $status -eq 0 ]; then
         grep "^eco:" "$log"
         exit 0
     fi
@@ -19,6 +34,10 @@ for attempt in 1 2 3; do
         echo "eco route: the session failed as it ended, after writing its database (eco_route_$attempt.log)"
         exit 0
     fi
+    if grep -q "^Signal 11 received" "$log"; then
+        echo "eco route: attempt $attempt took signal 11 before it wrote its database; a new session starts"
+        continue
+    fi
     if ! grep -q "^eco: pin access:" "$log"; then
         tail -20 "$log"
         echo "eco route: attempt $attempt failed"
@@ -26,5 +45,5 @@ for attempt in 1 2 3; do
     fi
     grep "^eco: pin access:" "$log"
 done
-echo "eco route: three attempts ended at pin access"
+echo "eco route: three attempts ended without a routed database"
 exit 1

@@ -102,16 +102,22 @@ $(BUILD)/swap.odb: $(BUILD)/swap.stamp
 	$(call stage,extract,EXTRACT_STAGE=detail_route $(OPENROAD) flow/extract.tcl)
 	$(call stage,swap,$(OPENROAD) flow/swap.tcl)
 
+# weak drivers sized up on the same parasitics; the route stage legalises them and routes their nets again
+$(BUILD)/size.stamp: $(BUILD)/swap.odb FORCE
+	$(call stamp,$< $(ROOT)/flow/size.tcl $(ROOT)/flow/size_up.tcl $(ROOT)/flow/settings/route.tcl $(STAGE_INPUTS))
+$(BUILD)/size.odb: $(BUILD)/size.stamp
+	$(call stage,size,$(OPENROAD) flow/size.tcl)
+
 # hold mended by delay cells, each corner timed in a session of its own, and the changed nets routed again;
 # the routed result is then timed the same way
-HOLD := HOLD_STAGE=swap HOLD_SPEF=$(FLOW_BUILD)/detail_route_rc.spef HOLD_MODE=repair
+HOLD := HOLD_STAGE=size HOLD_SPEF=$(FLOW_BUILD)/detail_route_rc.spef HOLD_MODE=repair
 HOLD_CHECK := HOLD_STAGE=route HOLD_SPEF=$(FLOW_BUILD)/route_rc.spef HOLD_MODE=check
-$(BUILD)/route.stamp: $(BUILD)/swap.odb FORCE
-	$(call stamp,$< $(ROOT)/flow/hold.tcl $(ROOT)/flow/hold_route.tcl $(ROOT)/flow/hold_route.sh $(ROOT)/flow/route_steps.tcl $(ROOT)/flow/fill.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/settings/route.tcl $(ROOT)/flow/settings/cts.tcl $(STAGE_INPUTS))
+$(BUILD)/route.stamp: $(BUILD)/size.odb FORCE
+	$(call stamp,$< $(BUILD)/size_cells.txt $(ROOT)/flow/hold.tcl $(ROOT)/flow/hold_route.tcl $(ROOT)/flow/hold_route.sh $(ROOT)/flow/route_steps.tcl $(ROOT)/flow/fill.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/settings/route.tcl $(ROOT)/flow/settings/cts.tcl $(STAGE_INPUTS))
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call stage,hold_slow,$(HOLD) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
 	$(call stage,hold_fast,$(HOLD) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)
-	$(call stage,hold_route,HOLD_STAGE=swap flow/hold_route.sh env $(ROUTE_ALLOCATOR) $(OPENROAD) flow/hold_route.tcl)
+	$(call stage,hold_route,HOLD_STAGE=size HOLD_RESIZED=$(FLOW_BUILD)/size_cells.txt flow/hold_route.sh env $(ROUTE_ALLOCATOR) $(OPENROAD) flow/hold_route.tcl)
 	$(call stage,fill,$(OPENROAD) flow/fill.tcl)
 	$(call stage,extract_route,EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl)
 	$(call stage,hold_check_slow,$(HOLD_CHECK) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)

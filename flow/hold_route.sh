@@ -1,13 +1,28 @@
 #!/bin/sh
 # Routes the hold stage's changes: runs flow/hold_route.tcl (the command given) in a new session each time, at most
-# three times, while a session ends at pin access (DRT-1231) with new pins listed in FLOW_BUILD/hold_route_access.txt.
+# three times, while a session ends at pin access (DRT-1231) with new pins listed in FLOW_BUILD/hold_route_access.txt
+# or takes signal 11 before it has written its database.
 # Each attempt logs to FLOW_BUILD/hold_route_N.log; any other failure ends the stage.
 set -u
 access="$FLOW_BUILD/hold_route_access.txt"
 rm -f "$access"
 for attempt in 1 2 3; do
     log="$FLOW_BUILD/hold_route_$attempt.log"
-    if "$@" > "$log" 2>&1; then
+    # A session can take signal 11 and then hang while it prints the stack, under jemalloc: as it started in the
+    # ECO of e1b376e and before routing in the build of 7fef7dd. It is stopped a minute after the signal.
+    "$@" > "$log" 2>&1 &
+    pid=$!
+    while kill -0 $pid 2>/dev/null; do
+        if grep -q "^Signal 11 received" "$log"; then
+            sleep 60
+            kill $pid 2>/dev/null
+            break
+        fi
+        sleep 10
+    done
+    wait $pid
+    status=$?
+    if [ $status -eq 0 ]; then
         grep "^hold:" "$log"
         exit 0
     fi
@@ -18,6 +33,10 @@ for attempt in 1 2 3; do
         echo "hold_route: the session failed as it ended, after writing its database (hold_route_$attempt.log)"
         exit 0
     fi
+    if grep -q "^Signal 11 received" "$log"; then
+        echo "hold_route: attempt $attempt took signal 11 before it wrote its database; a new session starts"
+        continue
+    fi
     if ! grep -q "^hold: pin access:" "$log"; then
         tail -20 "$log"
         echo "hold_route: attempt $attempt failed"
@@ -25,5 +44,5 @@ for attempt in 1 2 3; do
     fi
     grep "^hold: pin access:" "$log"
 done
-echo "hold_route: three attempts ended at pin access"
+echo "hold_route: three attempts ended without a routed database"
 exit 1

@@ -53,9 +53,25 @@ dict for {pin chain} $chains {
 }
 puts "hold: $count delay cells in front of [dict size $chains] endpoints"
 
+# cells that the size stage resized stay free to move
+set resized {}
+if {[info exists ::env(HOLD_RESIZED)]} {
+    set listing [open $::env(HOLD_RESIZED)]
+    foreach name [split [read -nonewline $listing] "\n"] {
+        if {[$block findInst $name] eq "NULL"} {
+            error "hold: resized cell $name is not in the database"
+        }
+        dict set resized $name 1
+    }
+    close $listing
+}
+
+set locations {}
 dict for {name placement} $status {
-    if {$placement eq "PLACED"} {
-        [$block findInst $name] setPlacementStatus LOCKED
+    set inst [$block findInst $name]
+    dict set locations $name [$inst getLocation]
+    if {$placement eq "PLACED" && ![dict exists $resized $name]} {
+        $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
@@ -65,6 +81,22 @@ dict for {name placement} $status {
     }
 }
 check_placement -verbose
+
+# every net of a resized or moved cell is routed again, since its pins changed shape or place
+set moved 0
+dict for {name location} $locations {
+    set inst [$block findInst $name]
+    set shifted [expr {[$inst getLocation] ne $location}]
+    incr moved $shifted
+    if {!$shifted && ![dict exists $resized $name]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getId] $net
+        }
+    }
+}
+puts "hold: [dict size $resized] resized cells, $moved cells moved in legalisation, [dict size $touched] nets routed again"
 
 dict for {id net} $touched {
     set wire [$net getWire]
@@ -98,7 +130,7 @@ if {[file exists $access_file]} {
 
 # With no delay cell and no net unrouted for pin access, nothing has changed, and the router's first three passes
 # would still visit the whole die (about 25 minutes each in the build of f4224b7): the database is written as it is.
-if {$count == 0 && ![file exists $access_file]} {
+if {[dict size $touched] == 0 && ![file exists $access_file]} {
     puts "hold: no delay cell, no net routed again"
     write_db [file join $out route_unfilled.odb]
     puts "hold: routed database written"

@@ -104,7 +104,7 @@ $(BUILD)/swap.odb: $(BUILD)/swap.stamp
 
 # weak drivers sized up on the same parasitics; the route stage legalises them and routes their nets again
 $(BUILD)/size.stamp: $(BUILD)/swap.odb FORCE
-	$(call stamp,$< $(ROOT)/flow/size.tcl $(ROOT)/flow/size_up.tcl $(ROOT)/flow/settings/route.tcl $(STAGE_INPUTS))
+	$(call stamp,$< $(ROOT)/flow/size.tcl $(ROOT)/flow/size_up.tcl $(STAGE_INPUTS))
 $(BUILD)/size.odb: $(BUILD)/size.stamp
 	$(call stage,size,$(OPENROAD) flow/size.tcl)
 

@@ -14,7 +14,9 @@ proc timing_summary {when} {
 }
 
 timing_summary "routed, swapped"
-set sized [size_up $route_size_slew]
+# drivers on failing paths with this output slew (ps at SS) or more
+set size_slew 100
+set sized [size_up $size_slew]
 set listing [open [file join $out size_cells.txt] w]
 foreach name $sized {
     puts $listing $name

@@ -13,8 +13,6 @@ set route_cap_scale 1.15
 # the setup repair on the routed design, by threshold-voltage swaps against the extracted parasitics
 set eco_setup_margin 5
 set swap_moves 0
-# drivers on failing paths with this output slew (ps at SS) or more take the next drive after the swaps
-set route_size_slew 100
 # Hold on the routed design, each corner in a session of its own: endpoints below the margin take delay cells,
 # which may not take setup below its own margin. The block is left with that margin of hold for its integration.
 set hold_eco_margin 6

@@ -33,16 +33,21 @@ for attempt in 1 2 3; do
         echo "hold_route: the session failed as it ended, after writing its database (hold_route_$attempt.log)"
         exit 0
     fi
-    if grep -q "^Signal 11 received" "$log"; then
-        echo "hold_route: attempt $attempt took signal 11 before it wrote its database; a new session starts"
+    if grep -q "^hold: pin access:" "$log"; then
+        grep "^hold: pin access:" "$log"
         continue
     fi
-    if ! grep -q "^hold: pin access:" "$log"; then
-        tail -20 "$log"
-        echo "hold_route: attempt $attempt failed"
-        exit 1
+    # Under jemalloc a session has also failed at random before it routed: signal 11 as it started (the ECO of
+    # e1b376e) or before its first pass, and a corrupted object while it read the constraints (the build of
+    # 7fef7dd). Nothing is written before the routing ends, so a session that had not begun to route is run again.
+    if grep -q "^Signal 11 received" "$log" || ! grep -q "^route: pass\|Start detail routing\|DRT-0194" "$log"; then
+        tail -3 "$log"
+        echo "hold_route: attempt $attempt failed before it routed; a new session starts"
+        continue
     fi
-    grep "^hold: pin access:" "$log"
+    tail -20 "$log"
+    echo "hold_route: attempt $attempt failed"
+    exit 1
 done
 echo "hold_route: three attempts ended without a routed database"
 exit 1

@@ -138,13 +138,12 @@ if {[dict size $touched] == 0 && ![file exists $access_file]} {
 }
 
 # The routed design's second detailed routing runs on fewer threads than its first: on twelve, place-12's design
-# reached the machine's 49.5 GB here and was killed (run route-5).
-# The router's own schedule spent 21 and 5 minutes on its second and third incremental passes over the whole die for
-# 28 markers (signoff-7), so the changed nets take one incremental pass and then passes that repair markers only.
-source [file join [file dirname [info script]] route_steps.tcl]
+# reached the machine's 49.5 GB here and was killed (run route-5). It takes the router's own schedule: run one pass
+# at a time (flow/route_steps.tcl), the router took signal 11 as it started, in three sessions of the build of
+# 7fef7dd.
 set_thread_count 8
 utl::teeStringBegin
-set failed [catch {route_changed_nets [file join $out route_drc.rpt]} message]
+set failed [catch {detailed_route -output_drc [file join $out route_drc.rpt] -droute_end_iter $route_iterations -verbose 1} message]
 set log [utl::teeStringEnd]
 if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]

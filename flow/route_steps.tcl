@@ -1,4 +1,6 @@
-# Detailed routing of the changed nets of a routed design, pass by pass.
+# Detailed routing of the changed nets of a routed design, pass by pass. In the route stage of the build of 7fef7dd
+# the router took signal 11 as this started (detailed_route -single_step_dr), in three sessions, so the route stage
+# runs the router's own schedule again; only the ECO's routing of a few changed nets calls it.
 #
 # On a database that is already routed, the router's own schedule makes its first three passes incremental: each
 # builds every clip of the die again and routes only the nets without wires. In the build of f4224b7 each of them took

@@ -17,6 +17,9 @@ OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 # the routing stages run with jemalloc, as the base's do (flow/Makefile)
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_ALLOCATOR = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC),$(error $(JEMALLOC) is missing: install libjemalloc2))
+# The hold routing session runs with the C library's allocator, in at most four arenas: under jemalloc it took
+# signal 11 as it started or before its first pass in six sessions in a row (the build of 7fef7dd).
+HOLD_ALLOCATOR := MALLOC_ARENA_MAX=4
 JOBS ?= 4
 
 FLOW_SETUP := $(ROOT)/flow/open.tcl $(ROOT)/flow/platform.tcl $(wildcard $(ROOT)/flow/settings/*.tcl)
@@ -74,7 +77,7 @@ $(BUILD)/route.stamp: $(BUILD)/eco_rc.spef FORCE
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call stage,hold_slow,$(HOLD) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
 	$(call stage,hold_fast,$(HOLD) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)
-	$(call stage,hold_route,HOLD_STAGE=eco flow/hold_route.sh env $(ROUTE_ALLOCATOR) $(OPENROAD) flow/hold_route.tcl)
+	$(call stage,hold_route,HOLD_STAGE=eco flow/hold_route.sh env $(HOLD_ALLOCATOR) $(OPENROAD) flow/hold_route.tcl)
 	$(call stage,fill,$(OPENROAD) flow/fill.tcl)
 	$(call stage,extract_route,EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl)
 	$(call stage,hold_check_slow,$(HOLD_CHECK) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)

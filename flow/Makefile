@@ -14,6 +14,9 @@ OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 # stages run with jemalloc (Debian's libjemalloc2), which returns freed memory.
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_ALLOCATOR = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC),$(error $(JEMALLOC) is missing: install libjemalloc2))
+# The hold routing session runs with the C library's allocator, in at most four arenas: under jemalloc it took
+# signal 11 as it started or before its first pass in six sessions in a row (the build of 7fef7dd).
+HOLD_ALLOCATOR := MALLOC_ARENA_MAX=4
 YOSYS := yosys
 
 RTL_FILES := $(shell cd $(ROOT) && $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -117,7 +120,7 @@ $(BUILD)/route.stamp: $(BUILD)/size.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call stage,hold_slow,$(HOLD) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
 	$(call stage,hold_fast,$(HOLD) HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)
-	$(call stage,hold_route,HOLD_STAGE=size HOLD_RESIZED=$(FLOW_BUILD)/size_cells.txt flow/hold_route.sh env $(ROUTE_ALLOCATOR) $(OPENROAD) flow/hold_route.tcl)
+	$(call stage,hold_route,HOLD_STAGE=size HOLD_RESIZED=$(FLOW_BUILD)/size_cells.txt flow/hold_route.sh env $(HOLD_ALLOCATOR) $(OPENROAD) flow/hold_route.tcl)
 	$(call stage,fill,$(OPENROAD) flow/fill.tcl)
 	$(call stage,extract_route,EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl)
 	$(call stage,hold_check_slow,$(HOLD_CHECK) HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)

@@ -303,7 +303,9 @@ Sign-off state
 --------------
 
 The block is not signed off. The base revision (RTL of 9cbef51) meets its function goals (run bench-5), was routed
-with no marker from a clean checkout and judged by sign-off (run signoff-7). The ECO revision was placed and repaired
+with no marker from a clean checkout and judged by sign-off (run signoff-7). A later clean build of the same RTL with the flow's
+swaps at placement and sizing on the routes (run signoff-8) had not reached sign-off when these notes were written,
+so the figures below are signoff-7's. The ECO revision was placed and repaired
 on that base but has no routed database yet (run eco-2), so none of its sign-off figures is known and its views were
 not written.
 

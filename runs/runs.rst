@@ -569,3 +569,13 @@ detailed router's count of violations.
      -
      -
      - :doc:`sizing-1`
+   * - signoff-8
+     - 9cbef51; clean clone of 7fef7dd to the swaps, route stage at 82e76c7 to 557c8ed
+     - global routing (no overflow), detailed routing to no marker in six passes (86 min, 41.5 GB), swaps to 30.0% SL, sizing of 417 drivers; routing of the route stage under way, six sessions under jemalloc having crashed before routing; sign-off not run
+     - -230.2 routed, -217.9 swapped, -186.6 sized (wires as routed)
+     - -1,069.5 routed, -675.7 sized
+     - +3.8 routed; 4 delay cells at FF
+     - 0
+     - 0
+     -
+     - :doc:`signoff-8`

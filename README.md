@@ -16,15 +16,14 @@ the pins of each edge (`cr` north, `ig` south, the rest west).
 
 ## Release 1.0
 
-Release 1.0 has not been made, and the block is not signed off. The base revision is built to GDS from a clean
-checkout and judged (run signoff-7): SIGNOFF FAIL, with 26 checks passing, setup at SS open on its pending row
-(-204.2 ps) and the slew of 17 scan-enable pins failing. Its hand-off views are written and read back (run views-5).
-The ECO revision is placed and repaired on that base, but its first routing, of the changed nets around the base's
-held wires, was stopped with 15,776 markers (run eco-2). With every signal net routed again it routed to no marker
-(run eco-3), but hold at FF then missed by 39.17 ps, most likely since the clock nets were routed again too; its
-route stage, check, sign-off and views have not finished. The main branch carries changes for the next build that
-have not yet run in one: the swaps at placement, the scan-enable regions of at most 32 tiles, the route stage's
-pass-by-pass routing and the ECO's held clock wires.
+Release 1.0 has not been made, and the block is not signed off. The last judged build of the base is signoff-7:
+SIGNOFF FAIL, with 26 checks passing, setup at SS open on its pending row (-204.2 ps) and the slew of 17 scan-enable
+pins failing. Its hand-off views are written and read back (run views-5). A clean build of main with the swaps at
+placement, the split scan-enable regions and a new size stage on the routes (run signoff-8) is routed and swapped;
+its route stage was still routing the resized cells' nets when these figures were written, so its sign-off has not
+run. The ECO revision routed to no marker with every signal net routed again (run eco-3), but hold at FF then missed
+by 39.17 ps, most likely since the clock nets were routed again too; the ECO on main keeps the clock nets' wires and
+has not yet run, and its check, sign-off and views have not run.
 
 ## Results
 
@@ -74,21 +73,23 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
 
 ## What is open and why
 
-- **Setup at SS** (-204.2 ps in func). The worst paths run from the side port's registered mask into C1's held copy in
-  half 1. Five RTL changes for timing (runs place-8 to place-12) took the placed miss from 382.8 ps to 110.1 ps; the
-  clock tree adds the skew between the held copy and the heads (cts-8: -215.2 ps); swaps to SL on the extracted
-  routes took the routed miss from 333.6 ps to 204.6 ps (route-6); a probe of the swaps at placement took the tree
-  stage from -215.2 ps to -123.3 ps and global routing from -226.3 ps to -123.9 ps (cts-9, not in the flow). On the
-  routed worst path, cells of the smallest drive carry long wires (OR3x1 at 169 ps of slew, BUFx2 with 14 loads), and
-  no stage after placement sizes a data-path cell. The tree stage on main now starts with the swaps at placement
-  (flow/place_swap.tcl, margin 100 ps, at most 25% SL); in a clean build of c39f1b5 it gave -123.4 ps after the
-  tree at 22.5% SL (run cts-10), which has not yet been routed. The next changes are sizing
-  of drivers at global routing and the RTL change that the specification names (Decisions in C1).
-- **Scan-enable slew.** The region buffer `scan_enable_region_0_1` (BUFx12f) drives 64 tile buffers over 55 x 33 um,
-  and the 17 farthest inputs see up to 399 ps against 320 ps, at every corner and in both modes. The tree is kept
-  out of repair by design, so no stage mends it. The scan stitch on main now gives a region buffer at most 32 tiles,
-  splitting such a region under two; that change has run through global placement only (the floorplan check passes
-  all 31 items, still four buffers in series), not through routing or sign-off.
+- **Setup at SS** (-204.2 ps in func, signoff-7). The failing paths start in C1 of each half (its operation flags
+  and its held copy of the warp's head) and at the side port's registers, and end in the twelve warps' head fields
+  and the held copy. Five RTL changes for timing (runs place-8 to place-12) took the placed miss from 382.8 ps to
+  110.1 ps; swaps to SL on the extracted routes took the routed miss from 333.6 ps to 204.6 ps (route-6). The swaps
+  at placement take the tree stage to -123.4 ps (cts-9, cts-10), but in the build of signoff-8 the extracted routes
+  read -230.2 ps and the routed swaps, with 22.5 of the 30 points of SL already spent, only reached -217.9 ps. Sizing
+  weak drivers gains little on the placed design (-123.4 to -112.4 ps, probe sizing-1) and more on the routes, where
+  an INVx1 drove 21 fF at 230 ps of slew: the size stage (flow/size.tcl) took signoff-8's routed design to -186.6 ps
+  with the wires as routed, which its route stage is routing now. About 400 ps of C1's 1,066 ps go after the write
+  enable is formed, in six buffer levels that fan it out to 5,640 head bits and up to ten levels of the fields' choice
+  logic, and the side port's one register pair for both halves adds about 250 ps of wire into half 1. Both are RTL
+  changes for the next build (late selects entering the fields' last level, per-half copies of the side port's
+  registers), ahead of the specification's Decisions in C1 change.
+- **Scan-enable slew.** The region buffer `scan_enable_region_0_1` (BUFx12f) drove 64 tile buffers over 55 x 33 um
+  in signoff-7, and the 17 farthest inputs saw up to 399 ps against 320 ps, at every corner and in both modes. The
+  scan stitch now gives a region buffer at most 32 tiles. In the build of signoff-8 the flow's own reports count no
+  slew violation at global routing, after detailed routing or after the swaps; sign-off has not yet judged it.
 - **Placed setup goal and starting utilization**, which follow from the RTL's size in the outline that the frozen RTL
   fixed (pending rows and the specification's Sizes and margins).
 - **Collapse past the three level copies** (15 cycles against 8), derived in the specification (Every thread of a
@@ -101,8 +102,9 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   overflow (+10.7% wire length against the base) and its detailed routing reached no marker in six passes and two
   hours. But the clock nets were routed again too, which most likely moved the arrivals at the flip-flops: hold
   at FF fell to -39.17 ps on 262 endpoints (-13.67 ps on 7 at SS), and the session that was to route 267 delay cells
-  crashed as it started. The ECO on main now keeps the clock nets' wires as the base routed them, which has not yet
-  run. The ECO's check, sign-off and views have not run.
+  crashed as it started. The ECO on main now keeps the clock nets' wires as the base routed them, and its hold
+  routing runs with the C library's allocator, since jemalloc sessions crashed before routing; neither has run. The
+  ECO's check, sign-off and views have not run.
 
 ## Building and testing
 
@@ -122,10 +124,11 @@ whole `signoff run signoff/rcu.toml`, then the ECO with its check and sign-off, 
 revisions. It runs outside CI. For the base of signoff-6 and signoff-7 on this machine, synthesis to placement took 20
 minutes, the clock tree 8, global routing 9, detailed routing 99 (twelve threads, 41.6 GB peak with jemalloc), the
 swap stage 6, the route stage about 95 (two routing sessions of 21 and 66 minutes at 40.9 GB on eight threads, one
-stopped at pin access), the stream, target check and scan shift 10, and sign-off 28 at about 21 GB. The route
-stage on main routes its delay cells' nets with one incremental pass and then passes that repair markers only
-(flow/route_steps.tcl), as the ECO's first routing did in eco-2; in a build it has not yet run. The routing
-sessions need most of the machine's 47 GB, so nothing heavy runs beside them. The routing stages load jemalloc
+stopped at pin access), the stream, target check and scan shift 10, and sign-off 28 at about 21 GB. The route stage
+now sizes weak drivers first (flow/size.tcl) and routes their nets with the delay cells' in the router's own
+schedule. Its routing session runs with the C library's allocator in four arenas: in the build of signoff-8 six
+sessions in a row under jemalloc took signal 11 before routing, three with a pass-by-pass schedule
+(flow/route_steps.tcl) and three with the router's own. In that build detailed routing took 86 minutes (41.5 GB). The routing sessions need most of the machine's 47 GB, so nothing heavy runs beside them. Global and detailed routing load jemalloc
 (Debian's libjemalloc2, which `.ci/run` installs).
 
 Tools the project needs, all used where they are installed: the `signoff` command (the project's sign-off; only
@@ -137,7 +140,7 @@ not committed.
 |---|---|
 | `make test` | everything above |
 | `make signoff` | the flow to GDS, the own checks and the whole sign-off (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
-| `make -f flow/Makefile synth` / `floorplan` / `grid` / `global_place` / `place` / `cts` / `global_route` / `detail_route` / `swap` / `route` / `gds` | flow stages, each restarting from the last database whose inputs did not change; `swap` repairs setup by threshold-voltage swaps on the extracted parasitics, `route` mends hold on the routed design one corner a session and routes the changed nets again |
+| `make -f flow/Makefile synth` / `floorplan` / `grid` / `global_place` / `place` / `cts` / `global_route` / `detail_route` / `swap` / `route` / `gds` | flow stages, each restarting from the last database whose inputs did not change; `swap` repairs setup by threshold-voltage swaps on the extracted parasitics, `route` sizes up weak drivers on failing paths, mends hold on the routed design one corner a session and routes the changed nets again |
 | `make size` | cells, flip-flops and inverters of every unit, from a synthesis that keeps the hierarchy |
 | `make target-check` | utilization, SLVT share, clock insertion and skew, keep-out, pins and cell count on the routed design, after the same check has failed on planted faults |
 | `python3 model/generate.py` | regenerates the test images in tb/vectors from tests/cases |

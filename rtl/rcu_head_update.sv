@@ -409,9 +409,10 @@ module rcu_head_update #(
   logic [3:0]  level_pass;
   logic [3:0]  level_empty;
   logic [4:0]  collapse;
-  logic [2:0]  pops;
+  logic [3:0]  reconverge_at;
+  logic [3:0]  popped;
+  logic [4:0]  pops_exactly;
   logic        reconverge;
-  logic [1:0]  reconverged_level;
   logic [27:0] reconverged_pc;
   logic [31:0] reconverged_mask;
 
@@ -449,6 +450,33 @@ module rcu_head_update #(
     end
   end
 
+  // Zero tests of every mask that a level can hold, shared by both forms and both chains. A level's barrier test
+  // is applied after them, since a level whose barrier is not valid counts as empty and does not pass, whatever its
+  // mask, and the barrier test is the longer of the two.
+  localparam int MASK_TOP_UNPUSHED = 0;
+  localparam int MASK_TOP_PUSHED = 1;
+  localparam int MASK_POINT = 2;
+  localparam int MASK_COPY = 3;
+
+  logic [5:0][31:0] test_mask;
+  logic [5:0]       test_empty;
+  logic [5:0]       test_joined;
+  logic [5:0]       test_waiting;
+
+  assign test_mask[MASK_TOP_UNPUSHED] = point_mask_unpushed;
+  assign test_mask[MASK_TOP_PUSHED] = c1_bssy ? top_mask : sync_live & ~wait_mask;
+  assign test_mask[MASK_POINT] = recon_mask;
+
+  for (genvar k = 0; k < 3; k++) begin : g_copy_test
+    assign test_mask[MASK_COPY + k] = copy_mask[k];
+  end
+
+  for (genvar m = 0; m < 6; m++) begin : g_mask_test
+    assign test_empty[m] = (test_mask[m] & ~exit_next) == '0;
+    assign test_joined[m] = (test_mask[m] & ~exit_next & ~wait_mask) == '0;
+    assign test_waiting[m] = (test_mask[m] & ~exit_next & ~wait_or_top) == '0;
+  end
+
   for (genvar form = 0; form < 2; form++) begin : g_form
     logic             push;
     logic             shift;
@@ -478,6 +506,9 @@ module rcu_head_update #(
       logic [5:0]       chain_depth;
       logic [3:0]       ok;
       logic [3:0][31:0] chain_masked;
+      logic [3:0]       chain_empty;
+      logic [3:0]       chain_waiting;
+      logic [3:0]       chain_joined;
 
       always_comb begin
         chain_known[0] = 1'b1;
@@ -514,20 +545,30 @@ module rcu_head_update #(
           chain_masked[l] = l == 0 ? chain_mask[l] : chain_mask[l] & {32{ok[l]}};
         end
       end
+
+      // level 0 is the top, whose mask the barrier test does not clear
+      for (genvar l = 0; l < 4; l++) begin : g_level
+        localparam int SOURCE = l == 0 ? form : moved == 1 && l == 1 ? MASK_POINT : MASK_COPY + l - 1 - moved;
+
+        assign chain_empty[l] = l == 0 ? test_empty[SOURCE] : !ok[l] || test_empty[SOURCE];
+        assign chain_waiting[l] = chain_valid[l] && chain_known[l] && ok[l] && test_waiting[SOURCE];
+        assign chain_joined[l] = chain_valid[l] && chain_known[l] && ok[l] && test_joined[SOURCE];
+      end
     end
 
     assign valid = shift ? g_chain[1].chain_valid : g_chain[0].chain_valid;
     assign known = shift ? g_chain[1].chain_known : g_chain[0].chain_known;
     assign barrier_ok = shift ? g_chain[1].ok : g_chain[0].ok;
     assign masked = shift ? g_chain[1].chain_masked : g_chain[0].chain_masked;
+    assign empty = shift ? g_chain[1].chain_empty : g_chain[0].chain_empty;
 
     // pass_waiting holds when the level's threads all wait once the top waits too, pass_joined without that
+    assign pass_waiting = shift ? g_chain[1].chain_waiting : g_chain[0].chain_waiting;
+    assign pass_joined = shift ? g_chain[1].chain_joined : g_chain[0].chain_joined;
+
     always_comb begin
       for (int l = 0; l < 4; l++) begin
         recon[l] = masked[l] & ~exit_next;
-        empty[l] = recon[l] == '0;
-        pass_waiting[l] = valid[l] && known[l] && barrier_ok[l] && (recon[l] & ~wait_or_top) == '0;
-        pass_joined[l] = valid[l] && known[l] && barrier_ok[l] && (recon[l] & ~wait_mask) == '0;
       end
     end
   end
@@ -546,41 +587,39 @@ module rcu_head_update #(
     end
   end
 
+  // collapse outcome in one-hot form: the level that reconverges, the levels that pop, and the pop count, each
+  // formed straight from the tests, so that the choices below take them as late selects
   assign collapse[0] = test_run && !last_live;
 
   for (genvar l = 0; l < 4; l++) begin : g_collapse
     assign collapse[l+1] = collapse[l] && level_pass[l] && level_empty[l];
+    assign reconverge_at[l] = collapse[l] && level_pass[l] && !level_empty[l];
+    assign popped[l] = collapse[l+1] || reconverge_at[l];
   end
 
+  assign pops_exactly[0] = !collapse[0] || !level_pass[0];
+  assign pops_exactly[4] = collapse[3] && level_pass[3];
+
+  for (genvar k = 1; k < 4; k++) begin : g_pops
+    assign pops_exactly[k] = reconverge_at[k-1] || collapse[k] && !level_pass[k];
+  end
+
+  assign reconverge = |reconverge_at;
+
   always_comb begin
-    reconverge = 1'b0;
-    reconverged_level = '0;
-    pops = '0;
+    reconverged_pc = '0;
+    reconverged_mask = '0;
     for (int l = 0; l < 4; l++) begin
-      if (collapse[l]) begin
-        pops = 3'(l);
-        if (level_pass[l] && !level_empty[l]) begin
-          reconverge = 1'b1;
-          reconverged_level = 2'(l);
-          pops = 3'(l + 1);
-        end
-      end
+      reconverged_pc = reconverged_pc | (chain_pc[l] & {28{reconverge_at[l]}});
+      reconverged_mask = reconverged_mask | (level_recon[l] & {32{reconverge_at[l]}});
     end
-    if (collapse[4]) begin
-      pops = 3'd4;
-    end
-  end
-
-  always_comb begin
-    reconverged_pc = chain_pc[reconverged_level];
-    reconverged_mask = level_recon[reconverged_level];
   end
 
   // new reconvergence top and copies
-  logic [3:0] popped_barriers;
-  logic [7:0] barrier_final;
-  logic       new_point_valid;
-  logic       new_point_arriving;
+  logic [7:0]  popped_barriers;
+  logic [7:0]  barrier_final;
+  logic        new_point_valid;
+  logic        new_point_arriving;
   logic [27:0] new_point_pc;
   logic [2:0]  new_point_barrier;
   logic        new_point_kind;
@@ -590,46 +629,58 @@ module rcu_head_update #(
   logic        promoted_test;
 
   always_comb begin
-    barrier_final = barrier_after;
+    popped_barriers = '0;
     for (int l = 0; l < 4; l++) begin
-      if (3'(l) < pops) begin
-        barrier_final = barrier_final & ~(8'b1 << chain_barrier[l]);
-      end
+      popped_barriers = popped_barriers | ((8'b1 << chain_barrier[l]) & {8{popped[l]}});
     end
   end
 
-  assign wait_final = reconverge ? wait_after & ~reconverged_mask : wait_after;
+  assign barrier_final = barrier_after & ~popped_barriers;
+  assign wait_final = wait_after & ~reconverged_mask;
+
+  // the level that becomes the top after k pops, valid while the stack holds it
+  logic [4:0]       uncovered_valid;
+  logic [4:0][5:0]  uncovered_depth;
+  logic [3:1]       promote_clear;
 
   always_comb begin
-    new_point_valid = chain_valid[0];
+    for (int k = 0; k < 5; k++) begin
+      uncovered_valid[k] = chain_valid[0] && chain_depth >= 6'(k);
+      uncovered_depth[k] = chain_depth >= 6'(k) ? chain_depth - 6'(k) : '0;
+    end
+  end
+
+  // the test of the level below a reconverged one sees W with that level's threads taken out
+  for (genvar k = 1; k < 4; k++) begin : g_promote
+    assign promote_clear[k] = (level_recon[k] & (~wait_after | level_recon[k-1])) == '0;
+  end
+
+  always_comb begin
+    new_point_valid = 1'b0;
     new_point_arriving = 1'b0;
-    new_point_pc = chain_pc[0];
-    new_point_barrier = chain_barrier[0];
-    new_point_kind = chain_kind[0];
-    new_point_mask = level_recon[0];
-    new_point_depth = chain_depth;
+    new_point_depth = '0;
+    new_point_pc = '0;
+    new_point_barrier = '0;
+    new_point_kind = 1'b0;
+    new_point_mask = '0;
     promoted_test = 1'b0;
-    if (pops != '0) begin
-      new_point_depth = chain_depth - 6'(pops);
-      if (chain_depth < 6'(pops)) begin
-        new_point_valid = 1'b0;
-        new_point_depth = '0;
-      end
-      new_point_pc = '0;
-      new_point_barrier = '0;
-      new_point_kind = 1'b0;
-      new_point_mask = '0;
-      if (pops == 3'd4) begin
-        new_point_arriving = new_point_valid;
-      end else begin
-        new_point_arriving = new_point_valid && !chain_known[pops[1:0]];
-        new_point_pc = chain_pc[pops[1:0]];
-        new_point_barrier = chain_barrier[pops[1:0]];
-        new_point_kind = chain_kind[pops[1:0]];
-        new_point_mask = level_recon[pops[1:0]];
-        promoted_test = new_point_valid && chain_known[pops[1:0]] && reconverge && level_barrier_ok[pops[1:0]]
-                     && (level_recon[pops[1:0]] & ~wait_final) == '0;
-      end
+    for (int k = 0; k < 5; k++) begin
+      new_point_valid = new_point_valid | (uncovered_valid[k] & pops_exactly[k]);
+      new_point_depth = new_point_depth | (uncovered_depth[k] & {6{pops_exactly[k]}});
+    end
+    for (int k = 1; k < 5; k++) begin
+      new_point_arriving = new_point_arriving
+                         | (uncovered_valid[k] & (k == 4 || !chain_known[k % 4]) & pops_exactly[k]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      new_point_pc = new_point_pc | (chain_pc[k] & {28{pops_exactly[k]}});
+      new_point_barrier = new_point_barrier | (chain_barrier[k] & {3{pops_exactly[k]}});
+      new_point_kind = new_point_kind | (chain_kind[k] & pops_exactly[k]);
+      new_point_mask = new_point_mask | (level_recon[k] & {32{pops_exactly[k]}});
+    end
+    for (int k = 1; k < 4; k++) begin
+      promoted_test = promoted_test
+                    | (reconverge_at[k-1] & uncovered_valid[k] & chain_known[k] & level_barrier_ok[k] & promote_clear[k]);
     end
   end
 
@@ -641,14 +692,12 @@ module rcu_head_update #(
       write_level_barrier[l] = '0;
       write_level_kind[l] = 1'b0;
       write_level_mask[l] = '0;
-      for (int source = 1; source < 4; source++) begin
-        if (source == l + 1 + int'(pops)) begin
-          write_level_known[l] = chain_known[source];
-          write_level_pc[l] = chain_pc[source];
-          write_level_barrier[l] = chain_barrier[source];
-          write_level_kind[l] = chain_kind[source];
-          write_level_mask[l] = chain_mask[source];
-        end
+      for (int k = 0; k < 3 - l; k++) begin
+        write_level_known[l] = write_level_known[l] | (chain_known[l+1+k] & pops_exactly[k]);
+        write_level_pc[l] = write_level_pc[l] | (chain_pc[l+1+k] & {28{pops_exactly[k]}});
+        write_level_barrier[l] = write_level_barrier[l] | (chain_barrier[l+1+k] & {3{pops_exactly[k]}});
+        write_level_kind[l] = write_level_kind[l] | (chain_kind[l+1+k] & pops_exactly[k]);
+        write_level_mask[l] = write_level_mask[l] | (chain_mask[l+1+k] & {32{pops_exactly[k]}});
       end
     end
     if (c1_launch || last_live) begin
@@ -700,45 +749,43 @@ module rcu_head_update #(
 
   // the reconverged path goes on top after an operation that ended the path, or when no path is
   // left. one reached by a collapse, or after BREAK, BMOV in or an internal test goes below
-  logic place_top;
-  logic place_below;
-  logic push_second;
-  logic split_push;
-  logic split_pop;
-  logic split_full;
-  logic split_empty;
+  logic [3:0] top_from;
+  logic [3:0] below_from;
+  logic       place_top;
+  logic       place_below;
+  logic       push_second;
+  logic       split_push;
+  logic       split_pop;
+  logic       split_full;
+  logic       split_empty;
 
-  assign place_top = reconverge && (path_ends && reconverged_level == '0 || !path_valid);
-  assign place_below = reconverge && !place_top;
+  for (genvar l = 0; l < 4; l++) begin : g_place
+    logic on_top;
+
+    assign on_top = l == 0 && path_ends || !path_valid;
+    assign top_from[l] = reconverge_at[l] && on_top;
+    assign below_from[l] = reconverge_at[l] && !on_top;
+  end
+
+  assign place_top = |top_from;
+  assign place_below = |below_from;
   assign split_full = depth == MEMORY_FULL;
   assign split_empty = depth == '0;
 
+  // each bus field is an AND-OR of the placements, whose selects come last. a popped top leaves the path equal
+  // to the old second entry, so the entry below a path placed on top is always the path
   always_comb begin
-    if (place_top) begin
-      write_top_valid = 1'b1;
-      write_top_pc = reconverged_pc;
-      write_top_mask = reconverged_mask;
-      write_second_valid = pop ? second_valid : path_valid;
-      write_second_pc = pop ? second_pc : path_pc;
-      write_second_mask = pop ? second_mask : path_mask;
-    end else if (place_below) begin
-      write_top_valid = path_valid;
-      write_top_pc = path_pc;
-      write_top_mask = path_mask;
-      write_second_valid = 1'b1;
-      write_second_pc = reconverged_pc;
-      write_second_mask = reconverged_mask;
-    end else begin
-      write_top_valid = path_valid;
-      write_top_pc = path_pc;
-      write_top_mask = path_mask;
-      write_second_valid = sibling_valid;
-      write_second_pc = sibling_pc;
-      write_second_mask = sibling_mask;
-    end
-    if (last_live) begin
-      write_top_valid = 1'b0;
-      write_second_valid = 1'b0;
+    write_top_valid = (place_top || path_valid) && !last_live;
+    write_top_pc = path_pc & {28{!place_top}};
+    write_top_mask = path_mask & {32{!place_top}};
+    write_second_valid = (place_top && path_valid || place_below || !reconverge && sibling_valid) && !last_live;
+    write_second_pc = (path_pc & {28{place_top}}) | (sibling_pc & {28{!reconverge}});
+    write_second_mask = (path_mask & {32{place_top}}) | (sibling_mask & {32{!reconverge}});
+    for (int l = 0; l < 4; l++) begin
+      write_top_pc = write_top_pc | (chain_pc[l] & {28{top_from[l]}});
+      write_top_mask = write_top_mask | (level_recon[l] & {32{top_from[l]}});
+      write_second_pc = write_second_pc | (chain_pc[l] & {28{below_from[l]}});
+      write_second_mask = write_second_mask | (level_recon[l] & {32{below_from[l]}});
     end
   end
 
@@ -825,7 +872,7 @@ module rcu_head_update #(
   assign barrier_read = c1_valid && !stall && c1_bmov_out && active;
   assign exit_changed = c1_launch || c1_exit;
   assign wait_changed = c1_launch || wait_set || reconverge || last_live;
-  assign levels_moved = c1_launch || last_live || shifted || pops != '0 || c1_break || c1_spill || push_point;
+  assign levels_moved = c1_launch || last_live || shifted || popped[0] || c1_break || c1_spill || push_point;
 
   assign exit_row_changed = write_select & {LOCAL_WARPS{exit_changed}};
   assign wait_row_changed = write_select & {LOCAL_WARPS{wait_changed}};

@@ -450,31 +450,78 @@ module rcu_head_update #(
     end
   end
 
-  // Zero tests of every mask that a level can hold, shared by both forms and both chains. A level's barrier test
-  // is applied after them, since a level whose barrier is not valid counts as empty and does not pass, whatever its
-  // mask, and the barrier test is the longer of the two.
-  localparam int MASK_TOP_UNPUSHED = 0;
-  localparam int MASK_TOP_PUSHED = 1;
+  // Zero tests of every mask that a level can hold, shared by both forms and both chains. The operation's choice
+  // of mask (BREAK and BMOV in on a level's barrier, and the top's own cases) is made after the tests, and so is a
+  // level's barrier test, since a level whose barrier is not valid counts as empty and does not pass whatever its
+  // mask. Both choices wait on barrier compares, which take longer than the masks.
+  localparam int MASK_TOP = 0;
+  localparam int MASK_WORD = 1;
   localparam int MASK_POINT = 2;
-  localparam int MASK_COPY = 3;
+  localparam int MASK_POINT_TAKEN = 3;
+  localparam int MASK_FIRST = 4;
+  localparam int MASK_COPY = 5;
+  localparam int MASK_COPY_TAKEN = 8;
+  localparam int MASK_COUNT = 11;
 
-  logic [5:0][31:0] test_mask;
-  logic [5:0]       test_empty;
-  logic [5:0]       test_joined;
-  logic [5:0]       test_waiting;
+  localparam int EMPTY = 0;
+  localparam int JOINED = 1;
+  localparam int WAITING = 2;
 
-  assign test_mask[MASK_TOP_UNPUSHED] = point_mask_unpushed;
-  assign test_mask[MASK_TOP_PUSHED] = c1_bssy ? top_mask : sync_live & ~wait_mask;
-  assign test_mask[MASK_POINT] = recon_mask;
+  logic [MASK_COUNT-1:0][31:0] source_mask;
+  logic [2:0][31:0]            excluded;
+  logic [2:0][MASK_COUNT-1:0]  source_test;
 
-  for (genvar k = 0; k < 3; k++) begin : g_copy_test
-    assign test_mask[MASK_COPY + k] = copy_mask[k];
+  assign source_mask[MASK_TOP] = top_mask;
+  assign source_mask[MASK_WORD] = c1_mask & ~exit_mask;
+  assign source_mask[MASK_POINT] = recon_mask;
+  assign source_mask[MASK_POINT_TAKEN] = recon_mask & ~taken;
+  assign source_mask[MASK_FIRST] = sync_live & ~wait_mask;
+
+  for (genvar k = 0; k < 3; k++) begin : g_copy_source
+    assign source_mask[MASK_COPY + k] = level_mask[k];
+    assign source_mask[MASK_COPY_TAKEN + k] = level_mask[k] & ~taken;
   end
 
-  for (genvar m = 0; m < 6; m++) begin : g_mask_test
-    assign test_empty[m] = (test_mask[m] & ~exit_next) == '0;
-    assign test_joined[m] = (test_mask[m] & ~exit_next & ~wait_mask) == '0;
-    assign test_waiting[m] = (test_mask[m] & ~exit_next & ~wait_or_top) == '0;
+  // threads that an empty level, a joined level and a level waiting with the top may not hold
+  assign excluded[EMPTY] = ~exit_next;
+  assign excluded[JOINED] = ~exit_next & ~wait_mask;
+  assign excluded[WAITING] = ~exit_next & ~wait_or_top;
+
+  for (genvar kind = 0; kind < 3; kind++) begin : g_kind
+    for (genvar m = 0; m < MASK_COUNT; m++) begin : g_mask_test
+      assign source_test[kind][m] = (source_mask[m] & excluded[kind]) == '0;
+    end
+  end
+
+  // the tests of the masks that the chains use, chosen as point_mask_unpushed, top_level_mask and copy_mask are
+  localparam int TEST_TOP_UNPUSHED = 0;
+  localparam int TEST_TOP_PUSHED = 1;
+  localparam int TEST_POINT = 2;
+  localparam int TEST_COPY = 3;
+
+  logic [2:0]      copy_break;
+  logic [2:0]      copy_spill;
+  logic [2:0][5:0] test;
+
+  for (genvar k = 0; k < 3; k++) begin : g_copy_choice
+    assign copy_break[k] = c1_break && level_barrier[k] == c1_barrier;
+    assign copy_spill[k] = c1_spill && level_barrier[k] == c1_barrier;
+  end
+
+  always_comb begin
+    for (int kind = 0; kind < 3; kind++) begin
+      test[kind][TEST_TOP_UNPUSHED] = c1_bssy ? source_test[kind][MASK_TOP]
+                                    : spill_hits ? source_test[kind][MASK_WORD]
+                                    : removes ? source_test[kind][MASK_POINT_TAKEN]
+                                    : source_test[kind][MASK_POINT];
+      test[kind][TEST_TOP_PUSHED] = c1_bssy ? source_test[kind][MASK_TOP] : source_test[kind][MASK_FIRST];
+      test[kind][TEST_POINT] = source_test[kind][MASK_POINT];
+      for (int k = 0; k < 3; k++) begin
+        test[kind][TEST_COPY + k] = copy_break[k] ? source_test[kind][MASK_COPY_TAKEN + k]
+                                  : copy_spill[k] ? source_test[kind][MASK_WORD]
+                                  : source_test[kind][MASK_COPY + k];
+      end
+    end
   end
 
   for (genvar form = 0; form < 2; form++) begin : g_form
@@ -548,11 +595,11 @@ module rcu_head_update #(
 
       // level 0 is the top, whose mask the barrier test does not clear
       for (genvar l = 0; l < 4; l++) begin : g_level
-        localparam int SOURCE = l == 0 ? form : moved == 1 && l == 1 ? MASK_POINT : MASK_COPY + l - 1 - moved;
+        localparam int SOURCE = l == 0 ? TEST_TOP_UNPUSHED + form : moved == 1 && l == 1 ? TEST_POINT : TEST_COPY + l - 1 - moved;
 
-        assign chain_empty[l] = l == 0 ? test_empty[SOURCE] : !ok[l] || test_empty[SOURCE];
-        assign chain_waiting[l] = chain_valid[l] && chain_known[l] && ok[l] && test_waiting[SOURCE];
-        assign chain_joined[l] = chain_valid[l] && chain_known[l] && ok[l] && test_joined[SOURCE];
+        assign chain_empty[l] = l == 0 ? test[EMPTY][SOURCE] : !ok[l] || test[EMPTY][SOURCE];
+        assign chain_waiting[l] = chain_valid[l] && chain_known[l] && ok[l] && test[WAITING][SOURCE];
+        assign chain_joined[l] = chain_valid[l] && chain_known[l] && ok[l] && test[JOINED][SOURCE];
       end
     end
 

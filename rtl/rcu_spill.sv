@@ -145,8 +145,6 @@ module rcu_spill #(
   // when the half orders it against the results of its warp
   logic        buffer_valid;
   logic [4:0]  buffer_warp;
-  logic [2:0]  buffer_barrier;
-  logic [31:0] buffer_mask;
   logic        out_of_range;
   logic        drop;
   logic        buffer_leaves;
@@ -182,27 +180,30 @@ module rcu_spill #(
   always_ff @(posedge clk) begin
     if (spill_in_ready) begin
       buffer_warp <= spill_in_warp;
-      buffer_barrier <= spill_in_barrier;
-      buffer_mask <= spill_in_mask;
     end
   end
 
-  // each half gets a warp number of its own, loaded only by its own transfers, because the warp
-  // decode in C0 is on a critical path and one shared register sat far from one of the halves.
-  // the copy of the other half is stale, which is harmless while its valid is low
+  // each half gets the warp number, barrier and mask of its own, loaded only by its own transfers, because
+  // the half's completion test and side port write start from them and one shared register sat far from one
+  // of the halves. the copy of the other half is stale, which is harmless since a half reads none of them
+  // while its valid is low
   for (genvar half = 0; half < 2; half++) begin : g_in_half
-    logic [3:0] half_warp;
+    logic [3:0]  half_warp;
+    logic [2:0]  half_barrier;
+    logic [31:0] half_mask;
 
     always_ff @(posedge clk) begin
       if (spill_in_ready && spill_in_warp[4] == 1'(half)) begin
         half_warp <= spill_in_warp[3:0];
+        half_barrier <= spill_in_barrier;
+        half_mask <= spill_in_mask;
       end
     end
 
     assign half_in_valid[half] = buffer_valid && !out_of_range && buffer_warp[4] == 1'(half);
     assign half_in_warp[half] = half_warp;
-    assign half_in_barrier[half] = buffer_barrier;
-    assign half_in_mask[half] = buffer_mask;
+    assign half_in_barrier[half] = half_barrier;
+    assign half_in_mask[half] = half_mask;
   end
 
   // transfers for warps beyond the half

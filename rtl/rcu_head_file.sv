@@ -200,14 +200,16 @@ module rcu_head_file #(
 
   for (genvar warp = 0; warp < LOCAL_WARPS; warp++) begin : g_warp
     // C1 and the side port never write one warp at the same edge, and the split refill lands only
-    // on a warp whose second entry C1 leaves alone, so each field group takes one source at most
+    // on a warp whose second entry C1 leaves alone, so each field group takes one source at most.
+    // C1's bus comes first in every choice below, so the other sources are chosen without its select,
+    // which then enters at the last level
     logic take_bus;
     logic take_side;
     logic take_second;
 
     assign take_bus = write_select[warp];
-    assign take_side = side_select[warp] && !write_select[warp];
-    assign take_second = second_fill_select[warp] && !write_select[warp];
+    assign take_side = side_select[warp];
+    assign take_second = second_fill_select[warp];
 
     logic gate_enable;
     logic gated_clk;
@@ -489,29 +491,47 @@ module rcu_head_file #(
     end
   end
 
+  // the held copy without C1's write, with the reset values of the state bits
+  head_t quiet;
+  logic  bus_taken;
+
+  assign bus_taken = stays && |write_select;
+
   always_comb begin
-    if (!stays) begin
-      held_next = g_candidate[0].next;
-    end else if (|write_select) begin
-      held_next = head_bus;
-    end else begin
-      held_next = g_candidate[1].next;
-    end
+    quiet = stays ? g_candidate[1].next : g_candidate[0].next;
     if (reset) begin
+      quiet.top_valid = 1'b0;
+      quiet.split_depth = '0;
+      quiet.recon_valid = 1'b0;
+      quiet.recon_depth = '0;
+      quiet.active = 1'b0;
+      quiet.retiring = 1'b0;
+      quiet.second_valid = 1'b0;
+      quiet.second_arriving = 1'b0;
+      quiet.recon_arriving = 1'b0;
+      quiet.barrier_valid = '0;
+    end
+  end
+
+  // C1's bus enters at the last level of every field: the state bits take it outside reset, the fields that
+  // only C1 writes take it in reset too, and the rest whenever C1 writes
+  always_comb begin
+    held_next = bus_taken ? head_bus : quiet;
+    if (reset) begin
+      held_next.top_valid = quiet.top_valid;
+      held_next.split_depth = quiet.split_depth;
+      held_next.recon_valid = quiet.recon_valid;
+      held_next.recon_depth = quiet.recon_depth;
+      held_next.active = quiet.active;
+      held_next.retiring = quiet.retiring;
+      held_next.second_valid = quiet.second_valid;
+      held_next.second_arriving = quiet.second_arriving;
+      held_next.recon_arriving = quiet.recon_arriving;
+      held_next.barrier_valid = quiet.barrier_valid;
       held_next.top_pc = write_top_pc;
       held_next.top_mask = write_top_mask;
       held_next.wait_mask = write_wait_mask;
       held_next.exit_mask = write_exit_mask;
-      held_next.top_valid = 1'b0;
-      held_next.split_depth = '0;
-      held_next.recon_valid = 1'b0;
-      held_next.recon_depth = '0;
-      held_next.active = 1'b0;
-      held_next.retiring = 1'b0;
-      held_next.second_valid = 1'b0;
-      held_next.second_arriving = 1'b0;
-      held_next.recon_arriving = 1'b0;
-      held_next.barrier_valid = '0;
     end
   end
 

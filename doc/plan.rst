@@ -566,6 +566,78 @@ which C2 does not write. While it holds a word, an operation of the same warp th
 three cycles, C1 holds back every operation that writes a barrier word for one cycle, so the word waits at most four
 cycles.
 
+Proposed: head write-back stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This change is proposed and not built. It is reviewed like any change of the architecture before the RTL follows.
+
+With the restructured C1 logic (one-hot collapse selects, the mask tests ahead of the barrier tests and the
+operation's choices, C1's bus last in every field's choice, and the per-half transfer registers) C1 still ends in a
+write bus that fans out to the twelve heads of its half and to the held copy. After placement the fanout of the bus
+and of the write selects, and the wire across the head file, take about 400 ps of the period. The proposal
+registers the head write: C1 writes a write-back register W (the 470-bit bus, the warp and a valid bit) at t+2, and
+W writes the head file at t+3. The held copy still takes C1's own next state at t+2, so a result right behind
+another of its warp keeps its zero wait, and C1's path to the head file ends at one register per bus bit instead of
+thirteen loads and a choice.
+
+The file then lags the held copy by one cycle for the warp in W. Every reader of the file that can see that warp
+takes W's value (forwarding) or waits for one cycle. The table works through each case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - hazard
+     - handling
+   * - C0 takes a warp that W holds (a result, an internal test or a transfer two cycles behind one of its warp)
+     - the file's fields are one cycle old
+     - C0's twelve-way select of the file gets a thirteenth input, W, chosen by a compare of W's warp with the
+       taken warp, both from flip-flops. The side port's and the refill's writes of that edge are applied to it
+       as they are to the file's fields now
+   * - split refill racing back-to-back results of its warp
+     - the refill writes at t+5 through its own port
+     - unchanged: C1 holds every operation of a warp whose second entry is arriving, so W never holds that warp
+       when its refill lands. The held copy applies the refill as now
+   * - BMOV in (side port write of a transfer)
+     - the completion test and the transfer's values read the file, and the side port and W could write one warp
+       at one edge
+     - the transfer also waits while W holds its warp, one cycle more than now behind a result of its warp, which
+       changes the cycle at which ``spill_in_ready`` rises in that case. The completion test then sees the file
+       after W's write
+   * - BMOV out
+     - C2 reads the barrier word at t+3 from C1's registered outcome
+     - unchanged, since C2's commands come from C1, not from the file
+   * - sequencer jobs and fills
+     - a job derived from the heads at t+2 misses C1's write of that edge; a copy fill could land on a warp that
+       W writes
+     - the job's staleness test also takes W's warp as an event, and a fill waits while W holds its warp as it
+       waits for C1 now
+   * - internal test asked for by C1
+     - the request is registered at t+2 and the test's C0 cycle reads the warp before W has written it
+     - covered by the forwarding of the first row
+   * - wait and exit rows marked for write-back
+     - the writer reads the head's copy of W or X, which is one cycle old for the warp in W
+     - the rows are marked from W at t+3 instead of from C1's write at t+2
+   * - pick and issue
+     - the pick reads the tops from the file, so a new top reaches it one cycle later (group at t+7)
+     - the issued flag is cleared from W, and the pick's top of the warp in W is forwarded from W; without the
+       forwarding the six-cycle latency of Pipeline and latency becomes seven, still within the requirement's eight
+   * - core reset in mid-refill or with W valid
+     - a write after the reset would restore state of the old run
+     - W's valid bit is reset with the heads, and the refill and fills are dropped by the reset as now
+   * - exits at one to three levels of nesting
+     - the collapse pops levels from the held copy
+     - unchanged: the collapse reads only the held copy, which holds C1's own next state, and the copies written
+       by W are read only after W's write or through the forwarding
+   * - clock gates of the heads
+     - the bus gate's enable is C1's write select, formed late in C1
+     - the enable becomes W's valid and warp, both flip-flops, which removes the gate enable from C1's path
+
+The cost is one register of 470 bits and a warp number per half, the thirteenth input of C0's select, the W terms
+in the waits of transfers and fills, and the forwarding into the pick. The gain is expected to be the bus's fanout
+and the field choice, about 100 to 150 ps of C1's path after placement, which has to be confirmed by a placement of
+the changed RTL.
+
 Waits
 ~~~~~
 
@@ -970,6 +1042,13 @@ cycles, BMOV in then BSYNC at 12 and exit cascades at 15, 23 and 31 cycles.
    * - a WARPSYNC first subset leaves out threads that already wait at another point
      - with W in the head the pending mask is R AND NOT W, so a waiting thread cannot stay in R
      - none; a fault of the program
+   * - C1's level tests take the mask choices and the barrier tests after the 32-bit zero tests, the collapse
+       gives one-hot selects that enter the write bus last, C1's bus enters every head field's choice last, and
+       each half has its own copy of the transfer's barrier and mask; registers, ports and timing of every
+       operation are unchanged
+     - C1's path ran through the barrier compares into the zero tests and through the binary pop count into the
+       bus, and the shared transfer registers fed both halves (run cts-10)
+     - -123.4 ps at SS after the tree
 
 The outline and the 16 macros do not change. The estimate under Sizes and margins gives the utilization after routing
 at 24 warps against the 70% limit.

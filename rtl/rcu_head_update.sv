@@ -508,8 +508,8 @@ module rcu_head_update #(
     assign copy_spill[k] = c1_spill && level_barrier[k] == c1_barrier;
   end
 
-  always_comb begin
-    for (int kind = 0; kind < 3; kind++) begin
+  for (genvar kind = 0; kind < 3; kind++) begin : g_test
+    always_comb begin
       test[kind][TEST_TOP_UNPUSHED] = c1_bssy ? source_test[kind][MASK_TOP]
                                     : spill_hits ? source_test[kind][MASK_WORD]
                                     : removes ? source_test[kind][MASK_POINT_TAKEN]
@@ -739,12 +739,14 @@ module rcu_head_update #(
       write_level_barrier[l] = '0;
       write_level_kind[l] = 1'b0;
       write_level_mask[l] = '0;
-      for (int k = 0; k < 3 - l; k++) begin
-        write_level_known[l] = write_level_known[l] | (chain_known[l+1+k] & pops_exactly[k]);
-        write_level_pc[l] = write_level_pc[l] | (chain_pc[l+1+k] & {28{pops_exactly[k]}});
-        write_level_barrier[l] = write_level_barrier[l] | (chain_barrier[l+1+k] & {3{pops_exactly[k]}});
-        write_level_kind[l] = write_level_kind[l] | (chain_kind[l+1+k] & pops_exactly[k]);
-        write_level_mask[l] = write_level_mask[l] | (chain_mask[l+1+k] & {32{pops_exactly[k]}});
+      for (int source = 1; source < 4; source++) begin
+        if (source > l) begin
+          write_level_known[l] = write_level_known[l] | (chain_known[source] & pops_exactly[source-1-l]);
+          write_level_pc[l] = write_level_pc[l] | (chain_pc[source] & {28{pops_exactly[source-1-l]}});
+          write_level_barrier[l] = write_level_barrier[l] | (chain_barrier[source] & {3{pops_exactly[source-1-l]}});
+          write_level_kind[l] = write_level_kind[l] | (chain_kind[source] & pops_exactly[source-1-l]);
+          write_level_mask[l] = write_level_mask[l] | (chain_mask[source] & {32{pops_exactly[source-1-l]}});
+        end
       end
     end
     if (c1_launch || last_live) begin

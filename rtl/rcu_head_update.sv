@@ -847,17 +847,30 @@ module rcu_head_update #(
 
   assign write_second_arriving = split_pop;
 
+  // the depth with and without a reconverged path, formed ahead of the collapse, which chooses last
+  logic       split_room;
+  logic [5:0] depth_reconverged;
+  logic [5:0] depth_unreconverged;
+
+  assign split_room = second_valid && !pop && !last_live && !split_full;
+
   always_comb begin
     if (c1_launch || last_live) begin
-      write_split_depth = '0;
-    end else if (split_push) begin
-      write_split_depth = depth + 6'd1;
-    end else if (split_pop) begin
-      write_split_depth = depth - 6'd1;
+      depth_reconverged = '0;
+      depth_unreconverged = '0;
     end else begin
-      write_split_depth = depth;
+      depth_reconverged = split_room ? depth + 6'd1 : depth;
+      if (split_room && bra_diverge) begin
+        depth_unreconverged = depth + 6'd1;
+      end else if (pop && !split_empty) begin
+        depth_unreconverged = depth - 6'd1;
+      end else begin
+        depth_unreconverged = depth;
+      end
     end
   end
+
+  assign write_split_depth = reconverge ? depth_reconverged : depth_unreconverged;
 
   // reconvergence top, masks and valid bits
   logic point_full;

@@ -535,10 +535,17 @@ a warp that is not written. The placed miss is then 110.1 ps (run place-12), 215
 cts-8) and 320.4 ps against the parasitics extracted from the routes (run route-5), where C1's write to the twelve
 heads of its half carries more wire than the estimate gave. What is left is C1's own path to its
 internal test request and the side port's write of a transfer, whose decision fans out to the choice of every
-side-written field of the half's heads. Both are open. The next change gives the level copies and the reconvergence
-fields clock gates of their own, so that the transfer's decision reaches a few gate enables rather than every field's
-multiplexer. If C1 is still short of time after that, the tests of copies 1 and 2 are the first logic to leave C1: a
-collapse that reaches them then takes an internal test in the next cycle, which gives its group at t+7.
+side-written field of the half's heads.
+
+Read on the routed database of signoff-8, the first 600 ps of C1's path went through the barrier compares, which
+gated each level's mask ahead of its 32-bit zero test. C1 therefore forms the zero tests of every mask from
+flip-flops and lets a level's barrier test enter after them, gives the collapse as one-hot selects (reconverge at a
+level, popped, pops exactly k) that enter each choice last, tests the operation's eleven source masks from
+flip-flops and lets the barrier compares choose among the results, and forms the split depth with and without a
+reconverged path. C1's bus enters every head field's choice and the held copy's next state at the last level, and
+each half holds the transfer's barrier and mask in registers of its own. None of this changes the behaviour at a
+port or in a register (run logic-1), and the placed miss falls from 110.1 ps to 19.5 ps (run place-13). If C1 is
+still short of time once routed, the head write-back stage below is the next change.
 
 BMOV in
 ~~~~~~~

@@ -1,5 +1,5 @@
-C1 restructured without a change of behaviour (branch c1-timing)
-================================================================
+C1 restructured without a change of behaviour
+=============================================
 
 The setup miss sits in C1 of each half (runs cts-10 and signoff-8). Its worst path was read in the tree stage's
 database: the first 600 ps of the 1,066 ps period run through the barrier compares (the chain's barrier against
@@ -9,7 +9,7 @@ reconverged level into the write bus, then through the fanout of the write selec
 copy. The write enable and the stall enter the fields' D paths only at their last choice, and the bus clock gates'
 enables have over 350 ps of slack.
 
-Six RTL commits on the branch c1-timing (from 7fef7dd) restructure that logic. None changes behaviour at any port or
+Six RTL commits (from 7fef7dd, merged into main in df2ec40) restructure that logic. None changes behaviour at any port or
 in any register that the specification names.
 
 .. list-table::
@@ -84,12 +84,29 @@ and end group, in ps:
 The estimate is noisy: the two identical halves are mapped differently, and a change to one module moved a half's
 figure by up to 100 ps either way (dd8dd35, which only recodes two loops, took half 1 from -33.7 to -213.7 ps). Only
 the final state is a fair figure, and it is one synthesis. It falls short of the 130 ps that setup needs, so the
-branch also proposes a head write-back stage in the specification (C1 writes a register and the register writes the
+changes also propose a head write-back stage in the specification (C1 writes a register and the register writes the
 head file a cycle later, with forwarding into C0's select); that change is not reviewed and not built.
 
-Function on 65ba743: make model, make vectors, make xcheck and make xcheck-fails pass. The bench, coverage and
-mutants were run on 31e1b98 and dd8dd35: 16 of 16 bench runs pass with unchanged goals (results and groups per cycle
-2.0, result to issue 6, the collapse past the three copies 15), lines 99.3%, branches 99.5%, mutants 93.3% of all
-modules and 90% of control logic. The control sample of dd8dd35 has a new survivor, ``chain_known[3]`` stuck at 0 in
-the arriving test of the new point, since the bench has no three-level pop onto a copy whose entry is still unknown;
-that is a gap in the bench, which was not changed.
+Function on 65ba743, by the sign-off command's own checks (``make function``): 16 of 16 bench runs pass with the
+goals unchanged (results and groups per cycle 2.0, result to issue 6, the collapse past the three copies 15), lines
+99.3%, branches 99.6%, mutants 93.3% of all modules and 90% of control logic (95% on 7fef7dd), and make xcheck and its
+fault test pass. The control sample has two survivors: ``chain_known[3]`` stuck at 0 in the arriving test of a new
+point, new with this logic, since the bench has no three-level pop onto a copy whose entry is still unknown, and
+``j4_warp == 4'(w)`` stuck at 1 in the stack memory's in-flight test. Both are gaps in the bench, which was not
+changed.
+
+Placement (run place-13). The flow's stages to placement ran on 65ba743 in a clean clone (flow of 7fef7dd), and
+``make test`` passed there (the model, the images, the bench, coverage and mutants, the four-state run, the floorplan
+check with 31 of 31 items, the scan shift and each check's fault test, and the early sign-off)::
+
+                            place-12 (9cbef51)   place-13 (65ba743)
+    setup_wns_slow_ps       -110.1               -19.5
+    setup_tns_slow_ps       -627,398.9           -3,293.1
+    hold_wns_fast_ps        -12.9                -14.3
+    logic_cells             119,743              126,775
+    slvt_cells              1,995                2,443
+    utilisation_pct         68.8                 69.6
+
+The worst placed paths now run from half 0's held top mask to C1's thread counts (``held_top_mask[30]`` to
+``c1_count_low[2]``). The placed goal of -53 ps is met with the placement's own repair, before the swaps at
+placement, the tree and routing. The logic cells are 5.7% above the planned size of 119,968, inside its 10%.

@@ -571,7 +571,7 @@ detailed router's count of violations.
      - :doc:`sizing-1`
    * - signoff-8
      - 9cbef51; clean clone of 7fef7dd to the swaps, route stage at 82e76c7 to 557c8ed
-     - global routing (no overflow), detailed routing to no marker in six passes (86 min, 41.5 GB), swaps to 30.0% SL, sizing of 417 drivers; routing of the route stage under way, six sessions under jemalloc having crashed before routing; sign-off not run
+     - global routing (no overflow), detailed routing to no marker in six passes (86 min, 41.5 GB), swaps to 30.0% SL, sizing of 417 drivers; route stage stopped in its routing (six sessions under jemalloc crashed before routing, two under the C library's allocator reached 40% and 20% of the first pass at 43 GB); sign-off not run
      - -230.2 routed, -217.9 swapped, -186.6 sized (wires as routed)
      - -1,069.5 routed, -675.7 sized
      - +3.8 routed; 4 delay cells at FF
@@ -579,3 +579,13 @@ detailed router's count of violations.
      - 0
      -
      - :doc:`signoff-8`
+   * - logic-1, place-13
+     - 65ba743 (C1 restructured, equivalence proved)
+     - logic-only timing of each commit's synthesis, then placement in a clean clone; make test passed
+     - -57.0 logic only; -19.5 placed (from -110.1)
+     - -16.0 logic only; -3.3 placed
+     - -14.3 placed
+     -
+     -
+     -
+     - :doc:`logic-1`

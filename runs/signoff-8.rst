@@ -82,7 +82,11 @@ The routing session failed six times in a row before it routed, every time under
 
 The same routing was then started by hand at c75860f with the C library's allocator in four arenas
 (``MALLOC_ARENA_MAX=4``, the setting of 557c8ed). It passed pin access in 21 minutes, about four times as long as
-under jemalloc, and was in its first pass when this record was written.
+under jemalloc, reached 40% of its first pass at 43.4 GB, and stopped at pin access (DRT-1231) on
+``u_half1.head_level_pc[736]/SE``. The second session, with that net's wires taken up, passed pin access and reached
+20% of its first pass at 43.2 GB, with 5 GB of the machine left. It was stopped there, after 31 minutes, to free the
+machine for the checks of the restructured C1 (run logic-1), whose RTL replaces this build's.
 
-Not yet run on this build: the rest of the route stage (fill, extraction, hold checks), the stream, the target check,
-the swap stage's guard test, the scan shift on the routed design and sign-off.
+Not run on this build: the rest of the route stage (fill, extraction, hold checks), the stream, the target check,
+the swap stage's guard test, the scan shift on the routed design and sign-off. Its figures stop at the size stage,
+and the scan-enable slew, which the flow's reports no longer count, has not been judged by sign-off.

@@ -20,8 +20,9 @@ Release 1.0 has not been made, and the block is not signed off. The last judged 
 SIGNOFF FAIL, with 26 checks passing, setup at SS open on its pending row (-204.2 ps) and the slew of 17 scan-enable
 pins failing. Its hand-off views are written and read back (run views-5). A clean build of main with the swaps at
 placement, the split scan-enable regions and a new size stage on the routes (run signoff-8) is routed and swapped;
-its route stage was still routing the resized cells' nets when these figures were written, so its sign-off has not
-run. The ECO revision routed to no marker with every signal net routed again (run eco-3), but hold at FF then missed
+its route stage was stopped in its routing, so it has no sign-off. Main now carries C1's logic restructured with
+its behaviour proved unchanged (run logic-1), which places at -19.5 ps against -110.1 ps (run place-13); a clean
+build of it to sign-off has started and has not finished. The ECO revision routed to no marker with every signal net routed again (run eco-3), but hold at FF then missed
 by 39.17 ps, most likely since the clock nets were routed again too; the ECO on main keeps the clock nets' wires and
 has not yet run, and its check, sign-off and views have not run.
 
@@ -44,7 +45,7 @@ parasitics extracted from the routes.
 | mutants, all modules and control logic | 85% and 70% | 93.3% and 95% | | signoff-7 | closed |
 | four-state run, no unknown control output after reset | none | none | | xcheck (9cbef51) | closed |
 | cells | about 50,000 as estimated; the planned size, within 10% | 119,743 logic cells routed against the planned 119,968 (-0.2%) | 579 cells added, moved or resized at placement (0.4%) | signoff-7, size-3 (cb5a2b3) | closed |
-| placed setup WNS at SS | -53 ps or better | -110.1 ps | | place-12 (9cbef51) | open (pending) |
+| placed setup WNS at SS | -53 ps or better | -19.5 ps with C1 restructured (-110.1 ps for 9cbef51, place-12) | | place-13 (65ba743) | closed |
 | starting utilization | 50% | 68.8% after placement; the outline was fixed by the frozen RTL at 50% | | place-12 (9cbef51) | open |
 | floorplan check (keep-out, pin sides and order, macros, straps, layers, scan chains, scan-enable depth) | the plan's | 31 of 31 items | | floorplan check at global placement (9cbef51) | closed |
 | global-routing overflow, detailed-routing markers | 0 | 0 and 0 | 0 and 0 with every net routed again (eco-3); 15,776 when the first routing was stopped (eco-2) | route-6, signoff-7, eco-3 (e1b376e) | closed |
@@ -65,33 +66,34 @@ parasitics extracted from the routes.
 | hand-off views read back | the check's tolerances | 28 of 28 items; the check fails on a faulty set, as it must | not written | views-5 (c3865d7) | closed for the base, open for the ECO |
 | sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; electrical fails; slack open (pending setup) | not run | signoff-7, eco-2 | open |
 
-The open items with three recorded attempts are in `signoff/pending` (setup at SS, the placed setup goal and the
-collapse past the three level copies). The scan-enable slew miss is not pending: it has had no attempt yet. The
+The open items with three recorded attempts are in `signoff/pending` (setup at SS and the collapse past the three
+level copies). The scan-enable slew miss is not pending: it has had no attempt yet. The
 unit is built with 24 warps, the lowest value of the architects' range. Its planned size is the logic-cell count of the
 flow's flat synthesis; `make size` gives its breakdown by unit, which the specification lists under Sizes and margins
 with the reasons it exceeds the requirement's estimate. The block is flat, so its flat timing is its own timing.
 
 ## What is open and why
 
-- **Setup at SS** (-204.2 ps in func, signoff-7). The failing paths start in C1 of each half (its operation flags
-  and its held copy of the warp's head) and at the side port's registers, and end in the twelve warps' head fields
-  and the held copy. Five RTL changes for timing (runs place-8 to place-12) took the placed miss from 382.8 ps to
-  110.1 ps; swaps to SL on the extracted routes took the routed miss from 333.6 ps to 204.6 ps (route-6). The swaps
-  at placement take the tree stage to -123.4 ps (cts-9, cts-10), but in the build of signoff-8 the extracted routes
-  read -230.2 ps and the routed swaps, with 22.5 of the 30 points of SL already spent, only reached -217.9 ps. Sizing
-  weak drivers gains little on the placed design (-123.4 to -112.4 ps, probe sizing-1) and more on the routes, where
-  an INVx1 drove 21 fF at 230 ps of slew: the size stage (flow/size.tcl) took signoff-8's routed design to -186.6 ps
-  with the wires as routed, which its route stage is routing now. About 400 ps of C1's 1,066 ps go after the write
-  enable is formed, in six buffer levels that fan it out to 5,640 head bits and up to ten levels of the fields' choice
-  logic, and the side port's one register pair for both halves adds about 250 ps of wire into half 1. Both are RTL
-  changes for the next build (late selects entering the fields' last level, per-half copies of the side port's
-  registers), ahead of the specification's Decisions in C1 change.
+- **Setup at SS** (-204.2 ps in func, signoff-7, RTL of 9cbef51). The failing paths started in C1 of each half (its
+  operation flags and its held copy of the warp's head) and at the side port's registers, and ended in the twelve
+  warps' head fields and the held copy. Five RTL changes (place-8 to place-12) took the placed miss from 382.8 ps to
+  110.1 ps, and swaps to SL on the routes took the routed miss from 333.6 ps to 204.6 ps (route-6). The swaps at
+  placement took the tree stage to -123.4 ps (cts-10), but signoff-8's extracted routes read -230.2 ps and -217.9 ps
+  after the routed swaps, with most of the SL share spent before routing. Sizing weak drivers gains 11 ps on the
+  placed design (sizing-1) and 31 ps on the routes, where an INVx1 drove 21 fF at 230 ps of slew; the route stage now
+  has that size stage. Read closely, the first 600 ps of C1's path were barrier compares that gated the masks ahead
+  of their zero tests. C1 is now restructured with its behaviour proved unchanged (logic-1): the placed design reads
+  -19.5 ps (place-13, from -110.1 ps), which has not yet been routed. If routing still leaves a miss, the head
+  write-back stage that the specification proposes (not yet reviewed) is the next change.
 - **Scan-enable slew.** The region buffer `scan_enable_region_0_1` (BUFx12f) drove 64 tile buffers over 55 x 33 um
   in signoff-7, and the 17 farthest inputs saw up to 399 ps against 320 ps, at every corner and in both modes. The
   scan stitch now gives a region buffer at most 32 tiles. In the build of signoff-8 the flow's own reports count no
   slew violation at global routing, after detailed routing or after the swaps; sign-off has not yet judged it.
-- **Placed setup goal and starting utilization**, which follow from the RTL's size in the outline that the frozen RTL
-  fixed (pending rows and the specification's Sizes and margins).
+- **Planned size.** The flow's synthesis of the restructured C1 gives 126,801 cells against the 119,968 that the
+  specification and the target check take as the planned size (the RTL of cb5a2b3), 5.7% more at placement (run
+  place-13). The size table and its breakdown by unit (`make size`) have not been redone for the new RTL.
+- **Starting utilization**, which follows from the RTL's size in the outline that the frozen RTL fixed (the
+  specification's Sizes and margins).
 - **Collapse past the three level copies** (15 cycles against 8), derived in the specification (Every thread of a
   region exiting).
 - **The ECO revision** (eco-2, eco-3). The issue-group outputs keep the base's flip-flops beside the south edge, so each of

@@ -118,7 +118,7 @@ It runs the reference model's tests, checks that the test images match their pro
 `signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage`, the four-state Icarus run (and shows it
 failing without a reset), the flow through global placement, the floorplan check on the placed database (and shows it
 failing on a database with planted faults), the scan shift simulation through every chain (and shows it failing on a
-broken chain), and `signoff run --early` on the placed database. `make test` runs these parts four at a time. A run of `.ci/run` on a clean clone of c4a4935 with an empty HOME passed in 20.2 minutes, beside the base's hand-off views and the ECO's placement; after the scan stitch change of 9b489a8 its flow parts (global placement, the floorplan check and its fault test, scan shift and its fault test, the early sign-off) passed again in that clone.
+broken chain), and `signoff run --early` on the placed database. `make test` runs these parts four at a time. A run of `.ci/run` on a clean clone of ab663f8 with an empty HOME passed in 15.7 minutes, beside the first stages of a clean build.
 
 `make signoff` rebuilds every result from the sources to GDS, runs the project's own target check, the swap stage's
 guard test (it must stop on a resized and on a moved cell) and the scan shift simulation on the routed database, the

@@ -888,15 +888,15 @@ Sizes and margins
      - 35% of the cells at most
      - requirement
    * - cells at 24 warps
-     - 119,968 logic cells, routed logic cells within 10% of that
+     - 126,775 logic cells, routed logic cells within 10% of that
      - the flow's flat synthesis (Planned size)
 
 Planned size
 ~~~~~~~~~~~~
 
 The planned size is the cell count of the RTL at 24 warps with every unit and macro at the size that this
-specification requires, as the flow's flat synthesis builds it: 119,968 logic cells and 16 macros for the RTL of
-cb5a2b3. ``make size`` gives its breakdown by unit: it synthesizes the RTL with the flow's cells, mapping and period
+specification requires, as the flow's flat synthesis builds it: 126,775 logic cells and 16 macros for the RTL of
+65ba743 (C1 restructured, Decisions in C1), 119,968 for the RTL of cb5a2b3 before it (run size-4). ``make size`` gives its breakdown by unit: it synthesizes the RTL with the flow's cells, mapping and period
 but keeps every module apart. Nothing is padded and no function is left out.
 
 .. list-table::
@@ -911,33 +911,37 @@ but keeps every module apart. Nothing is padded and no function is left out.
      - 868
      - 826
    * - ``rcu_head_file``
-     - 60,460
+     - 63,386
      - 12,220
-     - 12,630
+     - 12,852
    * - ``rcu_head_update``
-     - 16,606
+     - 16,940
      - 590
-     - 2,577
+     - 2,707
    * - ``rcu_stack_memory``
-     - 11,384
+     - 11,378
      - 1,304
-     - 1,858
+     - 1,848
    * - ``rcu_pick``
-     - 11,223
+     - 11,304
      - 724
-     - 1,437
+     - 1,406
    * - ``rcu_compact``
-     - 13,603
+     - 13,611
      - 1,464
-     - 2,129
+     - 2,153
    * - ``rcu_issue_stage``
      - 12,722
      - 2,645
      - 2,123
+   * - ``rcu_half``, its own logic
+     - 54
+     - 0
+     - 6
    * - ``rcu_spill``
-     - 1,639
-     - 269
-     - 283
+     - 1,712
+     - 304
+     - 324
    * - ``rcu_ring_node``
      - 319
      - 93
@@ -947,40 +951,48 @@ but keeps every module apart. Nothing is padded and no function is left out.
      - 4
      - 2
    * - total
-     - 134,684
-     - 20,181
-     - 23,939
+     - 138,152
+     - 20,216
+     - 24,321
 
-``rcu_half`` only connects its units and has two cells of its own. The total holds 48 clock gates, 631 buffers and
-ties, and 134,005 logic cells. The 16 macros are not counted. The head file's count includes C1's held copy of 470
+``rcu_half`` connects its units, and its 54 cells of its own come from C1's restructuring. The total holds 48 clock
+gates, 596 buffers and ties, and 137,508 logic cells. The 16 macros are not counted. The head file's count includes C1's held copy of 470
 flip-flops a half and the twelve-way select that loads it, which the head update held before.
 
 The requirement's estimate of about 50,000 cells is exceeded for these reasons:
 
 * Every flip-flop brings an inverter. The kit's only scan flip-flop (SDFHx1) has an inverted output alone, so
-  synthesis maps to DFFHQNx1 and inverts its output, and scan insertion keeps that inverter. The 19,385 flip-flops
-  and their inverters make up 32% of the cells.
+  synthesis maps to DFFHQNx1 and inverts its output, and scan insertion keeps that inverter. The 20,216 flip-flops
+  and their inverters make up 29% of the cells.
 * The head file holds 470 flip-flops a warp, 11,280 at 24 warps, and C1's held copy 940 more. Each head bit that the
   side port or the split refill also writes chooses between them, C1's write bus and its own value, which adds about
   2.5 cells a bit beside the flip-flop and its inverter.
 * The output stage of each half holds five groups of 264 bits (the output register and four queue entries), so that
   a group can leave every cycle behind a registered ``igh_ready``. That is 2,645 flip-flops and the read multiplexer
   in front of the output register.
-* Pick and compaction take about 12,450 cells a half. The pick keeps the age order of 12 warps and a registered match
+* Pick and compaction take about 12,460 cells a half. The pick keeps the age order of 12 warps and a registered match
   matrix (PC compare and thread-count fit) over every pair of its warps, and compaction forms the prefix counts of two
   32-bit masks and the compress and spread networks of 32 lanes with 6-bit sources, registered between I1, I2 and I3.
 * C0 selects one of 12 heads of 470 bits into C1's held copy, and C1 forms every decision on it, including the tests
-  of four levels in two forms, and writes it back, which the head update carries at about 8,300 cells a half.
+  of four levels in two forms, and writes it back, which the head update carries at about 8,470 cells a half.
 
-The synthesis by unit has 11.7% more logic cells than the flat netlist, because flat synthesis merges logic and
-propagates constants across the units' boundaries, so the planned size is taken from the flat netlist, which the flow
-places. It holds 20,179 flip-flops, two fewer than the synthesis by unit. The routed logic-cell count must lie within
-10% of the planned 119,968.
+The synthesis by unit has 8.5% more logic cells than the flat netlist (11.7% for the RTL of cb5a2b3), because flat
+synthesis merges logic and propagates constants across the units' boundaries, so the planned size is taken from the
+flat netlist, which the flow places: 126,775 logic cells, of which 20,214 are flip-flops, two fewer than the synthesis
+by unit. Placement repair resizes and buffers but clones no gate, so the placed design has the same count (run
+size-4). The routed logic-cell count must lie within 10% of the planned 126,775.
+
+C1's restructuring (Decisions in C1) added 6,807 logic cells to the flat netlist (5.7%) and 3,503 to the synthesis by
+unit. It forms the zero tests of every level's mask and of the operation's eleven source masks from flip-flops ahead
+of the barrier compares, instead of once on the gated masks, gives the collapse as one-hot selects beside the binary
+count, forms the split depth with and without a reconverged path, and gives each half its own transfer registers (35
+flip-flops). Flat synthesis shared less of the new logic across the units than of the old.
 
 The 70% limit allows 21,123 um2 of cells and taps in this outline, about 1,400 um2 more than the 24-warp estimate. The
 outline therefore holds the 24-warp build, and a 32-warp build would need a larger one. The estimate rests on a
-synthesis of an earlier state of this RTL and on the routed frozen design. The placement of the RTL of cb5a2b3 (run
-place-11) holds 19,028 um2 of standard cells, with the repair of a design that still misses setup.
+synthesis of an earlier state of this RTL and on the routed frozen design. The placement of the RTL of 65ba743
+(runs place-13 and size-4) holds 19,308 um2 of standard cells, 64.0% of the core less the macros, before the tree,
+the hold repair and the routes' repair.
 
 RTL freeze
 ----------

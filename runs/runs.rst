@@ -589,3 +589,13 @@ detailed router's count of violations.
      -
      -
      - :doc:`logic-1`
+   * - size-4
+     - 65ba743
+     - synthesis by unit; flat synthesis and placement of the clean build of c0f896e
+     -
+     -
+     -
+     -
+     -
+     - 19,308 placed
+     - :doc:`size-4`

@@ -89,9 +89,10 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   in signoff-7, and the 17 farthest inputs saw up to 399 ps against 320 ps, at every corner and in both modes. The
   scan stitch now gives a region buffer at most 32 tiles. In the build of signoff-8 the flow's own reports count no
   slew violation at global routing, after detailed routing or after the swaps; sign-off has not yet judged it.
-- **Planned size.** The flow's synthesis of the restructured C1 gives 126,801 cells against the 119,968 that the
-  specification and the target check take as the planned size (the RTL of cb5a2b3), 5.7% more at placement (run
-  place-13). The size table and its breakdown by unit (`make size`) have not been redone for the new RTL.
+- **Planned size.** Restated for the restructured C1 (run size-4): 126,775 logic cells from the flow's flat
+  synthesis, 5.7% above the 119,968 of cb5a2b3, with its breakdown by unit (`make size`) in the specification
+  (Planned size); the target check now holds the routed count within 10% of it. No routed design of this RTL has
+  been counted yet.
 - **Starting utilization**, which follows from the RTL's size in the outline that the frozen RTL fixed (the
   specification's Sizes and margins).
 - **Collapse past the three level copies** (15 cycles against 8), derived in the specification (Every thread of a

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it, and again later from the plan alone. Each
 finding below has its failing case, its severity, the fix, and the test or run that covers it. The second group
 (R1 to R6) came from the later reading of the plan, and the third (T1 to T8) from a reading of the changed
-architecture against the requirements and the plan alone. "Covered by" names the bench run or flow run, and the state of
+architecture against the requirements and the plan alone. The fourth (WB1 to WB11) is a reading of the proposed head
+write-back stage, which has not been built. "Covered by" names the bench run or flow run, and the state of
 that run is given in the README's results table.
 
 First review
@@ -252,3 +253,267 @@ Third review
        third edge.
      - run core_reset (a reset in mid-traffic, across whose fall both ``crh_`` ports and ``spill_in_`` are offered
        something at every edge that may accept it, all of which the reset must discard)
+
+Review of the proposed head write-back stage
+--------------------------------------------
+
+The proposed head write-back stage (specification, Proposed: head write-back stage) was read against the requirements
+and the specification alone, with neither the interface specification, the RTL, the bench nor the run records.
+Every case was worked by hand through the architecture as the two documents state it; nothing was simulated,
+synthesized or placed. Edges are counted as in the specification's Pipeline and latency: a result is accepted at edge
+t, C1 writes the held copy and the write-back register at t+2, and the write-back register writes the head file at
+t+3. Below, W is the proposal's write-back register, and the wait mask is always written out.
+
+The proposal has not been built. The tests named under "covered by" are the directed runs that the change needs
+before it can be built; none of them exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - WB1
+     - Warp 0 of half 0 reports BSSY b1, accepted at edge t, and a result of warp 1 of the same half is accepted at
+       t+1. C1 writes warp 0's next state into W at t+2 and holds warp 1 in the cycle from t+2 to t+3. At t+3 W writes
+       warp 0, and the gate of warp 0's C1-only fields opens on W's valid and warp, so the reconvergence depth rises.
+       The proposal moves only that gate ("the bus gate"). The gate of the side-written fields still opens for the
+       warp that C1 holds (warp 1) or that the side port or the split refill may write, so it stays closed for warp 0
+       at t+3, and the new reconvergence top, barrier 1's valid bit, R and the moved copies are lost while the depth
+       has changed. Warp 0's later BSYNC then reconverges at the old level. Results of warp 0 alone in every cycle do
+       not show the fault, since the gate then opens for the warp in C1.
+     - serious
+     - The side-written gate of a warp opens for the warp that W holds (W's valid and warp) and for the warps that the
+       side port or the split refill may write. The term for the warp that C1 holds is removed, since C1 no longer
+       writes the file. Each side-written field chooses W's bus under W's valid and warp, both flip-flops. The
+       proposal's clock-gate row and the section Warps and halves name both gates.
+     - Directed test for each operation that writes side-written fields (BSSY, WARPSYNC first subset, BREAK, BMOV_OUT,
+       a pop that moves the copies): the operation on warp 0, a result of another warp of the half in every following
+       cycle, then warp 0's next results. Groups (PC, lanes, lane map) and the ring status are checked against the
+       reference model.
+   * - WB2
+     - Warp 0 runs threads 0 to 9 at PC Q, and its BSYNC, accepted at t, reconverges all 32 threads at PC R. C1 writes
+       W at t+2 and the file's top changes at t+3. The half thread count is formed "in the two cycles after its top
+       changes" and the match matrix "over the two cycles after its head changes", both from the warp's own flip-flops
+       in the file, and neither reader is in the proposal's table. Counted from C1's write, the first of the two
+       cycles (t+2 to t+3) reads the old top, so at t+4 the count is marked ready with 10 threads and the PC compare
+       is made with Q. A warp 1 of 20 threads waiting at Q is then matched with warp 0 (10 + 20 fits 32), and a pair
+       of warp 0's 32 threads at R with warp 1's 20 threads can be picked, 52 threads under one PC. A BRA of warp 0
+       that reads the count while it is stale runs the minority path first, against the requirements' majority rule.
+     - serious
+     - W carries a top-changed bit from C1 (WB6). The count's ready bit, the issued bit and the validity of the warp's
+       match-matrix entries are cleared by W's write at t+3, and the two cycles are counted from there, so the count
+       is ready at t+5 and the warp can join a pair from t+5, the third cycle after C1. The Waits table's BRA row
+       becomes "top changed in one of the three cycles before, three cycles". The alternative that keeps the present
+       figures forms the count's first stage and the PC compare from W's top for the warp that W holds.
+     - Directed test: the reconvergence above with pairing enabled and warp 1 eligible at Q with 20 threads. Every
+       group is checked for at most 32 valid lanes and one PC, and warp 0 may pair only once its count and PC are
+       current. A second run follows a top change with a BRA of the same warp as soon as its count is ready and checks
+       the majority choice.
+   * - WB3
+     - The pick's forwarding, as written, does not keep six cycles and has a reading that issues a path twice. If
+       every write of W clears the issued bit ("the issued flag is cleared from W"), a BSSY, BREAK or BMOV_OUT of warp
+       0 after its path was issued (accepted at t, in W from t+2 to t+3) makes warp 0 eligible again with an unchanged
+       top, and the running path leaves a second time from t+7. If the bit is cleared at t+3 only for a top change,
+       warp 0 is still marked issued in the pick cycle from t+2 to t+3, so a BRA accepted at t with no other eligible
+       warp gives its group at t+7, not t+6, although the top is forwarded. The forwarded warp also keeps the
+       age-order place and the match-matrix entries of its old top (WB2), and the retire group after the last EXIT
+       needs the state bits, which "the pick's top" does not include.
+     - serious
+     - The issued bit is cleared by W only when W's top-changed bit is set. In the pick cycle from t+2 to t+3 the warp
+       that W holds takes its top, its state and its eligibility from W (issued counts as clear when the bit is set),
+       ranks youngest in the age order, and neither gets nor gives a partner. The compare of W's warp is qualified by
+       W's valid (WB7). The six cycles of Pipeline and latency then hold. Without this, that section and the section
+       Every thread of a region exiting give t+7, and the proposal says so.
+     - Directed tests with one eligible warp in the half: a BRA accepted at t gives its group on ``igh_`` at t+6, and
+       an EXIT of the last live thread gives the retire group at t+6. BSSY, BREAK and BMOV_OUT of an issued path give
+       no group of that warp until its next path-ending result. With two older eligible warps the pick order is
+       checked against the age rule.
+   * - WB4
+     - Warp 0 has D = 5, copies 0 and 1 known and copy 2 not yet known. A BSYNC accepted at t completes the top
+       level's reconvergence, and C1 pops that level at t+2. Copy 0 becomes the top, copy 1 (entry 3) becomes copy 0,
+       copy 2 (entry 2) becomes copy 1 and D becomes 4, so the new copy 2 is entry 1. The file holds the old head
+       until t+3, so in the cycle from t+2 to t+3 the sequencer derives a job for copy 2 with D = 5, that is entry 2,
+       and starts it. The pop came before the start, so the drop rule ("after it started") keeps the job, and copy 2
+       is filled with entry 2 and marked known. A later collapse through copies 1 and 2 reconverges entry 2 twice and
+       skips entry 1. The exit row that such a job reads is not yet marked either, since the marks come from W at t+3.
+       The proposal's "the job's staleness test also takes W's warp as an event" covers the case only if W counts at
+       the job's start. Read as any write of W after the start, it drops every copy job of a warp that reports a BRA,
+       YIELD or EXIT while the job runs, and copies stay not known for longer (WB8).
+     - serious
+     - The sequencer derives no job for the warp that W holds (W's valid and warp, both flip-flops) in that cycle, so
+       every job comes from a head that holds C1's last write and whose marks are set. The drop events stay those of
+       the section Sequencer, taken from C1's write as now. A fill still waits while C1 or W holds its warp.
+     - Directed test: the sequence above at five levels, then an EXIT that empties the top three levels at once, with
+       the reconverged groups (PC and lanes) checked against the reference model. A second run gives a warp with
+       copies to fill a BRA every seven cycles and then a collapse of up to four levels, whose group must leave within
+       six cycles.
+   * - WB5
+     - In half 0, a BSSY of warp 0 is accepted at t, a BMOV in for warp 0 at t+1 on ``spill_in_``, and a BSYNC of warp
+       0 at t+2, while a result is offered on the half's ``crh_`` port in every cycle. Without the stage the transfer
+       is formed from t+2 to t+3 and written at t+3, and the BSYNC takes C1 from t+3 to t+4 with no wait. With the
+       proposal W holds warp 0 from t+2 to t+3, so the transfer is formed from t+3 to t+4 and written at t+4, and the
+       BSYNC, accepted after it, waits in C1 from t+3 to t+4. C1 loses a cycle that the skid buffer cannot win back
+       while a result is offered every cycle, so each such sequence holds one more skid entry and ``crh_ready`` falls
+       once the buffer is full. The BSYNC's group leaves at t+9 (seven cycles) with the pick forwarding and at t+10
+       (eight) without. This contradicts "A transfer through the side port and a back-to-back result of the same warp
+       take no wait" (Waits) and the list of causes under Throughput. The proposal states only the change of
+       ``spill_in_ready``.
+     - serious
+     - The transfer's values and its completion test take W's fields when W holds its warp (one more completion test,
+       formed from W and chosen by a compare of W's warp with the transfer's warp, both flip-flops). At an edge at
+       which W and the side port write the same warp, each field that the transfer writes (the barrier's valid bit, R,
+       the copies of barrier b) takes the side port's value and every other field W's. The transfer then keeps its
+       present timing. If the side port's decision, already named as a remaining path under Decisions in C1, cannot
+       take the compare, the proposal's wait stays and is added to the Waits table (one cycle for a result accepted
+       after a transfer that follows a result of its warp), to Throughput and to the interface specification's rules
+       for ``crh_ready`` and ``spill_in_ready``.
+     - Directed test in each half: result, transfer and result of one warp in consecutive cycles inside a stream of
+       one result per cycle on ``crh_``, with the transfer onto the top's barrier and onto another barrier.
+       ``crh_ready`` must stay high (or follow the stated wait), ``spill_in_ready`` must rise in the stated cycle, and
+       each result must reach its group within eight cycles.
+   * - WB6
+     - W is defined as "the 470-bit bus, the warp and a valid bit", but the proposal has W mark the wait and exit
+       rows, clear the issued bit and (WB2, WB3) restart the count and the match matrix. The 470 head bits do not tell
+       which rows changed (LAUNCH marks both rows) or whether the top changed, so "the rows are marked from W" cannot
+       be built from the register as defined.
+     - minor
+     - W also holds C1's two row-mark bits and a top-changed bit, and the cost line lists them: 470 + 4 + 1 + 3
+       flip-flops a half.
+     - The tests of WB2 to WB4, and an EXIT whose collapse reconverges a level with waiting threads (so the wait row
+       changes) and makes a level that the copies do not hold the top, so the top fill reads both rows just written
+       back. The outcome of the internal test after the fill is checked against the reference model.
+   * - WB7
+     - The thirteenth input of C0's select is "chosen by a compare of W's warp with the taken warp, both from
+       flip-flops". The taken warp is the result of C0's choice between a transfer, an internal test and a result, not
+       a flip-flop. The compare is not qualified by W's valid, and W's warp and data are not reset. After a cycle in
+       which C1 did not write, W still names its last warp, and a copy fill of that warp written afterwards is then
+       hidden by W's older fields when C0 takes the warp. After a core reset, W's warp is unknown in the four-state
+       simulation and so is the select. The file's own term of the warp must also be deselected, or the AND-OR merges
+       old and new fields.
+     - minor
+     - W's warp is compared with each candidate's warp (input register, skid buffer, test request, transfer register)
+       from flip-flops and ANDed with W's valid, and the arbitration chooses that compare as it chooses the one-hot
+       select. The file's select bit of the warp is cleared when the compare holds. The pick's forwarding uses the
+       same qualified compare.
+     - The four-state simulation after a core reset (no control output unknown), with a LAUNCH in the first cycle
+       after reset. A directed test in which C1 stalls with W holding warp 0, a copy fill of warp 0 is written, and a
+       result of warp 0 follows, checked against the reference model. Results of one warp two and three cycles apart.
+   * - WB8
+     - Figures that the proposal changes without saying so. Under Pipeline and latency, "rewrites the head at edge
+       t+2" and "the copy therefore equals the file's fields of the warp in C1" no longer hold, since the file is
+       written at t+3. In the last row of Every thread of a region exiting, the arriving top reaches the file and the
+       rows are marked at t+3, so each sequencer step comes one cycle later, and the group leaves at t+15 with the
+       forwarding and t+16 without (t+14 now), and by t+37 and t+45 under contention (t+38 and t+46 without, t+36 and
+       t+44 now), plus one per push. The fill window named there grows from six to seven cycles. In Waits, the
+       top-arriving wait grows by one cycle, the BRA wait by one cycle (WB2) and the transfer wait as in WB5. The
+       pending-list figure of the sign-off changes with the last row.
+     - minor
+     - The proposal restates these figures with its fixes in place, and the sections Pipeline and latency (with a row
+       for the write-back stage), Every thread of a region exiting, Waits and Throughput take them when the change is
+       built.
+     - Run worst_latency extended with the collapse past the copies, with and without contention, and with the
+       sequence of WB5, each figure compared with the restated one.
+   * - WB9
+     - Text of the proposal. (a) The register is named W, which is also the specification's name for the wait mask, so
+       "the W terms", "W's value" and "marked from W" can be read either way. (b) The first row lists a transfer two
+       cycles behind a result of its warp as a user of the thirteenth input, while the third row makes every transfer
+       wait until W has written. (c) The text says that "C1's path to the head file ends at one register per bus bit",
+       but C1's bus still feeds the held copy through its choice (Decisions in C1), so C1 ends at W and at that
+       choice, and the expected gain of 100 to 150 ps should be taken for that path. (d) The "about 400 ps" has no run
+       behind it, while RTL freeze asks for a reason from a report and a row in the table of changes. (e) The side
+       port's write of a transfer, named under Decisions in C1 as a remaining path, is not shortened, and the proposal
+       adds W terms to its decision. (f) The requirements' one-cycle head update is now met by the held copy and the
+       forwarding, since the file is written two cycles after the registered result, and the specification does not
+       say so. (g) "twelve-way", "thirteenth input" and "thirteen loads" hold at NUM_WARPS 24 only. At 32 the select
+       has 17 inputs.
+     - note
+     - Rename the register (for example "the write-back register"), keep the transfer out of the first row, state both
+       loads of C1's bus, cite the run that shows the miss, and write the select as NUM_WARPS/2 + 1 inputs. The
+       section Decisions in C1 states how the requirement's one-cycle update is met.
+     - Review of the amended specification. The bench at NUM_WARPS 32 runs the tests of WB1 to WB5 in both halves.
+   * - WB10
+     - Size. W adds 2 x (470 + 4 + 1) = 950 flip-flops (956 with WB6), each with its inverter as described under
+       Planned size, plus one term on 470 select bits a half, the pick's forwarding and the completion test of WB5.
+       The count is the same at NUM_WARPS 24 and 32, since the warp number has four bits at both, and the throughput
+       does not depend on NUM_WARPS. The proposal gives no area. The 70% limit leaves about 1,400 um2 at 24 warps,
+       about 1.5 um2 for each added flip-flop with its logic. The planned logic-cell count, against which the
+       routed count is held within 10%, and the flip-flop count both change.
+     - note
+     - Add W to the field table, Sizes and margins and Planned size, and redo the utilization estimate before the RTL
+       follows.
+     - ``make size`` and the flow's flat synthesis of the changed RTL, then the utilization after placement against
+       the 70% limit.
+   * - WB11
+     - Every thread of a region exiting gives the top in the head at t+8, six cycles after C1. By the Sequencer's
+       table a fill is written six edges after its start, so the job would start at C1's edge t+2. The last EXIT marks
+       its exit row at that edge, and a job does not start while the row is marked. As read, the figure is one cycle
+       early, and the shift of WB8 cannot be checked until the start edge is defined.
+     - note
+     - Define the edge at which a job starts relative to the cycle in which it is derived, and restate the row.
+     - Run worst_latency measuring the collapse past the copies without contention.
+
+The cases were worked as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - case
+     - cycles worked
+     - handled as written
+   * - case 1, back-to-back results of one warp
+     - Result A accepted at t, result B of the same warp at t+1. A writes W and the held copy at t+2, B works in C1
+       from t+2 to t+3 on the held copy and writes W at t+3, when W writes A to the file. No new wait for BSSY, BSYNC,
+       BRA, BREAK, WARPSYNC, YIELD, EXIT or BMOV_OUT, and the waits of the Waits table keep their causes. BMOV in
+       between two results of the warp stalls C1.
+     - yes, except WB5 (BMOV in), WB1 (other warps between)
+   * - case 2, result two cycles behind
+     - A writes W at t+2. Result C of the same warp, accepted at t+2, is selected in C0 from t+2 to t+3 with W's
+       fields in place of the file's, and the held copy takes them at t+3, the edge at which W writes the file.
+     - yes, with WB7
+   * - case 3, split refill
+     - A pop at t+2 sets the second entry's arriving bit, W writes it at t+3, and the refill is written at t+5. Every
+       operation of the warp waits in C1 until t+5, so W does not write the warp at t+4, t+5 or t+6, and the first
+       operation after the refill reads it in the held copy, writes W at t+6 and reaches the file at t+7.
+     - yes
+   * - case 4, BMOV in and BMOV out
+     - A transfer behind a result of its warp is written at t+4 instead of t+3 and sees the file after W's write.
+       BMOV_OUT's barrier read in C2 at t+3 comes from C1's registered outcome and is unchanged. During a split refill
+       the transfer writes other fields than the refill, and it drops a copy job in flight as now.
+     - yes, except WB5
+   * - case 5, sequencer jobs and copy fills
+     - A fill waits while W holds its warp, so the file is never written by W and the side port at one edge. A job
+       derived from t+2 to t+3 sees the head before C1's write of t+2.
+     - no, WB4 and WB6
+   * - case 6, internal test asked for by C1
+     - The request is registered at t+2, the test is selected in C0 from t+2 to t+3 with W's fields and works in C1
+       from t+3 to t+4.
+     - yes, with WB7
+   * - case 7, wait and exit rows
+     - The rows are marked at t+3 together with W's write, and the writer reads the file's copies from t+3 on.
+     - yes, with WB6
+   * - case 8, pick and issue
+     - The file's top changes at t+3. With eligibility, issued bit, age order and state forwarded, the pick registers
+       at t+3 and the group leaves at t+6. With the top alone forwarded, it leaves at t+7. Counts and matches formed
+       from the file are stale for one cycle.
+     - no, WB2 and WB3
+   * - case 9, core reset
+     - W's valid clears with the heads at the first reset edge, so W writes nothing after the reset, and the refill
+       and fills are dropped as now. The reset is held for two edges, so a write of W at the first one is undone.
+     - yes, with WB7
+   * - case 10, every thread exiting, collapse past the copies
+     - At one, two and three levels the collapse uses only the held copy at t+2 and the group leaves at t+6 with the
+       fixes of WB3. The retire group needs the state forwarded. Past the copies the top fill comes one cycle later.
+     - partly, WB3, WB4, WB8
+   * - case 11, NUM_WARPS 24 and 32
+     - 13 select inputs at 24 and 17 at 32 in each half, the same W width and the same cycle counts, and both halves
+       have a W of their own.
+     - yes, text WB9 (g), size WB10
+   * - case 12, clock gates
+     - The C1-only gate's enable is W's valid and warp, from flip-flops. The side-written gate still opens for the
+       warp in C1.
+     - no, WB1

@@ -576,7 +576,14 @@ cycles.
 Proposed: head write-back stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This change is proposed and not built. It is reviewed like any change of the architecture before the RTL follows.
+This change is proposed and not built. Its review from the requirements and this specification alone (Design review,
+the head write-back stage) found five serious faults in the text below (WB1 to WB5): the gate of the side-written
+fields still opens for the warp in C1 instead of the warp in the register, the half thread count and the match matrix
+are formed one cycle early from the old top, the pick needs the issued bit, eligibility, age and state forwarded to
+keep six cycles, the sequencer can start a job from the old head, and a transfer between two results of its warp
+would make the second wait, so that ``crh_ready`` could fall. Their fixes add a completion test and field choices on
+the side port's path, which is itself one of the remaining long paths, and move the collapse past the copies and the
+BRA wait by a cycle each. The text below is the proposal as reviewed; it is amended with those fixes before any RTL.
 
 With the restructured C1 logic (one-hot collapse selects, the mask tests ahead of the barrier tests and the
 operation's choices, C1's bus last in every field's choice, and the per-half transfer registers) C1 still ends in a

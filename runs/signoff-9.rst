@@ -1,0 +1,60 @@
+Whole build of the base with C1 restructured (under way)
+========================================================
+
+A clean clone of main at c0f896e (RTL of 65ba743, C1 restructured; flow of 7fef7dd with the size stage and the route
+stage's allocator) with an empty build folder ran ``make signoff``. Commits that changed no stage input were pulled
+into the clone as the build went on (aadb8cf, the planned size in the target check).
+
+Synthesis to the tree (c0f896e)
+-------------------------------
+
+Synthesis and placement gave place-13's figures again: 126,801 cells in the flat netlist, 126,775 logic cells placed,
+setup -19.5 ps at SS (ideal clock), hold -14.3 ps at FF. The swaps at placement took setup to +94.4 ps with 17.0% of
+the standard cells SL (23,590 swapped), against 22.5% for the RTL of 9cbef51 (cts-10)::
+
+    place swap: setup -19.5 ps at SS before the swaps, ideal clock
+    place swap: 56897 L cells below 100 ps, the worst 21452 swapped to SL; setup 30.4 ps
+    place swap: 2138 L cells below 100 ps, the worst 2138 swapped to SL; setup 94.4 ps
+    place swap: 26033 of 152788 standard cells are SL (17.0%)
+
+After the tree (report of the stage, SS, propagated clock, wires estimated from placement)::
+
+    setup_wns_slow_ps -74.0      setup_tns_slow_ps -27867.1
+    hold_wns_fast_ps -0.9        2,267 hold buffers inserted
+    slew_violations 16
+
+The tree costs 168 ps of setup against the ideal clock, in two places:
+
+- ``ig0_ready`` to the output register of half 0 (``ig0_lane_src[110]``, -74.0 ps, and six more of the ten worst).
+  Hold repair put an HB4xp67 (95 ps) at the port's buffer, ahead of the whole fanout, and the fanout runs through an
+  NOR2x1 at 191 ps of slew into a chain of four BUFx2. The port's budget counts from the mean arrival (373 ps) and
+  the output register is clocked at 326 ps.
+- C1's and the side port's paths into the heads (``half_in_warp[6]`` to ``u_half1.head_level_mask[856]``, -59.6
+  ps; ``u_half0.c1_exit`` to ``u_half0.head_second_pc[315]``, -58.9 ps). The launching flops sit on the register
+  tree's leaves at 384 ps, and the heads' flops behind their clock gates at 292 ps: the tree builder hangs each gate
+  on a short tree of its own.
+
+The clock's arrival at the flops, read on the tree stage's database (flow/probes/skew.tcl)::
+
+    register tree           8,889 flops: min 356.7, 5% 361.8, median 380.5, mean 381.0, 95% 407.2, max 421.6 ps
+    clock gates' branches  11,325 flops: 5% 337.7, median 370.3, mean 369.4, 95% 403.0, max 418.9 ps
+
+so the gates' branches are not early as a whole: the head flop of the second path (292 ps) lies in the earliest few
+percent of its gate's branch. A probe that puts a buffer in front of each clock gate whose flops lie more than 15 ps
+before the register tree's mean, fed from the register tree's net that brings them nearest it
+(flow/probes/gate_balance.tcl with flow/gate_balance.tcl), gave 23 of the 48 gates a buffer and took the total
+negative slack from -27.8 to -17.7 ns, but left the worst slack at -72.0 ps and took hold at FF from -0.9 to -15.9
+ps ahead of repair. It is not part of the flow.
+
+A probe of setup repair on this database with the clock propagated (flow/probes/tree_setup.tcl, no move limit, four
+threads) found 3,813 endpoints below the tree's 20 ps margin and had not finished its first pass after 38 minutes, so
+it was stopped; setup repair after the tree stays off.
+
+Global routing
+--------------
+
+At c0f896e global routing ended after its 30 extra iterations with 57 grid cells over by one track (M4 24, M6 18,
+M5 8, M2 5) at 70.5% of M2, 65.3% of M3, 63.9% of M4 and 47.2% of M5, and stopped the build (GRT-0116). The cells lie
+at the east edges of the macro columns (x of 147 to 149 um), in the north-east of half 1 and at the south-east
+corner. 283da2b keeps back 0.15 on M4 to M7 in global routing instead of the placer's 0.25, and the build went on
+from global routing at that commit.

@@ -1,4 +1,5 @@
-# Clock gates' branches balanced against the register tree, after the tree is built.
+# Clock gates' branches balanced against the register tree, after the tree is built. Sourced by the probes
+# flow/probes/gate_balance.tcl and flow/probes/skew.tcl; not part of the flow (run signoff-9).
 #
 # The tree builder hangs every clock gate on a short tree of its own from clk and builds the register tree ten
 # levels deep, so the flops behind the heads' clock gates were clocked about 90 ps before the register tree's flops

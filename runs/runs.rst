@@ -599,3 +599,13 @@ detailed router's count of violations.
      -
      - 19,308 placed
      - :doc:`size-4`
+   * - signoff-9 (under way)
+     - 65ba743
+     - tree and global routing of a clean build of c0f896e, global routing again at 283da2b; detailed routing under way
+     - -74.0 tree; -174.6 global routing
+     - -27.9 tree; -34.3 global routing
+     - -0.9 tree; +1.3 global routing
+     - 57 at c0f896e; 0 at 283da2b
+     -
+     - 20,248 at global routing
+     - :doc:`signoff-9`

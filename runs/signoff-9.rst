@@ -58,3 +58,18 @@ M5 8, M2 5) at 70.5% of M2, 65.3% of M3, 63.9% of M4 and 47.2% of M5, and stoppe
 at the east edges of the macro columns (x of 147 to 149 um), in the north-east of half 1 and at the south-east
 corner. 283da2b keeps back 0.15 on M4 to M7 in global routing instead of the placer's 0.25, and the build went on
 from global routing at that commit.
+
+At 283da2b global routing ended with no overflow (M2 70.5%, M3 59.6%, M4 56.6% and M5 36.2% of their capacity as
+adjusted), and its repair added 615 buffers on 266 nets and resized 71 cells for 286 slew and 8 capacitance misses,
+and added 78 delay cells::
+
+    setup_wns_slow_ps -174.6     setup_tns_slow_ps -34347.3
+    hold_wns_fast_ps 1.3         slew_violations 0
+    setup_path_1_slow_ps -174.6 u_half1.held_top_mask[5]$_DFFE_PP_/QN u_half1.head_recon_pc[106]$_DFFE_PP_/D
+    setup_path_4_slow_ps -124.7 half_in_barrier[3]$_DFFE_PP_/QN u_half1.head_level_pc[190]$_DFFE_PP_/D
+    setup_path_9_slow_ps -72.2 ig0_ready ig0_lane_src[110]$_DFFE_PP_/D
+
+Eight of the ten worst paths start at half 1's held top mask. On the worst, a select that C1 forms (an AND2x4)
+reaches the heads of warp 3 through a chain of four BUFx2 and BUFx3 of 13 to 16 loads each, at 96 to 136 ps of slew
+(340 ps for the chain), and then a NOR2x1 drives a wire that the repair here split with three buffers (113 ps). The
+chain comes from the fanout repair at placement, where these paths still had slack with the ideal clock.

@@ -11,8 +11,9 @@ the east edge and is timed at wider budgets on the `cr` inputs and `ig` outputs.
 ![routed layout](doc/layout.png)
 
 The picture is the routed base of run signoff-7 (RTL of 9cbef51), with the macros in the middle columns.
-[doc/placement.png](doc/placement.png) shows its placement (run place-12) with the macros, the keep-out (green) and
-the pins of each edge (`cr` north, `ig` south, the rest west).
+[doc/placement.png](doc/placement.png) shows the placement of the restructured C1 (RTL of 65ba743, the clean build of
+signoff-9, as place-13) with the macros, the keep-out (green) and the pins of each edge (`cr` north, `ig` south, the
+rest west).
 
 ## Release 1.0
 
@@ -21,8 +22,9 @@ SIGNOFF FAIL, with 26 checks passing, setup at SS open on its pending row (-204.
 pins failing. Its hand-off views are written and read back (run views-5). A clean build of main with the swaps at
 placement, the split scan-enable regions and a new size stage on the routes (run signoff-8) is routed and swapped;
 its route stage was stopped in its routing, so it has no sign-off. Main now carries C1's logic restructured with
-its behaviour proved unchanged (run logic-1), which places at -19.5 ps against -110.1 ps (run place-13); a clean
-build of it to sign-off has started and has not finished. The ECO revision routed to no marker with every signal net routed again (run eco-3), but hold at FF then missed
+its behaviour proved unchanged (run logic-1), which places at -19.5 ps against -110.1 ps (run place-13). Its clean
+build (run signoff-9, under way) reads -74.0 ps once the tree is built and -174.6 ps at global routing, whose
+first attempt overflowed by one track in 57 grid cells until global routing kept back less of M4 to M7 (283da2b). The ECO revision routed to no marker with every signal net routed again (run eco-3), but hold at FF then missed
 by 39.17 ps, most likely since the clock nets were routed again too; the ECO on main keeps the clock nets' wires and
 has not yet run, and its check, sign-off and views have not run.
 

@@ -468,7 +468,9 @@ barrier state) then fails the run even where the paths stay right.
        CONTROL, an unused address and a frame for another node are checked.
    * - ``backpressure``
      - ``ig0_ready`` and ``ig1_ready`` at partial duty with windows held low, and ``spill_out_ready`` held low for
-       400 cycles while every warp sends a stream of BMOV_OUT. Pairing is off.
+       400 cycles while every warp sends a stream of BMOV_OUT. Pairing is off. Half 0 then runs the stream again
+       without threads 15 and 31 while ``spill_out_ready`` is at partial duty, so its words leave from the spill-out
+       queue with those bits clear.
    * - ``core_reset``
      - A core reset of 20 cycles while all warps but warp 27 run. Launches and a ``spill_in_`` transfer for the idle
        warp 27 are offered during the reset and must be taken in the first cycle that the ports allow. The reset is

@@ -509,7 +509,9 @@ barrier state) then fails the run even where the paths stay right.
        highest local warps of their halves, which the sequencer serves last among copy-2 jobs. Each case
        prints its own figure, and the run has ``latency_limit 8``. The same cascade at depth 4, five levels of which the four innermost empty at once,
        prints ``exit_cascade_latency_depth4`` and is held to 15 cycles (``limit=15``), as the Directed runs below
-       explain.
+       explain. In warps 2 and 18, three BREAKs empty three levels and the last pops them at once, so the outer
+       level becomes the top from copy 2, and the BSYNC right behind it must find that level in the head. These
+       launches are ``timed`` and print ``break_collapse_latency``.
 
 The findings of the design review are covered as follows: DR1 by the reconverged masks of every run, by
 ``result_to_issue_max`` and by ``worst_latency``, DR2 by the burst in ``branches``, DR3 by ``warpsync``, DR4 by ``spill``, DR5 by every if/else
@@ -622,8 +624,8 @@ filler warps have retired, so the check is relaxed for a half only while nothing
 against the model like every other launch.
 
 ``worst_latency`` has ``latency_limit 8``. It prints ``FIGURE worst_result_to_issue``, the largest latency of all its
-results, and one figure for each case: ``mass_reconvergence_latency``, ``bmov_bsync_latency`` and
-``exit_cascade_latency_depth1`` to ``exit_cascade_latency_depth4``. The depth-4 case collapses past the level
+results, and one figure for each case: ``mass_reconvergence_latency``, ``bmov_bsync_latency``,
+``exit_cascade_latency_depth1`` to ``exit_cascade_latency_depth4`` and ``break_collapse_latency``. The depth-4 case collapses past the level
 copies, which the specification gives as t+14 without contention (Every thread of a region exiting). Its EXIT marks
 the warp's exit row, and no top job starts while that row is marked (Sequencer), so the job starts a cycle later and
 the group leaves at t+15 even alone in its half. The launch is held to 15 cycles and left out of
@@ -834,7 +836,7 @@ The workload nests at most four levels, which the top and the three copies hold,
 in it. Levels are read in ``spill`` and ``warpsync`` (24 and 29 reads of the reconvergence stack and of the wait and
 exit file). No operation in any run makes more than one access of its own to the split stack or to the reconvergence
 stack. The wait and exit file takes at most two write-backs from one input (an EXIT that reconverges). The highest
-rates on the two-port files are 0.33 reads of the barrier file per input in ``backpressure`` and 0.78 writes of the
+rates on the two-port files are 0.33 reads of the barrier file per input in ``backpressure`` and 0.75 writes of the
 wait and exit file per input in ``worst_latency``, both below one access per port per cycle.
 
 Scan and implementation checks

@@ -511,7 +511,8 @@ barrier state) then fails the run even where the paths stay right.
        prints ``exit_cascade_latency_depth4`` and is held to 15 cycles (``limit=15``), as the Directed runs below
        explain. In warps 2 and 18, three BREAKs empty three levels and the last pops them at once, so the outer
        level becomes the top from copy 2, and the BSYNC right behind it must find that level in the head. These
-       launches are ``timed`` and print ``break_collapse_latency``.
+       launches are ``timed`` and print ``break_collapse_latency``. Last, every warp of both halves runs the depth-4
+       case at once, so that each half's top jobs queue in warp order, and prints ``queued_cascade_latency``.
 
 The findings of the design review are covered as follows: DR1 by the reconverged masks of every run, by
 ``result_to_issue_max`` and by ``worst_latency``, DR2 by the burst in ``branches``, DR3 by ``warpsync``, DR4 by ``spill``, DR5 by every if/else
@@ -625,11 +626,16 @@ against the model like every other launch.
 
 ``worst_latency`` has ``latency_limit 8``. It prints ``FIGURE worst_result_to_issue``, the largest latency of all its
 results, and one figure for each case: ``mass_reconvergence_latency``, ``bmov_bsync_latency``,
-``exit_cascade_latency_depth1`` to ``exit_cascade_latency_depth4`` and ``break_collapse_latency``. The depth-4 case collapses past the level
+``exit_cascade_latency_depth1`` to ``exit_cascade_latency_depth4``, ``break_collapse_latency`` and
+``queued_cascade_latency``. The depth-4 case collapses past the level
 copies, which the specification gives as t+14 without contention (Every thread of a region exiting). Its EXIT marks
 the warp's exit row, and no top job starts while that row is marked (Sequencer), so the job starts a cycle later and
 the group leaves at t+15 even alone in its half. The launch is held to 15 cycles and left out of
-``worst_result_to_issue``. Each is the largest latency of the results of that
+``worst_result_to_issue``. In the queued case the EXITs of a half are accepted on twelve consecutive edges in warp
+order and the top jobs start two cycles apart (Every thread of a region exiting), so the group of local warp k leaves
+15 + 2k cycles after warp 0's EXIT. By the rule of ``result_to_issue_max`` that is 15 cycles for warps 0 to 9 and 16
+for warps 10 and 11, whose due edges come after warp 0's group, so these launches are held to 16 cycles and left out
+of ``worst_result_to_issue`` as well. Each is the largest latency of the results of that
 case's launches, all measured by the rule of ``result_to_issue_max``. The run fails if any latency exceeds eight
 cycles. Sign-off reads the figures of a run only when the run passes, so while it fails they stand in its log.
 
@@ -656,7 +662,8 @@ Figures
      - printed only
    * - ``worst_result_to_issue`` and one figure for each case
      - ``worst_latency``
-     - at most 8 cycles (``exit_cascade_latency_depth4`` at most 15), or the run fails
+     - at most 8 cycles (``exit_cascade_latency_depth4`` at most 15, ``queued_cascade_latency`` at most 16), or
+       the run fails
    * - ``exit_cascade_latency``
      - ``exits``
      - printed only
@@ -836,7 +843,7 @@ The workload nests at most four levels, which the top and the three copies hold,
 in it. Levels are read in ``spill`` and ``warpsync`` (24 and 29 reads of the reconvergence stack and of the wait and
 exit file). No operation in any run makes more than one access of its own to the split stack or to the reconvergence
 stack. The wait and exit file takes at most two write-backs from one input (an EXIT that reconverges). The highest
-rates on the two-port files are 0.33 reads of the barrier file per input in ``backpressure`` and 0.75 writes of the
+rates on the two-port files are 0.33 reads of the barrier file per input in ``backpressure`` and 0.69 writes of the
 wait and exit file per input in ``worst_latency``, both below one access per port per cycle.
 
 Scan and implementation checks

@@ -712,9 +712,9 @@ Results on the changed RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's bench, coverage and mutant checks were run with ``signoff run signoff/rcu.toml --only
-lock,design,bench,mutants,coverage -j 3`` (bench-5 with ``--only design,bench,mutants,coverage -j 4``). Every bench
-run passes in each of the runs below. The twelve bench runs take 1.5 s of simulation together in run bench-4 and 1.2 s
-in bench-5, against sign-off's 40 s.
+lock,design,bench,mutants,coverage -j 3`` (bench-5 with ``--only design,bench,mutants,coverage -j 4``, bench-6 with
+``-j 2``). Every bench run passes in each of the runs below. The twelve bench runs take 1.5 s of simulation together
+in run bench-4, 1.2 s in bench-5 and 1.2 s in bench-6, against sign-off's 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -725,8 +725,10 @@ in bench-5, against sign-off's 40 s.
      - bench-3
      - bench-4
      - bench-5
+     - bench-6
      - goal
    * - ``results_per_cycle``, ``groups_per_cycle`` (workload)
+     - 2.0000, 2.0000
      - 2.0000, 2.0000
      - 2.0000, 2.0000
      - 2.0000, 2.0000
@@ -739,8 +741,10 @@ in bench-5, against sign-off's 40 s.
      - 6
      - 6
      - 6
+     - 6
      - at most 8
-   * - ``worst_result_to_issue`` and the five figures of depth 3 or less (worst_latency)
+   * - ``worst_result_to_issue`` and the figures of depth 3 or less (worst_latency)
+     - 6
      - 6
      - 6
      - 6
@@ -753,12 +757,22 @@ in bench-5, against sign-off's 40 s.
      - 15
      - 15
      - 15
+     - 15
      - at most 15
+   * - ``queued_cascade_latency`` (worst_latency)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 16
+     - at most 16
    * - line and branch coverage
      - passes
      - 99.4%, 99.2%
      - 99.7%, 99.7%
      - 99.7%, 99.7%
+     - 99.3%, 99.6%
      - 99.3%, 99.6%
      - 90% each
    * - mutants, all modules
@@ -767,6 +781,7 @@ in bench-5, against sign-off's 40 s.
      - 90.0% (27 of 30)
      - 93.3% (28 of 30)
      - 93.3% (28 of 30)
+     - 96.7% (29 of 30)
      - 85%
    * - mutants, control logic
      - 50% (10 of 20)
@@ -774,6 +789,7 @@ in bench-5, against sign-off's 40 s.
      - 75% (15 of 20)
      - 90% (18 of 20)
      - 95% (19 of 20)
+     - 100% (20 of 20)
      - 70%
 
 Run bench-2 has the seven cases of the design review's third group, bench-3 adds the cases aimed at bench-2's
@@ -799,10 +815,23 @@ they change is redundant for every input that the interface allows:
 One mutant of the control draw survives: local warp 10 of half 0 counts as having a sequencer job in flight whenever
 any job of its half is in its fourth stage. This holds back the jobs of warp 10 while other warps' jobs pass that
 stage, so a fill of warp 10 and the group behind it can come later but never differ. No run has a launch of warp 10
-held to an exact latency whose fill meets other warps' jobs.
+held to an exact latency whose fill meets other warps' jobs. Bench-6 has such a launch.
 
-The nine lines and two branches that coverage misses in bench-5 are the choice of a copy-1 job in the sequencer
-(``rcu_stack_memory``) and the same fill as it reaches C1's held copy (``rcu_head_file``), which no run makes.
+Bench-6 runs on the RTL with C1 restructured (Decisions in C1), whose draw left two survivors in each group on the
+bench-5 testbench (93.3% and 90%). Its cases aimed at them are the second stream of half 0 without threads 15 and 31
+(``backpressure``), the BSYNC right behind a BREAK that pops three levels onto copy 2 (``break_collapse_latency``) and
+the depth-4 cascade in every warp at once (``queued_cascade_latency``, both in ``worst_latency``).
+
+One mutant of the draw over all modules survives in bench-6, the same loss of one bit of X in half 1 as in bench-5.
+The masks that it changes hold at most some threads that have exited since the warp's LAUNCH, X only grows until the
+next LAUNCH, and that LAUNCH clears R and every copy's known bit. Besides the tests, the reconverged path and the new
+top, C1 also removes X before it forms the wait mask, and R and the copies pass the extra bits on only to each other.
+A copy that is not known can reach R when it becomes an arriving top, but every operation of the warp waits until the
+top fill overwrites R. The run ``spill`` applies such a transfer, with thread 2 exited, in every warp of half 1.
+
+The nine lines and two branches that coverage misses in bench-5, and again in bench-6, are the choice of a copy-1 job
+in the sequencer (``rcu_stack_memory``) and the same fill as it reaches C1's held copy (``rcu_head_file``), which no
+run makes.
 
 Memory accesses
 ---------------

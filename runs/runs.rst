@@ -599,3 +599,13 @@ detailed router's count of violations.
      -
      - 19,308 placed
      - :doc:`size-4`
+   * - bench-6
+     - 65ba743, 24 warps
+     - sign-off's bench, coverage and mutants on the RTL, with cases aimed at the survivors of its draw
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-6`

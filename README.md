@@ -40,9 +40,9 @@ parasitics extracted from the routes.
 | `results_per_cycle` (workload, pairing on) | at least 2.0 | 2.0000 | no logic change | bench-5 (43037a6), signoff-7 | closed |
 | `groups_per_cycle` | at least 2.0 | 2.0000 | no logic change | bench-5 (43037a6), signoff-7 | closed |
 | `result_to_issue_max` | at most 8 cycles | 6 | no logic change | bench-5 (43037a6), signoff-7 | closed |
-| result to group after every thread of a nested region exits | at most 8 cycles | 6 at one to three levels; 15 for a collapse past the three level copies | no logic change | bench-5 (43037a6) | open (pending) |
-| line and branch coverage | 90% | 99.3% and 99.6% | | signoff-7 | closed |
-| mutants, all modules and control logic | 85% and 70% | 93.3% and 95% | | signoff-7 | closed |
+| result to group after every thread of a nested region exits | at most 8 cycles | 6 at one to three levels; 15 for a collapse past the three level copies, 16 with every warp of a half collapsing at once | no logic change | bench-5 (43037a6), bench-6 (33a13e5) | open (pending) |
+| line and branch coverage | 90% | 99.3% and 99.6% | | signoff-7, bench-6 (33a13e5) | closed |
+| mutants, all modules and control logic | 85% and 70% | 96.7% and 100% on the RTL of 65ba743 (93.3% and 95% on 9cbef51) | | bench-6 (33a13e5), signoff-7 | closed |
 | four-state run, no unknown control output after reset | none | none | | xcheck (9cbef51) | closed |
 | cells | about 50,000 as estimated; the planned size, within 10% | 119,743 logic cells routed against the planned 119,968 (-0.2%) | 579 cells added, moved or resized at placement (0.4%) | signoff-7, size-3 (cb5a2b3) | closed |
 | placed setup WNS at SS | -53 ps or better | -19.5 ps with C1 restructured (-110.1 ps for 9cbef51, place-12) | | place-13 (65ba743) | closed |

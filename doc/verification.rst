@@ -468,7 +468,9 @@ barrier state) then fails the run even where the paths stay right.
        CONTROL, an unused address and a frame for another node are checked.
    * - ``backpressure``
      - ``ig0_ready`` and ``ig1_ready`` at partial duty with windows held low, and ``spill_out_ready`` held low for
-       400 cycles while every warp sends a stream of BMOV_OUT. Pairing is off.
+       400 cycles while every warp sends a stream of BMOV_OUT. Pairing is off. Half 0 then runs the stream again
+       without threads 15 and 31 while ``spill_out_ready`` is at partial duty, so its words leave from the spill-out
+       queue with those bits clear.
    * - ``core_reset``
      - A core reset of 20 cycles while all warps but warp 27 run. Launches and a ``spill_in_`` transfer for the idle
        warp 27 are offered during the reset and must be taken in the first cycle that the ports allow. The reset is
@@ -507,7 +509,10 @@ barrier state) then fails the run even where the paths stay right.
        highest local warps of their halves, which the sequencer serves last among copy-2 jobs. Each case
        prints its own figure, and the run has ``latency_limit 8``. The same cascade at depth 4, five levels of which the four innermost empty at once,
        prints ``exit_cascade_latency_depth4`` and is held to 15 cycles (``limit=15``), as the Directed runs below
-       explain.
+       explain. In warps 2 and 18, three BREAKs empty three levels and the last pops them at once, so the outer
+       level becomes the top from copy 2, and the BSYNC right behind it must find that level in the head. These
+       launches are ``timed`` and print ``break_collapse_latency``. Last, every warp of both halves runs the depth-4
+       case at once, so that each half's top jobs queue in warp order, and prints ``queued_cascade_latency``.
 
 The findings of the design review are covered as follows: DR1 by the reconverged masks of every run, by
 ``result_to_issue_max`` and by ``worst_latency``, DR2 by the burst in ``branches``, DR3 by ``warpsync``, DR4 by ``spill``, DR5 by every if/else
@@ -620,12 +625,17 @@ filler warps have retired, so the check is relaxed for a half only while nothing
 against the model like every other launch.
 
 ``worst_latency`` has ``latency_limit 8``. It prints ``FIGURE worst_result_to_issue``, the largest latency of all its
-results, and one figure for each case: ``mass_reconvergence_latency``, ``bmov_bsync_latency`` and
-``exit_cascade_latency_depth1`` to ``exit_cascade_latency_depth4``. The depth-4 case collapses past the level
+results, and one figure for each case: ``mass_reconvergence_latency``, ``bmov_bsync_latency``,
+``exit_cascade_latency_depth1`` to ``exit_cascade_latency_depth4``, ``break_collapse_latency`` and
+``queued_cascade_latency``. The depth-4 case collapses past the level
 copies, which the specification gives as t+14 without contention (Every thread of a region exiting). Its EXIT marks
 the warp's exit row, and no top job starts while that row is marked (Sequencer), so the job starts a cycle later and
 the group leaves at t+15 even alone in its half. The launch is held to 15 cycles and left out of
-``worst_result_to_issue``. Each is the largest latency of the results of that
+``worst_result_to_issue``. In the queued case the EXITs of a half are accepted on twelve consecutive edges in warp
+order and the top jobs start two cycles apart (Every thread of a region exiting), so the group of local warp k leaves
+15 + 2k cycles after warp 0's EXIT. By the rule of ``result_to_issue_max`` that is 15 cycles for warps 0 to 9 and 16
+for warps 10 and 11, whose due edges come after warp 0's group, so these launches are held to 16 cycles and left out
+of ``worst_result_to_issue`` as well. Each is the largest latency of the results of that
 case's launches, all measured by the rule of ``result_to_issue_max``. The run fails if any latency exceeds eight
 cycles. Sign-off reads the figures of a run only when the run passes, so while it fails they stand in its log.
 
@@ -652,7 +662,8 @@ Figures
      - printed only
    * - ``worst_result_to_issue`` and one figure for each case
      - ``worst_latency``
-     - at most 8 cycles (``exit_cascade_latency_depth4`` at most 15), or the run fails
+     - at most 8 cycles (``exit_cascade_latency_depth4`` at most 15, ``queued_cascade_latency`` at most 16), or
+       the run fails
    * - ``exit_cascade_latency``
      - ``exits``
      - printed only
@@ -701,9 +712,9 @@ Results on the changed RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's bench, coverage and mutant checks were run with ``signoff run signoff/rcu.toml --only
-lock,design,bench,mutants,coverage -j 3`` (bench-5 with ``--only design,bench,mutants,coverage -j 4``). Every bench
-run passes in each of the runs below. The twelve bench runs take 1.5 s of simulation together in run bench-4 and 1.2 s
-in bench-5, against sign-off's 40 s.
+lock,design,bench,mutants,coverage -j 3`` (bench-5 with ``--only design,bench,mutants,coverage -j 4``, bench-6 with
+``-j 2``). Every bench run passes in each of the runs below. The twelve bench runs take 1.5 s of simulation together
+in run bench-4, 1.2 s in bench-5 and 1.2 s in bench-6, against sign-off's 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -714,8 +725,10 @@ in bench-5, against sign-off's 40 s.
      - bench-3
      - bench-4
      - bench-5
+     - bench-6
      - goal
    * - ``results_per_cycle``, ``groups_per_cycle`` (workload)
+     - 2.0000, 2.0000
      - 2.0000, 2.0000
      - 2.0000, 2.0000
      - 2.0000, 2.0000
@@ -728,8 +741,10 @@ in bench-5, against sign-off's 40 s.
      - 6
      - 6
      - 6
+     - 6
      - at most 8
-   * - ``worst_result_to_issue`` and the five figures of depth 3 or less (worst_latency)
+   * - ``worst_result_to_issue`` and the figures of depth 3 or less (worst_latency)
+     - 6
      - 6
      - 6
      - 6
@@ -742,12 +757,22 @@ in bench-5, against sign-off's 40 s.
      - 15
      - 15
      - 15
+     - 15
      - at most 15
+   * - ``queued_cascade_latency`` (worst_latency)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 16
+     - at most 16
    * - line and branch coverage
      - passes
      - 99.4%, 99.2%
      - 99.7%, 99.7%
      - 99.7%, 99.7%
+     - 99.3%, 99.6%
      - 99.3%, 99.6%
      - 90% each
    * - mutants, all modules
@@ -756,6 +781,7 @@ in bench-5, against sign-off's 40 s.
      - 90.0% (27 of 30)
      - 93.3% (28 of 30)
      - 93.3% (28 of 30)
+     - 96.7% (29 of 30)
      - 85%
    * - mutants, control logic
      - 50% (10 of 20)
@@ -763,6 +789,7 @@ in bench-5, against sign-off's 40 s.
      - 75% (15 of 20)
      - 90% (18 of 20)
      - 95% (19 of 20)
+     - 100% (20 of 20)
      - 70%
 
 Run bench-2 has the seven cases of the design review's third group, bench-3 adds the cases aimed at bench-2's
@@ -788,10 +815,23 @@ they change is redundant for every input that the interface allows:
 One mutant of the control draw survives: local warp 10 of half 0 counts as having a sequencer job in flight whenever
 any job of its half is in its fourth stage. This holds back the jobs of warp 10 while other warps' jobs pass that
 stage, so a fill of warp 10 and the group behind it can come later but never differ. No run has a launch of warp 10
-held to an exact latency whose fill meets other warps' jobs.
+held to an exact latency whose fill meets other warps' jobs. Bench-6 has such a launch.
 
-The nine lines and two branches that coverage misses in bench-5 are the choice of a copy-1 job in the sequencer
-(``rcu_stack_memory``) and the same fill as it reaches C1's held copy (``rcu_head_file``), which no run makes.
+Bench-6 runs on the RTL with C1 restructured (Decisions in C1), whose draw left two survivors in each group on the
+bench-5 testbench (93.3% and 90%). Its cases aimed at them are the second stream of half 0 without threads 15 and 31
+(``backpressure``), the BSYNC right behind a BREAK that pops three levels onto copy 2 (``break_collapse_latency``) and
+the depth-4 cascade in every warp at once (``queued_cascade_latency``, both in ``worst_latency``).
+
+One mutant of the draw over all modules survives in bench-6, the same loss of one bit of X in half 1 as in bench-5.
+The masks that it changes hold at most some threads that have exited since the warp's LAUNCH, X only grows until the
+next LAUNCH, and that LAUNCH clears R and every copy's known bit. Besides the tests, the reconverged path and the new
+top, C1 also removes X before it forms the wait mask, and R and the copies pass the extra bits on only to each other.
+A copy that is not known can reach R when it becomes an arriving top, but every operation of the warp waits until the
+top fill overwrites R. The run ``spill`` applies such a transfer, with thread 2 exited, in every warp of half 1.
+
+The nine lines and two branches that coverage misses in bench-5, and again in bench-6, are the choice of a copy-1 job
+in the sequencer (``rcu_stack_memory``) and the same fill as it reaches C1's held copy (``rcu_head_file``), which no
+run makes.
 
 Memory accesses
 ---------------
@@ -832,7 +872,7 @@ The workload nests at most four levels, which the top and the three copies hold,
 in it. Levels are read in ``spill`` and ``warpsync`` (24 and 29 reads of the reconvergence stack and of the wait and
 exit file). No operation in any run makes more than one access of its own to the split stack or to the reconvergence
 stack. The wait and exit file takes at most two write-backs from one input (an EXIT that reconverges). The highest
-rates on the two-port files are 0.33 reads of the barrier file per input in ``backpressure`` and 0.78 writes of the
+rates on the two-port files are 0.33 reads of the barrier file per input in ``backpressure`` and 0.69 writes of the
 wait and exit file per input in ``worst_latency``, both below one access per port per cycle.
 
 Scan and implementation checks

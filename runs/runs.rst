@@ -609,3 +609,13 @@ detailed router's count of violations.
      -
      - 20,248 at global routing
      - :doc:`signoff-9`
+   * - bench-6
+     - 65ba743, 24 warps
+     - sign-off's bench, coverage and mutants on the RTL, with cases aimed at the survivors of its draw
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-6`

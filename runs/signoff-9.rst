@@ -48,7 +48,9 @@ ps ahead of repair. It is not part of the flow.
 
 A probe of setup repair on this database with the clock propagated (flow/probes/tree_setup.tcl, no move limit, four
 threads) found 3,813 endpoints below the tree's 20 ps margin and had not finished its first pass after 38 minutes, so
-it was stopped; setup repair after the tree stays off.
+it was stopped; setup repair after the tree stays off. A probe that repairs the 100 worst endpoints one at a time
+(flow/probes/pin_repair.tcl, ``rsz::repair_setup_pin``) took signal 11 in the resizer's capacitance check on its first
+endpoint, so it gave no figure.
 
 Global routing
 --------------

@@ -798,7 +798,9 @@ spine down the middle: per half, an outer column of the four split-stack macros,
 and an inner column of the two reconvergence macros and the barrier file, with pins facing a centre channel that holds
 their command flip-flops. Each half's logic runs from its ``cr`` pins on the north edge through the head file beside
 the spine to pick, compaction and the ``ig`` output flip-flops on the south edge, so the compaction outputs cross no
-macro. The wait and exit file sits at the foot of the outer column, below the split-stack macros.
+macro. The ``cr`` pins of each half stand in the 24 um of the north edge just outside its outer macro column, over
+the head file: over the macro columns their nets had to run along the 8 um between the macros' tops and the core's
+edge, where the routes of the restructured C1 overflowed (run signoff-9). The wait and exit file sits at the foot of the outer column, below the split-stack macros.
 
 The keep-out is 12 x 12 um, centred 40 um from the west die edge on the horizontal midline, in half 0's logic. It has a
 hard placement blockage and routing blockages on M1 to M4, power rails included. The spill and ring logic sits at the

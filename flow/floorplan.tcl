@@ -242,8 +242,15 @@ set east_start [expr {$middle_x + 2.0}]
 set edge_start [expr {$core_margin + 2.0}]
 set edge_end [expr {$die_width - $core_margin - $east_strip}]
 set_io_pin_constraint -pin_names clk -region top:[expr {$middle_x - 0.5}]-[expr {$middle_x + 0.5}]
-set_io_pin_constraint -pin_names [field_order cr0 $result_fields] -region top:$edge_start-$west_end -group -order
-set_io_pin_constraint -pin_names [field_order cr1 $result_fields] -region top:$east_start-$edge_end -group -order
+# Each half's cr pins stand over its head file, just outside the outer macro column, so that the port's nets drop
+# into the logic. Left to choose over the whole half of the edge, the pin placer put cr1 over half 1's macro columns
+# (x of 135 to 145 um), and the nets then ran along the 8 um between the macros' tops and the core's edge: that is
+# where global routing overflowed and detailed routing left 54 of its 74 markers, at half 1's top split-stack macro
+# (the clean build of 283da2b, run signoff-9).
+set cr0_east [expr {$outer_pin_x - $pin_side_channel}]
+set cr1_west [expr {2 * $middle_x - $outer_pin_x + $pin_side_channel}]
+set_io_pin_constraint -pin_names [field_order cr0 $result_fields] -region top:[expr {$cr0_east - $cr_pin_span}]-$cr0_east -group -order
+set_io_pin_constraint -pin_names [field_order cr1 $result_fields] -region top:$cr1_west-[expr {$cr1_west + $cr_pin_span}] -group -order
 set_io_pin_constraint -pin_names [field_order ig0 $issue_fields] -region bottom:$edge_start-$west_end -group -order
 set_io_pin_constraint -pin_names [field_order ig1 $issue_fields] -region bottom:$east_start-$edge_end -group -order
 set_io_pin_constraint -pin_names [concat [port_names spill_*] [port_names ring_*] [port_names scan_*] rst_n] -region left:*

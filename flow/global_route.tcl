@@ -6,11 +6,6 @@ open_stage cts
 foreach {layers adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-# The placer keeps route_adjustment's 0.25 on M4 to M7. With the restructured C1 (7,000 more cells) global routing
-# ended with 57 cells of overflow, each by one track (M4 24, M6 18, M5 8, M2 5), at the macros' east edges and the
-# channel mouths of half 1, while M4 to M7 were 18 to 64% used (clean build of aadb8cf, signoff-9). Global
-# routing here keeps back 0.15 on those layers.
-set_global_routing_layer_adjustment M4-M7 0.15
 global_route -verbose -congestion_iterations 30 -congestion_report_file [file join $out global_route_congestion.rpt]
 # Against the parasitics extracted from the first routed design, the flow's estimate gave 0.85 of the wire
 # capacitance (0.83 on nets over 1 fF, 0.95 on short ones), so the repair here estimates with the routing

@@ -23,3 +23,5 @@ set east_strip_density 20
 # pins
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
+# width of the stretch of the north edge, outside each half's outer macro column, that holds its cr pins
+set cr_pin_span 24.0

@@ -75,3 +75,25 @@ Eight of the ten worst paths start at half 1's held top mask. On the worst, a se
 reaches the heads of warp 3 through a chain of four BUFx2 and BUFx3 of 13 to 16 loads each, at 96 to 136 ps of slew
 (340 ps for the chain), and then a NOR2x1 drives a wire that the repair here split with three buffers (113 ps). The
 chain comes from the fanout repair at placement, where these paths still had slack with the ideal clock.
+
+Detailed routing (283da2b)
+--------------------------
+
+Detailed routing on twelve threads with jemalloc ran its eight passes in 1 hour 56 minutes at a peak of 43.0 GB and
+ended with 74 markers::
+
+    pass          0       1       2      3      4      5     6     7
+    markers   59425   14439   12464    635    181    136    88    74
+
+54 of the 74 lie in one 10 um square east of half 1's top split-stack macro (x of 150 to 160 um, y of 140 to 150 um,
+M2, M3, V3 and M4), where the macro's pins face the logic and the nets of ``cr1``, whose pins the pin placer had put
+on the north edge over half 1's macro columns (x of 135 to 145 um), came down from the 8 um between the macros' tops
+and the core's edge. The first global routing had overflowed there too. With the routes as drawn, setup read -683.6
+ps at SS (flow's report on the routed design, TNS -501.0 ns, 228 slew misses): ``u_half1.c1_mask[10]`` to
+``u_half1.head_recon_pc[103]``, where the last BUFx2 of C1's select chain drives 55 fF at 366 ps of slew and the NOR2x1
+behind it 45 fF at 449 ps. The build was stopped at the extraction for the swap stage: with the cause in the
+floorplan, no later stage could recover it.
+
+a046af2 moves each half's ``cr`` pins to the 24 um of the north edge just outside its outer macro column, over the
+head file (specification, Floorplan), and takes global routing back to the placer's adjustments. The build goes on
+from the floorplan in the same clone.

@@ -23,8 +23,9 @@ pins failing. Its hand-off views are written and read back (run views-5). A clea
 placement, the split scan-enable regions and a new size stage on the routes (run signoff-8) is routed and swapped;
 its route stage was stopped in its routing, so it has no sign-off. Main now carries C1's logic restructured with
 its behaviour proved unchanged (run logic-1), which places at -19.5 ps against -110.1 ps (run place-13). Its clean
-build (run signoff-9, under way) reads -74.0 ps once the tree is built and -174.6 ps at global routing, whose
-first attempt overflowed by one track in 57 grid cells until global routing kept back less of M4 to M7 (283da2b). The ECO revision routed to no marker with every signal net routed again (run eco-3), but hold at FF then missed
+build (run signoff-9) read -74.0 ps once the tree was built and -174.6 ps at global routing, and its detailed routes
+left 74 markers and -683.6 ps, from a crowded corner that the placement of `cr1`'s pins caused; it was stopped
+before sign-off. The floorplan now places the `cr` pins over the head file, and that build has not yet been routed. The ECO revision routed to no marker with every signal net routed again (run eco-3), but hold at FF then missed
 by 39.17 ps, most likely since the clock nets were routed again too; the ECO on main keeps the clock nets' wires and
 has not yet run, and its check, sign-off and views have not run.
 
@@ -85,8 +86,20 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   placed design (sizing-1) and 31 ps on the routes, where an INVx1 drove 21 fF at 230 ps of slew; the route stage now
   has that size stage. Read closely, the first 600 ps of C1's path were barrier compares that gated the masks ahead
   of their zero tests. C1 is now restructured with its behaviour proved unchanged (logic-1): the placed design reads
-  -19.5 ps (place-13, from -110.1 ps), which has not yet been routed. If routing still leaves a miss, the head
-  write-back stage that the specification proposes (not yet reviewed) is the next change.
+  -19.5 ps (place-13, from -110.1 ps). Its clean build (signoff-9) shows where the rest goes: the swaps at placement
+  reach +94.4 ps with the ideal clock, the built tree -74.0 ps (a delay cell that hold repair put on `ig0_ready`
+  ahead of its whole fanout, and head flip-flops on early leaves), and global routing -174.6 ps, where C1's selects
+  reach the heads of half 1 through chains of four BUFx2 and BUFx3 that the fanout repair at placement built (340
+  ps). Its detailed routes read -683.6 ps with 74 markers, from a crowded corner beside half 1's top macro that the
+  floorplan caused (below). Setup repair with the clock propagated had not ended a pass in 38 minutes, and single-
+  endpoint repair crashed. The head write-back stage that the specification proposes was reviewed from the
+  requirements and the specification alone (Design review, WB1 to WB11): it has five serious faults to mend before
+  any RTL, and it is not built.
+- **Routing at half 1's top macro.** The pin placer had put `cr1`'s pins over half 1's macro columns, and their nets
+  crowded the 8 um between the macros' tops and the core's edge beside half 1's top split-stack macro: the first
+  global routing of signoff-9 overflowed there, and detailed routing left 54 of its 74 markers there. Each half's
+  `cr` pins now stand just outside its outer macro column, over the head file (a046af2); that floorplan has not yet
+  been routed.
 - **Scan-enable slew.** The region buffer `scan_enable_region_0_1` (BUFx12f) drove 64 tile buffers over 55 x 33 um
   in signoff-7, and the 17 farthest inputs saw up to 399 ps against 320 ps, at every corner and in both modes. The
   scan stitch now gives a region buffer at most 32 tiles. In the build of signoff-8 the flow's own reports count no

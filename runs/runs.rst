@@ -599,14 +599,14 @@ detailed router's count of violations.
      -
      - 19,308 placed
      - :doc:`size-4`
-   * - signoff-9 (under way)
+   * - signoff-9
      - 65ba743
-     - tree and global routing of a clean build of c0f896e, global routing again at 283da2b; detailed routing under way
-     - -74.0 tree; -174.6 global routing
-     - -27.9 tree; -34.3 global routing
+     - clean build of c0f896e to global routing, again at 283da2b to detailed routing; stopped before the swaps
+     - -74.0 tree; -174.6 global routing; -683.6 routed
+     - -27.9 tree; -34.3 global routing; -501.0 routed
      - -0.9 tree; +1.3 global routing
      - 57 at c0f896e; 0 at 283da2b
-     -
+     - 74
      - 20,248 at global routing
      - :doc:`signoff-9`
    * - bench-6
@@ -619,3 +619,13 @@ detailed router's count of violations.
      -
      -
      - :doc:`bench-6`
+   * - signoff-10 (under way)
+     - 65ba743
+     - floorplan to global routing at a046af2 (cr pins over the head file) in signoff-9's clone; detailed routing under way
+     - -48.9 placed; -62.7 tree; -127.3 global routing
+     - -42.4 placed; -23.3 tree; -95.9 global routing
+     - -13.3 global routing
+     - 0
+     -
+     - 19,253 placed
+     - :doc:`signoff-10`

@@ -1,5 +1,5 @@
-Whole build of the base with C1 restructured (under way)
-========================================================
+Whole build of the base with C1 restructured, stopped after detailed routing
+===========================================================================
 
 A clean clone of main at c0f896e (RTL of 65ba743, C1 restructured; flow of 7fef7dd with the size stage and the route
 stage's allocator) with an empty build folder ran ``make signoff``. Commits that changed no stage input were pulled
@@ -95,5 +95,5 @@ behind it 45 fF at 449 ps. The build was stopped at the extraction for the swap 
 floorplan, no later stage could recover it.
 
 a046af2 moves each half's ``cr`` pins to the 24 um of the north edge just outside its outer macro column, over the
-head file (specification, Floorplan), and takes global routing back to the placer's adjustments. The build goes on
-from the floorplan in the same clone.
+head file (specification, Floorplan), and takes global routing back to the placer's adjustments. The build went on
+from the floorplan in the same clone as run signoff-10.

@@ -25,7 +25,9 @@ its route stage was stopped in its routing, so it has no sign-off. Main now carr
 its behaviour proved unchanged (run logic-1), which places at -19.5 ps against -110.1 ps (run place-13). Its clean
 build (run signoff-9) read -74.0 ps once the tree was built and -174.6 ps at global routing, and its detailed routes
 left 74 markers and -683.6 ps, from a crowded corner that the placement of `cr1`'s pins caused; it was stopped
-before sign-off. The floorplan now places the `cr` pins over the head file, and that build has not yet been routed. The ECO revision routed to no marker with every signal net routed again (run eco-3), but hold at FF then missed
+before sign-off. The floorplan now places the `cr` pins over the head file (run signoff-10): global routing then ends with no
+overflow at the placer's own adjustments and reads -127.3 ps, and its detailed routing had not finished when this
+README was written. The ECO revision routed to no marker with every signal net routed again (run eco-3), but hold at FF then missed
 by 39.17 ps, most likely since the clock nets were routed again too; the ECO on main keeps the clock nets' wires and
 has not yet run, and its check, sign-off and views have not run.
 
@@ -91,15 +93,18 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   ahead of its whole fanout, and head flip-flops on early leaves), and global routing -174.6 ps, where C1's selects
   reach the heads of half 1 through chains of four BUFx2 and BUFx3 that the fanout repair at placement built (340
   ps). Its detailed routes read -683.6 ps with 74 markers, from a crowded corner beside half 1's top macro that the
-  floorplan caused (below). Setup repair with the clock propagated had not ended a pass in 38 minutes, and single-
-  endpoint repair crashed. The head write-back stage that the specification proposes was reviewed from the
+  floorplan caused (below). With the `cr` pins over the head file (signoff-10) the tree reads -62.7 ps and global routing -127.3 ps, worst
+  from half 0's held copy across the spine to half 1's barrier valid bits. Setup repair with the clock propagated had
+  not ended a pass in 38 minutes, and single-endpoint repair crashed. The next steps are the selects' fanout built
+  as balanced trees instead of chains, delay cells kept off the ports' trunks, and the early head leaves. The head write-back stage that the specification proposes was reviewed from the
   requirements and the specification alone (Design review, WB1 to WB11): it has five serious faults to mend before
   any RTL, and it is not built.
 - **Routing at half 1's top macro.** The pin placer had put `cr1`'s pins over half 1's macro columns, and their nets
   crowded the 8 um between the macros' tops and the core's edge beside half 1's top split-stack macro: the first
   global routing of signoff-9 overflowed there, and detailed routing left 54 of its 74 markers there. Each half's
-  `cr` pins now stand just outside its outer macro column, over the head file (a046af2); that floorplan has not yet
-  been routed.
+  `cr` pins now stand just outside its outer macro column, over the head file (a046af2). Global routing of that
+  floorplan (signoff-10) ends with no overflow without keeping back less than the placer does; its detailed routing
+  has not finished.
 - **Scan-enable slew.** The region buffer `scan_enable_region_0_1` (BUFx12f) drove 64 tile buffers over 55 x 33 um
   in signoff-7, and the 17 farthest inputs saw up to 399 ps against 320 ps, at every corner and in both modes. The
   scan stitch now gives a region buffer at most 32 tiles. In the build of signoff-8 the flow's own reports count no

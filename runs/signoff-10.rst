@@ -39,4 +39,6 @@ worst path runs from half 0's held copy across the spine to half 1's barrier val
 (a BUFx16f drives 22.5 fF) and about twenty gates of the barrier and side-port logic. Hold at FF stays at -13.3 ps
 after the stage's repair, for the route stage's hold repair to mend.
 
-Detailed routing started at 20:00 on twelve threads and had not finished when this record was written.
+Detailed routing started on twelve threads with jemalloc. Its first pass left 58,286 markers (59,425 in signoff-9)
+after about 35 minutes, and it was in its second pass when this record was written. The build's ``make signoff``
+goes on to the swaps, the size stage and the route stage in the same clone; their figures are not in this record.

@@ -288,8 +288,8 @@ follows, where a positive figure is the model's optimism.
 
 The figures are the same in both modes. The block's own timing carries derates of 5% (10% on the macros), which the
 models leave out, so the top must derate the model's arcs with its own figures, and must judge hold at the block's
-ports by flat timing, not by the model. The ECO revision's views have not been written, since it has no routed
-database yet.
+ports by flat timing, not by the model. The ECO revision's views have not been written, since its route stage has not
+finished (run eco-3).
 
 Each set is read back by checks/views_check.py. It holds the LEF's pins against the netlist's ports and the GDS's
 labels, checks the supplies, the keep-out and the macro instances, reads each SDC alone on the netlist and the SPEF on
@@ -306,8 +306,10 @@ The block is not signed off. The base revision (RTL of 9cbef51) meets its functi
 with no marker from a clean checkout and judged by sign-off (run signoff-7). A later clean build of the same RTL with the flow's
 swaps at placement and sizing on the routes (run signoff-8) had not reached sign-off when these notes were written,
 so the figures below are signoff-7's. The ECO revision was placed and repaired
-on that base but has no routed database yet (run eco-2), so none of its sign-off figures is known and its views were
-not written.
+on that base (run eco-2) and routed to no marker with every signal net routed again (run eco-3). Hold at FF on its
+extracted routes then missed by 39.17 ps on 262 endpoints, most likely because the clock nets were routed again too,
+and the session that was to route its delay cells crashed, so its route stage, check, sign-off and views have not
+finished and none of its sign-off figures is known.
 
 .. list-table::
    :header-rows: 1

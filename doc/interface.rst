@@ -229,8 +229,8 @@ Register ring
 -------------
 
 The ring carries frames of two valid words, a header and then a data word, possibly with idle cycles between them and
-between frames. A word on ``ring_in_`` at one ``ring_clk`` edge is on
-``ring_out_`` from the next edge. The header holds the direction
+between frames. A word sampled on ``ring_in_`` at a ``ring_clk`` edge leaves on ``ring_out_`` right after that
+edge. The header holds the direction
 (bit 15, 1 for a write), the node number (bits 14 to 8) and the register address (bits 7 to 0). The unit's node number
 is 7'h01. A frame for another node passes unchanged. In a write frame to this node, the data word is written into the
 register and passed on unchanged. In a read frame, the data word is replaced by the register's value. After
@@ -269,7 +269,10 @@ register and passed on unchanged. In a read frame, the data word is replaced by 
 
 CONTROL reaches the core through two-stage synchronizers, so a write takes effect within four ``clk`` cycles after the
 data word leaves the node. STATUS is a snapshot of the core's error state, refreshed continuously by a four-phase
-handshake, and is at most four ``ring_clk`` cycles old plus the time of one handshake.
+handshake with two-stage synchronizers in each direction. The core takes the snapshot within three ``clk`` cycles of
+the request, the node registers it three ``ring_clk`` edges after the request, and the next request follows three
+edges later, so a snapshot is taken every six ``ring_clk`` cycles and the STATUS word that leaves the node is at most
+nine ``ring_clk`` cycles old.
 
 Timing and order
 ----------------
@@ -277,8 +280,9 @@ Timing and order
 Result to group
   A result accepted at edge t that ends a path is applied at edge t+2. The warp's next group is on ``igh_`` from edge
   t+6 at the earliest, and later only while older eligible warps of the half are issued first, while the result waits
-  for one of the causes that the specification lists (Pipeline and latency, Waits), while ``igh_ready`` is low, or
-  after an exit cascade that the specification lists as slow.
+  for one of the causes that the specification lists (Pipeline and latency, Waits), while an internal test, or a
+  transfer that completes a reconvergence or is dropped, takes the half's C1 cycle (one cycle each), while
+  ``igh_ready`` is low, or after an exit cascade that the specification lists as slow.
 
 Back-to-back results of one warp
   Results of one warp are applied in the order of acceptance on their port, and each sees the head that the one before
@@ -290,7 +294,7 @@ The two members of a pair
 
 ``spill_in_`` against ``crh_``
   ``spill_in_`` has a single-entry buffer, and ``spill_in_ready`` is low while it is full, so the port carries at most
-  one transfer every three cycles.
+  one transfer every two cycles.
   The streaming multiprocessor must complete a warp's ``spill_in_`` transfer before it offers that warp's next control
   result. A transfer is applied before any result accepted at the same edge or later, and such a result sees the
   restored barrier. If a result for the warp is accepted before the transfer, the result is applied first. A transfer
@@ -321,7 +325,9 @@ Reset
   ``rst_n`` falls. A result or transfer can still be accepted at the first three edges after the fall, and is
   discarded by the reset, which clears every head at the third edge. ``crh_ready`` and ``spill_in_ready`` rise at
   the third ``clk`` edge after ``rst_n`` rises, and a result or transfer offered in that first cycle is accepted.
-  The ring node takes its first word at the third ``ring_clk`` edge after ``ring_rst_n`` rises.
+  The ring node takes its first word at the third ``ring_clk`` edge after ``ring_rst_n`` rises. Words on
+  ``ring_in_`` at the first two ``ring_clk`` edges after ``ring_rst_n`` falls are still handled, so a CONTROL write
+  among them reaches the core before the reset value does.
 
 First erring warp
   When several errors arrive in one cycle, STATUS records the warp of half 0, then of half 1, then of the spill port.

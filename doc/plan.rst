@@ -103,7 +103,8 @@ Operations
 ----------
 
 A control result names a warp, an operation (``crh_op``), a barrier index, a thread mask and two PCs. Its fields are
-used as follows. T is the mask of the split top (the running path) when the result is applied.
+used as follows. T is the mask of the split top (the running path) when the result is applied. A result applied to
+an active warp that has no running path is a fault of the sender, and its outcome is free.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +232,8 @@ Retirement
   thread clears both stacks. No split entry can remain then, since every path holds live threads, and the
   reconvergence levels it clears could only have reconverged empty paths (or waited for a BMOV in that no thread is
   left to issue). A new LAUNCH is accepted once the retire group has been picked for issue. The new groups still leave
-  after the retire group, since the output stage keeps their order.
+  after the retire group, since the output stage keeps their order. A LAUNCH accepted at or after the edge at which
+  the retire group is transferred on ``igh_`` is taken; one accepted earlier may be taken or dropped as malformed.
 
 Errors and malformed input
 --------------------------
@@ -245,7 +247,8 @@ first warp that erred) and the result is handled as below.
    * - case
      - handling
    * - split or reconvergence push beyond 32 entries in memory (stack overflow)
-     - the entry that would go to memory is dropped, overflow bit
+     - the entry that would go to memory is dropped, overflow bit, and until the warp's next LAUNCH the masks with
+       which its levels reconverge are free
    * - reserved operation code (9 to 15)
      - result dropped, malformed bit
    * - warp number at or beyond NUM_WARPS/2
@@ -353,7 +356,8 @@ The copies change with the operations as follows. M is the operation's mask AND 
 A level that becomes the top takes R = its mask less X when its barrier is valid, and zero otherwise. A BSSY or
 WARPSYNC on a barrier index that a copy also holds leaves the copy as it is. The new level above must pop before the
 copy becomes the top, and that pop makes the barrier invalid, so the copy's mask is used again only after a BMOV in has
-rewritten it. The mask of a copy therefore equals the stored word less X whenever C1 uses it.
+rewritten it. The mask of a copy therefore equals the stored word less X whenever C1 uses it, unless a reconvergence push has
+overflowed.
 
 Collapse
 ~~~~~~~~

@@ -85,8 +85,7 @@ name it (Figures). A name has 1 to 32 lower-case letters, digits and underscores
 runs the first path as soon as the LAUNCH is accepted, so the path's first result follows the LAUNCH on the next cycle
 and sees the launched mask. The launch group is still checked, but its path is not run again. It must be issued before
 that result changes the top, so an early launch is placed where no other warp of its half is eligible. With ``timed``
-each path-ending result of the launch must be followed by the warp's next group after exactly six cycles, or eight after
-a WARPSYNC, counted as for ``result_to_issue_max``. A timed launch is therefore placed where its results meet no
+each path-ending result of the launch must be followed by the warp's next group after exactly six cycles, counted as for ``result_to_issue_max``. A timed launch is therefore placed where its results meet no
 interlock that the specification lists, and any other wait fails the run. With ``waits`` the launch is meant to meet
 the waits that the specification lists, so its half's port is spared the ``ready_held`` check while it is active. With
 ``limit=N`` each result-to-group latency of the launch must be at most N cycles, in place of the run's
@@ -671,7 +670,7 @@ Figures
 Every figure is computed from the ports. The testbench is the front end, so for each warp it knows the edge t that
 decides the warp's next group: the edge that accepted the result that ended the path, or the LAUNCH, or a later
 ``spill_in_`` transfer of the warp (a ``late`` one), which may change that group. By the specification the group can
-be on ``igh_`` from edge t+6, or t+8 after a WARPSYNC, the warp's due edge d, and taken at edge d+1.
+be on ``igh_`` from edge t+6, the warp's due edge d, and taken at edge d+1.
 
 ``results_per_cycle``
   For each port, the edges of the window at which ``crh_valid`` is high are counted, and the results accepted at
@@ -698,7 +697,7 @@ be on ``igh_`` from edge t+6, or t+8 after a WARPSYNC, the warp's due edge d, an
   The figure is the largest latency of the run.
 
 A launch with ``figure=NAME`` prints the largest latency of its own results by the same rule, and ``timed`` launches
-are held to exactly six cycles (eight after a WARPSYNC) by it. A figure with no measured result, and a workload
+are held to exactly six cycles by it. A figure with no measured result, and a workload
 window without offered or eligible edges, fail the run.
 
 The rule for ``groups_per_cycle`` is the specification's eligibility seen at the ports. A warp becomes eligible when C1

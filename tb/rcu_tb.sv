@@ -10,7 +10,6 @@ module rcu_tb;
   localparam int INITIAL_RING_RESET = 3;
   localparam int CONTROL_SETTLE = 12;
   localparam int RESULT_TO_GROUP = 6;
-  localparam int WARPSYNC_TO_GROUP = 8;
   localparam int PAIRING_GRACE = 10;
   localparam int READY_PATIENCE = 100;
   localparam int FIGURE_LIMIT = 16;
@@ -240,7 +239,6 @@ module rcu_tb;
   bit retire_next [WARPS];
   bit group_due [WARPS];
   longint due_from [WARPS];
-  int due_wait [WARPS];
   bit timing [WARPS];
   longint timing_from [WARPS];
   longint timing_passed [WARPS];
@@ -761,7 +759,6 @@ module rcu_tb;
     path_open[warp] = 1'b0;
     group_due[warp] = 1'b1;
     due_from[warp] = at_edge;
-    due_wait[warp] = RESULT_TO_GROUP;
     timing[warp] = !launch_early[record];
     timing_from[warp] = at_edge;
     timing_passed[warp] = 0;
@@ -863,7 +860,6 @@ module rcu_tb;
           path_open[warp] = 1'b0;
           group_due[warp] = 1'b1;
           due_from[warp] = edge_count;
-          due_wait[warp] = action.op == OP_WARPSYNC ? WARPSYNC_TO_GROUP : RESULT_TO_GROUP;
           timing[warp] = 1'b1;
           timing_from[warp] = edge_count;
           timing_passed[warp] = 0;
@@ -1280,13 +1276,13 @@ module rcu_tb;
 
   // figures
   // A warp's next group is due once the result that decides it has been accepted at edge t, and may be on igh_ from
-  // edge t+6 (t+8 after a WARPSYNC). For groups_per_cycle the warp counts as eligible from the edge after that, the
+  // edge t+6. For groups_per_cycle the warp counts as eligible from the edge after that, the
   // first that can take the group, until the group is taken.
   function automatic bit half_eligible(int port);
     int warp;
     for (int k = 0; k < local_warps; k++) begin
       warp = port * 16 + k;
-      if (warp_launch[warp] >= 0 && group_due[warp] && edge_count > due_from[warp] + longint'(due_wait[warp])) begin
+      if (warp_launch[warp] >= 0 && group_due[warp] && edge_count > due_from[warp] + longint'(RESULT_TO_GROUP)) begin
         bit waiting;
         waiting = 1'b0;
         foreach (actions[warp][i]) if (actions[warp][i].spill) waiting = 1'b1;
@@ -1325,7 +1321,7 @@ module rcu_tb;
 
     for (int k = 0; k < local_warps; k++) begin
       warp = port * 16 + k;
-      if (timing[warp] && !in_group(warp, port) && put_on >= timing_from[warp] + longint'(due_wait[warp])) begin
+      if (timing[warp] && !in_group(warp, port) && put_on >= timing_from[warp] + longint'(RESULT_TO_GROUP)) begin
         older = 1'b0;
         for (int i = 0; i < 2; i++) begin
           if (members[i] >= 0 && group_due[members[i]] && due_from[members[i]] < timing_from[warp]) older = 1'b1;
@@ -1360,7 +1356,7 @@ module rcu_tb;
         end
 
         // a timed launch meets no interlock of its own, so each group leaves at the first edge allowed
-        expected = longint'(due_wait[warp]);
+        expected = longint'(RESULT_TO_GROUP);
         if (launch_timed[warp_launch[warp]] && timing_ends_path[warp] && latency != expected) begin
           fail($sformatf("warp %0d: group %0d cycles after its result, expected %0d", warp, latency, expected));
         end
@@ -1535,7 +1531,6 @@ module rcu_tb;
       retire_next[warp] = 1'b0;
       group_due[warp] = 1'b0;
       due_from[warp] = 0;
-      due_wait[warp] = RESULT_TO_GROUP;
       first_record[warp] = -1;
       last_record[warp] = -1;
       exited[warp] = '0;

@@ -6,7 +6,22 @@
 # Each attempt logs to FLOW_BUILD/hold_route_N.log; any other failure ends the stage.
 set -u
 access="$FLOW_BUILD/hold_route_access.txt"
-rm -f "$access"
+
+# Pins listed by an earlier run of the stage on the same inputs are kept, since its sessions would meet them again:
+# in the build of signoff-11 a new run met the first pin of the one before. The route stage's stamp holds the hashes
+# of its inputs.
+stamp="$FLOW_BUILD/route.stamp"
+if [ ! -s "$stamp" ]; then
+    echo "hold_route: $stamp is missing, so the pins listed by earlier runs cannot be matched to their inputs"
+    exit 1
+fi
+key=$(md5sum < "$stamp" | cut -d' ' -f1)
+if [ -s "$access" ] && [ "$(cat "$access.key" 2>/dev/null)" = "$key" ]; then
+    echo "hold_route: pins without an access point listed by an earlier run on the same inputs, kept: $(sort -u "$access" | wc -l)"
+else
+    rm -f "$access"
+fi
+echo "$key" > "$access.key"
 for attempt in 1 2 3; do
     log="$FLOW_BUILD/hold_route_$attempt.log"
     # A session can take signal 11 and then hang while it prints the stack, under jemalloc: as it started in the

@@ -87,6 +87,7 @@ class Program:
     events: list = field(default_factory=list)
     injections: list = field(default_factory=list)
     frames: list = field(default_factory=list)
+    adapted: list = field(default_factory=list)
 
     def predicate(self, index, visit, warp):
         if index == ALL_THREADS:
@@ -122,7 +123,7 @@ def barrier_number(text, line):
     return int(match.group(1))
 
 
-def parse(text, name="program"):
+def parse(text, name="program", warps=None):
     program = Program(name)
     pc = None
     pending_tables = []
@@ -197,8 +198,15 @@ def parse(text, name="program"):
     for instruction in program.instructions.values():
         if isinstance(instruction.target, str):
             instruction.target = resolve(program, instruction.target, instruction.line)
+    written = program.warps
+    if warps is not None:
+        if warps % 2 or not written <= warps <= 32:
+            raise ProgramError(f"NUM_WARPS {warps} is not even and within {written} to 32")
+        program.warps = warps
     for arguments, line_number in pending_launches:
-        parse_launch(program, arguments, line_number)
+        parse_launch(program, arguments, line_number, written)
+    if program.warps != written:
+        adapt_injections(program, written)
     return program
 
 
@@ -306,10 +314,18 @@ def parse_option(program, arguments, line):
         raise ProgramError(f"line {line}: unknown option {key}")
 
 
-def parse_launch(program, arguments, line):
+def parse_launch(program, arguments, line, written):
     fields, flags = parse_fields(arguments, line)
     first, _, last = fields["warp"].partition("-")
-    warps = range(number(first), number(last or first) + 1)
+    last = number(last or first)
+    first = number(first)
+
+    # a range that runs to the last warp of a half at the written count runs to the half's last warp of the unit
+    widened = last - last % 16 + program.warps // 2 - 1
+    if last > first and first // 16 == last // 16 and last % 16 == written // 2 - 1 and widened > last:
+        program.adapted.append(f"line {line}: launch of warps {first}-{last} widened to {first}-{widened}")
+        last = widened
+    warps = range(first, last + 1)
     pc = resolve(program, fields["pc"], line)
     figure = fields.get("figure")
     if figure is not None and not re.fullmatch(r"[a-z][a-z0-9_]{0,31}", figure):
@@ -347,6 +363,15 @@ def parse_injection(program, arguments, line):
         "line": line,
     }
     program.injections.append(injection)
+
+
+# a LAUNCH for a local warp that the written count lacks is sent without threads, so that it stays malformed
+def adapt_injections(program, written):
+    for injection in program.injections:
+        if injection["port"] == 2 or injection["op"] != 0 or injection["warp"] < written // 2 or not injection["mask"]:
+            continue
+        injection["mask"] = 0
+        program.adapted.append(f"line {injection['line']}: LAUNCH of local warp {injection['warp']} sent without threads")
 
 
 def parse_frame(program, arguments, line):

@@ -181,5 +181,40 @@ class Refusals(unittest.TestCase):
             run_program(program)
 
 
+class OtherWarpCount(unittest.TestCase):
+    PROGRAM = """
+        org 0x10
+        start: exit all
+        launch warp=4-11 mask=0x1 pc=start
+        launch warp=16-20 mask=0x1 pc=start
+        launch warp=6-10 mask=0x1 pc=start
+        launch warp=11 mask=0x3 pc=start
+        inject cr0 at=5 warp=12 op=0 mask=0xffffffff next=0x10 status=2
+        inject cr1 at=5 warp=13 op=7 mask=0xffffffff next=0x10 status=2
+        inject spill_in at=5 warp=28 barrier=1 mask=0x1 status=2
+    """
+
+    def test_ranges_to_the_end_of_a_half_are_widened(self):
+        program = parse(self.PROGRAM, warps=32)
+        warps = [launch.warp for launch in program.launches]
+        self.assertEqual(warps, list(range(4, 16)) + list(range(16, 21)) + list(range(6, 11)) + [11])
+        self.assertEqual(len(program.adapted), 2)
+        self.assertEqual([launch.warp for launch in parse(self.PROGRAM, warps=26).launches][:9], list(range(4, 13)))
+
+    def test_launch_beyond_the_written_count_loses_its_threads(self):
+        program = parse(self.PROGRAM, warps=32)
+        self.assertEqual([injection["mask"] for injection in program.injections], [0, 0xFFFF_FFFF, 1])
+        runs = run_program(program)
+        words = [int(line, 16) for line in build_image(program, runs).split()]
+        offset, _ = section(words, 2)
+        self.assertEqual(words[offset + 5], 32)
+
+    def test_written_count_is_a_floor(self):
+        with self.assertRaisesRegex(ProgramError, "within 28 to 32"):
+            parse("option warps 28\n" + self.PROGRAM.replace("4-11", "4-13"), warps=24)
+        with self.assertRaisesRegex(ProgramError, "even"):
+            parse(self.PROGRAM, warps=31)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -5,14 +5,14 @@ JOBS ?= 8
 # make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: test test-parts model vectors function xcheck xcheck-fails flow-place floorplan-check early picture placement-picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size
+.PHONY: test test-parts model vectors function bench-32 bench-32-fails xcheck xcheck-fails flow-place floorplan-check early picture placement-picture clean signoff target-check scan-shift scan-shift-fails swap-guard-fails size
 
 # everything that runs on each landing; the function runs go beside the flow, and the checks of the placed
 # design beside each other
 test:
 	$(MAKE) -j 4 --output-sync=target test-parts
 
-test-parts: model vectors function xcheck xcheck-fails flow-place floorplan-check scan-shift scan-shift-fails early
+test-parts: model vectors function bench-32 bench-32-fails xcheck xcheck-fails flow-place floorplan-check scan-shift scan-shift-fails early
 
 model:
 	python3 -m unittest discover -s model
@@ -22,6 +22,21 @@ vectors:
 
 function:
 	signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
+
+# every bench run on the RTL built with 32 warps, the top of the range, against images generated for 32 warps
+bench-32:
+	tb/warps/run.sh 32
+
+# the 32-warp bench must fail on an image with one expected group changed
+bench-32-fails: bench-32
+	@rm -rf build/bench-32-fails
+	python3 tests/cases/bench_bad_group.py build/bench-32/tb/vectors/branches.hex build/bench-32-fails/tb/vectors/branches.hex
+	@if WARPS_DIR=build/bench-32-fails WARPS_BENCH=build/bench-32/obj/bench WARPS_GENERATE=no \
+		tb/warps/run.sh 32 branches > build/bench-32-fails.log 2>&1; then \
+		cat build/bench-32-fails.log; echo "bench-32-fails: the bench passed a changed group"; exit 1; \
+	elif ! grep -q "^test=branches .* FAIL .*expected pc" build/bench-32-fails.log; then \
+		cat build/bench-32-fails.log; echo "bench-32-fails: the bench failed for another reason"; exit 1; \
+	else grep "^test=branches" build/bench-32-fails.log; echo "bench-32-fails: the bench failed on a changed group, as it must"; fi
 
 xcheck:
 	tb/xcheck/run.sh

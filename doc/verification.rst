@@ -362,7 +362,8 @@ mask, and overflow with the dropped entry. ``model/frontend.py`` runs each launc
 ``python3 model/generate.py`` writes every image. With ``--check`` it writes nothing and fails when a committed image
 differs from a fresh generation, or when an image has no program. The generator also fails when a warp hangs (no path
 to run while not retiring), when a path runs into a PC with no instruction, when an injection would be applied
-instead of dropped, or when one operation would make more than one access to a single-port store.
+instead of dropped, or when one operation would make more than one access to a single-port store. With ``--warps N
+--out DIR`` it writes the images for a unit of N warps into DIR (Runs at 32 warps).
 ``python3 -m unittest discover -s model`` runs the model's own tests, which include the three cases of "Control Flow
 Management in Modern GPUs" (section VI) worked by hand and the review cases.
 
@@ -832,6 +833,106 @@ top fill overwrites R. The run ``spill`` applies such a transfer, with thread 2 
 The nine lines and two branches that coverage misses in bench-5, and again in bench-6, are the choice of a copy-1 job
 in the sequencer (``rcu_stack_memory``) and the same fill as it reaches C1's held copy (``rcu_head_file``), which no
 run makes.
+
+Runs at 32 warps
+----------------
+
+The unit is built with 24 warps, and sign-off's bench runs that build. ``make bench-32`` runs the same bench on the
+RTL with a ``NUM_WARPS`` default of 32, the top of the range (``tb/warps/run.sh 32``). The script copies the RTL files
+of ``design.json`` to ``build/bench-32/rtl`` with that default changed, builds the bench with Verilator 5 and the
+macro models of ``tb/macros``, and writes the images with ``model/generate.py --warps 32``. The kit's clock gate is
+replaced by the model of the scan shift check, because Verilator ignores the timing-check signals that drive the
+latch of the kit's model. Every entry of the bench's plusargs in ``design.json`` is run, three at a time, from
+``build/bench-32``, so that the testbench reads its images there, and a program added to that list joins the target
+without an edit. The target fails when the simulator is missing, when the RTL or the bench does not build, when the
+generator refuses a program or an image is missing, and when a run ends in an error or prints no ``BENCH PASS``
+line. ``make bench-32-fails`` copies the image of ``branches`` with the PC of one expected group moved by one
+(``tests/cases/bench_bad_group.py``) and must see that run fail on the group.
+
+With ``--warps N`` each program is parsed for a unit of N warps in place of its own count (``option warps``, 24 by
+default), which N must not be below. The generator adapts the parts of a program that name the last warps of a half,
+and it prints every adaptation:
+
+* A launch of a range of warps that ends at the last local warp of a half at the program's count runs to the last
+  local warp of that half at N. At 32, ``launch warp=0-11`` launches warps 0 to 15 and ``warp=22-27`` warps 22 to
+  31, so a case that runs in every warp of a half, or in every warp from some warp on, still does. Single launches
+  and ranges that end elsewhere are kept.
+* An injected LAUNCH with threads for a local warp at or beyond half the program's count is sent without threads. At
+  32 that warp is an idle warp of the unit, and a LAUNCH with no thread is still malformed. Every other injection is
+  kept, and the unit drops it as a result or transfer for an idle warp.
+
+The model then gives the groups, spill words and STATUS of the adapted program.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - at 32 warps
+   * - ``workload``
+     - The ranges that end at warp 11 or 27 are widened, so warps 12 to 15 of each half run the kernel three times
+       with 32 threads, and all 32 warps run (96 launches, 8,768 groups).
+   * - ``branches``
+     - The burst runs in warps 0 to 15, the BSYNC with no point in warps 8 to 15 and the second nested launch of
+       half 1 in warps 24 to 31. The timed and early cases are unchanged.
+   * - ``spill``
+     - The eight-barrier case (warps 9 to 15), the swap case of half 1 (24 to 31), the churn of half 0 (6 to 15),
+       the exit case before the BSYNC in both halves and the one after it in half 1 run to the last warp of their
+       half. The warps of half 0 with masks of their own after the BSYNC stay warps 0 to 11.
+   * - ``warpsync``
+     - The case of an outer level of kind BSYNC runs in all 32 warps. The other cases are unchanged.
+   * - ``exits``
+     - The six-level nesting runs in every warp but warp 9, as written, and the shrinking masks in every warp, now 31
+       and 32 warps. The third group of regions whose upper threads exit runs in warps 24 to 31. The shedding of half 0
+       stays in warps 0 to 11.
+   * - ``pairs``
+     - The uniform pass and the pass in which every warp splits its own way run in all 16 warps of each half, and the
+       small warps of half 0 in the second pass reach warp 15. The single 15-thread partner of half 1, the cases from
+       cycle 4990 on and the blocks shared by two warps are unchanged, with warps 12 to 15 of each half idle.
+   * - ``malformed``
+     - The case of a warp number at or beyond NUM_WARPS/2 is not applicable at 32, because the four-bit local warp
+       number then always names a warp of the unit. The run keeps its other cases. The ``spill_in_`` transfers and
+       the operations for local warps 12 to 15 are transfers and results for idle warps, and the LAUNCHes for them
+       carry no thread, so the two STATUS reads around each kind, and the read that names warp 29, expect what they
+       do at 24 warps.
+   * - ``backpressure``
+     - Both streams run in all 16 warps of their half, and the second stream of half 0 in warps 0 to 15.
+   * - ``core_reset``
+     - Half 0 runs in warps 0 to 15. Half 1 stops at warp 26, as written, so that warp 27 stays idle for the
+       launches and the transfer offered during the reset, and warps 28 to 31 are idle too.
+   * - ``short_resets``
+     - Every launch runs in all 16 warps of its half.
+   * - ``same_warp``
+     - The filler warps are warps 1 to 15 of each half, and ``ready_held`` still applies. Warp 0's cases and the
+       later cases are unchanged.
+   * - ``worst_latency``
+     - The mass reconvergence runs in warps 0 to 15, the second depth-3 launch in warps 6 to 15 and the queued depth-4
+       case in all 32 warps, so 16 EXITs of a half queue their top jobs.
+
+The 32-warp bench was run on the RTL of this revision with ``make bench-32 bench-32-fails`` from an empty
+``build/bench-32`` and ``-j 3``. It took 34 s, of which the Verilator build took 31 s on three threads. Every run
+passed, each in 0.05 to 0.35 s, and the changed image failed ``branches`` at the group of warp 0 that it changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 24 warps (bench-6)
+     - 32 warps
+   * - ``results_per_cycle``, ``groups_per_cycle`` (workload)
+     - 2.0000, 2.0000
+     - 1.9998, 2.0000
+   * - ``result_to_issue_max`` (workload)
+     - 6
+     - 7
+   * - ``worst_result_to_issue``, ``exit_cascade_latency_depth4`` and ``queued_cascade_latency`` (worst_latency)
+     - 6, 15, 16
+     - 6, 15, 16
+
+At 32 warps the workload's BMOV_OUTs come from both halves at the rate of the credit loop, and twice a BMOV_OUT
+finds fewer than two free spill-out credits and is held in C1 for a cycle, once in each half. This is a wait that the
+specification lists (Waits). ``crh_ready`` then falls for one cycle on that half's port, which gives 1.9998, and the
+BRA that ends the held BMOV_OUT's path gets its group after seven cycles, within the requirements' eight. At 24 warps
+``crh_ready`` does not fall in the workload.
 
 Memory accesses
 ---------------

@@ -100,6 +100,8 @@ module rcu_half #(
   logic [2:0][2:0]               held_level_barrier;
   logic [2:0]                    held_level_kind;
   logic [2:0][31:0]              held_level_mask;
+  logic [3:0]                    held_run_length;
+  logic [7:0]                    held_run_barriers;
   logic                          held_active;
   logic                          held_retiring;
 
@@ -166,6 +168,8 @@ module rcu_half #(
   logic [2:0][2:0]        write_level_barrier;
   logic [2:0]             write_level_kind;
   logic [2:0][31:0]       write_level_mask;
+  logic [3:0]             write_run_length;
+  logic [7:0]             write_run_barriers;
   logic                   write_active;
   logic                   write_retiring;
 
@@ -257,8 +261,11 @@ module rcu_half #(
 
   assign spill_in_take = spill_in_take_c1 || side_transfer;
 
+  logic [LOCAL_WARPS-1:0] transfer_open;
+
   for (genvar w = 0; w < LOCAL_WARPS; w++) begin : g_side_open
-    assign side_open[w] = fill_open[w] || spill_in_valid && spill_in_warp_local == 4'(w);
+    assign transfer_open[w] = spill_in_valid && spill_in_warp_local == 4'(w);
+    assign side_open[w] = fill_open[w] || transfer_open[w];
   end
 
   rcu_result_stage #(
@@ -363,6 +370,8 @@ module rcu_half #(
     .write_level_barrier(write_level_barrier),
     .write_level_kind(write_level_kind),
     .write_level_mask(write_level_mask),
+    .write_run_length(write_run_length),
+    .write_run_barriers(write_run_barriers),
     .write_active(write_active),
     .write_retiring(write_retiring),
     .second_fill_select(second_fill_select),
@@ -383,6 +392,9 @@ module rcu_half #(
     .side_level_barrier(side_level_barrier),
     .side_level_kind(side_level_kind),
     .side_level_mask(side_level_mask),
+    .transfer_open(transfer_open),
+    .transfer_barrier(spill_in_barrier),
+    .transfer_held(side_transfer_top || |side_transfer_levels),
     .head_top_valid(head_top_valid),
     .head_top_pc(head_top_pc),
     .head_top_mask(head_top_mask),
@@ -434,6 +446,8 @@ module rcu_half #(
     .held_level_barrier(held_level_barrier),
     .held_level_kind(held_level_kind),
     .held_level_mask(held_level_mask),
+    .held_run_length(held_run_length),
+    .held_run_barriers(held_run_barriers),
     .held_active(held_active),
     .held_retiring(held_retiring)
   );
@@ -506,6 +520,8 @@ module rcu_half #(
     .held_level_barrier(held_level_barrier),
     .held_level_kind(held_level_kind),
     .held_level_mask(held_level_mask),
+    .held_run_length(held_run_length),
+    .held_run_barriers(held_run_barriers),
     .held_active(held_active),
     .held_retiring(held_retiring),
     .head_top_mask(head_top_mask),
@@ -534,6 +550,8 @@ module rcu_half #(
     .write_level_barrier(write_level_barrier),
     .write_level_kind(write_level_kind),
     .write_level_mask(write_level_mask),
+    .write_run_length(write_run_length),
+    .write_run_barriers(write_run_barriers),
     .write_active(write_active),
     .write_retiring(write_retiring),
     .reissue(reissue),

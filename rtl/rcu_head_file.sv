@@ -30,6 +30,8 @@ module rcu_head_file #(
   input  logic [2:0][2:0]                   write_level_barrier,
   input  logic [2:0]                        write_level_kind,
   input  logic [2:0][31:0]                  write_level_mask,
+  input  logic [3:0]                        write_run_length,
+  input  logic [7:0]                        write_run_barriers,
   input  logic                              write_active,
   input  logic                              write_retiring,
 
@@ -54,6 +56,11 @@ module rcu_head_file #(
   input  logic [2:0]                        side_level_barrier,
   input  logic                              side_level_kind,
   input  logic [31:0]                       side_level_mask,
+
+  // transfer offered to each warp, its barrier, and whether the barrier is its warp's top's or a copy's
+  input  logic [LOCAL_WARPS-1:0]            transfer_open,
+  input  logic [2:0]                        transfer_barrier,
+  input  logic                              transfer_held,
 
   // head flops
   output logic [LOCAL_WARPS-1:0]            head_top_valid,
@@ -109,6 +116,8 @@ module rcu_head_file #(
   output logic [2:0][2:0]                     held_level_barrier,
   output logic [2:0]                          held_level_kind,
   output logic [2:0][31:0]                    held_level_mask,
+  output logic [3:0]                          held_run_length,
+  output logic [7:0]                          held_run_barriers,
   output logic                                held_active,
   output logic                                held_retiring
 );
@@ -137,12 +146,17 @@ module rcu_head_file #(
     logic [2:0][2:0]   level_barrier;
     logic [2:0]        level_kind;
     logic [2:0][31:0]  level_mask;
+    logic [3:0]        run_length;
+    logic [7:0]        run_barriers;
     logic              active;
     logic              retiring;
   } head_t;
 
   head_t [LOCAL_WARPS-1:0] head_now;
   head_t                   head_bus;
+  logic [LOCAL_WARPS-1:0]       run_kept;
+  logic [LOCAL_WARPS-1:0][3:0]  head_run_length;
+  logic [LOCAL_WARPS-1:0][7:0]  head_run_barriers;
 
   for (genvar warp = 0; warp < LOCAL_WARPS; warp++) begin : g_now
     assign head_now[warp].top_valid = head_top_valid[warp];
@@ -168,6 +182,8 @@ module rcu_head_file #(
     assign head_now[warp].level_barrier = head_level_barrier[warp];
     assign head_now[warp].level_kind = head_level_kind[warp];
     assign head_now[warp].level_mask = head_level_mask[warp];
+    assign head_now[warp].run_length = head_run_length[warp];
+    assign head_now[warp].run_barriers = head_run_barriers[warp];
     assign head_now[warp].active = head_active[warp];
     assign head_now[warp].retiring = head_retiring[warp];
   end
@@ -195,6 +211,8 @@ module rcu_head_file #(
   assign head_bus.level_barrier = write_level_barrier;
   assign head_bus.level_kind = write_level_kind;
   assign head_bus.level_mask = write_level_mask;
+  assign head_bus.run_length = write_run_length;
+  assign head_bus.run_barriers = write_run_barriers;
   assign head_bus.active = write_active;
   assign head_bus.retiring = write_retiring;
 
@@ -258,6 +276,8 @@ module rcu_head_file #(
     logic [2:0][2:0]   level_barrier;
     logic [2:0]        level_kind;
     logic [2:0][31:0]  level_mask;
+    logic [3:0]        run_length;
+    logic [7:0]        run_barriers;
     logic              active;
     logic              retiring;
 
@@ -384,6 +404,31 @@ module rcu_head_file #(
       end
     end
 
+    // run of levels past the copies, ended by a transfer onto a barrier of the run, the top or a copy. A transfer
+    // offered to the warp ends it even when the side port takes a fill instead, which only costs a collapse
+    // through the sequencer, so that the choice does not wait on the transfer's decision
+    assign run_kept[warp] = !(transfer_open[warp] && (transfer_held || run_barriers[transfer_barrier]));
+
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        run_length <= '0;
+      end else if (take_bus) begin
+        run_length <= write_run_length;
+      end else if (take_side && !run_kept[warp]) begin
+        run_length <= '0;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (take_bus) begin
+        run_barriers <= write_run_barriers;
+      end else if (take_side && !run_kept[warp]) begin
+        run_barriers <= '0;
+      end
+    end
+
+    assign head_run_length[warp] = run_length;
+    assign head_run_barriers[warp] = run_barriers;
     assign head_top_valid[warp] = top_valid;
     assign head_top_pc[warp] = top_pc;
     assign head_top_mask[warp] = top_mask;
@@ -435,11 +480,13 @@ module rcu_head_file #(
     logic [LOCAL_WARPS-1:0] select;
     logic                   side;
     logic                   second;
+    logic                   run_ends;
 
     assign head = c == 0 ? taken : held;
     assign select = c == 0 ? take_select : held_select;
     assign side = |(side_select & select);
     assign second = |(second_fill_select & select);
+    assign run_ends = |(transfer_open & select) && (transfer_held || head.run_barriers[transfer_barrier]);
 
     always_comb begin
       next = head;
@@ -487,6 +534,10 @@ module rcu_head_file #(
         if (side_level_mask_enable[2]) begin
           next.level_mask[2] = side_level_mask;
         end
+        if (run_ends) begin
+          next.run_length = '0;
+          next.run_barriers = '0;
+        end
       end
     end
   end
@@ -510,6 +561,7 @@ module rcu_head_file #(
       quiet.second_arriving = 1'b0;
       quiet.recon_arriving = 1'b0;
       quiet.barrier_valid = '0;
+      quiet.run_length = '0;
     end
   end
 
@@ -528,6 +580,7 @@ module rcu_head_file #(
       held_next.second_arriving = quiet.second_arriving;
       held_next.recon_arriving = quiet.recon_arriving;
       held_next.barrier_valid = quiet.barrier_valid;
+      held_next.run_length = quiet.run_length;
       held_next.top_pc = write_top_pc;
       held_next.top_mask = write_top_mask;
       held_next.wait_mask = write_wait_mask;
@@ -562,6 +615,8 @@ module rcu_head_file #(
   assign held_level_barrier = held.level_barrier;
   assign held_level_kind = held.level_kind;
   assign held_level_mask = held.level_mask;
+  assign held_run_length = held.run_length;
+  assign held_run_barriers = held.run_barriers;
   assign held_active = held.active;
   assign held_retiring = held.retiring;
 

@@ -72,6 +72,8 @@ module rcu_head_update #(
   input  logic [2:0][2:0]                         held_level_barrier,
   input  logic [2:0]                              held_level_kind,
   input  logic [2:0][31:0]                        held_level_mask,
+  input  logic [3:0]                              held_run_length,
+  input  logic [7:0]                              held_run_barriers,
   input  logic                                    held_active,
   input  logic                                    held_retiring,
   input  logic [LOCAL_WARPS-1:0][31:0]            head_top_mask,
@@ -102,6 +104,8 @@ module rcu_head_update #(
   output logic [2:0][2:0]                         write_level_barrier,
   output logic [2:0]                              write_level_kind,
   output logic [2:0][31:0]                        write_level_mask,
+  output logic [3:0]                              write_run_length,
+  output logic [7:0]                              write_run_barriers,
   output logic                                    write_active,
   output logic                                    write_retiring,
   output logic [LOCAL_WARPS-1:0]                  reissue,
@@ -169,6 +173,8 @@ module rcu_head_update #(
   logic [2:0][2:0]  level_barrier;
   logic [2:0]       level_kind;
   logic [2:0][31:0] level_mask;
+  logic [3:0]       run_length;
+  logic [7:0]       run_barriers;
   logic             active;
   logic             retiring;
 
@@ -195,6 +201,8 @@ module rcu_head_update #(
   assign level_barrier = held_level_barrier;
   assign level_kind = held_level_kind;
   assign level_mask = held_level_mask;
+  assign run_length = held_run_length;
+  assign run_barriers = held_run_barriers;
   assign active = held_active;
   assign retiring = held_retiring;
 
@@ -662,6 +670,76 @@ module rcu_head_update #(
     end
   end
 
+  // run of levels past copy 2
+  // The levels from entry D-4 down that hold only threads of the level above them or exited ones pop with copy 2, so
+  // an empty copy 2 means an empty run. The run ends on anything that may shrink the top or a copy or rewrite the
+  // word of a level in it, and it pops only while its barriers are valid and none of them is popped above it.
+  logic       run_join;
+  logic       run_covered;
+  logic       run_fresh;
+  logic       run_end;
+  logic [3:0] run_length_base;
+  logic [7:0] run_barriers_base;
+  logic       run_ready;
+  logic       run_anchor;
+  logic [5:0] run_depth;
+  logic       run_pop;
+
+  assign run_join = shifted && point_depth >= 6'd3;
+  assign run_covered = level_known[1] && level_known[2] && !level_kind[2]
+                    && (level_mask[2] & ~level_mask[1] & ~exit_mask) == '0;
+  assign run_fresh = !run_barriers[level_barrier[2]];
+  assign run_end = c1_launch || last_live
+                || c1_break && (break_hits || |copy_break)
+                || c1_spill && (spill_hits || |copy_spill || run_barriers[c1_barrier]);
+
+  always_comb begin
+    run_length_base = run_length;
+    run_barriers_base = run_barriers;
+    if (run_end) begin
+      run_length_base = '0;
+      run_barriers_base = '0;
+    end else if (run_join) begin
+      if (run_covered && run_fresh) begin
+        run_length_base = run_length + 4'd1;
+        run_barriers_base = run_barriers | (8'b1 << level_barrier[2]);
+      end else if (run_covered) begin
+        run_length_base = 4'd1;
+        run_barriers_base = 8'b1 << level_barrier[2];
+      end else begin
+        run_length_base = '0;
+        run_barriers_base = '0;
+      end
+    end
+  end
+
+  // a collapse of the top and the three copies takes the run along
+  logic [7:0] run_above;
+
+  assign run_above = (8'b1 << point_barrier) | (8'b1 << level_barrier[0]) | (8'b1 << level_barrier[1])
+                   | (8'b1 << level_barrier[2]);
+  assign run_ready = run_length != '0 && !run_end && (run_barriers & ~barrier_valid) == '0
+                  && (run_barriers & run_above) == '0;
+  assign run_depth = point_depth - 6'd4 - 6'(run_length);
+  assign run_anchor = point_depth >= 6'd4 + 6'(run_length);
+  assign run_pop = pops_exactly[4] && run_ready;
+
+  // k pops make the k newest run levels copies
+  always_comb begin
+    write_run_length = '0;
+    write_run_barriers = '0;
+    for (int k = 0; k < 5; k++) begin
+      if (run_length_base > 4'(k)) begin
+        write_run_length = write_run_length | ((run_length_base - 4'(k)) & {4{pops_exactly[k]}});
+        write_run_barriers = write_run_barriers | (run_barriers_base & {8{pops_exactly[k]}});
+      end
+    end
+    if (run_pop) begin
+      write_run_length = '0;
+      write_run_barriers = '0;
+    end
+  end
+
   // new reconvergence top and copies
   logic [7:0]  popped_barriers;
   logic [7:0]  barrier_final;
@@ -682,7 +760,7 @@ module rcu_head_update #(
     end
   end
 
-  assign barrier_final = barrier_after & ~popped_barriers;
+  assign barrier_final = barrier_after & ~popped_barriers & ~(run_barriers & {8{run_pop}});
   assign wait_final = wait_after & ~reconverged_mask;
 
   // the level that becomes the top after k pops, valid while the stack holds it
@@ -694,6 +772,10 @@ module rcu_head_update #(
     for (int k = 0; k < 5; k++) begin
       uncovered_valid[k] = chain_valid[0] && chain_depth >= 6'(k);
       uncovered_depth[k] = chain_depth >= 6'(k) ? chain_depth - 6'(k) : '0;
+    end
+    if (run_ready) begin
+      uncovered_valid[4] = chain_valid[0] && run_anchor;
+      uncovered_depth[4] = run_anchor ? run_depth : '0;
     end
   end
 

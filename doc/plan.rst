@@ -85,14 +85,16 @@ The head of each warp contains:
      - 3 x (1 + 28 + 3 + 1 + 32)
    * - barrier valid bits
      - 8
+   * - run past the copies: length, barriers
+     - 4 + 8
    * - copies of W and X
      - 32 + 32
    * - state (idle, active, retiring)
      - 2
 
-That is 470 flip-flops a warp. Beside the head, each warp has the half thread count of its top (five bits, for the
+That is 482 flip-flops a warp. Beside the head, each warp has the half thread count of its top (five bits, for the
 majority choice), two write-back bits for its rows of the wait and exit file and an internal-test request bit. The
-frozen RTL has 244 flip-flops in the head, so a warp gains 226. Every head sits behind two clock gates per warp. The
+frozen RTL has 244 flip-flops in the head, so a warp gains 238. Every head sits behind two clock gates per warp. The
 fields that only C1 writes (the top's PC and mask, W, X, both depths and the state bits, 140 bits) have a gate that
 opens only for C1's write and take C1's bus with no choice. The other fields have a gate that opens for every warp
 that C1 holds or that the side port or the split refill may write, and each field chooses between C1's bus, the side
@@ -359,6 +361,49 @@ copy becomes the top, and that pop makes the barrier invalid, so the copy's mask
 rewritten it. The mask of a copy therefore equals the stored word less X whenever C1 uses it, unless a reconvergence push has
 overflowed.
 
+Run past the copies
+~~~~~~~~~~~~~~~~~~~
+
+Levels that are only in memory and empty together with copy 2 pop in the same C1 cycle. Each head keeps a run
+length n (0 to 8) and a set S of the run's barrier indices, which may hold more indices than the run has levels. The
+run is entries D-4 down to D-3-n, and entry D-4-n, the level below it, is the run's anchor. Each level of the run
+holds in its barrier word only threads of the level directly above it and exited threads. Since X only grows, that
+holds until a mask of a level above shrinks or a word of the run is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - run
+   * - push that moves copy 2 into memory (D at least 3, no overflow), with copies 1 and 2 known, copy 2 of kind
+       BSYNC and copy 2's mask within copy 1's mask or X
+     - copy 2 joins: n + 1, and its barrier is added to S. When S already holds that barrier, n becomes 1 and S the
+       barrier alone, so that the run restarts at the joining level
+   * - such a push without those conditions
+     - n = 0, S empty (the joining level becomes the anchor)
+   * - collapse of the top and the three copies, with n > 0, every barrier of S valid and none of them the barrier
+       of the top or a copy
+     - the run pops with them: D becomes D-4-n, the barriers of S become invalid, and the anchor is read as the top.
+       Then n = 0 and S is empty
+   * - pop of k levels otherwise
+     - n = max(0, n-k), since the k newest levels of the run become copies. S is emptied when n reaches 0
+   * - BREAK on the barrier of the top or of a copy, BMOV in onto a barrier of S, the top or a copy (applied in C1 or
+       through the side port), LAUNCH, EXIT of the last live thread
+     - n = 0, S empty
+   * - BREAK on a barrier of S alone, a push that overflows, any other operation
+     - no change
+
+With copy 2 empty, every level of the run is empty, so the internal tests that would read the levels one at a time
+would pop each of them and reach the anchor. The conditions on S keep the rule that a level's barrier counts as
+invalid when a level above it has the same index. S holds no index twice, none of S is popped above the run in the
+same cycle, and an index of S that the pop of a level above has made invalid keeps the run from popping until it ends.
+A BSSY or WARPSYNC on an index of S therefore needs nothing, since its level pops before the run. A BREAK on a barrier
+of S shrinks one level of the run, whose index stays in S, so the run cannot pop while that level is a copy, and the
+level restarts the run if it is pushed back into memory. A push that overflows moves no level and changes no copy. A
+WARPSYNC's new level always holds the running threads, so a collapse below it never reaches the run. A BMOV in
+offered to a warp ends its run even when the side port takes a fill in that cycle, so that the head file does not wait
+for the transfer's decision. Ending a run is always safe: the levels then pop one at a time as described below.
+
 Collapse
 ~~~~~~~~
 
@@ -370,7 +415,8 @@ and its barrier counts as invalid when a level above it has the same index, beca
 invalid. C1 pops every level that passes with no threads. The first level that passes with threads pops as well and
 gives the reconverged path, and a level that fails stays the top. The level after the last pop becomes the top. When
 that level is a known copy it comes from flip-flops. When it is a copy that is not known yet, or the level beyond copy
-2, the top is marked arriving and the sequencer reads it (top fill).
+2, the top is marked arriving and the sequencer reads it (top fill). When all four levels pop and the run may pop with
+them, the level read is the run's anchor, and with no anchor the reconvergence stack becomes empty.
 
 The reconverged path of the top's own test after an operation that ended the path goes on top. A path reached through
 a collapse, or after BREAK, a BMOV in or an internal test, goes below the current top when there is one, because that
@@ -394,7 +440,8 @@ banks share, or in the cycle after a top job started, whose wait row read takes 
    * - edge after the start
      - command
    * - 1
-     - read of the reconvergence stack (entry D for a top, D-1-k for copy k) and of the exit row
+     - read of the reconvergence stack (entry D for a top, D-1-k for copy k) and of the exit row. After a collapse
+       that took the run, entry D is the run's anchor
    * - 2
      - read of the wait row (top only)
    * - 3
@@ -485,19 +532,23 @@ order given, and the last EXIT is accepted at edge t.
        b0's BSYNC and 8 to 15 at b1's
      - b2 pops, b1 (copy 0) reconverges with threads 8 to 15, and b0 (copy 1) becomes the top
      - t+6
-   * - five or more levels, of which the four innermost empty at once, or a collapse onto a copy that the sequencer
-       has not filled yet
+   * - five or more levels, of which any number beyond three empty at once (the top, the three copies and the run),
+       or a collapse onto a copy that the sequencer has not filled yet
      - the levels pop, the next level is read as the top (in the head at t+8) and tested by an internal test in the
        cycle after
-     - t+14 without contention
+     - t+14 without contention, t+36 at 24 warps and t+44 at 32 under contention
 
 The last case misses the required eight cycles. Its level is only in memory, because the head holds the top and three
-copies: its reconverged path needs a stack read and a barrier read, six cycles from C1, and then a C1 cycle. A copy is
-not filled yet when a warp with more than four levels pops again within the six cycles of a fill, or while the fill
-waits for other warps' jobs or is dropped by the warp's own pushes, pops and barrier writes. No bench run reaches the
-case. Under contention, a top job waits two cycles for each other warp of its half whose top arrives at the same time
-and has a lower number, and one cycle for each push of its half in C2, so the group leaves by t+36 at 24 warps and by
-t+44 at 32, plus one cycle for each such push. The case is listed as a miss of the requirement's eight cycles in the
+copies: its reconverged path needs a stack read and a barrier read, six cycles from C1, and then a C1 cycle. The empty
+levels past the copies pop in the EXIT's C1 cycle when they form the run (Run past the copies), so the figure is the
+same for any number of them. That is the case when the regions were opened one inside the other by the exiting
+threads, with distinct barriers, and no level between has since popped, been broken out of or taken a word by BMOV in.
+Otherwise each empty level past the run is read as the top and popped by an internal test in turn, which adds 11
+cycles for each. A copy is not filled yet when a warp with more than four levels pops again within the six cycles of a
+fill, or while the fill waits for other warps' jobs or is dropped by the warp's own pushes, pops and barrier writes,
+which no bench run reaches. Under contention, a top job waits two cycles for each other warp of its half whose top
+arrives at the same time and has a lower number, and one cycle for each push of its half in C2, so the group leaves by
+t+36 at 24 warps and by t+44 at 32, plus one cycle for each such push. The case is listed as a miss of the requirement's eight cycles in the
 sign-off's pending list.
 
 Decisions in C1
@@ -510,7 +561,7 @@ its own flip-flops in the two cycles after its top changes. A result in C1 there
 to the edge at which its C1 cycle begins, whether it came from C1, a fill or a transfer, and a result that waits reads
 the head again in each cycle. A result that follows another result of its warp at once needs no wait.
 
-C1 reads the head of its warp from a held copy of 470 flip-flops in each half, not from the file through a select.
+C1 reads the head of its warp from a held copy of 482 flip-flops in each half, not from the file through a select.
 The copy is loaded at every edge with the next state of the warp that C1 takes at that edge: for a new warp, the
 file's fields selected in C0 (a one-hot AND-OR of the half's twelve warps at 24 warps) with the side port's and the
 split refill's writes of that edge applied, and for a warp that stays in C1, the head write of C1 itself, or the side
@@ -850,7 +901,7 @@ Sizes and margins
      - 4000 ps
      - 40% of ``ring_clk``
    * - head flip-flops
-     - 470 per warp, 11,280 at 24 warps, 15,040 at 32
+     - 482 per warp, 11,568 at 24 warps, 15,424 at 32
      - field table above
    * - flip-flops in all
      - 20,179 at 24 warps
@@ -1001,6 +1052,11 @@ of the barrier compares, instead of once on the gated masks, gives the collapse 
 count, forms the split depth with and without a reconverged path, and gives each half its own transfer registers (35
 flip-flops). Flat synthesis shared less of the new logic across the units than of the old.
 
+The run past the copies (Run past the copies) adds 12 flip-flops to each head and 12 to each half's held copy. The
+synthesis by unit then has 141,567 cells and 20,528 flip-flops against 138,152 and 20,216 (``make size``): 2,608
+cells more in ``rcu_head_file``, which also selects the new fields into the held copy, and 818 in
+``rcu_head_update``. No flat synthesis or placement of that RTL has been run.
+
 The 70% limit allows 21,123 um2 of cells and taps in this outline, about 1,400 um2 more than the 24-warp estimate. The
 outline therefore holds the 24-warp build, and a 32-warp build would need a larger one. The estimate rests on a
 synthesis of an earlier state of this RTL and on the routed frozen design. The placement of the RTL of 65ba743
@@ -1081,6 +1137,10 @@ cycles, BMOV in then BSYNC at 12 and exit cascades at 15, 23 and 31 cycles.
      - C1's path ran through the barrier compares into the zero tests and through the binary pop count into the
        bus, and the shared transfer registers fed both halves (run cts-10)
      - -123.4 ps at SS after the tree
+   * - levels past the copies that empty with copy 2 pop in the same C1 cycle (the run, 12 flip-flops a warp)
+     - each empty level past the copies was read back as the top and popped by an internal test, 11 cycles a level
+     - run worst_latency failing with ``deep_collapse_latency`` at 26, 37 and 48 cycles for five, six and seven
+       levels against the specification's 15, and ``empty_run_latency`` at 38 against 8
 
 The outline and the 16 macros do not change. The estimate under Sizes and margins gives the utilization after routing
 at 24 warps against the 70% limit.

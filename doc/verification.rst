@@ -424,7 +424,9 @@ barrier state) then fails the run even where the paths stay right.
        BSSY with the barrier spilled at each level drop seven levels with the overflow bit, and 32 one-thread paths
        leave 30 split entries in memory. STATUS at the end must show the overflow bit of warp 0 alone. A WARPSYNC
        of the whole warp inside a region over the lower half is reached first by the lower half, then two threads
-       of the upper half exit and the rest arrive as the later subset. Every warp spills the barrier of an outer
+       of the upper half exit and the rest arrive as the later subset. Warp 0 then overflows once more above levels
+       on b0 to b6 and 26 spilled b7 levels, with a new b7 level on top, so the levels past the copies must not pop
+       with the empty copies, and the lower threads complete the b7 levels one at a time. Every warp spills the barrier of an outer
        level, which then becomes the top again from its copy, and a WARPSYNC on that barrier must be a first subset
        there, since the level is of kind BSYNC. The BSYNC that uncovers the level ends a path of its own, so C1 reads
        the copy from the head file and not from its own write of the BSSY before it.
@@ -441,7 +443,13 @@ barrier state) then fails the run even where the paths stay right.
        apart and then exits part of its threads. Then the upper threads of a region exit inside one, two or three
        inner regions while the lower ones still wait in the split stack, so the collapse must stop at the region,
        and every warp nests six levels of shrinking masks, each BRA leaving one thread behind that exits once the
-       levels inside have reconverged.
+       levels inside have reconverged. Last come levels past the copies that must not pop with an empty copy 2 (Run
+       past the copies in the specification): a level that also holds threads that live on, b0 opened twice with a
+       spill between so that the collapse stops at the outer b0, a level whose barrier is spilled, a word moved into
+       a level past the copies that keeps the waiting threads in it (in two warps of each half at once, so that C1
+       reads those heads back from the file), a thread that breaks out of copy 2's region and the three inside it
+       before the others exit, and a WARPSYNC level read as the top below two levels that empty at once. In each, a
+       sibling path or the threads that live on complete the level where the collapse stopped.
    * - ``pairs``
      - Every warp of half 0 has at most 16 threads and all run one uniform program, so every group can be a pair.
        In half 1, 17-thread and 15-thread warps leave only some pairs fitting. Each pass runs two inner regions
@@ -511,7 +519,10 @@ barrier state) then fails the run even where the paths stay right.
        explain. In warps 2 and 18, three BREAKs empty three levels and the last pops them at once, so the outer
        level becomes the top from copy 2, and the BSYNC right behind it must find that level in the head. These
        launches are ``timed`` and print ``break_collapse_latency``. Last, every warp of both halves runs the depth-4
-       case at once, so that each half's top jobs queue in warp order, and prints ``queued_cascade_latency``.
+       case at once, so that each half's top jobs queue in warp order, and prints ``queued_cascade_latency``. Then
+       the same cascade with four to seven empty levels past b0, in a warp of each half, prints
+       ``deep_collapse_latency`` and is held to 15 cycles, and eight empty levels with no level below them, in a
+       warp of each half, print ``empty_run_latency``, the latency of the sibling path's next result.
 
 The findings of the design review are covered as follows: DR1 by the reconverged masks of every run, by
 ``result_to_issue_max`` and by ``worst_latency``, DR2 by the burst in ``branches``, DR3 by ``warpsync``, DR4 by ``spill``, DR5 by every if/else
@@ -625,16 +636,20 @@ against the model like every other launch.
 
 ``worst_latency`` has ``latency_limit 8``. It prints ``FIGURE worst_result_to_issue``, the largest latency of all its
 results, and one figure for each case: ``mass_reconvergence_latency``, ``bmov_bsync_latency``,
-``exit_cascade_latency_depth1`` to ``exit_cascade_latency_depth4``, ``break_collapse_latency`` and
-``queued_cascade_latency``. The depth-4 case collapses past the level
-copies, which the specification gives as t+14 without contention (Every thread of a region exiting). Its EXIT marks
+``exit_cascade_latency_depth1`` to ``exit_cascade_latency_depth4``, ``break_collapse_latency``,
+``queued_cascade_latency``, ``deep_collapse_latency`` and ``empty_run_latency``. The depth-4 case collapses past the
+level copies, which the specification gives as t+14 without contention for any number of empty levels (Every thread
+of a region exiting). Its EXIT marks
 the warp's exit row, and no top job starts while that row is marked (Sequencer), so the job starts a cycle later and
 the group leaves at t+15 even alone in its half. The launch is held to 15 cycles and left out of
 ``worst_result_to_issue``. In the queued case the EXITs of a half are accepted on twelve consecutive edges in warp
 order and the top jobs start two cycles apart (Every thread of a region exiting), so the group of local warp k leaves
 15 + 2k cycles after warp 0's EXIT. By the rule of ``result_to_issue_max`` that is 15 cycles for warps 0 to 9 and 16
 for warps 10 and 11, whose due edges come after warp 0's group, so these launches are held to 16 cycles and left out
-of ``worst_result_to_issue`` as well. Each is the largest latency of the results of that
+of ``worst_result_to_issue`` as well. The cases of four to seven empty levels, the depth-4 case with more inner
+regions, are held to 15 cycles like the depth-4 case. Eight barrier indices allow at most seven
+empty levels above a level that reconverges, and eight with no level below, which the ``empty_run_latency`` case
+covers. Each is the largest latency of the results of that
 case's launches, all measured by the rule of ``result_to_issue_max``. The run fails if any latency exceeds eight
 cycles. Sign-off reads the figures of a run only when the run passes, so while it fails they stand in its log.
 
@@ -661,8 +676,8 @@ Figures
      - printed only
    * - ``worst_result_to_issue`` and one figure for each case
      - ``worst_latency``
-     - at most 8 cycles (``exit_cascade_latency_depth4`` at most 15, ``queued_cascade_latency`` at most 16), or
-       the run fails
+     - at most 8 cycles (``exit_cascade_latency_depth4`` and ``deep_collapse_latency`` at most 15,
+       ``queued_cascade_latency`` at most 16), or the run fails
    * - ``exit_cascade_latency``
      - ``exits``
      - printed only

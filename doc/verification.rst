@@ -522,7 +522,10 @@ barrier state) then fails the run even where the paths stay right.
        case at once, so that each half's top jobs queue in warp order, and prints ``queued_cascade_latency``. Then
        the same cascade with four to seven empty levels past b0, in a warp of each half, prints
        ``deep_collapse_latency`` and is held to 15 cycles, and eight empty levels with no level below them, in a
-       warp of each half, print ``empty_run_latency``, the latency of the sibling path's next result.
+       warp of each half, print ``empty_run_latency``, the latency of the sibling path's next result. Last, every
+       warp of both halves runs the five-level case at once, with a word moved into an unused barrier after its
+       BSSYs, so that C1 reads each head back from the file after the side port's write, and prints
+       ``queued_cascade_latency``.
 
 The findings of the design review are covered as follows: DR1 by the reconverged masks of every run, by
 ``result_to_issue_max`` and by ``worst_latency``, DR2 by the burst in ``branches``, DR3 by ``warpsync``, DR4 by ``spill``, DR5 by every if/else
@@ -647,7 +650,8 @@ order and the top jobs start two cycles apart (Every thread of a region exiting)
 15 + 2k cycles after warp 0's EXIT. By the rule of ``result_to_issue_max`` that is 15 cycles for warps 0 to 9 and 16
 for warps 10 and 11, whose due edges come after warp 0's group, so these launches are held to 16 cycles and left out
 of ``worst_result_to_issue`` as well. The cases of four to seven empty levels, the depth-4 case with more inner
-regions, are held to 15 cycles like the depth-4 case. Eight barrier indices allow at most seven
+regions, are held to 15 cycles like the depth-4 case, and the five-level case in every warp at once to 16 like the
+queued case. Eight barrier indices allow at most seven
 empty levels above a level that reconverges, and eight with no level below, which the ``empty_run_latency`` case
 covers. Each is the largest latency of the results of that
 case's launches, all measured by the rule of ``result_to_issue_max``. The run fails if any latency exceeds eight

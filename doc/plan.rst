@@ -565,7 +565,10 @@ edge at which C1 does not write its warp. It waits while C1 holds an earlier res
 its warp, or while results of its warp that were accepted before it are still in C0. A result of its warp accepted
 after it waits in C1 until it has been written, and reads the restored head. A transfer also waits while its warp's
 top is arriving, while an internal test of its warp is pending, and while the previous transfer's word still waits for
-the barrier file.
+the barrier file. A transfer that takes a C1 cycle can still reach C1 while its top is arriving, or at the edge at
+which a top fill of its warp lands and asks for a test, since the choice in C0 sees that test only from the next edge.
+C1 then holds it, as it holds a result, until the top has been written and no test of its warp is pending, and gives
+the C1 cycles in between to the test.
 
 The barrier word goes to a write register beside the barrier file, which takes the file's write port in a cycle in
 which C2 does not write. While it holds a word, an operation of the same warp that writes or reads a barrier word
@@ -1019,7 +1022,8 @@ The freeze is lifted for the changes below, and for no others. Each answers a fi
 current bench for the frozen RTL (run bench-1) or after placement for the changed RTL (run place-8): ``results_per_cycle`` 1.5138 and
 ``groups_per_cycle`` 1.3934 against 2.0, ``result_to_issue_max`` 22 cycles against 8, run same_warp failing with
 ``crh_ready`` low in 262 cycles with a result offered, and run worst_latency failing with a mass reconvergence at 8
-cycles, BMOV in then BSYNC at 12 and exit cascades at 15, 23 and 31 cycles.
+cycles, BMOV in then BSYNC at 12 and exit cascades at 15, 23 and 31 cycles. A change made after the block was laid
+out answers a directed test that failed on the RTL before it, and its figure names that test and that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1077,6 +1081,11 @@ cycles, BMOV in then BSYNC at 12 and exit cascades at 15, 23 and 31 cycles.
      - C1's path ran through the barrier compares into the zero tests and through the binary pop count into the
        bus, and the shared transfer registers fed both halves (run cts-10)
      - -123.4 ps at SS after the tree
+   * - C1 holds a transfer while an internal test of its warp is pending, as it holds a result
+     - C1 held only results on a pending test. A transfer that entered C1 at the edge at which a top fill asked for a
+       test was applied ahead of the test, to the level that the test was to pop, and the path that it completed
+       resumed at that level
+     - run spill on the RTL of 2b5fd55, hold case: group of warp 0 at PC 0x1818 where 0x1817 was expected
 
 The outline and the 16 macros do not change. The estimate under Sizes and margins gives the utilization after routing
 at 24 warps against the 70% limit.

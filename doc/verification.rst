@@ -415,6 +415,13 @@ barrier state) then fails the run even where the paths stay right.
        the word back in, before its BSYNC and after it, so that only the exit mask keeps thread 2 out of the top's
        mask and out of the transfer's test. In half 0 each warp has a mask of its own in the case after the BSYNC,
        so a result that waits while another warp's transfer takes C1 must then read its own head.
+       Last, in the hold case (warps 0 and 16, each alone in its half), thread 9 waits at an outer level, thread 7
+       waits in the split stack, and thread 24 opens eight levels, spilling b0 between two levels on b0. Its EXIT
+       pops four levels in C1 and the next two through top fills and their internal tests, which leave the outer
+       level on b0 on top with b0 invalid. Thread 7's path then moves b0 in with thread 9 alone, 1 to 12 cycles
+       after its group (``latency=1`` to ``12``), so that in some launches the transfer reaches C1 at the edge at
+       which a fill lands and asks for its test. It must complete the level that is left on top, not one that a
+       test has still to pop, and thread 9 resumes there once thread 7 exits.
    * - ``warpsync``
      - WARPSYNC of the full mask on a converged warp, after an early EXIT and after a LAUNCH of threads 0 to 15.
        A first subset on b5 while the other path runs a region on b1 before its own WARPSYNC. Three subsets, a

@@ -688,7 +688,7 @@ A result waits in the C1 register, with ``crh_ready`` low once the skid buffer b
      - the barrier file's write port
      - one cycle
    * - a BRA, BREAK or EXIT with mask bits outside T
-     - clipping
+     - clipping, once no other wait above holds the result, since T can change while it waits
      - one cycle
    * - a BMOV_OUT
      - fewer than two spill-out credits (Shared units)
@@ -1086,6 +1086,11 @@ out answers a directed test that failed on the RTL before it, and its figure nam
        test was applied ahead of the test, to the level that the test was to pop, and the path that it completed
        resumed at that level
      - run spill on the RTL of 2b5fd55, hold case: group of warp 0 at PC 0x1818 where 0x1817 was expected
+   * - C1 clips the mask of a BRA, BREAK or EXIT only once no other wait holds the result
+     - the clip was formed from the head as it stood while the result waited for an arriving top or a pending test,
+       so a result of the path that was about to reconverge was clipped against the empty top and applied with no
+       threads
+     - run same_warp on the RTL of 2b5fd55, clip case: group of warp 0 at PC 0xb28d where 0xb28e was expected
 
 The outline and the 16 macros do not change. The estimate under Sizes and margins gives the utilization after routing
 at 24 warps against the 70% limit.

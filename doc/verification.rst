@@ -59,6 +59,12 @@ T is the thread mask of the running path. P names a predicate table, or is ``all
 ``bra``, ``break`` and ``exit`` take an optional ``junk=P``. The mask that table P selects, less T, is ORed into the
 reported mask. The unit must ignore these bits and record a malformed result.
 
+An instruction that ends the path (``bra``, ``bsync``, ``warpsync``, ``yield``, ``exit``) takes an optional ``ahead``.
+In a path that an ``eager`` front end runs ahead of its group, the result is then sent at once instead of waiting for
+the group, so the unit can take it before it has issued the group, and the path after it runs from its own group. The
+group is still expected, so the result is placed where the unit holds it in C1 until the group's top has been written
+and where no other warp of the half is eligible, so that the pick issues that top before the result changes it.
+
 ``bmov_in bN`` waits until every word that the warp's earlier ``bmov_out bN`` instructions sent has left on
 ``spill_out_``, and transfers the latest of them (warp, barrier N, word). With ``mask=M`` it transfers M instead and
 does not wait. The warp's next control result is offered only after the transfer. With ``late``, the path continues
@@ -96,7 +102,7 @@ after its group (1 to 15), in place of the run's front-end latency. With ``eager
 next path as soon as the result that ends the current one has been accepted, from the group that the image expects
 next, so the new path's first results follow at once (the interface allows any result right behind another of its
 warp). The result that ends the new path waits until the path's group has been taken, so the group still shows the
-path as it starts. The group is checked, and its path is not run again.
+path as it starts, unless its instruction is marked ``ahead``. The group is checked, and its path is not run again.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +284,8 @@ it fails the run.
      - predicate table, 255 for all threads
    * - [47:40]
      - junk table, 255 for none
+   * - [34]
+     - ``ahead``
    * - [33]
      - ``bmov_in`` transfers the mask in [31:0]
    * - [32]
@@ -502,9 +510,15 @@ barrier state) then fails the run even where the paths stay right.
        warp's previous top would put the taken path on top), the first result of a path while its warp's top is read from
        memory and then behind the internal test that the fill asks for (in ten warps, so that results of other
        warps wait behind the tests), and an EXIT of one thread and a BSYNC behind a top fill that queues behind
-       three other warps' fills. Last, every warp in turn has an ``eager`` front end that sends a BREAK right
+       three other warps' fills. Then every warp in turn has an ``eager`` front end that sends a BREAK right
        behind the BSYNC that pops its split stack, so the BREAK waits while the second entry is read from memory,
-       and then completes its region, which moves that entry back down into memory.
+       and then completes its region, which moves that entry back down into memory. Last, in the clip cases
+       (warps 0 and 16), thread 19 waits at b2 while thread 6 opens four more levels, and the EXIT of thread 6 empties
+       them, so b2's level is read from memory and reconverges with thread 19 alone. An ``eager`` front end sends the
+       first result of the reconverged path 1 to 6 cycles after the EXIT, while that path's top is still empty: a
+       BRA of thread 19 marked ``ahead`` (clip) or a BREAK of thread 19 (cut). Each waits for the top and the
+       internal test and must then see thread 19 as T, so the BRA is uniform and taken and the BREAK records no
+       error.
    * - ``worst_latency``
      - The worst cases of result-to-group latency, each alone in its half: every warp of
        half 0 reconverging an inner region within a few cycles of the others, each reconvergence loading the outer
@@ -876,8 +890,8 @@ internal tests).
      - 0.427
 
 The workload nests at most four levels, which the top and the three copies hold, so no level is read back from memory
-in it. Levels are read in ``spill`` and ``warpsync`` (24 and 29 reads of the reconvergence stack and of the wait and
-exit file). No operation in any run makes more than one access of its own to the split stack or to the reconvergence
+in it. Levels are read back in ``exits``, ``spill``, ``same_warp``, ``warpsync`` and ``worst_latency`` (284, 146, 42, 29
+and 27 reads of the reconvergence stack). No operation in any run makes more than one access of its own to the split stack or to the reconvergence
 stack. The wait and exit file takes at most two write-backs from one input (an EXIT that reconverges). The highest
 rates on the two-port files are 0.33 reads of the barrier file per input in ``backpressure`` and 0.69 writes of the
 wait and exit file per input in ``worst_latency``, both below one access per port per cycle.

@@ -169,7 +169,8 @@ def build_image(program, runs):
             raise ProgramError(f"line {instruction.line}: target beyond 28 bits")
         low = instruction.target if instruction.target is not None else instruction.mask
         code.append(instruction.opcode << 60 | instruction.barrier << 56 | instruction.predicate << 48
-                    | instruction.junk << 40 | int(instruction.has_mask) << 33 | int(instruction.late) << 32
+                    | instruction.junk << 40 | int(instruction.ahead) << 34 | int(instruction.has_mask) << 33
+                    | int(instruction.late) << 32
                     | (low & 0xFFFF_FFFF))
     image.section(4, code, len(code))
 

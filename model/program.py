@@ -28,6 +28,7 @@ class Instruction:
     mask: int = 0
     has_mask: bool = False
     late: bool = False
+    ahead: bool = False
 
     @property
     def opcode(self):
@@ -236,7 +237,7 @@ def parse_table(program, arguments, line):
 def parse_instruction(program, word, arguments, line, pending_tables):
     instruction = Instruction(word, line)
     fields, flags = parse_fields(arguments, line)
-    positional = [token for token in arguments if "=" not in token and token != "late"]
+    positional = [token for token in arguments if "=" not in token and token not in ("late", "ahead")]
 
     def predicate(name, attribute):
         if name != "all":
@@ -270,7 +271,11 @@ def parse_instruction(program, word, arguments, line, pending_tables):
         if word not in ("bra", "break", "exit"):
             raise ProgramError(f"line {line}: junk on {word}")
         predicate(fields.pop("junk"), "junk")
-    if fields or (flags - {"late"} - set(positional)):
+    if "ahead" in flags:
+        if word not in ("bra", "bsync", "warpsync", "yield", "exit"):
+            raise ProgramError(f"line {line}: ahead on {word}, which does not end the path")
+        instruction.ahead = True
+    if fields or (flags - {"late", "ahead"} - set(positional)):
         raise ProgramError(f"line {line}: unknown field in {word}")
     return instruction
 

@@ -23,7 +23,7 @@ PROGRAM = """
     other:  bmov_out b6
             bmov_in b6 mask=0x00ff00ff late
             bsync b6
-    join:   exit all
+    join:   exit all ahead
     launch warp=17 mask=0x00ffff00 pc=start at=3 figure=exit_cascade_latency
     launch warp=17 mask=0x0000000f pc=join at=4 early timed waits eager limit=14 latency=2
     inject cr1 at=9 warp=2 op=11 barrier=1 mask=0x5 next=0x7 target=0x9 status=2
@@ -85,7 +85,7 @@ class ImageLayout(unittest.TestCase):
         self.assertEqual(code[0], 3 << 60 | 6 << 56 | 255 << 48 | 255 << 40 | 0x126)
         self.assertEqual(code[1], 2 << 60 | 0 << 48 | 0 << 40 | 0x123)
         self.assertEqual(code[4], 10 << 60 | 6 << 56 | 255 << 48 | 255 << 40 | 3 << 32 | 0x00FF_00FF)
-        self.assertEqual(code[6], 8 << 60 | 255 << 48 | 255 << 40)
+        self.assertEqual(code[6], 8 << 60 | 255 << 48 | 255 << 40 | 1 << 34)
 
     def test_predicate_tables(self):
         offset, count = section(self.words, 5)
@@ -156,6 +156,10 @@ class Refusals(unittest.TestCase):
             parse("org 0x10\nstart: exit all\nlaunch warp=1 mask=0x1 pc=start cascade")
         with self.assertRaisesRegex(ProgramError, "figure name"):
             parse("org 0x10\nstart: exit all\nlaunch warp=1 mask=0x1 pc=start figure=Late")
+
+    def test_ahead_only_on_a_result_that_ends_the_path(self):
+        with self.assertRaisesRegex(ProgramError, "ahead on bssy"):
+            parse("org 0x10\nstart: bssy b0 join ahead\njoin: exit all")
 
     def test_results_for_warps_beyond_the_unit_are_dropped(self):
         program = parse("""

@@ -233,6 +233,8 @@ module rcu_head_update #(
   // stalls and legality
   logic operation;
   logic barrier_op;
+  logic held;
+  logic clip_wanted;
   logic stall;
   logic launch_legal;
   logic legal;
@@ -240,18 +242,22 @@ module rcu_head_update #(
 
   assign operation = c1_result && !c1_drop || c1_spill || c1_internal;
   assign barrier_op = c1_bssy || c1_warpsync || c1_break || c1_bmov_out;
-  assign c1_clip = c1_result && !c1_drop && outside && (c1_bra || c1_break || c1_exit);
 
   // a transfer can enter C1 at the edge at which a top fill asks for a test of its warp, before the choice sees the
   // pending bit, so it waits here for the test as a result does
-  assign stall = operation && (point_arriving || second_arriving)
-              || c1_clip
-              || c1_result && c1_spill_wait
-              || c1_bra && !count_ready
-              || c1_bmov_out && !spill_credits_ok
-              || barrier_op && transfer_write_valid && transfer_write_warp == c1_warp
-              || (c1_bssy || c1_warpsync || c1_break || c1_spill) && transfer_write_late
-              || (c1_result || c1_spill) && |(test_pending & c1_write_select);
+  assign held = operation && (point_arriving || second_arriving)
+             || c1_result && c1_spill_wait
+             || c1_bra && !count_ready
+             || c1_bmov_out && !spill_credits_ok
+             || barrier_op && transfer_write_valid && transfer_write_warp == c1_warp
+             || (c1_bssy || c1_warpsync || c1_break || c1_spill) && transfer_write_late
+             || (c1_result || c1_spill) && |(test_pending & c1_write_select);
+
+  // the top can change while a result is held, so the mask is clipped only once nothing else holds it. the stall
+  // takes the clip ahead of that qualification, which gives the same stall and keeps the new term off its path
+  assign clip_wanted = c1_result && !c1_drop && outside && (c1_bra || c1_break || c1_exit);
+  assign c1_clip = clip_wanted && !held;
+  assign stall = held || clip_wanted;
   assign c1_stall = c1_valid && stall;
   assign spill_in_take = c1_valid && !stall && c1_spill;
   assign internal_done = c1_valid && !stall && c1_internal;

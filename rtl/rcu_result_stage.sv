@@ -308,8 +308,9 @@ module rcu_result_stage #(
     end
   end
 
-  // a branch, BREAK or EXIT with threads outside the running path is clipped to it in C1 and
-  // applied in the next cycle, so that the thread counts see only the path's threads
+  // a branch, BREAK or EXIT with threads outside the running path is clipped to it in C1, once
+  // nothing else holds it there, and applied in the next cycle, so that the thread counts see only
+  // the path's threads
   always_ff @(posedge clk) begin
     if (take_oldest) begin
       result_warp <= oldest_warp;

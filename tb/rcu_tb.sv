@@ -237,6 +237,7 @@ module rcu_tb;
   bit warp_offered [WARPS];
   bit path_open [WARPS];
   bit early_group [WARPS];
+  bit path_ahead [WARPS];
   bit retire_next [WARPS];
   bit group_due [WARPS];
   longint due_from [WARPS];
@@ -637,6 +638,7 @@ module rcu_tb;
       end
       index = int'(pc - program_base);
       word = image[program_at + index];
+      path_ahead[warp] = word[34];
       code = int'(word[63:60]);
       barrier = word[58:56];
       visit = visits[warp * program_count + index];
@@ -813,7 +815,8 @@ module rcu_tb;
 
   // An eager front end runs the warp's next path as soon as the result that ends the current one is taken, from the
   // group that the image expects next. The path's results that leave the path running follow at once, and the one
-  // that ends it is held until the group has been taken, so the group still shows the path as it starts.
+  // that ends it is held until the group has been taken, so the group still shows the path as it starts. One marked
+  // ahead follows at once as well, and the path after it then runs only from its own group.
   task automatic run_eager(int warp);
     logic [63:0] expected;
     expected = image[launch_group_next[warp_launch[warp]]];
@@ -821,13 +824,16 @@ module rcu_tb;
     path_open[warp] = 1'b1;
     timing[warp] = 1'b0;
     execute_path(warp, expected[59:32], expected[31:0], cycle + front_end_latency(warp));
-    foreach (actions[warp][i]) if (actions[warp][i].ends_path) actions[warp][i].held = 1'b1;
+    if (!path_ahead[warp]) begin
+      foreach (actions[warp][i]) if (actions[warp][i].ends_path) actions[warp][i].held = 1'b1;
+    end
   endtask
 
   task automatic take_result(int port);
     int warp;
     int slot;
     int record;
+    int next;
     action_t action;
     case (cr_offer_kind[port])
       OFFER_LAUNCH: begin
@@ -859,7 +865,10 @@ module rcu_tb;
         end
         if (action.ends_path) begin
           record = warp_launch[warp];
-          retire_next[warp] = launch_group_next[record] < launch_group_end[record] && image[launch_group_next[record]][63];
+
+          // a path that ran ahead of its group still has that group to come
+          next = launch_group_next[record] + int'(early_group[warp]);
+          retire_next[warp] = next < launch_group_end[record] && image[next][63];
           path_open[warp] = 1'b0;
           group_due[warp] = 1'b1;
           due_from[warp] = edge_count;
@@ -869,7 +878,7 @@ module rcu_tb;
           timing_passed[warp] = 0;
           timing_stalled[warp] = 1'b0;
           timing_ends_path[warp] = 1'b1;
-          if (launch_eager[record] && !retire_next[warp]) run_eager(warp);
+          if (launch_eager[record] && !retire_next[warp] && !early_group[warp]) run_eager(warp);
         end
       end
       default: fail($sformatf("cr%0d transfer with nothing offered", port));

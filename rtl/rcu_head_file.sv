@@ -480,13 +480,15 @@ module rcu_head_file #(
     logic [LOCAL_WARPS-1:0] select;
     logic                   side;
     logic                   second;
+    logic [7:0]             run_barriers;
     logic                   run_ends;
 
     assign head = c == 0 ? taken : held;
     assign select = c == 0 ? take_select : held_select;
     assign side = |(side_select & select);
     assign second = |(second_fill_select & select);
-    assign run_ends = |(transfer_open & select) && (transfer_held || head.run_barriers[transfer_barrier]);
+    assign run_barriers = head.run_barriers;
+    assign run_ends = |(transfer_open & select) && (transfer_held || run_barriers[transfer_barrier]);
 
     always_comb begin
       next = head;

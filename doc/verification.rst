@@ -901,9 +901,13 @@ resize to INVx3 and a move by one site must each stop the guard.
 
 The route stage then repairs hold on the routed design, one corner to a session as sign-off times it, with the
 parasitics extracted from the routes read ahead of the constraints. Every endpoint below the hold margin of the
-route settings (6 ps) gets a delay cell at its pin, provided that setup stays above its own margin, and the changed
-nets alone are routed again. The stage ends with each corner timed again in its own session on the newly
-extracted parasitics, and its log gives the worst hold and the endpoints still below the margin.
+route settings (6 ps) gets a delay cell at its pin, provided that setup stays above its own margin (10 ps) at SS and
+at the session's corner, and the changed nets alone are routed again. The slow session runs first and lists the SS
+setup slack of every endpoint below 500 ps. The fast session, which loads FF alone, reads that list, counts a
+chain's delay at SS as 2.5 times the setup slack that it costs at FF, and an endpoint that is not listed as having
+500 ps. A missing list, one written for another database or one that does not parse stops the fast session. The
+stage ends with each corner timed again in its own session on the newly extracted parasitics, and its log gives the
+worst hold and the endpoints still below the margin.
 
 The ECO revision is built by ``make eco`` from the routed base database and its extracted parasitics, which are
 inputs by content like those of every stage. The ECO script reads its own constraints by the base's rules, so a

@@ -68,8 +68,9 @@ $(BUILD)/eco_rc.spef: $(BUILD)/eco_rc.stamp
 	$(call stage,extract_eco,EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl)
 
 # Hold mended as the flow's route stage mends it, with the ECO's constraints and its own names for the delay cells:
-# each corner in a session of its own, the changed nets routed again, then both corners timed again.
-HOLD := HOLD_STAGE=eco HOLD_SPEF=$(FLOW_BUILD)/eco_rc.spef HOLD_MODE=repair
+# each corner in a session of its own, the slow one first, since it lists the SS setup slack that the fast one
+# guards, the changed nets routed again, then both corners timed again.
+HOLD := HOLD_STAGE=eco HOLD_SPEF=$(FLOW_BUILD)/eco_rc.spef HOLD_MODE=repair HOLD_SETUP_LIST=$(FLOW_BUILD)/eco_setup_slow.txt
 HOLD_CHECK := HOLD_STAGE=route HOLD_SPEF=$(FLOW_BUILD)/route_rc.spef HOLD_MODE=check
 export HOLD_PREFIX := eco_hold
 $(BUILD)/route.stamp: $(BUILD)/eco_rc.spef FORCE

@@ -112,8 +112,9 @@ $(BUILD)/size.odb: $(BUILD)/size.stamp
 	$(call stage,size,$(OPENROAD) flow/size.tcl)
 
 # hold mended by delay cells, each corner timed in a session of its own, and the changed nets routed again;
-# the routed result is then timed the same way
-HOLD := HOLD_STAGE=size HOLD_SPEF=$(FLOW_BUILD)/detail_route_rc.spef HOLD_MODE=repair
+# the routed result is then timed the same way. The slow session runs first and writes the SS setup slack that
+# the fast session's setup guard reads.
+HOLD := HOLD_STAGE=size HOLD_SPEF=$(FLOW_BUILD)/detail_route_rc.spef HOLD_MODE=repair HOLD_SETUP_LIST=$(FLOW_BUILD)/size_setup_slow.txt
 HOLD_CHECK := HOLD_STAGE=route HOLD_SPEF=$(FLOW_BUILD)/route_rc.spef HOLD_MODE=check
 $(BUILD)/route.stamp: $(BUILD)/size.odb FORCE
 	$(call stamp,$< $(BUILD)/size_cells.txt $(ROOT)/flow/hold.tcl $(ROOT)/flow/hold_route.tcl $(ROOT)/flow/hold_route.sh $(ROOT)/flow/route_steps.tcl $(ROOT)/flow/fill.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/settings/route.tcl $(ROOT)/flow/settings/cts.tcl $(STAGE_INPUTS))

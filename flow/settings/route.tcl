@@ -14,6 +14,13 @@ set route_cap_scale 1.15
 set eco_setup_margin 5
 set swap_moves 0
 # Hold on the routed design, each corner in a session of its own: endpoints below the margin take delay cells,
-# which may not take setup below its own margin. The block is left with that margin of hold for its integration.
+# which may not take setup below its own margin at SS, nor at the session's own corner. The block is left with that
+# margin of hold for its integration.
 set hold_eco_margin 6
 set hold_eco_setup_margin 10
+# The slow session lists every endpoint below 500 ps of SS setup slack for the fast one, more than three of the
+# largest delay cells cost at SS. The fast session counts a chain's SS delay as 2.5 times the setup slack that it
+# costs at FF: in the kit's tables the delay cells are at most 2.36 times slower at SS than at FF, also where the
+# SS input slew is twice the FF one.
+set hold_eco_setup_listed 500
+set hold_eco_slow_ratio 2.5

@@ -1,9 +1,8 @@
 set constraints [file dirname [info script]]
 source $constraints/clocks_shift.sdc
 
-# Shift mode holds scan_en high, so that only the chains and the clock-gate test enables are timed.
-set_case_analysis 1 [get_ports scan_en]
-
+# scan_en is left free, so that its tree to every scan enable and clock-gate test enable is timed with the budget
+# of scan.sdc, and the functional paths at 10 ns as well
 source $constraints/environment.sdc
 source /opt/signoff/sdc.tcl
 source $constraints/ports_control_result.sdc

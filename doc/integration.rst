@@ -133,7 +133,13 @@ every port. Uncertainty is 32 ps for setup and 8 ps for hold.
      - 40%, 4000 ps
      - as base
      - as base
-   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_en``
+     - ``clk``, in shift the tester's cycle (``scan_cycle``)
+     - 40%, 426.7 ps
+     - 40%, 4000 ps
+     - as base
+     - as base
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk``
      - 40%, 426.7 ps
      - 40%, 4000 ps
@@ -146,8 +152,12 @@ every port. Uncertainty is 32 ps for setup and 8 ps for hold.
      - as base
      - as base
 
-Mode ``func`` holds ``scan_en`` low. Mode ``shift`` runs both clocks at 10 ns with ``scan_en`` high. The ECO
-revision has constraint files of its own, with the figures above, and the base files stay as they are.
+Mode ``func`` holds ``scan_en`` low. Mode ``shift`` runs both clocks at 10 ns and times ``scan_en`` as an input, for
+setup and hold, through its buffer tree to the scan enables of every chain and the test enables of the head clock
+gates. Its delay counts from the tester's cycle, a virtual clock of 10 ns (``scan_cycle``) whose latency is the mean
+arrival of ``clk`` at the registers, since both clocks follow that cycle in shift. The functional paths are timed in
+shift mode too, at 10 ns. The ECO revision has constraint files of its own, with the figures above, and the base
+files stay as they are.
 
 Scan
 ----

@@ -780,8 +780,12 @@ Scan is full: every flip-flop is on a chain. Eight balanced core chains run on `
 domain, with ports ``scan_in[8:0]`` and ``scan_out[8:0]`` (chain 8 is the ring chain). No chain ends on a
 synchronizer's first stage. The core chains are ordered once the clock tree is built: a walk through the tree takes
 the flip-flops of one leaf after another, so that a shift hop crosses between leaves only where a leaf ends. The head
-clock gates are integrated clock gates whose test enable is ``scan_en``. Mode ``shift`` runs both clocks at 10 ns with
-``scan_en`` high.
+clock gates are integrated clock gates whose test enable is ``scan_en``. Mode ``shift`` runs both clocks at 10 ns and
+times ``scan_en`` as an input with 40% of the tester's 10 ns cycle outside the block, so that its path through the
+buffer tree to the scan enables and the clock gates' test enables is checked for setup and hold. Mode ``func`` holds ``scan_en`` low. The flow
+times at the functional clock with ``scan_en`` free, so that hold repair covers the shift paths, and checks its setup
+over six functional periods less its functional budget (5973 ps), which is less than the 6000 ps that mode ``shift``
+allows.
 
 ``scan_en`` reaches every enable pin through four buffers in series: a root at the centre of the core, one buffer
 for each of four columns, one for each group of at most 32 tiles in each of four regions of a column, and one for

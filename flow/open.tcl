@@ -53,9 +53,13 @@ proc read_budgets {} {
         }
     }
 
-    # scan_en changes only between shift and capture, and sign-off times it at the shift clock, so the flow
-    # leaves it free for hold repair on the shift paths but does not hold its setup to the functional clock.
-    set_false_path -setup -from [get_ports scan_en]
+    # scan_en is left free here, so that hold is repaired on the shift paths too. It is held low in function and
+    # changes only in scan test, where clk runs at the 10 ns of mode shift, which times it at sign-off. Six
+    # functional periods less its functional budget (5973 ps) are shorter than the shift period less its shift
+    # budget (6000 ps), so this setup check is the stricter of the two.
+    set_multicycle_path -setup 6 -from [get_ports scan_en] -to [get_clocks clk]
+    # scan_en's hold stays at the launch edge, as in mode shift
+    set_multicycle_path -hold 5 -from [get_ports scan_en] -to [get_clocks clk]
 }
 
 # An unconstrained endpoint stops the flow. check_setup counts the reset synchronisers' first stages as

@@ -110,14 +110,14 @@ sources.VSS = [
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.sync_first"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the core reset pin is asynchronous and enters its own reset synchroniser"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.sync_first"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the ring reset pin is asynchronous and enters its own reset synchroniser"
 
 [[crossing]]

@@ -143,6 +143,7 @@ module rcu_half #(
 
   // head write port
   logic [LOCAL_WARPS-1:0] write_select;
+  logic                   write_valid;
   logic                   write_top_valid;
   logic [27:0]            write_top_pc;
   logic [31:0]            write_top_mask;
@@ -340,6 +341,7 @@ module rcu_half #(
     .reset(reset),
     .scan_en(scan_en),
     .write_select(write_select),
+    .write_valid(write_valid),
     .write_top_valid(write_top_valid),
     .write_top_pc(write_top_pc),
     .write_top_mask(write_top_mask),
@@ -411,6 +413,7 @@ module rcu_half #(
     .take_select(c0_select),
     .take_stays(c0_stays),
     .held_select(c1_write_select),
+    .held_valid(c1_valid),
     .held_top_valid(held_top_valid),
     .held_top_pc(held_top_pc),
     .held_top_mask(held_top_mask),
@@ -511,6 +514,7 @@ module rcu_half #(
     .head_top_mask(head_top_mask),
     .issued(issued),
     .write_select(write_select),
+    .write_valid(write_valid),
     .write_top_valid(write_top_valid),
     .write_top_pc(write_top_pc),
     .write_top_mask(write_top_mask),

@@ -7,6 +7,7 @@ module rcu_head_file #(
 
   // head update write port, all fields
   input  logic [LOCAL_WARPS-1:0]            write_select,
+  input  logic                              write_valid,
   input  logic                              write_top_valid,
   input  logic [27:0]                       write_top_pc,
   input  logic [31:0]                       write_top_mask,
@@ -86,6 +87,7 @@ module rcu_head_file #(
   input  logic [LOCAL_WARPS-1:0]            take_select,
   input  logic                              take_stays,
   input  logic [LOCAL_WARPS-1:0]            held_select,
+  input  logic                              held_valid,
   output logic                                held_top_valid,
   output logic [27:0]                         held_top_pc,
   output logic [31:0]                         held_top_mask,
@@ -143,6 +145,9 @@ module rcu_head_file #(
 
   head_t [LOCAL_WARPS-1:0] head_now;
   head_t                   head_bus;
+  head_t                   held;
+  head_t                   c1_bus;
+  logic                    bus_write;
 
   for (genvar warp = 0; warp < LOCAL_WARPS; warp++) begin : g_now
     assign head_now[warp].top_valid = head_top_valid[warp];
@@ -198,6 +203,12 @@ module rcu_head_file #(
   assign head_bus.active = write_active;
   assign head_bus.retiring = write_retiring;
 
+  // The fields that only C1 writes are clocked for the warp of any valid operation in C1, written or not, so that
+  // their gate's enable waits on no decision of C1. Where C1 does not write, their bus carries the held copy, which
+  // equals the held warp's head in these fields.
+  assign bus_write = reset || write_valid;
+  assign c1_bus = bus_write ? head_bus : held;
+
   for (genvar warp = 0; warp < LOCAL_WARPS; warp++) begin : g_warp
     // C1 and the side port never write one warp at the same edge, and the split refill lands only
     // on a warp whose second entry C1 leaves alone, so each field group takes one source at most.
@@ -230,7 +241,7 @@ module rcu_head_file #(
     // fields that only C1 writes have a gate of their own, so that they take the bus with no choice
     rcu_clock_gate u_bus_gate (
       .clk(clk),
-      .enable(reset || take_bus),
+      .enable(reset || held_valid && held_select[warp]),
       .test_enable(scan_en),
       .gated_clk(bus_clk)
     );
@@ -271,21 +282,21 @@ module rcu_head_file #(
         active <= 1'b0;
         retiring <= 1'b0;
       end else begin
-        top_valid <= write_top_valid;
-        split_depth <= write_split_depth;
-        recon_valid <= write_recon_valid;
-        recon_depth <= write_recon_depth;
-        active <= write_active;
-        retiring <= write_retiring;
+        top_valid <= c1_bus.top_valid;
+        split_depth <= c1_bus.split_depth;
+        recon_valid <= c1_bus.recon_valid;
+        recon_depth <= c1_bus.recon_depth;
+        active <= c1_bus.active;
+        retiring <= c1_bus.retiring;
       end
     end
 
     // fields that only C1 writes; in reset they take the bus as it stands
     always_ff @(posedge bus_clk) begin
-      top_pc <= write_top_pc;
-      top_mask <= write_top_mask;
-      wait_mask <= write_wait_mask;
-      exit_mask <= write_exit_mask;
+      top_pc <= c1_bus.top_pc;
+      top_mask <= c1_bus.top_mask;
+      wait_mask <= c1_bus.wait_mask;
+      exit_mask <= c1_bus.exit_mask;
     end
 
     // second split entry
@@ -413,7 +424,6 @@ module rcu_head_file #(
 
   // C1 reads its head from these flops rather than through a select of every warp. They take the next state of
   // the warp that C1 takes at the edge, which for a warp that stays in C1 is its own head write
-  head_t held;
   head_t held_next;
   head_t taken;
   logic  stays;

@@ -79,6 +79,7 @@ module rcu_head_update #(
 
   // head update write port
   output logic [LOCAL_WARPS-1:0]                  write_select,
+  output logic                                    write_valid,
   output logic                                    write_top_valid,
   output logic [27:0]                             write_top_pc,
   output logic [31:0]                             write_top_mask,
@@ -909,6 +910,7 @@ module rcu_head_update #(
   assign write_retiring = !c1_launch && (retiring || retire);
 
   assign write_select = c1_write_select & {LOCAL_WARPS{write_enable}};
+  assign write_valid = write_enable;
 
   // a new path on top clears the pick's issued flag with the head write
   logic path_replaced;

@@ -60,6 +60,9 @@ proc read_budgets {} {
     set_multicycle_path -setup 6 -from [get_ports scan_en] -to [get_clocks clk]
     # scan_en's hold stays at the launch edge, as in mode shift
     set_multicycle_path -hold 5 -from [get_ports scan_en] -to [get_clocks clk]
+    # scan_en also reaches chain 8 on ring_clk, which the 1 ns bound between the clocks would time from clk's input
+    # delay. Mode shift times it there against the shift cycle, so the flow leaves its setup to ring_clk out.
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # An unconstrained endpoint stops the flow. check_setup counts the reset synchronisers' first stages as

@@ -92,12 +92,16 @@ The head of each warp contains:
 
 That is 470 flip-flops a warp. Beside the head, each warp has the half thread count of its top (five bits, for the
 majority choice), two write-back bits for its rows of the wait and exit file and an internal-test request bit. The
-frozen RTL has 244 flip-flops in the head, so a warp gains 226. Every head sits behind two clock gates per warp. The
-fields that only C1 writes (the top's PC and mask, W, X, both depths and the state bits, 140 bits) have a gate that
-opens only for C1's write and take C1's bus with no choice. The other fields have a gate that opens for every warp
-that C1 holds or that the side port or the split refill may write, and each field chooses between C1's bus, the side
-port, the refill and its own value. The synchronized core reset is ORed into every gate's enable, so a reset reaches warps
-that see no traffic.
+frozen RTL has 244 flip-flops in the head, so a warp gains 226. Every head sits behind two clock gates per warp, and
+both gates' enables come from flip-flops. The fields that only C1 writes (the top's PC and mask, W, X, both depths and
+the state bits, 140 bits) have a gate that opens for the warp of every valid operation in C1, and they take C1's bus
+with no choice. When C1 does not write, because the operation stalls or is illegal, the bus carries the held copy's
+value of these fields instead of C1's result, through one multiplexer per bus bit in each half, so the warp keeps its
+value. This is exact because only C1 writes these fields, in the head and in the held copy at the same edge, and C0
+loads the copy from the head of the warp that it takes, so the held copy equals the held warp's head in them. The
+other fields have a gate that opens for every warp that C1 holds or that the side port or the split refill may
+write, and each field chooses between C1's bus, the side port, the refill and its own value. The synchronized core reset is ORed into every gate's enable and into the bus's
+choice, so a reset reaches warps that see no traffic.
 
 Operations
 ----------
@@ -648,8 +652,8 @@ takes W's value (forwarding) or waits for one cycle. The table works through eac
      - unchanged: the collapse reads only the held copy, which holds C1's own next state, and the copies written
        by W are read only after W's write or through the forwarding
    * - clock gates of the heads
-     - the bus gate's enable is C1's write select, formed late in C1
-     - the enable becomes W's valid and warp, both flip-flops, which removes the gate enable from C1's path
+     - the bus gate opens for the warp in C1, and the bus carries the held copy's value when C1 does not write
+     - the gate opens for W's warp while W is valid, and W carries C1's bus or the held copy as C1's bus does now
 
 The cost is one register of 470 bits and a warp number per half, the thirteenth input of C0's select, the W terms
 in the waits of transfers and fills, and the forwarding into the pick. The gain is expected to be the bus's fanout
@@ -1081,6 +1085,11 @@ cycles, BMOV in then BSYNC at 12 and exit cascades at 15, 23 and 31 cycles.
      - C1's path ran through the barrier compares into the zero tests and through the binary pop count into the
        bus, and the shared transfer registers fed both halves (run cts-10)
      - -123.4 ps at SS after the tree
+   * - the gate of the fields that only C1 writes opens for the warp of every valid operation in C1, and C1's bus
+       for those fields carries the held copy's value when C1 does not write; registers and ports are unchanged
+     - the gate's enable was C1's write select, which waits on C1's stall and legality, and a gate's enable is timed
+       against its own clock, ahead of its flip-flops (run place-14)
+     - -128.5 ps at SS after the tree
 
 The outline and the 16 macros do not change. The estimate under Sizes and margins gives the utilization after routing
 at 24 warps against the 70% limit.

@@ -659,3 +659,13 @@ detailed router's count of violations.
      -
      - 19,227 placed
      - :doc:`place-14`
+   * - place-15
+     - 741e4d0
+     - synthesis to the tree stage, with the write-bus gates opened for the warp of any valid operation in C1
+     - -12.7 placed; -44.0 tree
+     - -0.8 placed; -4.1 tree
+     - -15.1 placed; +1.5 tree
+     - not run
+     -
+     - 19,329 placed
+     - :doc:`place-15`

@@ -116,10 +116,12 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   total falls from -23.3 to -3.2 ns, but its worst paths then end at the enables of the heads' write-bus clock gates
   (-128.5 ps), which are due at the gates' early clock pins, and clocking the gates later by one cell gains 22 ps there
   but triples the total; its global routing ends with no overflow at -128.6 ps and a total of -7.8 ns, against
-  -127.3 ps and -95.9 ns. Main's synthesis leaves sharing off from 617f387 on; no build of it has been routed. The next steps are
-  synthesis without sharing with the bus gates' enables off the critical path (the write-bus fields clocked by the
-  warp's early gate, whose enable comes from flip-flops, with the late write decision choosing their data instead of
-  enabling a gate of their own: an RTL change to be proved equivalent), the chains' far loads given a branch of their own behind a strong buffer at the root once the tree is
+  -127.3 ps and -95.9 ns. Main's synthesis leaves sharing off from 617f387 on; no build of it has been routed. The
+  write-bus gates now open for the warp of any valid operation in C1, from flip-flops, and C1's bus carries the held
+  copy's value where C1 does not write, proved to leave the fields that only C1 writes unchanged (place-15): the tree
+  stage reads -44.0 ps and -4.1 ns, its worst paths in C0's select to the held copy, in the pick, and on the core
+  reset's buffer chain to half 1's write-bus gates; it has not been routed. The next steps are the chains' far loads
+  given a branch of their own behind a strong buffer at the root once the tree is
   built (driven by the root itself they made the tree stage worse, -150.2 ps), and the SL share kept for the routes. The head write-back stage that the specification proposes was reviewed from the
   requirements and the specification alone (Design review, WB1 to WB11): it has five serious faults to mend before
   any RTL, and it is not built.
@@ -138,7 +140,7 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   (Planned size); the target check now holds the routed count within 10% of it. The flow's own report of
   signoff-11's detailed routes counts 126,772 logic cells (152,251 cells); the target check has not yet run on a
   routed design of this RTL. Synthesis without sharing (617f387) gives 128,852 cells flat and 128,822 logic cells
-  placed (place-14), 1.6% above the planned size, which the specification and the target check still state for
+  placed (place-14), 1.6% above the planned size (128,272 placed with the write-bus gates' change, place-15), which the specification and the target check still state for
   synthesis with sharing; they are to be restated from the next clean build.
 - **Starting utilization**, which follows from the RTL's size in the outline that the frozen RTL fixed (the
   specification's Sizes and margins).

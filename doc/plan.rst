@@ -963,15 +963,16 @@ Sizes and margins
      - 35% of the cells at most
      - requirement
    * - cells at 24 warps
-     - 126,775 logic cells, routed logic cells within 10% of that
+     - 130,329 logic cells, routed logic cells within 10% of that
      - the flow's flat synthesis (Planned size)
 
 Planned size
 ~~~~~~~~~~~~
 
 The planned size is the cell count of the RTL at 24 warps with every unit and macro at the size that this
-specification requires, as the flow's flat synthesis builds it: 126,775 logic cells and 16 macros for the RTL of
-65ba743 (C1 restructured, Decisions in C1), 119,968 for the RTL of cb5a2b3 before it (run size-4). ``make size`` gives its breakdown by unit: it synthesizes the RTL with the flow's cells, mapping and period
+specification requires, as the flow's flat synthesis builds it: 130,329 logic cells and 16 macros for the RTL of
+0cda6b3 (run size-5), 126,775 for the RTL of 65ba743 before the run past the copies and with resource sharing in
+synthesis (run size-4). ``make size`` gives its breakdown by unit: it synthesizes the RTL with the flow's cells, mapping and period
 but keeps every module apart. Nothing is padded and no function is left out.
 
 .. list-table::
@@ -986,37 +987,37 @@ but keeps every module apart. Nothing is padded and no function is left out.
      - 868
      - 826
    * - ``rcu_head_file``
-     - 63,386
-     - 12,220
-     - 12,852
+     - 67,194
+     - 12,532
+     - 13,378
    * - ``rcu_head_update``
-     - 16,940
+     - 17,702
      - 590
-     - 2,707
+     - 2,620
    * - ``rcu_stack_memory``
-     - 11,378
+     - 11,259
      - 1,304
-     - 1,848
+     - 1,805
    * - ``rcu_pick``
-     - 11,304
+     - 11,230
      - 724
-     - 1,406
+     - 1,676
    * - ``rcu_compact``
-     - 13,611
+     - 13,616
      - 1,464
-     - 2,153
+     - 2,166
    * - ``rcu_issue_stage``
      - 12,722
      - 2,645
      - 2,123
    * - ``rcu_half``, its own logic
-     - 54
+     - 72
      - 0
      - 6
    * - ``rcu_spill``
-     - 1,712
+     - 1,764
      - 304
-     - 324
+     - 340
    * - ``rcu_ring_node``
      - 319
      - 93
@@ -1026,36 +1027,36 @@ but keeps every module apart. Nothing is padded and no function is left out.
      - 4
      - 2
    * - total
-     - 138,152
-     - 20,216
-     - 24,321
+     - 142,604
+     - 20,528
+     - 25,016
 
 ``rcu_half`` connects its units, and its 54 cells of its own come from C1's restructuring. The total holds 48 clock
-gates, 596 buffers and ties, and 137,508 logic cells. The 16 macros are not counted. The head file's count includes C1's held copy of 470
+gates, 596 buffers and ties, and 141,960 logic cells. The 16 macros are not counted. The head file's count includes C1's held copy of 482
 flip-flops a half and the twelve-way select that loads it, which the head update held before.
 
 The requirement's estimate of about 50,000 cells is exceeded for these reasons:
 
 * Every flip-flop brings an inverter. The kit's only scan flip-flop (SDFHx1) has an inverted output alone, so
-  synthesis maps to DFFHQNx1 and inverts its output, and scan insertion keeps that inverter. The 20,216 flip-flops
+  synthesis maps to DFFHQNx1 and inverts its output, and scan insertion keeps that inverter. The 20,528 flip-flops
   and their inverters make up 29% of the cells.
-* The head file holds 470 flip-flops a warp, 11,280 at 24 warps, and C1's held copy 940 more. Each head bit that the
+* The head file holds 482 flip-flops a warp, 11,568 at 24 warps, and C1's held copy 964 more. Each head bit that the
   side port or the split refill also writes chooses between them, C1's write bus and its own value, which adds about
   2.5 cells a bit beside the flip-flop and its inverter.
 * The output stage of each half holds five groups of 264 bits (the output register and four queue entries), so that
   a group can leave every cycle behind a registered ``igh_ready``. That is 2,645 flip-flops and the read multiplexer
   in front of the output register.
-* Pick and compaction take about 12,460 cells a half. The pick keeps the age order of 12 warps and a registered match
+* Pick and compaction take about 12,420 cells a half. The pick keeps the age order of 12 warps and a registered match
   matrix (PC compare and thread-count fit) over every pair of its warps, and compaction forms the prefix counts of two
   32-bit masks and the compress and spread networks of 32 lanes with 6-bit sources, registered between I1, I2 and I3.
-* C0 selects one of 12 heads of 470 bits into C1's held copy, and C1 forms every decision on it, including the tests
-  of four levels in two forms, and writes it back, which the head update carries at about 8,470 cells a half.
+* C0 selects one of 12 heads of 482 bits into C1's held copy, and C1 forms every decision on it, including the tests
+  of four levels in two forms, and writes it back, which the head update carries at about 8,850 cells a half.
 
-The synthesis by unit has 8.5% more logic cells than the flat netlist (11.7% for the RTL of cb5a2b3), because flat
+The synthesis by unit has 8.9% more logic cells than the flat netlist (8.5% for the RTL of 65ba743), because flat
 synthesis merges logic and propagates constants across the units' boundaries, so the planned size is taken from the
-flat netlist, which the flow places: 126,775 logic cells, of which 20,214 are flip-flops, two fewer than the synthesis
+flat netlist, which the flow places: 130,329 logic cells, of which 20,526 are flip-flops, two fewer than the synthesis
 by unit. Placement repair resizes and buffers but clones no gate, so the placed design has the same count (run
-size-4). The routed logic-cell count must lie within 10% of the planned 126,775.
+size-5). The routed logic-cell count must lie within 10% of the planned 130,329.
 
 C1's restructuring (Decisions in C1) added 6,807 logic cells to the flat netlist (5.7%) and 3,503 to the synthesis by
 unit. It forms the zero tests of every level's mask and of the operation's eleven source masks from flip-flops ahead
@@ -1063,10 +1064,11 @@ of the barrier compares, instead of once on the gated masks, gives the collapse 
 count, forms the split depth with and without a reconverged path, and gives each half its own transfer registers (35
 flip-flops). Flat synthesis shared less of the new logic across the units than of the old.
 
-The run past the copies (Run past the copies) adds 12 flip-flops to each head and 12 to each half's held copy. The
-synthesis by unit then has 141,567 cells and 20,528 flip-flops against 138,152 and 20,216 (``make size``): 2,608
-cells more in ``rcu_head_file``, which also selects the new fields into the held copy, and 818 in
-``rcu_head_update``. No flat synthesis or placement of that RTL has been run.
+The run past the copies (Run past the copies) adds 12 flip-flops to each head and 12 to each half's held copy. With
+it, the mends of C1's holds and the write-bus gates' change, the synthesis by unit has 142,604 cells and 20,528
+flip-flops against 138,152 and 20,216: 3,808 cells more in ``rcu_head_file``, which also selects the new fields into
+the held copy, and 762 in ``rcu_head_update``. Synthesis without resource sharing, the flow's since place-14, placed
+128,822 logic cells for the RTL of 65ba743; the RTL of 0cda6b3 places 1,507 more.
 
 The 70% limit allows 21,123 um2 of cells and taps in this outline, about 1,400 um2 more than the 24-warp estimate. The
 outline therefore holds the 24-warp build, and a 32-warp build would need a larger one. The estimate rests on a

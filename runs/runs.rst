@@ -669,3 +669,33 @@ detailed router's count of violations.
      -
      - 19,329 placed
      - :doc:`place-15`
+   * - bench-7
+     - 0cda6b3
+     - the bench, coverage and mutants on the RTL with the three faults mended, at 24 and 32 warps
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-7`
+   * - constraints-1
+     - 53b020a
+     - scan_en timed in mode shift on a placed database, and the fast hold session's guard in a stand-in run
+     - +5,530.3 from scan_en in shift
+     -
+     - +243.0 from scan_en in shift
+     -
+     -
+     -
+     - :doc:`constraints-1`
+   * - size-5
+     - 0cda6b3
+     - synthesis by unit, and the flat count of signoff-12
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`size-5`

@@ -680,7 +680,7 @@ detailed router's count of violations.
      -
      - :doc:`bench-7`
    * - constraints-1
-     - 53b020a
+     - 2b5fd55, constraints of ebf60e9
      - scan_en timed in mode shift on a placed database, and the fast hold session's guard in a stand-in run
      - +5,530.3 from scan_en in shift
      -

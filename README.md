@@ -17,28 +17,23 @@ rest west).
 
 ## Release 1.0
 
-Release 1.0 has not been made, and the block is not signed off. The last judged build of the base is signoff-7:
-SIGNOFF FAIL, with 26 checks passing, setup at SS open on its pending row (-204.2 ps) and the slew of 17 scan-enable
-pins failing. Its hand-off views are written and read back (run views-5). A clean build of main with the swaps at
-placement, the split scan-enable regions and a new size stage on the routes (run signoff-8) is routed and swapped;
-its route stage was stopped in its routing, so it has no sign-off. Main now carries C1's logic restructured with
-its behaviour proved unchanged (run logic-1), which places at -19.5 ps against -110.1 ps (run place-13). Its clean
-build (run signoff-9) read -74.0 ps once the tree was built and -174.6 ps at global routing, and its detailed routes
-left 74 markers and -683.6 ps, from a crowded corner that the placement of `cr1`'s pins caused; it was stopped
-before sign-off. The floorplan now places the `cr` pins over the head file. A clean build of main at 54eb08d (run
-signoff-11) repeated the figures of signoff-10 to global routing (-127.3 ps, no overflow) and routed with no marker
-in 95 minutes; its extracted routes read -262.3 ps, -256.2 ps after the swaps (which stopped at the flow's 30% SL
-share) and -257.2 ps after sizing, worse than signoff-7's -204.2 ps. Its route stage stopped: the hold routing
-session stopped at a scan-enable pin without an access point, and in its second attempt was killed for memory at 49
-GB after the router had named another. The route stage now routes on six threads and lists a pin named in a dead
-session's log; started again in that build, it met the first pin again and was stopped, so the build has no
-sign-off. The ECO revision routed to no marker with every signal net routed again (run eco-3), but hold at FF then missed
-by 39.17 ps, most likely since the clock nets were routed again too; the ECO on main keeps the clock nets' wires and
-has not yet run, and its check, sign-off and views have not run.
+Release 1.0 has not been made, and the block is not signed off. The last judged build of the base is signoff-7 (RTL
+of 9cbef51): SIGNOFF FAIL, with 26 checks passing, setup at SS open on its pending row (-204.2 ps) and the slew of 17
+scan-enable pins failing; its hand-off views are written and read back (run views-5). No later build has reached
+sign-off. Main now carries three mends of RTL faults, each with a directed case that failed before it (run bench-7):
+C1 holds a transfer while an internal test of its warp is pending, a held result is clipped only once no other wait
+holds it, and the levels past the copies that empty with copy 2 pop in the same C1 cycle, so a collapse past the
+copies gives its group at t+15 for any number of empty levels. Mode shift now times `scan_en` through its tree, the
+route stage's fast hold session guards SS setup (run constraints-1), and the write-bus gates open from flip-flops
+(run place-15). SIGNOFF_12_STATE The ECO revision routed to no marker with every
+signal net routed again (run eco-3), but hold at FF then missed by 39.17 ps, most likely since the clock nets were
+routed again too; the ECO on main keeps the clock nets' wires and has not yet run, and its check, sign-off and views
+have not run.
 
 ## Results
 
-Function figures are from bench-5 (43037a6) and were judged again in signoff-7. Base figures are from the build of
+Function figures are from bench-7 (RTL of 0cda6b3); signoff-7 judged those of bench-5 (43037a6) on its RTL. Base
+figures are from the build of
 signoff-7: the RTL of 9cbef51, stages to the swaps at f4224b7, the route stage at b247bf9, the rest at c3865d7 (runs
 place-12, cts-8, route-6 and signoff-7). ECO figures are from eco-2 (placement at a68c3b2, routing at c3865d7) on that base. Placed figures are at
 SS with 5% derates and 32 ps setup uncertainty, wires estimated from placement and an ideal clock; routed figures use
@@ -46,18 +41,18 @@ parasitics extracted from the routes.
 
 | target | limit | base | ECO | run (commit) | state |
 |---|---|---|---|---|---|
-| bench, twelve runs on the RTL | all pass | 12 of 12 | no logic change | bench-5 (43037a6), signoff-7 | closed |
-| `results_per_cycle` (workload, pairing on) | at least 2.0 | 2.0000 | no logic change | bench-5 (43037a6), signoff-7 | closed |
-| `groups_per_cycle` | at least 2.0 | 2.0000 | no logic change | bench-5 (43037a6), signoff-7 | closed |
-| `result_to_issue_max` | at most 8 cycles | 6 | no logic change | bench-5 (43037a6), signoff-7 | closed |
-| result to group after every thread of a nested region exits | at most 8 cycles | 6 at one to three levels; 15 for a collapse past the three level copies, 16 with every warp of a half collapsing at once | no logic change | bench-5 (43037a6), bench-6 (33a13e5) | open (pending) |
-| line and branch coverage | 90% | 99.3% and 99.6% | | signoff-7, bench-6 (33a13e5) | closed |
-| mutants, all modules and control logic | 85% and 70% | 96.7% and 100% on the RTL of 65ba743 (93.3% and 95% on 9cbef51) | | bench-6 (33a13e5), signoff-7 | closed |
-| four-state run, no unknown control output after reset | none | none | | xcheck (9cbef51) | closed |
-| cells | about 50,000 as estimated; the planned size, within 10% | 119,743 logic cells routed against the planned 119,968 (-0.2%) | 579 cells added, moved or resized at placement (0.4%) | signoff-7, size-3 (cb5a2b3) | closed |
-| placed setup WNS at SS | -53 ps or better | -19.5 ps with C1 restructured (-110.1 ps for 9cbef51, place-12) | | place-13 (65ba743) | closed |
-| starting utilization | 50% | 68.8% after placement; the outline was fixed by the frozen RTL at 50% | | place-12 (9cbef51) | open |
-| floorplan check (keep-out, pin sides and order, macros, straps, layers, scan chains, scan-enable depth) | the plan's | 31 of 31 items | | floorplan check at global placement (9cbef51) | closed |
+| bench, twelve runs on the RTL | all pass | 12 of 12, at 24 and at 32 warps | no logic change | bench-7 (0cda6b3) | closed |
+| `results_per_cycle` (workload, pairing on) | at least 2.0 | 2.0000 (1.9998 at 32 warps, two BMOV_OUTs held for credits) | no logic change | bench-7 (0cda6b3) | closed |
+| `groups_per_cycle` | at least 2.0 | 2.0000 | no logic change | bench-7 (0cda6b3) | closed |
+| `result_to_issue_max` | at most 8 cycles | 6 | no logic change | bench-7 (0cda6b3) | closed |
+| result to group after every thread of a nested region exits | at most 8 cycles | 6 at one to three levels; 15 for a collapse past the three level copies, for any number of empty levels that form the run (four to seven measured); by t+36 at 24 warps with every warp of a half collapsing at once, as the specification derives | no logic change | bench-7 (0cda6b3) | open (pending) |
+| line and branch coverage | 90% | 99.65% and 99.79% | | bench-7 (0cda6b3) | closed |
+| mutants, all modules and control logic | 85% and 70% | 96.7% and 100% (29 of 30, 20 of 20) | | bench-7 (0cda6b3) | closed |
+| four-state run, no unknown control output after reset | none | none | | xcheck (0cda6b3) | closed |
+| cells | about 50,000 as estimated; the planned size, within 10% | planned 130,329 logic cells for 0cda6b3, 130,329 placed; 119,743 routed against the planned 119,968 in signoff-7 | 579 cells added, moved or resized at placement (0.4%) | size-5, signoff-12 (53b020a); signoff-7 | closed for signoff-7; the routed count of 0cda6b3 not yet judged |
+| placed setup WNS at SS | -53 ps or better | -13.5 ps | | signoff-12 (53b020a) | closed |
+| starting utilization | 50% | 70.3% of the core (cells, taps and macros) after global placement; the outline was fixed by the frozen RTL at 50% | | floorplan check (53b020a) | open |
+| floorplan check (keep-out, pin sides and order, macros, straps, layers, scan chains, scan-enable depth) | the plan's | 31 of 31 items | | floorplan check at global placement (53b020a) | closed |
 | global-routing overflow, detailed-routing markers | 0 | 0 and 0 | 0 and 0 with every net routed again (eco-3); 15,776 when the first routing was stopped (eco-2) | route-6, signoff-7, eco-3 (e1b376e) | closed |
 | setup WNS at SS, func, sign-off | 0 | -204.2 ps (11,209 of 41,476 endpoints); +76.6 ps at TT, +220.2 ps at FF; shift passes | not judged | signoff-7, eco-2 | open (pending) |
 | hold WNS, sign-off, every corner and mode | 0, with a stated 6 ps margin left in the block | +6.0 ps at FF, +21.3 ps at SS, +12.4 ps at TT | not judged | signoff-7, eco-2 | closed for the base |
@@ -84,45 +79,21 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
 
 ## What is open and why
 
-- **Setup at SS** (-204.2 ps in func, signoff-7, RTL of 9cbef51). The failing paths started in C1 of each half (its
-  operation flags and its held copy of the warp's head) and at the side port's registers, and ended in the twelve
-  warps' head fields and the held copy. Five RTL changes (place-8 to place-12) took the placed miss from 382.8 ps to
-  110.1 ps, and swaps to SL on the routes took the routed miss from 333.6 ps to 204.6 ps (route-6). The swaps at
-  placement took the tree stage to -123.4 ps (cts-10), but signoff-8's extracted routes read -230.2 ps and -217.9 ps
-  after the routed swaps, with most of the SL share spent before routing. Sizing weak drivers gains 11 ps on the
-  placed design (sizing-1) and 31 ps on the routes, where an INVx1 drove 21 fF at 230 ps of slew; the route stage now
-  has that size stage. Read closely, the first 600 ps of C1's path were barrier compares that gated the masks ahead
-  of their zero tests. C1 is now restructured with its behaviour proved unchanged (logic-1): the placed design reads
-  -19.5 ps (place-13, from -110.1 ps). Its clean build (signoff-9) shows where the rest goes: the swaps at placement
-  reach +94.4 ps with the ideal clock, the built tree -74.0 ps (a delay cell that hold repair put on `ig0_ready`
-  ahead of its whole fanout, and head flip-flops on early leaves), and global routing -174.6 ps, where C1's selects
-  reach the heads of half 1 through chains of four BUFx2 and BUFx3 that the fanout repair at placement built (340
-  ps). Its detailed routes read -683.6 ps with 74 markers, from a crowded corner beside half 1's top macro that the
-  floorplan caused (below). With the `cr` pins over the head file (signoff-10) the tree reads -62.7 ps and global routing -127.3 ps, worst
-  from half 0's held copy across the spine to half 1's barrier valid bits. Setup repair with the clock propagated had
-  not ended a pass in 38 minutes, and single-endpoint repair crashed. The clean build of that floorplan (signoff-11)
-  routed to -262.3 ps and reached only -256.2 ps after the swaps, since the swaps at placement had spent most of the
-  flow's 30% SL share; on the routes the worst path crosses half 1 from south to north four times between C1's
-  compare, its write enable and the held copy (343 ps of the path is the wires' own delay, and extraction reads 135
-  ps worse than global routing's estimate). Probes on its databases (diagnosis-2) found three more causes and tried
-  three fixes. The tree stage's worst path ends behind seven BUFx2 in series (461 ps) that the timing-driven
-  global placement built along a select's Steiner tree, with the critical loads nearest the driver and the ideal
-  clock hiding the far ones; the tree builder's level balancing changed nothing, the resizer's timing-driven
-  rebuffering took nine minutes a net, and balanced trees built blind to slack made placement worse (-234.1 to
-  -364.6 ps and more). The heads' flip-flops, behind their clock gates, are clocked 42 to 68 ps before the held
-  copies on the worst paths. Global routing's worst path across the spine comes from synthesis: its resource
-  sharing merged the barrier decoders of the two halves' side ports into one shifter. Synthesis without sharing
-  (place-14, now the flow's) places at -10.8 ps and -0.7 ns against -48.9 ps and -42.4 ns, and its tree stage's
-  total falls from -23.3 to -3.2 ns, but its worst paths then end at the enables of the heads' write-bus clock gates
-  (-128.5 ps), which are due at the gates' early clock pins, and clocking the gates later by one cell gains 22 ps there
-  but triples the total; its global routing ends with no overflow at -128.6 ps and a total of -7.8 ns, against
-  -127.3 ps and -95.9 ns. Main's synthesis leaves sharing off from 617f387 on; no build of it has been routed. The
-  write-bus gates now open for the warp of any valid operation in C1, from flip-flops, and C1's bus carries the held
-  copy's value where C1 does not write, proved to leave the fields that only C1 writes unchanged (place-15): the tree
-  stage reads -44.0 ps and -4.1 ns, its worst paths in C0's select to the held copy, in the pick, and on the core
-  reset's buffer chain to half 1's write-bus gates; it has not been routed. The next steps are the chains' far loads
-  given a branch of their own behind a strong buffer at the root once the tree is
-  built (driven by the root itself they made the tree stage worse, -150.2 ps), and the SL share kept for the routes. The head write-back stage that the specification proposes was reviewed from the
+- **Setup at SS** (-204.2 ps in func, signoff-7, RTL of 9cbef51). The failing paths run from C1 of each half (its
+  operation flags and its held copy of the warp's head) into the twelve warps' head fields and the held copy. Five RTL
+  changes (place-8 to place-12) took the placed miss from 382.8 ps to 110.1 ps, swaps to SL on the routes took the
+  routed miss from 333.6 ps to 204.6 ps (route-6), and sizing of weak drivers gains about 30 ps on the routes
+  (sizing-1). C1 restructured with its behaviour proved unchanged (logic-1) places at -19.5 ps (place-13), but its
+  clean builds lose it again after the tree and on the routes: -62.7 ps at the tree, -127.3 ps at global routing and
+  -262.3 ps routed, -257.2 ps after the swaps, which had reached the flow's 30% SL share, and the sizing (signoff-10,
+  signoff-11). Probes on those databases (diagnosis-2) found chains of up to seven BUFx2 in series that the
+  timing-driven global placement builds along a select's Steiner tree, head flip-flops clocked 42 to 68 ps early
+  behind their gates, and a barrier decoder that synthesis shared across the spine; the four fixes tried there were
+  not kept. Synthesis without sharing (place-14, the flow's now) then left the write-bus gates' enables worst
+  (-128.5 ps at the tree), and those gates now open from flip-flops (place-15: -44.0 ps at the tree).
+  SIGNOFF_12_SETUP The next steps are the select chains' far loads given a branch of their own behind a strong
+  buffer once the tree is built, the core reset's buffer chain to half 1's gate enables (-41.8 ps in place-15), and
+  the SL share kept for the routes. The head write-back stage that the specification proposes was reviewed from the
   requirements and the specification alone (Design review, WB1 to WB11): it has five serious faults to mend before
   any RTL, and it is not built.
 - **Routing at half 1's top macro.** The pin placer had put `cr1`'s pins over half 1's macro columns, and their nets
@@ -133,19 +104,19 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   detailed routing ends with no marker after eight passes (signoff-11). This item is closed by that run.
 - **Scan-enable slew.** The region buffer `scan_enable_region_0_1` (BUFx12f) drove 64 tile buffers over 55 x 33 um
   in signoff-7, and the 17 farthest inputs saw up to 399 ps against 320 ps, at every corner and in both modes. The
-  scan stitch now gives a region buffer at most 32 tiles. In the build of signoff-8 the flow's own reports count no
-  slew violation at global routing, after detailed routing or after the swaps; sign-off has not yet judged it.
-- **Planned size.** Restated for the restructured C1 (run size-4): 126,775 logic cells from the flow's flat
-  synthesis, 5.7% above the 119,968 of cb5a2b3, with its breakdown by unit (`make size`) in the specification
-  (Planned size); the target check now holds the routed count within 10% of it. The flow's own report of
-  signoff-11's detailed routes counts 126,772 logic cells (152,251 cells); the target check has not yet run on a
-  routed design of this RTL. Synthesis without sharing (617f387) gives 128,852 cells flat and 128,822 logic cells
-  placed (place-14), 1.6% above the planned size (128,272 placed with the write-bus gates' change, place-15), which the specification and the target check still state for
-  synthesis with sharing; they are to be restated from the next clean build.
+  scan stitch now gives a region buffer at most 32 tiles. Sign-off has not yet judged it. Mode shift now also times
+  `scan_en` itself through that tree for setup and hold, against a virtual clock of the shift cycle (constraints-1):
+  on a placed database the worst paths have +5,530 ps of setup and +243 ps of hold.
+- **Planned size.** Restated for the RTL of 0cda6b3 (size-5): 130,329 logic cells from the flow's flat synthesis
+  without sharing, 2.8% above the 126,775 of 65ba743 with sharing, with its breakdown by unit (`make size`) in the
+  specification (Planned size). The target check holds the routed count within 10% of it and has not yet run on a
+  routed design of this RTL.
 - **Starting utilization**, which follows from the RTL's size in the outline that the frozen RTL fixed (the
   specification's Sizes and margins).
-- **Collapse past the three level copies** (15 cycles against 8), derived in the specification (Every thread of a
-  region exiting).
+- **Collapse past the three level copies** (15 cycles against 8, for any number of empty levels that form the run
+  past the copies), derived in the specification (Every thread of a region exiting). Empty levels that do not form the
+  run, because a level between has since popped, been broken out of or taken a word by BMOV in, still pop one top
+  fill at a time (11 cycles each).
 - **The ECO revision** (eco-2, eco-3). The issue-group outputs keep the base's flip-flops beside the south edge, so each of
   the 532 moved nets crosses to the lowest 51 um of the east edge. Routed around the base's held wires they left
   20,731 markers after the incremental pass and 15,776 after 60% of the next, at about a quarter a pass, so the run
@@ -165,10 +136,14 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the reference model's tests, checks that the test images match their programs, runs
-`signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage`, the four-state Icarus run (and shows it
-failing without a reset), the flow through global placement, the floorplan check on the placed database (and shows it
-failing on a database with planted faults), the scan shift simulation through every chain (and shows it failing on a
-broken chain), and `signoff run --early` on the placed database. `make test` runs these parts four at a time. A run of `.ci/run` on a clean clone of 617f387 (synthesis without sharing) with an empty HOME passed in 17.3 minutes on an otherwise idle machine; the commits merged with it change records and the README only, beside the placement and the tree of a build (15.7 minutes for ab663f8 beside lighter stages).
+`signoff run signoff/rcu.toml --only lock,design,bench,mutants,coverage`, the bench on the RTL built with 32 warps
+(`make bench-32`, and shows it failing on an image with one expected group moved), the four-state Icarus run (and
+shows it failing without a reset), the flow through global placement, the floorplan check on the placed database (and
+shows it failing on a database with planted faults), the scan shift simulation through every chain (and shows it
+failing on a broken chain), and `signoff run --early` on the placed database. `make test` runs these parts four at a
+time. A run of `.ci/run` on a clean clone of 53b020a with an empty HOME passed in 19.7 minutes, beside the placement
+and the tree of a build; the commits after it change documents, records, the planned size in the target check and
+the README only.
 
 `make signoff` rebuilds every result from the sources to GDS, runs the project's own target check, the swap stage's
 guard test (it must stop on a resized and on a moved cell) and the scan shift simulation on the routed database, the
@@ -196,6 +171,7 @@ not committed.
 | `make size` | cells, flip-flops and inverters of every unit, from a synthesis that keeps the hierarchy |
 | `make target-check` | utilization, SLVT share, clock insertion and skew, keep-out, pins and cell count on the routed design, after the same check has failed on planted faults |
 | `python3 model/generate.py` | regenerates the test images in tb/vectors from tests/cases |
+| `make bench-32` | every bench run on the RTL built with 32 warps, against images generated for 32 warps |
 | `tb/xcheck/run.sh` | the four-state run |
 | `make picture` | redraws doc/layout.png from the routed database |
 | `make placement-picture` | redraws doc/placement.png, the placed design with its macros, keep-out and pins |

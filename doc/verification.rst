@@ -465,7 +465,13 @@ barrier state) then fails the run even where the paths stay right.
        a level past the copies that keeps the waiting threads in it (in two warps of each half at once, so that C1
        reads those heads back from the file), a thread that breaks out of copy 2's region and the three inside it
        before the others exit, and a WARPSYNC level read as the top below two levels that empty at once. In each, a
-       sibling path or the threads that live on complete the level where the collapse stopped.
+       sibling path or the threads that live on complete the level where the collapse stopped. Three such cases
+       follow in a warp of each half. A BSSY right behind the BSYNC that uncovered copy 2 moves that level back
+       into memory before the sequencer has read it (an ``eager`` front end of one cycle), so nothing is known of
+       it and the levels below pop one at a time by their reads. The threads that live on break out of every level
+       down to the second level past the copies, which empties and pops by its own read while the level below
+       keeps them. The top opens a barrier that a level past the copies holds, after a spill, so the collapse stops
+       at that level until a sibling path moves a word in.
    * - ``pairs``
      - Every warp of half 0 has at most 16 threads and all run one uniform program, so every group can be a pair.
        In half 1, 17-thread and 15-thread warps leave only some pairs fitting. Each pass runs two inner regions
@@ -544,10 +550,14 @@ barrier state) then fails the run even where the paths stay right.
        case at once, so that each half's top jobs queue in warp order, and prints ``queued_cascade_latency``. Then
        the same cascade with four to seven empty levels past b0, in a warp of each half, prints
        ``deep_collapse_latency`` and is held to 15 cycles, and eight empty levels with no level below them, in a
-       warp of each half, print ``empty_run_latency``, the latency of the sibling path's next result. Last, every
+       warp of each half, print ``empty_run_latency``, the latency of the sibling path's next result. In the
+       seven-level case the path that reconverges at b0 opens the three barriers of the run again, which the run's
+       pop must have made invalid, or STATUS shows an overwritten barrier. Last, every
        warp of both halves runs the five-level case at once, with a word moved into an unused barrier after its
        BSSYs, so that C1 reads each head back from the file after the side port's write, and prints
-       ``queued_cascade_latency``.
+       ``queued_cascade_latency``. Once these have retired, the six-level case runs in a warp of each half after one
+       thread has exited inside the third level, so that the levels which the run takes hold that thread in their
+       copies, and it is held to 15 cycles like the other deep cases.
 
 The findings of the design review are covered as follows: DR1 by the reconverged masks of every run, by
 ``result_to_issue_max`` and by ``worst_latency``, DR2 by the burst in ``branches``, DR3 by ``warpsync``, DR4 by ``spill``, DR5 by every if/else
@@ -1009,10 +1019,10 @@ internal tests).
      - 0.427
 
 The workload nests at most four levels, which the top and the three copies hold, so no level is read back from memory
-in it. Levels are read back in ``exits``, ``spill``, ``same_warp``, ``warpsync`` and ``worst_latency`` (284, 146, 42, 29
-and 27 reads of the reconvergence stack). No operation in any run makes more than one access of its own to the split stack or to the reconvergence
+in it. Levels are read back in ``exits``, ``spill``, ``same_warp``, ``warpsync`` and ``worst_latency`` (356, 146, 42, 58
+and 109 reads of the reconvergence stack). No operation in any run makes more than one access of its own to the split stack or to the reconvergence
 stack. The wait and exit file takes at most two write-backs from one input (an EXIT that reconverges). The highest
-rates on the two-port files are 0.33 reads of the barrier file per input in ``backpressure`` and 0.69 writes of the
+rates on the two-port files are 0.33 reads of the barrier file per input in ``backpressure`` and 0.61 writes of the
 wait and exit file per input in ``worst_latency``, both below one access per port per cycle.
 
 Scan and implementation checks

@@ -312,10 +312,12 @@ reader dropped 419 of them, because each buffer of the tree carried the name of 
 Sign-off state
 --------------
 
-The block is not signed off. The base revision (RTL of 9cbef51) meets its function goals (run bench-5), was routed
-with no marker from a clean checkout and judged by sign-off (run signoff-7). A later clean build of the same RTL with the flow's
-swaps at placement and sizing on the routes (run signoff-8) had not reached sign-off when these notes were written,
-so the figures below are signoff-7's. The ECO revision was placed and repaired
+The block is not signed off. The base revision of 9cbef51 met its function goals (run bench-5), was routed with no
+marker from a clean checkout and judged by sign-off (run signoff-7), and the figures below are signoff-7's. No later
+build has reached sign-off. The RTL of 0cda6b3 mends three faults (a transfer applied ahead of its warp's pending
+internal test, a held result clipped against the old head, and a collapse past the level copies that took 11 cycles
+for each empty level) and meets the function goals at 24 and 32 warps (run bench-7); its clean build (run signoff-12,
+53b020a) had not been routed when these notes were written. The ECO revision was placed and repaired
 on that base (run eco-2) and routed to no marker with every signal net routed again (run eco-3). Hold at FF on its
 extracted routes then missed by 39.17 ps on 262 endpoints, most likely because the clock nets were routed again too,
 and the session that was to route its delay cells crashed, so its route stage, check, sign-off and views have not
@@ -379,8 +381,9 @@ finished and none of its sign-off figures is known.
      - bench-5, signoff-7
    * - result to group after every thread of a nested region exits
      - 8 cycles
-     - 6 cycles at one to three levels; 15 for a collapse past the three level copies
-     - bench-5
+     - 6 cycles at one to three levels; 15 for a collapse past the three level copies, for any number of empty
+       levels that form the run past them (RTL of 0cda6b3)
+     - bench-7
    * - whole run
      - SIGNOFF PASS
      - SIGNOFF FAIL: electrical (the scan-enable slews) fails, slack (setup at SS) is open on its pending row

@@ -59,4 +59,14 @@ on 0cda6b3 all twelve pass (37 s), and ``make bench-32-fails`` sees ``branches``
 group moved. At 32 warps the workload gives 1.9998 results per cycle and a result-to-issue maximum of 7, from two
 BMOV_OUTs held for spill-out credits, a wait that the specification lists. The four-state run passes.
 
+Five more cases of the run (8299986) were each seen to fail with a fault written by hand into a copy of the head
+update, or were already caught by another case: a copy moved into memory before the sequencer read it (known bits left
+out of the join test: ``exits`` hangs in warp 23; warp 7 of the same case does not reach the unknown copy), a depth-6
+collapse after a thread exited early (exited threads left out of the join test: 37 cycles against 15), the top on a
+barrier of the run (the top's barrier left out of the pop test), a BREAK out of a level that only memory holds, and
+the run's barriers reopened after it pops. The bench, the bench at 32 warps and the function checks passed again on
+8299986 with the same coverage, mutant figures and survivor. No case catches the run's end on a transfer in C1 taken
+out by hand (the ``c1_spill`` term of the head update), and its end through the side port was not tried; the
+specification requires both, and the mutant draws did not reach them.
+
 Not run here: gate-level simulation and the bench on the routed netlist, which sign-off runs on the layout.

@@ -699,3 +699,13 @@ detailed router's count of violations.
      -
      -
      - :doc:`size-5`
+   * - signoff-12
+     - 0cda6b3, flow of 53b020a
+     - clean build to global routing; the first global routing overflowed after 30 iterations, the second was running
+     - -13.5 placed; -89.7 tree
+     - -2.5 placed; -15.6 tree
+     - -15.6 placed; +2.6 tree
+     - 24 after 30 iterations
+     -
+     -
+     - :doc:`signoff-12`

@@ -23,9 +23,11 @@ scan-enable pins failing; its hand-off views are written and read back (run view
 sign-off. Main now carries three mends of RTL faults, each with a directed case that failed before it (run bench-7):
 C1 holds a transfer while an internal test of its warp is pending, a held result is clipped only once no other wait
 holds it, and the levels past the copies that empty with copy 2 pop in the same C1 cycle, so a collapse past the
-copies gives its group at t+15 for any number of empty levels. Mode shift now times `scan_en` through its tree, the
+copies gives its group at t+15 for any number of empty levels that form that run. Mode shift now times `scan_en` through its tree, the
 route stage's fast hold session guards SS setup (run constraints-1), and the write-bus gates open from flip-flops
-(run place-15). SIGNOFF_12_STATE The ECO revision routed to no marker with every
+(run place-15). Main's clean build (run signoff-12, 53b020a) places at -13.5 ps and reads -89.7 ps
+at the tree; its first global routing ended its 30 congestion iterations with 24 overflowing edges, and the flow now
+gives it 60, with which the stage was running again when this was written, so the build has no routed result yet. The ECO revision routed to no marker with every
 signal net routed again (run eco-3), but hold at FF then missed by 39.17 ps, most likely since the clock nets were
 routed again too; the ECO on main keeps the clock nets' wires and has not yet run, and its check, sign-off and views
 have not run.
@@ -91,7 +93,10 @@ with the reasons it exceeds the requirement's estimate. The block is flat, so it
   behind their gates, and a barrier decoder that synthesis shared across the spine; the four fixes tried there were
   not kept. Synthesis without sharing (place-14, the flow's now) then left the write-bus gates' enables worst
   (-128.5 ps at the tree), and those gates now open from flip-flops (place-15: -44.0 ps at the tree).
-  SIGNOFF_12_SETUP The next steps are the select chains' far loads given a branch of their own behind a strong
+  The clean build of the RTL with the three faults mended (signoff-12) reads -13.5 ps placed but -89.7 ps and
+  -15.6 ns at the tree, where the worst paths from half 0's held copy to its heads' PCs run behind five BUFx2 in
+  series on one select (358 ps); a first start of the same RTL and synthesis, with one flow constraint different,
+  had read -41.9 ps there, so the timing-driven placement decides much of it. The next steps are the select chains' far loads given a branch of their own behind a strong
   buffer once the tree is built, the core reset's buffer chain to half 1's gate enables (-41.8 ps in place-15), and
   the SL share kept for the routes. The head write-back stage that the specification proposes was reviewed from the
   requirements and the specification alone (Design review, WB1 to WB11): it has five serious faults to mend before
@@ -173,6 +178,7 @@ not committed.
 | `python3 model/generate.py` | regenerates the test images in tb/vectors from tests/cases |
 | `make bench-32` | every bench run on the RTL built with 32 warps, against images generated for 32 warps |
 | `tb/xcheck/run.sh` | the four-state run |
+| `tests/cases/bus_gate/run.sh` | the induction proof that the write-bus gates' change leaves the head file's outputs unchanged (`SCOPE=owned` finishes in about ten minutes; `FAULT=hold` must fail) |
 | `make picture` | redraws doc/layout.png from the routed database |
 | `make placement-picture` | redraws doc/placement.png, the placed design with its macros, keep-out and pins |
 | `make eco` | the I/O-budget and bus-move ECO on the routed base database, with its own check (eco/Makefile) |

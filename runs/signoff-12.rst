@@ -74,4 +74,4 @@ Global routing stopped after its 30 congestion iterations with 24 overflowing ed
 signoff-11's smaller design needed 9 iterations. The flow now gives global routing 60 iterations (flow/global_route.tcl),
 and the stage was started again from the tree's database.
 
-The second global routing was still running when this record was written (iteration 34 of 60 after 40 minutes); detailed routing, the route stage, the stream, the project's checks and sign-off have not run.
+The second global routing was still running when this record was written (iteration 46 of 60 after an hour); detailed routing, the route stage, the stream, the project's checks and sign-off have not run.

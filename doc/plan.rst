@@ -945,7 +945,9 @@ edge, where the routes of the restructured C1 overflowed (run signoff-9). The wa
 
 The keep-out is 12 x 12 um, centred 40 um from the west die edge on the horizontal midline, in half 0's logic. It has a
 hard placement blockage and routing blockages on M1 to M4, power rails included. The spill and ring logic sits at the
-west edge. The east edge carries no macro and no pin, and a 10 um strip along it is held at low placement density.
+west edge. The east edge carries no macro and no pin, and a 10 um strip along it is held at 40% placement density.
+The core's south-west corner (22 x 42 um), between half 0's issue-group logic and the die's corner, is held at 60%:
+global routing overflowed there when the logic around it filled 87% of the area (runs signoff-14 and signoff-15).
 
 Signal routing uses M1 to M7. The power grid has M1 and M2 rails, straps on M5, M6 and M7, M8 straps and M9 straps,
 with the block's supply pins on M9. The M9 straps have a pitch of 21.6 um, which is the pitch of the streaming

@@ -211,8 +211,12 @@ foreach inst [$block getInsts] {
 }
 soft_blockage [expr {$middle_x - $centre_channel / 2.0}] $core_bottom [expr {$middle_x + $centre_channel / 2.0}] $core_top $hold_channel_density
 
-# east strip kept nearly free for the issue ports' later move to the east edge
+# east strip kept at low density for the issue ports' later move to the east edge
 soft_blockage [expr {$die_width - $core_margin - $east_strip}] $core_bottom [expr {$die_width - $core_margin}] $core_top $east_strip_density
+
+# The south-west corner, between half 0's issue-group logic and the die's corner, is held below the logic's
+# density: global routing of signoff-14 and signoff-15 left 85% of its overflow there, where cells filled 87%.
+soft_blockage $core_margin $core_bottom [expr {$core_margin + $corner_relief_width}] [expr {$core_bottom + $corner_relief_height}] $corner_relief_density
 
 # pins
 proc port_names {pattern} {

@@ -18,7 +18,12 @@ set hold_channel_density 60
 
 # east strip
 set east_strip 10.0
-set east_strip_density 20
+set east_strip_density 40
+
+# south-west corner
+set corner_relief_width 22.0
+set corner_relief_height 42.0
+set corner_relief_density 60
 
 # pins
 set pin_layer_vertical M5

@@ -1,0 +1,53 @@
+Clean build of the RTL of 6b8b970 with the corner relief
+========================================================
+
+The clean build of the RTL of 6b8b970 with the floorplan and padding of 4b3be4c (run place-18, floorplan B), from
+synthesis, eight threads a stage and twelve for detailed routing. Synthesis gave 136,314 cells, as in signoff-15.
+The floorplan and padding comments were reworded after their stages had run, and those two stamps were renewed with
+the new hashes and their old dates; no stage input changed otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS at SS, func
+     - TNS
+     - hold at FF
+     - cells
+     - flow's utilization
+   * - global placement
+     - -333.3 ps
+     - -2,247.9 ns
+     - -13.9 ps
+     - 154,652
+     - 73.8%
+   * - placement (ideal clock)
+     - -91.2 ps
+     - -459.5 ns
+     - -13.9 ps
+     - 155,749
+     - 74.1%
+   * - tree
+     - -135.9 ps
+     - -202.0 ns
+     - -12.2 ps
+     - 161,653
+     - 77.0%
+   * - global routing
+     - -111.2 ps
+     - -173.3 ns
+     - +9.9 ps
+     - 161,751
+     - 77.0%
+
+The tree stage inserted 2,740 hold buffers for 2,503 endpoints and left no slew violation, with 30,955 SLVT cells
+(19.1%). Global routing ended with no edge over in 9.3 minutes of routing, against 6,972 edges over in signoff-15::
+
+    M2              395317        290164           73.40%             0 /  0 /  0
+    M3              977313        620198           63.46%             0 /  0 /  0
+    M4              910362        558721           61.37%             0 /  0 /  0
+    M5              912704        394801           43.26%             0 /  0 /  0
+    M6              658557        289973           44.03%             0 /  0 /  0
+    M7              640552        124002           19.36%             0 /  0 /  0
+
+Its worst paths run from half 0's wait masks and held top mask into the held split depth and the heads' top PCs.

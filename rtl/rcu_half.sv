@@ -108,6 +108,7 @@ module rcu_half #(
   logic [7:0]                    held_run_broken;
   logic [31:0]                   held_run_side;
   logic                          held_anchor_valid;
+  logic [7:0]                    held_anchor_set;
   logic [2:0]                    held_anchor_barrier;
   logic                          held_active;
   logic                          held_retiring;
@@ -183,6 +184,7 @@ module rcu_half #(
   logic [7:0]             write_run_broken;
   logic [31:0]            write_run_side;
   logic                   write_anchor_valid;
+  logic [7:0]             write_anchor_set;
   logic [2:0]             write_anchor_barrier;
   logic                   write_active;
   logic                   write_retiring;
@@ -393,6 +395,7 @@ module rcu_half #(
     .write_run_broken(write_run_broken),
     .write_run_side(write_run_side),
     .write_anchor_valid(write_anchor_valid),
+    .write_anchor_set(write_anchor_set),
     .write_anchor_barrier(write_anchor_barrier),
     .write_active(write_active),
     .write_retiring(write_retiring),
@@ -474,6 +477,7 @@ module rcu_half #(
     .held_run_broken(held_run_broken),
     .held_run_side(held_run_side),
     .held_anchor_valid(held_anchor_valid),
+    .held_anchor_set(held_anchor_set),
     .held_anchor_barrier(held_anchor_barrier),
     .held_active(held_active),
     .held_retiring(held_retiring)
@@ -554,6 +558,7 @@ module rcu_half #(
     .held_run_broken(held_run_broken),
     .held_run_side(held_run_side),
     .held_anchor_valid(held_anchor_valid),
+    .held_anchor_set(held_anchor_set),
     .held_anchor_barrier(held_anchor_barrier),
     .held_active(held_active),
     .held_retiring(held_retiring),
@@ -591,6 +596,7 @@ module rcu_half #(
     .write_run_broken(write_run_broken),
     .write_run_side(write_run_side),
     .write_anchor_valid(write_anchor_valid),
+    .write_anchor_set(write_anchor_set),
     .write_anchor_barrier(write_anchor_barrier),
     .write_active(write_active),
     .write_retiring(write_retiring),

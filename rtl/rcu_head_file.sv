@@ -38,6 +38,7 @@ module rcu_head_file #(
   input  logic [7:0]                        write_run_broken,
   input  logic [31:0]                       write_run_side,
   input  logic                              write_anchor_valid,
+  input  logic [7:0]                        write_anchor_set,
   input  logic [2:0]                        write_anchor_barrier,
   input  logic                              write_active,
   input  logic                              write_retiring,
@@ -127,6 +128,7 @@ module rcu_head_file #(
   output logic [7:0]                          held_run_broken,
   output logic [31:0]                         held_run_side,
   output logic                                held_anchor_valid,
+  output logic [7:0]                          held_anchor_set,
   output logic [2:0]                          held_anchor_barrier,
   output logic                                held_active,
   output logic                                held_retiring
@@ -163,6 +165,7 @@ module rcu_head_file #(
     logic [7:0]        run_broken;
     logic [31:0]       run_side;
     logic              anchor_valid;
+    logic [7:0]        anchor_set;
     logic [2:0]        anchor_barrier;
     logic              active;
     logic              retiring;
@@ -177,6 +180,7 @@ module rcu_head_file #(
   logic [LOCAL_WARPS-1:0][7:0]   head_run_broken;
   logic [LOCAL_WARPS-1:0][31:0]  head_run_side;
   logic [LOCAL_WARPS-1:0]        head_anchor_valid;
+  logic [LOCAL_WARPS-1:0][7:0]   head_anchor_set;
   logic [LOCAL_WARPS-1:0][2:0]   head_anchor_barrier;
   head_t                   held;
   head_t                   c1_bus;
@@ -213,6 +217,7 @@ module rcu_head_file #(
     assign head_now[warp].run_broken = head_run_broken[warp];
     assign head_now[warp].run_side = head_run_side[warp];
     assign head_now[warp].anchor_valid = head_anchor_valid[warp];
+    assign head_now[warp].anchor_set = head_anchor_set[warp];
     assign head_now[warp].anchor_barrier = head_anchor_barrier[warp];
     assign head_now[warp].active = head_active[warp];
     assign head_now[warp].retiring = head_retiring[warp];
@@ -248,6 +253,7 @@ module rcu_head_file #(
   assign head_bus.run_broken = write_run_broken;
   assign head_bus.run_side = write_run_side;
   assign head_bus.anchor_valid = write_anchor_valid;
+  assign head_bus.anchor_set = write_anchor_set;
   assign head_bus.anchor_barrier = write_anchor_barrier;
   assign head_bus.active = write_active;
   assign head_bus.retiring = write_retiring;
@@ -325,6 +331,7 @@ module rcu_head_file #(
     logic [7:0]        run_broken;
     logic [31:0]       run_side;
     logic              anchor_valid;
+    logic [7:0]        anchor_set;
     logic [2:0]        anchor_barrier;
     logic              active;
     logic              retiring;
@@ -365,6 +372,7 @@ module rcu_head_file #(
       run_barriers <= c1_bus.run_barriers;
       run_union <= c1_bus.run_union;
       run_side <= c1_bus.run_side;
+      anchor_set <= c1_bus.anchor_set;
       anchor_barrier <= c1_bus.anchor_barrier;
     end
 
@@ -471,10 +479,11 @@ module rcu_head_file #(
     assign head_run_broken[warp] = run_broken;
     assign head_run_side[warp] = run_side;
     assign head_anchor_valid[warp] = anchor_valid;
+    assign head_anchor_set[warp] = anchor_set;
     assign head_anchor_barrier[warp] = anchor_barrier;
-    // a transfer onto these barriers changes the run or the anchor, so it takes a C1 cycle: S, and while an anchor
-    // is kept, its barrier and that of copy 2 when copy 2 is the level above it
-    assign head_transfer_barriers[warp] = run_barriers | ((8'b1 << anchor_barrier) & {8{anchor_valid}})
+    // a transfer onto these barriers changes the run or the anchor group, so it takes a C1 cycle: S, and while a
+    // group is kept, its barriers, the anchor barrier and that of copy 2 when copy 2 is the level above the group
+    assign head_transfer_barriers[warp] = run_barriers | ((anchor_set | (8'b1 << anchor_barrier)) & {8{anchor_valid}})
                                         | ((8'b1 << level_barrier[2]) & {8{anchor_valid && run_length == '0 && !run_departed[3]}});
     assign head_top_valid[warp] = top_valid;
     assign head_top_pc[warp] = top_pc;
@@ -668,6 +677,7 @@ module rcu_head_file #(
   assign held_run_broken = held.run_broken;
   assign held_run_side = held.run_side;
   assign held_anchor_valid = held.anchor_valid;
+  assign held_anchor_set = held.anchor_set;
   assign held_anchor_barrier = held.anchor_barrier;
   assign held_active = held.active;
   assign held_retiring = held.retiring;

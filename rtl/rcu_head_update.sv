@@ -79,6 +79,7 @@ module rcu_head_update #(
   input  logic [7:0]                              held_run_broken,
   input  logic [31:0]                             held_run_side,
   input  logic                                    held_anchor_valid,
+  input  logic [7:0]                              held_anchor_set,
   input  logic [2:0]                              held_anchor_barrier,
   input  logic                                    held_active,
   input  logic                                    held_retiring,
@@ -118,6 +119,7 @@ module rcu_head_update #(
   output logic [7:0]                              write_run_broken,
   output logic [31:0]                             write_run_side,
   output logic                                    write_anchor_valid,
+  output logic [7:0]                              write_anchor_set,
   output logic [2:0]                              write_anchor_barrier,
   output logic                                    write_active,
   output logic                                    write_retiring,
@@ -193,6 +195,7 @@ module rcu_head_update #(
   logic [7:0]       run_broken;
   logic [31:0]      run_side;
   logic             anchor_valid;
+  logic [7:0]       anchor_set;
   logic [2:0]       anchor_barrier;
   logic             active;
   logic             retiring;
@@ -227,6 +230,7 @@ module rcu_head_update #(
   assign run_broken = held_run_broken;
   assign run_side = held_run_side;
   assign anchor_valid = held_anchor_valid;
+  assign anchor_set = held_anchor_set;
   assign anchor_barrier = held_anchor_barrier;
   assign active = held_active;
   assign retiring = held_retiring;
@@ -747,10 +751,11 @@ module rcu_head_update #(
   // run's union is live. Levels join the run as they move past copy 2 while nested in the level above, and levels
   // of the run that pops bring back into the copies stay marked (departed), so that their barriers stay in the set
   // and they rejoin when pushed down again. A level that moves past copy 2 with threads outside the level above
-  // becomes the anchor, below the run, and its threads outside that level are kept (the side mask), so that the
-  // anchor pops with the run once they have exited. While BREAKs take threads out of the run's levels, the side mask
-  // holds instead the threads that every such BREAK took out, and once each barrier of S has been broken they leave
-  // the union.
+  // becomes an anchor below the run, and its threads outside that level are kept (the side mask), so that the
+  // anchor pops with the run once they have exited. Such levels that move past copy 2 one after another form one
+  // anchor group with one side mask, which pops as a whole. While BREAKs take threads out of the run's levels, the
+  // side mask holds instead the threads that every such BREAK took out, and once each barrier of S has been broken
+  // they leave the union.
   logic        run_join;
   logic        run_nested;
   logic        run_fresh;
@@ -762,6 +767,7 @@ module rcu_head_update #(
   logic [7:0]  run_broken_base;
   logic [31:0] run_side_base;
   logic        anchor_valid_base;
+  logic [7:0]  anchor_set_base;
   logic [2:0]  anchor_barrier_base;
   logic [3:0]  chain_departed;
   logic [3:0]  departed_base;
@@ -778,17 +784,39 @@ module rcu_head_update #(
   logic        run_only;
   logic [7:0]  popped_departed;
   logic        above_in_copy;
+  logic        above_hit;
   logic        broken_hit;
   logic [31:0] removed;
+  logic [31:0] joining_side;
+  logic        group_join;
+  logic        group_hit;
+  logic        group_single;
+  logic        group_lent;
+  logic [3:0]  group_size;
+  logic [4:0]  lend;
 
   assign run_join = shifted && point_depth >= 6'd3;
-  assign run_nested = level_known[1] && level_known[2] && (level_mask[2] & ~level_mask[1] & ~exit_mask) == '0;
+  assign run_nested = level_known[1] && level_known[2] && joining_side == '0;
   assign run_fresh = !run_barriers[level_barrier[2]];
   assign run_end = c1_launch || last_live;
+  assign joining_side = level_mask[2] & ~level_mask[1] & ~exit_mask;
 
-  // the level above the anchor is copy 2 while the run holds no level and copy 2 is not departed; otherwise it is
-  // a level of S
+  // the group's size is the count of its barriers, which are distinct
+  assign group_size = 4'($countones(anchor_set));
+  assign group_single = group_size == 4'd1;
+
+  // A level joins the group right above it only while the group's side mask holds no waiting thread. A waiting
+  // thread stays live until a level of the group or one below it reconverges, so such a group cannot pop, and the
+  // new level then starts a group of its own that can.
+  assign group_join = anchor_valid && run_barriers == '0 && level_known[1] && level_known[2]
+                   && !anchor_set[level_barrier[2]] && (run_side & wait_mask) == '0;
+
+  // the level above the anchor group is copy 2 while the run holds no level and copy 2 is not departed; otherwise it
+  // is a level of S. After a pop has lent the group's newest level to copy 2, the anchor barrier names that copy
+  // until the sequencer fills it
   assign above_in_copy = anchor_valid && run_length == '0 && !run_departed[3];
+  assign above_hit = above_in_copy && c1_barrier == (level_known[2] ? level_barrier[2] : anchor_barrier);
+  assign group_hit = anchor_valid && anchor_set[c1_barrier];
 
   // a BREAK on a barrier of S takes its threads out of that level, and a BMOV in leaves only the word's
   assign broken_hit = (c1_break || c1_spill) && run_barriers[c1_barrier];
@@ -804,6 +832,7 @@ module rcu_head_update #(
     run_broken_base = run_broken;
     run_side_base = run_side;
     anchor_valid_base = anchor_valid;
+    anchor_set_base = anchor_set;
     anchor_barrier_base = anchor_barrier;
     run_clear = 1'b0;
     if (run_end) begin
@@ -822,11 +851,17 @@ module rcu_head_update #(
         run_union_base = level_mask[2];
         run_broken_base = '0;
         anchor_valid_base = 1'b0;
+      end else if (group_join) begin
+        run_clear = 1'b1;
+        anchor_set_base = anchor_set | (8'b1 << level_barrier[2]);
+        anchor_barrier_base = level_barrier[2];
+        run_side_base = run_side | joining_side;
       end else begin
         run_clear = 1'b1;
         anchor_valid_base = level_known[1] && level_known[2];
+        anchor_set_base = 8'b1 << level_barrier[2];
         anchor_barrier_base = level_barrier[2];
-        run_side_base = level_mask[2] & ~level_mask[1] & ~exit_mask;
+        run_side_base = joining_side;
       end
     end else begin
       if (c1_spill && run_barriers[c1_barrier]) begin
@@ -844,14 +879,23 @@ module rcu_head_update #(
         anchor_valid_base = 1'b0;
         run_side_base = run_broken == '0 ? removed : run_side & removed;
         run_broken_base = run_broken | (8'b1 << c1_barrier);
-      end else if (anchor_valid && (c1_break || c1_spill) && !broken_hit) begin
-        if (c1_break && c1_barrier == anchor_barrier) begin
-          run_side_base = run_side & ~taken;
+      end else if (group_hit && (c1_break || c1_spill)) begin
+        // a level of a larger group may hold threads that left the level above it inside the group, which the side
+        // mask does not name, so the group ends
+        if (!group_single) begin
+          anchor_valid_base = 1'b0;
+        end else if (c1_spill) begin
+          run_side_base = run_side | c1_mask;
         end else begin
-          run_side_base = run_side
-                        | (c1_mask & {32{c1_spill && c1_barrier == anchor_barrier}})
-                        | (taken & {32{c1_break && above_in_copy && c1_barrier == level_barrier[2]}})
-                        | (level_mask[2] & {32{c1_spill && above_in_copy && c1_barrier == level_barrier[2]}});
+          run_side_base = run_side & ~taken;
+        end
+      end else if (above_hit && (c1_break || c1_spill)) begin
+        if (c1_break) begin
+          run_side_base = run_side | taken;
+        end else if (level_known[2]) begin
+          run_side_base = run_side | level_mask[2];
+        end else begin
+          anchor_valid_base = 1'b0;
         end
       end
     end
@@ -866,18 +910,18 @@ module rcu_head_update #(
   // a restart keeps the joining level alone, so no level above it stays departed
   assign departed_base = run_clear || run_join && !run_departed[3] && !(run_nested && run_fresh) ? '0 : chain_departed;
 
-  // a collapse of the top and the three copies takes the run along when it is ready (run_ok), and the anchor too
-  // when its threads outside the level above have exited. The departed levels have passed empty in the chain.
+  // a collapse of the top and the three copies takes the run along when it is ready (run_ok), and the anchor group
+  // too when its threads outside the level above have exited. The departed levels have passed empty in the chain.
   assign run_depth = point_depth - 6'd4 - 6'(run_length);
   assign run_anchor = point_depth >= 6'd4 + 6'(run_length);
   assign run_pop = collapse[4] && run_length != '0 && run_ok;
   assign anchor_empty = (run_side & ~exit_next) == '0;
-  // the anchor passes only with its barrier valid and no level above it on the same index, as a level that the
-  // collapse tests would, since with no valid barrier it waits as the top for a word moved in
+  // the group passes only with its barriers valid and no level above it on one of their indices, as levels that
+  // the collapse tests would, since with no valid barrier a level waits as the top for a word moved in
   always_comb begin
-    anchor_free = barrier_valid[anchor_barrier] && !run_barriers[anchor_barrier] && point_barrier != anchor_barrier;
+    anchor_free = (anchor_set & ~barrier_valid) == '0 && (anchor_set & run_barriers) == '0 && !anchor_set[point_barrier];
     for (int l = 0; l < 3; l++) begin
-      if (level_known[l] && level_barrier[l] == anchor_barrier) begin
+      if (level_known[l] && anchor_set[level_barrier[l]]) begin
         anchor_free = 1'b0;
       end
     end
@@ -885,8 +929,8 @@ module rcu_head_update #(
 
   assign anchor_pop = collapse[4] && (run_some ? run_ok : 1'b1) && anchor_valid && anchor_free && anchor_empty
                    && !push_point;
-  assign anchor_depth = point_depth - 6'd5 - 6'(run_length);
-  assign anchor_below = point_depth >= 6'd5 + 6'(run_length);
+  assign anchor_depth = point_depth - 6'd4 - 6'(run_length) - 6'(group_size);
+  assign anchor_below = point_depth >= 6'd4 + 6'(run_length) + 6'(group_size);
   assign pops_four = pops_exactly[4] && !run_pop && !anchor_pop;
   assign run_only = run_pop && !anchor_pop;
 
@@ -905,15 +949,29 @@ module rcu_head_update #(
     end
   end
 
+  // A pop of one level more than the run holds lends the group's newest level to copy 2, and the rest of the group
+  // stays below it. Its barrier leaves the set, and the anchor barrier keeps it for copy 2 until the sequencer
+  // fills that copy. After that the newest level's barrier is not known, so a second such pop ends the group.
+  assign group_lent = anchor_set_base[anchor_barrier_base] && (anchor_set_base & ~(8'b1 << anchor_barrier_base)) != '0;
+  assign lend[0] = 1'b0;
+
+  for (genvar k = 1; k < 5; k++) begin : g_lend
+    assign lend[k] = run_length_base == 4'(k - 1) && group_lent;
+  end
+
   // k pops bring the k newest run levels into the chain, where they stay departed
   always_comb begin
     write_run_length = '0;
     write_run_departed = '0;
     write_anchor_valid = 1'b0;
+    write_anchor_set = anchor_set_base;
     for (int k = 0; k < 5; k++) begin
       if (k == 4 ? pops_four : pops_exactly[k]) begin
         write_run_length = run_length_base > 4'(k) ? run_length_base - 4'(k) : '0;
-        write_anchor_valid = anchor_valid_base && run_length_base >= 4'(k);
+        write_anchor_valid = anchor_valid_base && (run_length_base >= 4'(k) || lend[k]);
+        if (lend[k]) begin
+          write_anchor_set = anchor_set_base & ~(8'b1 << anchor_barrier_base);
+        end
         for (int p = 0; p < 4; p++) begin
           write_run_departed[p] = p + k <= 3 ? departed_base[(p + k) % 4] : run_length_base >= 4'(p + k - 3);
         end
@@ -963,7 +1021,7 @@ module rcu_head_update #(
 
   // a departed level that the sequencer has not filled has no barrier in the head, but S holds it
   assign barrier_final = barrier_after & ~popped_barriers & ~(run_barriers & {8{set_pop}})
-                       & ~((8'b1 << anchor_barrier) & {8{anchor_pop}});
+                       & ~(anchor_set & {8{anchor_pop}});
   assign wait_final = wait_after & ~reconverged_mask;
 
   // the level that becomes the top after k pops, valid while the stack holds it

@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
 finding below has its failing case, its severity, the fix, and the test or run that covers it. The second group
 (R1 to R6) came from the later reading of the plan, and the third (T1 to T8) from a reading of the changed
 architecture against the requirements and the plan alone. The fourth (WB1 to WB11) is a reading of the proposed head
-write-back stage, which has not been built, and the fifth (RP1 to RP7) a reading of the run past the copies with its
+write-back stage, which has not been built, and the fifth (RP1 to RP8) a reading of the run past the copies with its
 anchor and broken barriers. "Covered by" names the bench run or flow run, and the state of
 that run is given in the README's results table.
 
@@ -526,7 +526,9 @@ The run past the copies with its anchor, its broken barriers and its departed le
 copies) was read against the requirements, the specification and the interface's Timing and order alone, with
 neither the RTL, the bench nor the run records. Every case was worked by hand against a reference that pops one level
 at a time, in which a level is empty when no live thread of its barrier word is left and an invalid barrier stops the
-collapse. RP1 came from the specification of 453c8cb and was found in its RTL as well.
+collapse. RP1 came from the specification of 453c8cb and was found in its RTL as well. RP8 came from a directed case
+on the RTL of fb60b65 and not from the reading, and the anchor group that mends it has not yet been read by
+reviewers who had no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -567,8 +569,10 @@ collapse. RP1 came from the specification of 453c8cb and was found in its RTL as
    * - RP4
      - Levels below the anchor are read back even when they hold no thread outside it.
      - minor (latency)
-     - Listed: one anchor is kept, and every level below it is read back.
-     - pending row ``collapse_past_copies``
+     - Mended for levels that move past copy 2 one after another by the anchor group (RP8). The levels below a group
+       that replaced an older one, and the empty levels of a group while another of its levels keeps a live thread,
+       are listed.
+     - RP8; pending row ``collapse_past_copies``
    * - RP5
      - A BREAK on the anchor's barrier, then one on copy 2's barrier, adds to M threads that have already left the
        anchor, so an empty anchor is read back.
@@ -587,4 +591,17 @@ collapse. RP1 came from the specification of 453c8cb and was found in its RTL as
      - minor (wording)
      - The text names them, and the barrier tests that stop the run and the anchor after them.
      - ``inner7`` and ``reuse1`` in ``worst_latency`` (bench-8)
+   * - RP8
+     - Threads 0 to 7 wait at b7, the levels of b5 and b4 below it each hold four threads outside the level above in
+       a branch of their own, and three regions over threads 16 to 31 stand above them under a WARPSYNC level. As the pushes move b7, b5 and
+       b4 past copy 2, each becomes the single anchor in place of the one before, and the WARPSYNC level's pop brings
+       b4 into copy 2 and clears the anchor bit. The last EXIT pops the top, the copies and b4, and b5 is read as the
+       top and popped by an internal test before b7 is read and reconverges: 23 cycles against the specification's
+       15 (24 and 32 warps).
+     - minor (latency)
+     - Such levels form one anchor group with one side mask, which pops as a whole. A level joins the group only
+       while the side mask holds no waiting thread, so b7 stays below the group, and a pop of one level more than
+       the run holds lends the group's newest level to copy 2 and keeps the rest (8 flip-flops a warp).
+     - ``chain2`` to ``chain4`` in ``worst_latency`` (23 cycles on fb60b65 with three and four regions, 15 now);
+       ``group_side``, ``group_break``, ``group_above`` and ``group_move`` in ``exits`` (bench-10)
 

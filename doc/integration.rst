@@ -319,16 +319,18 @@ internal test, a held result clipped against the old head, a collapse past the l
 each empty level, levels lost when copy 2 reconverged over the run past the copies, a run that ended on inner regions,
 BREAK and BMOV in, and three kinds of collapse past the copies that still popped one level at a time: after threads
 broke out of every level of the run, below an outer level whose outside threads had exited, and right after a pop) and
-meets the function goals at 24 and 32 warps (run bench-9). A collapse past the copies gives its group at t+15 without
-contention, against the requirement's 8 cycles, and four narrower kinds of program still read empty levels back one at
-a time, 11 cycles each (specification, Every thread of a region exiting). A ``spill_in_`` transfer onto a barrier that
-the run past the copies or its anchor follows takes a C1 cycle of its half, like one that completes a reconvergence
-(Interface, ``spill_in_`` against ``crh_``). The clean build of 453c8cb, the same RTL but for one condition of the run
-(run signoff-14), left 4,262 edges over at global routing and has no routed result. The ECO revision was placed and
-repaired on the base of 9cbef51 (run eco-2) and routed to no marker with every signal net routed again (run eco-3).
-Hold at FF on its extracted routes then missed by 39.17 ps on 262 endpoints, most likely because the clock nets were
-routed again too, and the session that was to route its delay cells crashed, so its route stage, check, sign-off and
-views have not finished and none of its sign-off figures is known.
+meets the function goals at 24 and 32 warps (run bench-9). The RTL of aba7de3 lets outer levels that move past copy 2
+one after another, each with threads outside the level above it, pop together as one anchor group (run bench-10). A
+collapse past the copies gives its group at t+15 without contention, against the requirement's 8 cycles, and four
+narrower kinds of program still read empty levels back one at a time, 11 cycles each (specification, Every thread of a
+region exiting). A ``spill_in_`` transfer onto a barrier that the run past the copies or its anchor group follows
+takes a C1 cycle of its half, like one that completes a reconvergence (Interface, ``spill_in_`` against ``crh_``). The
+clean build of 453c8cb, the same RTL but for one condition of the run (run signoff-14), left 4,262 edges over at
+global routing and has no routed result. The ECO revision was placed and repaired on the base of 9cbef51 (run eco-2)
+and routed to no marker with every signal net routed again (run eco-3). Hold at FF on its extracted routes then missed
+by 39.17 ps on 262 endpoints, most likely because the clock nets were routed again too, and the session that was to
+route its delay cells crashed, so its route stage, check, sign-off and views have not finished and none of its
+sign-off figures is known.
 
 .. list-table::
    :header-rows: 1

@@ -282,8 +282,9 @@ Result to group
   t+6 at the earliest, and later only while older eligible warps of the half are issued first, while the result waits
   for one of the causes that the specification lists (Pipeline and latency, Waits), while an internal test, or a
   transfer that completes a reconvergence, is dropped or writes the barrier of a level below the top and its three
-  copies that the head follows (a level of the run past the copies or its anchor, such a level that a pop has since
-  brought back into the copies, or copy 2 while the anchor lies just below it; specification, Run past the copies),
+  copies that the head follows (a level of the run past the copies or its anchor group, such a level that a pop has
+  since brought back into the copies, or copy 2 while the group lies just below it; specification, Run past the
+  copies),
   takes the half's C1 cycle (one cycle each), while ``igh_ready`` is low, or after an exit cascade that the
   specification lists as slow.
 
@@ -302,9 +303,9 @@ The two members of a pair
   result. A transfer is applied before any result accepted at the same edge or later, and such a result sees the
   restored barrier. If a result for the warp is accepted before the transfer, the result is applied first. A transfer
   does not hold up ``crh_`` unless it completes a reconvergence, is dropped or writes the barrier of a level below the
-  top and its three copies that the head follows (a level of the run past the copies or its anchor, such a level that
-  a pop has since brought back into the copies, or copy 2 while the anchor lies just below it; specification, Run past
-  the copies), each of which takes a C1 cycle.
+  top and its three copies that the head follows (a level of the run past the copies or its anchor group, such a
+  level that a pop has since brought back into the copies, or copy 2 while the group lies just below it;
+  specification, Run past the copies), each of which takes a C1 cycle.
 
 Background reads against a new result
   A result for a warp whose reconvergence top is still being read from memory is held, with ``crh_ready`` low once the

@@ -85,18 +85,19 @@ The head of each warp contains:
      - 3 x (1 + 28 + 3 + 1 + 32)
    * - barrier valid bits
      - 8
-   * - run past the copies: length, barriers, union, departed bits, anchor bit and barrier, broken barriers, side mask
-     - 4 + 8 + 32 + 4 + 1 + 3 + 8 + 32
+   * - run past the copies: length, barriers, union, departed bits, anchor bit, anchor set and anchor barrier, broken
+       barriers, side mask
+     - 4 + 8 + 32 + 4 + 1 + 8 + 3 + 8 + 32
    * - copies of W and X
      - 32 + 32
    * - state (idle, active, retiring)
      - 2
 
-That is 562 flip-flops a warp. Beside the head, each warp has the half thread count of its top (five bits, for the
+That is 570 flip-flops a warp. Beside the head, each warp has the half thread count of its top (five bits, for the
 majority choice), two write-back bits for its rows of the wait and exit file and an internal-test request bit. The
-frozen RTL has 244 flip-flops in the head, so a warp gains 318. Every head sits behind two clock gates per warp, and
+frozen RTL has 244 flip-flops in the head, so a warp gains 326. Every head sits behind two clock gates per warp, and
 both gates' enables come from flip-flops. The fields that only C1 writes (the top's PC and mask, W, X, both depths,
-the state bits and the run past the copies, 232 bits) have a gate that opens for the warp of every valid operation in C1, and they take C1's bus
+the state bits and the run past the copies, 240 bits) have a gate that opens for the warp of every valid operation in C1, and they take C1's bus
 with no choice. When C1 does not write, because the operation stalls or is illegal, the bus carries the held copy's
 value of these fields instead of C1's result, through one multiplexer per bus bit in each half, so the warp keeps its
 value. This is exact because only C1 writes these fields, in the head and in the held copy at the same edge, and C0
@@ -370,14 +371,16 @@ Run past the copies
 
 Levels that are only in memory pop in the same C1 cycle as the top and the three copies, when those four pop with no
 threads and no thread of the levels in memory is live. Each head keeps a run length n (0 to 8), a set S of barrier
-indices, a union mask U, a departed bit for the top and for each copy, an anchor bit with the anchor's barrier, a set B
-of broken barriers and a side mask M. The run is entries D-4 down to D-3-n, and entry D-4-n, the level below it, is
-the run's anchor. A departed level is one that a pop has taken from the run into the top or a copy. S holds the
-barriers of the run's levels and of the departed levels, each index once, and U holds every thread that the barrier
-word of one of those levels holds. The anchor bit says that the anchor holds no live thread outside the level directly
-above it (the run's deepest level, or copy 2 while n is 0 and copy 2 is not departed) and M; B is then empty. While B
-is not empty, M holds the threads that the BREAKs on the barriers of B took out of every one of those levels, and the
-anchor bit is clear.
+indices, a union mask U, a departed bit for the top and for each copy, an anchor bit, a set A of anchor barriers with
+the anchor barrier a, a set B of broken barriers and a side mask M. The run is entries D-4 down to D-3-n. The g levels
+below it, entries D-4-n down to D-3-n-g, where g is the number of barriers in A, are its anchor group, and a is the
+barrier of the group's newest level, entry D-4-n. A departed level is one that a pop has taken from the run into the
+top or a copy. S holds the barriers of the run's levels and of the departed levels, each index once, and U holds every
+thread that the barrier word of one of those levels holds. A holds the barriers of the group's levels, each index
+once. The anchor bit says that the group's newest level holds no live thread outside the level directly above the
+group (the run's deepest level, or copy 2 while n is 0 and copy 2 is not departed) and M, and that every other level
+of the group holds none outside the level directly above it and M; B is then empty. While B is not empty, M holds the
+threads that the BREAKs on the barriers of B took out of every one of those levels, and the anchor bit is clear.
 
 .. list-table::
    :header-rows: 1
@@ -391,22 +394,28 @@ anchor bit is clear.
      - copy 2 joins: n + 1, its barrier is added to S and its mask to U
    * - the same push with copy 2's barrier in S
      - the run restarts at the joining level: n = 1, S its barrier, U its mask, no level departed, B empty, no anchor
+   * - any other push that moves copy 2 into memory, with the anchor bit set, S empty, copies 1 and 2 known, copy 2's
+       barrier not in A and M AND W zero, with W as the push finds it
+     - copy 2 joins the anchor group: its barrier is added to A and becomes a, and copy 2's mask AND NOT copy 1's mask
+       AND NOT X is added to M
    * - any other push that moves copy 2 into memory
-     - n = 0, S, U and B empty, no level departed. The joining level becomes the anchor, and when copies 1 and 2 are
-       known the anchor bit is set, with copy 2's barrier and M = copy 2's mask AND NOT copy 1's mask AND NOT X
+     - n = 0, S, U and B empty, no level departed. The joining level alone becomes the anchor group, with A and a its
+       barrier, and when copies 1 and 2 are known the anchor bit is set, with M = copy 2's mask AND NOT copy 1's mask
+       AND NOT X
    * - BREAK on a barrier b of S that is not in B
      - b joins B, and M becomes the BREAK's threads when B was empty, or M AND the BREAK's threads. The anchor bit is
        cleared
    * - BMOV in onto a barrier b of S, which takes a C1 cycle (BMOV in)
      - the word is added to U. When B is not empty, b joins B and the word's threads leave M. The anchor bit is
        cleared
-   * - BREAK on the anchor's barrier, while the anchor bit is set
-     - its threads leave M
-   * - BMOV in onto the anchor's barrier, while the anchor bit is set, which takes a C1 cycle
-     - the word is added to M
+   * - BREAK on a barrier of A, while the anchor bit is set
+     - with one level in the group, its threads leave M. With more, the anchor bit is cleared
+   * - BMOV in onto a barrier of A, while the anchor bit is set, which takes a C1 cycle
+     - with one level in the group, the word is added to M. With more, the anchor bit is cleared
    * - BREAK on copy 2's barrier, or BMOV in onto it, while the anchor bit is set and copy 2 is the level above the
-       anchor; the BMOV in takes a C1 cycle
-     - the BREAK's threads, or copy 2's mask before the word, are added to M
+       group; while the sequencer has not filled copy 2 its barrier is a, and the BMOV in takes a C1 cycle
+     - the BREAK's threads, or copy 2's mask before the word, are added to M. A BMOV in onto a copy 2 that is not
+       filled clears the anchor bit
    * - collapse that reaches a departed level below the top while the run is ready (n > 0 or a level departed, every
        barrier of S valid, none of S the barrier of the top or a copy, counting only those not departed, and U AND
        NOT X zero, X as the operation leaves it), with the departed levels running without a gap from the first of
@@ -414,16 +423,18 @@ anchor bit is clear.
      - the departed levels pass with no threads, whether the sequencer has filled them or not
    * - collapse in which the top and the three copies pop with no threads
      - with the run ready and n > 0, the run pops with them: D becomes D-4-n. With the anchor bit set, M AND NOT X
-       zero, the anchor's barrier valid and neither in S nor the barrier of the top or a known copy, and the run ready
-       or S empty, the anchor pops too: D becomes D-5-n and the anchor's barrier becomes invalid. Entry D is read as
+       zero, every barrier of A valid and none in S or the barrier of the top or a known copy, and the run ready or S
+       empty, the anchor group pops too: D becomes D-4-n-g and the barriers of A become invalid. Entry D is read as
        the top
    * - any collapse in which the run pops, or a departed level pops by the row above
      - the barriers of S become invalid, n = 0, S, U and B are empty and no level is departed. The anchor bit is
-       cleared when the run or the anchor pops
+       cleared when the run or the anchor group pops
    * - pop of k levels otherwise
      - n = max(0, n-k). The k newest levels of the run become the new top and copies, departed. The barriers of the
        departed levels that pop leave S and B. U is emptied when n is 0 and no level is departed. The anchor bit stays
-       only when k is at most n
+       when k is at most n. When k is n+1, a is in A and the group holds more than one level, the pop lends the
+       group's newest level to copy 2: a leaves A and names copy 2's barrier, and the bit stays. Otherwise it is
+       cleared
    * - B equal to S and not empty after an operation
      - the threads of M leave U, and B is emptied
    * - LAUNCH, EXIT of the last live thread
@@ -432,26 +443,38 @@ anchor bit is clear.
      - no change, except that a push moves the departed bits down with the levels
 
 A level's barrier word changes by BREAK, which clears threads, by BMOV in, which adds its word to U, and by a BSSY or
-WARPSYNC on its index, which gives a level above it the same index and so stops the run and the anchor by the
-barrier tests below. U therefore covers every level of S for as long as the run can pop, and threads leave U only
-when every level of S has lost them by a BREAK or a BMOV in since B was last empty. When U AND NOT X is zero, every
-level of S is empty: the run pops with the top and the copies, and a departed copy passes with no threads even before
-the sequencer has filled it. A pop moves the departed levels up together, and a push moves them down, so they run
-from the first of them to copy 2 with the run right below, and when one of them passes by the run's test they all
-pop, and with n > 0 the collapse reaches the run. Only a pop of more levels than the run holds, which brings levels
-from below the run into the copies, followed by a push that lets a level join, can leave levels that are not
-departed between a departed level and the run. The departed levels then pass only by their own tests, and each
-takes its barrier out of S as it pops. A level joins while it holds no
-thread outside the level above it, so that the anchor is the first level that holds threads from outside the levels
-above, which may stay live when those levels empty. Copy 2 passing with threads pops the four levels only, and entry
-D-4 becomes the top as after any pop of four.
+WARPSYNC on its index, which gives a level above it the same index and so stops the run and the anchor group by the
+barrier tests below. U therefore covers every level of S for as long as the run can pop, and threads leave U only when
+every level of S has lost them by a BREAK or a BMOV in since B was last empty. When U AND NOT X is zero, every level
+of S is empty: the run pops with the top and the copies, and a departed copy passes with no threads even before the
+sequencer has filled it. A pop moves the departed levels up together, and a push moves them down, so they run from the
+first of them to copy 2 with the run right below, and when one of them passes by the run's test they all pop, and with
+n > 0 the collapse reaches the run. Only a pop of more levels than the run holds, which brings levels from below the
+run into the copies, followed by a push that lets a level join, can leave levels that are not departed between a
+departed level and the run. The departed levels then pass only by their own tests, and each takes its barrier out of S
+as it pops. A level joins the run while it holds no thread outside the level above it. A level that does hold such
+threads, which may stay live when the levels above it empty, goes to the anchor group instead. Copy 2 passing with
+threads pops the four levels only, and entry D-4 becomes the top as after any pop of four.
 
-The anchor holds no live thread outside the level above it, the levels of S and M. That level is the run's deepest
-level or a departed level, both covered by U, or copy 2, whose BREAKs and BMOV in add to M the threads that may have
-left it. When the levels above pop with no threads and M AND NOT X is zero, the anchor is therefore empty and pops
-with them, provided that its barrier is valid and that no level above it has its index: otherwise it becomes the top
-with no threads and waits for a word moved in, as any level that the collapse tests does. A BREAK or a BMOV in onto a barrier of S clears the anchor bit, since U then no longer covers the level
-above for certain and M takes the BREAKs' threads.
+Levels that move past copy 2 one after another, each with threads outside the level above it, form one anchor group.
+A level joins the group right below it only while M holds no waiting thread. A waiting thread stays live until the
+level at which it waits reconverges, a level of the group or one below it, so a group whose M holds one cannot pop,
+and the new level then starts a group of its own, which can. The outer level whose threads wait at its BSYNC
+therefore stays out of the group above it and is read as the top once that group pops.
+
+Each level of the group holds no live thread outside the level above it and M, and the newest holds none outside the
+level above the group, the levels of S and M. That level is the run's deepest level or a departed level, both covered
+by U, or copy 2, whose BREAKs and BMOV in add to M the threads that may have left it. When the levels above pop with
+no threads and M AND NOT X is zero, every level of the group is therefore empty and pops with them, provided that
+their barriers are valid and that no level above the group has one of their indices: otherwise the newest becomes the
+top with no threads and waits for a word moved in, as any level that the collapse tests does. The levels of a group
+have distinct barriers, since a level whose barrier A already holds starts a group of its own. A BREAK or a BMOV in
+onto a barrier of S clears the anchor bit, since U then no longer covers the level above for certain and M takes the
+BREAKs' threads. So does a BREAK or BMOV in onto a level of a group of more than one level, because the level below it
+may keep the threads that leave it, and M need not hold them. A pop that lends the newest level to copy 2 leaves that
+level directly above the rest of the group, which keeps the rule. Since the barrier of the next newest level is not in
+the head, a second such pop clears the anchor bit. Until the sequencer fills the lent copy, a names its barrier, so
+that a BREAK on it adds to M and a BMOV in onto it clears the anchor bit.
 
 The barrier tests need S to be exact. The departed bits keep the barriers that the run has lent to the top and the
 copies in S until those levels pop, and a departed copy 2 that a push moves back into memory rejoins the run even when
@@ -459,18 +482,21 @@ the sequencer has not filled it yet. A departed copy that the sequencer has not 
 the collapse does not compare it with the levels below it, and S gives the barriers that its pop makes invalid. A
 BSSY or WARPSYNC on an index of S gives a level above the run the same index, which keeps the run from popping: while
 that level stands, by the test against the top and the copies, and once it has popped, by the invalid barrier, until
-a BMOV in restores the word. A push that overflows moves no level and changes no copy. Only C1 writes these fields,
-since a transfer onto a barrier of S, onto the anchor's barrier or onto copy 2's barrier while copy 2 is the level
-above the anchor takes a C1 cycle.
+a BMOV in restores the word. The same tests stop the anchor group. A push that overflows moves no level and changes
+no copy. Only C1 writes these fields, since a transfer onto a barrier of S or A, onto a or onto copy 2's barrier while
+copy 2 is the level above the group takes a C1 cycle.
 
 Ending a run or clearing the anchor bit is always safe, and four kinds of program still read empty levels back one
 at a time, 11 cycles a level (Every thread of a region exiting):
 
 * a live thread stays in U when BREAKs or BMOV in took it out of some levels of S but not all of them, when it left a
   level by a second BREAK on a barrier already in B, or when a BMOV in dropped it while B was empty;
-* the levels below the anchor are read back, since one anchor is kept;
-* an anchor is read back when its bit was cleared, or never set because copy 1 or copy 2 was not known as it moved
-  past copy 2, or when M still holds threads that a BREAK took out of the anchor before a BREAK on copy 2 added them;
+* the levels of an anchor group pop only together, so its empty levels are read back while another of its levels
+  keeps a live thread outside the level above it, and the levels below a group are read back when that group has
+  replaced an older one;
+* an anchor group is read back when its bit was cleared, or never set because copy 1 or copy 2 was not known as its
+  level moved past copy 2, or when M still holds threads that a BREAK took out of a group of one level before a
+  BREAK on copy 2 added them;
 * a departed level that levels not departed separate from the run, and that the sequencer has not filled, stops the
   collapse and is read as the top.
 
@@ -486,7 +512,8 @@ invalid. C1 pops every level that passes with no threads. The first level that p
 gives the reconverged path, and a level that fails stays the top. The level after the last pop becomes the top. When
 that level is a known copy it comes from flip-flops. When it is a copy that is not known yet, or the level beyond copy
 2, the top is marked arriving and the sequencer reads it (top fill). When all four levels pop with no threads and the run
-pops with them, the level read is the run's anchor, and with no anchor the reconvergence stack becomes empty.
+pops with them, the level read is the newest level of the run's anchor group, or the level below the group when the
+group pops too, and with no level left the reconvergence stack becomes empty.
 
 The reconverged path of the top's own test after an operation that ended the path goes on top. A path reached through
 a collapse, or after BREAK, a BMOV in or an internal test, goes below the current top when there is one, because that
@@ -512,7 +539,8 @@ file's read port.
      - command
    * - 1
      - read of the reconvergence stack (entry D for a top, D-1-k for copy k) and of the exit row. After a collapse
-       that took the run, entry D is the run's anchor, or the level below it when the anchor popped too
+       that took the run, entry D is the newest level of its anchor group, or the level below the group when the
+       group popped too
    * - 2
      - read of the wait row (top only)
    * - 3
@@ -605,7 +633,7 @@ order given, and the last EXIT is accepted at edge t.
      - b2 pops, b1 (copy 0) reconverges with threads 8 to 15, and b0 (copy 1) becomes the top
      - t+6
    * - five or more levels, of which any number beyond three empty at once (the top, the three copies, the run and
-       its anchor), or a collapse onto a copy that the sequencer has not filled yet
+       its anchor group), or a collapse onto a copy that the sequencer has not filled yet
      - the levels pop, the next level is read as the top and tested by an internal test in the cycle after it is
        written into the head
      - t+15 without contention, t+36 at 24 warps and t+44 at 32 under contention
@@ -613,18 +641,23 @@ order given, and the last EXIT is accepted at edge t.
 The last case misses the required eight cycles. Its level is only in memory, because the head holds the top and three
 copies: its reconverged path needs a stack read and a barrier read, six cycles from C1, the cycle in which the EXIT's
 exit row is written back, and then a C1 cycle. The empty levels past the copies pop in the EXIT's C1 cycle with the
-run and its anchor (Run past the copies), so the figure is the same for any number of them, also after inner regions
-have opened and closed, after threads have broken out of every level of the run, after BMOV in, after the anchor's
-threads outside the level above it have exited, and in the cycles right after a pop: a departed copy that the
-sequencer has not filled yet passes with the run, and a copy that is not departed and not filled yet is read as the
-top, since a job that its warp's own pop or push dropped no longer holds the warp (Sequencer). Four kinds of program
-are slower, and each of their empty levels past the run is read as the top and popped by an internal test in turn, 11
-cycles a level: a live thread that the run's union still holds after BREAKs or BMOV in took it out of the run's
-levels, a level below the anchor, an anchor that the head forgot, never kept or whose side mask holds threads that
-have left it, and a departed level that levels not departed separate from the run (Run past the copies). Under
-contention, a top job waits two cycles for each other warp of its half whose top arrives at the same time and has a
-lower number, and one cycle for each push of its half in C2, so the group leaves by t+36 at 24 warps and by t+44 at
-32, plus one cycle for each such push. The case is listed as a miss of the requirement's eight cycles in the
+run and its anchor group (Run past the copies), so the figure is the same for any number of them, also after inner
+regions have opened and closed, after threads have broken out of every level of the run, after BMOV in, after the
+threads that outer levels held outside the levels above them have exited, one level or several in a row, and in the
+cycles right after a pop: a departed copy that the sequencer has not filled yet passes with the run, and a copy that
+is not departed and not filled yet is read as the top, since a job that its warp's own pop or push dropped no longer
+holds the warp (Sequencer). Four kinds of program are slower, and each of their empty levels past the run is read as
+the top and popped by an internal test in turn, 11 cycles a level (Run past the copies):
+
+* a live thread that the run's union still holds after BREAKs or BMOV in took it out of the run's levels,
+* the empty levels of an anchor group while another of its levels keeps a live thread outside the level above it,
+  and the levels below a group that replaced an older one,
+* an anchor group that the head forgot, never kept or whose side mask holds threads that have left it,
+* a departed level that levels not departed separate from the run.
+
+Under contention, a top job waits two cycles for each other warp of its half whose top arrives at the same time and
+has a lower number, and one cycle for each push of its half in C2, so the group leaves by t+36 at 24 warps and by t+44
+at 32, plus one cycle for each such push. The case is listed as a miss of the requirement's eight cycles in the
 sign-off's pending list, and the four slower kinds of program with it.
 
 Decisions in C1
@@ -637,7 +670,7 @@ its own flip-flops in the two cycles after its top changes. A result in C1 there
 to the edge at which its C1 cycle begins, whether it came from C1, a fill or a transfer, and a result that waits reads
 the head again in each cycle. A result that follows another result of its warp at once needs no wait.
 
-C1 reads the head of its warp from a held copy of 562 flip-flops in each half, not from the file through a select.
+C1 reads the head of its warp from a held copy of 570 flip-flops in each half, not from the file through a select.
 The copy is loaded at every edge with the next state of the warp that C1 takes at that edge: for a new warp, the
 file's fields selected in C0 (a one-hot AND-OR of the half's twelve warps at 24 warps) with the side port's and the
 split refill's writes of that edge applied, and for a warp that stays in C1, the head write of C1 itself, or the side
@@ -685,8 +718,9 @@ A transfer from ``spill_in_`` passes C0, where its warp's reconvergence top, the
 read from the head. A transfer whose warp is active and whose word does not complete the top's reconvergence is
 written through the side port of the head file: the barrier's valid bit, R = word AND NOT X when b is the top's
 barrier, and the mask of every copy of barrier b. It takes no C1 cycle. A transfer that completes the top's
-reconvergence, that writes a barrier of the run past the copies (S), the anchor's barrier while the anchor bit is set,
-or copy 2's barrier while copy 2 is the level above the anchor, or whose warp is not active, takes a C1 cycle ahead of
+reconvergence, that writes a barrier of the run past the copies (S), a barrier of the anchor group or the anchor
+barrier while the anchor bit is set, or copy 2's barrier while copy 2 is the level above the group, or whose warp is
+not active, takes a C1 cycle ahead of
 internal tests and results, in which C1 applies it like an operation.
 
 The completion test is formed for every warp of the half at once and the transfer's warp selects the result, so that
@@ -838,11 +872,11 @@ Throughput
 Each port can carry one transfer every cycle, sustained, for any NUM_WARPS from 24 to 32. ``crh_ready`` is low only in
 reset, for the waits above, and while an internal test, or a transfer that completes a reconvergence, is dropped or
 writes the barrier of a level below the top and its three copies that the head follows (a level of the run past the
-copies or its anchor, such a level that a pop has since brought back into the copies, or copy 2 while the anchor lies
-just below it; Run past the copies), takes C1. Back-to-back results of one warp do not lower it. Note that a stream of
-BMOV_OUT is bounded by the spill-out credits, not by the port. Each half issues a group in every cycle in which it has
-an eligible warp and ``igh_ready`` is high. Behind a low ``igh_ready`` the output stage holds up to five picked groups
-(the output register and four queue entries), and the pick stops only when all five are taken.
+copies or its anchor group, such a level that a pop has since brought back into the copies, or copy 2 while the group
+lies just below it; Run past the copies), takes C1. Back-to-back results of one warp do not lower it. Note that a
+stream of BMOV_OUT is bounded by the spill-out credits, not by the port. Each half issues a group in every cycle in
+which it has an eligible warp and ``igh_ready`` is high. Behind a low ``igh_ready`` the output stage holds up to five
+picked groups (the output register and four queue entries), and the pick stops only when all five are taken.
 
 A paired group returns two results, one for each member, on its half's port. In a closed loop where a fraction p of the
 groups are pairs, the group rate is therefore 2/(1+p) per cycle while the thread rate rises. The testbench measures both
@@ -987,7 +1021,7 @@ Sizes and margins
      - 4000 ps
      - 40% of ``ring_clk``
    * - head flip-flops
-     - 562 per warp, 13,488 at 24 warps, 17,984 at 32
+     - 570 per warp, 13,680 at 24 warps, 18,240 at 32
      - field table above
    * - flip-flops in all
      - 20,179 at 24 warps
@@ -1138,8 +1172,10 @@ of the barrier compares, instead of once on the gated masks, gives the collapse 
 count, forms the split depth with and without a reconverged path, and gives each half its own transfer registers (35
 flip-flops). Flat synthesis shared less of the new logic across the units than of the old.
 
-The run past the copies and its anchor (Run past the copies) add 92 flip-flops to each head and 92 to each half's
-held copy, all written by C1 alone. The synthesis by unit has 149,086 cells and 22,608 flip-flops against 143,953 and
+The run past the copies and its anchor group (Run past the copies) add 100 flip-flops to each head and 100 to each
+half's held copy, all written by C1 alone. The figures of this section are those of the RTL of 6b8b970, whose single
+anchor had 92. The anchor set adds 8 flip-flops to each head and each held copy, 208 at 24 warps, and has not been
+synthesized. For the RTL of 6b8b970 the synthesis by unit has 149,086 cells and 22,608 flip-flops against 143,953 and
 21,464 for the RTL of d1a960e, whose run had 48 flip-flops a warp, and 142,604 and 20,528 for that of 0cda6b3 (12),
 and the flat netlist 136,283 logic cells against 132,712 and 130,329.
 
@@ -1268,6 +1304,14 @@ out answers a directed test that failed on the RTL before it, and its figure nam
        level
      - run worst_latency on the RTL of f0b183c, case ``broke5``: group 26 cycles after its result, against 15
        (``outer4`` 26, ``popped4`` 18, ``popped7`` 51; run bench-9)
+   * - levels that move past copy 2 one after another, each with threads outside the level above it, form one anchor
+       group that pops as a whole, and a pop of one level more than the run holds lends the group's newest level to
+       copy 2 and keeps the rest (8 flip-flops more a warp)
+     - each such level became the run's single anchor in place of the one before, and a pop that brought the anchor
+       into copy 2 cleared it, so the levels below the anchor were read back and popped by an internal test, 11 cycles
+       a level
+     - run worst_latency on the RTL of fb60b65, cases ``chain3`` and ``chain4``: group 23 cycles after its result,
+       against 15
 
 The outline and the 16 macros do not change. The estimate under Sizes and margins gives the utilization after routing
 at 24 warps against the 70% limit.

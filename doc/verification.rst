@@ -483,9 +483,14 @@ barrier state) then fails the run even where the paths stay right.
        (``anchor_spill``), and a departed level that copies not departed separate from the run pops without taking
        the run's barriers with it (``run_split``, four warps with front ends of 4 to 8 cycles); a word moved onto one level of the run puts broken threads back while the run's barriers
        are being broken (``run_mov``), and a thread that broke out of one level of the run but not the other stays
-       in it (``run_part``). A seven-level kernel runs six passes in every warp with masks that rotate by warp and
-       pass, breaks threads out of the levels in varied sets, exits at every depth, and spills and restores two
-       barriers of the run.
+       in it (``run_part``). Two outer levels that each hold threads outside the level above them form one anchor
+       group, which must not pop while one of its levels holds a live thread: threads outside the older level are
+       still to run (``group_side``), threads break out of the newer level and wait at the older one
+       (``group_break``), and once a pop has lent the newer level to copy 2, threads leave every level above the
+       older one, by BREAKs (``group_above``) or by a word moved into the lent level before the sequencer has read
+       it (``group_move``), and wait at the older level. A seven-level kernel runs six passes in every warp with
+       masks that rotate by warp and pass, breaks threads out of the levels in varied sets, exits at every depth, and
+       spills and restores two barriers of the run.
    * - ``pairs``
      - Every warp of half 0 has at most 16 threads and all run one uniform program, so every group can be a pair.
        In half 1, 17-thread and 15-thread warps leave only some pairs fitting. Each pass runs two inner regions
@@ -719,7 +724,13 @@ every level over them and wait at the outer level (``broke4`` to ``broke6``, and
 outer level between those on the run's two levels), an outer level that held threads outside the level above it when
 it moved past copy 2 and whose threads exit or break out of it first (``outer4``, ``outer5``, ``anchor_left``), and an
 EXIT in the cycle after a BREAK that pops the innermost level or the three innermost (``popped3`` to ``popped7``),
-while the sequencer is still reading the levels that the pop brought into the copies. Each figure is the largest
+while the sequencer is still reading the levels that the pop brought into the copies. In ``chain2`` to ``chain4``,
+also one warp of each half at a time and held to 15 cycles, threads 0 to 7 wait at b7, the levels of b5 and b4 below
+it each hold four threads outside the level above in a branch of their own, and two to four regions over threads 16
+to 31 stand above them. Threads 16 to 31 wait at a WARPSYNC for threads 8 to 15, which exit, and then exit
+themselves, so b5, b4 and the regions must pop at once and b7 reconverge, although b7, b5 and b4 each held threads
+outside the level above as they moved past copy 2. ``chain_low`` is ``chain4`` with the branches in b4 and b3. Each
+figure is the largest
 latency of the results of that case's launches, all measured by the rule of ``result_to_issue_max``. The run fails if any latency exceeds eight
 cycles. Sign-off reads the figures of a run only when the run passes, so while it fails they stand in its log.
 

@@ -880,14 +880,17 @@ module rcu_head_update #(
         run_side_base = run_broken == '0 ? removed : run_side & removed;
         run_broken_base = run_broken | (8'b1 << c1_barrier);
       end else if (group_hit && (c1_break || c1_spill)) begin
-        // a level of a larger group may hold threads that left the level above it inside the group, which the side
-        // mask does not name, so the group ends
-        if (!group_single) begin
-          anchor_valid_base = 1'b0;
-        end else if (c1_spill) begin
+        // Threads that leave a level of a larger group may still be in the level below it, so a BREAK adds them to
+        // the side mask, and a BMOV in ends the group, since the threads that the level held before are not in the
+        // head. Only a group of one drops a BREAK's threads.
+        if (group_single && c1_spill) begin
           run_side_base = run_side | c1_mask;
-        end else begin
+        end else if (group_single) begin
           run_side_base = run_side & ~taken;
+        end else if (c1_spill) begin
+          anchor_valid_base = 1'b0;
+        end else begin
+          run_side_base = run_side | taken;
         end
       end else if (above_hit && (c1_break || c1_spill)) begin
         if (c1_break) begin

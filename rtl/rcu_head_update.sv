@@ -881,14 +881,19 @@ module rcu_head_update #(
         run_broken_base = run_broken | (8'b1 << c1_barrier);
       end else if (group_hit && (c1_break || c1_spill)) begin
         // Threads that leave a level of a larger group may still be in the level below it, so a BREAK adds them to
-        // the side mask, and a BMOV in ends the group, since the threads that the level held before are not in the
-        // head. Only a group of one drops a BREAK's threads.
+        // the side mask. The threads that a level held before a BMOV in are not in the head, so the levels below the
+        // newest leave the group, which ends when the newest is not known. Only a group of one drops a BREAK's
+        // threads.
         if (group_single && c1_spill) begin
           run_side_base = run_side | c1_mask;
         end else if (group_single) begin
           run_side_base = run_side & ~taken;
         end else if (c1_spill) begin
-          anchor_valid_base = 1'b0;
+          anchor_valid_base = anchor_set[anchor_barrier];
+          anchor_set_base = 8'b1 << anchor_barrier;
+          if (c1_barrier == anchor_barrier) begin
+            run_side_base = run_side | c1_mask;
+          end
         end else begin
           run_side_base = run_side | taken;
         end

@@ -805,7 +805,7 @@ module rcu_head_update #(
   assign group_size = 4'($countones(anchor_set));
   assign group_single = group_size == 4'd1;
 
-  // A level joins the group right above it only while the group's side mask holds no waiting thread. A waiting
+  // A level joins the group right below it only while the group's side mask holds no waiting thread. A waiting
   // thread stays live until a level of the group or one below it reconverges, so such a group cannot pop, and the
   // new level then starts a group of its own that can.
   assign group_join = anchor_valid && run_barriers == '0 && level_known[1] && level_known[2]

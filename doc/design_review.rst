@@ -570,8 +570,8 @@ reviewers who had no part in it.
      - Levels below the anchor are read back even when they hold no thread outside it.
      - minor (latency)
      - Mended for levels that move past copy 2 one after another by the anchor group (RP8). The levels below a group
-       that replaced an older one, and the empty levels of a group while another of its levels keeps a live thread,
-       are listed.
+       that replaced an older one or lost them by a BMOV in, and the empty levels of a group while another of its
+       levels keeps a live thread, are listed.
      - RP8; pending row ``collapse_past_copies``
    * - RP5
      - A BREAK on the anchor's barrier, then one on copy 2's barrier, adds to M threads that have already left the
@@ -593,15 +593,16 @@ reviewers who had no part in it.
      - ``inner7`` and ``reuse1`` in ``worst_latency`` (bench-8)
    * - RP8
      - Threads 0 to 7 wait at b7, the levels of b5 and b4 below it each hold four threads outside the level above in
-       a branch of their own, and three regions over threads 16 to 31 stand above them under a WARPSYNC level. As the pushes move b7, b5 and
-       b4 past copy 2, each becomes the single anchor in place of the one before, and the WARPSYNC level's pop brings
-       b4 into copy 2 and clears the anchor bit. The last EXIT pops the top, the copies and b4, and b5 is read as the
+       a branch of their own, and three regions over threads 16 to 31 stand above them under a WARPSYNC level. As
+       the pushes move b7, b5 and b4 past copy 2, each becomes the single anchor in place of the one before, and the
+       WARPSYNC level's pop brings b4 into copy 2 and clears the anchor bit. The last EXIT pops the top, the copies and b4, and b5 is read as the
        top and popped by an internal test before b7 is read and reconverges: 23 cycles against the specification's
        15 (24 and 32 warps).
      - minor (latency)
      - Such levels form one anchor group with one side mask, which pops as a whole. A level joins the group only
        while the side mask holds no waiting thread, so b7 stays below the group, and a pop of one level more than
        the run holds lends the group's newest level to copy 2 and keeps the rest (8 flip-flops a warp).
-     - ``chain2`` to ``chain4`` in ``worst_latency`` (23 cycles on fb60b65 with three and four regions, 15 now);
-       ``group_side``, ``group_break``, ``group_above`` and ``group_move`` in ``exits`` (bench-10)
+     - ``chain2`` to ``chain4``, ``chain_low``, ``chain_break`` and ``chain_three`` in ``worst_latency`` (23 cycles
+       on fb60b65 with three and four regions, 15 now); ``group_side``, ``group_break``, ``group_above``,
+       ``group_move``, ``group_spill`` and ``group_spill_outer`` in ``exits`` (bench-10)
 

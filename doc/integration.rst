@@ -319,7 +319,7 @@ internal test, a held result clipped against the old head, a collapse past the l
 each empty level, levels lost when copy 2 reconverged over the run past the copies, a run that ended on inner regions,
 BREAK and BMOV in, and three kinds of collapse past the copies that still popped one level at a time: after threads
 broke out of every level of the run, below an outer level whose outside threads had exited, and right after a pop) and
-meets the function goals at 24 and 32 warps (run bench-9). The RTL of aba7de3 lets outer levels that move past copy 2
+meets the function goals at 24 and 32 warps (run bench-9). The RTL of 7bb4a9d lets outer levels that move past copy 2
 one after another, each with threads outside the level above it, pop together as one anchor group (run bench-10). A
 collapse past the copies gives its group at t+15 without contention, against the requirement's 8 cycles, and four
 narrower kinds of program still read empty levels back one at a time, 11 cycles each (specification, Every thread of a

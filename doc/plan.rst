@@ -409,9 +409,10 @@ threads that the BREAKs on the barriers of B took out of every one of those leve
      - the word is added to U. When B is not empty, b joins B and the word's threads leave M. The anchor bit is
        cleared
    * - BREAK on a barrier of A, while the anchor bit is set
-     - with one level in the group, its threads leave M. With more, the anchor bit is cleared
+     - with one level in the group, its threads leave M. With more, they are added to M
    * - BMOV in onto a barrier of A, while the anchor bit is set, which takes a C1 cycle
-     - with one level in the group, the word is added to M. With more, the anchor bit is cleared
+     - with one level in the group, the word is added to M. With more, the newest level alone stays in the group (A
+       becomes a), and the word is added to M when it is the newest's. When a is not in A the anchor bit is cleared
    * - BREAK on copy 2's barrier, or BMOV in onto it, while the anchor bit is set and copy 2 is the level above the
        group; while the sequencer has not filled copy 2 its barrier is a, and the BMOV in takes a C1 cycle
      - the BREAK's threads, or copy 2's mask before the word, are added to M. A BMOV in onto a copy 2 that is not
@@ -470,11 +471,13 @@ their barriers are valid and that no level above the group has one of their indi
 top with no threads and waits for a word moved in, as any level that the collapse tests does. The levels of a group
 have distinct barriers, since a level whose barrier A already holds starts a group of its own. A BREAK or a BMOV in
 onto a barrier of S clears the anchor bit, since U then no longer covers the level above for certain and M takes the
-BREAKs' threads. So does a BREAK or BMOV in onto a level of a group of more than one level, because the level below it
-may keep the threads that leave it, and M need not hold them. A pop that lends the newest level to copy 2 leaves that
-level directly above the rest of the group, which keeps the rule. Since the barrier of the next newest level is not in
-the head, a second such pop clears the anchor bit. Until the sequencer fills the lent copy, a names its barrier, so
-that a BREAK on it adds to M and a BMOV in onto it clears the anchor bit.
+BREAKs' threads. A BREAK onto a level of a group of more than one level adds its threads to M instead of taking them
+out, because the level below it may keep them. The threads that a level held before a BMOV in are not in the head, so
+a BMOV in onto such a level leaves only the newest level in the group, since M still holds that level's threads
+outside the level above the group. A pop that lends the newest level to copy 2 leaves that level directly above the
+rest of the group, which keeps the rule. Since the barrier of the next newest level is not in the head, a second such
+pop clears the anchor bit. Until the sequencer fills the lent copy, a names its barrier, so that a BREAK on it adds to
+M and a BMOV in onto it clears the anchor bit.
 
 The barrier tests need S to be exact. The departed bits keep the barriers that the run has lent to the top and the
 copies in S until those levels pop, and a departed copy 2 that a push moves back into memory rejoins the run even when
@@ -493,7 +496,7 @@ at a time, 11 cycles a level (Every thread of a region exiting):
   level by a second BREAK on a barrier already in B, or when a BMOV in dropped it while B was empty;
 * the levels of an anchor group pop only together, so its empty levels are read back while another of its levels
   keeps a live thread outside the level above it, and the levels below a group are read back when that group has
-  replaced an older one;
+  replaced an older one or lost them by a BMOV in;
 * an anchor group is read back when its bit was cleared, or never set because copy 1 or copy 2 was not known as its
   level moved past copy 2, or when M still holds threads that a BREAK took out of a group of one level before a
   BREAK on copy 2 added them;
@@ -651,7 +654,7 @@ the top and popped by an internal test in turn, 11 cycles a level (Run past the 
 
 * a live thread that the run's union still holds after BREAKs or BMOV in took it out of the run's levels,
 * the empty levels of an anchor group while another of its levels keeps a live thread outside the level above it,
-  and the levels below a group that replaced an older one,
+  and the levels below a group that replaced an older one or lost them by a BMOV in,
 * an anchor group that the head forgot, never kept or whose side mask holds threads that have left it,
 * a departed level that levels not departed separate from the run.
 
@@ -1311,7 +1314,7 @@ out answers a directed test that failed on the RTL before it, and its figure nam
        into copy 2 cleared it, so the levels below the anchor were read back and popped by an internal test, 11 cycles
        a level
      - run worst_latency on the RTL of fb60b65, cases ``chain3`` and ``chain4``: group 23 cycles after its result,
-       against 15
+       against 15 (``chain_low`` and ``chain_break`` 23, ``chain_three`` 31; run bench-10)
 
 The outline and the 16 macros do not change. The estimate under Sizes and margins gives the utilization after routing
 at 24 warps against the 70% limit.

@@ -488,9 +488,11 @@ barrier state) then fails the run even where the paths stay right.
        still to run (``group_side``), threads break out of the newer level and wait at the older one
        (``group_break``), and once a pop has lent the newer level to copy 2, threads leave every level above the
        older one, by BREAKs (``group_above``) or by a word moved into the lent level before the sequencer has read
-       it (``group_move``), and wait at the older level. A seven-level kernel runs six passes in every warp with
-       masks that rotate by warp and pass, breaks threads out of the levels in varied sets, exits at every depth, and
-       spills and restores two barriers of the run.
+       it (``group_move``), and wait at the older level. A word spilled and moved back into the newer level
+       (``group_spill``) or the older one (``group_spill_outer``) leaves the newer level alone in the group, and the
+       older one is read back. A seven-level kernel runs six passes in every warp with masks that rotate by warp and
+       pass, breaks threads out of the levels in varied sets, exits at every depth, and spills and restores two
+       barriers of the run.
    * - ``pairs``
      - Every warp of half 0 has at most 16 threads and all run one uniform program, so every group can be a pair.
        In half 1, 17-thread and 15-thread warps leave only some pairs fitting. Each pass runs two inner regions
@@ -729,8 +731,12 @@ also one warp of each half at a time and held to 15 cycles, threads 0 to 7 wait 
 it each hold four threads outside the level above in a branch of their own, and two to four regions over threads 16
 to 31 stand above them. Threads 16 to 31 wait at a WARPSYNC for threads 8 to 15, which exit, and then exit
 themselves, so b5, b4 and the regions must pop at once and b7 reconverge, although b7, b5 and b4 each held threads
-outside the level above as they moved past copy 2. ``chain_low`` is ``chain4`` with the branches in b4 and b3. Each
-figure is the largest
+outside the level above as they moved past copy 2. ``chain_low`` is ``chain4`` with the branches in b4 and b3, and in
+``chain_break`` threads 12 to 15 break out of b4 before they exit. ``spill_newest`` moves the word of the newest level
+of such a group (b7, with the outer level on b6) out and back in, which leaves that level alone in the group, so one
+level is read back and the launch is held to 23 cycles. In ``chain_three`` b5, b4 and b3 each hold four threads in
+a branch of their own, and the WARPSYNC level's pop lends b3 to copy 2, so that b5 and b4 must still pop with the
+copies. Each figure is the largest
 latency of the results of that case's launches, all measured by the rule of ``result_to_issue_max``. The run fails if any latency exceeds eight
 cycles. Sign-off reads the figures of a run only when the run passes, so while it fails they stand in its log.
 

@@ -805,7 +805,7 @@ detailed router's count of violations.
      - 21,856 global routing
      - :doc:`signoff-15`
    * - bench-10
-     - aba7de3
+     - 7bb4a9d
      - the bench, coverage and mutants on the RTL with the anchor group, at 24 and 32 warps; the directed cases against
        fb60b65's RTL
      -

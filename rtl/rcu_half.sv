@@ -107,6 +107,7 @@ module rcu_half #(
   logic [3:0]                    held_run_departed;
   logic [7:0]                    held_run_broken;
   logic [31:0]                   held_run_side;
+  logic [31:0]                   held_newest_side;
   logic                          held_anchor_valid;
   logic [7:0]                    held_anchor_set;
   logic [2:0]                    held_anchor_barrier;
@@ -183,6 +184,7 @@ module rcu_half #(
   logic [3:0]             write_run_departed;
   logic [7:0]             write_run_broken;
   logic [31:0]            write_run_side;
+  logic [31:0]            write_newest_side;
   logic                   write_anchor_valid;
   logic [7:0]             write_anchor_set;
   logic [2:0]             write_anchor_barrier;
@@ -394,6 +396,7 @@ module rcu_half #(
     .write_run_departed(write_run_departed),
     .write_run_broken(write_run_broken),
     .write_run_side(write_run_side),
+    .write_newest_side(write_newest_side),
     .write_anchor_valid(write_anchor_valid),
     .write_anchor_set(write_anchor_set),
     .write_anchor_barrier(write_anchor_barrier),
@@ -476,6 +479,7 @@ module rcu_half #(
     .held_run_departed(held_run_departed),
     .held_run_broken(held_run_broken),
     .held_run_side(held_run_side),
+    .held_newest_side(held_newest_side),
     .held_anchor_valid(held_anchor_valid),
     .held_anchor_set(held_anchor_set),
     .held_anchor_barrier(held_anchor_barrier),
@@ -557,6 +561,7 @@ module rcu_half #(
     .held_run_departed(held_run_departed),
     .held_run_broken(held_run_broken),
     .held_run_side(held_run_side),
+    .held_newest_side(held_newest_side),
     .held_anchor_valid(held_anchor_valid),
     .held_anchor_set(held_anchor_set),
     .held_anchor_barrier(held_anchor_barrier),
@@ -595,6 +600,7 @@ module rcu_half #(
     .write_run_departed(write_run_departed),
     .write_run_broken(write_run_broken),
     .write_run_side(write_run_side),
+    .write_newest_side(write_newest_side),
     .write_anchor_valid(write_anchor_valid),
     .write_anchor_set(write_anchor_set),
     .write_anchor_barrier(write_anchor_barrier),

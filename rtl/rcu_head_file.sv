@@ -37,6 +37,7 @@ module rcu_head_file #(
   input  logic [3:0]                        write_run_departed,
   input  logic [7:0]                        write_run_broken,
   input  logic [31:0]                       write_run_side,
+  input  logic [31:0]                       write_newest_side,
   input  logic                              write_anchor_valid,
   input  logic [7:0]                        write_anchor_set,
   input  logic [2:0]                        write_anchor_barrier,
@@ -127,6 +128,7 @@ module rcu_head_file #(
   output logic [3:0]                          held_run_departed,
   output logic [7:0]                          held_run_broken,
   output logic [31:0]                         held_run_side,
+  output logic [31:0]                         held_newest_side,
   output logic                                held_anchor_valid,
   output logic [7:0]                          held_anchor_set,
   output logic [2:0]                          held_anchor_barrier,
@@ -164,6 +166,7 @@ module rcu_head_file #(
     logic [3:0]        run_departed;
     logic [7:0]        run_broken;
     logic [31:0]       run_side;
+    logic [31:0]       newest_side;
     logic              anchor_valid;
     logic [7:0]        anchor_set;
     logic [2:0]        anchor_barrier;
@@ -179,6 +182,7 @@ module rcu_head_file #(
   logic [LOCAL_WARPS-1:0][3:0]   head_run_departed;
   logic [LOCAL_WARPS-1:0][7:0]   head_run_broken;
   logic [LOCAL_WARPS-1:0][31:0]  head_run_side;
+  logic [LOCAL_WARPS-1:0][31:0]  head_newest_side;
   logic [LOCAL_WARPS-1:0]        head_anchor_valid;
   logic [LOCAL_WARPS-1:0][7:0]   head_anchor_set;
   logic [LOCAL_WARPS-1:0][2:0]   head_anchor_barrier;
@@ -216,6 +220,7 @@ module rcu_head_file #(
     assign head_now[warp].run_departed = head_run_departed[warp];
     assign head_now[warp].run_broken = head_run_broken[warp];
     assign head_now[warp].run_side = head_run_side[warp];
+    assign head_now[warp].newest_side = head_newest_side[warp];
     assign head_now[warp].anchor_valid = head_anchor_valid[warp];
     assign head_now[warp].anchor_set = head_anchor_set[warp];
     assign head_now[warp].anchor_barrier = head_anchor_barrier[warp];
@@ -252,6 +257,7 @@ module rcu_head_file #(
   assign head_bus.run_departed = write_run_departed;
   assign head_bus.run_broken = write_run_broken;
   assign head_bus.run_side = write_run_side;
+  assign head_bus.newest_side = write_newest_side;
   assign head_bus.anchor_valid = write_anchor_valid;
   assign head_bus.anchor_set = write_anchor_set;
   assign head_bus.anchor_barrier = write_anchor_barrier;
@@ -330,6 +336,7 @@ module rcu_head_file #(
     logic [3:0]        run_departed;
     logic [7:0]        run_broken;
     logic [31:0]       run_side;
+    logic [31:0]       newest_side;
     logic              anchor_valid;
     logic [7:0]        anchor_set;
     logic [2:0]        anchor_barrier;
@@ -372,6 +379,7 @@ module rcu_head_file #(
       run_barriers <= c1_bus.run_barriers;
       run_union <= c1_bus.run_union;
       run_side <= c1_bus.run_side;
+      newest_side <= c1_bus.newest_side;
       anchor_set <= c1_bus.anchor_set;
       anchor_barrier <= c1_bus.anchor_barrier;
     end
@@ -478,6 +486,7 @@ module rcu_head_file #(
     assign head_run_departed[warp] = run_departed;
     assign head_run_broken[warp] = run_broken;
     assign head_run_side[warp] = run_side;
+    assign head_newest_side[warp] = newest_side;
     assign head_anchor_valid[warp] = anchor_valid;
     assign head_anchor_set[warp] = anchor_set;
     assign head_anchor_barrier[warp] = anchor_barrier;
@@ -676,6 +685,7 @@ module rcu_head_file #(
   assign held_run_departed = held.run_departed;
   assign held_run_broken = held.run_broken;
   assign held_run_side = held.run_side;
+  assign held_newest_side = held.newest_side;
   assign held_anchor_valid = held.anchor_valid;
   assign held_anchor_set = held.anchor_set;
   assign held_anchor_barrier = held.anchor_barrier;

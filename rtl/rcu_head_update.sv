@@ -78,6 +78,7 @@ module rcu_head_update #(
   input  logic [3:0]                              held_run_departed,
   input  logic [7:0]                              held_run_broken,
   input  logic [31:0]                             held_run_side,
+  input  logic [31:0]                             held_newest_side,
   input  logic                                    held_anchor_valid,
   input  logic [7:0]                              held_anchor_set,
   input  logic [2:0]                              held_anchor_barrier,
@@ -118,6 +119,7 @@ module rcu_head_update #(
   output logic [3:0]                              write_run_departed,
   output logic [7:0]                              write_run_broken,
   output logic [31:0]                             write_run_side,
+  output logic [31:0]                             write_newest_side,
   output logic                                    write_anchor_valid,
   output logic [7:0]                              write_anchor_set,
   output logic [2:0]                              write_anchor_barrier,
@@ -194,6 +196,7 @@ module rcu_head_update #(
   logic [3:0]       run_departed;
   logic [7:0]       run_broken;
   logic [31:0]      run_side;
+  logic [31:0]      newest_side;
   logic             anchor_valid;
   logic [7:0]       anchor_set;
   logic [2:0]       anchor_barrier;
@@ -229,6 +232,7 @@ module rcu_head_update #(
   assign run_departed = held_run_departed;
   assign run_broken = held_run_broken;
   assign run_side = held_run_side;
+  assign newest_side = held_newest_side;
   assign anchor_valid = held_anchor_valid;
   assign anchor_set = held_anchor_set;
   assign anchor_barrier = held_anchor_barrier;
@@ -747,15 +751,15 @@ module rcu_head_update #(
   end
 
   // run of levels past copy 2
-  // The levels from entry D-4 down pop with the top and the copies when those four pop empty and no thread of the
-  // run's union is live. Levels join the run as they move past copy 2 while nested in the level above, and levels
-  // of the run that pops bring back into the copies stay marked (departed), so that their barriers stay in the set
-  // and they rejoin when pushed down again. A level that moves past copy 2 with threads outside the level above
-  // becomes an anchor below the run, and its threads outside that level are kept (the side mask), so that the
-  // anchor pops with the run once they have exited. Such levels that move past copy 2 one after another form one
-  // anchor group with one side mask, which pops as a whole. While BREAKs take threads out of the run's levels, the
-  // side mask holds instead the threads that every such BREAK took out, and once each barrier of S has been broken
-  // they leave the union.
+  // The levels from entry D-4 down pop with the top and the copies when those four pop empty and no thread of the run's
+  // union is live. Levels join the run as they move past copy 2 while nested in the level above, and levels of the run
+  // that pops bring back into the copies stay marked (departed), so that their barriers stay in the set and they rejoin
+  // when pushed down again. A level that moves past copy 2 with threads outside the level above becomes an anchor below
+  // the run, and its threads outside that level are kept (the side mask), so that the anchor pops with the run once
+  // they have exited. Such levels that move past copy 2 one after another form one anchor group with one side mask,
+  // which pops as a whole, and the newest of them keeps a side mask of its own so that it can pop alone while an older
+  // level still has threads to run. While BREAKs take threads out of the run's levels, the side mask holds instead the
+  // threads that every such BREAK took out, and once each barrier of S has been broken they leave the union.
   logic        run_join;
   logic        run_nested;
   logic        run_fresh;
@@ -766,6 +770,7 @@ module rcu_head_update #(
   logic [31:0] run_union_base;
   logic [7:0]  run_broken_base;
   logic [31:0] run_side_base;
+  logic [31:0] newest_side_base;
   logic        anchor_valid_base;
   logic [7:0]  anchor_set_base;
   logic [2:0]  anchor_barrier_base;
@@ -777,9 +782,16 @@ module rcu_head_update #(
   logic        set_pop;
   logic        anchor_empty;
   logic        anchor_free;
+  logic        anchor_ready;
   logic        anchor_pop;
   logic        anchor_below;
   logic [5:0]  anchor_depth;
+  logic        newest_empty;
+  logic        newest_free;
+  logic        newest_ready;
+  logic        newest_pop;
+  logic        newest_below;
+  logic [5:0]  newest_depth;
   logic        pops_four;
   logic        run_only;
   logic [7:0]  popped_departed;
@@ -831,6 +843,7 @@ module rcu_head_update #(
     run_union_base = run_union;
     run_broken_base = run_broken;
     run_side_base = run_side;
+    newest_side_base = newest_side;
     anchor_valid_base = anchor_valid;
     anchor_set_base = anchor_set;
     anchor_barrier_base = anchor_barrier;
@@ -856,12 +869,14 @@ module rcu_head_update #(
         anchor_set_base = anchor_set | (8'b1 << level_barrier[2]);
         anchor_barrier_base = level_barrier[2];
         run_side_base = run_side | joining_side;
+        newest_side_base = joining_side;
       end else begin
         run_clear = 1'b1;
         anchor_valid_base = level_known[1] && level_known[2];
         anchor_set_base = 8'b1 << level_barrier[2];
         anchor_barrier_base = level_barrier[2];
         run_side_base = joining_side;
+        newest_side_base = joining_side;
       end
     end else begin
       if (c1_spill && run_barriers[c1_barrier]) begin
@@ -883,7 +898,12 @@ module rcu_head_update #(
         // Threads that leave a level of a larger group may still be in the level below it, so a BREAK adds them to
         // the side mask. The threads that a level held before a BMOV in are not in the head, so the levels below the
         // newest leave the group, which ends when the newest is not known. Only a group of one drops a BREAK's
-        // threads.
+        // threads. The newest level's own mask keeps the rules of a group of one.
+        if (c1_break && c1_barrier == anchor_barrier) begin
+          newest_side_base = newest_side & ~taken;
+        end else if (c1_barrier == anchor_barrier) begin
+          newest_side_base = newest_side | c1_mask;
+        end
         if (group_single && c1_spill) begin
           run_side_base = run_side | c1_mask;
         end else if (group_single) begin
@@ -900,8 +920,10 @@ module rcu_head_update #(
       end else if (above_hit && (c1_break || c1_spill)) begin
         if (c1_break) begin
           run_side_base = run_side | taken;
+          newest_side_base = newest_side | taken;
         end else if (level_known[2]) begin
           run_side_base = run_side | level_mask[2];
+          newest_side_base = newest_side | level_mask[2];
         end else begin
           anchor_valid_base = 1'b0;
         end
@@ -935,12 +957,32 @@ module rcu_head_update #(
     end
   end
 
-  assign anchor_pop = collapse[4] && (run_some ? run_ok : 1'b1) && anchor_valid && anchor_free && anchor_empty
-                   && !push_point;
+  assign anchor_ready = (run_some ? run_ok : 1'b1) && anchor_valid && anchor_free && anchor_empty && !push_point;
+  assign anchor_pop = collapse[4] && anchor_ready;
   assign anchor_depth = point_depth - 6'd4 - 6'(run_length) - 6'(group_size);
   assign anchor_below = point_depth >= 6'd4 + 6'(run_length) + 6'(group_size);
-  assign pops_four = pops_exactly[4] && !run_pop && !anchor_pop;
-  assign run_only = run_pop && !anchor_pop;
+
+  // Where the group cannot pop as a whole, its newest level still pops alone by its own mask, under the same tests
+  // as a group of one, and the older levels are read back. A lent newest level has left the set and does not pop.
+  assign newest_empty = (newest_side & ~exit_next) == '0;
+
+  always_comb begin
+    newest_free = anchor_set[anchor_barrier] && barrier_valid[anchor_barrier] && !run_barriers[anchor_barrier]
+               && point_barrier != anchor_barrier;
+    for (int l = 0; l < 3; l++) begin
+      if (level_known[l] && level_barrier[l] == anchor_barrier) begin
+        newest_free = 1'b0;
+      end
+    end
+  end
+
+  assign newest_ready = (run_some ? run_ok : 1'b1) && anchor_valid && newest_free && newest_empty && !push_point
+                     && !anchor_ready;
+  assign newest_pop = collapse[4] && newest_ready;
+  assign newest_depth = point_depth - 6'd5 - 6'(run_length);
+  assign newest_below = point_depth >= 6'd5 + 6'(run_length);
+  assign pops_four = pops_exactly[4] && !run_pop && !anchor_pop && !newest_pop;
+  assign run_only = run_pop && !anchor_pop && !newest_pop;
 
   // every level of S pops once a departed level has passed by the run's test or the run pops
   always_comb begin
@@ -990,6 +1032,7 @@ module rcu_head_update #(
     write_run_broken = run_broken_base & write_run_barriers;
     write_run_union = write_run_length == '0 && write_run_departed == '0 ? '0 : run_union_base;
     write_run_side = run_side_base;
+    write_newest_side = newest_side_base;
     // once every barrier left in S has been broken, the threads that each BREAK took out leave the union
     if (write_run_broken != '0 && write_run_broken == write_run_barriers) begin
       write_run_union = write_run_union & ~run_side_base;
@@ -1002,7 +1045,7 @@ module rcu_head_update #(
       write_run_union = '0;
       write_run_broken = '0;
     end
-    if (run_pop || anchor_pop) begin
+    if (run_pop || anchor_pop || newest_pop) begin
       write_anchor_valid = 1'b0;
     end
   end
@@ -1029,7 +1072,7 @@ module rcu_head_update #(
 
   // a departed level that the sequencer has not filled has no barrier in the head, but S holds it
   assign barrier_final = barrier_after & ~popped_barriers & ~(run_barriers & {8{set_pop}})
-                       & ~(anchor_set & {8{anchor_pop}});
+                       & ~(anchor_set & {8{anchor_pop}}) & ~((8'b1 << anchor_barrier) & {8{newest_pop}});
   assign wait_final = wait_after & ~reconverged_mask;
 
   // the level that becomes the top after k pops, valid while the stack holds it
@@ -1063,15 +1106,16 @@ module rcu_head_update #(
       new_point_depth = new_point_depth | (uncovered_depth[k] & {6{pops_exactly[k]}});
     end
     new_point_valid = new_point_valid | (uncovered_valid[4] & pops_four) | (chain_valid[0] & run_anchor & run_only)
-                    | (chain_valid[0] & anchor_below & anchor_pop);
+                    | (chain_valid[0] & anchor_below & anchor_pop) | (chain_valid[0] & newest_below & newest_pop);
     new_point_depth = new_point_depth | (uncovered_depth[4] & {6{pops_four}})
                     | ((run_anchor ? run_depth : '0) & {6{run_only}})
-                    | ((anchor_below ? anchor_depth : '0) & {6{anchor_pop}});
+                    | ((anchor_below ? anchor_depth : '0) & {6{anchor_pop}})
+                    | ((newest_below ? newest_depth : '0) & {6{newest_pop}});
     for (int k = 1; k < 4; k++) begin
       new_point_arriving = new_point_arriving | (uncovered_valid[k] & !chain_known[k] & pops_exactly[k]);
     end
     new_point_arriving = new_point_arriving | (uncovered_valid[4] & pops_four) | (chain_valid[0] & run_anchor & run_only)
-                       | (chain_valid[0] & anchor_below & anchor_pop);
+                       | (chain_valid[0] & anchor_below & anchor_pop) | (chain_valid[0] & newest_below & newest_pop);
     for (int k = 0; k < 4; k++) begin
       new_point_pc = new_point_pc | (chain_pc[k] & {28{pops_exactly[k]}});
       new_point_barrier = new_point_barrier | (chain_barrier[k] & {3{pops_exactly[k]}});

@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
 finding below has its failing case, its severity, the fix, and the test or run that covers it. The second group
 (R1 to R6) came from the later reading of the plan, and the third (T1 to T8) from a reading of the changed
 architecture against the requirements and the plan alone. The fourth (WB1 to WB11) is a reading of the proposed head
-write-back stage, which has not been built, and the fifth (RP1 to RP8) a reading of the run past the copies with its
+write-back stage, which has not been built, and the fifth (RP1 to RP9) a reading of the run past the copies with its
 anchor and broken barriers. "Covered by" names the bench run or flow run, and the state of
 that run is given in the README's results table.
 
@@ -527,8 +527,8 @@ copies) was read against the requirements, the specification and the interface's
 neither the RTL, the bench nor the run records. Every case was worked by hand against a reference that pops one level
 at a time, in which a level is empty when no live thread of its barrier word is left and an invalid barrier stops the
 collapse. RP1 came from the specification of 453c8cb and was found in its RTL as well. RP8 came from a directed case
-on the RTL of fb60b65 and not from the reading, and the anchor group that mends it has not yet been read by
-reviewers who had no part in it.
+on the RTL of fb60b65 and RP9 from two cases on the RTL of c932467, not from the reading, and the anchor group and
+the newest level's side mask that mend them have not yet been read by reviewers who had no part in them.
 
 .. list-table::
    :header-rows: 1
@@ -569,10 +569,11 @@ reviewers who had no part in it.
    * - RP4
      - Levels below the anchor are read back even when they hold no thread outside it.
      - minor (latency)
-     - Mended for levels that move past copy 2 one after another by the anchor group (RP8). The levels below a group
-       that replaced an older one or lost them by a BMOV in, and the empty levels of a group while another of its
-       levels keeps a live thread, are listed.
-     - RP8; pending row ``collapse_past_copies``
+     - Mended for levels that move past copy 2 one after another by the anchor group (RP8), whose newest level pops
+       alone where the group cannot (RP9). The levels below a group that replaced an older one or lost them by a
+       BMOV in, the older empty levels of a group while another of its levels keeps a live thread, and all its empty
+       levels once a pop has lent the newest to copy 2, are listed.
+     - RP8, RP9; pending row ``collapse_past_copies``
    * - RP5
      - A BREAK on the anchor's barrier, then one on copy 2's barrier, adds to M threads that have already left the
        anchor, so an empty anchor is read back.
@@ -605,4 +606,19 @@ reviewers who had no part in it.
      - ``chain2`` to ``chain4``, ``chain_low``, ``chain_break`` and ``chain_three`` in ``worst_latency`` (23 cycles
        on fb60b65 with three and four regions, 15 now); ``group_side``, ``group_break``, ``group_above``,
        ``group_move``, ``group_spill`` and ``group_spill_outer`` in ``exits`` (bench-10)
+   * - RP9
+     - Threads 0 to 7 wait at b7, and b5 and b4 form an anchor group of two levels with threads 8 to 11 and 12 to 15
+       outside the levels above them. Threads 12 to 15 exit, and threads 8 to 11 are still to run in the split stack
+       when the last EXIT of threads 16 to 31 empties every level above b5. M still holds threads 8 to 11, so the
+       group does not pop, and b4, empty, is read as the top and popped by an internal test before b5 is read. The
+       BSYNC of threads 8 to 11 at b5 comes while b5 is still being read and waits for it, and b5's reconverged group
+       leaves 11 cycles after it with a front end of 4 cycles, against the requirement's 8, where the single anchor of
+       fb60b65 (b4 alone) popped with the copies and gave 6. When threads 8 to 11 exit first and threads 12 to 15
+       break out of b4 and wait at b5 instead, b5 reconverges 23 cycles after the last EXIT, against the
+       specification's 15.
+     - serious (requirement)
+     - The newest level keeps a side mask N of its own by the single anchor's rules and pops alone with the levels
+       above it when N AND NOT X is zero and the group cannot pop (32 flip-flops a warp).
+     - ``group_side`` (limit 8) and ``group_break`` (limit 15) in ``exits``: 11 and 23 cycles on c932467, 6 and 15
+       now (bench-11)
 

@@ -86,18 +86,18 @@ The head of each warp contains:
    * - barrier valid bits
      - 8
    * - run past the copies: length, barriers, union, departed bits, anchor bit, anchor set and anchor barrier, broken
-       barriers, side mask
-     - 4 + 8 + 32 + 4 + 1 + 8 + 3 + 8 + 32
+       barriers, side mask, newest level's side mask
+     - 4 + 8 + 32 + 4 + 1 + 8 + 3 + 8 + 32 + 32
    * - copies of W and X
      - 32 + 32
    * - state (idle, active, retiring)
      - 2
 
-That is 570 flip-flops a warp. Beside the head, each warp has the half thread count of its top (five bits, for the
+That is 602 flip-flops a warp. Beside the head, each warp has the half thread count of its top (five bits, for the
 majority choice), two write-back bits for its rows of the wait and exit file and an internal-test request bit. The
-frozen RTL has 244 flip-flops in the head, so a warp gains 326. Every head sits behind two clock gates per warp, and
+frozen RTL has 244 flip-flops in the head, so a warp gains 358. Every head sits behind two clock gates per warp, and
 both gates' enables come from flip-flops. The fields that only C1 writes (the top's PC and mask, W, X, both depths,
-the state bits and the run past the copies, 240 bits) have a gate that opens for the warp of every valid operation in C1, and they take C1's bus
+the state bits and the run past the copies, 272 bits) have a gate that opens for the warp of every valid operation in C1, and they take C1's bus
 with no choice. When C1 does not write, because the operation stalls or is illegal, the bus carries the held copy's
 value of these fields instead of C1's result, through one multiplexer per bus bit in each half, so the warp keeps its
 value. This is exact because only C1 writes these fields, in the head and in the held copy at the same edge, and C0
@@ -372,15 +372,16 @@ Run past the copies
 Levels that are only in memory pop in the same C1 cycle as the top and the three copies, when those four pop with no
 threads and no thread of the levels in memory is live. Each head keeps a run length n (0 to 8), a set S of barrier
 indices, a union mask U, a departed bit for the top and for each copy, an anchor bit, a set A of anchor barriers with
-the anchor barrier a, a set B of broken barriers and a side mask M. The run is entries D-4 down to D-3-n. The g levels
-below it, entries D-4-n down to D-3-n-g, where g is the number of barriers in A, are its anchor group, and a is the
-barrier of the group's newest level, entry D-4-n. A departed level is one that a pop has taken from the run into the
-top or a copy. S holds the barriers of the run's levels and of the departed levels, each index once, and U holds every
-thread that the barrier word of one of those levels holds. A holds the barriers of the group's levels, each index
-once. The anchor bit says that the group's newest level holds no live thread outside the level directly above the
-group (the run's deepest level, or copy 2 while n is 0 and copy 2 is not departed) and M, and that every other level
-of the group holds none outside the level directly above it and M; B is then empty. While B is not empty, M holds the
-threads that the BREAKs on the barriers of B took out of every one of those levels, and the anchor bit is clear.
+the anchor barrier a, a set B of broken barriers, a side mask M and a side mask N of the group's newest level. The run
+is entries D-4 down to D-3-n. The g levels below it, entries D-4-n down to D-3-n-g, where g is the number of barriers
+in A, are its anchor group, and a is the barrier of the group's newest level, entry D-4-n. A departed level is one
+that a pop has taken from the run into the top or a copy. S holds the barriers of the run's levels and of the departed
+levels, each index once, and U holds every thread that the barrier word of one of those levels holds. A holds the
+barriers of the group's levels, each index once. The anchor bit says that the group's newest level holds no live
+thread outside the level directly above the group (the run's deepest level, or copy 2 while n is 0 and copy 2 is not
+departed) and M, nor any outside that level and N while a is in A, and that every other level of the group holds none
+outside the level directly above it and M; B is then empty. While B is not empty, M holds the threads that the BREAKs
+on the barriers of B took out of every one of those levels, and the anchor bit is clear.
 
 .. list-table::
    :header-rows: 1
@@ -397,11 +398,11 @@ threads that the BREAKs on the barriers of B took out of every one of those leve
    * - any other push that moves copy 2 into memory, with the anchor bit set, S empty, copies 1 and 2 known, copy 2's
        barrier not in A and M AND W zero, with W as the push finds it
      - copy 2 joins the anchor group: its barrier is added to A and becomes a, and copy 2's mask AND NOT copy 1's mask
-       AND NOT X is added to M
+       AND NOT X is added to M and becomes N
    * - any other push that moves copy 2 into memory
      - n = 0, S, U and B empty, no level departed. The joining level alone becomes the anchor group, with A and a its
-       barrier, and when copies 1 and 2 are known the anchor bit is set, with M = copy 2's mask AND NOT copy 1's mask
-       AND NOT X
+       barrier, and when copies 1 and 2 are known the anchor bit is set, with M and N = copy 2's mask AND NOT copy 1's
+       mask AND NOT X
    * - BREAK on a barrier b of S that is not in B
      - b joins B, and M becomes the BREAK's threads when B was empty, or M AND the BREAK's threads. The anchor bit is
        cleared
@@ -409,14 +410,16 @@ threads that the BREAKs on the barriers of B took out of every one of those leve
      - the word is added to U. When B is not empty, b joins B and the word's threads leave M. The anchor bit is
        cleared
    * - BREAK on a barrier of A, while the anchor bit is set
-     - with one level in the group, its threads leave M. With more, they are added to M
+     - with one level in the group, its threads leave M. With more, they are added to M. When the barrier is a, they
+       leave N
    * - BMOV in onto a barrier of A, while the anchor bit is set, which takes a C1 cycle
      - with one level in the group, the word is added to M. With more, the newest level alone stays in the group (A
-       becomes a), and the word is added to M when it is the newest's. When a is not in A the anchor bit is cleared
+       becomes a), and the word is added to M when it is the newest's. When a is not in A the anchor bit is cleared.
+       A word moved onto a is added to N
    * - BREAK on copy 2's barrier, or BMOV in onto it, while the anchor bit is set and copy 2 is the level above the
        group; while the sequencer has not filled copy 2 its barrier is a, and the BMOV in takes a C1 cycle
-     - the BREAK's threads, or copy 2's mask before the word, are added to M. A BMOV in onto a copy 2 that is not
-       filled clears the anchor bit
+     - the BREAK's threads, or copy 2's mask before the word, are added to M and N. A BMOV in onto a copy 2 that is
+       not filled clears the anchor bit
    * - collapse that reaches a departed level below the top while the run is ready (n > 0 or a level departed, every
        barrier of S valid, none of S the barrier of the top or a copy, counting only those not departed, and U AND
        NOT X zero, X as the operation leaves it), with the departed levels running without a gap from the first of
@@ -425,11 +428,13 @@ threads that the BREAKs on the barriers of B took out of every one of those leve
    * - collapse in which the top and the three copies pop with no threads
      - with the run ready and n > 0, the run pops with them: D becomes D-4-n. With the anchor bit set, M AND NOT X
        zero, every barrier of A valid and none in S or the barrier of the top or a known copy, and the run ready or S
-       empty, the anchor group pops too: D becomes D-4-n-g and the barriers of A become invalid. Entry D is read as
-       the top
+       empty, the anchor group pops too: D becomes D-4-n-g and the barriers of A become invalid. Where the group
+       does not pop, its newest level pops alone with the anchor bit set, a in A, N AND NOT X zero, a valid and
+       neither in S nor the barrier of the top or a known copy, and the run ready or S empty: D becomes D-5-n and a
+       becomes invalid. Entry D is read as the top
    * - any collapse in which the run pops, or a departed level pops by the row above
      - the barriers of S become invalid, n = 0, S, U and B are empty and no level is departed. The anchor bit is
-       cleared when the run or the anchor group pops
+       cleared when the run, the anchor group or its newest level pops
    * - pop of k levels otherwise
      - n = max(0, n-k). The k newest levels of the run become the new top and copies, departed. The barriers of the
        departed levels that pop leave S and B. U is emptied when n is 0 and no level is departed. The anchor bit stays
@@ -479,6 +484,15 @@ rest of the group, which keeps the rule. Since the barrier of the next newest le
 pop clears the anchor bit. Until the sequencer fills the lent copy, a names its barrier, so that a BREAK on it adds to
 M and a BMOV in onto it clears the anchor bit.
 
+The newest level also keeps N, by the rules that a group of one keeps for M. A BREAK on a takes its threads out of N,
+since they leave the newest level whatever the older levels hold, and a word moved onto a, or a BREAK or a word moved
+onto copy 2 while copy 2 is the level above the group, adds to N what it adds to M. While a is in A, the newest level
+therefore holds no live thread outside the level above the group and N. When an older level keeps a live thread, so
+that M AND NOT X is not zero, or fails a barrier test, the group cannot pop, but once N AND NOT X is zero the newest
+level is empty and pops alone with the levels above it, under the barrier tests of a group of one. The anchor bit is
+then cleared and the older levels are read back, each popped by its own test. A newest level that a pop has lent to
+copy 2 has left A, and the rest of the group then pops only as a whole.
+
 The barrier tests need S to be exact. The departed bits keep the barriers that the run has lent to the top and the
 copies in S until those levels pop, and a departed copy 2 that a push moves back into memory rejoins the run even when
 the sequencer has not filled it yet. A departed copy that the sequencer has not filled has no barrier in the head, so
@@ -494,12 +508,13 @@ at a time, 11 cycles a level (Every thread of a region exiting):
 
 * a live thread stays in U when BREAKs or BMOV in took it out of some levels of S but not all of them, when it left a
   level by a second BREAK on a barrier already in B, or when a BMOV in dropped it while B was empty;
-* the levels of an anchor group pop only together, so its empty levels are read back while another of its levels
-  keeps a live thread outside the level above it, and the levels below a group are read back when that group has
-  replaced an older one or lost them by a BMOV in;
+* the levels of an anchor group pop together, and its newest level alone where the others cannot, so the group's
+  older empty levels are read back while another of its levels keeps a live thread outside the level above it or
+  fails a barrier test, and all its empty levels once a pop has lent the newest level to copy 2; the levels below a
+  group are read back when that group has replaced an older one or lost them by a BMOV in;
 * an anchor group is read back when its bit was cleared, or never set because copy 1 or copy 2 was not known as its
-  level moved past copy 2, or when M still holds threads that a BREAK took out of a group of one level before a
-  BREAK on copy 2 added them;
+  level moved past copy 2, or when M, or N for the newest level, still holds threads that a BREAK took out of that
+  level before a BREAK on copy 2 added them;
 * a departed level that levels not departed separate from the run, and that the sequencer has not filled, stops the
   collapse and is read as the top.
 
@@ -515,8 +530,9 @@ invalid. C1 pops every level that passes with no threads. The first level that p
 gives the reconverged path, and a level that fails stays the top. The level after the last pop becomes the top. When
 that level is a known copy it comes from flip-flops. When it is a copy that is not known yet, or the level beyond copy
 2, the top is marked arriving and the sequencer reads it (top fill). When all four levels pop with no threads and the run
-pops with them, the level read is the newest level of the run's anchor group, or the level below the group when the
-group pops too, and with no level left the reconvergence stack becomes empty.
+pops with them, the level read is the newest level of the run's anchor group, the next older level of the group when
+the newest pops alone, or the level below the group when the group pops too, and with no level left the reconvergence
+stack becomes empty.
 
 The reconverged path of the top's own test after an operation that ended the path goes on top. A path reached through
 a collapse, or after BREAK, a BMOV in or an internal test, goes below the current top when there is one, because that
@@ -542,8 +558,8 @@ file's read port.
      - command
    * - 1
      - read of the reconvergence stack (entry D for a top, D-1-k for copy k) and of the exit row. After a collapse
-       that took the run, entry D is the newest level of its anchor group, or the level below the group when the
-       group popped too
+       that took the run, entry D is the newest level of its anchor group, the next older level when the newest
+       popped alone, or the level below the group when the group popped too
    * - 2
      - read of the wait row (top only)
    * - 3
@@ -653,9 +669,10 @@ holds the warp (Sequencer). Four kinds of program are slower, and each of their 
 the top and popped by an internal test in turn, 11 cycles a level (Run past the copies):
 
 * a live thread that the run's union still holds after BREAKs or BMOV in took it out of the run's levels,
-* the empty levels of an anchor group while another of its levels keeps a live thread outside the level above it,
-  and the levels below a group that replaced an older one or lost them by a BMOV in,
-* an anchor group that the head forgot, never kept or whose side mask holds threads that have left it,
+* the older empty levels of an anchor group while another of its levels keeps a live thread outside the level above
+  it or fails a barrier test, all its empty levels once a pop has lent its newest level to copy 2, and the levels
+  below a group that replaced an older one or lost them by a BMOV in,
+* an anchor group that the head forgot, never kept or whose side masks hold threads that have left it,
 * a departed level that levels not departed separate from the run.
 
 Under contention, a top job waits two cycles for each other warp of its half whose top arrives at the same time and
@@ -673,7 +690,7 @@ its own flip-flops in the two cycles after its top changes. A result in C1 there
 to the edge at which its C1 cycle begins, whether it came from C1, a fill or a transfer, and a result that waits reads
 the head again in each cycle. A result that follows another result of its warp at once needs no wait.
 
-C1 reads the head of its warp from a held copy of 570 flip-flops in each half, not from the file through a select.
+C1 reads the head of its warp from a held copy of 602 flip-flops in each half, not from the file through a select.
 The copy is loaded at every edge with the next state of the warp that C1 takes at that edge: for a new warp, the
 file's fields selected in C0 (a one-hot AND-OR of the half's twelve warps at 24 warps) with the side port's and the
 split refill's writes of that edge applied, and for a warp that stays in C1, the head write of C1 itself, or the side
@@ -1024,7 +1041,7 @@ Sizes and margins
      - 4000 ps
      - 40% of ``ring_clk``
    * - head flip-flops
-     - 570 per warp, 13,680 at 24 warps, 18,240 at 32
+     - 602 per warp, 14,448 at 24 warps, 19,264 at 32
      - field table above
    * - flip-flops in all
      - 20,179 at 24 warps
@@ -1175,12 +1192,13 @@ of the barrier compares, instead of once on the gated masks, gives the collapse 
 count, forms the split depth with and without a reconverged path, and gives each half its own transfer registers (35
 flip-flops). Flat synthesis shared less of the new logic across the units than of the old.
 
-The run past the copies and its anchor group (Run past the copies) add 100 flip-flops to each head and 100 to each
+The run past the copies and its anchor group (Run past the copies) add 132 flip-flops to each head and 132 to each
 half's held copy, all written by C1 alone. The figures of this section are those of the RTL of 6b8b970, whose single
-anchor had 92. The anchor set adds 8 flip-flops to each head and each held copy, 208 at 24 warps, and has not been
-synthesized. For the RTL of 6b8b970 the synthesis by unit has 149,086 cells and 22,608 flip-flops against 143,953 and
-21,464 for the RTL of d1a960e, whose run had 48 flip-flops a warp, and 142,604 and 20,528 for that of 0cda6b3 (12),
-and the flat netlist 136,283 logic cells against 132,712 and 130,329.
+anchor had 92. The anchor set adds 8 flip-flops to each head and each held copy, 208 at 24 warps, and the newest
+level's side mask 32, 832 at 24 warps. Neither has been synthesized. For the RTL of 6b8b970 the synthesis by unit has
+149,086 cells and 22,608 flip-flops against 143,953 and 21,464 for the RTL of d1a960e, whose run had 48 flip-flops a
+warp, and 142,604 and 20,528 for that of 0cda6b3 (12), and the flat netlist 136,283 logic cells against 132,712 and
+130,329.
 
 The 70% limit allows 21,123 um2 of cells and taps in this outline, about 1,400 um2 more than the 24-warp estimate. The
 outline therefore holds the 24-warp build, and a 32-warp build would need a larger one. The estimate rests on a
@@ -1315,6 +1333,12 @@ out answers a directed test that failed on the RTL before it, and its figure nam
        a level
      - run worst_latency on the RTL of fb60b65, cases ``chain3`` and ``chain4``: group 23 cycles after its result,
        against 15 (``chain_low`` and ``chain_break`` 23, ``chain_three`` 31; run bench-10)
+   * - the newest level of an anchor group keeps a side mask of its own and pops alone with the top, the copies and
+       the run where the group cannot pop as a whole (32 flip-flops more a warp)
+     - the group popped only as a whole, so while an older level of it still had threads to run, its empty newest
+       level was read back and popped by an internal test, which the single anchor of the RTL of fb60b65 did not need
+     - run exits on the RTL of c932467, case ``group_break``: group 23 cycles after its result, against 15
+       (``group_side`` 11 against 8 with a front end of 4 cycles; run bench-11)
 
 The outline and the 16 macros do not change. The estimate under Sizes and margins gives the utilization after routing
 at 24 warps against the 70% limit.

@@ -320,8 +320,9 @@ each empty level, levels lost when copy 2 reconverged over the run past the copi
 BREAK and BMOV in, and three kinds of collapse past the copies that still popped one level at a time: after threads
 broke out of every level of the run, below an outer level whose outside threads had exited, and right after a pop) and
 meets the function goals at 24 and 32 warps (run bench-9). The RTL of 7bb4a9d lets outer levels that move past copy 2
-one after another, each with threads outside the level above it, pop together as one anchor group (run bench-10). A
-collapse past the copies gives its group at t+15 without contention, against the requirement's 8 cycles, and four
+one after another, each with threads outside the level above it, pop together as one anchor group (run bench-10), and
+the RTL of d2b6563 lets the group's newest level pop alone where the group cannot (run bench-11). A collapse past the
+copies gives its group at t+15 without contention, against the requirement's 8 cycles, and four
 narrower kinds of program still read empty levels back one at a time, 11 cycles each (specification, Every thread of a
 region exiting). A ``spill_in_`` transfer onto a barrier that the run past the copies or its anchor group follows
 takes a C1 cycle of its half, like one that completes a reconvergence (Interface, ``spill_in_`` against ``crh_``). The

@@ -490,9 +490,14 @@ barrier state) then fails the run even where the paths stay right.
        older one, by BREAKs (``group_above``) or by a word moved into the lent level before the sequencer has read
        it (``group_move``), and wait at the older level. A word spilled and moved back into the newer level
        (``group_spill``) or the older one (``group_spill_outer``) leaves the newer level alone in the group, and the
-       older one is read back. A seven-level kernel runs six passes in every warp with masks that rotate by warp and
-       pass, breaks threads out of the levels in varied sets, exits at every depth, and spills and restores two
-       barriers of the run.
+       older one is read back. In ``group_side`` and ``group_break`` the newer level must still pop alone with the
+       levels above it, so they run alone in their halves with a front end of 4 cycles, are held to 8 and 15 cycles
+       and print ``group_side_latency`` and ``group_break_latency``. The barrier of a group's only level is spilled
+       and opened again by an inner region, which at the last EXIT is the top (``reuse_top``), copy 0 (``reuse_copy``)
+       or a level of the run (``reuse_run``), so that level must not pop although its threads outside the level above
+       have exited, and it waits as the top for the word moved in after the EXIT. A seven-level kernel runs six passes
+       in every warp with masks that rotate by warp and pass, breaks threads out of the levels in varied sets, exits
+       at every depth, and spills and restores two barriers of the run.
    * - ``pairs``
      - Every warp of half 0 has at most 16 threads and all run one uniform program, so every group can be a pair.
        In half 1, 17-thread and 15-thread warps leave only some pairs fitting. Each pass runs two inner regions
@@ -768,6 +773,9 @@ Figures
    * - ``exit_cascade_latency``
      - ``exits``
      - printed only
+   * - ``group_side_latency``, ``group_break_latency``
+     - ``exits``
+     - at most 8 and at most 15 cycles, or the run fails
 
 Every figure is computed from the ports. The testbench is the front end, so for each warp it knows the edge t that
 decides the warp's next group: the edge that accepted the result that ended the path, or the LAUNCH, or a later
@@ -963,6 +971,13 @@ the copies keeps a union and departed bits. Each leaves the same single survivor
 against X as well. The cases of bench-8 aimed at its draws' survivors run two or three warps of a half together, so
 that C1 reads the warp's head back from the file: ``widen5``, the seven-level case in three warps and ``reopen8``
 (``worst_latency``).
+
+Bench-10 runs on the RTL whose run keeps an anchor group, and bench-11 on the RTL in which the group's newest level
+pops alone where the group cannot. Each draw leaves the same single survivor over all modules and none in control
+logic, and every line and branch is covered. The cases of bench-10 aimed at its survivors are ``chain_low`` and
+``spill_newest`` (``worst_latency``). The test that keeps a newest level that a pop has lent to copy 2 from popping
+alone is reached by no case: after such a pop the collapse must pop the lent copy before it reaches the group, and
+that copy holds the anchor barrier, so the test against the known copies already fails.
 
 The nine lines and two branches that coverage misses in bench-5, and again in bench-6, are the choice of a copy-1 job
 in the sequencer (``rcu_stack_memory``) and the same fill as it reaches C1's held copy (``rcu_head_file``), which no

@@ -815,3 +815,14 @@ detailed router's count of violations.
      -
      -
      - :doc:`bench-10`
+   * - bench-11
+     - d2b6563
+     - the bench, coverage and mutants on the RTL whose group's newest level pops alone, at 24 and 32 warps; the
+       directed cases against the RTL of fb60b65 and c932467
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-11`

@@ -483,9 +483,21 @@ barrier state) then fails the run even where the paths stay right.
        (``anchor_spill``), and a departed level that copies not departed separate from the run pops without taking
        the run's barriers with it (``run_split``, four warps with front ends of 4 to 8 cycles); a word moved onto one level of the run puts broken threads back while the run's barriers
        are being broken (``run_mov``), and a thread that broke out of one level of the run but not the other stays
-       in it (``run_part``). A seven-level kernel runs six passes in every warp with masks that rotate by warp and
-       pass, breaks threads out of the levels in varied sets, exits at every depth, and spills and restores two
-       barriers of the run.
+       in it (``run_part``). Two outer levels that each hold threads outside the level above them form one anchor
+       group, which must not pop while one of its levels holds a live thread: threads outside the older level are
+       still to run (``group_side``), threads break out of the newer level and wait at the older one
+       (``group_break``), and once a pop has lent the newer level to copy 2, threads leave every level above the
+       older one, by BREAKs (``group_above``) or by a word moved into the lent level before the sequencer has read
+       it (``group_move``), and wait at the older level. A word spilled and moved back into the newer level
+       (``group_spill``) or the older one (``group_spill_outer``) leaves the newer level alone in the group, and the
+       older one is read back. In ``group_side`` and ``group_break`` the newer level must still pop alone with the
+       levels above it, so they run alone in their halves with a front end of 4 cycles, are held to 8 and 15 cycles
+       and print ``group_side_latency`` and ``group_break_latency``. The barrier of a group's only level is spilled
+       and opened again by an inner region, which at the last EXIT is the top (``reuse_top``), copy 0 (``reuse_copy``)
+       or a level of the run (``reuse_run``), so that level must not pop although its threads outside the level above
+       have exited, and it waits as the top for the word moved in after the EXIT. A seven-level kernel runs six passes
+       in every warp with masks that rotate by warp and pass, breaks threads out of the levels in varied sets, exits
+       at every depth, and spills and restores two barriers of the run.
    * - ``pairs``
      - Every warp of half 0 has at most 16 threads and all run one uniform program, so every group can be a pair.
        In half 1, 17-thread and 15-thread warps leave only some pairs fitting. Each pass runs two inner regions
@@ -719,7 +731,17 @@ every level over them and wait at the outer level (``broke4`` to ``broke6``, and
 outer level between those on the run's two levels), an outer level that held threads outside the level above it when
 it moved past copy 2 and whose threads exit or break out of it first (``outer4``, ``outer5``, ``anchor_left``), and an
 EXIT in the cycle after a BREAK that pops the innermost level or the three innermost (``popped3`` to ``popped7``),
-while the sequencer is still reading the levels that the pop brought into the copies. Each figure is the largest
+while the sequencer is still reading the levels that the pop brought into the copies. In ``chain2`` to ``chain4``,
+also one warp of each half at a time and held to 15 cycles, threads 0 to 7 wait at b7, the levels of b5 and b4 below
+it each hold four threads outside the level above in a branch of their own, and two to four regions over threads 16
+to 31 stand above them. Threads 16 to 31 wait at a WARPSYNC for threads 8 to 15, which exit, and then exit
+themselves, so b5, b4 and the regions must pop at once and b7 reconverge, although b7, b5 and b4 each held threads
+outside the level above as they moved past copy 2. ``chain_low`` is ``chain4`` with the branches in b4 and b3, and in
+``chain_break`` threads 12 to 15 break out of b4 before they exit. ``spill_newest`` moves the word of the newest level
+of such a group (b7, with the outer level on b6) out and back in, which leaves that level alone in the group, so one
+level is read back and the launch is held to 23 cycles. In ``chain_three`` b5, b4 and b3 each hold four threads in
+a branch of their own, and the WARPSYNC level's pop lends b3 to copy 2, so that b5 and b4 must still pop with the
+copies. Each figure is the largest
 latency of the results of that case's launches, all measured by the rule of ``result_to_issue_max``. The run fails if any latency exceeds eight
 cycles. Sign-off reads the figures of a run only when the run passes, so while it fails they stand in its log.
 
@@ -751,6 +773,9 @@ Figures
    * - ``exit_cascade_latency``
      - ``exits``
      - printed only
+   * - ``group_side_latency``, ``group_break_latency``
+     - ``exits``
+     - at most 8 and at most 15 cycles, or the run fails
 
 Every figure is computed from the ports. The testbench is the front end, so for each warp it knows the edge t that
 decides the warp's next group: the edge that accepted the result that ended the path, or the LAUNCH, or a later
@@ -946,6 +971,13 @@ the copies keeps a union and departed bits. Each leaves the same single survivor
 against X as well. The cases of bench-8 aimed at its draws' survivors run two or three warps of a half together, so
 that C1 reads the warp's head back from the file: ``widen5``, the seven-level case in three warps and ``reopen8``
 (``worst_latency``).
+
+Bench-10 runs on the RTL whose run keeps an anchor group, and bench-11 on the RTL in which the group's newest level
+pops alone where the group cannot. Each draw leaves the same single survivor over all modules and none in control
+logic, and every line and branch is covered. The cases of bench-10 aimed at its survivors are ``chain_low`` and
+``spill_newest`` (``worst_latency``). The test that keeps a newest level that a pop has lent to copy 2 from popping
+alone is reached by no case: after such a pop the collapse must pop the lent copy before it reaches the group, and
+that copy holds the anchor barrier, so the test against the known copies already fails.
 
 The nine lines and two branches that coverage misses in bench-5, and again in bench-6, are the choice of a copy-1 job
 in the sequencer (``rcu_stack_memory``) and the same fill as it reaches C1's held copy (``rcu_head_file``), which no

@@ -107,7 +107,9 @@ module rcu_half #(
   logic [3:0]                    held_run_departed;
   logic [7:0]                    held_run_broken;
   logic [31:0]                   held_run_side;
+  logic [31:0]                   held_newest_side;
   logic                          held_anchor_valid;
+  logic [7:0]                    held_anchor_set;
   logic [2:0]                    held_anchor_barrier;
   logic                          held_active;
   logic                          held_retiring;
@@ -182,7 +184,9 @@ module rcu_half #(
   logic [3:0]             write_run_departed;
   logic [7:0]             write_run_broken;
   logic [31:0]            write_run_side;
+  logic [31:0]            write_newest_side;
   logic                   write_anchor_valid;
+  logic [7:0]             write_anchor_set;
   logic [2:0]             write_anchor_barrier;
   logic                   write_active;
   logic                   write_retiring;
@@ -392,7 +396,9 @@ module rcu_half #(
     .write_run_departed(write_run_departed),
     .write_run_broken(write_run_broken),
     .write_run_side(write_run_side),
+    .write_newest_side(write_newest_side),
     .write_anchor_valid(write_anchor_valid),
+    .write_anchor_set(write_anchor_set),
     .write_anchor_barrier(write_anchor_barrier),
     .write_active(write_active),
     .write_retiring(write_retiring),
@@ -473,7 +479,9 @@ module rcu_half #(
     .held_run_departed(held_run_departed),
     .held_run_broken(held_run_broken),
     .held_run_side(held_run_side),
+    .held_newest_side(held_newest_side),
     .held_anchor_valid(held_anchor_valid),
+    .held_anchor_set(held_anchor_set),
     .held_anchor_barrier(held_anchor_barrier),
     .held_active(held_active),
     .held_retiring(held_retiring)
@@ -553,7 +561,9 @@ module rcu_half #(
     .held_run_departed(held_run_departed),
     .held_run_broken(held_run_broken),
     .held_run_side(held_run_side),
+    .held_newest_side(held_newest_side),
     .held_anchor_valid(held_anchor_valid),
+    .held_anchor_set(held_anchor_set),
     .held_anchor_barrier(held_anchor_barrier),
     .held_active(held_active),
     .held_retiring(held_retiring),
@@ -590,7 +600,9 @@ module rcu_half #(
     .write_run_departed(write_run_departed),
     .write_run_broken(write_run_broken),
     .write_run_side(write_run_side),
+    .write_newest_side(write_newest_side),
     .write_anchor_valid(write_anchor_valid),
+    .write_anchor_set(write_anchor_set),
     .write_anchor_barrier(write_anchor_barrier),
     .write_active(write_active),
     .write_retiring(write_retiring),

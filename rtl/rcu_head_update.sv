@@ -78,7 +78,9 @@ module rcu_head_update #(
   input  logic [3:0]                              held_run_departed,
   input  logic [7:0]                              held_run_broken,
   input  logic [31:0]                             held_run_side,
+  input  logic [31:0]                             held_newest_side,
   input  logic                                    held_anchor_valid,
+  input  logic [7:0]                              held_anchor_set,
   input  logic [2:0]                              held_anchor_barrier,
   input  logic                                    held_active,
   input  logic                                    held_retiring,
@@ -117,7 +119,9 @@ module rcu_head_update #(
   output logic [3:0]                              write_run_departed,
   output logic [7:0]                              write_run_broken,
   output logic [31:0]                             write_run_side,
+  output logic [31:0]                             write_newest_side,
   output logic                                    write_anchor_valid,
+  output logic [7:0]                              write_anchor_set,
   output logic [2:0]                              write_anchor_barrier,
   output logic                                    write_active,
   output logic                                    write_retiring,
@@ -192,7 +196,9 @@ module rcu_head_update #(
   logic [3:0]       run_departed;
   logic [7:0]       run_broken;
   logic [31:0]      run_side;
+  logic [31:0]      newest_side;
   logic             anchor_valid;
+  logic [7:0]       anchor_set;
   logic [2:0]       anchor_barrier;
   logic             active;
   logic             retiring;
@@ -226,7 +232,9 @@ module rcu_head_update #(
   assign run_departed = held_run_departed;
   assign run_broken = held_run_broken;
   assign run_side = held_run_side;
+  assign newest_side = held_newest_side;
   assign anchor_valid = held_anchor_valid;
+  assign anchor_set = held_anchor_set;
   assign anchor_barrier = held_anchor_barrier;
   assign active = held_active;
   assign retiring = held_retiring;
@@ -743,14 +751,15 @@ module rcu_head_update #(
   end
 
   // run of levels past copy 2
-  // The levels from entry D-4 down pop with the top and the copies when those four pop empty and no thread of the
-  // run's union is live. Levels join the run as they move past copy 2 while nested in the level above, and levels
-  // of the run that pops bring back into the copies stay marked (departed), so that their barriers stay in the set
-  // and they rejoin when pushed down again. A level that moves past copy 2 with threads outside the level above
-  // becomes the anchor, below the run, and its threads outside that level are kept (the side mask), so that the
-  // anchor pops with the run once they have exited. While BREAKs take threads out of the run's levels, the side mask
-  // holds instead the threads that every such BREAK took out, and once each barrier of S has been broken they leave
-  // the union.
+  // The levels from entry D-4 down pop with the top and the copies when those four pop empty and no thread of the run's
+  // union is live. Levels join the run as they move past copy 2 while nested in the level above, and levels of the run
+  // that pops bring back into the copies stay marked (departed), so that their barriers stay in the set and they rejoin
+  // when pushed down again. A level that moves past copy 2 with threads outside the level above becomes an anchor below
+  // the run, and its threads outside that level are kept (the side mask), so that the anchor pops with the run once
+  // they have exited. Such levels that move past copy 2 one after another form one anchor group with one side mask,
+  // which pops as a whole, and the newest of them keeps a side mask of its own so that it can pop alone while an older
+  // level still has threads to run. While BREAKs take threads out of the run's levels, the side mask holds instead the
+  // threads that every such BREAK took out, and once each barrier of S has been broken they leave the union.
   logic        run_join;
   logic        run_nested;
   logic        run_fresh;
@@ -761,7 +770,9 @@ module rcu_head_update #(
   logic [31:0] run_union_base;
   logic [7:0]  run_broken_base;
   logic [31:0] run_side_base;
+  logic [31:0] newest_side_base;
   logic        anchor_valid_base;
+  logic [7:0]  anchor_set_base;
   logic [2:0]  anchor_barrier_base;
   logic [3:0]  chain_departed;
   logic [3:0]  departed_base;
@@ -771,24 +782,53 @@ module rcu_head_update #(
   logic        set_pop;
   logic        anchor_empty;
   logic        anchor_free;
+  logic        anchor_ready;
   logic        anchor_pop;
   logic        anchor_below;
   logic [5:0]  anchor_depth;
+  logic        newest_empty;
+  logic        newest_free;
+  logic        newest_ready;
+  logic        newest_pop;
+  logic        newest_below;
+  logic [5:0]  newest_depth;
   logic        pops_four;
   logic        run_only;
   logic [7:0]  popped_departed;
   logic        above_in_copy;
+  logic        above_hit;
   logic        broken_hit;
   logic [31:0] removed;
+  logic [31:0] joining_side;
+  logic        group_join;
+  logic        group_hit;
+  logic        group_single;
+  logic        group_lent;
+  logic [3:0]  group_size;
+  logic [4:0]  lend;
 
   assign run_join = shifted && point_depth >= 6'd3;
-  assign run_nested = level_known[1] && level_known[2] && (level_mask[2] & ~level_mask[1] & ~exit_mask) == '0;
+  assign run_nested = level_known[1] && level_known[2] && joining_side == '0;
   assign run_fresh = !run_barriers[level_barrier[2]];
   assign run_end = c1_launch || last_live;
+  assign joining_side = level_mask[2] & ~level_mask[1] & ~exit_mask;
 
-  // the level above the anchor is copy 2 while the run holds no level and copy 2 is not departed; otherwise it is
-  // a level of S
+  // the group's size is the count of its barriers, which are distinct
+  assign group_size = 4'($countones(anchor_set));
+  assign group_single = group_size == 4'd1;
+
+  // A level joins the group right below it only while the group's side mask holds no waiting thread. A waiting
+  // thread stays live until a level of the group or one below it reconverges, so such a group cannot pop, and the
+  // new level then starts a group of its own that can.
+  assign group_join = anchor_valid && run_barriers == '0 && level_known[1] && level_known[2]
+                   && !anchor_set[level_barrier[2]] && (run_side & wait_mask) == '0;
+
+  // the level above the anchor group is copy 2 while the run holds no level and copy 2 is not departed; otherwise it
+  // is a level of S. After a pop has lent the group's newest level to copy 2, the anchor barrier names that copy
+  // until the sequencer fills it
   assign above_in_copy = anchor_valid && run_length == '0 && !run_departed[3];
+  assign above_hit = above_in_copy && c1_barrier == (level_known[2] ? level_barrier[2] : anchor_barrier);
+  assign group_hit = anchor_valid && anchor_set[c1_barrier];
 
   // a BREAK on a barrier of S takes its threads out of that level, and a BMOV in leaves only the word's
   assign broken_hit = (c1_break || c1_spill) && run_barriers[c1_barrier];
@@ -803,7 +843,9 @@ module rcu_head_update #(
     run_union_base = run_union;
     run_broken_base = run_broken;
     run_side_base = run_side;
+    newest_side_base = newest_side;
     anchor_valid_base = anchor_valid;
+    anchor_set_base = anchor_set;
     anchor_barrier_base = anchor_barrier;
     run_clear = 1'b0;
     if (run_end) begin
@@ -822,11 +864,19 @@ module rcu_head_update #(
         run_union_base = level_mask[2];
         run_broken_base = '0;
         anchor_valid_base = 1'b0;
+      end else if (group_join) begin
+        run_clear = 1'b1;
+        anchor_set_base = anchor_set | (8'b1 << level_barrier[2]);
+        anchor_barrier_base = level_barrier[2];
+        run_side_base = run_side | joining_side;
+        newest_side_base = joining_side;
       end else begin
         run_clear = 1'b1;
         anchor_valid_base = level_known[1] && level_known[2];
+        anchor_set_base = 8'b1 << level_barrier[2];
         anchor_barrier_base = level_barrier[2];
-        run_side_base = level_mask[2] & ~level_mask[1] & ~exit_mask;
+        run_side_base = joining_side;
+        newest_side_base = joining_side;
       end
     end else begin
       if (c1_spill && run_barriers[c1_barrier]) begin
@@ -844,14 +894,38 @@ module rcu_head_update #(
         anchor_valid_base = 1'b0;
         run_side_base = run_broken == '0 ? removed : run_side & removed;
         run_broken_base = run_broken | (8'b1 << c1_barrier);
-      end else if (anchor_valid && (c1_break || c1_spill) && !broken_hit) begin
+      end else if (group_hit && (c1_break || c1_spill)) begin
+        // Threads that leave a level of a larger group may still be in the level below it, so a BREAK adds them to
+        // the side mask. The threads that a level held before a BMOV in are not in the head, so the levels below the
+        // newest leave the group, which ends when the newest is not known. Only a group of one drops a BREAK's
+        // threads. The newest level's own mask keeps the rules of a group of one.
         if (c1_break && c1_barrier == anchor_barrier) begin
+          newest_side_base = newest_side & ~taken;
+        end else if (c1_barrier == anchor_barrier) begin
+          newest_side_base = newest_side | c1_mask;
+        end
+        if (group_single && c1_spill) begin
+          run_side_base = run_side | c1_mask;
+        end else if (group_single) begin
           run_side_base = run_side & ~taken;
+        end else if (c1_spill) begin
+          anchor_valid_base = anchor_set[anchor_barrier];
+          anchor_set_base = 8'b1 << anchor_barrier;
+          if (c1_barrier == anchor_barrier) begin
+            run_side_base = run_side | c1_mask;
+          end
         end else begin
-          run_side_base = run_side
-                        | (c1_mask & {32{c1_spill && c1_barrier == anchor_barrier}})
-                        | (taken & {32{c1_break && above_in_copy && c1_barrier == level_barrier[2]}})
-                        | (level_mask[2] & {32{c1_spill && above_in_copy && c1_barrier == level_barrier[2]}});
+          run_side_base = run_side | taken;
+        end
+      end else if (above_hit && (c1_break || c1_spill)) begin
+        if (c1_break) begin
+          run_side_base = run_side | taken;
+          newest_side_base = newest_side | taken;
+        end else if (level_known[2]) begin
+          run_side_base = run_side | level_mask[2];
+          newest_side_base = newest_side | level_mask[2];
+        end else begin
+          anchor_valid_base = 1'b0;
         end
       end
     end
@@ -866,29 +940,49 @@ module rcu_head_update #(
   // a restart keeps the joining level alone, so no level above it stays departed
   assign departed_base = run_clear || run_join && !run_departed[3] && !(run_nested && run_fresh) ? '0 : chain_departed;
 
-  // a collapse of the top and the three copies takes the run along when it is ready (run_ok), and the anchor too
-  // when its threads outside the level above have exited. The departed levels have passed empty in the chain.
+  // a collapse of the top and the three copies takes the run along when it is ready (run_ok), and the anchor group
+  // too when its threads outside the level above have exited. The departed levels have passed empty in the chain.
   assign run_depth = point_depth - 6'd4 - 6'(run_length);
   assign run_anchor = point_depth >= 6'd4 + 6'(run_length);
   assign run_pop = collapse[4] && run_length != '0 && run_ok;
   assign anchor_empty = (run_side & ~exit_next) == '0;
-  // the anchor passes only with its barrier valid and no level above it on the same index, as a level that the
-  // collapse tests would, since with no valid barrier it waits as the top for a word moved in
+  // the group passes only with its barriers valid and no level above it on one of their indices, as levels that
+  // the collapse tests would, since with no valid barrier a level waits as the top for a word moved in
   always_comb begin
-    anchor_free = barrier_valid[anchor_barrier] && !run_barriers[anchor_barrier] && point_barrier != anchor_barrier;
+    anchor_free = (anchor_set & ~barrier_valid) == '0 && (anchor_set & run_barriers) == '0 && !anchor_set[point_barrier];
     for (int l = 0; l < 3; l++) begin
-      if (level_known[l] && level_barrier[l] == anchor_barrier) begin
+      if (level_known[l] && anchor_set[level_barrier[l]]) begin
         anchor_free = 1'b0;
       end
     end
   end
 
-  assign anchor_pop = collapse[4] && (run_some ? run_ok : 1'b1) && anchor_valid && anchor_free && anchor_empty
-                   && !push_point;
-  assign anchor_depth = point_depth - 6'd5 - 6'(run_length);
-  assign anchor_below = point_depth >= 6'd5 + 6'(run_length);
-  assign pops_four = pops_exactly[4] && !run_pop && !anchor_pop;
-  assign run_only = run_pop && !anchor_pop;
+  assign anchor_ready = (run_some ? run_ok : 1'b1) && anchor_valid && anchor_free && anchor_empty && !push_point;
+  assign anchor_pop = collapse[4] && anchor_ready;
+  assign anchor_depth = point_depth - 6'd4 - 6'(run_length) - 6'(group_size);
+  assign anchor_below = point_depth >= 6'd4 + 6'(run_length) + 6'(group_size);
+
+  // Where the group cannot pop as a whole, its newest level still pops alone by its own mask, under the same tests
+  // as a group of one, and the older levels are read back. A lent newest level has left the set and does not pop.
+  assign newest_empty = (newest_side & ~exit_next) == '0;
+
+  always_comb begin
+    newest_free = anchor_set[anchor_barrier] && barrier_valid[anchor_barrier] && !run_barriers[anchor_barrier]
+               && point_barrier != anchor_barrier;
+    for (int l = 0; l < 3; l++) begin
+      if (level_known[l] && level_barrier[l] == anchor_barrier) begin
+        newest_free = 1'b0;
+      end
+    end
+  end
+
+  assign newest_ready = (run_some ? run_ok : 1'b1) && anchor_valid && newest_free && newest_empty && !push_point
+                     && !anchor_ready;
+  assign newest_pop = collapse[4] && newest_ready;
+  assign newest_depth = point_depth - 6'd5 - 6'(run_length);
+  assign newest_below = point_depth >= 6'd5 + 6'(run_length);
+  assign pops_four = pops_exactly[4] && !run_pop && !anchor_pop && !newest_pop;
+  assign run_only = run_pop && !anchor_pop && !newest_pop;
 
   // every level of S pops once a departed level has passed by the run's test or the run pops
   always_comb begin
@@ -905,15 +999,29 @@ module rcu_head_update #(
     end
   end
 
+  // A pop of one level more than the run holds lends the group's newest level to copy 2, and the rest of the group
+  // stays below it. Its barrier leaves the set, and the anchor barrier keeps it for copy 2 until the sequencer
+  // fills that copy. After that the newest level's barrier is not known, so a second such pop ends the group.
+  assign group_lent = anchor_set_base[anchor_barrier_base] && (anchor_set_base & ~(8'b1 << anchor_barrier_base)) != '0;
+  assign lend[0] = 1'b0;
+
+  for (genvar k = 1; k < 5; k++) begin : g_lend
+    assign lend[k] = run_length_base == 4'(k - 1) && group_lent;
+  end
+
   // k pops bring the k newest run levels into the chain, where they stay departed
   always_comb begin
     write_run_length = '0;
     write_run_departed = '0;
     write_anchor_valid = 1'b0;
+    write_anchor_set = anchor_set_base;
     for (int k = 0; k < 5; k++) begin
       if (k == 4 ? pops_four : pops_exactly[k]) begin
         write_run_length = run_length_base > 4'(k) ? run_length_base - 4'(k) : '0;
-        write_anchor_valid = anchor_valid_base && run_length_base >= 4'(k);
+        write_anchor_valid = anchor_valid_base && (run_length_base >= 4'(k) || lend[k]);
+        if (lend[k]) begin
+          write_anchor_set = anchor_set_base & ~(8'b1 << anchor_barrier_base);
+        end
         for (int p = 0; p < 4; p++) begin
           write_run_departed[p] = p + k <= 3 ? departed_base[(p + k) % 4] : run_length_base >= 4'(p + k - 3);
         end
@@ -924,6 +1032,7 @@ module rcu_head_update #(
     write_run_broken = run_broken_base & write_run_barriers;
     write_run_union = write_run_length == '0 && write_run_departed == '0 ? '0 : run_union_base;
     write_run_side = run_side_base;
+    write_newest_side = newest_side_base;
     // once every barrier left in S has been broken, the threads that each BREAK took out leave the union
     if (write_run_broken != '0 && write_run_broken == write_run_barriers) begin
       write_run_union = write_run_union & ~run_side_base;
@@ -936,7 +1045,7 @@ module rcu_head_update #(
       write_run_union = '0;
       write_run_broken = '0;
     end
-    if (run_pop || anchor_pop) begin
+    if (run_pop || anchor_pop || newest_pop) begin
       write_anchor_valid = 1'b0;
     end
   end
@@ -963,7 +1072,7 @@ module rcu_head_update #(
 
   // a departed level that the sequencer has not filled has no barrier in the head, but S holds it
   assign barrier_final = barrier_after & ~popped_barriers & ~(run_barriers & {8{set_pop}})
-                       & ~((8'b1 << anchor_barrier) & {8{anchor_pop}});
+                       & ~(anchor_set & {8{anchor_pop}}) & ~((8'b1 << anchor_barrier) & {8{newest_pop}});
   assign wait_final = wait_after & ~reconverged_mask;
 
   // the level that becomes the top after k pops, valid while the stack holds it
@@ -997,15 +1106,16 @@ module rcu_head_update #(
       new_point_depth = new_point_depth | (uncovered_depth[k] & {6{pops_exactly[k]}});
     end
     new_point_valid = new_point_valid | (uncovered_valid[4] & pops_four) | (chain_valid[0] & run_anchor & run_only)
-                    | (chain_valid[0] & anchor_below & anchor_pop);
+                    | (chain_valid[0] & anchor_below & anchor_pop) | (chain_valid[0] & newest_below & newest_pop);
     new_point_depth = new_point_depth | (uncovered_depth[4] & {6{pops_four}})
                     | ((run_anchor ? run_depth : '0) & {6{run_only}})
-                    | ((anchor_below ? anchor_depth : '0) & {6{anchor_pop}});
+                    | ((anchor_below ? anchor_depth : '0) & {6{anchor_pop}})
+                    | ((newest_below ? newest_depth : '0) & {6{newest_pop}});
     for (int k = 1; k < 4; k++) begin
       new_point_arriving = new_point_arriving | (uncovered_valid[k] & !chain_known[k] & pops_exactly[k]);
     end
     new_point_arriving = new_point_arriving | (uncovered_valid[4] & pops_four) | (chain_valid[0] & run_anchor & run_only)
-                       | (chain_valid[0] & anchor_below & anchor_pop);
+                       | (chain_valid[0] & anchor_below & anchor_pop) | (chain_valid[0] & newest_below & newest_pop);
     for (int k = 0; k < 4; k++) begin
       new_point_pc = new_point_pc | (chain_pc[k] & {28{pops_exactly[k]}});
       new_point_barrier = new_point_barrier | (chain_barrier[k] & {3{pops_exactly[k]}});

@@ -804,3 +804,25 @@ detailed router's count of violations.
      -
      - 21,856 global routing
      - :doc:`signoff-15`
+   * - bench-10
+     - 7bb4a9d
+     - the bench, coverage and mutants on the RTL with the anchor group, at 24 and 32 warps; the directed cases against
+       fb60b65's RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-10`
+   * - bench-11
+     - d2b6563
+     - the bench, coverage and mutants on the RTL whose group's newest level pops alone, at 24 and 32 warps; the
+       directed cases against the RTL of fb60b65 and c932467
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-11`

@@ -21,9 +21,9 @@ START_UTILISATION = 50
 ROUTABLE_UTILISATION = 70
 SLVT_SHARE = 35
 CLOCK_LIMITS = {"clk": (450, 100), "ring_clk": (1000, 200)}
-# logic cells of the flow's flat synthesis at 24 warps (RTL of d1a960e); the synthesis by unit (make size), which
-# gives the breakdown, comes out 7.9% above it, since the flat netlist is optimized across the units' boundaries
-PLANNED_CELLS = 136283
+# logic cells of the flow's flat synthesis at 24 warps (RTL of 8850196); the synthesis by unit (make size), which
+# gives the breakdown, comes out 7.3% above it, since the flat netlist is optimized across the units' boundaries
+PLANNED_CELLS = 142290
 CELL_TOLERANCE = 10
 
 # clock arrival at every register and macro clock pin, one line per pin and clock

@@ -1094,15 +1094,15 @@ Sizes and margins
      - 35% of the cells at most
      - requirement
    * - cells at 24 warps
-     - 136,283 logic cells, routed logic cells within 10% of that
+     - 142,290 logic cells, routed logic cells within 10% of that
      - the flow's flat synthesis (Planned size)
 
 Planned size
 ~~~~~~~~~~~~
 
 The planned size is the cell count of the RTL at 24 warps with every unit and macro at the size that this
-specification requires, as the flow's flat synthesis builds it: 136,283 logic cells and 16 macros for the RTL of
-6b8b970 (run size-7), 132,712 for the RTL of d1a960e before the run's anchor and broken barriers (run size-6). ``make size`` gives its breakdown by unit: it synthesizes the RTL with the flow's cells, mapping and period
+specification requires, as the flow's flat synthesis builds it: 142,290 logic cells and 16 macros for the RTL of
+8850196 (run size-8), 136,283 for the RTL of 6b8b970, which signoff-16 lays out (run size-7). ``make size`` gives its breakdown by unit: it synthesizes the RTL with the flow's cells, mapping and period
 but keeps every module apart. Nothing is padded and no function is left out.
 
 .. list-table::
@@ -1117,25 +1117,25 @@ but keeps every module apart. Nothing is padded and no function is left out.
      - 868
      - 792
    * - ``rcu_head_file``
-     - 70,946
-     - 14,612
-     - 13,174
+     - 73,596
+     - 15,652
+     - 13,632
    * - ``rcu_head_update``
-     - 20,182
+     - 21,878
      - 590
-     - 2,916
+     - 3,275
    * - ``rcu_stack_memory``
-     - 11,309
+     - 11,455
      - 1,304
-     - 1,803
+     - 1,872
    * - ``rcu_pick``
-     - 11,388
+     - 11,429
      - 724
-     - 1,527
+     - 1,531
    * - ``rcu_compact``
-     - 13,580
+     - 13,574
      - 1,464
-     - 2,149
+     - 2,129
    * - ``rcu_issue_stage``
      - 12,722
      - 2,645
@@ -1157,20 +1157,20 @@ but keeps every module apart. Nothing is padded and no function is left out.
      - 4
      - 2
    * - total
-     - 149,086
-     - 22,608
-     - 24,906
+     - 153,613
+     - 23,648
+     - 25,776
 
 ``rcu_half`` connects its units, and its 54 cells of its own come from C1's restructuring. The total holds 48 clock
-gates, 778 buffers and ties, and 148,260 logic cells. The 16 macros are not counted. The head file's count includes
-C1's held copy of 562 flip-flops a half and the twelve-way select that loads it, which the head update held before.
+gates, 858 buffers and ties, and 152,707 logic cells. The 16 macros are not counted. The head file's count includes
+C1's held copy of 602 flip-flops a half and the twelve-way select that loads it, which the head update held before.
 
 The requirement's estimate of about 50,000 cells is exceeded for these reasons:
 
 * Every flip-flop brings an inverter. The kit's only scan flip-flop (SDFHx1) has an inverted output alone, so
-  synthesis maps to DFFHQNx1 and inverts its output, and scan insertion keeps that inverter. The 22,608 flip-flops
+  synthesis maps to DFFHQNx1 and inverts its output, and scan insertion keeps that inverter. The 23,648 flip-flops
   and their inverters make up 32% of the cells.
-* The head file holds 562 flip-flops a warp, 13,488 at 24 warps, and C1's held copy 1,124 more. Each head bit that the
+* The head file holds 602 flip-flops a warp, 14,448 at 24 warps, and C1's held copy 1,204 more. Each head bit that the
   side port or the split refill also writes chooses between them, C1's write bus and its own value, which adds about
   2.5 cells a bit beside the flip-flop and its inverter.
 * The output stage of each half holds five groups of 264 bits (the output register and four queue entries), so that
@@ -1182,11 +1182,11 @@ The requirement's estimate of about 50,000 cells is exceeded for these reasons:
 * C0 selects one of 12 heads of 562 bits into C1's held copy, and C1 forms every decision on it, including the tests
   of four levels in two forms, and writes it back, which the head update carries at about 10,090 cells a half.
 
-The synthesis by unit has 8.8% more logic cells than the flat netlist (7.9% for the RTL of d1a960e), because flat
+The synthesis by unit has 7.3% more logic cells than the flat netlist (8.8% for the RTL of 6b8b970), because flat
 synthesis merges logic and propagates constants across the units' boundaries, so the planned size is taken from the
-flat netlist, which the flow places: 136,283 logic cells, of which 22,606 are flip-flops, two fewer than the
-synthesis by unit (run size-7). Placement repair resizes and buffers and clones few gates, so the placed design has
-about the same count. The routed logic-cell count must lie within 10% of the planned 136,283.
+flat netlist, which the flow places: 142,290 logic cells, of which 23,646 are flip-flops, two fewer than the
+synthesis by unit (run size-8). Placement repair resizes and buffers and clones few gates, so the placed design has
+about the same count. The routed logic-cell count must lie within 10% of the planned 142,290.
 
 C1's restructuring (Decisions in C1) added 6,807 logic cells to the flat netlist (5.7%) and 3,503 to the synthesis by
 unit. It forms the zero tests of every level's mask and of the operation's eleven source masks from flip-flops ahead
@@ -1195,12 +1195,11 @@ count, forms the split depth with and without a reconverged path, and gives each
 flip-flops). Flat synthesis shared less of the new logic across the units than of the old.
 
 The run past the copies and its anchor group (Run past the copies) add 132 flip-flops to each head and 132 to each
-half's held copy, all written by C1 alone. The figures of this section are those of the RTL of 6b8b970, whose single
-anchor had 92. The anchor set adds 8 flip-flops to each head and each held copy, 208 at 24 warps, and the newest
-level's side mask 32, 832 at 24 warps. Neither has been synthesized. For the RTL of 6b8b970 the synthesis by unit has
-149,086 cells and 22,608 flip-flops against 143,953 and 21,464 for the RTL of d1a960e, whose run had 48 flip-flops a
-warp, and 142,604 and 20,528 for that of 0cda6b3 (12), and the flat netlist 136,283 logic cells against 132,712 and
-130,329.
+half's held copy, all written by C1 alone, 40 more than the single anchor of 6b8b970. For the RTL of 8850196 the
+synthesis by unit has 153,613 cells and 23,648 flip-flops against 149,086 and 22,608 for the RTL of 6b8b970,
+143,953 and 21,464 for d1a960e, whose run had 48 flip-flops a warp, and 142,604 and 20,528 for 0cda6b3 (12), and the
+flat netlist 142,290 logic cells against 136,283, 132,712 and 130,329. The flat netlist's cell area, macros left out,
+is 17,958.2 um2 against 17,360.6 um2 for 6b8b970, 3.4% more.
 
 The 70% limit allows 21,123 um2 of cells and taps in this outline, about 1,400 um2 more than the 24-warp estimate. The
 outline therefore holds the 24-warp build, and a 32-warp build would need a larger one. The estimate rests on a

@@ -804,6 +804,37 @@ detailed router's count of violations.
      -
      - 21,856 global routing
      - :doc:`signoff-15`
+   * - place-18
+     - 6b8b970
+     - area and routability trials: flip-flop polarity (fails sign-off's rtl check), fanout limit 64 (more buffers),
+       the south-west corner relief with and without the padding of ten masters, to global routing
+     - -285.5 tree (ten padded); -135.9 tree (four padded)
+     - -278.3 tree; -202.0 tree
+     - -12.2 tree
+     - edges over (ten padded); 0 (four padded)
+     -
+     -
+     - :doc:`place-18`
+   * - signoff-16
+     - 6b8b970, flow of 4b3be4c
+     - clean build with the corner relief; global routing with no edge over
+     - -91.2 placed; -135.9 tree; -111.2 global routing
+     - -459.5 placed; -202.0 tree; -173.3 global routing
+     - -13.9 placed; -12.2 tree; +9.9 global routing
+     - 0
+     -
+     - 21,926 global routing
+     - :doc:`signoff-16`
+   * - size-8
+     - 8850196
+     - synthesis by unit, and the flat count
+     -
+     -
+     -
+     -
+     -
+     - 17,958 synthesis
+     - :doc:`size-8`
    * - bench-10
      - 7bb4a9d
      - the bench, coverage and mutants on the RTL with the anchor group, at 24 and 32 warps; the directed cases against

@@ -51,3 +51,13 @@ The tree stage inserted 2,740 hold buffers for 2,503 endpoints and left no slew 
     M7              640552        124002           19.36%             0 /  0 /  0
 
 Its worst paths run from half 0's wait masks and held top mask into the held split depth and the heads' top PCs.
+
+Detailed routing took 68.3 minutes on twelve threads and peaked at 45.4 GB, 44.0 GB in its first pass. Its eight
+passes left 76,517, 23,547, 21,900, 1,720, 375, 92, 41 and 41 violations, against 133,715 after the first pass of
+signoff-14. The 41 left are 13 metal spacing, 11 shorts, 9 end-of-line keep-outs, 4 cut spacing, 3 end-of-line
+spacing and one to check again. On the extracted routes setup read -313.4 ps (TNS -1,678.4 ns) and hold -18.1 ps at
+FF, with the worst path from ``half_in_warp[5]`` to a level PC of half 1's heads.
+
+The swap stage moved 19,191 cells to another threshold voltage in three rounds, up to 30.0% SL cells (50,147 of
+167,161, fill included), for -292.3 ps and -1,411.4 ns, and left 216 slew violations. The size stage reads -240.7 ps
+and -1,140.4 ns with the wires as routed.

@@ -312,26 +312,18 @@ reader dropped 419 of them, because each buffer of the tree carried the name of 
 Sign-off state
 --------------
 
-The block is not signed off. The base revision of 9cbef51 met its function goals (run bench-5), was routed with no
-marker from a clean checkout and judged by sign-off (run signoff-7), and the figures below are signoff-7's. No later
-build has reached sign-off. The RTL of 6b8b970 mends six faults (a transfer applied ahead of its warp's pending
-internal test, a held result clipped against the old head, a collapse past the level copies that took 11 cycles for
-each empty level, levels lost when copy 2 reconverged over the run past the copies, a run that ended on inner regions,
-BREAK and BMOV in, and three kinds of collapse past the copies that still popped one level at a time: after threads
-broke out of every level of the run, below an outer level whose outside threads had exited, and right after a pop) and
-meets the function goals at 24 and 32 warps (run bench-9). The RTL of 7bb4a9d lets outer levels that move past copy 2
-one after another, each with threads outside the level above it, pop together as one anchor group (run bench-10), and
-the RTL of d2b6563 lets the group's newest level pop alone where the group cannot (run bench-11). A collapse past the
-copies gives its group at t+15 without contention, against the requirement's 8 cycles, and four
-narrower kinds of program still read empty levels back one at a time, 11 cycles each (specification, Every thread of a
-region exiting). A ``spill_in_`` transfer onto a barrier that the run past the copies or its anchor group follows
-takes a C1 cycle of its half, like one that completes a reconvergence (Interface, ``spill_in_`` against ``crh_``). The
-clean build of 453c8cb, the same RTL but for one condition of the run (run signoff-14), left 4,262 edges over at
-global routing and has no routed result. The ECO revision was placed and repaired on the base of 9cbef51 (run eco-2)
-and routed to no marker with every signal net routed again (run eco-3). Hold at FF on its extracted routes then missed
-by 39.17 ps on 262 endpoints, most likely because the clock nets were routed again too, and the session that was to
-route its delay cells crashed, so its route stage, check, sign-off and views have not finished and none of its
-sign-off figures is known.
+The block is not signed off. The layout of record is the clean build of signoff-16: the RTL of 6b8b970 with the
+constraints and flow of 4b3be4c. Its global routing ended with no edge over and its detailed routing with 41 markers
+after eight passes, ahead of the route stage's swaps, sizing and hold repair; it has not yet been judged by sign-off.
+The base of 9cbef51 (run signoff-7) is the last that sign-off judged, and the figures below are its own. The RTL on
+main (8850196 and later) adds the run's anchor group and the newest level's side mask to that of 6b8b970 (runs
+bench-10 and bench-11) and has not been laid out. With it a collapse past the copies gives its group at t+15 without
+contention, against the requirement's 8 cycles, and some narrower kinds of program still read empty levels back one
+at a time, 11 cycles each (specification, Every thread of a region exiting). A ``spill_in_`` transfer onto a barrier
+that the run past the copies or its anchor group follows takes a C1 cycle of its half, like one that completes a
+reconvergence (Interface, ``spill_in_`` against ``crh_``). The ECO revision was placed and routed only on the base of
+9cbef51 (runs eco-2 and eco-3), where hold at FF missed by 39.17 ps after its clock nets were routed again, and its
+check, sign-off and views have not run.
 
 .. list-table::
    :header-rows: 1

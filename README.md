@@ -21,14 +21,16 @@ rest west).
 Release 1.0 has not been made, and the block is not signed off.
 
 The layout of record is the clean build of signoff-16: the RTL of 6b8b970 with the constraints and flow of 4b3be4c,
-from synthesis to GDS. Global routing ended with no edge over and detailed routing with 41 markers after eight passes; the route stage (threshold-voltage swaps, sizing, hold repair and its routing) was running and sign-off had not run when these figures were written (run signoff-16). Its RTL holds the mends that the bench found since signoff-7, each with directed
-cases that fail on the RTL before it (runs bench-7, bench-8 and bench-9): C1 holds a transfer while an internal test of
-its warp is pending, a held result is clipped only once no other wait holds it, the run past the copies pops only with
-a copy 2 that pops with no threads, and the run keeps its anchor, its broken barriers and a side mask. Its constraints
-time `scan_en` in mode shift through its tree, and its route stage's fast hold session guards SS setup (run
-constraints-1). The floorplan holds the core's south-west corner at 60% placement density and the east strip at 40%,
-and only the four gates with the most routing markers per cell keep a free site beside them (run place-18): global
-routing then ends with no edge over, where that of signoff-15 left 6,972.
+from synthesis to GDS. Global routing ended with no edge over and detailed routing with 41 markers after eight passes;
+the route stage (threshold-voltage swaps, sizing, hold repair and its routing) was running and sign-off had not run
+when these figures were written (run signoff-16). Its RTL holds the mends that the bench found since signoff-7, each
+with directed cases that fail on the RTL before it (runs bench-7, bench-8 and bench-9): C1 holds a transfer while an
+internal test of its warp is pending, a held result is clipped only once no other wait holds it, the run past the
+copies pops only with a copy 2 that pops with no threads, and the run keeps its anchor, its broken barriers and a side
+mask. Its constraints time `scan_en` in mode shift through its tree, and its route stage's fast hold session guards SS
+setup (run constraints-1). The floorplan holds the core's south-west corner at 60% placement density and the east
+strip at 40%, and only the four gates with the most routing markers per cell keep a free site beside them (run
+place-18): global routing then ends with no edge over, where that of signoff-15 left 6,972.
 
 The RTL on main (8850196 and later) adds an anchor group to the run past the copies, with a side mask for its newest
 level (runs bench-10 and bench-11), so that a chain of outer levels that each hold threads outside the level above

@@ -1209,7 +1209,11 @@ the hold repair and the routes' repair. The tree stage of the RTL of 0cda6b3 (si
 and taps, 68.5%, that of d1a960e (place-17) 20,977 um2, 69.5%, and that of 453c8cb (signoff-14) 22,092 um2, 73.2%,
 before the routes' repair and hold repair. With 453c8cb the global placement has no free area left (80.8% of the core
 less the macros, taps and pin allowance), and global routing leaves 4,262 edges over, 3,995 of them in the core's
-south-west corner (signoff-14), so the 24-warp build no longer fits this outline either.
+south-west corner (signoff-14). With that corner held at 60% and fewer gates padded (run place-18), the tree stage of
+6b8b970 holds 21,917 um2 of cells (77.0% of the core less the macros by the flow's count) and global routing leaves
+no edge over and detailed routing 41 markers (signoff-16), so the 24-warp build routes in this outline but for
+those markers, and misses the 70% limit. The RTL of 8850196
+adds 3.4% of cell area (size-8) and has not been placed.
 
 RTL freeze
 ----------

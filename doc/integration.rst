@@ -314,7 +314,8 @@ Sign-off state
 
 The block is not signed off. The layout of record is the clean build of signoff-16: the RTL of 6b8b970 with the
 constraints and flow of 4b3be4c. Its global routing ended with no edge over and its detailed routing with 41 markers
-after eight passes, ahead of the route stage's swaps, sizing and hold repair; it has not yet been judged by sign-off.
+after eight passes. The route stage's hold routing session was killed by the kernel at 46.7 GB in its first pass,
+so the build has no routed database after its swaps, no GDS and no sign-off.
 The base of 9cbef51 (run signoff-7) is the last that sign-off judged, and the figures below are its own. The RTL on
 main (8850196 and later) adds the run's anchor group and the newest level's side mask to that of 6b8b970 (runs
 bench-10 and bench-11) and has not been laid out. With it a collapse past the copies gives its group at t+15 without

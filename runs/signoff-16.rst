@@ -61,3 +61,17 @@ FF, with the worst path from ``half_in_warp[5]`` to a level PC of half 1's heads
 The swap stage moved 19,191 cells to another threshold voltage in three rounds, up to 30.0% SL cells (50,147 of
 167,161, fill included), for -292.3 ps and -1,411.4 ns, and left 216 slew violations. The size stage reads -240.7 ps
 and -1,140.4 ns with the wires as routed.
+
+The route stage's hold sessions put 150 delay cells on 149 endpoints at FF and left 167 endpoints below zero, worst
+-18.30 ps, 321 of them held short by the SS setup guard. Its routing session (six threads, the C library's allocator)
+took the wires off the 2,188 nets of 966 resized cells, 697 cells moved in legalisation and the delay cells, and its
+first pass went over the whole die. It was killed by the kernel's out-of-memory handler at 70% of that pass, with
+58,897 violations and 46.7 GB::
+
+    Completing 70% with 58897 violations.
+    elapsed time = 00:27:01, memory = 46670.06 (MB).
+    hold_route: attempt 1 failed
+    Out of memory: Killed process 29061 (openroad.bin) total-vm:49739920kB, anon-rss:48982232kB
+
+The route stage therefore has no database, and the build has no GDS and no sign-off. Its last routed database is
+that of detailed routing, with 41 markers, before the swaps, the sizing and the hold repair.

@@ -11,7 +11,7 @@ the east edge and is timed at wider budgets on the `cr` inputs and `ig` outputs.
 ![routed layout](doc/layout.png)
 
 The picture is the detailed routing of run signoff-16 (RTL of 6b8b970, `make picture IMAGE_STAGE=detail_route`),
-before its route stage, with the macros in the middle columns.
+its last routed database, with the macros in the middle columns.
 [doc/placement.png](doc/placement.png) shows the placement of the restructured C1 (RTL of 65ba743, the clean build of
 signoff-9, as place-13) with the macros, the keep-out (green) and the pins of each edge (`cr` north, `ig` south, the
 rest west).
@@ -21,16 +21,18 @@ rest west).
 Release 1.0 has not been made, and the block is not signed off.
 
 The layout of record is the clean build of signoff-16: the RTL of 6b8b970 with the constraints and flow of 4b3be4c,
-from synthesis to GDS. Global routing ended with no edge over and detailed routing with 41 markers after eight passes;
-the route stage (threshold-voltage swaps, sizing, hold repair and its routing) was running and sign-off had not run
-when these figures were written (run signoff-16). Its RTL holds the mends that the bench found since signoff-7, each
-with directed cases that fail on the RTL before it (runs bench-7, bench-8 and bench-9): C1 holds a transfer while an
-internal test of its warp is pending, a held result is clipped only once no other wait holds it, the run past the
-copies pops only with a copy 2 that pops with no threads, and the run keeps its anchor, its broken barriers and a side
-mask. Its constraints time `scan_en` in mode shift through its tree, and its route stage's fast hold session guards SS
-setup (run constraints-1). The floorplan holds the core's south-west corner at 60% placement density and the east
-strip at 40%, and only the four gates with the most routing markers per cell keep a free site beside them (run
-place-18): global routing then ends with no edge over, where that of signoff-15 left 6,972.
+from synthesis. Global routing ended with no edge over and detailed routing with 41 markers after eight passes. The
+route stage's threshold-voltage swaps and sizing ran, but its hold routing session, which routes the sized cells' and
+the delay cells' nets again and went over the whole die, was killed by the kernel at 46.7 GB in its first pass (run
+signoff-16), so the build has no routed database after its swaps, no GDS and no sign-off. Its RTL holds the mends that
+the bench found since signoff-7, each with directed cases that fail on the RTL before it (runs bench-7, bench-8 and
+bench-9): C1 holds a transfer while an internal test of its warp is pending, a held result is clipped only once no
+other wait holds it, the run past the copies pops only with a copy 2 that pops with no threads, and the run keeps its
+anchor, its broken barriers and a side mask. Its constraints time `scan_en` in mode shift through its tree, and its
+route stage's fast hold session guards SS setup (run constraints-1). The floorplan holds the core's south-west corner
+at 60% placement density and the east strip at 40%, and only the four gates with the most routing markers per cell
+keep a free site beside them (run place-18): global routing then ends with no edge over, where that of signoff-15 left
+6,972.
 
 The RTL on main (8850196 and later) adds an anchor group to the run past the copies, with a side mask for its newest
 level (runs bench-10 and bench-11), so that a chain of outer levels that each hold threads outside the level above
@@ -48,7 +50,7 @@ at SS -204.2 ps and 17 scan-enable pins over the slew limit; its views were writ
 ## Results
 
 Function figures are those of the RTL on main (8850196, runs bench-11 and the CI run of 7be432d). Base figures are
-from signoff-16, the clean build of the RTL of 6b8b970 with the flow of 4b3be4c; where that build has not yet been
+from signoff-16, the clean build of the RTL of 6b8b970 with the flow of 4b3be4c; where that build has not been
 judged, the figure of signoff-7 (RTL of 9cbef51), the last base that reached sign-off, is given as such. ECO figures
 are from eco-2 and eco-3 on the base of signoff-7. Placed figures are at SS with 5% derates and 32 ps setup
 uncertainty, wires estimated from placement and an ideal clock; routed figures use parasitics extracted from the
@@ -64,21 +66,21 @@ routes.
 | line and branch coverage | 90% | 100% and 100% (1,546 lines, 526 branches) | | bench-11 (8850196) | closed |
 | mutants, all modules and control logic | 85% and 70% | 96.7% and 100% (29 of 30, 20 of 20) | | CI (7be432d) | closed |
 | four-state run, no unknown control output after reset | none | none | | CI (7be432d) | closed |
-| cells | about 50,000 as estimated; the planned size, within 10% | planned 142,290 logic cells for 8850196 and 136,283 for 6b8b970; the routed count of signoff-16 not yet judged; 119,743 routed against the planned 119,968 in signoff-7 | 579 cells added, moved or resized at placement (0.4%, eco-2) | size-8, size-7, signoff-16 | closed for signoff-7; open for signoff-16 |
+| cells | about 50,000 as estimated; the planned size, within 10% | planned 142,290 logic cells for 8850196 and 136,283 for 6b8b970; the routed count of signoff-16 not judged; 119,743 routed against the planned 119,968 in signoff-7 | 579 cells added, moved or resized at placement (0.4%, eco-2) | size-8, size-7, signoff-16 | closed for signoff-7; open for signoff-16 |
 | placed setup WNS at SS | -53 ps or better | -91.2 ps | | signoff-16 | open |
 | starting utilization | 50% | 73.8% of the core (cells, taps and macros) after global placement; 75.7% for the RTL of 8850196, a listed miss of the floorplan check's bound of 75% | | signoff-16, CI (7be432d) | open |
 | floorplan check (keep-out, pin sides and order, macros, straps, layers, scan chains, scan-enable depth) | the plan's | 31 of 31 items; 30 and the utilization listed as a miss for 8850196 | | signoff-16, CI (7be432d) | closed but the utilization |
-| global-routing overflow, detailed-routing markers | 0 | 0 and 41 after detailed routing (eight passes), before the route stage | 0 and 0 with every net routed again (eco-3) | signoff-16; eco-3 (e1b376e) | open |
-| setup WNS at SS, func, sign-off | 0 | signoff-16 not yet judged: -240.7 ps after the swaps and sizing on the routed wires (flow's own timing); signoff-7: -204.2 ps | not judged | signoff-16, signoff-7 | open (pending) |
-| hold WNS, sign-off, every corner and mode | 0, with a stated 6 ps margin left in the block | signoff-16 not yet judged: the route stage's FF session left 167 endpoints below zero, worst -18.30 ps, 321 held short by its SS setup guard; signoff-7: +6.0 ps at FF | not judged | signoff-16, signoff-7 | open |
-| slew, capacitance, fanout (Liberty limits) | none over | signoff-16 not yet judged: 216 slew violations after the swaps (flow's count); signoff-7: 17 scan-enable pins over the 320 ps slew limit | not judged | signoff-16, signoff-7 | open |
-| clock insertion and skew, `clk` and `ring_clk` at SS | 450 and 100 ps; 1000 and 200 ps | signoff-16 not yet judged; signoff-7: 376.4 and 87.0 ps; 58.7 and 3.7 ps | clock tree unchanged | signoff-7 target check | open for signoff-16 |
+| global-routing overflow, detailed-routing markers | 0 | 0 and 41 after detailed routing (eight passes); the route stage's hold routing was killed at 46.7 GB | 0 and 0 with every net routed again (eco-3) | signoff-16; eco-3 (e1b376e) | open |
+| setup WNS at SS, func, sign-off | 0 | signoff-16 not judged: -313.4 ps on the extracted routes, -240.7 ps after the swaps and sizing on the routed wires (flow's own timing); signoff-7: -204.2 ps | not judged | signoff-16, signoff-7 | open (pending) |
+| hold WNS, sign-off, every corner and mode | 0, with a stated 6 ps margin left in the block | signoff-16 not judged: the route stage's FF session left 167 endpoints below zero, worst -18.30 ps, 321 held short by its SS setup guard; signoff-7: +6.0 ps at FF | not judged | signoff-16, signoff-7 | open |
+| slew, capacitance, fanout (Liberty limits) | none over | signoff-16 not judged: 216 slew violations after the swaps (flow's count); signoff-7: 17 scan-enable pins over the 320 ps slew limit | not judged | signoff-16, signoff-7 | open |
+| clock insertion and skew, `clk` and `ring_clk` at SS | 450 and 100 ps; 1000 and 200 ps | signoff-16 not judged; signoff-7: 376.4 and 87.0 ps; 58.7 and 3.7 ps | clock tree unchanged | signoff-7 target check | open for signoff-16 |
 | utilization after routing | 70% at most | 77.0% at the tree stage and global routing (flow's figure, cells and taps over the core less the macros) | not judged | signoff-16 | open |
-| SLVT share after routing | 35% at most | 30.0% after the swaps (50,147 of 167,161 cells, fill included; flow's count) | not judged | signoff-16 | closed by the flow's count, not yet by the target check |
-| static IR drop, power, equivalence, crossings, gate-level bench, LVS, DRC, scan shift on the routed design | the requirements' | signoff-16 not yet judged; all passed for signoff-7 but the slew and setup items above | not judged | signoff-7 | open for signoff-16 |
-| sign-off, whole run | SIGNOFF PASS | signoff-16 not yet run; signoff-7: SIGNOFF FAIL | not run | signoff-7 | open |
+| SLVT share after routing | 35% at most | 30.0% after the swaps (50,147 of 167,161 cells, fill included; flow's count) | not judged | signoff-16 | open: the flow's count on a database that the route stage did not finish; no target check |
+| static IR drop, power, equivalence, crossings, gate-level bench, LVS, DRC, scan shift on the routed design | the requirements' | signoff-16 not judged; all passed for signoff-7 but the slew and setup items above | not judged | signoff-7 | open for signoff-16 |
+| sign-off, whole run | SIGNOFF PASS | signoff-16 not run; signoff-7: SIGNOFF FAIL | not run | signoff-7 | open |
 | ECO: pins on the east edge in order, at most 4% of cells added or moved, clock network unchanged | the requirements' | | placed with the pins on the east edge in order and 0.4% of cells changed on the base of signoff-7; the check runs on the routed database and has not run | eco-2 | open |
-| hand-off views read back | the check's tolerances | not yet written for signoff-16; 28 of 28 items for signoff-7 | not written | views-5 (c3865d7) | open |
+| hand-off views read back | the check's tolerances | not written for signoff-16, which has no routed database after its swaps; 28 of 28 items for signoff-7 | not written | views-5 (c3865d7) | open |
 
 The open items with three recorded attempts are in `signoff/pending` (setup at SS and the collapse past the three
 level copies). The unit is built with 24 warps, the lowest value of the architects' range. Its planned size is the
@@ -88,7 +90,7 @@ is its own timing.
 
 ## What is open and why
 
-- **Setup at SS** (signoff-16: -240.7 ps after the swaps and sizing on the routed wires, not yet judged by sign-off; signoff-7: -204.2 ps). The failing paths run from C1 of each half (its operation flags and its held copy of
+- **Setup at SS** (signoff-16: -313.4 ps on the extracted routes, -240.7 ps after the swaps and sizing on the routed wires, not judged by sign-off; signoff-7: -204.2 ps). The failing paths run from C1 of each half (its operation flags and its held copy of
   the warp's head) into the twelve warps' head fields and the held copy. RTL changes, threshold-voltage swaps on the
   routes and sizing of weak drivers took the routed miss of signoff-7 from 333.6 ps to 204.2 ps (runs place-8 to
   place-12, route-6, sizing-1). C1 restructured with its behaviour proved unchanged (logic-1) placed at -19.5 ps, but
@@ -98,6 +100,11 @@ is its own timing.
   behind a strong buffer once the tree is built, and the SL share kept for the routes. The head write-back stage that
   the specification proposes was reviewed from the requirements and the specification alone (Design review, WB1 to
   WB11): it has five serious faults to mend before any RTL, and it is not built.
+- **The route stage of signoff-16.** Its hold routing session takes the wires off the nets of every resized, moved
+  and delay cell (2,188 nets) and reroutes them with the router's full first passes over the die, and at 6 threads it
+  grew past the machine's 47 GB in its first pass (58,897 violations at 70%). A routed database after the swaps, the
+  sizing and the hold repair, and with it the GDS, the target check, the scan shift on the routed design, sign-off and
+  the views, needs a hold routing that fits in memory: fewer threads, or fewer nets taken up at once.
 - **Utilization.** The outline was fixed at RTL freeze for 50% starting utilization, and the RTL has grown since (the
   specification's Sizes and margins). signoff-16 holds 73.8% of the core in cells, taps and macros after global
   placement and 77.0% of the core less the macros in cells and taps after the tree, against 70% after routing.
@@ -119,7 +126,7 @@ is its own timing.
 - **Scan-enable slew.** The region buffer `scan_enable_region_0_1` (BUFx12f) drove 64 tile buffers over 55 x 33 um in signoff-7, and the 17
   farthest inputs saw up to 399 ps against 320 ps. The scan stitch now gives a region buffer at most 32 tiles, and mode
   shift times `scan_en` itself through that tree against a virtual clock of the shift cycle (constraints-1). Sign-off
-  has not yet judged either on signoff-16.
+  has not judged either on signoff-16.
 - **The ECO revision.** The issue-group outputs keep the base's flip-flops beside the south edge, so each of the 532
   moved nets crosses to the lowest 51 um of the east edge. In run eco-3, on the base of signoff-7, the ECO took every
   signal net up and routed it again: no overflow and no marker, but hold at FF fell to -39.17 ps on 262 endpoints,

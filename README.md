@@ -90,43 +90,46 @@ is its own timing.
 
 ## What is open and why
 
-- **Setup at SS** (signoff-16: -313.4 ps on the extracted routes, -240.7 ps after the swaps and sizing on the routed wires, not judged by sign-off; signoff-7: -204.2 ps). The failing paths run from C1 of each half (its operation flags and its held copy of
-  the warp's head) into the twelve warps' head fields and the held copy. RTL changes, threshold-voltage swaps on the
-  routes and sizing of weak drivers took the routed miss of signoff-7 from 333.6 ps to 204.2 ps (runs place-8 to
-  place-12, route-6, sizing-1). C1 restructured with its behaviour proved unchanged (logic-1) placed at -19.5 ps, but
-  its clean builds lose the margin after the tree, behind chains of buffers that the timing-driven placement strings
-  along a select's Steiner tree (diagnosis-2, place-16, place-17). signoff-16 reads -91.2 ps placed, -135.9 ps at the
-  tree and -111.2 ps at global routing. The next steps are the select chains' far loads given a branch of their own
-  behind a strong buffer once the tree is built, and the SL share kept for the routes. The head write-back stage that
-  the specification proposes was reviewed from the requirements and the specification alone (Design review, WB1 to
-  WB11): it has five serious faults to mend before any RTL, and it is not built.
-- **The route stage of signoff-16.** Its hold routing session takes the wires off the nets of every resized, moved
-  and delay cell (2,188 nets) and reroutes them with the router's full first passes over the die, and at 6 threads it
-  grew past the machine's 47 GB in its first pass (58,897 violations at 70%). A routed database after the swaps, the
-  sizing and the hold repair, and with it the GDS, the target check, the scan shift on the routed design, sign-off and
-  the views, needs a hold routing that fits in memory: fewer threads, or fewer nets taken up at once.
+- **Setup at SS** (signoff-16: -313.4 ps on the extracted routes, -240.7 ps after the swaps and sizing on the routed
+  wires, not judged by sign-off; signoff-7: -204.2 ps). The failing paths run from C1 of each half (its operation
+  flags and its held copy of the warp's head) into the twelve warps' head fields and the held copy. RTL changes,
+  threshold-voltage swaps on the routes and sizing of weak drivers took the routed miss of signoff-7 from 333.6 ps to
+  204.2 ps (runs place-8 to place-12, route-6, sizing-1). C1 restructured with its behaviour proved unchanged
+  (logic-1) placed at -19.5 ps, but its clean builds lose the margin after the tree, behind chains of buffers that the
+  timing-driven placement strings along a select's Steiner tree (diagnosis-2, place-16, place-17). signoff-16 reads
+  -91.2 ps placed, -135.9 ps at the tree and -111.2 ps at global routing. The next steps are the select chains' far
+  loads given a branch of their own behind a strong buffer once the tree is built, and the SL share kept for the
+  routes. The head write-back stage that the specification proposes was reviewed from the requirements and the
+  specification alone (Design review, WB1 to WB11): it has five serious faults to mend before any RTL, and it is not
+  built.
+- **The route stage of signoff-16.** Its hold routing session takes the wires off the nets of every resized, moved and
+  delay cell (2,188 nets) and reroutes them with the router's full first passes over the die, and at 6 threads it grew
+  past the machine's 47 GB in its first pass (58,897 violations at 70%). A routed database after the swaps, the sizing
+  and the hold repair, and with it the GDS, the target check, the scan shift on the routed design, sign-off and the
+  views, needs a hold routing that fits in memory: fewer threads, or fewer nets taken up at once.
 - **Utilization.** The outline was fixed at RTL freeze for 50% starting utilization, and the RTL has grown since (the
   specification's Sizes and margins). signoff-16 holds 73.8% of the core in cells, taps and macros after global
-  placement and 77.0% of the core less the macros in cells and taps after the tree, against 70% after routing.
-  The RTL on main fills 75.7% after global placement, which the floorplan check reports as a listed miss of its bound of 75%. The RTL on main adds 3.4% of cell area (size-8).
+  placement and 77.0% of the core less the macros in cells and taps after the tree, against 70% after routing. The RTL
+  on main fills 75.7% after global placement, which the floorplan check reports as a listed miss of its bound of 75%.
+  The RTL on main adds 3.4% of cell area (size-8).
 - **Collapse past the three level copies** (15 cycles against 8, for any number of empty levels), derived in the
   specification (Every thread of a region exiting). Some kinds of program still read the empty levels past the copies
   back one internal test at a time, 11 cycles each: a live thread that the run's union still holds after BREAKs or
-  BMOV in took it out of the run's levels; the older empty levels of an anchor group while another of its levels
-  keeps a live thread outside the level above it or fails a barrier test; all of a group's empty levels once a pop
-  has lent its newest level to copy 2; the levels below a group that replaced an older one or lost them by a BMOV
-  in; an anchor group that the head forgot, never kept or whose side masks hold threads that have left it; and a
-  departed level that levels not departed separate from the run (Run past the copies, and the review's items RP3 to
-  RP9 in doc/design_review.rst). The layout of signoff-16 has the RTL of 6b8b970, whose single anchor also leaves a
-  chain of outer levels to be read back (t+23 and t+31 in cases chain3, chain4 and chain_three).
+  BMOV in took it out of the run's levels; the older empty levels of an anchor group while another of its levels keeps
+  a live thread outside the level above it or fails a barrier test; all of a group's empty levels once a pop has lent
+  its newest level to copy 2; the levels below a group that replaced an older one or lost them by a BMOV in; an anchor
+  group that the head forgot, never kept or whose side masks hold threads that have left it; and a departed level that
+  levels not departed separate from the run (Run past the copies, and the review's items RP3 to RP9 in
+  doc/design_review.rst). The layout of signoff-16 has the RTL of 6b8b970, whose single anchor also leaves a chain of
+  outer levels to be read back (t+23 and t+31 in cases chain3, chain4 and chain_three).
 - **The RTL on main is not laid out.** The anchor group and the newest level's side mask (40 flip-flops a warp and 40
-  in each half's held copy) are in the RTL of 8850196 and have not been synthesized into a layout. The anchor group
-  has been worked through by the bench and random programs against the model (runs bench-10 and bench-11), not by a
-  review from outside this work.
-- **Scan-enable slew.** The region buffer `scan_enable_region_0_1` (BUFx12f) drove 64 tile buffers over 55 x 33 um in signoff-7, and the 17
-  farthest inputs saw up to 399 ps against 320 ps. The scan stitch now gives a region buffer at most 32 tiles, and mode
-  shift times `scan_en` itself through that tree against a virtual clock of the shift cycle (constraints-1). Sign-off
-  has not judged either on signoff-16.
+  in each half's held copy) are in the RTL of 8850196, which has been synthesized (size-8) but not placed. The anchor
+  group has been checked by the bench's directed cases (runs bench-10 and bench-11) and, before the newest level's
+  side mask was added, by random programs against the model (bench-10), not by a review from outside this work.
+- **Scan-enable slew.** The region buffer `scan_enable_region_0_1` (BUFx12f) drove 64 tile buffers over 55 x 33 um in
+  signoff-7, and the 17 farthest inputs saw up to 399 ps against 320 ps. The scan stitch now gives a region buffer at
+  most 32 tiles, and mode shift times `scan_en` itself through that tree against a virtual clock of the shift cycle
+  (constraints-1). Sign-off has not judged either on signoff-16.
 - **The ECO revision.** The issue-group outputs keep the base's flip-flops beside the south edge, so each of the 532
   moved nets crosses to the lowest 51 um of the east edge. In run eco-3, on the base of signoff-7, the ECO took every
   signal net up and routed it again: no overflow and no marker, but hold at FF fell to -39.17 ps on 262 endpoints,

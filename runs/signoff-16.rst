@@ -75,3 +75,27 @@ first pass went over the whole die. It was killed by the kernel's out-of-memory 
 
 The route stage therefore has no database, and the build has no GDS and no sign-off. Its last routed database is
 that of detailed routing, with 41 markers, before the swaps, the sizing and the hold repair.
+
+Sign-off's timing, electrical and placement groups were run on the detailed-routing database as a measurement
+(``signoff run`` with ``--only timing,placement`` and a copy of the configuration, uncommitted, whose ``odb`` names
+detail_route.odb). This is not a sign-off of the block: the database lacks the swaps, the sizing, the hold repair and
+the fill. It gave::
+
+    FAIL  electrical   1 of 13 items passed
+        fail slew/func/SS: 235 pins over; worst u_half1.side_level_pc[8]$_DFFE_PP_/SI 0.6091 ns (at most 0.32)
+        fail capacitance/func/SS: 1 pins over; worst _207376_/Y 31.01 fF (at most 23.04)
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        29 of 36 items passed
+        fail setup/func/SS: -0.31343 ns (at least 0), half_in_warp[5]$_DFFE_PP_/QN to u_half1.head_level_pc[51]$_DFFE_PP_/D;
+             13689 of 46330 endpoints miss, by 1678 ns in all
+        fail hold/func/SS: -0.012579 ns, spill_in_barrier[0] to half_in_barrier[0]$_DFFE_PP_/D; 4 endpoints
+        fail hold/func/TT: -0.011163 ns, the same path; 37 endpoints
+        fail hold/func/FF: -0.018124 ns, u_half0.u_heads.g_warp[10].run_barriers[5]$_DFF_P_/QN to
+             u_half0.held_run_barriers[5]$_DFFE_PP_/D; 223 endpoints
+    PASS  corners      11 of 11 items passed
+    PASS  placement    4 of 4 items passed
+
+Setup in mode shift passes, and its report times ``scan_en`` through its tree (``scan_enable_root``,
+``scan_enable_column_0``, ``scan_enable_region_0_1_0``) with 5.18 ns of setup slack at SS on the worst such path.
+The slew misses are scan inputs (SI) and a few gate inputs at every corner, 235 pins at SS; the swap and size stages'
+own count after them was 216.

@@ -71,9 +71,9 @@ routes.
 | starting utilization | 50% | 73.8% of the core (cells, taps and macros) after global placement; 75.7% for the RTL of 8850196, a listed miss of the floorplan check's bound of 75% | | signoff-16, CI (7be432d) | open |
 | floorplan check (keep-out, pin sides and order, macros, straps, layers, scan chains, scan-enable depth) | the plan's | 31 of 31 items; 30 and the utilization listed as a miss for 8850196 | | signoff-16, CI (7be432d) | closed but the utilization |
 | global-routing overflow, detailed-routing markers | 0 | 0 and 41 after detailed routing (eight passes); the route stage's hold routing was killed at 46.7 GB | 0 and 0 with every net routed again (eco-3) | signoff-16; eco-3 (e1b376e) | open |
-| setup WNS at SS, func, sign-off | 0 | signoff-16 not judged: -313.4 ps on the extracted routes, -240.7 ps after the swaps and sizing on the routed wires (flow's own timing); signoff-7: -204.2 ps | not judged | signoff-16, signoff-7 | open (pending) |
-| hold WNS, sign-off, every corner and mode | 0, with a stated 6 ps margin left in the block | signoff-16 not judged: the route stage's FF session left 167 endpoints below zero, worst -18.30 ps, 321 held short by its SS setup guard; signoff-7: +6.0 ps at FF | not judged | signoff-16, signoff-7 | open |
-| slew, capacitance, fanout (Liberty limits) | none over | signoff-16 not judged: 216 slew violations after the swaps (flow's count); signoff-7: 17 scan-enable pins over the 320 ps slew limit | not judged | signoff-16, signoff-7 | open |
+| setup WNS at SS, func, sign-off | 0 | signoff-16 not judged; sign-off's timing run as a measurement on its detailed-routing database: -313.4 ps (13,689 of 46,330 endpoints), and -240.7 ps after the swaps and sizing by the flow's own timing; signoff-7: -204.2 ps | not judged | signoff-16, signoff-7 | open (pending) |
+| hold WNS, sign-off, every corner and mode | 0, with a stated 6 ps margin left in the block | signoff-16 not judged; the same measurement before the hold repair: -18.1 ps at FF (223 endpoints), -12.6 ps at SS, -11.2 ps at TT, and the route stage's FF session left 167 endpoints below zero, worst -18.30 ps, 321 held short by its SS setup guard; signoff-7: +6.0 ps at FF | not judged | signoff-16, signoff-7 | open |
+| slew, capacitance, fanout (Liberty limits) | none over | signoff-16 not judged; the same measurement: 235 pins over the 320 ps slew limit at SS (scan inputs and some gate inputs, up to 609 ps) and one output over its capacitance limit, and 216 slew violations after the swaps by the flow's count; signoff-7: 17 scan-enable pins over the slew limit | not judged | signoff-16, signoff-7 | open |
 | clock insertion and skew, `clk` and `ring_clk` at SS | 450 and 100 ps; 1000 and 200 ps | signoff-16 not judged; signoff-7: 376.4 and 87.0 ps; 58.7 and 3.7 ps | clock tree unchanged | signoff-7 target check | open for signoff-16 |
 | utilization after routing | 70% at most | 77.0% at the tree stage and global routing (flow's figure, cells and taps over the core less the macros) | not judged | signoff-16 | open |
 | SLVT share after routing | 35% at most | 30.0% after the swaps (50,147 of 167,161 cells, fill included; flow's count) | not judged | signoff-16 | open: the flow's count on a database that the route stage did not finish; no target check |

@@ -129,7 +129,9 @@ is its own timing.
 - **Scan-enable slew.** The region buffer `scan_enable_region_0_1` (BUFx12f) drove 64 tile buffers over 55 x 33 um in
   signoff-7, and the 17 farthest inputs saw up to 399 ps against 320 ps. The scan stitch now gives a region buffer at
   most 32 tiles, and mode shift times `scan_en` itself through that tree against a virtual clock of the shift cycle
-  (constraints-1). Sign-off has not judged either on signoff-16.
+  (constraints-1). Sign-off's timing run as a measurement on the detailed-routing database of signoff-16 found no
+  scan-enable pin among its 235 pins over the slew limit at SS and timed `scan_en` through its tree with 5.18 ns of
+  setup slack; the finished layout has not been judged.
 - **The ECO revision.** The issue-group outputs keep the base's flip-flops beside the south edge, so each of the 532
   moved nets crosses to the lowest 51 um of the east edge. In run eco-3, on the base of signoff-7, the ECO took every
   signal net up and routed it again: no overflow and no marker, but hold at FF fell to -39.17 ps on 262 endpoints,

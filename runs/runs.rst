@@ -817,12 +817,13 @@ detailed router's count of violations.
      - :doc:`place-18`
    * - signoff-16
      - 6b8b970, flow of 4b3be4c
-     - clean build with the corner relief; global routing with no edge over
-     - -91.2 placed; -135.9 tree; -111.2 global routing
-     - -459.5 placed; -202.0 tree; -173.3 global routing
-     - -13.9 placed; -12.2 tree; +9.9 global routing
+     - clean build with the corner relief to detailed routing (41 markers after eight passes), swaps and sizing; the
+       route stage's hold routing killed at 46.7 GB; sign-off's timing groups as a measurement on the detailed routing
+     - -91.2 placed; -135.9 tree; -111.2 global routing; -313.4 routed (sign-off's timing); -240.7 after the sizing
+     - -459.5 placed; -202.0 tree; -173.3 global routing; -1,678 routed
+     - -13.9 placed; -12.2 tree; +9.9 global routing; -18.1 routed
      - 0
-     -
+     - 41
      - 21,926 global routing
      - :doc:`signoff-16`
    * - size-8
